@@ -1,0 +1,4 @@
+# Checks that CI runs on every landing
+.PHONY: ci
+
+ci: flow-selftest pinplan lint synth pack

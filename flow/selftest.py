@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Runs the flow's checks on the cases in tests/cases/flow: the committed plan
+and reports must pass, and every bad case must be rejected."""
+
+import os
+import subprocess
+import sys
+import tempfile
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases", "flow")
+PYTHON = sys.executable
+
+
+def run(args):
+    result = subprocess.run([PYTHON] + args, cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, (result.stdout + result.stderr).strip().splitlines()
+
+
+def table(path):
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                yield line.split()
+
+
+def main():
+    passed = failed = 0
+
+    def outcome(name, ok, detail):
+        nonlocal passed, failed
+        if ok:
+            passed += 1
+        else:
+            failed += 1
+        print(f"{'ok  ' if ok else 'FAIL'} {name}: {detail}")
+
+    # pin plan
+    code, lines = run(["flow/pinplan.py", "--compare", "constraints/ple_top.lpf"])
+    outcome("pinplan committed plan", code == 0, lines[-1] if lines else "no output")
+    for move, fragment, *_ in table(os.path.join(CASES, "pinplan_bad.txt")):
+        fragment = fragment.replace("_", " ")
+        code, lines = run(["flow/pinplan.py", "--set", move])
+        hits = [line for line in lines if fragment in line]
+        outcome(f"pinplan {move}", code == 1 and bool(hits), hits[0] if hits else f"exit {code}, no '{fragment}'")
+
+    # report
+    report_dir = os.path.join("tests", "cases", "flow", "report")
+    for report, log, lpf, expected, *_ in table(os.path.join(ROOT, report_dir, "cases.txt")):
+        code, lines = run(["flow/report.py", "--report", os.path.join(report_dir, report),
+                           "--log", os.path.join(report_dir, log), "--lpf", os.path.join(report_dir, lpf)])
+        want = 0 if expected == "pass" else 1
+        errors = [line for line in lines if line.startswith("report:")]
+        outcome(f"report {report} {log}", code == want, errors[0] if errors else f"exit {code}")
+
+    # stamp: content changes rewrite the stamp, a new date alone does not
+    with tempfile.TemporaryDirectory() as scratch:
+        source = os.path.join(scratch, "source.sv")
+        stamp = os.path.join(scratch, "stage", "inputs.sha256")
+        with open(source, "w") as handle:
+            handle.write("module a; endmodule\n")
+        run(["flow/stamp.py", stamp, "--files", source])
+        first = os.stat(stamp).st_mtime_ns
+        time.sleep(0.05)
+        os.utime(source)
+        run(["flow/stamp.py", stamp, "--files", source])
+        outcome("stamp keeps on a new date", os.stat(stamp).st_mtime_ns == first, "mtime unchanged")
+        with open(source, "a") as handle:
+            handle.write("// changed\n")
+        run(["flow/stamp.py", stamp, "--files", source])
+        outcome("stamp changes on new content", os.stat(stamp).st_mtime_ns != first, "rewritten")
+        code, _ = run(["flow/stamp.py", stamp, "--files", os.path.join(scratch, "missing.sv")])
+        outcome("stamp fails on a missing input", code == 1, f"exit {code}")
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

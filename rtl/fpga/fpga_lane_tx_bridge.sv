@@ -1,0 +1,84 @@
+// Egress lane pins: ODDRX2F per lane, and the forwarded clock on its own edge clock
+module fpga_lane_tx_bridge #(
+  parameter int LANES = 10
+) (
+  input  logic                  clk_egress,
+  input  logic                  clk_eg_fwd,
+  input  logic                  rst,
+  input  logic                  align,
+  output logic                  clk_div,
+  input  logic [LANES-1:0][3:0] tx_bits,
+  output logic [LANES-1:0]      lane_pad,
+  output logic                  clk_pad
+);
+
+`ifdef SYNTHESIS
+
+  logic eclk;
+  logic fwd_eclk;
+  logic fwd_sclk;
+
+  // data
+  ECLKSYNCB data_sync (.ECLKI(clk_egress), .STOP(1'b0), .ECLKO(eclk));
+  CLKDIVF #(.DIV("2.0")) data_div (.CLKI(eclk), .RST(rst), .ALIGNWD(align), .CDIVX(clk_div));
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    ODDRX2F oddr (
+      .SCLK(clk_div), .ECLK(eclk), .RST(rst),
+      .D0(tx_bits[l][0]), .D1(tx_bits[l][1]), .D2(tx_bits[l][2]), .D3(tx_bits[l][3]),
+      .Q(lane_pad[l])
+    );
+  end
+
+  // The forwarded clock takes the same edge-clock path as the data, so the
+  // quarter phase from the PLL survives to the pins.
+  ECLKSYNCB fwd_sync (.ECLKI(clk_eg_fwd), .STOP(1'b0), .ECLKO(fwd_eclk));
+  CLKDIVF #(.DIV("2.0")) fwd_div (.CLKI(fwd_eclk), .RST(rst), .ALIGNWD(1'b0), .CDIVX(fwd_sclk));
+  ODDRX2F fwd_oddr (
+    .SCLK(fwd_sclk), .ECLK(fwd_eclk), .RST(rst),
+    .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(clk_pad)
+  );
+
+`else
+
+  // Behavioural model. The divider slips one edge-clock cycle on each rising
+  // edge of align. Bit 0 of the nibble taken on a divided rising edge leaves
+  // the pin one lane clock later, and the other bits follow every half lane clock.
+  logic                  divided;
+  logic                  align_q;
+  logic [LANES-1:0][3:0] held;
+  logic [LANES-1:0][3:0] shifting;
+
+  initial divided = 1'b0;
+
+  always @(posedge clk_egress or posedge rst) begin
+    if (rst) begin
+      divided <= 1'b0;
+      align_q <= 1'b0;
+    end else begin
+      align_q <= align === 1'b1;
+      if (!(align === 1'b1 && !align_q)) divided <= !divided;
+    end
+  end
+
+  always_ff @(posedge clk_egress) begin
+    if (!divided) held     <= tx_bits;
+    else          shifting <= held;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic rise_pin;
+    logic fall_pin;
+
+    always_ff @(posedge clk_egress) rise_pin <= divided ? held[l][0] : shifting[l][2];
+    always_ff @(negedge clk_egress) fall_pin <= divided ? shifting[l][3] : shifting[l][1];
+
+    assign lane_pad[l] = !rst && (clk_egress ? rise_pin : fall_pin);
+  end
+
+  assign clk_div = divided;
+  assign clk_pad = clk_eg_fwd;
+
+`endif
+
+endmodule

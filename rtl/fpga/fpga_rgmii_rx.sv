@@ -1,0 +1,29 @@
+// RGMII receive pins to an 8-bit interface on the port's own receive clock
+module fpga_rgmii_rx (
+  input  logic       rxc_pad,
+  input  logic       rx_ctl_pad,
+  input  logic [3:0] rxd_pad,
+  output logic       clk_rx,
+  output logic [7:0] rx_d,
+  output logic       rx_dv,
+  output logic       rx_er
+);
+
+  logic [4:0] first_half;
+  logic [4:0] second_half;
+
+  assign clk_rx = rxc_pad;
+
+  fpga_iddr #(.WIDTH(5)) iddr (
+    .clk    (clk_rx),
+    .d      ({rx_ctl_pad, rxd_pad}),
+    .q_rise (first_half),
+    .q_fall (second_half)
+  );
+
+  // RX_CTL carries DV on the rising edge and DV xor ER on the falling edge
+  assign rx_d  = {second_half[3:0], first_half[3:0]};
+  assign rx_dv = first_half[4];
+  assign rx_er = first_half[4] ^ second_half[4];
+
+endmodule

@@ -156,6 +156,59 @@ block 0 of successive wide packets falls on lanes 0, 2, 4, 6, 8 in turn, and
 the sequence number cannot tell which (65,536 × 32 leaves remainder 2 modulo
 10), so the first lane travels in the control word and playout starts on it.
 
+Rates and port load
+~~~~~~~~~~~~~~~~~~~
+
+The 32 blocks take 272 bytes, and with the header, FCS, preamble and gap a
+packet is 326 bytes (2,608 bits) on the wire. Every port runs at 1,000 Mb/s.
+
+=====================  ======================  ===================================
+Traffic                Rate                    Load of one port
+=====================  ======================  ===================================
+one narrow client      100 k packets/s         260.8 Mb/s, 26.1%
+three narrow clients   300 k packets/s         78.2% (78.26% for clients 200 ppm
+                                               fast against the oscillator)
+four narrow clients    400 k packets/s         104.3%, not allowed
+wide client            1 M packets/s           652 Mb/s on each port, 65.2%
+full port              383,436 packets/s       100%, which is 12.27 M blocks/s
+=====================  ======================  ===================================
+
+Four full ports deliver 49.1 M blocks/s to the jitter buffer, which is the
+write rate it is sized for below.
+
+Narrow clients are pinned to ports by ``CLIENT_PORT``. An encapsulator has three
+channels, so at most three enabled narrow clients may share a port, and ten
+clients fit as 3, 3, 2 and 2. A fourth enabled client on a port gets no channel
+and none of its packets are sent. A client's port may be changed only while the
+client is disabled. On receive the decapsulator does not check the port, so a
+packet that the network returns on another port is still accepted.
+
+The wide client is striped. Every encapsulator counts the whole wide packet
+stream and sends packet *n* only if *n* mod 4 is its port number. All four start
+counting on the same block because their channel grant depends only on the
+configuration. With 1 M packets/s, each port carries 250 k packets/s.
+
+UDP over IPv4
+~~~~~~~~~~~~~
+
+In the later form the two labels (8 bytes) are replaced by an IPv4 header (20
+bytes, no options) and a UDP header (8 bytes), and the EtherType is 0x0800. A
+packet is then 346 bytes on the wire and 322 bytes from the destination address
+to the last block. Three narrow clients load a port to 83.0% and the wide
+client to 69.2%. A full port delivers 361,272 packets/s (11.56 M blocks/s), so
+the buffer's write demand falls.
+
+The decapsulator accepts both forms and tells them apart by the EtherType. For
+the UDP form it checks version and header length (0x45), that the packet is not
+fragmented, protocol 17, the destination address, the header checksum and a
+total length of 308 bytes, and it takes the client from the UDP destination
+port less a base port, in place of the pseudowire label. The control word,
+timestamp and blocks follow the UDP header unchanged, 20 bytes later than in
+the label form. Because 20 is a multiple of 4, the payload keeps its byte lane
+within the 32-bit frame words, and the block unpacking is unchanged. Only the
+header capture (50 bytes instead of 30), the field checks and the checksum
+adder grow.
+
 Timebase
 --------
 
@@ -174,6 +227,87 @@ the timebase and converts a record's 16-bit stamp to a timebase value as
 ``ts = tb_int - (lane_now - stamp) + offset``, where ``lane_now - stamp`` is
 taken modulo 2\ :sup:`16`. The constant latency from the pins to the stamp is
 included in the offset.
+
+Frequency-locked loop
+~~~~~~~~~~~~~~~~~~~~~
+
+The increment has 24 fraction bits, so its nominal value 53,687,091 is 3.2
+lane clocks truncated by -3.7 ppb, and one LSB is 0.0186 ppm. At the end of every
+monitor window of 262,144 engine cycles (5.24 ms) the timebase compares the
+selected reference's edge count, scaled to lane clocks, with its own advance
+over the window, which is exactly the increment times the window because the
+increment only changes at window ends. It then moves the increment by a quarter
+of the difference. With the oscillator selected it moves it by the whole
+difference back to nominal. Either way the move is limited to 2,048 LSB (38.1
+ppm) per window, a slew of 7.28 ppm/ms.
+
+====================  ========  ====================  ===================
+Reference             Edge      Edges per window      One edge
+====================  ========  ====================  ===================
+oscillator            25 MHz    131,072               7.63 ppm
+external input        10 MHz    52,428.8              19.07 ppm
+forwarded clock       80 MHz    419,430.4             2.38 ppm
+(divided lane clock)
+====================  ========  ====================  ===================
+
+The count of a reference is quantized to one edge, so the measured rate dithers
+by that much from window to window. The quarter gain filters the dither, and
+every move stays within the 2,048 LSB limit. Leaving the dither aside, a change
+to a reference 200 ppm away comes within 1 ppm after 19 windows (100 ms), and a
+return from 500 ppm to the oscillator takes 14 windows (73 ms).
+
+Clock monitors
+~~~~~~~~~~~~~~
+
+Seven clocks are monitored: the oscillator, the external reference, the divided
+lane clock and the four receive clocks. Each runs a 6-bit counter in its own
+domain, which crosses to the engine as a Gray code. The engine adds the steps
+over the window and keeps an activity check.
+
+==========  ==================================================================
+Flag        Meaning
+==========  ==================================================================
+present     a count step was seen in the last 64 engine cycles (1.28 µs)
+in range    the clock was present at the start of the last window and
+            throughout it, and the window's count is within 500 ppm and one
+            edge of nominal. It falls at once with present.
+lost        sticky. Set when present and in range, both true in the previous
+            cycle, are no longer both true. Cleared by a host write of one.
+==========  ==================================================================
+
+So a stopped clock is seen within 1.28 µs and a clock out of range at the end
+of the window in which it left the range. A clock that returns is in range at
+the end of the first whole window that it runs through, 5.24 to 10.5 ms later.
+
+Reference selection
+~~~~~~~~~~~~~~~~~~~
+
+The selection follows the clock-source rules of the CMS tracker FED board
+description ("Clock Sources"). A failed change keeps the existing source, and
+loss of the source in use reverts to the oscillator. Unlike the FED, the engine
+generates no reset on either event, because its reference only steers the
+timebase increment.
+
+* A source is usable when its monitor shows it present and in range. The
+  oscillator is always usable.
+* A write of ``REF_REQ`` selects the requested source on the next cycle if it is
+  usable. Otherwise the old source is kept and the sticky ``fail`` flag is set.
+* When the source in use stops being usable, the oscillator is selected on the
+  next cycle and the sticky ``lost`` flag is set.
+* A window's measurement is applied only if the selected source was in range
+  for that window, so a window that failed the check never moves the increment.
+  On the cycle that a source is lost, the window's measurement is already
+  blocked by its in-range flag.
+
+After a change or a loss the increment moves at most 2,048 LSB per window, so
+clients see the new frequency as a ramp. The window (5.24 ms) is longer than the
+longest setting (600 µs), so the playout disturbance of one move has ended
+before the next move. A move of 38.1 ppm shifts the due times of the blocks
+already in the buffer by at most 22.9 ns over one setting, and the recovery loop
+follows that with a peak error of 0.022 lane clock (0.14 ns) in wide mode and
+0.184 lane clock (1.15 ns) in narrow mode (linear loop, see `Delay budget`_).
+The limit of 2,048 LSB is a rule for the timebase. A larger move per window
+raises the slew term of the delay budget in proportion.
 
 Jitter buffer
 -------------
@@ -247,6 +381,71 @@ within 32 of the previous one's sequence number and with no accepted packet
 between, make the fourth a reacquire: the client's region is flushed, the client
 returns to unacquired, and that packet starts it again.
 
+Sizes and rates
+~~~~~~~~~~~~~~~
+
+=============================  ==============================================
+Quantity                       Derivation
+=============================  ==============================================
+24,576 blocks                  16 banks × 1,536
+768 slots                      24,576 blocks over 32 a packet
+768 µs (wide)                  24,576 blocks at 32 M blocks/s
+76 slots, 760 µs (narrow)      the largest region that ten clients can own,
+                               760 of the 768 slots, 2,432 blocks at
+                               3.2 M blocks/s
+600 µs setting                 60 slots narrow (100 k packets/s), 600 slots
+                               wide (1 M packets/s)
+headroom at 600 µs             16 slots (160 µs) narrow, 168 slots (168 µs)
+                               wide, for network jitter and reordering
+=============================  ==============================================
+
+The buffer must take writes from four full ports, 49.1 M blocks/s, while
+playout reads 32 M blocks/s. That is 81.1 M block accesses a second, or 1.62
+per engine cycle, across the whole die. In 288-bit words it is 0.41 words a
+cycle, against four write ports and four read ports that can each move one word
+a cycle. A full port needs 0.061 write words a cycle and all playout 0.16 read
+words a cycle. Conflicts therefore cost a few cycles of staging in the crossbar
+and never throughput.
+
+In wide mode port *k* writes only group *k*. Packet *n* leaves on port *n* mod
+4 and lands in slot ``play_slot + (n - due_seq) mod 65536``, taken modulo 768.
+The pointer starts with ``play_slot`` and ``due_seq`` equal modulo 4 and
+advances both by one, and 65,536 and 768 are multiples of 4, so the slot is
+always equal to *n* modulo 4 and its group is *k*. This holds as long as the
+network returns each packet on the port it left from. A packet that returns on
+another port still reaches its slot through the 4 by 4 crossbar, but it may then
+meet another port on one group and wait a few cycles.
+
+Sequence wrap
+~~~~~~~~~~~~~
+
+A slot taken directly as the sequence number modulo 768 fails at the wrap,
+because 65,536 = 85 × 768 + 256. Sequence 65,535 would map to slot 255 and
+sequence 0 to slot 0, so at a 600 µs setting, with about 600 packets waiting,
+packets 0 to 255 would overwrite packets 65,280 to 65,535 before they are
+played. Addressing relative to the playout pointer removes the problem, because
+the distance ``(s - due_seq) mod 65536`` is taken before the region modulus and
+never exceeds the region for an accepted packet. The wrap then never moves a
+packet.
+
+Stale slots
+~~~~~~~~~~~
+
+A slot comes due once per lap of its region. Its stored sequence number equals
+the due one again after *L* laps, where *L* × region is a multiple of 65,536.
+
+==========  ======  ==========  ===================  ================
+Mode        Region  Laps        Packets              Time
+==========  ======  ==========  ===================  ================
+wide        768     256 laps    196,608              196.6 ms
+narrow      76      16,384      1,245,184            12.45 s
+==========  ======  ==========  ===================  ================
+
+If a port is down for longer than that, its slots still hold packets of an
+earlier lap whose sequence numbers match. The full bit removes the alias. It is
+cleared when a slot is played, so a slot that no packet has refilled since plays
+as 32 blocks of ``BLK_LOST`` however long the port has been down.
+
 Playout
 -------
 
@@ -268,19 +467,28 @@ Recovery loop
 
 Block 0 of a packet is due at its timestamp plus the setting. When block 0 of
 a data slot has been scheduled, the unit forms the error
-``e = start_tb(block 0) - (ts + delay)`` in lane clocks (signed, 24 bits) and
-updates
+``e = start_tb(block 0) - (ts + delay)`` in lane clocks, signed 24.8 fixed
+point (32 bits, saturated), where ``start_tb`` takes its eight fraction bits
+from bits 23:16 of the timebase. It then updates
 
 .. code-block:: text
 
    integ  = integ + ki * e
    period = 50 - (kp * e + integ)      (clamped to 49 .. 51)
 
-with ``kp`` and ``ki`` unsigned 0.18 fixed point and ``integ`` signed 8.24,
-products rounded toward minus infinity. The defaults are kp = 2^-7,
-ki = 2^-11 in narrow mode and kp = 2^-4, ki = 2^-8 in wide mode, which place
-both closed-loop poles near 0.875 per packet. Lost slots give no error and leave
-the loop unchanged.
+with ``kp`` and ``ki`` unsigned 0.18 fixed point, ``integ`` signed 8.24 and
+saturated, and products rounded toward minus infinity. The defaults are
+kp = 2^-7, ki = 2^-11 in narrow mode and kp = 2^-4, ki = 2^-8 in wide mode,
+which place both closed-loop poles near 0.875 per packet.
+
+A lost slot gives no error. It leaves ``integ`` unchanged and sets
+``period = 50 - integ``, dropping the proportional term, so that during a long
+outage playout runs at the client's learned rate. Holding the last period
+instead keeps up to one lane clock of proportional correction (156 ppm in
+narrow mode), which drifts past the region's spare 160 µs within the 13 s
+narrow outage of R2. The eight fraction bits of ``e`` are needed for the same
+case, because an integer error resolves the integral only to about 10 ppm.
+After a reacquisition the integral is kept and the proportional term dropped.
 
 Egress
 ~~~~~~
@@ -292,25 +500,214 @@ small dual-port RAM and serializes it four bits a cycle into the ODDRX2F
 bridge. Before acquisition and while a client is disabled its lane sends
 ``BLK_LOST`` records at the nominal period.
 
+Delay
+~~~~~
+
+The delay of a block runs from the start of its ingress record at the pins
+(the first marker bit) to the start of its egress record at the pins, both read
+on the timebase. It must equal the client's setting to within one block of that
+client, 312.5 ns (50 lane clocks) narrow and 31.25 ns (5 lane clocks) wide,
+whenever the client is playing data after the loop has settled. Because both
+ends are read on the timebase, a change of reference changes the real time that
+a setting takes, never the setting itself.
+
+Start-up
+  When a client is acquired, its unit reads the first slot's metadata and keeps
+  sending ``BLK_LOST`` records at the nominal period. Once the timebase is 128
+  lane clocks short of the due time (timestamp plus setting), it schedules
+  block 0 on exactly the egress lane clock whose converted timebase is the due
+  time. It starts later only if that clock is less than 96 lane clocks away or
+  would overlap the last idle record. At the first acquisition the loop starts
+  from nominal with a zero integral, and after a reacquisition it keeps its
+  integral (`Recovery loop`_). Either way the first data block is within the
+  quantization terms below. After an engine reset or a mode change, the first
+  record of any kind starts at least 224 lane clocks after the release.
+
+Loss
+  A slot that is not full, or whose sequence number is not the due one, plays
+  as 32 ``BLK_LOST`` records. It gives no error sample, and the period drops
+  its proportional term (`Recovery loop`_), so the pointer keeps advancing at
+  the client's learned rate. A packet that arrives out of order but within the
+  headroom is placed by its sequence number and has no effect at all.
+
+Recovery
+  The first data slot after a loss gives the loop an error again, and the loop
+  pulls the delay back. If the pointer has drifted so far that four packets in a
+  row are late or beyond, the client is reacquired and starts again as at
+  start-up, back within one block from its first data block.
+
+Dropped lane
+  A dead narrow lane is filled at the nominal rate with timebase stamps, so the
+  client keeps playing and its delay holds for the fill blocks. When the lane
+  returns, its own stamps resume and the loop absorbs the difference of at most
+  one record period. In wide mode the fill runs in step with the live lanes and
+  the group stamps come from a live lane, so a dropped lane does not move the
+  delay.
+
+Record period
+~~~~~~~~~~~~~
+
+A client's offset shows in its record starts, which sit on whole forwarded lane
+clocks. At 100 ppm the period is short or long by 0.005 lane clock a record, so
+one period of 49 (fast) or 51 (slow) lane clocks appears every 200 records, which
+is every 62.5 µs. With the forwarded clock 100 ppm off the other way, a client is
+200 ppm from its lane clocks and the odd period appears every 100 records (31.2
+µs). The period check accepts 49 to 51 lane clocks, so it passes every client
+within its offset and fails on a missing, extra or misframed record. This check
+and the clock-presence check follow the input link diagnostics of the DFEA Run
+IIB upgrade design specification ("Link Clock", "Sync Bit Period"), whose error
+bits are likewise kept until the host clears them.
+
+Delay budget
+~~~~~~~~~~~~
+
+The delay error of a block is the sum of the terms below, in ns, with their
+signed bounds. A negative error means the block leaves early.
+
+====================  ==================================  ================  ================
+Term                  Source                              Narrow            Wide
+====================  ==================================  ================  ================
+ingress stamp         the timestamp is the integer part   -6.25 to 0        -6.25 to 0
+                      of the timebase at the sampling
+                      edge (lane-clock resolution)
+conversion filter     rule for the stamp conversion:      -1.56 to +1.56    -1.56 to +1.56
+                      within 0.25 lane clock of that
+                      integer part once settled
+group skew            board assumption, the ten records   0 to 0            -12.50 to +12.50
+                      of a group start within 2 lane
+                      clocks of the stamp lane
+egress conversion     ``start_tb`` uses the timebase to   -5.00 to +0.02    -5.00 to +0.02
+                      eight fraction bits and
+                      ``eg_lc = floor(16c/5)``, so it is
+                      off by 0 to 0.8 lane clock
+egress quantization   egress and ingress records start    -6.25 to +6.25    -6.25 to +6.25
+                      on whole lane clocks (one lane
+                      clock, 6.25 ns), taken against
+                      block 0's start
+loop residual         the loop's response to the whole-   -7.81 to +7.81    -7.50 to +7.50
+                      lane-clock steps of its own error
+                      (stamp and block 0's start), at
+                      most one lane clock, plus the
+                      period's proportional step over a
+                      packet (0.25 lane clock narrow,
+                      0.20 lane clock wide)
+reference slew        one move of 38.1 ppm                -1.15 to +1.15    -0.14 to +0.14
+                      (`Reference selection`_)
+sum                                                       -28.03 to +16.80  -39.20 to +27.97
+====================  ==================================  ================  ================
+
+The narrow sum meets its 312.5 ns tolerance with a margin of 284.47 ns. The wide
+sum misses the 31.25 ns tolerance by 7.95 ns on the early side, so the worst-case
+sum does not prove the wide requirement. The terms are not independent. The
+loop's own error contains the egress conversion and the quantization of block 0,
+so it cancels part of them, and the group skew of the board is one-sided once
+the stamp lane is known. The bit-exact model, which uses an ideal conversion
+filter, shows a worst block of 29.59 ns in its wide runs at both offset
+extremes (``runs/model-long.md``), inside the tolerance by 1.66 ns. That
+margin is about one conversion-filter allowance. The wide delay requirement is
+therefore a known risk. It rests on the model's runs and on the lane unit
+meeting the conversion rule, not on the worst-case sum. The error is biased
+early, because the stamp is the integer part of the timebase and the stamp
+lane starts first in the model's lane skews.
+
 Clocks
 ------
 
-=============  ===================  ==========================  ============
-Clock          Frequency            Source                      Logic
-=============  ===================  ==========================  ============
-clk_engine     50 MHz               PLL A (oscillator)          core
-clk_egress     160 MHz edge,        PLL A                       egress lanes
-               80 MHz divided
-clk_eg_fwd     160 MHz, 90°         PLL A                       forwarded
-                                                                egress clock
-clk_eth_tx     125 MHz and 90°      PLL B (oscillator)          MAC transmit
-clk_sdram      100 MHz and shifted  PLL B                       SDRAM
-clk_rx0..3     125 MHz              RGMII RXC pins              MAC receive
-clk_lane       160 MHz edge,        forwarded clock pin         lane receive
-               80 MHz divided
-osc            25 MHz               pin                         PLL reference
-ext_ref        10 MHz               pin                         reference
-=============  ===================  ==========================  ============
+PLL A makes every clock of the engine and egress side from the 25 MHz
+oscillator, so 5 engine cycles are exactly 16 egress lane clocks, and PLL B
+makes the Ethernet and SDRAM clocks. Their dividers and phases are listed in
+``doc/pins.rst``.
+
+==================  ========================  ===========================  =======================
+Clock               Frequency and phase       Source                       Logic
+==================  ========================  ===========================  =======================
+clk_engine          50 MHz                    PLL A CLKOS2                 core, host, timebase,
+                                                                           clock monitors
+clk_egress_edge     160 MHz                   PLL A CLKOP (feedback)       egress edge clock
+clk_egress          80 MHz                    CLKDIVF of clk_egress_edge   egress lanes
+clk_eg_fwd          160 MHz, 90° (1.5625 ns)  PLL A CLKOS                  forwarded egress clock
+clk_frame           10 MHz, +3.125 ns         PLL A CLKOS3                 common-phase search
+clk_eth_tx          125 MHz                   PLL B CLKOP (feedback)       MAC transmit
+clk_eth_tx_90       125 MHz, 90° (2 ns)       PLL B CLKOS                  RGMII TXC
+clk_sdram           100 MHz                   PLL B CLKOS2                 SDRAM controller and
+                                                                           its I/O registers
+clk_sdram_pin       100 MHz, 180° (5 ns)      PLL B CLKOS3                 SDRAM clock pin
+clk_rx[0..3]        125 MHz                   rgmii_rxc pins               MAC receive
+lane_rx_clk         160 MHz                   forwarded clock pin          ingress edge clock
+clk_lane            80 MHz                    CLKDIVF of lane_rx_clk       lane receivers
+osc_clk             25 MHz                    pin                          PLL reference, monitor
+ext_ref             10 MHz                    pin                          monitor, reference
+==================  ========================  ===========================  =======================
+
+PLL A's four outputs are all in use, and PLL B's as well. The VCO margin of PLL
+A is given under `PLL A`_.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing uses one of four mechanisms: a dual-port RAM with Gray pointers
+(``async_fifo``, or ``mac_fifo`` for whole frames), a fixed-offset RAM between
+PLL A's clocks, a Gray-coded counter (``gray_sync``), or a two-flop synchronizer
+on a single quasi-static bit (``sync_bit``). A pulse or event is never passed
+through ``sync_bit`` directly. The source toggles a bit or counts, and the
+destination detects the change.
+
+The lane crossings use small dual-port RAMs, as the DFEA Run IIB upgrade design
+specification does for its input links ("Link Deskew"). The bound of a Gray
+crossing is the routed delay from the source's Gray register
+to the first synchronizer flop, which must stay below the shorter of the two
+clock periods so that at most one bit is in flight when it is sampled. The data
+of a RAM crossing is written at least one source cycle before its pointer moves
+and is read only after the pointer has passed the synchronizer. A ``sync_bit``
+path must be shorter than the destination period. nextpnr does not report these
+paths, so they are read from the routed design.
+
+========================  ===========================  ====================  ==========  ================
+From, to                  What                         Mechanism             Bound       Where
+========================  ===========================  ====================  ==========  ================
+clk_lane, clk_engine      lane records with stamps     async_fifo, LUT RAM   12.5 ns     lane_ingress
+clk_lane, clk_engine      lane-clock count for stamp   gray_sync             12.5 ns     lane_ingress
+                          conversion
+clk_lane, clk_engine      sticky error events          toggle and sync_bit   20 ns       lane_ingress
+clk_engine, clk_egress    egress records               fixed-offset LUT RAM  400 ns      lane_egress
+                                                       (``ram_dc_lut``)      (64 lane
+                                                                             clocks)
+clk_egress, clk_engine    late record events           toggle and sync_bit   20 ns       lane_egress
+clk_engine, clk_eth_tx    transmit frames              mac_fifo, EBR         8 ns        mac_tx
+clk_rx[p], clk_engine     receive frames               mac_fifo, EBR         8 ns        mac_rx
+both MAC directions       FIFO reset handshake         sync_bit (mac_link)   8 ns        mac_link
+clk_eth_tx, clk_rx[p],    frame and error counts       4-bit gray_sync       8 ns        mac_stats
+to clk_engine
+monitored clocks,         edge counts                  6-bit gray_sync       8 to 20 ns  clk_monitor
+clk_engine
+clk_engine, clk_sdram     trace records                async_fifo, EBR       10 ns       trace
+clk_sdram, clk_engine     trace read-back              async_fifo            10 ns       trace
+clk_frame, clk_engine     common-phase search          related, timed        3.125 ns    ple_resets
+and clk_egress                                                               each side
+clk_egress, clk_engine    phase found                  sync_bit              20 ns       ple_resets
+clk_engine, clk_egress    egress hold                  sync_bit, changes     12.5 ns     ple_resets
+                                                       60 ns after a
+                                                       boundary
+clk_engine, other         domain reset requests        asynchronous assert,  none        ple_resets
+domains                                                ``reset_sync``
+                                                       release
+pins, clk_engine          RXF#, TXE#, MDIO in          sync_bit              20 ns       usb_bridge,
+                                                                                         mdio_master
+pins, clk_engine          USB data                     sampled 80 ns after   see USB     usb_bridge
+                                                       RD# falls, stable by  budget
+                                                       the FIFO's timing
+pins, clk_engine          PLL lock                     sync_bit before use   20 ns       ple_core
+========================  ===========================  ====================  ==========  ================
+
+The fixed-offset RAM of the egress lanes needs no pointer crossing. Both sides
+count from the same common-phase release, so the engine knows the egress lane
+clock of every entry, and a record is handed over 64 to 160 lane clocks before
+its start. An entry is therefore written at least 400 ns before it is read, and
+its read and write addresses are never equal within two egress cycles.
+
+Configuration registers live in the engine domain. A configuration bit that is
+used in another domain is quasi-static and crosses through ``sync_bit``, and
+the logic that uses it is flushed when it changes.
 
 Resets
 ------
@@ -323,6 +720,329 @@ side in reset and asserts a request that the other side sees through a
 synchronizer, clears its pointer and acknowledges, and no transfer is accepted
 on either side until both have left reset. No port accepts a transfer while the
 logic behind it is in reset.
+
+Reset sources
+~~~~~~~~~~~~~
+
+``ple_resets`` derives every domain reset from the button, the PLL lock signals
+and the host's ``RST_REQ`` bits. A request holds its domain in reset for its
+pulse and 16 engine cycles more. The engine and egress resets then wait for
+their release point, so they last up to 5 more engine cycles, or longer while
+the common phase is being found.
+
+=============  ====================  ============================================
+Reset          Clock                 Asserted by
+=============  ====================  ============================================
+host           clk_engine            button, PLL A unlocked
+engine         clk_engine            host reset, phase not found, RST_REQ bit 0
+egress         clk_egress            button, PLL A unlocked, phase not found,
+                                     RST_REQ bit 1
+lane           clk_lane              button, RST_REQ bit 2
+Ethernet       clk_eth_tx            button, PLL B unlocked, RST_REQ bit 3
+transmit
+receive p      clk_rx[p]             button, RST_REQ bit 4 + p
+SDRAM          clk_sdram             button, PLL B unlocked
+=============  ====================  ============================================
+
+The timebase, the clock monitors and the reference selection belong to the host
+and take the host reset, like the registers. An engine reset therefore leaves
+the timebase running and keeps the selected reference. The SDRAM domain has no
+request bit of its own. It is reset only by the button or a loss of PLL B's
+lock, which resets the Ethernet transmit domain with it, so it cannot yet be
+reset alone.
+
+Common-phase release
+~~~~~~~~~~~~~~~~~~~~
+
+The engine and egress clocks share a rising edge every 100 ns, which is 5
+engine cycles, 8 divided egress cycles and 16 lane clocks. ``clk_frame`` (10
+MHz) rises 3.125 ns after each shared edge. The engine finds the shared edge by
+sampling a toggle on ``clk_frame``, and the egress side samples the same toggle
+on both edges of ``clk_egress`` and slips its CLKDIVF by one edge-clock cycle
+(ALIGNWD) until its rising edges fall on the shared edges. Both resets are
+released only on a shared edge, together after power-up and each alone after
+its own request. The egress lane-clock count and the engine's ``eg_lc``
+therefore always restart in the same relation, and ``eg_lc`` at engine cycle
+*c* since the release is ``floor(16c/5)``. A phase mismatch seen on any later
+frame edge holds both domains in reset until the phase is found again. The
+details and the 3.125 ns window are in ``doc/pins.rst``.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+The table says what each reset alone does to the ports around its domain, and
+what they do in the first cycle after it ends. In every case nothing else in
+the engine is reset.
+
+=============  ================================================  ================================================
+Reset          During the reset                                  First cycle after it ends
+=============  ================================================  ================================================
+engine         Encapsulators, decapsulators, the buffer and      No port takes a transfer. ``tx_ready`` and
+datapath       playout are held, and every packet in assembly,   ``rx_valid`` of the MACs stay low until their
+               staged or buffered is lost. The MACs' engine      FIFO handshakes end, and the lane crossings
+               sides show ``tx_ready`` and ``rx_*`` low, a       deliver no record until theirs end. The buffer
+               frame in flight is ended with an error byte, and  takes no write and grants no read until its
+               queued frames are lost. The lane crossings are    slot-state table is clear. Every client is
+               cleared on both sides, and lane records that      unacquired and sequence numbers restart at 0,
+               arrive are dropped. Egress records already        so the far end reacquires. Egress lanes send
+               handed over are sent, and then the egress lines   ``BLK_LOST`` records from at least 224 lane
+               stay low. The timebase keeps running.             clocks after the release.
+egress         ``tx_bits`` are zero, so the egress lines are     ``eg_ready`` stays low until the crossing is
+               low. ``eg_ready`` is low, and records due         restarted with its fixed offset. Records
+               during the reset are lost. Playout keeps          scheduled after the release leave on their
+               running and counts each record it could not       exact lane clocks, because the egress count
+               hand over in time as late.                        restarts in the same relation to ``eg_lc``.
+lane           Lane records are lost and the lane crossings      The crossings run again once both sides have
+               are cleared on both sides. Every lane turns       left their handshake. A lane is live again
+               dead and is filled as in `Dead-lane fill`_. The   after four good periods (at least 200 lane
+               stamp conversion's lane count restarts.           clocks) and, in wide mode, only at a group
+                                                                 boundary. The conversion reloads its offset
+                                                                 instead of filtering the step.
+Ethernet       ``gtx_*`` are zero, so a frame in flight is cut   ``gtx_en`` stays low for at least 12 cycles.
+transmit       short and the far end drops it. ``tx_ready``      The rest of a frame that the engine had begun
+               falls a few engine cycles later and queued        is taken and dropped. The encapsulator counts
+               frames are lost.                                  overruns for the packets it could not send.
+receive p      The frame on the wire is lost. A frame being      The receiver waits for the next SFD. Events
+               read out is closed at once with ``rx_last``       during the handshake are not counted.
+               high and ``rx_good`` low, so the decapsulator
+               drops it, and queued frames are lost.
+SDRAM          The trace stops and its FIFO is cleared on        The controller runs the SDRAM initialization
+               both sides. SDRAM contents are not kept.          before any access, and the trace stays
+                                                                 stopped until the host starts it again.
+host           Every domain is reset with it (the button         Register accesses are taken from the first
+               resets all, and a loss of PLL A resets the        cycle. The engine and egress stay in reset
+               host, engine and egress). Registers return to     until the common phase is found and the next
+               their reset values and the reference to the       shared edge.
+               oscillator. RD# and WR# stay high.
+=============  ================================================  ================================================
+
+The MAC rows are those of ``eth_mac``. The lane and egress rows are rules for
+``lane_ingress`` and ``lane_egress``.
+
+Mode change
+~~~~~~~~~~~
+
+A write to ``MODE`` that changes narrow to wide or back takes effect on the next
+cycle, and every write to ``MODE`` reloads KP and KI with the mode's defaults.
+The encapsulators release all channels, drop any partial packet and restart
+every sequence at 0. The buffer clears every full bit and every client becomes
+unacquired. The playout units go idle and start sending ``BLK_LOST`` records at
+least 224 lane clocks later. The deskew starts a new group search. The timebase, the MACs and the
+lane crossings are not touched, so a mode change costs no reset handshake.
+
+I/O timing
+----------
+
+Each external interface has its budget here. Figures marked (assumed) are
+typical values of the parts and the board, and must be checked against the
+fitted parts and the routed design. The rest follow from the design.
+
+Ingress lanes
+~~~~~~~~~~~~~
+
+A lane runs at 320 Mb/s, double data rate on the forwarded 160 MHz clock, so a
+bit lasts 3.125 ns. The board centres the clock edges in the bits (assumed).
+The forwarded clock drives the edge clock, and each data input passes a DELAYG
+in ``ECLK_CENTERED`` mode, which delays it by the edge clock's insertion delay,
+so the IDDRX2F samples in the middle of the bit.
+
+=======================================================  =========
+Item                                                     ns
+=======================================================  =========
+bit time                                                 3.125
+transmitter skew and jitter, data against clock          0.5 (assumed)
+board skew, pair against clock pair                      0.2 (assumed)
+IDDRX2F setup and hold window                            0.6 (assumed)
+forwarded-clock jitter                                   0.3 (assumed)
+DELAYG error against the edge-clock insertion delay      0.4 (assumed)
+total used                                               2.00
+margin                                                   1.125
+=======================================================  =========
+
+Egress lanes
+~~~~~~~~~~~~
+
+Each egress lane is an ODDRX2F on the 160 MHz edge clock. The forwarded clock
+comes from PLL A a quarter period (1.5625 ns) late and takes its own
+ECLKSYNCB, CLKDIVF and ODDRX2F, so its edges sit in the middle of the bits. With
+0.2 ns of output skew on each side of a bit (assumed) and 0.2 ns of PLL jitter
+(assumed), the data are valid for 2.525 ns around each clock edge at the pins.
+The delay budget assumes that a nibble taken on a rising ``clk_egress`` edge
+leaves the pin one lane clock later, as in the model. The silicon latency of
+ODDRX2F has not been measured, and any difference shifts every egress record
+by the same amount.
+
+RGMII
+~~~~~
+
+The ports run at 1,000 Mb/s, double data rate on 125 MHz, so a half period is
+4 ns. The PHYs are assumed to run in RGMII-RXID mode, in which they delay RXC
+by about 2 ns on receive and add no delay on transmit.
+
+On transmit the data leave ODDRX1F on ``clk_eth_tx`` and TXC leaves ODDRX1F on
+``clk_eth_tx_90``, so TXC edges come 2 ns after the data edges. The PHY needs
+1.0 ns of setup and 0.8 ns of hold (assumed), and TXC and the data may be
+skewed by 0.5 ns at the PHY pins (assumed), which leaves a setup margin of
+0.5 ns and a hold margin of 0.7 ns.
+
+On receive the PHY keeps the data valid 1.2 ns before and after each RXC edge
+at its pins (assumed). RXC reaches the IDDRX1F through a PCLKT pin and the
+primary clock network. With the clock's insertion delay within 0.2 ns of the
+data input delay (assumed) and 0.5 ns each of setup and hold at the I/O register
+(assumed), the setup margin is 0.5 ns and the hold margin 0.5 ns. The insertion
+delay of the primary network is several nanoseconds and nextpnr does not report
+I/O register timing, so this budget is a known risk. If the difference exceeds
+0.7 ns, the data inputs need a matching DELAYG, or the PHY's receive delay is
+switched off so that the insertion delay provides the shift.
+
+SDRAM
+~~~~~
+
+The SDRAM runs at 100 MHz single data rate with a CAS latency of 3. The part
+figures are assumed for a 100 MHz grade: access time 5.4 ns, output hold
+2.7 ns, input setup 1.5 ns, input hold 0.8 ns, tRP and tRCD 20 ns, tRC 70 ns,
+write recovery 2 cycles and 4,096 refreshes every 64 ms. On the FPGA side an
+I/O register drives its pin 2.5 to 4.5 ns after its clock, the IDDRX1F needs
+0.5 ns of setup and 1.0 ns of hold, the board adds 0.5 ns each way, and the SDRAM
+clock pin is within 0.5 ns of the other outputs (all assumed).
+
+Commands, address and write data leave ODDRX1F cells on rising ``clk_sdram``
+edges, and the SDRAM clock pin is an ODDRX1F on ``clk_sdram_pin``, 5 ns later.
+The SDRAM therefore samples half a period after each launch, with a setup
+margin of 3.0 ns and a hold margin of 3.7 ns.
+
+For a READ launched at the pins on ``clk_sdram`` edge 0, the SDRAM sees it 5 ns
+later, and with CAS latency 3 the data are valid at the FPGA pins from 35.9 to
+41.2 ns (edge 2 plus the access time on the slowest path, edge 3 plus the output
+hold on the fastest). The IDDRX1F samples on edge 4 at 40 ns, with a setup
+margin of 3.6 ns and a hold margin of 0.2 ns, and the word is on
+``sdram_dq_in`` after edge 5. The hold margin is thin and is a known risk. It
+must be checked against the fitted part.
+
+USB FIFO
+~~~~~~~~
+
+The FT245-style FIFO runs in asynchronous mode and is sampled on the 50 MHz
+engine clock, and ``usb_bridge`` times its strobes in whole cycles. The FIFO's
+figures are assumed from the FT245R, taking the slower where parts differ. The
+pins are plain BB cells, driven 3.0 to 6.0 ns after a clock edge and seen by
+fabric registers 1.0 to 3.0 ns after the pin, with 0.5 ns of setup and hold
+(all assumed).
+
+=================================  ===========  ==========  ===========
+Parameter                          FIFO needs   Bridge      Margin
+=================================  ===========  ==========  ===========
+RD# low pulse                      50 ns        80 ns       27 ns
+RD# low to data valid              50 ns max    sampled at  20.5 ns
+                                                80 ns
+data hold after RD# rises          0 ns         same edge   3.5 ns
+WR# low pulse                      50 ns        80 ns       27 ns
+data setup to WR# rising           20 ns        100 ns      77 ns
+data hold after WR# rising         0 ns         20 ns       17 ns
+RXF#, TXE# settle after a strobe   25 ns        ignored     75 ns
+                                                for 100 ns
+=================================  ===========  ==========  ===========
+
+The read data are registered on the edge that raises RD#, without a
+synchronizer, because the FIFO holds them stable around that edge. RXF# and TXE#
+pass through ``sync_bit``.
+
+PLL A
+~~~~~
+
+PLL A runs its VCO at 800 MHz, the datasheet maximum, because 800 MHz is the
+least common multiple of 50 and 160 MHz. The VCO follows the oscillator, which
+is assumed to be within 50 ppm. At +50 ppm the VCO runs at 800.040 MHz, 40 kHz
+above the maximum, and at -50 ppm at 799.960 MHz. Any positive offset puts it
+out of range, for example 800.016 MHz at +20 ppm. Lock and jitter outside the
+datasheet range are not specified, so this is a known risk of the clock plan.
+
+Trace
+-----
+
+The trace unit records one narrow client in both directions into the SDRAM,
+and the host reads the record back through the host port. It takes copies of
+the block bus (ingress, after stamping) and of the egress hand-over (a record
+taken by its egress lane), so it never changes what the datapath does or when.
+
+SDRAM rate
+~~~~~~~~~~
+
+The SDRAM moves 32 bits at 100 MHz, 400 MB/s at its peak. The usable rate is
+what is left for a long sequential write after refresh and row changes:
+
+* Refresh. 4,096 rows every 64 ms is one AUTO REFRESH every 15.625 µs (1,562.5
+  cycles). Each takes a precharge, the refresh itself and a new activate, 2 + 7
+  + 2 = 11 cycles, which is 0.70% of the time.
+* Rows. A row holds 512 words. Moving to the next row takes write recovery,
+  precharge and activate, 2 + 2 + 2 = 6 cycles every 518, which is 1.16%.
+
+The usable rate is therefore 392.6 MB/s, and a fifth of it is 78.5 MB/s. The
+256 Mbit device holds 33,554,432 bytes.
+
+The customer's two figures meet here. At exactly a fifth of the usable rate the
+device fills in 0.43 s, less than the half second required. Half a second needs
+a trace rate of at most 67.1 MB/s, 17.1% of the usable rate. We keep the half
+second as the requirement and read "a fifth" as a ceiling, which the format
+below meets with both figures to spare.
+
+Record format
+~~~~~~~~~~~~~
+
+Storing every block with its own 32-bit timestamp would take 100 bits, padded to
+four words (16 bytes) a block. Both directions of one client would then need
+102.4 MB/s, 26.1% of the usable rate, and the device would hold only 0.33 s. So
+the trace stores one record per 32 blocks of a direction, with one timestamp:
+
+=======  ======  ================================================================
+Word     Bits    Field
+=======  ======  ================================================================
+0        31      direction, 0 ingress, 1 egress
+0        27:24   client
+0        19:16   first lane (wide), else 0
+0        8       lost, set when the egress slot played as ``BLK_LOST``
+0        15:0    sequence number, as sent (ingress) or ``due_seq`` (egress)
+1        31:0    the packet's timestamp (ingress) or block 0's start in the
+                 timebase, ``start_tb`` (egress)
+2..69    31:0    the 32 blocks of 68 bits, packed as in the packet payload
+=======  ======  ================================================================
+
+Unused bits are zero. A record is 70 words (280 bytes), and a client makes
+100 k records a second in each direction, so the trace writes 56 MB/s, 14.3%
+of the usable rate and 0.28 words per engine cycle. The device holds 119,837
+records, which is 0.599 s of trace. The time of a block other than block 0
+is not stored. It follows from the record period, which is 50 lane clocks
+apart from the odd period of 49 or 51.
+
+The trace writes the device as a ring from word 0 and stops on a host command,
+so the last 0.599 s are kept. A record that finds the trace FIFO full is
+dropped whole and counted. The trace never holds up the block bus or the egress
+hand-over.
+
+Injection and capture
+---------------------
+
+The engine has an injection buffer and a capture mode after the fake event
+buffer and the capture buffer of the DFEA Run IIB upgrade design specification
+("Fake Event Buffer", "Capture Buffer"). As there, switching between real and
+injected data must not change the latency of the design.
+
+The injection buffer holds 512 blocks (16 packets) in the host unit's two block
+RAMs, written through the host port. It sits on the block bus in the engine
+domain, between the lane side and the encapsulators, and replaces the blocks of
+one chosen lane, or of every lane in wide mode. Only the 68-bit block is
+replaced. The injected block takes the bus cycle, lane, client and stamp of the
+block it replaces (or of the fill block, on a dead lane), through a multiplexer
+after a register stage that both paths share, so the stamps, the bus timing and
+the delay are identical with and without injection. A host
+register selects off, continuous (the buffer repeats) or once, and a change
+takes effect at the next packet boundary of the chosen client, so a packet is
+either all real or all injected.
+
+Capture uses the trace path in a single-shot mode. It starts on a host write,
+on the first injected packet or on the first lost slot of the traced client,
+and stops after a programmed number of records. Like the trace, it only copies
+the block bus and the egress hand-over and adds no stage to either.
 
 Unit boundaries
 ---------------

@@ -972,15 +972,15 @@ The SDRAM moves 32 bits at 100 MHz, 400 MB/s at its peak. The usable rate is
 what is left for a long sequential write after refresh and row changes:
 
 * Refresh. 4,096 rows every 64 ms is one AUTO REFRESH every 15.625 µs (1,562.5
-  cycles). Each takes a precharge, the refresh itself and a new activate, 2 + 7
-  + 2 = 11 cycles, which is 0.70% of the time.
+  cycles). Each takes a precharge, the refresh itself and a new activate, which
+  is 2 + 7 + 2 = 11 cycles or 0.70% of the time.
 * Rows. A row holds 512 words. Moving to the next row takes write recovery,
   precharge and activate, 2 + 2 + 2 = 6 cycles every 518, which is 1.16%.
 
 The usable rate is therefore 392.6 MB/s, and a fifth of it is 78.5 MB/s. The
 256 Mbit device holds 33,554,432 bytes.
 
-The customer's two figures meet here. At exactly a fifth of the usable rate the
+The two trace figures of the requirements interact. At exactly a fifth of the usable rate the
 device fills in 0.43 s, less than the half second required. Half a second needs
 a trace rate of at most 67.1 MB/s, 17.1% of the usable rate. We keep the half
 second as the requirement and read "a fifth" as a ceiling, which the format

@@ -1,0 +1,321 @@
+# Computes the specification's figures (doc/spec.rst) and checks that each appears there
+
+import argparse
+import math
+import os
+import sys
+
+figures = []
+
+
+def fig(name, text):
+    figures.append((name, text))
+
+
+def grouped(value, decimals=0):
+    return f"{value:,.{decimals}f}"
+
+
+# clocks and lanes
+LANE_HZ = 160e6
+LANE_NS = 1e9 / LANE_HZ
+ENGINE_HZ = 50e6
+BLOCK_RATE = 3.2e6
+REC_PERIOD = 50
+fig("lane clock", f"{LANE_NS:.2f} ns")
+fig("record period", f"{REC_PERIOD * LANE_NS:.1f} ns")
+fig("blocks per engine cycle", f"{BLOCK_RATE * 10 / ENGINE_HZ:.2f}")
+
+# client offset against the record-period check
+for ppm in (100, 200):
+    drift = REC_PERIOD * ppm * 1e-6
+    records = 1 / drift
+    fig(f"records per slip at {ppm} ppm", f"every {records:.0f} records")
+    fig(f"slip interval at {ppm} ppm", f"{records * REC_PERIOD * LANE_NS / 1e3:.1f} µs")
+fig("drift per record at 100 ppm", f"{REC_PERIOD * 100e-6:.3f} lane clock a record")
+
+# packet
+BLOCKS = 32
+wire = {"preamble": 8, "ethernet": 14, "labels": 8, "control": 4, "timestamp": 4,
+        "blocks": BLOCKS * 68 // 8, "fcs": 4, "gap": 12}
+WIRE = sum(wire.values())
+assert WIRE == 326
+fig("payload bytes", f"{wire['blocks']}")
+fig("wire bytes", f"{WIRE}")
+PKT_RATE = BLOCK_RATE / BLOCKS
+WIDE_PKT_RATE = 10 * PKT_RATE
+fig("narrow packet rate", f"{PKT_RATE / 1e3:.0f} k packets/s")
+fig("narrow client bit rate", f"{WIRE * 8 * PKT_RATE / 1e6:.1f} Mb/s, {WIRE * 8 * PKT_RATE / 1e9 * 100:.1f}%")
+fig("three narrow clients", f"{3 * WIRE * 8 * PKT_RATE / 1e9 * 100:.1f}%")
+fig("four narrow clients", f"{4 * WIRE * 8 * PKT_RATE / 1e9 * 100:.1f}%")
+fig("three narrow clients at 200 ppm", f"{3 * WIRE * 8 * PKT_RATE * 1.0002 / 1e9 * 100:.2f}%")
+fig("wide packet rate", f"{WIDE_PKT_RATE / 1e6:.0f} M packets/s")
+fig("wide port rate", f"{WIRE * 8 * WIDE_PKT_RATE / 4 / 1e6:.0f} Mb/s")
+fig("wide port load", f"{WIRE * 8 * WIDE_PKT_RATE / 4 / 1e9 * 100:.1f}%")
+FULL_PKTS = 1e9 / (WIRE * 8)
+fig("full port packets", f"{grouped(FULL_PKTS)} packets/s")
+fig("full port blocks", f"{FULL_PKTS * BLOCKS / 1e6:.2f} M blocks/s")
+fig("four full ports", f"{4 * FULL_PKTS * BLOCKS / 1e6:.1f} M blocks/s")
+
+# UDP over IPv4 form
+UDP_WIRE = WIRE - wire["labels"] + 20 + 8
+fig("UDP wire bytes", f"{UDP_WIRE}")
+fig("UDP frame bytes", f"{UDP_WIRE - 8 - 12 - 4} bytes from the destination address")
+fig("UDP total length", f"total length of {UDP_WIRE - 8 - 12 - 4 - 14} bytes")
+fig("UDP three narrow clients", f"{3 * UDP_WIRE * 8 * PKT_RATE / 1e9 * 100:.1f}%")
+fig("UDP wide port load", f"{UDP_WIRE * 8 * WIDE_PKT_RATE / 4 / 1e9 * 100:.1f}%")
+UDP_FULL = 1e9 / (UDP_WIRE * 8)
+fig("UDP full port packets", f"{grouped(UDP_FULL)} packets/s")
+fig("UDP full port blocks", f"{UDP_FULL * BLOCKS / 1e6:.2f} M blocks/s")
+
+# jitter buffer
+BANKS, BANK_DEPTH = 16, 1536
+BUF_BLOCKS = BANKS * BANK_DEPTH
+SLOTS = BUF_BLOCKS // BLOCKS
+REGION = 76
+fig("buffer blocks", grouped(BUF_BLOCKS))
+fig("buffer slots", f"{SLOTS}")
+fig("wide buffer time", f"{BUF_BLOCKS / (10 * BLOCK_RATE) * 1e6:.0f} µs")
+fig("narrow region blocks", grouped(REGION * BLOCKS))
+fig("narrow region time", f"{REGION * BLOCKS / BLOCK_RATE * 1e6:.0f} µs")
+fig("narrow regions", f"{10 * REGION} of the {SLOTS}")
+SETTING = 600e-6
+fig("narrow slots at 600", f"{SETTING * PKT_RATE:.0f} slots")
+fig("wide slots at 600", f"{SETTING * WIDE_PKT_RATE:.0f} slots")
+fig("narrow headroom", f"{REGION - SETTING * PKT_RATE:.0f} slots ({(REGION - SETTING * PKT_RATE) / PKT_RATE * 1e6:.0f} µs)")
+fig("wide headroom", f"{SLOTS - SETTING * WIDE_PKT_RATE:.0f} slots ({(SLOTS - SETTING * WIDE_PKT_RATE) / WIDE_PKT_RATE * 1e6:.0f} µs)")
+writes = 4 * FULL_PKTS * BLOCKS
+reads = 10 * BLOCK_RATE
+fig("block accesses", f"{(writes + reads) / 1e6:.1f} M")
+fig("accesses per cycle", f"{(writes + reads) / ENGINE_HZ:.2f}")
+fig("words per cycle", f"{(writes + reads) / 4 / ENGINE_HZ:.2f}")
+fig("write words per port", f"{writes / 4 / 4 / ENGINE_HZ:.3f}")
+fig("read words per cycle", f"{reads / 4 / ENGINE_HZ:.2f}")
+fig("wrap", f"65,536 = {2**16 // SLOTS} × {SLOTS} + {2**16 % SLOTS}")
+wide_laps = 2**16 // math.gcd(SLOTS, 2**16)
+narrow_laps = 2**16 // math.gcd(REGION, 2**16)
+fig("wide alias laps", f"{wide_laps} laps")
+fig("wide alias packets", grouped(wide_laps * SLOTS))
+fig("wide alias time", f"{wide_laps * SLOTS / WIDE_PKT_RATE * 1e3:.1f} ms")
+fig("narrow alias laps", grouped(narrow_laps))
+fig("narrow alias packets", grouped(narrow_laps * REGION))
+fig("narrow alias time", f"{narrow_laps * REGION / PKT_RATE:.2f} s")
+
+# timebase
+FRAC = 24
+INC_NOM = int(3.2 * 2**FRAC)
+assert INC_NOM == 53687091
+fig("inc nominal", grouped(INC_NOM))
+fig("inc truncation", f"{(INC_NOM / (3.2 * 2**FRAC) - 1) * 1e9:.1f} ppb")
+fig("inc lsb", f"{1e6 / INC_NOM:.4f} ppm")
+WINDOW = 2**18
+fig("window cycles", grouped(WINDOW))
+fig("window time", f"{WINDOW / ENGINE_HZ * 1e3:.2f} ms")
+STEP = 2048
+step_ppm = STEP / INC_NOM * 1e6
+fig("slew step", f"{step_ppm:.1f} ppm")
+fig("slew rate", f"{step_ppm / (WINDOW / ENGINE_HZ * 1e3):.2f} ppm/ms")
+for name, hz in (("oscillator", 25e6), ("external", 10e6), ("forwarded", 80e6)):
+    edges = hz * WINDOW / ENGINE_HZ
+    fig(f"{name} edges", grouped(edges, 1 if edges != int(edges) else 0))
+    fig(f"{name} edge ppm", f"{1e6 / edges:.2f} ppm")
+IDLE_LIMIT = 64
+fig("idle limit", f"{IDLE_LIMIT / ENGINE_HZ * 1e6:.2f} µs")
+
+
+def settle_windows(ppm, gain_shift=2, within_ppm=1.0):
+    difference = round(ppm * 1e-6 * INC_NOM)
+    windows = 0
+    while abs(difference) > within_ppm * 1e-6 * INC_NOM:
+        correction = difference >> gain_shift if difference >= 0 else -((-difference) >> gain_shift)
+        step = max(-STEP, min(STEP, correction))
+        if step == 0:
+            break
+        difference -= step
+        windows += 1
+    return windows
+
+
+w200 = settle_windows(200)
+fig("200 ppm settle", f"{w200} windows ({w200 * WINDOW / ENGINE_HZ * 1e3:.0f} ms)")
+w500 = settle_windows(500, gain_shift=0)
+fig("500 ppm return", f"{w500} windows ({w500 * WINDOW / ENGINE_HZ * 1e3:.0f} ms)")
+
+
+# recovery loop, linear response to a rate step of the timebase lasting one setting
+def loop_peak(records_per_packet, kp, ki, ppm, packets):
+    disturbance = REC_PERIOD * ppm * 1e-6
+    error = integral = worst = 0.0
+    for n in range(4 * packets):
+        integral += ki * error
+        error += records_per_packet * (disturbance * (n < packets) - kp * error - integral)
+        worst = max(worst, abs(error))
+    return worst
+
+
+NARROW_LOOP = (32, 2**-7, 2**-11)
+WIDE_LOOP = (3.2, 2**-4, 2**-8)
+slew_narrow = loop_peak(*NARROW_LOOP, step_ppm, int(SETTING * PKT_RATE))
+slew_wide = loop_peak(*WIDE_LOOP, step_ppm, int(SETTING * WIDE_PKT_RATE))
+fig("slew error narrow", f"{slew_narrow:.3f} lane clock ({slew_narrow * LANE_NS:.2f} ns) in narrow")
+fig("slew error wide", f"{slew_wide:.3f} lane clock ({slew_wide * LANE_NS:.2f} ns) in wide")
+fig("drift per window step", f"{SETTING * step_ppm * 1e-6 * 1e9:.1f} ns")
+
+# delay budget, lane clocks (low, high)
+narrow_drift = NARROW_LOOP[0] * NARROW_LOOP[1]
+wide_drift = WIDE_LOOP[0] * WIDE_LOOP[1]
+terms = [
+    ("stamp", (-1.0, 0.0), (-1.0, 0.0)),
+    ("filter", (-0.25, 0.25), (-0.25, 0.25)),
+    ("skew", (0.0, 0.0), (-2.0, 2.0)),
+    ("egress conversion", (-0.8, 2**-8), (-0.8, 2**-8)),
+    ("quantization", (-1.0, 1.0), (-1.0, 1.0)),
+    ("loop", (-1.0 - narrow_drift, 1.0 + narrow_drift), (-1.0 - wide_drift, 1.0 + wide_drift)),
+    ("slew", (-slew_narrow, slew_narrow), (-slew_wide, slew_wide)),
+]
+
+
+def ns_range(pair):
+    low, high = (value * LANE_NS for value in pair)
+    return f"{low:+.2f} to {high:+.2f}".replace("+0.00", "0").replace("-0.00", "0")
+
+
+for name, narrow, wide in terms:
+    fig(f"budget {name} narrow", ns_range(narrow))
+    fig(f"budget {name} wide", ns_range(wide))
+for mode, index, tolerance in (("narrow", 1, 312.5), ("wide", 2, 31.25)):
+    low = sum(term[index][0] for term in terms) * LANE_NS
+    high = sum(term[index][1] for term in terms) * LANE_NS
+    fig(f"budget sum {mode}", f"{low:+.2f} to {high:+.2f}")
+    worst = max(-low, high)
+    verdict = "margin" if worst <= tolerance else "miss"
+    fig(f"budget {verdict} {mode}", f"{abs(tolerance - worst):.2f} ns")
+# worst wide block in the model's long runs
+RUNS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "runs", "model-long.md")
+with open(RUNS, encoding="utf-8") as handle:
+    wide_rows = [line.split("|") for line in handle if line.startswith("| wide |")]
+if not wide_rows:
+    sys.exit(f"no wide rows in {RUNS}")
+model_worst = max(float(row[8].split()[0]) for row in wide_rows)
+fig("model wide worst", f"worst block of {model_worst:.2f} ns")
+fig("model wide margin", f"by {31.25 - model_worst:.2f} ns")
+fig("loop drift narrow", f"{narrow_drift:.2f} lane clock")
+fig("loop drift wide", f"{wide_drift:.2f} lane clock")
+
+# PLL A
+VCO = 800e6
+fig("vco at +50", f"{VCO * (1 + 50e-6) / 1e6:.3f} MHz, {VCO * 50e-6 / 1e3:.0f} kHz")
+fig("vco at +20", f"{VCO * (1 + 20e-6) / 1e6:.3f} MHz at +20 ppm")
+fig("vco at -50", f"{VCO * (1 - 50e-6) / 1e6:.3f} MHz")
+fig("common phase", f"{100 // 20} engine cycles, {int(100 / 12.5)} divided egress cycles and {int(100 / LANE_NS)} lane clocks")
+
+# lanes, assumed figures in ns
+UI = 1e9 / 320e6
+fig("lane unit interval", f"{UI:.3f} ns")
+lane_window = {"transmitter skew": 0.5, "board skew": 0.2, "IDDRX2F window": 0.6,
+               "clock jitter": 0.3, "DELAYG error": 0.4}
+lane_used = sum(lane_window.values())
+fig("lane window used", f"total used {lane_used:.2f}")
+fig("lane window margin", f"margin {UI - lane_used:.3f}")
+OUTPUT_SKEW, PLL_JITTER = 0.2, 0.2
+fig("egress lane window", f"{UI - 2 * OUTPUT_SKEW - PLL_JITTER:.3f} ns")
+
+# RGMII, assumed figures in ns
+HALF = 1e9 / 125e6 / 2
+TXC_SHIFT = HALF / 2
+PHY_SETUP, PHY_HOLD, TX_SKEW = 1.0, 0.8, 0.5
+PHY_VALID, INSERTION, IO_SETUP, IO_HOLD = 1.2, 0.2, 0.5, 0.5
+fig("RGMII half period", f"{HALF:.0f} ns")
+fig("RGMII transmit setup margin", f"setup margin of {TXC_SHIFT - TX_SKEW - PHY_SETUP:.1f} ns")
+fig("RGMII transmit hold margin", f"hold margin of {TXC_SHIFT - TX_SKEW - PHY_HOLD:.1f} ns")
+fig("RGMII receive setup margin", f"setup margin is {PHY_VALID - INSERTION - IO_SETUP:.1f} ns")
+fig("RGMII receive hold margin", f"hold margin {PHY_VALID - INSERTION - IO_HOLD:.1f} ns")
+fig("RGMII receive limit", f"exceeds {PHY_VALID - IO_SETUP:.1f} ns")
+
+# SDRAM, 100 MHz, CAS latency 3 (assumed part figures)
+SD_NS = 10.0
+T_AC, T_OH, T_IS, T_IH = 5.4, 2.7, 1.5, 0.8
+CO_MIN, CO_MAX = 2.5, 4.5
+BOARD = 0.5
+SKEW = 0.5
+IN_SETUP, IN_HOLD = 0.5, 1.0
+fig("SDRAM command setup margin", f"{SD_NS / 2 - T_IS - SKEW:.1f} ns")
+fig("SDRAM command hold margin", f"{SD_NS / 2 - T_IH - SKEW:.1f} ns")
+# READ at SDRAM edge 0 (clk_sdram edge 0 plus 5 ns); data valid after edge 2, held after edge 3
+open_max = 2 * SD_NS + SD_NS / 2 + CO_MAX + BOARD + T_AC + BOARD
+close_min = 3 * SD_NS + SD_NS / 2 + CO_MIN + BOARD + T_OH + BOARD
+fig("SDRAM read window", f"{open_max:.1f} to {close_min:.1f} ns")
+fig("SDRAM read setup margin", f"{4 * SD_NS - IN_SETUP - open_max:.1f} ns")
+fig("SDRAM read hold margin", f"{close_min - 4 * SD_NS - IN_HOLD:.1f} ns")
+
+# USB FIFO, 20 ns engine cycles, strobes timed by usb_bridge
+OUT_MIN, OUT_MAX, IN_MIN, IN_MAX = 3.0, 6.0, 1.0, 3.0
+REG_SETUP, REG_HOLD = 0.5, 0.5
+fig("USB read setup margin", f"{80 - (OUT_MAX + 50 + IN_MAX) - REG_SETUP:.1f} ns")
+fig("USB read hold margin", f"{OUT_MIN + IN_MIN - REG_HOLD:.1f} ns")
+fig("USB strobe margin", f"{80 - 50 - (OUT_MAX - OUT_MIN):.0f} ns")
+fig("USB write setup margin", f"{100 - 20 - (OUT_MAX - OUT_MIN):.0f} ns")
+fig("USB write hold margin", f"{20 - 0 - (OUT_MAX - OUT_MIN):.0f} ns")
+
+# SDRAM usable rate
+ROWS, COLUMNS = 4096, 512
+REFRESH_NS = 64e6 / ROWS
+T_RP, T_RCD, T_RC, T_WR = 2, 2, 7, 2
+refresh_cycles = T_RP + T_RC + T_RCD
+row_cycles = T_WR + T_RP + T_RCD
+refresh_share = refresh_cycles / (REFRESH_NS / SD_NS)
+row_share = row_cycles / (COLUMNS + row_cycles)
+PEAK = 4 * 100e6
+usable = PEAK * (1 - refresh_share) * (1 - row_share)
+fig("SDRAM peak", f"{PEAK / 1e6:.0f} MB/s")
+fig("refresh interval", f"{REFRESH_NS / 1e3:.3f} µs")
+fig("refresh share", f"{refresh_share * 100:.2f}%")
+fig("row share", f"{row_share * 100:.2f}%")
+fig("SDRAM usable", f"{usable / 1e6:.1f} MB/s")
+fig("usable fifth", f"{usable / 5 / 1e6:.1f} MB/s")
+CAPACITY = 2**28 // 8
+fig("SDRAM bytes", grouped(CAPACITY))
+fig("fifth fill time", f"{CAPACITY / (usable / 5):.2f} s")
+fig("half second rate", f"{CAPACITY / 0.5 / 1e6:.1f} MB/s")
+fig("half second share", f"{CAPACITY / 0.5 / usable * 100:.1f}%")
+
+# trace formats, one narrow client both ways
+natural_bytes = 16
+natural_rate = 2 * BLOCK_RATE * natural_bytes
+fig("natural rate", f"{natural_rate / 1e6:.1f} MB/s")
+fig("natural share", f"{natural_rate / usable * 100:.1f}%")
+fig("natural time", f"{CAPACITY / natural_rate:.2f} s")
+record_words = 2 + BLOCKS * 68 // 32
+record_bytes = 4 * record_words
+trace_rate = 2 * PKT_RATE * record_bytes
+fig("trace record words", f"{record_words} words")
+fig("trace record bytes", f"{record_bytes} bytes")
+fig("trace rate", f"{trace_rate / 1e6:.0f} MB/s")
+fig("trace share", f"{trace_rate / usable * 100:.1f}%")
+fig("trace records", grouped(CAPACITY // record_bytes))
+fig("trace time", f"{CAPACITY / trace_rate:.3f} s")
+fig("trace engine words", f"{2 * PKT_RATE * record_words / ENGINE_HZ:.2f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="figures of doc/spec.rst")
+    parser.add_argument("--check", metavar="RST", help="fail if a figure is missing from this file")
+    args = parser.parse_args()
+
+    width = max(len(name) for name, _ in figures)
+    for name, text in figures:
+        print(f"{name:<{width}}  {text}")
+
+    if args.check:
+        with open(args.check, encoding="utf-8") as handle:
+            document = " ".join(handle.read().split())
+        missing = [(name, text) for name, text in figures if text not in document]
+        for name, text in missing:
+            print(f"missing from {args.check}: {name} = {text}", file=sys.stderr)
+        if missing:
+            return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,39 @@
+// Simple dual-port RAM for the pseudowire units, one clock, registered read
+module ram_sdp_pw #(
+  parameter int WIDTH = 72,
+  parameter int DEPTH = 64,
+  localparam int ADDR_BITS = $clog2(DEPTH)
+) (
+  input  logic                 clk,
+  input  logic                 wr_en,
+  input  logic [ADDR_BITS-1:0] wr_addr,
+  input  logic [WIDTH-1:0]     wr_data,
+  input  logic                 rd_en,
+  input  logic [ADDR_BITS-1:0] rd_addr,
+  output logic [WIDTH-1:0]     rd_data
+);
+
+`ifdef SYNTHESIS
+
+  // inferred as PDPW16KD, 36 bits a block
+  (* ram_style = "block" *) logic [WIDTH-1:0] mem [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (wr_en) mem[wr_addr] <= wr_data;
+    if (rd_en) rd_data <= mem[rd_addr];
+  end
+
+`else
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  // The block RAM gives no defined data when one address is read and written
+  // in the same cycle, so the model returns X there to expose the collision.
+  always_ff @(posedge clk) begin
+    if (wr_en) mem[wr_addr] <= wr_data;
+    if (rd_en) rd_data <= (wr_en && wr_addr == rd_addr) ? 'x : mem[rd_addr];
+  end
+
+`endif
+
+endmodule

@@ -43,10 +43,10 @@ Offset   Name             Bits  Reset       Meaning
 0x0008   MODE             0     0           1 = wide (one bonded client); a change
                                             reloads KP and KI with the mode's
                                             defaults and clears the buffer
-0x000C   RST_REQ          7:0               write 1 to reset a domain alone (pulse):
+0x000C   RST_REQ          8:0               write 1 to reset a domain alone (pulse):
                                             0 engine datapath, 1 egress, 2 lane,
                                             3 Ethernet transmit, 4 to 7 receive
-                                            ports 0 to 3
+                                            ports 0 to 3, 8 SDRAM
 0x0010   CLIENT_EN        9:0               client enable (wide uses client 0)
 0x0014   CLIENT_PORT      19:0              port of client c in bits 2c+1:2c
 0x0018   MAC_LOCAL_LO     31:0              local MAC address, bits 31:0

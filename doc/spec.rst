@@ -741,15 +741,12 @@ lane           clk_lane              button, RST_REQ bit 2
 Ethernet       clk_eth_tx            button, PLL B unlocked, RST_REQ bit 3
 transmit
 receive p      clk_rx[p]             button, RST_REQ bit 4 + p
-SDRAM          clk_sdram             button, PLL B unlocked
+SDRAM          clk_sdram             button, PLL B unlocked, RST_REQ bit 8
 =============  ====================  ============================================
 
 The timebase, the clock monitors and the reference selection belong to the host
 and take the host reset, like the registers. An engine reset therefore leaves
-the timebase running and keeps the selected reference. The SDRAM domain has no
-request bit of its own. It is reset only by the button or a loss of PLL B's
-lock, which resets the Ethernet transmit domain with it, so it cannot yet be
-reset alone.
+the timebase running and keeps the selected reference.
 
 Common-phase release
 ~~~~~~~~~~~~~~~~~~~~

@@ -18,7 +18,7 @@ module ple_regs
   output logic        rb_ack,
 
   output cfg_t        cfg,
-  output logic [7:0]  rst_req,
+  output logic [8:0]  rst_req,
   output logic [1:0]  ref_req,
   output logic        ref_req_valid,
   output logic [31:0] mdio_cmd,
@@ -97,7 +97,7 @@ module ple_regs
               cfg.loop_ki <= rb_wdata[0] ? KI_WIDE : KI_NARROW;
             end
           end
-          A_RST_REQ:      rst_req <= rb_wdata[7:0];
+          A_RST_REQ:      rst_req <= rb_wdata[8:0];
           A_CLIENT_EN:    cfg.client_en <= rb_wdata[NUM_CLIENTS-1:0];
           A_CLIENT_PORT:  cfg.client_port <= rb_wdata[2*NUM_CLIENTS-1:0];
           A_MAC_LOCAL_LO: cfg.mac_local[31:0] <= rb_wdata;

@@ -3,7 +3,7 @@
   input  logic                            clk_engine,
   input  logic                            rst_engine_n,
   input  logic                            rst_host_n,
-  output logic [7:0]                      rst_req,
+  output logic [8:0]                      rst_req,
   input  logic [1:0]                      pll_locked,
 
   // ingress lanes, divided lane clock

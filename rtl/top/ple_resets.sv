@@ -18,7 +18,7 @@ module ple_resets
   input  logic [NUM_PORTS-1:0] clk_rx,
   input  logic                 clk_sdram,
 
-  input  logic [7:0]           rst_req,
+  input  logic [8:0]           rst_req,
 
   output logic                 rst_host_n,
   output logic                 rst_engine_n,
@@ -34,7 +34,7 @@ module ple_resets
 );
 
   localparam int HOLD_CYCLES = 16;
-  localparam int DOMAINS = 4 + NUM_PORTS;
+  localparam int DOMAINS = 5 + NUM_PORTS;
 
   // base resets
   logic a_base_n;
@@ -198,7 +198,7 @@ module ple_resets
   // other domains
   reset_sync lane_sync (.clk(clk_lane), .arst_n(button_n && !hold[2]), .rst_n(rst_lane_n));
   reset_sync eth_tx_sync (.clk(clk_eth_tx), .arst_n(b_base_n && !hold[3]), .rst_n(rst_eth_tx_n));
-  reset_sync sdram_sync (.clk(clk_sdram), .arst_n(b_base_n), .rst_n(rst_sdram_n));
+  reset_sync sdram_sync (.clk(clk_sdram), .arst_n(b_base_n && !hold[8]), .rst_n(rst_sdram_n));
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_rx
     reset_sync rx_sync (.clk(clk_rx[p]), .arst_n(button_n && !hold[4+p]), .rst_n(rst_rx_n[p]));

@@ -89,7 +89,7 @@ module ple_top
   logic                 rst_eth_tx_n;
   logic [NUM_PORTS-1:0] rst_rx_n;
   logic                 rst_sdram_n;
-  logic [7:0]           rst_req;
+  logic [8:0]           rst_req;
   logic                 egress_div_rst;
   logic                 egress_align;
   logic                 phase_locked;

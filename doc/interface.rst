@@ -76,3 +76,127 @@ Status words
 Status word *i* is read at 0x1000 + 4\ *i*. Writing a status word clears the
 sticky bits written as one and leaves the rest. Counters are 32 bits and
 saturate.
+
+==============  ================  ===================================================
+Word            Name              Content
+==============  ================  ===================================================
+0 to 9          LANE[l]           bit 8 live; sticky bits 3:0: deskew_err,
+                                  period_err, frame_err, clk_lost (bit 0)
+10              LANE_LIVE         live lanes, bit per lane
+11              EG_LATE           sticky, an egress record arrived after its start
+12              PLL               bit 1 PLL B locked, bit 0 PLL A locked and the
+                                  common phase found
+13              MDIO              bit 16 busy, bits 15:0 data of the last read
+14              REF               bits 1:0 source in use; sticky bit 8 a request
+                                  failed, bit 9 the source in use was lost
+15              TB_INC            timebase increment (2.24 lane clocks a cycle)
+16              TB_NOW            timebase, integer lane clocks
+17              CLK_FLAGS         bits 6:0 present, 14:8 in range, sticky 22:16 lost,
+                                  for monitors 0 oscillator, 1 external reference,
+                                  2 divided lane clock, 3 to 6 receive clocks 0 to 3
+18 to 24        CLK_COUNT[m]      edges of monitor m in the last window (2^18
+                                  engine cycles)
+25              LANE_CLK          forwarded lane clocks in the last 16,384 engine
+                                  cycles (52,429 at 160 MHz)
+26              EG_LATE_COUNT     egress records dropped because they arrived
+                                  after their start
+27              JBUF              bit 0 the slot-state table is being cleared
+28              JBUF_CONFLICTS    write beats stalled by another port on one group
+29              JBUF_MISDIRECT    commits refused by the buffer's client check
+31              CNT_CLEAR         write bit 0 to clear the encapsulator and
+                                  decapsulator counters
+32 + 8p         MAC[p]            +0 transmitted frames, +1 good frames received,
+                                  +2 FCS errors, +3 receive errors, +4 length
+                                  errors, +5 receive overruns, +6 bit 0 transmit
+                                  side up, bit 1 receive side up
+64 + 8p         DECAP[p]          +0 misdirected, +1 bad frames, +2 length errors,
+                                  +3 staging overruns, +4 foreign frames
+96 + 16c        PLAYOUT[c]        +0 slots played as data, +1 slots played as lost,
+                                  +2 late hand-overs, +3 loop error of the last
+                                  packet (signed, 1/256 lane clock), +4 wide lane
+                                  mismatches, +5 bit 0 client acquired
+256 + 80p + 8c  PORT_CLIENT[p,c]  +0 packets sent, +1 encapsulator overruns,
+                                  +2 good packets received, +3 late, +4 duplicate,
+                                  +5 beyond, +6 reacquisitions
+==============  ================  ===================================================
+
+A frame that fails several decapsulator checks is counted once, in this order:
+bad frame, foreign, length, misdirected, staging overrun.
+
+Trace, injection and capture registers
+--------------------------------------
+
+The trace unit answers at 0x2000 to 0x2FFF. One select register picks the
+traced client (narrow) or lane (wide) for trace, capture and both injectors.
+
+=======  =============  =====  ======  ===============================================
+Offset   Name           Bits   Access  Meaning
+=======  =============  =====  ======  ===============================================
+0x2000   TRACE_CTRL     0      W       1 starts a recording from group 0
+                        1      W       1 stops the recording
+                        5:4    RW      trigger: 0 immediate, 1 lost block, 2 fault
+                                       block, 3 injection start
+0x2004   TRACE_SELECT   3:0    RW      client (narrow) or lane (wide)
+0x2008   TRACE_POST     16:0   RW      groups recorded after the trigger, 0 until
+                                       stopped
+0x200C   TRACE_STATUS   0      R       recording
+                        1      R       triggered
+                        2      R       wrapped
+                        3      R       flushed, every group is in the SDRAM
+                        4      R       SDRAM initialized
+                        8      W1C     a block was dropped
+                        9      W1C     stopped after TRACE_POST groups
+                        10     W1C     stopped by a reset of the SDRAM side
+0x2010   TRACE_WPTR     16:0   R       next group to be written
+0x2014   TRACE_TPTR     16:0   R       TRACE_WPTR when the trigger was seen
+0x2018   TRACE_DROPS    31:0   R       blocks dropped in this recording
+0x201C   TRACE_GROUPS   31:0   R       groups the buffer holds (104,857)
+0x2020   READ_ADDR      22:0   RW      SDRAM word address of READ_DATA
+0x2024   READ_DATA      31:0   R       SDRAM word at READ_ADDR, which then advances
+0x2040   INJ_IN_CTRL    1:0    RW      ingress injection: 0 off, 1 once, 2 repeat
+                        7      R       injecting
+                        8      W1C     a block passed before the next entry was
+                                       ready
+0x2044   INJ_IN_LENGTH  8:0    RW      entries played, 1 to 256
+0x2048   INJ_IN_ENTRY   7:0    RW      entry for DATA0 to DATA2; a write loads it
+0x204C   INJ_IN_DATA0   31:0   RW      block bits 31:0
+0x2050   INJ_IN_DATA1   31:0   RW      block bits 63:32
+0x2054   INJ_IN_DATA2   3:0    RW      block bits 67:64; a write stores the entry
+                                       and advances INJ_IN_ENTRY
+0x2060   INJ_EG_*                      the same for egress, at 0x2060 to 0x2074
+0x2080   CAP_CTRL       0      RW      1 arms the capture buffer
+                        2:1    RW      trigger, coded as in TRACE_CTRL
+                        3      R       triggered
+                        4      R       done, 128 records stored
+                        23:16  R       records stored
+0x2800   CAP_DATA       31:0   R       record r at 0x2800 + 16r: timestamp, block
+                                       31:0, block 63:32, then bit 31 egress, bit 30
+                                       injected and bits 3:0 block bits 67:64
+=======  =============  =====  ======  ===============================================
+
+Addresses outside 0x0000 to 0x1FFF and 0x2000 to 0x2FFF are never
+acknowledged, so the host port answers them with 0x15.
+
+Where requests meet
+-------------------
+
+================================  ==================================================
+Requests                          Outcome
+================================  ==================================================
+two decapsulators commit to one   one is stalled (``jw_ready`` low) until the other's
+bank group in one cycle           beat is taken; the order between ports is free
+a commit and playout on one slot  cannot happen for a packet that is accepted: an
+                                  accepted packet is at distance 0 to region-1 ahead
+                                  of the pointer, and the slot being played is
+                                  taken before the pointer moves
+two packets with one sequence     the first accepted sets the full bit; the second
+number                            is a duplicate and leaves the slot unchanged
+a host write and a sticky event   the event wins: the bit stays set
+on one status bit in one cycle
+a reference request while the     the request is judged on the monitors' last
+monitor window is open            complete window
+RST_REQ bits for several domains  every requested domain is reset; the engine and
+in one write                      egress releases still wait for the common phase
+a trace read (READ_DATA) while    the read waits for at most one burst; the order of
+the trace is writing              write bursts is kept
+================================  ==================================================

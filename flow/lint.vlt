@@ -13,3 +13,11 @@ lint_off -rule WAITCONST -file "*rtl/fpga/fpga_pll.sv"
 
 // The clock of a bidirectional pin is used only when it is registered.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/fpga/fpga_bidir.sv" -match "*'clk'*"
+
+// The pseudowire units reset synchronously and the other engine units
+// asynchronously. The engine reset is asserted for many cycles and released
+// synchronously, so both uses are safe.
+lint_off -rule SYNCASYNCNET -file "*rtl/top/ple_top.sv" -match "*rst_engine_n*"
+
+// Clearing every status word at reset is a wide but plain replication.
+lint_off -rule WIDTHCONCAT -file "*rtl/host/ple_regs.sv"

@@ -56,4 +56,10 @@ endmodule
 module BB (input I, T, output O, inout B);
 endmodule
 
+(* blackbox *)
+module TRELLIS_DPR16X4 #(
+  parameter WCKMUX = "WCK", parameter WREMUX = "WRE", parameter [63:0] INITVAL = 64'h0
+) (input [3:0] DI, input [3:0] WAD, input WRE, WCK, input [3:0] RAD, output [3:0] DO);
+endmodule
+
 `endif

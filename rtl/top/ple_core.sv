@@ -93,6 +93,11 @@ module ple_core
   localparam int ST_TB_NOW    = 16;
   localparam int ST_CLK_FLAGS = 17;
   localparam int ST_CLK_COUNT = 18;    // + monitor
+  localparam int ST_LANE_CLK  = 25;
+  localparam int ST_EG_LATE_COUNT = 26;
+  localparam int ST_JBUF      = 27;
+  localparam int ST_JBUF_CONFLICTS = 28;
+  localparam int ST_JBUF_MISDIRECTED = 29;
   localparam int ST_CNT_CLEAR = 31;
   localparam int ST_MAC       = 32;    // + 8 port
   localparam int ST_DECAP     = 64;    // + 8 port
@@ -183,8 +188,11 @@ module ple_core
     .clk_engine, .rst_engine_n,
     .tb, .cfg,
     .bb_valid, .bb_client, .bb_lane, .bb_blk, .bb_ts,
-    .lane_live, .lane_sticky, .lane_clear
+    .lane_live, .lane_sticky, .lane_clear,
+    .lane_clk_count (status[ST_LANE_CLK][15:0])
   );
+
+  assign status[ST_LANE_CLK][31:16] = '0;
 
   lane_egress egress (
     .clk_engine, .rst_engine_n,
@@ -193,8 +201,11 @@ module ple_core
     .eg_blk   (eg_blk_lane),
     .eg_lc,
     .eg_late, .eg_late_clear (status_clear[ST_EG_LATE][NUM_LANES-1:0]),
+    .eg_late_count (status[ST_EG_LATE_COUNT][15:0]),
     .tx_bits
   );
+
+  assign status[ST_EG_LATE_COUNT][31:16] = '0;
 
   // ports: encapsulator, MAC, decapsulator
   logic [NUM_PORTS-1:0][31:0] tx_data;
@@ -349,8 +360,15 @@ module ple_core
     .jv_valid, .jv_verdict,
     .rd_req, .rd_word, .rd_last, .rd_gnt,
     .rsp_valid, .rsp_unit, .rsp_word, .rsp_data, .rsp_ok,
-    .client_acq, .client_restart
+    .client_acq, .client_restart,
+    .jb_clearing        (status[ST_JBUF][0]),
+    .jb_write_conflicts (status[ST_JBUF_CONFLICTS][15:0]),
+    .jb_misdirected     (status[ST_JBUF_MISDIRECTED][15:0])
   );
+
+  assign status[ST_JBUF][31:1] = '0;
+  assign status[ST_JBUF_CONFLICTS][31:16] = '0;
+  assign status[ST_JBUF_MISDIRECTED][31:16] = '0;
 
   // playout
   logic [NUM_CLIENTS-1:0][31:0] play_data;
@@ -402,9 +420,8 @@ module ple_core
   for (genvar m = 0; m < MON_NUM; m++) begin : g_mon_status
     assign status[ST_CLK_COUNT + m] = 32'(mon_count[m]);
   end
-  for (genvar i = ST_CLK_COUNT + MON_NUM; i < ST_MAC; i++) begin : g_spare_engine
-    assign status[i] = '0;
-  end
+  assign status[30] = '0;
+  assign status[ST_CNT_CLEAR] = '0;
   for (genvar i = ST_PLAYOUT + 16*NUM_CLIENTS; i < ST_PORT_CLIENT; i++) begin : g_spare_client
     assign status[i] = '0;
   end

@@ -1,0 +1,52 @@
+// Host register map as the testbench uses it (doc/interface.rst)
+package tb_regs;
+
+  localparam logic [15:0] R_ID          = 16'h0000;
+  localparam logic [15:0] R_VERSION     = 16'h0004;
+  localparam logic [15:0] R_MODE        = 16'h0008;
+  localparam logic [15:0] R_RST_REQ     = 16'h000C;
+  localparam logic [15:0] R_CLIENT_EN   = 16'h0010;
+  localparam logic [15:0] R_CLIENT_PORT = 16'h0014;
+  localparam logic [15:0] R_MAC_LOCAL_LO = 16'h0018;
+  localparam logic [15:0] R_MAC_LOCAL_HI = 16'h001C;
+  localparam logic [15:0] R_MAC_PEER_LO = 16'h0020;
+  localparam logic [15:0] R_MAC_PEER_HI = 16'h0024;
+  localparam logic [15:0] R_TUNNEL      = 16'h0028;
+  localparam logic [15:0] R_PW_BASE     = 16'h002C;
+  localparam logic [15:0] R_LOOP_KP     = 16'h0030;
+  localparam logic [15:0] R_LOOP_KI     = 16'h0034;
+  localparam logic [15:0] R_REF_REQ     = 16'h0038;
+  localparam logic [15:0] R_MDIO        = 16'h003C;
+  localparam logic [15:0] R_PHY_RST     = 16'h0040;
+  localparam logic [15:0] R_LEDS        = 16'h0044;
+  localparam logic [15:0] R_DELAY0      = 16'h0080;
+  localparam logic [15:0] R_STATUS0     = 16'h1000;
+
+  localparam logic [31:0] ID_VALUE      = 32'h504C_4531;
+
+  // Status words by index. doc/interface.rst does not list them yet, so these
+  // follow the engine's status map and must be checked against the document.
+  localparam int ST_LANE      = 0;     // + lane: live in bit 8, sticky bits in 3:0
+  localparam int ST_LANE_LIVE = 10;
+  localparam int ST_REF       = 14;    // source in 1:0, refused request in 8, source lost in 9
+  localparam int REF_FAIL_BIT = 8;
+  localparam int REF_LOST_BIT = 9;
+
+  // RST_REQ bits
+  localparam int RST_ENGINE   = 0;
+  localparam int RST_EGRESS   = 1;
+  localparam int RST_LANE     = 2;
+  localparam int RST_ETH_TX   = 3;
+  localparam int RST_ETH_RX0  = 4;
+  localparam int RST_SDRAM    = 8;
+
+  // REF_REQ values
+  localparam int REF_OSC      = 0;
+  localparam int REF_EXT      = 1;
+  localparam int REF_LANE     = 2;
+
+  function automatic logic [15:0] status_addr(int index);
+    return R_STATUS0 + 16'(4 * index);
+  endfunction
+
+endpackage

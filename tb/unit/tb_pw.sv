@@ -1,0 +1,365 @@
+// Unit bench: block bus -> encap -> frame bytes -> decap -> jitter-buffer beats
+`timescale 1ns / 1ps
+
+module tb_pw;
+  import ple_pkg::*;
+  import tb_pkg::*;
+
+  localparam int PORT = 1;
+
+  logic clk;
+  logic rst_n;
+  initial begin
+    clk = 0;
+    rst_n = 0;
+  end
+  always #10 clk = !clk;
+
+  string  plant;
+  bit     wide;
+  longint seed;
+  prng    rng;
+  cfg_t   cfg, cfg_rx;
+  frame_cfg_t fcfg;
+
+  // block bus
+  logic        bb_valid;
+  logic [3:0]  bb_client, bb_lane;
+  blk_t        bb_blk;
+  ts_t         bb_ts;
+
+  // encap to frame capture
+  logic [31:0] tx_data;
+  logic        tx_valid, tx_ready, tx_last;
+  logic [2:0]  tx_bytes;
+  logic [31:0] enc_sent [NUM_CLIENTS];
+  logic [31:0] enc_overrun [NUM_CLIENTS];
+
+  encap #(.PORT(PORT)) u_encap (
+    .clk, .rst_n, .cfg,
+    .bb_valid, .bb_client, .bb_lane, .bb_blk, .bb_ts,
+    .tx_data, .tx_valid, .tx_ready, .tx_last, .tx_bytes,
+    .cnt_clear(1'b0), .cnt_sent(enc_sent), .cnt_overrun(enc_overrun)
+  );
+
+  // frame words into decap
+  logic [31:0] rx_data;
+  logic        rx_valid, rx_last, rx_good;
+  logic [2:0]  rx_bytes;
+  logic        jw_valid, jw_ready, jw_sop, jw_eop;
+  logic [3:0]  jw_client;
+  logic [15:0] jw_seq;
+  jword_t      jw_data;
+  logic        jv_valid;
+  jverdict_e   jv_verdict;
+  logic [31:0] dec_good [NUM_CLIENTS];
+  logic [31:0] dec_late [NUM_CLIENTS];
+  logic [31:0] dec_dup [NUM_CLIENTS];
+  logic [31:0] dec_beyond [NUM_CLIENTS];
+  logic [31:0] dec_reacq [NUM_CLIENTS];
+  logic [31:0] dec_misdirected, dec_bad_frame, dec_length, dec_overrun, dec_foreign;
+
+  decap #(.PORT(PORT)) u_decap (
+    .clk, .rst_n, .cfg(cfg_rx),
+    .rx_data, .rx_valid, .rx_last, .rx_bytes, .rx_good,
+    .jw_valid, .jw_ready, .jw_sop, .jw_eop, .jw_client, .jw_seq, .jw_data,
+    .jv_valid, .jv_verdict,
+    .cnt_clear(1'b0), .cnt_good(dec_good), .cnt_late(dec_late), .cnt_dup(dec_dup),
+    .cnt_beyond(dec_beyond), .cnt_reacq(dec_reacq), .cnt_misdirected(dec_misdirected),
+    .cnt_bad_frame(dec_bad_frame), .cnt_length(dec_length), .cnt_overrun(dec_overrun),
+    .cnt_foreign(dec_foreign)
+  );
+
+  // what went onto the bus, per client
+  blk_t    sent_blk[NUM_CLIENTS][$];
+  ts_t     sent_ts[NUM_CLIENTS][$];
+  int      sent_lane[NUM_CLIENTS][$];
+
+  // expected packets, from the bus
+  class expect_pkt;
+    int          client;
+    logic [15:0] seq;
+    int          first_lane;
+    ts_t         ts;
+    blk_t        blocks[BLOCKS_PER_PKT];
+  endclass
+  expect_pkt expected[$];      // frames expected from this port, in order
+  expect_pkt committed[$];     // packets expected on the write port, in order
+  int        next_seq[NUM_CLIENTS];
+  int        assembling[NUM_CLIENTS];
+  expect_pkt building[NUM_CLIENTS];
+
+  function automatic bit on_port(int client, int packet);
+    if (wide) return packet % NUM_PORTS == PORT;
+    return client % NUM_PORTS == PORT;
+  endfunction
+
+  function automatic void bus_block(int client, int lane, blk_t b, ts_t ts);
+    expect_pkt p = building[client];
+    if (p == null) begin
+      p = new;
+      p.client = client;
+      p.seq = 16'(next_seq[client]);
+      p.first_lane = wide ? lane : 0;
+      p.ts = ts;
+      building[client] = p;
+    end
+    p.blocks[assembling[client]] = b;
+    assembling[client]++;
+    if (assembling[client] == BLOCKS_PER_PKT) begin
+      if (on_port(client, next_seq[client])) expected.push_back(p);
+      next_seq[client]++;
+      assembling[client] = 0;
+      building[client] = null;
+    end
+  endfunction
+
+  // bus driver: narrow clients in turn, or the wide stream in lane order
+  longint blocks_driven;
+  initial begin
+    int client, lane;
+    bb_valid = 0;
+    bb_ts = 32'h1234_0000;
+    client = 0;
+    lane = 0;
+    wait (rst_n);
+    forever begin
+      @(posedge clk);
+      #1;
+      bb_ts += 32'(rng.range(3, 4));
+      bb_valid = rng.chance(640_000);
+      if (bb_valid) begin
+        bb_blk = random_block(rng, 50_000, 50_000);
+        bb_client = wide ? 4'd0 : 4'(client);
+        bb_lane = wide ? 4'(lane) : 4'(client);
+        bus_block(int'(bb_client), int'(bb_lane), bb_blk, bb_ts);
+        blocks_driven++;
+        client = (client + 1) % NUM_CLIENTS;
+        lane = (lane + 1) % NUM_LANES;
+      end
+    end
+  end
+
+  // transmit side: random stalls, frame bytes checked field by field
+  byte unsigned frame[$];
+  byte unsigned frames_out[$][$];
+  bit           frame_last[$];
+  longint       frames_seen;
+
+  always @(posedge clk) begin
+    tx_ready <= rst_n && rng.chance(800_000);
+    if (rst_n && tx_valid && tx_ready) begin
+      int n;
+      n = tx_last ? int'(tx_bytes) : 4;
+      if (tx_last && (tx_bytes == 0 || tx_bytes > 4)) fail($sformatf("tx_bytes %0d on the last word", tx_bytes));
+      for (int i = 0; i < n; i++) frame.push_back(tx_data[8*i +: 8]);
+      if (tx_last) begin
+        check_frame();
+        frames_out.push_back(frame);
+        frame.delete();
+      end
+    end
+  end
+
+  function automatic void check_frame();
+    pkt_t p = parse_frame(fcfg, frame);
+    expect_pkt want;
+    frames_seen++;
+    if (!p.ok) begin
+      fail($sformatf("frame %0d: %s", frames_seen, p.error));
+      return;
+    end
+    if (expected.size() == 0) begin
+      fail($sformatf("frame %0d of client %0d sequence %0d was not expected", frames_seen, p.client, p.seq));
+      return;
+    end
+    want = expected.pop_front();
+    if (plant == "ts") want.ts++;
+    if (p.client != want.client || p.seq != want.seq)
+      fail($sformatf("frame %0d is client %0d sequence %0d, expected client %0d sequence %0d",
+                     frames_seen, p.client, p.seq, want.client, want.seq));
+    if (p.ts != want.ts) fail($sformatf("frame %0d timestamp %h, block 0 was stamped %h", frames_seen, p.ts, want.ts));
+    if (p.first_lane != want.first_lane)
+      fail($sformatf("frame %0d first lane %0d, expected %0d", frames_seen, p.first_lane, want.first_lane));
+    for (int i = 0; i < BLOCKS_PER_PKT; i++)
+      if (p.blocks[i] != want.blocks[i]) begin
+        fail($sformatf("frame %0d block %0d is %h, expected %h", frames_seen, i, p.blocks[i], want.blocks[i]));
+        break;
+      end
+    committed.push_back(want);
+  endfunction
+
+  // receive side: frames a word a cycle, with a bad FCS and a foreign label now and then
+  longint frames_in, frames_bad;
+  bit     expect_drop[$];
+
+  initial begin
+    rx_valid = 0;
+    rx_last = 0;
+    rx_good = 0;
+    rx_bytes = 0;
+    rx_data = 0;
+    wait (rst_n);
+    forever begin
+      @(posedge clk);
+      if (frames_out.size() > 0) begin
+        byte unsigned bytes[$];
+        bit bad_fcs, foreign;
+        int words;
+        bytes = frames_out.pop_front();
+        bad_fcs = frames_in % 7 == 3;
+        foreign = frames_in % 11 == 5;
+        if (foreign) bytes[OFS_TUN + 1] ^= 8'h10;
+        frames_in++;
+        if (bad_fcs || foreign) begin
+          frames_bad++;
+          void'(committed_drop(bytes));
+        end
+        words = (bytes.size() + 3) / 4;
+        for (int w = 0; w < words; w++) begin
+          #1;
+          rx_valid = 1;
+          rx_last = w == words - 1;
+          rx_bytes = rx_last ? 3'(bytes.size() - 4 * w) : 3'd4;
+          rx_good = rx_last && !bad_fcs;
+          rx_data = '0;
+          for (int i = 0; i < 4; i++)
+            if (4 * w + i < bytes.size()) rx_data[8*i +: 8] = bytes[4*w + i];
+          @(posedge clk);
+        end
+        #1;
+        rx_valid = 0;
+        rx_last = 0;
+        rx_good = 0;
+        repeat (rng.range(3, 20)) @(posedge clk);
+      end
+    end
+  end
+
+  // a dropped frame leaves the commit list; the frame's sequence number finds it
+  function automatic bit committed_drop(const ref byte unsigned bytes[$]);
+    logic [15:0] seq = {bytes[OFS_CW + 2], bytes[OFS_CW + 3]};
+    int client = int'(32'({bytes[OFS_PW], bytes[OFS_PW+1], bytes[OFS_PW+2][7:4]}) - 32'(fcfg.pw_base));
+    foreach (committed[i])
+      if (committed[i].seq == seq && committed[i].client == client) begin
+        committed.delete(i);
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // write port: eight beats per packet in jitter-buffer word form
+  int     beat;
+  longint packets_committed;
+  bit     verdict_due;
+  int     verdict_client;
+  longint verdicts_sent[NUM_CLIENTS][5];
+
+  // the buffer's answer is drawn at random, and the decapsulator must count it per client
+  function automatic jverdict_e draw_verdict();
+    int r = rng.range(0, 99);
+    return r < 70 ? JV_ACCEPT : r < 80 ? JV_LATE : r < 88 ? JV_DUP : r < 96 ? JV_BEYOND : JV_REACQ;
+  endfunction
+
+  always @(posedge clk) begin
+    jw_ready <= rst_n && rng.chance(700_000);
+    jv_valid <= verdict_due;
+    if (verdict_due) begin
+      jverdict_e v;
+      v = draw_verdict();
+      jv_verdict <= v;
+      verdicts_sent[verdict_client][int'(v)]++;
+    end
+    verdict_due = 0;
+    if (rst_n && jw_valid && jw_ready) begin
+      expect_pkt want;
+      if (committed.size() == 0) begin
+        fail("write beat with no packet expected");
+      end else begin
+        want = committed[0];
+        check_beat(want);
+      end
+      beat++;
+      if (jw_eop) begin
+        if (beat != WORDS_PER_SLOT) fail($sformatf("packet of %0d beats", beat));
+        if (committed.size() > 0) void'(committed.pop_front());
+        packets_committed++;
+        beat = 0;
+      end
+      if (jw_sop) begin
+        verdict_due = 1;
+        verdict_client = int'(jw_client);
+      end
+    end
+  end
+
+  function automatic void check_beat(expect_pkt want);
+    logic [127:0] meta;
+    meta = '0;
+    meta[15:0] = want.seq;
+    meta[47:16] = want.ts;
+    meta[51:48] = 4'(want.first_lane);
+    if (jw_sop != (beat == 0)) fail($sformatf("jw_sop %0d on beat %0d", jw_sop, beat));
+    if (jw_eop != (beat == WORDS_PER_SLOT - 1)) fail($sformatf("jw_eop %0d on beat %0d", jw_eop, beat));
+    if (beat == 0 && (int'(jw_client) != want.client || jw_seq != want.seq))
+      fail($sformatf("write of client %0d sequence %0d, expected client %0d sequence %0d",
+                     jw_client, jw_seq, want.client, want.seq));
+    for (int b = 0; b < BLOCKS_PER_WORD; b++) begin
+      int i = BLOCKS_PER_WORD * beat + b;
+      logic [71:0] entry = jw_data[72*b +: 72];
+      logic [71:0] entry_want = {meta[4*i +: 4], want.blocks[i]};
+      if (entry != entry_want) begin
+        fail($sformatf("client %0d sequence %0d word %0d entry %0d is %h, expected %h",
+                       want.client, want.seq, beat, b, entry, entry_want));
+        break;
+      end
+    end
+  endfunction
+
+  initial begin
+    longint cycles;
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
+    if (!$value$plusargs("seed=%d", seed)) seed = 3;
+    wide = $test$plusargs("wide");
+    rng = new(seed);
+    fcfg.mac_local = 48'h02_50_4C_45_00_01;
+    fcfg.mac_peer  = 48'h02_50_4C_45_00_02;
+    fcfg.tunnel    = 20'd16;
+    fcfg.pw_base   = 20'd1024;
+    cfg = '0;
+    cfg.wide = wide;
+    cfg.client_en = wide ? 10'h1 : 10'h3FF;
+    for (int c = 0; c < NUM_CLIENTS; c++) cfg.client_port[c] = 2'(c % NUM_PORTS);
+    cfg.mac_local = fcfg.mac_local;
+    cfg.mac_peer = fcfg.mac_peer;
+    cfg.tunnel_label = fcfg.tunnel;
+    cfg.pw_label_base = fcfg.pw_base;
+    // the receive side sees the frames that this port sent, so it takes them as its own
+    cfg_rx = cfg;
+    cfg_rx.mac_local = fcfg.mac_peer;
+    repeat (5) @(posedge clk);
+    rst_n = 1;
+    cycles = 0;
+    while (packets_committed < 60 && cycles < 400_000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    $display("SUMMARY blocks=%0d frames=%0d dropped_in=%0d committed=%0d cycles=%0d bad_frame=%0d misdirected=%0d",
+             blocks_driven, frames_seen, frames_bad, packets_committed, cycles, dec_bad_frame, dec_misdirected);
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      if (enc_overrun[c] != 0) fail($sformatf("client %0d: %0d overruns at 80%% ready", c, enc_overrun[c]));
+    repeat (20) @(posedge clk);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      if (dec_late[c] != 32'(verdicts_sent[c][JV_LATE])) fail($sformatf("client %0d late count %0d, %0d sent", c, dec_late[c], verdicts_sent[c][JV_LATE]));
+      if (dec_dup[c] != 32'(verdicts_sent[c][JV_DUP])) fail($sformatf("client %0d duplicate count %0d, %0d sent", c, dec_dup[c], verdicts_sent[c][JV_DUP]));
+      if (dec_beyond[c] != 32'(verdicts_sent[c][JV_BEYOND])) fail($sformatf("client %0d beyond count %0d, %0d sent", c, dec_beyond[c], verdicts_sent[c][JV_BEYOND]));
+      if (dec_reacq[c] != 32'(verdicts_sent[c][JV_REACQ])) fail($sformatf("client %0d reacquire count %0d, %0d sent", c, dec_reacq[c], verdicts_sent[c][JV_REACQ]));
+    end
+    if (packets_committed < 60) fail($sformatf("only %0d packets committed in %0d cycles", packets_committed, cycles));
+    if (frames_bad == 0) fail("no bad frame was offered");
+    if (fail_count == 0) $display("RESULT PASS");
+    else $display("RESULT FAIL %s", first_failure);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,109 @@
+"""The testbenches and the simulations that the tests run."""
+
+from tbsim import ROOT, Bench, Run, TB_MODELS, TB_PACKAGES, rtl_files
+
+PKG = ["rtl/pkg/ple_pkg.sv"]
+
+
+LIBS = ["+libext+.sv"] + [x for d in sorted(p.name for p in (ROOT / "rtl").iterdir() if p.is_dir()
+                                            and p.name not in ("pkg", "top"))
+                          for x in ("-y", f"rtl/{d}")]
+
+
+def unit_bench(name, top, needs, defines=()):
+    return Bench(name, top, PKG + TB_PACKAGES + [f"tb/unit/{top}.sv"], flags=LIBS + list(defines),
+                 needs=needs)
+
+
+MODEL_SRC = ["model/src/capi.cpp", "model/src/engine.cpp", "model/src/frame.cpp", "model/src/timebase.cpp"]
+MODEL_FLAGS = ["+define+TB_MODEL", "-CFLAGS", f"-I{ROOT}/model/include -I{ROOT}/model/src -std=c++17"]
+
+
+def unit_packages():
+    """Packages of the units, which -y does not find ahead of their users."""
+    return sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl").glob("*/*_pkg.sv")
+                  if p.name != "ple_pkg.sv")
+
+
+def top_bench(model=False):
+    files, incdirs = rtl_files()
+    at = files.index("rtl/pkg/ple_pkg.sv") + 1 if "rtl/pkg/ple_pkg.sv" in files else 0
+    files = files[:at] + [p for p in unit_packages() if p not in files] + files[at:]
+    if not model:
+        return Bench("top", "tb_top", files + TB_PACKAGES + TB_MODELS + ["tb/tb_top.sv"], incdirs, flags=LIBS)
+    return Bench("topmodel", "tb_top", files + TB_PACKAGES + ["tb/tb_model.sv"] + TB_MODELS + ["tb/tb_top.sv"]
+                 + MODEL_SRC, incdirs, flags=LIBS + MODEL_FLAGS, needs=["model/include/ple_model.h"])
+
+
+PW = unit_bench("pw", "tb_pw", ["rtl/pw/encap.sv", "rtl/pw/decap.sv"])
+LANE = unit_bench("lane", "tb_lane", ["rtl/lane/lane_ingress.sv"])
+JBUF = unit_bench("jbuf", "tb_jbuf", ["rtl/jbuf/jbuf.sv"])
+HOST = Bench("host", "tb_host", PKG + TB_PACKAGES + ["tb/ft245_host.sv", "tb/unit/tb_host.sv"], flags=LIBS,
+             needs=["rtl/host/usb_bridge.sv", "rtl/host/ple_regs.sv"])
+
+TOP = top_bench()
+TOP_MODEL = top_bench(model=True)
+
+ENV = Bench("env", "tb_env", PKG + TB_PACKAGES + TB_MODELS + ["tb/tb_env.sv"])
+
+# the environment with the reference model standing in for the engine
+ENV_MODEL = Bench("envmodel", "tb_env", PKG + TB_PACKAGES + ["tb/tb_model.sv"] + TB_MODELS
+                  + ["tb/tb_env.sv"] + MODEL_SRC, flags=MODEL_FLAGS,
+                  needs=["model/include/ple_model.h"])
+RUNS = {}
+
+
+def add(key, bench, plusargs, timeout_s=900, random_state=True):
+    RUNS[key] = Run(bench, key, plusargs, timeout_s, random_state)
+    return key
+
+
+# environment self-test, and each of its checks seen to fail on a planted fault
+ENV_CASES = ["lanes", "lanes_wide", "net", "host"]
+ENV_PLANTS = {
+    "lanes-flip": ("lanes", "flip"),
+    "lanes-late": ("lanes", "late"),
+    "lanes_wide-flip": ("lanes_wide", "flip"),
+    "net-net": ("net", "net"),
+    "host-host": ("host", "host"),
+}
+add("env-model", ENV_MODEL, ["+scenario=model"], 600)
+add("env-model_wide", ENV_MODEL, ["+scenario=model_wide"], 600)
+add("env-model-lossy", ENV_MODEL, ["+scenario=model", "+plant=lossy"], 600)
+add("env-model_wide-lossy", ENV_MODEL, ["+scenario=model_wide", "+plant=lossy"], 600)
+add("env-plant-model-compare", ENV_MODEL, ["+scenario=model", "+plant=compare"], 600)
+for case in ENV_CASES:
+    add(f"env-{case}", ENV, [f"+scenario={case}"], 300)
+for key, (case, plant) in ENV_PLANTS.items():
+    add(f"env-plant-{key}", ENV, [f"+scenario={case}", f"+plant={plant}"], 300)
+
+# top-level scenarios: CI ones first, then those for sim-long
+SHORT = [
+    "narrow_ppm", "wide", "loss", "reorder", "duplicate", "bad_fcs", "loss_wide",
+    "lane_drop_narrow", "lane_drop_wide", "wrap_wide_rx", "reset_egress", "reset_engine",
+    "reset_replay", "port_down", "first_lane2", "reacquire", "ext_ref_20mhz",
+]
+LONG = ["wrap_wide_long", "ref_change_wide"]
+MODEL_COMPARE = ["model_narrow", "model_wide"]
+# The top level starts from zeroed state: with random power-up state an assertion in
+# playout_lane fires before the first reset edge.
+for name in SHORT:
+    add(f"top-{name}", TOP, [f"+scenario={name}"], 900, random_state=False)
+add("top-plant-ext_ref_10mhz", TOP, ["+scenario=ext_ref_20mhz", "+plant_ref10"], 900, random_state=False)
+for name in MODEL_COMPARE:
+    add(f"top-{name}", TOP_MODEL, [f"+scenario={name}", "+model"], 900, random_state=False)
+for name in LONG:
+    add(f"top-{name}", TOP, [f"+scenario={name}"], 6 * 3600, random_state=False)
+
+# unit benches
+add("unit-pw-narrow", PW, [], 600)
+add("unit-pw-wide", PW, ["+wide"], 600)
+add("unit-pw-plant-ts", PW, ["+plant=ts"], 600)
+add("unit-lane-narrow", LANE, [], 600)
+add("unit-lane-wide", LANE, ["+wide"], 600)
+add("unit-lane-plant-stamp", LANE, ["+plant=stamp"], 600)
+add("unit-jbuf-narrow", JBUF, [], 600)
+add("unit-jbuf-wide", JBUF, ["+wide"], 900)
+add("unit-jbuf-plant-verdict", JBUF, ["+plant=verdict"], 600)
+add("unit-host", HOST, [], 300)
+add("unit-host-plant-read", HOST, ["+plant=read"], 300)

@@ -1,0 +1,21 @@
+"""Unit benches written from the specification."""
+
+import pytest
+
+from known_misses import marks
+
+UNITS = ["pw-narrow", "pw-wide", "host", "lane-narrow", "lane-wide", "jbuf-narrow", "jbuf-wide"]
+PLANTS = ["pw-plant-ts", "host-plant-read", "lane-plant-stamp", "jbuf-plant-verdict"]
+
+
+@pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"unit-{n}")) for n in UNITS])
+def test_unit(sim, name):
+    passed, reason, _ = sim(f"unit-{name}")
+    assert passed, reason
+
+
+# each unit check must fail on a wrong expected value
+@pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"unit-{n}")) for n in PLANTS])
+def test_unit_catches(sim, name):
+    passed, reason, output = sim(f"unit-{name}")
+    assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"

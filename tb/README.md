@@ -1,0 +1,117 @@
+# Testbench
+
+The top-level testbench (`tb_top`) drives `ple_top` at its pins the way the lab would. A client emulator board sends ten LVDS lanes on its own forwarded clock, four RGMII PHY models loop each transmitted frame back through a lab network, a USB host configures the engine through the FT245 port, and a capture deserializes the ten egress lanes. Scoreboards then compare what left the egress pins with what entered the ingress pins. Everything runs in Verilator 5 with `--timing`, and every simulation ends with one line, `RESULT PASS` or `RESULT FAIL <reason>`.
+
+## Models
+
+| Model | File | What it does |
+|---|---|---|
+| Client emulator board | `client_emu.sv` | 160 MHz forwarded clock with its own ppm offset, ten lanes at 320 Mb/s, records per the specification's lane record, data centred on both clock edges, idle low. Narrow clients each follow their own offset with periods of 49, 50 or 51 lane clocks. In wide mode lane j carries block 10n+j and the ten records of a group start within `skew_max` lane clocks. Blocks are random, with some valid low and some line-code faults. A lane can be dropped (framing garbage or silence) and restored. |
+| RGMII PHY | `rgmii_phy.sv` | Decodes TXD/TX_CTL on both TXC edges, checks preamble, SFD, FCS, TX_ER and the interframe gap, and hands frames to the network. Drives RXD/RX_CTL centred on its own 125 MHz receive clock with its own ppm offset. |
+| Lab network | `lab_net` in `tb_pkg.sv` | Returns each port's frames on a receive port (map), with delay, jitter, loss, reordering, duplication, bad FCS, port outages and a sequence offset per client. Frames come back with destination and source exchanged, as the peer would send them. |
+| USB host | `ft245_host.sv` | FT245 asynchronous FIFO chip and host: write `0x57 addr16 data32` answered `0x06`, read `0x52 addr16` answered `0x06 data32`, anything else `0x15`. Checks RD#, WR#, RXF# and TXE# use. |
+| SDRAM | `sdram_model.sv` | SDR SDRAM, four banks, CAS latency 2 or 3, with basic command checks. |
+| Egress capture | `egress_cap.sv` | Samples the ten egress lanes on both edges of the egress forwarded clock, frames records, checks the marker, the start on a rising edge and the 49 to 51 lane-clock period, and groups wide records by start clock. |
+
+The register map is in `tb_regs.sv`, taken from doc/interface.rst.
+
+## Checks
+
+Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingress records at the pins with their start times, frames at the transmit pins, and egress records with their start times.
+
+* Every frame is parsed field by field against the specification's packet format (addresses, EtherType, both labels, control word, timestamp, 32 blocks of 68 bits). Its blocks must be the ingress blocks of that client in order, with ingress faults kept. A gap is allowed only over records sent while the lane was coming up, down or in a reset. In wide mode block i must come from lane (first lane + i) mod 10. Timestamps must advance with the record starts (3 lane clocks at most).
+* After the first data block reaches an egress lane, every egress record must be exactly the next one of the expected stream: the packet's block if any copy reached the engine with a good FCS, otherwise `BLK_LOST`. So a lost packet shows as exactly 32 local-fault blocks, and a replayed, reordered or misplaced block fails at once. In wide mode the ten records of a group start on one lane clock and block 10n+j leaves on lane j.
+* The delay of every data block, from its ingress record start to its egress record start at the pins, is converted to lane clocks of the timestamp reference and must be within one block of the setting (50 lane clocks narrow, 5 wide) once the client has played for `settle_ns`.
+* A reset, a lane drop or a reacquisition opens a window in which the egress may move forward to a later position once, never back.
+
+* With `+model` (bench built with `TB_MODEL`), the reference model in `model/` runs beside the design through DPI (`tb_model.sv`). It gets the same ingress records with their pin times and the same received frames, committed `PLE_LAT_RX_COMMIT` engine cycles after their last byte reaches the receive pins. Its frames must equal the frames at the transmit pins byte for byte, and from each lane's first data record on its egress records must equal the captured ones in block and start lane clock, counted from the engine's common-phase release. The model is started at that release with a timebase of zero.
+
+## Scenarios
+
+| Test | What happens | Covers |
+|---|---|---|
+| narrow_ppm | ten narrow clients from -100 to +100 ppm, board at +37 ppm | rate, order, delay |
+| wide | the wide client at +100 ppm with random group skew of up to 2 lane clocks | wide order and lanes |
+| loss, reorder, duplicate, bad_fcs | 3 %, 5 %, 5 % and 3 % of frames | 32 lost blocks per lost packet |
+| loss_wide | all four impairments on the wide client | the same, wide |
+| lane_drop_narrow | lane 3 sends garbage and lane 6 goes silent for 100 µs | dead-lane fill |
+| lane_drop_wide | lane 4 sends garbage for 100 µs | in-step fill, readmission (R3) |
+| wrap_wide_rx | 600 µs setting, sequence numbers on the wire start 650 packets before the wrap | R1, receive side |
+| wrap_wide_long | 600 µs setting for 132 ms, two wraps (sim-long) | R1 |
+| reset_egress, reset_engine | one domain reset alone through RST_REQ in mid-traffic, a register read queued behind it | R5, no replay |
+| reset_replay | lane, Ethernet transmit and receive port 1 reset alone in turn | no replay through a crossing |
+| port_down | port 1 drops everything for 150 µs | lost-packet accounting |
+| first_lane2 | the network drops wide packets until one starts on lane 2 | blocks on the right lanes |
+| reacquire | port 2 is down for 100 µs, then client 2 arrives 1000 sequence numbers behind | late packets make the client reacquire |
+| ext_ref_20mhz | 20 MHz on the 10 MHz input for two monitor windows, then a request for it, then the same at 10 MHz (22 ms, no traffic) | a refused change keeps the old source, a good one is taken |
+| ref_change_wide | switch to the forwarded lane clock after two monitor windows of wide traffic, no settling allowed (30 ms, sim-long) | wide delay within 31.25 ns |
+| model_narrow, model_wide | the design beside the reference model (`+model`) | egress records and frames cycle for cycle |
+
+The clock monitors judge a clock over whole windows of 5.24 ms, and a clock is in range only at the end of the first whole window it runs through. Both reference tests therefore wait 11 ms before a request, which is why the reference change runs outside CI.
+
+There is no register to start the sequence numbers near the wrap, so `wrap_wide_rx` shifts the numbers on the wire instead. That covers the jitter buffer's wrap but not the encapsulator's, which only `wrap_wide_long` reaches.
+
+## The model in the loop
+
+`tb_env +scenario=model` puts the reference model where the engine would be: the client emulator feeds it, its frames go out through the PHYs and the lab network and come back into it, and its egress records drive the egress pins. The same scoreboards as in `tb_top` then check it, and a second model instance checks it through the comparison above. This runs the whole environment and the comparison end to end before the RTL is complete, and it found that a per-group random skew breaks every lane's period check (the emulator now lets a lane's skew wander only across a 50-clock group period).
+
+## Unit benches
+
+`unit/tb_host.sv` runs the FT245 host model against `usb_bridge` and `ple_regs`: reset values, write and read-back of every control register, the loop defaults on a mode change, RST_REQ pulses, status read and write-one-to-clear, and the refusal of an unknown command.
+
+`unit/tb_lane.sv` drives `lane_ingress` with nibbles as the IDDRX2F bridge gives them. Every lane must go live on good records and deliver them in order with no sticky bit, and stamps must advance with the record starts to within one lane clock (two in wide mode, where a group takes the stamp of its lowest live lane). A bad marker, a 47-clock period and a silent lane must set `frame_err` or `period_err`, take the lane out of live and bring fill blocks. After the fault and a clear of ones, the lane must be live and clean again, and a stopped forwarded clock must set `clk_lost` on every lane. The wide run keeps each lane's skew within one lane clock.
+
+`unit/tb_jbuf.sv` writes packets on the four ports and plays slots as a playout unit would, against a reference of the specification's rules kept in the bench: the slot found from the pointer, the verdict table (accept, late, duplicate, beyond), four dropped packets within 32 making a reacquisition, and a slot reading as data only if it is full with the due sequence number. The wide run crosses the sequence wrap with 700 packets waiting.
+
+`unit/tb_pw.sv` drives the block bus into `encap`, parses every frame against the packet format (fields, timestamp of block 0, first lane, 32 blocks) and feeds the frames into `decap`, whose eight write beats per packet must carry the blocks and metadata nibbles in the jitter buffer's word layout. Every seventh frame has a bad FCS and every eleventh a foreign tunnel label, and neither may reach the write port. It runs narrow and wide, with random back-pressure on both sides.
+
+## Running
+
+| Target | What it runs |
+|---|---|
+| `make sim-short` | environment self-test, unit benches and CI scenarios (pytest, eight simulations at a time) |
+| `make sim-long` | the long scenarios |
+| `make tb-env` | the environment self-test alone |
+| `make tb-lint` | Verilator lint of the models |
+| `make mutants` | plants each fault of `tests/mutants/table.csv` in a copy and requires its check to fail |
+
+Each bench is built once per content hash under `build/tb/obj/`, and logs go to `build/tb/runs/`. One simulation can be run by hand with `tests/runsim.py top-narrow_ppm` or directly, for example `build/tb/obj/top-*/Vtb_top +scenario=loss +seed=3`. Tests that cannot pass yet are listed in `tests/known_misses.py` and marked `xfail(strict=True)`, so that a test that starts to pass fails the run until the list is updated.
+
+## Seeing each check fail
+
+Each check has been run once on a bad input, and these runs stay in the suite as tests that must fail:
+
+| Check | Bad input | Result |
+|---|---|---|
+| block content and order at the egress | `tb_env +plant=flip` flips one bit on egress lane 3 | `RESULT FAIL client 3: egress lane 3 ... carries 7710..., expected 7510...` |
+| delay | `tb_env +plant=late` delays the egress lanes by 400 ns | `RESULT FAIL client 0: block 192 delay 4064.00 lane clocks, setting 4000` |
+| egress framing | `tb_env +scenario=lanes_wide +plant=flip` | `RESULT FAIL egress lane 3 ... has 1 within eight bits of the previous record or a gap` |
+| network fate accounting | `tb_env +plant=net` counts the sixth packet of client 1 once more | `RESULT FAIL client 1 packet ... arrived good 2 times, network sent 1` |
+| host protocol | `tb_env +plant=host` corrupts one read | `RESULT FAIL host read a5a50100 from 00000000` |
+| encap and decap formats | `tb_pw +plant=ts` expects each timestamp one higher | `RESULT FAIL frame 1 timestamp 1234000d, block 0 was stamped 1234000e` |
+| lane stamps | `tb_lane +plant=stamp` expects every stamp three lane clocks later | `RESULT FAIL lane 5 stamps 51 lane clocks apart for records 53 apart` |
+| jitter buffer verdicts | `tb_jbuf +plant=verdict` expects beyond in place of late | fails, but the unplanted run fails too (see `tests/known_misses.py`) |
+| reference refusal | `tb_top +scenario=ext_ref_20mhz +plant_ref10` keeps the input at 10 MHz | `RESULT FAIL reference 1 in use after a request for a 20 MHz external input` |
+| register access | `tb_host +plant=read` expects every value with bit 0 flipped | `RESULT FAIL ID (0000) reads 504c4531, expected 504c4530` |
+| model comparison | `tb_env +scenario=model +plant=compare` starts the second model one lane clock late | `RESULT FAIL model compare: port 1 frame differs from the model's at byte 29` |
+
+The environment self-test (`tb_env.sv`) needs no design. It loops the client emulator through a delay line into the egress capture, packs the ingress records into real frames with a stand-in packer, sends them through the RGMII PHYs and the lab network with every impairment on, and runs the host model against a stand-in FIFO responder.
+
+## Planted faults
+
+`tests/mutants/plant.py draw` adds rows to `tests/mutants/table.csv`, each a file, a line drawn from the seed 20261220 and an operator from a fixed list (invert a condition, add one to a constant, flip a comparison, swap the sites of two pins, drop a FREQUENCY line), with the check that must catch it. `plant.py check` copies the design to `build/mutants/<id>/`, plants the fault and runs the check there. A fault counts as caught only when the check ends with a failing result; a crash of the check or a copy that does not build is reported as such. A row that reads the same as the design is kept with the reason in its note and another is drawn.
+
+## Simulator notes
+
+Benches are built with `--x-initial unique`, and the unit benches and the self-test run with `+verilator+rand+reset+2`, so state that no reset sets starts random. The top-level scenarios start from zeroed state for now, because with random power-up state the assertion in `playout_lane` fires before the first reset edge.
+
+A function call passed as an argument to a class constructor can arrive as zero, so such values go through a variable first.
+
+
+Verilator 5.046 gets three constructs wrong, and the testbench avoids them:
+
+* A variable declared with an initializer inside a static block (an `initial` or `always`) is set once, not on every pass. Declarations in loops are split from their assignments.
+* A push onto a queue that is a member of an element of an array of objects (`lanes[i].recs.push_back`) can land in the wrong element. Such pushes go through a handle.
+* A null test inside a logical operator (`on && h == null`) can give the wrong answer. Null tests stand alone or in nested `if`s.
+
+The status words are not yet in doc/interface.rst, so `tb_regs.sv` takes the few that the scenarios read (lane sticky bits, reference in use) from the engine's status map. They must be checked against the document once it lists them.

@@ -1,0 +1,455 @@
+// Unit bench: trace recording into an SDRAM model, read back through the register bus
+`timescale 1ns / 1ps
+
+module tb_trace;
+  import ple_pkg::*;
+  import tb_pkg::*;
+
+  // registers, byte addresses
+  localparam logic [15:0] A_CTRL      = 16'h2000;
+  localparam logic [15:0] A_SELECT    = 16'h2004;
+  localparam logic [15:0] A_STATUS    = 16'h200C;
+  localparam logic [15:0] A_WPTR      = 16'h2010;
+  localparam logic [15:0] A_DROPS     = 16'h2018;
+  localparam logic [15:0] A_GROUPS    = 16'h201C;
+  localparam logic [15:0] A_READ_ADDR = 16'h2020;
+  localparam logic [15:0] A_READ_DATA = 16'h2024;
+  localparam logic [15:0] A_INJ_IN    = 16'h2040;
+  localparam logic [15:0] A_INJ_EG    = 16'h2060;
+
+  localparam int GROUP_WORDS = 80;
+  localparam int SELECT      = 3;
+  localparam int LEAD        = 100;
+  localparam int INJ_IN_COUNT = 8;
+  localparam int INJ_EG_COUNT = 3;
+
+  // clocks: engine, SDRAM and its pin clock half a period later
+  logic clk, clk_sdram, clk_sdram_pin;
+  initial begin
+    clk = 0;
+    clk_sdram = 0;
+    clk_sdram_pin = 1;
+  end
+  always #10 clk = !clk;
+  always #5 clk_sdram = !clk_sdram;
+  always #5 clk_sdram_pin = !clk_sdram_pin;
+
+  // verilator lint_off SYNCASYNCNET
+  logic rst_engine_n, rst_host_n, rst_sdram_n;
+  // verilator lint_on SYNCASYNCNET
+  string format;
+  prng   rng;
+
+  // DUT
+  logic [15:0]                         eg_lc;
+  ts_t                                 tb_now, bb_ts;
+  logic                                bb_valid;
+  logic [3:0]                          bb_client, bb_lane;
+  blk_t                                bb_blk, bb_blk_out;
+  logic [NUM_LANES-1:0]                eg_valid, eg_ready;
+  logic [NUM_LANES-1:0][15:0]          eg_start;
+  logic [NUM_LANES-1:0][BLK_BITS-1:0]  eg_blk, eg_blk_out;
+  logic [15:0]                         rb_addr;
+  logic                                rb_wr, rb_rd, rb_ack;
+  logic [31:0]                         rb_wdata, rb_rdata;
+  logic [11:0]                         sdram_a, pin_a;
+  logic [1:0]                          sdram_ba, pin_ba;
+  logic [3:0]                          sdram_dqm, pin_dqm;
+  logic                                sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_cke;
+  logic                                pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_cke;
+  logic [31:0]                         sdram_dq_out, sdram_dq_in;
+  logic                                sdram_dq_oe;
+
+  trace dut (
+    .clk_engine(clk), .rst_engine_n, .rst_host_n,
+    .wide(1'b0), .tb_now, .eg_lc,
+    .bb_valid, .bb_client, .bb_lane, .bb_blk, .bb_ts, .bb_blk_out,
+    .eg_valid, .eg_ready, .eg_start, .eg_blk, .eg_blk_out,
+    .rb_addr, .rb_wr, .rb_rd, .rb_wdata, .rb_rdata, .rb_ack,
+    .clk_sdram, .rst_sdram_n,
+    .sdram_a, .sdram_ba, .sdram_dqm, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_cke,
+    .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
+  );
+
+  // pins as ple_top builds them: I/O registers, 4 ns from the clock to the
+  // SDRAM (output delay and board), the SDRAM clock on the inverted clock
+  // verilator lint_off SYNCASYNCNET
+  wire  [31:0] pad;
+  // verilator lint_on SYNCASYNCNET
+  logic [31:0] pad_dly, mem_dq_out;
+  logic        mem_dq_oe, mem_clk;
+  logic [22:0] pin_command, pin_command_dly;
+
+  fpga_oddr #(.WIDTH(23)) command_reg (
+    .clk(clk_sdram),
+    .d_rise({sdram_a, sdram_ba, sdram_dqm, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_cke}),
+    .d_fall({sdram_a, sdram_ba, sdram_dqm, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_cke}),
+    .q(pin_command)
+  );
+
+  fpga_bidir #(.WIDTH(32), .REGISTERED(1'b1)) dq_pins (
+    .clk(clk_sdram), .d_out(sdram_dq_out), .oe(sdram_dq_oe), .d_in(sdram_dq_in), .pad(pad)
+  );
+
+  assign pad = mem_dq_oe ? mem_dq_out : 32'bz;
+
+  always @(pin_command) pin_command_dly <= #4 pin_command;
+  always @(pad) pad_dly <= #4 pad;
+  always @(clk_sdram_pin) mem_clk <= #4 clk_sdram_pin;
+
+  assign {pin_a, pin_ba, pin_dqm, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_cke} = pin_command_dly;
+
+  sdram_unit_model sdram (
+    .clk(mem_clk), .cke(pin_cke), .cs_n(pin_cs_n), .ras_n(pin_ras_n), .cas_n(pin_cas_n), .we_n(pin_we_n),
+    .ba(pin_ba), .a(pin_a), .dqm(pin_dqm), .dq_in(pad_dly), .dq_out(mem_dq_out), .dq_oe(mem_dq_oe)
+  );
+
+  always @(posedge clk_sdram)
+    if (mem_dq_oe && sdram_dq_oe) fail("SDRAM and controller drive DQ together");
+
+  // timebase in lane clocks, and the egress count from the engine release
+  longint cycle;
+  longint lc_now;
+  localparam longint TB_OFFSET = 64'h0000_0000_7FFF_F000;
+
+  // taps: what the trace must record, in order, per direction
+  typedef struct packed {
+    logic [31:0] ts;
+    blk_t        blk;
+  } tap_t;
+
+  tap_t  ingress_taps[$];
+  tap_t  egress_taps[$];
+  bit    tapping;
+
+  // injection entries and what the bench expects to see of them
+  blk_t  inj_in[INJ_IN_COUNT];
+  blk_t  inj_eg[INJ_EG_COUNT];
+  bit    inj_in_armed, inj_eg_armed;
+  int    inj_in_seen, inj_eg_seen;
+
+  // block bus: ten narrow clients, a record every 50 lane clocks each
+  longint next_start[NUM_CLIENTS];
+  int     queue_client[$];
+  longint queue_start[$];
+
+  // egress: one record per lane every 50 lane clocks, handed over LEAD before
+  longint eg_next[NUM_LANES];
+
+  always @(posedge clk) begin
+    logic [31:0] now_tb;
+    now_tb = tb_now;
+
+    if (rst_engine_n) begin
+      // bus beat this cycle: the injected block replaces only the selected client's
+      if (bb_valid) begin
+        if (int'(bb_client) == SELECT && inj_in_armed && bb_blk_out != bb_blk) begin
+          if (inj_in_seen >= INJ_IN_COUNT || bb_blk_out != inj_in[inj_in_seen])
+            fail($sformatf("ingress injection: block %h in place of %h", bb_blk_out, bb_blk));
+          inj_in_seen++;
+        end else if (bb_blk_out != bb_blk) begin
+          fail($sformatf("block bus: client %0d block changed from %h to %h", bb_client, bb_blk, bb_blk_out));
+        end
+        if (int'(bb_client) == SELECT && tapping) ingress_taps.push_back({bb_ts, bb_blk_out});
+      end
+
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (eg_valid[lane] && eg_ready[lane]) begin
+          if (lane == SELECT && inj_eg_armed && eg_blk_out[lane] != eg_blk[lane]) begin
+            if (eg_blk_out[lane] != inj_eg[inj_eg_seen % INJ_EG_COUNT])
+              fail($sformatf("egress injection: block %h, entry %0d is %h", eg_blk_out[lane],
+                             inj_eg_seen % INJ_EG_COUNT, inj_eg[inj_eg_seen % INJ_EG_COUNT]));
+            inj_eg_seen++;
+          end else if (eg_blk_out[lane] != eg_blk[lane]) begin
+            fail($sformatf("egress lane %0d: block changed from %h to %h", lane, eg_blk[lane], eg_blk_out[lane]));
+          end
+          if (lane == SELECT && tapping)
+            egress_taps.push_back({now_tb + 32'(16'(eg_start[lane] - eg_lc)), eg_blk_out[lane]});
+        end
+
+      // next block bus beat
+      for (int c = 0; c < NUM_CLIENTS; c++)
+        if (next_start[c] <= lc_now - 40) begin
+          queue_client.push_back(c);
+          queue_start.push_back(next_start[c]);
+          next_start[c] += 50 + (rng.chance(20_000) ? (rng.range(0, 1) != 0 ? 1 : -1) : 0);
+        end
+      if (queue_client.size() > 0) begin
+        bb_valid <= 1;
+        bb_client <= 4'(queue_client[0]);
+        bb_lane <= 4'(queue_client.pop_front());
+        bb_ts <= 32'(TB_OFFSET + queue_start.pop_front());
+        bb_blk <= random_block(rng, 30_000, 10_000);
+      end else begin
+        bb_valid <= 0;
+        bb_blk <= 68'(rng.next());
+      end
+
+      // egress hand-overs
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        if (eg_valid[lane] && eg_ready[lane]) eg_valid[lane] <= 0;
+        if ((!eg_valid[lane] || eg_ready[lane]) && eg_next[lane] - 64'(LEAD) <= lc_now) begin
+          eg_valid[lane] <= 1;
+          eg_start[lane] <= 16'(eg_next[lane]);
+          eg_blk[lane] <= rng.chance(50_000) ? BLK_LOST : random_block(rng, 0, 0);
+          eg_next[lane] += 50;
+        end
+        eg_ready[lane] <= !rng.chance(30_000);
+      end
+      cycle++;
+    end else begin
+      cycle = 0;
+      bb_valid <= 0;
+      eg_valid <= '0;
+    end
+    lc_now = (16 * cycle) / 5;
+    eg_lc <= 16'(lc_now);
+    tb_now <= 32'(TB_OFFSET + lc_now);
+  end
+
+  // register bus master, one access at a time
+  task automatic reg_access(bit write, logic [15:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    int waited;
+    @(posedge clk);
+    rb_addr <= addr;
+    rb_wdata <= wdata;
+    rb_wr <= write;
+    rb_rd <= !write;
+    @(posedge clk);
+    rb_wr <= 0;
+    rb_rd <= 0;
+    waited = 0;
+    while (!rb_ack && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!rb_ack) fail($sformatf("no acknowledge for %s of %h", write ? "write" : "read", addr));
+    rdata = rb_rdata;
+  endtask
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] value);
+    logic [31:0] unused;
+    reg_access(1, addr, value, unused);
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] value);
+    reg_access(0, addr, 0, value);
+  endtask
+
+  task automatic load_injection(logic [15:0] base, blk_t entries[$]);
+    reg_write(base + 16'h08, 0);
+    foreach (entries[i]) begin
+      reg_write(base + 16'h0C, entries[i][31:0]);
+      reg_write(base + 16'h10, entries[i][63:32]);
+      reg_write(base + 16'h14, 32'(entries[i][67:64]));
+    end
+    reg_write(base + 16'h04, entries.size());
+  endtask
+
+  // read back and check: every group in order, each direction a contiguous run
+  // of its taps from the start of the recording
+  int checked_groups[2];
+  int checked_blocks[2];
+  int injected_groups[2];
+
+  task automatic check_groups(int groups);
+    logic [31:0] word[GROUP_WORDS];
+    logic [383:0] side;
+    int dir, count, position[2], next_number;
+    tap_t want;
+    longint previous_ts[2];
+    int delta;
+
+    position = '{-1, -1};
+    next_number = 0;
+    reg_write(A_READ_ADDR, 0);
+    for (int g = 0; g < groups; g++) begin
+      for (int w = 0; w < GROUP_WORDS; w++) reg_read(A_READ_DATA, word[w]);
+      for (int w = 0; w < 12; w++) side[32*w +: 32] = word[68 + w];
+      dir = int'(word[0][23]);
+      count = int'(word[0][5:0]);
+      if (word[0][31:24] != 8'hA5 || word[0][22] || word[0][19:16] != 4'(SELECT) || count == 0 || count > 32) begin
+        fail($sformatf("group %0d header %h", g, word[0]));
+        continue;
+      end
+      if (word[1] != 32'(next_number)) fail($sformatf("group %0d numbered %0d", g, word[1]));
+      next_number++;
+      if (word[3][15:0] != 0) fail($sformatf("group %0d reports %0d dropped blocks", g, word[3][15:0]));
+      if (word[0][21]) injected_groups[dir]++;
+
+      for (int i = 0; i < count; i++) begin
+        blk_t got;
+        got = {side[12*i +: 4], word[5 + 2*i], word[4 + 2*i]};
+
+        // the first block of a direction places the recording in the taps
+        if (position[dir] < 0) begin
+          position[dir] = 0;
+          if (dir == 0) begin
+            while (position[dir] < ingress_taps.size() && ingress_taps[position[dir]].blk != got) position[dir]++;
+          end else begin
+            while (position[dir] < egress_taps.size() && egress_taps[position[dir]].blk != got) position[dir]++;
+          end
+          if (position[dir] > 2) fail($sformatf("direction %0d: recording starts %0d blocks late", dir, position[dir]));
+          previous_ts[dir] = -1;
+        end
+        if (dir == 0 ? position[dir] >= ingress_taps.size() : position[dir] >= egress_taps.size()) begin
+          fail($sformatf("direction %0d: group %0d holds more blocks than were tapped", dir, g));
+          break;
+        end
+        want = dir == 0 ? ingress_taps[position[dir]] : egress_taps[position[dir]];
+        position[dir]++;
+        if (got != want.blk) begin
+          fail($sformatf("direction %0d group %0d block %0d: %h, expected %h", dir, g, i, got, want.blk));
+          break;
+        end
+        if (i == 0 && word[2] != want.ts)
+          fail($sformatf("direction %0d group %0d: timestamp %h, expected %h", dir, g, word[2], want.ts));
+        delta = previous_ts[dir] < 0 ? 0 : int'(longint'(want.ts) - previous_ts[dir]);
+        if (delta > 255) delta = 255;
+        if (int'(side[12*i + 4 +: 8]) != delta)
+          fail($sformatf("direction %0d group %0d block %0d: side field %0d lane clocks, expected %0d", dir, g, i,
+                         side[12*i + 4 +: 8], delta));
+        previous_ts[dir] = longint'(want.ts);
+        checked_blocks[dir]++;
+      end
+      checked_groups[dir]++;
+    end
+  endtask
+
+  // the specification's record: 70 words, direction in bit 31 and client in
+  // 27:24 of word 0, the timestamp in word 1 and the 32 blocks packed from word 2
+  task automatic check_spec_records();
+    logic [31:0] word[70];
+    logic [BLOCKS_PER_PKT*BLK_BITS-1:0] payload;
+    tap_t want;
+    reg_write(A_READ_ADDR, 0);
+    for (int w = 0; w < 70; w++) reg_read(A_READ_DATA, word[w]);
+    if (word[0][30:28] != 0 || word[0][27:24] != 4'(SELECT) || word[0][23:20] != 0) begin
+      fail($sformatf("record 0 word 0 is %h, not a record header of client %0d", word[0], SELECT));
+      return;
+    end
+    for (int w = 0; w < 68; w++) payload[32*w +: 32] = word[2 + w];
+    want = word[0][31] ? egress_taps[0] : ingress_taps[0];
+    if (word[1] != want.ts) fail($sformatf("record 0 timestamp %h, expected %h", word[1], want.ts));
+    if (payload[BLK_BITS-1:0] != want.blk) fail($sformatf("record 0 block 0 %h, expected %h", payload[BLK_BITS-1:0], want.blk));
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    int groups;
+    realtime give_up;
+    blk_t entries[$];
+
+    if (!$value$plusargs("format=%s", format)) format = "group";
+    rng = new(64'd4242);
+    rst_engine_n = 0;
+    rst_host_n = 0;
+    rst_sdram_n = 0;
+    rb_wr = 0;
+    rb_rd = 0;
+    rb_addr = 0;
+    rb_wdata = 0;
+    bb_valid = 0;
+    bb_client = 0;
+    bb_lane = 0;
+    bb_ts = 0;
+    bb_blk = 0;
+    eg_valid = '0;
+    eg_ready = '0;
+    eg_start = '0;
+    eg_blk = '0;
+    tapping = 0;
+    inj_in_armed = 0;
+    inj_eg_armed = 0;
+    for (int c = 0; c < NUM_CLIENTS; c++) next_start[c] = 200 + 5 * c;
+    for (int lane = 0; lane < NUM_LANES; lane++) eg_next[lane] = 300 + 3 * lane;
+    #300;
+    rst_host_n = 1;
+    rst_sdram_n = 1;
+    @(posedge clk);
+    rst_engine_n <= 1;
+
+    // wait for the SDRAM initialization
+    give_up = $realtime + 400_000.0;
+    value = 0;
+    while (!value[4] && $realtime < give_up) begin
+      #2_000;
+      reg_read(A_STATUS, value);
+    end
+    if (!value[4]) fail("SDRAM not initialized after 400 us");
+    reg_read(A_GROUPS, value);
+    // both directions of one narrow client, 32 blocks a group at 3.2 M blocks/s
+    if (real'(value) * 32.0 / 6.4e6 < 0.5)
+      fail($sformatf("%0d groups hold %0.3f s of trace, less than half a second", value, real'(value) * 32.0 / 6.4e6));
+
+    // record both directions of client 3, with injection on both sides part way
+    reg_write(A_SELECT, SELECT);
+    @(posedge clk);
+    tapping = 1;
+    reg_write(A_CTRL, 32'h1);
+    #100_000;
+
+    for (int i = 0; i < INJ_IN_COUNT; i++) inj_in[i] = random_block(rng, 0, 0);
+    for (int i = 0; i < INJ_EG_COUNT; i++) inj_eg[i] = random_block(rng, 0, 0);
+    entries.delete();
+    for (int i = 0; i < INJ_IN_COUNT; i++) entries.push_back(inj_in[i]);
+    load_injection(A_INJ_IN, entries);
+    entries.delete();
+    for (int i = 0; i < INJ_EG_COUNT; i++) entries.push_back(inj_eg[i]);
+    load_injection(A_INJ_EG, entries);
+    inj_in_armed = 1;
+    inj_eg_armed = 1;
+    reg_write(A_INJ_IN, 1);
+    reg_write(A_INJ_EG, 2);
+    #20_000;
+    reg_write(A_INJ_EG, 0);
+    #10_000;
+    inj_eg_armed = 0;
+    #100_000;
+    reg_write(A_CTRL, 32'h2);
+    #2_000;
+    tapping = 0;
+
+    if (inj_in_seen != INJ_IN_COUNT) fail($sformatf("ingress injection replaced %0d blocks, expected %0d",
+                                                    inj_in_seen, INJ_IN_COUNT));
+    if (inj_eg_seen < 2 * INJ_EG_COUNT) fail($sformatf("egress injection replaced only %0d blocks", inj_eg_seen));
+
+    // every group reaches the SDRAM, then read everything back
+    give_up = $realtime + 200_000.0;
+    value = 0;
+    while (!value[3] && $realtime < give_up) begin
+      #1_000;
+      reg_read(A_STATUS, value);
+    end
+    if (!value[3] || value[0]) fail($sformatf("trace not flushed after the stop, status %h", value));
+    reg_read(A_DROPS, value);
+    if (value != 0) fail($sformatf("%0d blocks dropped", value));
+    reg_read(A_WPTR, value);
+    groups = int'(value);
+
+    if (format == "spec") check_spec_records();
+    else check_groups(groups);
+
+    if (checked_blocks[0] + 32 < ingress_taps.size() || checked_blocks[1] + 32 < egress_taps.size())
+      if (format != "spec")
+        fail($sformatf("recorded %0d and %0d blocks of %0d and %0d tapped", checked_blocks[0], checked_blocks[1],
+                       ingress_taps.size(), egress_taps.size()));
+    if (format != "spec" && (injected_groups[0] == 0 || injected_groups[1] == 0))
+      fail("no group is marked as injected");
+    if (sdram.errors == 0 && sdram.reads == 0) fail("SDRAM never read");
+
+    $display("SUMMARY trace groups=%0d ingress %0d/%0d egress %0d/%0d injected %0d+%0d sdram reads=%0d writes=%0d refreshes=%0d",
+             groups, checked_blocks[0], ingress_taps.size(), checked_blocks[1], egress_taps.size(), inj_in_seen,
+             inj_eg_seen, sdram.reads, sdram.writes, sdram.refreshes);
+    if (fail_count == 0) $display("RESULT PASS");
+    else $display("RESULT FAIL %s", first_failure);
+    $finish;
+  end
+
+  initial begin
+    #20_000_000;
+    $display("RESULT FAIL time-out in the bench");
+    $finish;
+  end
+
+endmodule

@@ -257,21 +257,21 @@ fig("USB strobe margin", f"{80 - 50 - (OUT_MAX - OUT_MIN):.0f} ns")
 fig("USB write setup margin", f"{100 - 20 - (OUT_MAX - OUT_MIN):.0f} ns")
 fig("USB write hold margin", f"{20 - 0 - (OUT_MAX - OUT_MIN):.0f} ns")
 
-# SDRAM usable rate
-ROWS, COLUMNS = 4096, 512
-REFRESH_NS = 64e6 / ROWS
-T_RP, T_RCD, T_RC, T_WR = 2, 2, 7, 2
-refresh_cycles = T_RP + T_RC + T_RCD
-row_cycles = T_WR + T_RP + T_RCD
-refresh_share = refresh_cycles / (REFRESH_NS / SD_NS)
-row_share = row_cycles / (COLUMNS + row_cycles)
+# SDRAM usable rate, for the trace's burst-8 writes
+REFRESHES = 8192
+REFRESH_NS = 64e6 / REFRESHES
+REFRESH_CYCLES = 12
+ROW_WORDS, ROW_CYCLES = 512, 5
+refresh_share = REFRESH_CYCLES / (REFRESH_NS / SD_NS)
+row_share = ROW_CYCLES / ROW_WORDS
 PEAK = 4 * 100e6
 usable = PEAK * (1 - refresh_share) * (1 - row_share)
 fig("SDRAM peak", f"{PEAK / 1e6:.0f} MB/s")
-fig("refresh interval", f"{REFRESH_NS / 1e3:.3f} µs")
+fig("refresh interval", f"{REFRESH_NS / 1e3:.4f} µs")
 fig("refresh share", f"{refresh_share * 100:.2f}%")
 fig("row share", f"{row_share * 100:.2f}%")
 fig("SDRAM usable", f"{usable / 1e6:.1f} MB/s")
+fig("SDRAM usable words", f"{usable / 4e6:.1f} M words/s")
 fig("usable fifth", f"{usable / 5 / 1e6:.1f} MB/s")
 CAPACITY = 2**28 // 8
 fig("SDRAM bytes", grouped(CAPACITY))
@@ -285,16 +285,17 @@ natural_rate = 2 * BLOCK_RATE * natural_bytes
 fig("natural rate", f"{natural_rate / 1e6:.1f} MB/s")
 fig("natural share", f"{natural_rate / usable * 100:.1f}%")
 fig("natural time", f"{CAPACITY / natural_rate:.2f} s")
-record_words = 2 + BLOCKS * 68 // 32
-record_bytes = 4 * record_words
-trace_rate = 2 * PKT_RATE * record_bytes
-fig("trace record words", f"{record_words} words")
-fig("trace record bytes", f"{record_bytes} bytes")
-fig("trace rate", f"{trace_rate / 1e6:.0f} MB/s")
-fig("trace share", f"{trace_rate / usable * 100:.1f}%")
-fig("trace records", grouped(CAPACITY // record_bytes))
-fig("trace time", f"{CAPACITY / trace_rate:.3f} s")
-fig("trace engine words", f"{2 * PKT_RATE * record_words / ENGINE_HZ:.2f}")
+group_words = 4 + 2 * BLOCKS + BLOCKS * 12 // 32
+groups_per_second = 2 * BLOCK_RATE / BLOCKS
+trace_words = groups_per_second * group_words
+trace_groups = (CAPACITY // 4) // group_words
+fig("trace group words", f"{group_words} words")
+fig("trace words", f"{trace_words / 1e6:.1f} M words")
+fig("trace rate", f"{4 * trace_words / 1e6:.0f} MB")
+fig("trace share", f"{4 * trace_words / usable * 100:.1f}%")
+fig("trace groups", grouped(trace_groups))
+fig("trace blocks", grouped(trace_groups * BLOCKS))
+fig("trace time", f"{trace_groups * BLOCKS / (2 * BLOCK_RATE):.3f} s")
 
 
 def main():

@@ -966,80 +966,94 @@ SDRAM rate
 ~~~~~~~~~~
 
 The SDRAM moves 32 bits at 100 MHz, 400 MB/s at its peak. The usable rate is
-what is left for a long sequential write after refresh and row changes:
+what is left for the trace's sequential burst-8 writes after refresh and row
+changes:
 
-* Refresh. 4,096 rows every 64 ms is one AUTO REFRESH every 15.625 µs (1,562.5
-  cycles). Each takes a precharge, the refresh itself and a new activate, which
-  is 2 + 7 + 2 = 11 cycles or 0.70% of the time.
-* Rows. A row holds 512 words. Moving to the next row takes write recovery,
-  precharge and activate, 2 + 2 + 2 = 6 cycles every 518, which is 1.16%.
+* Refresh. The controller refreshes 8,192 times in 64 ms, once every
+  7.8125 µs, which also covers 8K-refresh parts. Each refresh costs about 12
+  cycles with its precharge and the new activate, 1.54% of the time.
+* Rows. A row holds 512 words, and moving to the next row costs 5 cycles,
+  0.98%.
 
-The usable rate is therefore 392.6 MB/s, and a fifth of it is 78.5 MB/s. The
-256 Mbit device holds 33,554,432 bytes.
+The usable rate is therefore 390.0 MB/s (97.5 M words/s), and a fifth of it is
+78.0 MB/s. The 256 Mbit device holds 33,554,432 bytes.
 
-The two trace figures of the requirements interact. At exactly a fifth of the usable rate the
-device fills in 0.43 s, less than the half second required. Half a second needs
-a trace rate of at most 67.1 MB/s, 17.1% of the usable rate. We keep the half
-second as the requirement and read "a fifth" as a ceiling, which the format
-below meets with both figures to spare.
+The two trace figures of the requirements interact. At exactly a fifth of the
+usable rate the device fills in 0.43 s, less than the half second required.
+Half a second needs a trace rate of at most 67.1 MB/s, 17.2% of the usable
+rate. We keep the half second as the requirement and read "a fifth" as a
+ceiling, which the format below meets with both figures to spare.
 
 Record format
 ~~~~~~~~~~~~~
 
 Storing every block with its own 32-bit timestamp would take 100 bits, padded to
 four words (16 bytes) a block. Both directions of one client would then need
-102.4 MB/s, 26.1% of the usable rate, and the device would hold only 0.33 s. So
-the trace stores one record per 32 blocks of a direction, with one timestamp:
+102.4 MB/s, 26.3% of the usable rate, and the device would hold only 0.33 s. So
+the trace packs each direction into groups of 32 blocks with one timestamp, and
+keeps the time of every other block as a short delta.
 
-=======  ======  ================================================================
-Word     Bits    Field
-=======  ======  ================================================================
-0        31      direction, 0 ingress, 1 egress
-0        27:24   client
-0        19:16   first lane (wide), else 0
-0        8       lost, set when the egress slot played as ``BLK_LOST``
-0        15:0    sequence number, as sent (ingress) or ``due_seq`` (egress)
-1        31:0    the packet's timestamp (ingress) or block 0's start in the
-                 timebase, ``start_tb`` (egress)
-2..69    31:0    the 32 blocks of 68 bits, packed as in the packet payload
-=======  ======  ================================================================
+=========  =======  ============================================================
+Word       Bits     Field
+=========  =======  ============================================================
+0          31:24    0xA5
+0          23       direction, 1 egress
+0          22       wide mode
+0          21       at least one block of the group was injected
+0          20       the group holds the trigger block or follows it
+0          19:16    client (narrow) or lane (wide)
+0          5:0      blocks in the group, 1 to 32 (below 32 only at a stop)
+1          31:0     group number from 0 at the start of the recording
+2          31:0     timestamp of block 0 in the timebase
+3          15:0     blocks of this direction dropped since its previous group
+3          20:16    position of the trigger block in the group
+3          21       the trigger block is in this group
+4+2i       31:0     block i, bits 31:0
+5+2i       31:0     block i, bits 63:32
+68 to 79            side field of block i in bits 12i+11:12i
+=========  =======  ============================================================
 
-Unused bits are zero. A record is 70 words (280 bytes), and a client makes
-100 k records a second in each direction, so the trace writes 56 MB/s, 14.3%
-of the usable rate and 0.28 words per engine cycle. The device holds 119,837
-records, which is 0.599 s of trace. The time of a block other than block 0
-is not stored. It follows from the record period, which is 50 lane clocks
-apart from the odd period of 49 or 51.
+A side field holds block bits 67:64 in its bits 3:0 and, in bits 11:4, the lane
+clocks since the previous block of the same direction, held at 255 and zero
+after a start or a drop. Ingress timestamps are ``bb_ts``. Egress timestamps are
+the record start converted to the timebase, ``tb + (eg_start - eg_lc)``.
 
-The trace writes the device as a ring from word 0 and stops on a host command,
-so the last 0.599 s are kept. A record that finds the trace FIFO full is
-dropped whole and counted. The trace never holds up the block bus or the egress
-hand-over.
+A group is 80 words, 80 bits a block. Both directions at 3.2 M blocks/s make
+200 k groups and 16.0 M words (64 MB) a second, 80 words a group. The 2^23-word device holds
+104,857 groups, 3,355,424 blocks or 0.524 s of trace. The trace unit refreshes
+8,192 times in 64 ms, which also covers 8K-refresh parts, and writes bursts of
+eight sequentially, losing 5 cycles in every 512 to row changes (0.98%) and
+about 12 in every 780 to refresh (1.54%). Its usable rate is therefore 97.5 M
+words/s, and the trace takes 16.4% of it, under the fifth that the requirements
+allow.
+
+The trace writes the device as a ring from word 0 and stops on a host command
+or a set number of groups after its trigger. A block that finds the staging
+full is dropped and counted. The trace never holds up the block bus or the
+egress hand-over.
 
 Injection and capture
 ---------------------
 
-The engine has an injection buffer and a capture mode after the fake event
+The engine has injection buffers and a capture buffer after the fake event
 buffer and the capture buffer of the DFEA Run IIB upgrade design specification
 ("Fake Event Buffer", "Capture Buffer"). As there, switching between real and
 injected data must not change the latency of the design.
 
-The injection buffer holds 512 blocks (16 packets) in the host unit's two block
-RAMs, written through the host port. It sits on the block bus in the engine
-domain, between the lane side and the encapsulators, and replaces the blocks of
-one chosen lane, or of every lane in wide mode. Only the 68-bit block is
-replaced. The injected block takes the bus cycle, lane, client and stamp of the
-block it replaces (or of the fill block, on a dead lane), through a multiplexer
-after a register stage that both paths share, so the stamps, the bus timing and
-the delay are identical with and without injection. A host
-register selects off, continuous (the buffer repeats) or once, and a change
-takes effect at the next packet boundary of the chosen client, so a packet is
-either all real or all injected.
+Each direction has an injection buffer of 256 blocks in one block RAM, written
+through the host port. The ingress injector sits on the block bus between the
+lane side and the encapsulators, and the egress injector on the hand-over from
+playout to the egress lanes. Each replaces only the 68-bit block of the selected
+client (narrow) or lane (wide), through a multiplexer in the same cycle, so the
+bus timing, the stamps, the record starts and the delay are identical with and
+without injection. A host register selects off, once or repeat, and injection
+starts at the next block of the selected client, so a packet can hold both real
+and injected blocks.
 
-Capture uses the trace path in a single-shot mode. It starts on a host write,
-on the first injected packet or on the first lost slot of the traced client,
-and stops after a programmed number of records. Like the trace, it only copies
-the block bus and the egress hand-over and adds no stage to either.
+The capture buffer keeps 128 records of the selected client's ingress and
+egress after a trigger (immediate, a lost block, a fault block or the start of
+injection). Like the trace, it only copies the block bus and the egress
+hand-over and adds no stage to either.
 
 Unit boundaries
 ---------------

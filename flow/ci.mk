@@ -1,4 +1,7 @@
 # Checks that CI runs on every landing
-.PHONY: ci
+.PHONY: ci spec-figures
 
-ci: flow-selftest pinplan lint synth pack
+spec-figures:
+	python3 doc/figures.py --check doc/spec.rst > /dev/null
+
+ci: flow-selftest pinplan spec-figures lint model-short sim-short mutants synth pack

@@ -115,9 +115,10 @@ Word            Name              Content
                                   +2 late hand-overs, +3 loop error of the last
                                   packet (signed, 1/256 lane clock), +4 wide lane
                                   mismatches, +5 bit 0 client acquired
-256 + 80p + 8c  PORT_CLIENT[p,c]  +0 packets sent, +1 encapsulator overruns,
-                                  +2 good packets received, +3 late, +4 duplicate,
-                                  +5 beyond, +6 reacquisitions
+256 + 8c        CLIENT[c]         packets of client c over all ports: +0 sent,
+                                  +1 encapsulator overruns, +2 good packets
+                                  received, +3 accepted, +4 late, +5 duplicate,
+                                  +6 beyond, +7 reacquisitions
 ==============  ================  ===================================================
 
 A frame that fails several decapsulator checks is counted once, in this order:

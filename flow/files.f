@@ -50,6 +50,7 @@ rtl/trace/sdram_ctrl.sv
 rtl/trace/trace.sv
 rtl/trace/trace_pack.sv
 rtl/trace/trace_store.sv
+rtl/host/client_stats.sv
 rtl/host/clk_monitor.sv
 rtl/host/ple_regs.sv
 rtl/host/ref_select.sv

@@ -37,11 +37,11 @@ module decap
   input  jverdict_e   jv_verdict,
 
   input  logic        cnt_clear,
-  output logic [31:0] cnt_good   [NUM_CLIENTS],
-  output logic [31:0] cnt_late   [NUM_CLIENTS],
-  output logic [31:0] cnt_dup    [NUM_CLIENTS],
-  output logic [31:0] cnt_beyond [NUM_CLIENTS],
-  output logic [31:0] cnt_reacq  [NUM_CLIENTS],
+  output logic        ev_good,
+  output logic [3:0]  ev_good_client,
+  output logic        ev_verdict_valid,
+  output logic [3:0]  ev_verdict_client,
+  output jverdict_e   ev_verdict,
   output logic [31:0] cnt_misdirected,
   output logic [31:0] cnt_bad_frame,
   output logic [31:0] cnt_length,
@@ -357,35 +357,13 @@ module decap
       verdict_client[verdict_write[1:0]] <= jw_client;
   end
 
-  // per-client counters
-  for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_client
-    logic verdict_here;
+  // per-client events, counted once for all ports
+  assign ev_good           = staged;
+  assign ev_good_client    = client_q;
+  assign ev_verdict_valid  = verdict_take;
+  assign ev_verdict_client = verdict_for;
+  assign ev_verdict        = jv_verdict;
 
-    assign verdict_here = verdict_take && verdict_for == 4'(c);
-
-    pw_counter u_good (
-      .clk (clk), .rst_n (rst_n), .clear (cnt_clear),
-      .inc (staged && client_q == 4'(c)), .count (cnt_good[c])
-    );
-    pw_counter u_late (
-      .clk (clk), .rst_n (rst_n), .clear (cnt_clear),
-      .inc (verdict_here && jv_verdict == JV_LATE), .count (cnt_late[c])
-    );
-    pw_counter u_dup (
-      .clk (clk), .rst_n (rst_n), .clear (cnt_clear),
-      .inc (verdict_here && jv_verdict == JV_DUP), .count (cnt_dup[c])
-    );
-    pw_counter u_beyond (
-      .clk (clk), .rst_n (rst_n), .clear (cnt_clear),
-      .inc (verdict_here && jv_verdict == JV_BEYOND), .count (cnt_beyond[c])
-    );
-    pw_counter u_reacq (
-      .clk (clk), .rst_n (rst_n), .clear (cnt_clear),
-      .inc (verdict_here && jv_verdict == JV_REACQ), .count (cnt_reacq[c])
-    );
-  end
-
-  // port counters
   pw_counter u_misdirected (
     .clk (clk), .rst_n (rst_n), .clear (cnt_clear),
     .inc (misdirected_event), .count (cnt_misdirected)

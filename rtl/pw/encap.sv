@@ -30,9 +30,10 @@ module encap
   output logic        tx_last,
   output logic [2:0]  tx_bytes,
 
-  input  logic        cnt_clear,
-  output logic [31:0] cnt_sent    [NUM_CLIENTS],
-  output logic [31:0] cnt_overrun [NUM_CLIENTS]
+  output logic        ev_sent,
+  output logic [3:0]  ev_sent_client,
+  output logic        ev_overrun,
+  output logic [3:0]  ev_overrun_client
 );
 
   localparam int NUM_CHANNELS = 3;
@@ -458,22 +459,9 @@ module encap
       end
   end
 
-  for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_count
-    pw_counter u_sent (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .clear (cnt_clear),
-      .inc   (sent_event && send_client == 4'(c)),
-      .count (cnt_sent[c])
-    );
-
-    pw_counter u_overrun (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .clear (cnt_clear),
-      .inc   (overrun_event && overrun_client == 4'(c)),
-      .count (cnt_overrun[c])
-    );
-  end
+  assign ev_sent           = sent_event;
+  assign ev_sent_client    = send_client;
+  assign ev_overrun        = overrun_event;
+  assign ev_overrun_client = overrun_client;
 
 endmodule

@@ -5,7 +5,7 @@ module ple_core
 `include "ple_core_ports.svh"
 );
 
-  localparam int NUM_STATUS = 576;
+  localparam int NUM_STATUS = 336;
 
   // host port and registers
   cfg_t        cfg;
@@ -102,7 +102,7 @@ module ple_core
   localparam int ST_MAC       = 32;    // + 8 port
   localparam int ST_DECAP     = 64;    // + 8 port
   localparam int ST_PLAYOUT   = 96;    // + 16 client
-  localparam int ST_PORT_CLIENT = 256; // + 80 port + 8 client
+  localparam int ST_CLIENT    = 256;   // + 8 client
 
   logic cnt_clear;
   assign cnt_clear = status_clear[ST_CNT_CLEAR][0];
@@ -229,14 +229,17 @@ module ple_core
   logic [NUM_PORTS-1:0]       jv_valid;
   jverdict_e [NUM_PORTS-1:0]  jv_verdict;
 
+  logic [NUM_PORTS-1:0]       ev_sent;
+  logic [NUM_PORTS-1:0][3:0]  ev_sent_client;
+  logic [NUM_PORTS-1:0]       ev_overrun;
+  logic [NUM_PORTS-1:0][3:0]  ev_overrun_client;
+  logic [NUM_PORTS-1:0]       ev_good;
+  logic [NUM_PORTS-1:0][3:0]  ev_good_client;
+  logic [NUM_PORTS-1:0]       ev_verdict_valid;
+  logic [NUM_PORTS-1:0][3:0]  ev_verdict_client;
+  jverdict_e [NUM_PORTS-1:0]  ev_verdict;
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-    logic [31:0] enc_sent    [NUM_CLIENTS];
-    logic [31:0] enc_overrun [NUM_CLIENTS];
-    logic [31:0] dec_good    [NUM_CLIENTS];
-    logic [31:0] dec_late    [NUM_CLIENTS];
-    logic [31:0] dec_dup     [NUM_CLIENTS];
-    logic [31:0] dec_beyond  [NUM_CLIENTS];
-    logic [31:0] dec_reacq   [NUM_CLIENTS];
     logic        tx_up;
     logic        rx_up;
 
@@ -252,9 +255,10 @@ module ple_core
       .tx_ready  (tx_ready[p]),
       .tx_last   (tx_last[p]),
       .tx_bytes  (tx_bytes[p]),
-      .cnt_clear,
-      .cnt_sent    (enc_sent),
-      .cnt_overrun (enc_overrun)
+      .ev_sent           (ev_sent[p]),
+      .ev_sent_client    (ev_sent_client[p]),
+      .ev_overrun        (ev_overrun[p]),
+      .ev_overrun_client (ev_overrun_client[p])
     );
 
     eth_mac #(.PORT(p)) mac (
@@ -310,11 +314,11 @@ module ple_core
       .jv_valid  (jv_valid[p]),
       .jv_verdict(jv_verdict[p]),
       .cnt_clear,
-      .cnt_good   (dec_good),
-      .cnt_late   (dec_late),
-      .cnt_dup    (dec_dup),
-      .cnt_beyond (dec_beyond),
-      .cnt_reacq  (dec_reacq),
+      .ev_good           (ev_good[p]),
+      .ev_good_client    (ev_good_client[p]),
+      .ev_verdict_valid  (ev_verdict_valid[p]),
+      .ev_verdict_client (ev_verdict_client[p]),
+      .ev_verdict        (ev_verdict[p]),
       .cnt_misdirected (status[ST_DECAP + 8*p + 0]),
       .cnt_bad_frame   (status[ST_DECAP + 8*p + 1]),
       .cnt_length      (status[ST_DECAP + 8*p + 2]),
@@ -326,16 +330,30 @@ module ple_core
     assign status[ST_DECAP + 8*p + 6] = '0;
     assign status[ST_DECAP + 8*p + 7] = '0;
 
-    for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_client
-      localparam int BASE = ST_PORT_CLIENT + 80*p + 8*c;
-      assign status[BASE + 0] = enc_sent[c];
-      assign status[BASE + 1] = enc_overrun[c];
-      assign status[BASE + 2] = dec_good[c];
-      assign status[BASE + 3] = dec_late[c];
-      assign status[BASE + 4] = dec_dup[c];
-      assign status[BASE + 5] = dec_beyond[c];
-      assign status[BASE + 6] = dec_reacq[c];
-      assign status[BASE + 7] = '0;
+  end
+
+  // per-client packet counters
+  logic [NUM_CLIENTS-1:0][7:0][31:0] client_count;
+
+  client_stats stats (
+    .clk            (clk_engine),
+    .rst_n          (rst_engine_n),
+    .clear          (cnt_clear),
+    .sent           (ev_sent),
+    .sent_client    (ev_sent_client),
+    .overrun        (ev_overrun),
+    .overrun_client (ev_overrun_client),
+    .good           (ev_good),
+    .good_client    (ev_good_client),
+    .verdict_valid  (ev_verdict_valid),
+    .verdict_client (ev_verdict_client),
+    .verdict        (ev_verdict),
+    .count          (client_count)
+  );
+
+  for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_client_status
+    for (genvar k = 0; k < 8; k++) begin : g_kind
+      assign status[ST_CLIENT + 8*c + k] = client_count[c][k];
     end
   end
 
@@ -422,7 +440,7 @@ module ple_core
   end
   assign status[30] = '0;
   assign status[ST_CNT_CLEAR] = '0;
-  for (genvar i = ST_PLAYOUT + 16*NUM_CLIENTS; i < ST_PORT_CLIENT; i++) begin : g_spare_client
+  for (genvar i = ST_PLAYOUT + 16*NUM_CLIENTS; i < ST_CLIENT; i++) begin : g_spare_client
     assign status[i] = '0;
   end
 

@@ -39,8 +39,23 @@ module tb_pw;
     .clk, .rst_n, .cfg,
     .bb_valid, .bb_client, .bb_lane, .bb_blk, .bb_ts,
     .tx_data, .tx_valid, .tx_ready, .tx_last, .tx_bytes,
-    .cnt_clear(1'b0), .cnt_sent(enc_sent), .cnt_overrun(enc_overrun)
+    .ev_sent(enc_ev_sent), .ev_sent_client(enc_ev_sent_client),
+    .ev_overrun(enc_ev_overrun), .ev_overrun_client(enc_ev_overrun_client)
   );
+
+  // per-client counts from the encapsulator's events
+  logic       enc_ev_sent, enc_ev_overrun;
+  logic [3:0] enc_ev_sent_client, enc_ev_overrun_client;
+
+  initial foreach (enc_sent[c]) begin
+    enc_sent[c] = 0;
+    enc_overrun[c] = 0;
+  end
+
+  always @(posedge clk) begin
+    if (enc_ev_sent) enc_sent[enc_ev_sent_client] <= enc_sent[enc_ev_sent_client] + 1;
+    if (enc_ev_overrun) enc_overrun[enc_ev_overrun_client] <= enc_overrun[enc_ev_overrun_client] + 1;
+  end
 
   // frame words into decap
   logic [31:0] rx_data;
@@ -64,11 +79,38 @@ module tb_pw;
     .rx_data, .rx_valid, .rx_last, .rx_bytes, .rx_good,
     .jw_valid, .jw_ready, .jw_sop, .jw_eop, .jw_client, .jw_seq, .jw_data,
     .jv_valid, .jv_verdict,
-    .cnt_clear(1'b0), .cnt_good(dec_good), .cnt_late(dec_late), .cnt_dup(dec_dup),
-    .cnt_beyond(dec_beyond), .cnt_reacq(dec_reacq), .cnt_misdirected(dec_misdirected),
+    .cnt_clear(1'b0),
+    .ev_good(dec_ev_good), .ev_good_client(dec_ev_good_client),
+    .ev_verdict_valid(dec_ev_verdict_valid), .ev_verdict_client(dec_ev_verdict_client),
+    .ev_verdict(dec_ev_verdict), .cnt_misdirected(dec_misdirected),
     .cnt_bad_frame(dec_bad_frame), .cnt_length(dec_length), .cnt_overrun(dec_overrun),
     .cnt_foreign(dec_foreign)
   );
+
+  // per-client counts from the decapsulator's events
+  logic       dec_ev_good, dec_ev_verdict_valid;
+  logic [3:0] dec_ev_good_client, dec_ev_verdict_client;
+  jverdict_e  dec_ev_verdict;
+
+  initial foreach (dec_good[c]) begin
+    dec_good[c] = 0;
+    dec_late[c] = 0;
+    dec_dup[c] = 0;
+    dec_beyond[c] = 0;
+    dec_reacq[c] = 0;
+  end
+
+  always @(posedge clk) begin
+    if (dec_ev_good) dec_good[dec_ev_good_client] <= dec_good[dec_ev_good_client] + 1;
+    if (dec_ev_verdict_valid)
+      case (dec_ev_verdict)
+        JV_LATE:   dec_late[dec_ev_verdict_client] <= dec_late[dec_ev_verdict_client] + 1;
+        JV_DUP:    dec_dup[dec_ev_verdict_client] <= dec_dup[dec_ev_verdict_client] + 1;
+        JV_BEYOND: dec_beyond[dec_ev_verdict_client] <= dec_beyond[dec_ev_verdict_client] + 1;
+        JV_REACQ:  dec_reacq[dec_ev_verdict_client] <= dec_reacq[dec_ev_verdict_client] + 1;
+        default: ;
+      endcase
+  end
 
   // what went onto the bus, per client
   blk_t    sent_blk[NUM_CLIENTS][$];

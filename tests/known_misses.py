@@ -1,19 +1,6 @@
 """Tests known to fail, each with its reason. A test listed here that passes fails the run."""
 
-SDRAM = ("since the trace unit drives the SDRAM, the SDRAM model reports a write with no row open; model sampling phase or controller, not yet analysed")
-
 MISSES = {
-    "top-narrow_ppm": SDRAM,
-    "top-wide": SDRAM,
-    "top-loss": SDRAM,
-    "top-reorder": SDRAM,
-    "top-duplicate": SDRAM,
-    "top-bad_fcs": SDRAM,
-    "top-loss_wide": SDRAM,
-    "top-wrap_wide_rx": SDRAM,
-    "top-port_down": SDRAM,
-    "top-reacquire": SDRAM,
-    "top-ext_ref_20mhz": SDRAM,
     "top-lane_drop_narrow": "after lane 3 returns its delay reaches 6451.3 lane clocks against 6400 +- 50; not yet analysed",
     "top-lane_drop_wide": "a lane-4 block after its return is missing from a packet; the allowance for wide readmission "
                           "in the bench may be too short, not yet analysed",

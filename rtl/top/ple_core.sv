@@ -445,7 +445,7 @@ module ple_core
   end
 
   // trace, injection and capture
-  trace trace (
+  trace #(.CAS_LATENCY(3)) trace (
     .clk_engine, .rst_engine_n, .rst_host_n,
     .wide       (cfg.wide),
     .tb_now     (tb[TB_BITS-1 -: TB_INT_BITS]),

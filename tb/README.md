@@ -10,7 +10,7 @@ The top-level testbench (`tb_top`) drives `ple_top` at its pins the way the lab 
 | RGMII PHY | `rgmii_phy.sv` | Decodes TXD/TX_CTL on both TXC edges, checks preamble, SFD, FCS, TX_ER and the interframe gap, and hands frames to the network. Drives RXD/RX_CTL centred on its own 125 MHz receive clock with its own ppm offset. |
 | Lab network | `lab_net` in `tb_pkg.sv` | Returns each port's frames on a receive port (map), with delay, jitter, loss, reordering, duplication, bad FCS, port outages and a sequence offset per client. Frames come back with destination and source exchanged, as the peer would send them. |
 | USB host | `ft245_host.sv` | FT245 asynchronous FIFO chip and host: write `0x57 addr16 data32` answered `0x06`, read `0x52 addr16` answered `0x06 data32`, anything else `0x15`. Checks RD#, WR#, RXF# and TXE# use. |
-| SDRAM | `sdram_model.sv` | SDR SDRAM, four banks, CAS latency 2 or 3, with basic command checks. |
+| SDRAM | `sdram_model.sv` | SDR SDRAM, four banks, bursts of 8, CAS latency 2 or 3. It applies the pad and board delays of the specification's SDRAM timing budget, drives read data only inside the window the input register can rely on, and checks setup, hold, tRCD, tRP, tRC, tRAS, write recovery, tMRD, the refresh gap and the power-up sequence. |
 | Egress capture | `egress_cap.sv` | Samples the ten egress lanes on both edges of the egress forwarded clock, frames records, checks the marker, the start on a rising edge and the 49 to 51 lane-clock period, and groups wide records by start clock. |
 
 The register map is in `tb_regs.sv`, taken from doc/interface.rst.

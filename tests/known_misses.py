@@ -7,7 +7,6 @@ MISSES = {
     "top-reset_egress": "after the egress reset a block that no lane sent is captured, possibly a record cut by the reset",
     "top-reset_engine": "port 0 asserts TX_ER during the engine reset, which the PHY model takes as an error",
     "top-reset_replay": "after the lane, transmit and receive resets a delay of 6450.4 lane clocks against 6400 +- 50",
-    "top-first_lane2": "a 72-clock gap between two lost records at the start of playout, which the period check flags",
     "top-model_narrow": "the design's frames differ from the model's at byte 20 (pseudowire label)",
     "top-model_wide": "the design's frames differ from the model's at byte 28 (timestamp)",
     "top-wrap_wide_long": "not run: sim-long only, 132 ms of wide traffic",

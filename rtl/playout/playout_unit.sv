@@ -2,10 +2,11 @@
 //
 // The unit reads its client's slot at the buffer pointer one word at a time and
 // schedules one record per oscillator step on its egress lane. At start-up it
-// reads the slot's metadata first, holds the lane on BLK_LOST records until the
-// timebase nears the timestamp plus the setting, and then starts block 0 on
-// exactly that egress lane clock. In wide mode unit 0 schedules groups of ten
-// records and every lane takes its control from unit 0 instead of its own.
+// reads the slot's metadata first and keeps the lane on BLK_LOST records, each
+// 49 to 51 lane clocks after the last, steered so that one of them falls on the
+// egress lane clock where the timestamp plus the setting is due. That record
+// carries block 0. In wide mode unit 0 schedules groups of ten records and every
+// lane takes its control from unit 0 instead of its own.
 module playout_unit
   import ple_pkg::*;
   import playout_pkg::*;
@@ -70,7 +71,7 @@ module playout_unit
   localparam logic [3:0] UNIT_LANE = 4'(UNIT);
 
   localparam int HAND_LEAD = 160;    // latest hand-over, lane clocks before start
-  localparam int MIN_LEAD  = 96;     // block 0 never closer than this
+  localparam int MIN_LEAD  = 96;     // block 0 waits for its words down to this lead
   localparam int INIT_LEAD = 228;    // first record, 224 after reset or a mode change
 
   // due times are kept modulo 2^24 lane clocks, the loop error in 24.8
@@ -161,7 +162,7 @@ module playout_unit
   // oscillator
   logic [39:0] phase_last, next_phase;
   logic [31:0] period;
-  logic [15:0] next_start, next_lead;
+  logic [15:0] next_start, next_lead, start_next;
   logic        time_ok, phase_init;
 
   assign next_start = next_phase[39:24];
@@ -173,40 +174,74 @@ module playout_unit
   logic        group_b0;
   logic        slot_pending;
   logic [31:0] start_tb0;
-  logic        exact_start;
 
   assign group_size = wide ? 6'd10 : 6'd1;
   assign group_b0   = next_b0 < group_size;
 
-  // block 0 against its due time, registered: the loop error while playing,
-  // minus the time left while holding
+  // block 0 against its due time, registered: the loop error while playing
   logic [TS_BITS-1:0] due;
-  logic [31:0]        late_ref, lateness;
+  logic [31:0]        lateness;
   logic               meta_push_q;
-  logic        hold_near, near, short_lead, slack_pos, gate_ok;
-  logic [15:0] slack, start_offset, offset_start, start_next;
-  logic        lead_over, use_offset;
 
   assign due      = slot_ts + TS_BITS'(delay);
-  assign late_ref = state == ST_PLAY ? start_tb0 : {tb_now[31:8], 8'd0};
 
-  // hold ends 128 lane clocks before the due time, idle records are checked from 1024
-  assign hold_near  = !lateness[31] || &lateness[30:15];
-  assign near       = !lateness[31] || &lateness[30:18];
-  assign short_lead = !lateness[31] || lateness[14:8] > 7'(128 - MIN_LEAD);
+  // next record start on the timebase, and its distance to the due time
+  logic [31:0]        next_tb;
+  logic [TS_BITS-1:0] distance;
 
-  // while holding, next_lead is the earliest start after the last idle record
-  assign slack     = lateness[23:8] + next_lead;
-  assign slack_pos = !slack[15] && slack != '0;
-  assign gate_ok   = !near || (slack[15] && (slack[14:6] != '1 || slack[5:0] <= 6'd12));   // slack <= -52
+  assign next_tb  = tb_q + {{8{next_lead[15]}}, next_lead, 8'd0};
+  assign distance = due - next_tb[31:8];
 
-  // block 0 start: due time, or later if that is too close or overlaps
-  assign start_offset = (phase_init || mode_change) ? -16'(INIT_LEAD - REC_PERIOD_NOM) :
-                        short_lead ? -16'(MIN_LEAD) : lateness[23:8];
-  assign offset_start = eg_lc_q - start_offset;
-  assign lead_over    = !next_lead[15] && (next_lead[14:7] != '0 || next_lead[6:0] > 7'(MIN_LEAD));
+  // Start-up steering runs two register stages behind the next start, which the
+  // scheduler's three-cycle wait covers. The distance modulo 50 tells whether an
+  // idle record should start one lane clock early or late, so that the grid of
+  // 50 from it ends on the due lane clock. Steering starts 2,048 lane clocks out,
+  // which leaves 40 records for at most 25 steps. The record closer than 25 to
+  // the due lane clock carries block 0 at the nearest start it can reach.
+  logic        hold_far;
+  logic [11:0] hold_distance;
+  logic [31:0] hold_tb;
+  logic [16:0] times41;
+  logic [5:0]  quotient;
+  logic [6:0]  fifty_q, remainder;
+  logic        due_near, rem_zero, rem_later;
+  logic        steer_last;
+  logic [1:0]  steer_step, step;
+  logic [31:0] steer_tb;
 
-  assign exact_start = !short_lead && !slack_pos;
+  always_ff @(posedge clk) begin
+    hold_far <= !distance[TS_BITS-1] && distance[TS_BITS-2:11] != '0;
+    if (distance[TS_BITS-1] && distance[TS_BITS-2:11] != '1)
+      hold_distance <= 12'h800;
+    else
+      hold_distance <= distance[11:0];
+    hold_tb <= next_tb;
+  end
+
+  // quotient from x * 41 / 2048, exact or one high below 2,048
+  assign times41   = {1'b0, hold_distance[10:0], 5'd0} + {3'd0, hold_distance[10:0], 3'd0} +
+                     {6'd0, hold_distance[10:0]};
+  assign quotient  = 6'(times41 >> 11);
+  assign fifty_q   = {quotient[1:0], 5'd0} + {quotient[2:0], 4'd0} + {quotient[5:0], 1'b0};
+  assign remainder = hold_distance[6:0] - fifty_q;
+  assign due_near  = hold_distance[11] || hold_distance[10:0] < 11'd25;
+  assign rem_zero  = remainder == 7'd0 || remainder == 7'h4e;
+  assign rem_later = remainder[6] ? remainder < 7'h67 : remainder < 7'd25;   // -50..-26 or 1..24
+
+  always_ff @(posedge clk) begin
+    steer_last <= !hold_far && due_near;
+    if (hold_far)
+      steer_step <= 2'b00;
+    else if (due_near)
+      steer_step <= hold_distance[11] ? 2'b11 : {1'b0, hold_distance[10:0] != '0};
+    else
+      steer_step <= rem_zero ? 2'b00 : rem_later ? 2'b01 : 2'b11;
+    steer_tb <= hold_tb;
+  end
+
+  assign step       = state == ST_HOLD ? steer_step : 2'b00;
+  assign start_next = (phase_init || mode_change) ? eg_lc_q + 16'(INIT_LEAD - REC_PERIOD_NOM) :
+                      next_start + {{14{step[1]}}, step};
 
   // loop
   logic        loop_busy, loop_start, loop_lost, loop_clear;
@@ -218,24 +253,20 @@ module playout_unit
   assign loop_start = slot_event && slot_meta_ok;
   assign loop_lost  = slot_event && !slot_meta_ok;
 
-  // scheduling
-  logic hold_go, play_go, idle_go, sched;
+  // scheduling; block 0 gives way to an idle record if its words are not at the
+  // lanes in time, and then goes on the next record
+  logic hold_go, play_go, idle_go, sched, hold_enter, lead_short;
 
-  assign hold_go = owner && !go_idle && sched_wait == '0 && state == ST_HOLD && hold_near &&
+  assign lead_short = next_lead[15] || (next_lead[14:7] == '0 && next_lead[6:0] <= 7'(MIN_LEAD));
+  assign hold_enter = state == ST_META && meta_last && meta_ok;
+
+  assign hold_go = owner && !go_idle && sched_wait == '0 && state == ST_HOLD && steer_last && time_ok &&
                    grp_ready && grp_free;
   assign play_go = owner && !go_idle && sched_wait == '0 && state == ST_PLAY && time_ok &&
                    grp_ready && grp_free && !slot_pending && !loop_busy;
-  assign idle_go = owner && !go_idle && sched_wait == '0 && !phase_init && state != ST_PLAY &&
-                   !hold_go && time_ok && grp_free && (state != ST_HOLD || gate_ok);
+  assign idle_go = owner && !go_idle && sched_wait == '0 && !phase_init && state != ST_PLAY && time_ok &&
+                   grp_free && (state != ST_HOLD || !steer_last || (!grp_ready && lead_short));
   assign sched   = hold_go || play_go || idle_go;
-
-  // lead of block 0 for its timebase start
-  logic [15:0] b0_lead;
-  assign b0_lead = (hold_go && short_lead && !lead_over) ? 16'(MIN_LEAD) : next_lead;
-
-  // start of the record being scheduled, which is also the new phase
-  assign use_offset = phase_init || mode_change || (hold_go && (short_lead ? !lead_over : !slack_pos));
-  assign start_next = use_offset ? offset_start : next_start;
 
   // The integral is kept across a reacquisition and cleared after reset, when
   // the client is disabled or the mode changes. Idle records use the nominal
@@ -364,9 +395,10 @@ module playout_unit
       tb_q        <= tb_now;
       eg_lc_q     <= eg_lc;
       next_phase  <= phase_last + {8'd0, period};
-      lateness    <= late_ref - {due, 8'd0};
+      lateness    <= start_tb0 - {due, 8'd0};
       meta_push_q <= meta_push;
-      sched_wait  <= (sched || phase_init || mode_change) ? 2'd3 : sched_wait - 2'(sched_wait != '0);
+      sched_wait  <= (sched || phase_init || mode_change || hold_enter) ? 2'd3 :
+                     sched_wait - 2'(sched_wait != '0);
       read_wait   <= gnt ? 2'd2 : read_wait - 2'(read_wait != '0);
     end
   end
@@ -408,13 +440,15 @@ module playout_unit
   // phase and block 0 start on the timebase, no reset because phase_init loads
   // the phase and start_tb0 is written before it is read
   always_ff @(posedge clk) begin
-    if (phase_init || mode_change || hold_go)
+    if (phase_init || mode_change)
       phase_last <= {start_next, 24'd0};
-    else if (play_go || idle_go)
-      phase_last <= next_phase;
+    else if (sched)
+      phase_last <= {start_next, next_phase[23:0]};
 
-    if (hold_go || (play_go && group_b0))
-      start_tb0 <= {(hold_go && exact_start) ? due : tb_q[31:8] + TS_BITS'($signed(b0_lead)), tb_q[7:0]};
+    if (hold_go)
+      start_tb0 <= {steer_tb[31:8] + {{22{step[1]}}, step}, steer_tb[7:0]};
+    else if (play_go && group_b0)
+      start_tb0 <= next_tb;
   end
 
   // counters
@@ -544,11 +578,33 @@ module playout_unit
   always_ff @(posedge clk or negedge rst_n)
     check_on <= rst_n ? 1'b1 : 1'b0;
 
+  // record period as scheduled, before the lane can drop a late record
+  logic        record_seen;
+  logic [15:0] record_start, record_period;
+
+  assign record_period = start_next - record_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      record_seen <= 1'b0;
+    else if (phase_init || mode_change)
+      record_seen <= 1'b0;
+    else if (sched)
+      record_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    if (sched)
+      record_start <= start_next;
+
   always @(posedge clk) begin
     if (check_on && !go_idle) begin
       assert (!(meta_push && slot_meta && !meta_pop)) else $error("slot metadata overrun");
       assert (!(resp_use && state == ST_IDLE)) else $error("response without a read");
     end
+    if (check_on && sched && record_seen)
+      assert (record_period >= 16'(REC_PERIOD_MIN) && record_period <= 16'(REC_PERIOD_MAX))
+        else $error("unit %0d: record period %0d lane clocks", UNIT, record_period);
   end
 `endif
 

@@ -1,0 +1,689 @@
+// Jitter buffer control: slot rules, slot-state table, pointers, arbitration.
+//
+// Word 0 of each packet waits on its port while a verdict runs through seven
+// stages (select, wait, distance, slot, table read, decide, apply), one packet
+// at a time, so two verdicts never race. The apply stage sets or flushes full
+// bits, moves the client's pointer and releases the port to write its beats
+// through the group arbiters or to drop them. Playout reads are granted one a
+// cycle and held off while their client has a verdict in flight or a port is
+// still writing the slot at the pointer, and the last read of a started slot
+// clears its full bit and advances the pointer.
+module jbuf_ctrl
+  import ple_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  wide,
+  input  logic [NUM_CLIENTS-1:0]                client_en,
+
+  // decapsulator ports, control part
+  input  logic [NUM_PORTS-1:0]                  jw_valid,
+  output logic [NUM_PORTS-1:0]                  jw_ready,
+  input  logic [NUM_PORTS-1:0]                  jw_sop,
+  input  logic [NUM_PORTS-1:0]                  jw_eop,
+  input  logic [NUM_PORTS-1:0][3:0]             jw_client,
+  input  logic [NUM_PORTS-1:0][15:0]            jw_seq,
+  output logic [NUM_PORTS-1:0]                  jv_valid,
+  output jverdict_e [NUM_PORTS-1:0]             jv_verdict,
+
+  // crossbar select of this cycle's beats, then the group write ports one
+  // cycle later
+  output logic [NUM_GROUPS-1:0][1:0]            wr_select,
+  output logic [NUM_GROUPS-1:0]                 wr_en,
+  output logic [NUM_GROUPS-1:0][GROUP_ADDR_BITS-1:0] wr_addr,
+
+  // playout reads
+  input  logic [NUM_CLIENTS-1:0]                rd_req,
+  input  logic [NUM_CLIENTS-1:0][2:0]           rd_word,
+  input  logic [NUM_CLIENTS-1:0]                rd_last,
+  output logic [NUM_CLIENTS-1:0]                rd_gnt,
+
+  // group read port, two cycles after the grant
+  output logic                                  rd_en,
+  output logic [1:0]                            rd_group,
+  output logic [GROUP_ADDR_BITS-1:0]            rd_addr,
+
+  // return bus select four cycles after the grant, and word 0's sequence
+  // field of the data that leaves with the response
+  output logic [1:0]                            return_group,
+  input  logic [15:0]                           return_seq,
+  output logic                                  rsp_valid,
+  output logic [3:0]                            rsp_unit,
+  output logic [2:0]                            rsp_word,
+  output logic                                  rsp_ok,
+
+  output logic [NUM_CLIENTS-1:0]                client_acq,
+  output logic [NUM_CLIENTS-1:0]                client_restart,
+
+  // status
+  output logic                                  clearing,
+  output logic [15:0]                           write_conflicts,
+  output logic [15:0]                           misdirected
+);
+
+  localparam int REGION_WIDE = SLOTS;
+  localparam int WORD_LOW = 16;
+  localparam int WORD_HIGH = SLOTS / WORD_LOW;
+
+  typedef enum logic [1:0] { PORT_IDLE, PORT_WAIT, PORT_WRITE, PORT_DROP } port_state_e;
+
+  // round-robin picks: the lowest request above the last grant, else the
+  // lowest request
+  function automatic logic [NUM_PORTS-1:0] pick_port(input logic [NUM_PORTS-1:0] request,
+                                                     input logic [NUM_PORTS-1:0] last);
+    logic [NUM_PORTS-1:0] above = request & ~((last << 1) - 1'b1);
+    return above != '0 ? above & (~above + 1'b1) : request & (~request + 1'b1);
+  endfunction
+
+  function automatic logic [NUM_CLIENTS-1:0] pick_unit(input logic [NUM_CLIENTS-1:0] request,
+                                                       input logic [NUM_CLIENTS-1:0] last);
+    logic [NUM_CLIENTS-1:0] above = request & ~((last << 1) - 1'b1);
+    return above != '0 ? above & (~above + 1'b1) : request & (~request + 1'b1);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // mode and clear
+
+  logic                   active;
+  logic                   wide_q;
+  logic [NUM_CLIENTS-1:0] enabled;
+
+  // A mode change clears the table in the cycle after it is seen, and
+  // nothing is accepted in that cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active   <= 1'b0;
+      wide_q   <= 1'b0;
+      enabled  <= '0;
+      clearing <= 1'b1;
+    end else begin
+      active   <= 1'b1;
+      wide_q   <= wide;
+      enabled  <= client_en;
+      clearing <= !active || wide != wide_q;
+    end
+  end
+
+  // region of each client, base and end
+  logic [NUM_CLIENTS-1:0][SLOT_BITS-1:0] region_base;
+  logic [NUM_CLIENTS-1:0][SLOT_BITS:0]   region_end;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      region_base[c] = wide_q ? '0 : SLOT_BITS'(REGION_NARROW * c);
+      region_end[c]  = wide_q ? (SLOT_BITS+1)'(REGION_WIDE) : (SLOT_BITS+1)'(REGION_NARROW * (c + 1));
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // state
+
+  // per-client pointers
+  logic [NUM_CLIENTS-1:0]                acq;
+  logic [NUM_CLIENTS-1:0][15:0]          due;
+  logic [NUM_CLIENTS-1:0][SLOT_BITS-1:0] play;
+  logic [NUM_CLIENTS-1:0]                started;
+  logic [NUM_CLIENTS-1:0][1:0]           drop_count;
+  logic [NUM_CLIENTS-1:0][15:0]          drop_seq;
+
+  // slot-state table
+  logic [SLOTS-1:0] full;
+
+  // ports
+  port_state_e [NUM_PORTS-1:0]           port_state;
+  logic [NUM_PORTS-1:0][SLOT_BITS-1:0]   port_slot;
+  logic [NUM_PORTS-1:0][3:0]             port_client;
+  logic [NUM_PORTS-1:0][2:0]             port_word;
+  logic [NUM_PORTS-1:0]                  port_verdict_due;
+  jverdict_e [NUM_PORTS-1:0]             port_verdict;
+
+  // ----------------------------------------------------------------------
+  // verdict pipeline
+
+  // one-hot stage after select: wait, distance, slot, table, decide, apply
+  logic [5:0]  verdict_stage;
+  logic        verdict_busy;
+  logic [1:0]  verdict_port;
+  logic [3:0]  verdict_client;
+  logic [3:0]  verdict_index;
+  logic [15:0] verdict_seq;
+
+  assign verdict_busy  = verdict_stage != '0;
+  assign verdict_index = verdict_client < 4'(NUM_CLIENTS) ? verdict_client : 4'd0;
+
+  // select: a port with word 0 waiting
+  logic [NUM_PORTS-1:0] sop_waiting;
+  logic [NUM_PORTS-1:0] sop_grant;
+  logic [NUM_PORTS-1:0] sop_last;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++)
+      sop_waiting[p] = port_state[p] == PORT_IDLE && jw_valid[p] && jw_sop[p];
+    sop_grant = (verdict_busy || clearing) ? '0 : pick_port(sop_waiting, sop_last);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict_stage <= '0;
+      sop_last      <= '0;
+    end else if (clearing) begin
+      verdict_stage <= '0;
+    end else begin
+      verdict_stage <= {verdict_stage[4:0], sop_grant != '0};
+      if (sop_grant != '0) sop_last <= sop_grant;
+    end
+  end
+
+  // distance, slot and table stage registers
+  logic                 client_ok;
+  logic                 was_acq;
+  logic                 was_started;
+  logic                 in_region;
+  logic                 is_late;
+  logic                 at_pointer;
+  logic                 is_near;
+  logic [1:0]           prior_drops;
+  logic [SLOT_BITS:0]   slot_sum;
+  logic [SLOT_BITS:0]   slot_end;
+  logic [SLOT_BITS:0]   region_size;
+  logic [SLOT_BITS-1:0] acq_slot;
+  logic [SLOT_BITS-1:0] target_slot;
+  logic                 slot_full;
+  logic [15:0]          distance;
+
+  assign distance = verdict_seq - due[verdict_index];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (sop_grant[p]) begin
+        verdict_port   <= 2'(p);
+        verdict_client <= jw_client[p];
+        verdict_seq    <= jw_seq[p];
+      end
+    end
+
+    // The pointer is read two cycles after select, once a read granted in
+    // the select cycle has moved it.
+    if (verdict_stage[1]) begin
+      client_ok   <= verdict_client < 4'(NUM_CLIENTS) && enabled[verdict_index]
+                     && (!wide_q || verdict_client == 4'd0);
+      was_acq     <= acq[verdict_index];
+      was_started <= started[verdict_index];
+      in_region   <= distance < (wide_q ? 16'(REGION_WIDE) : 16'(REGION_NARROW));
+      is_late     <= distance[15];
+      at_pointer  <= distance == '0;
+      prior_drops <= drop_count[verdict_index];
+      is_near     <= (verdict_seq - drop_seq[verdict_index]) <= 16'd32
+                     || (drop_seq[verdict_index] - verdict_seq) <= 16'd32;
+      slot_sum    <= (SLOT_BITS+1)'(play[verdict_index]) + (SLOT_BITS+1)'(distance[SLOT_BITS-1:0]);
+      slot_end    <= region_end[verdict_index];
+      region_size <= wide_q ? (SLOT_BITS+1)'(REGION_WIDE) : (SLOT_BITS+1)'(REGION_NARROW);
+      acq_slot    <= region_base[verdict_index] + (wide_q ? SLOT_BITS'(verdict_seq[1:0]) : '0);
+    end
+
+    if (verdict_stage[2])
+      target_slot <= slot_sum >= slot_end ? SLOT_BITS'(slot_sum - region_size) : SLOT_BITS'(slot_sum);
+
+    if (verdict_stage[3])
+      slot_full <= full[target_slot];
+  end
+
+  // decide
+  jverdict_e            decision;
+  logic                 take_slot;
+  logic                 acquire;
+  logic [1:0]           drops_next;
+
+  always_comb begin
+    decision   = JV_BEYOND;
+    take_slot  = 1'b0;
+    acquire    = 1'b0;
+    drops_next = prior_drops;
+
+    if (!client_ok) begin
+      decision = JV_BEYOND;
+    end else if (!was_acq) begin
+      decision   = JV_ACCEPT;
+      take_slot  = 1'b1;
+      acquire    = 1'b1;
+      drops_next = '0;
+    end else if (in_region && !(at_pointer && was_started)) begin
+      decision   = slot_full ? JV_DUP : JV_ACCEPT;
+      take_slot  = !slot_full;
+      drops_next = slot_full ? prior_drops : '0;
+    end else begin
+      decision   = (is_late || at_pointer) ? JV_LATE : JV_BEYOND;
+      drops_next = (prior_drops != '0 && is_near) ? prior_drops + 2'd1 : 2'd1;
+      // the fourth close drop in a row restarts the client on this packet
+      if (prior_drops == 2'd3 && is_near) begin
+        decision   = JV_REACQ;
+        take_slot  = 1'b1;
+        acquire    = 1'b1;
+        drops_next = '0;
+      end
+    end
+  end
+
+  // apply
+  logic                 apply;
+  jverdict_e            applied;
+  logic                 applied_ok;
+  logic                 applied_take;
+  logic                 applied_acquire;
+  logic [1:0]           applied_drops;
+  logic [SLOT_BITS-1:0] applied_slot;
+  logic [WORD_HIGH-1:0] set_high;
+  logic [WORD_LOW-1:0]  set_low;
+  logic [SLOT_BITS-1:0] claimed_slot;
+
+  assign claimed_slot = acquire ? acq_slot : target_slot;
+
+  assign apply = verdict_stage[5] && !clearing;
+
+  always_ff @(posedge clk) begin
+    if (verdict_stage[4]) begin
+      applied         <= decision;
+      applied_ok      <= client_ok;
+      applied_take    <= take_slot;
+      applied_acquire <= acquire;
+      applied_drops   <= drops_next;
+      applied_slot    <= claimed_slot;
+      for (int h = 0; h < WORD_HIGH; h++)
+        set_high[h] <= take_slot && claimed_slot[SLOT_BITS-1:4] == 6'(h);
+      for (int l = 0; l < WORD_LOW; l++)
+        set_low[l] <= claimed_slot[3:0] == 4'(l);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // playout read arbitration
+
+  logic [NUM_CLIENTS-1:0] read_eligible;
+  logic [NUM_CLIENTS-1:0] read_grant;
+  logic [NUM_CLIENTS-1:0] read_last;
+  logic [NUM_CLIENTS-1:0] slot_written;
+
+  logic        read1_valid;
+  logic [3:0]  read1_unit;
+  logic [2:0]  read1_word;
+  logic        read1_last;
+
+  // A unit is not granted twice in a row because its pointer moves one
+  // cycle after the grant.
+  always_comb begin
+    for (int u = 0; u < NUM_CLIENTS; u++) begin
+      slot_written[u] = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (port_state[p] == PORT_WRITE && port_slot[p] == play[u]) slot_written[u] = 1'b1;
+      read_eligible[u] = rd_req[u] && !clearing && !slot_written[u]
+                         && !(verdict_busy && verdict_client == 4'(u))
+                         && !(read1_valid && read1_unit == 4'(u));
+    end
+  end
+
+  assign read_grant = pick_unit(read_eligible, read_last);
+
+  assign rd_gnt = read_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_last   <= '0;
+      read1_valid <= 1'b0;
+    end else begin
+      read1_valid <= read_grant != '0;
+      if (read_grant != '0) read_last <= read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < NUM_CLIENTS; u++)
+      if (read_grant[u]) begin
+        read1_unit <= 4'(u);
+        read1_word <= rd_word[u];
+        read1_last <= rd_last[u];
+      end
+  end
+
+  // the pointer of the granted unit, one cycle after the grant
+  logic                 read_acq;
+  logic                 read_started;
+  logic                 read_first;
+  logic                 read_advance;
+  logic [SLOT_BITS-1:0] read_slot;
+  logic [15:0]          read_due;
+
+  assign read_acq     = acq[read1_unit];
+  assign read_started = started[read1_unit];
+  assign read_slot    = play[read1_unit];
+  assign read_due     = due[read1_unit];
+  assign read_first   = read1_valid && read_acq && read1_word == 3'd0;
+  // a last read counts only for a slot that this pointer has started
+  assign read_advance = read1_valid && read_acq && read_started && read1_last && read1_word != 3'd0;
+
+  logic [WORD_HIGH-1:0] clear_high;
+  logic [WORD_LOW-1:0]  clear_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_high <= '0;
+    end else begin
+      for (int h = 0; h < WORD_HIGH; h++)
+        clear_high[h] <= read_advance && read_slot[SLOT_BITS-1:4] == 6'(h);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < WORD_LOW; l++)
+      clear_low[l] <= read_slot[3:0] == 4'(l);
+  end
+
+  // ----------------------------------------------------------------------
+  // flushes
+
+  logic [NUM_CLIENTS-1:0] flush_client;
+
+  // The flush of an acquisition lands in the apply cycle together with the
+  // set of the slot it claims, and the set wins.
+  always_comb begin
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      flush_client[c] = clearing || !enabled[c]
+                        || (apply && applied_acquire && verdict_client == 4'(c));
+  end
+
+  // ----------------------------------------------------------------------
+  // slot-state table
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        automatic logic flushed;
+        if (s >= REGION_NARROW * NUM_CLIENTS)
+          flushed = clearing || (wide_q && flush_client[0]);
+        else
+          flushed = wide_q ? flush_client[0] : flush_client[s / REGION_NARROW];
+
+        if (apply && set_high[s / WORD_LOW] && set_low[s % WORD_LOW])
+          full[s] <= 1'b1;
+        else if (flushed || (clear_high[s / WORD_LOW] && clear_low[s % WORD_LOW]))
+          full[s] <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // pointers
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acq        <= '0;
+      due        <= '0;
+      play       <= '0;
+      started    <= '0;
+      drop_count <= '0;
+      drop_seq   <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CLIENTS; c++) begin
+        if (read_first && read1_unit == 4'(c))
+          started[c] <= 1'b1;
+        if (read_advance && read1_unit == 4'(c)) begin
+          started[c] <= 1'b0;
+          due[c]     <= due[c] + 16'd1;
+          play[c]    <= (SLOT_BITS+1)'(play[c]) + 1'b1 == region_end[c] ? region_base[c] : play[c] + 1'b1;
+        end
+
+        if (apply && applied_ok && verdict_client == 4'(c)) begin
+          drop_count[c] <= applied_drops;
+          if (applied == JV_LATE || applied == JV_BEYOND) drop_seq[c] <= verdict_seq;
+          if (applied_acquire) begin
+            acq[c]     <= 1'b1;
+            due[c]     <= verdict_seq;
+            play[c]    <= applied_slot;
+            started[c] <= 1'b0;
+          end
+        end
+
+        if (clearing || !enabled[c]) begin
+          acq[c]        <= 1'b0;
+          started[c]    <= 1'b0;
+          drop_count[c] <= '0;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // write ports and group arbitration
+
+  logic [NUM_GROUPS-1:0][NUM_PORTS-1:0] group_request;
+  logic [NUM_GROUPS-1:0][NUM_PORTS-1:0] group_grant;
+  logic [NUM_GROUPS-1:0][NUM_PORTS-1:0] group_last;
+  logic [NUM_PORTS-1:0]                 beat_taken;
+  logic [NUM_PORTS-1:0]                 port_granted;
+  logic [NUM_PORTS-1:0]                 port_flushed;
+  logic [NUM_PORTS-1:0]                 port_conflict;
+
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        group_request[g][p] = port_state[p] == PORT_WRITE && jw_valid[p]
+                              && port_slot[p][1:0] == 2'(g) && !clearing;
+      group_grant[g] = pick_port(group_request[g], group_last[g]);
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_granted[p] = 1'b0;
+      for (int g = 0; g < NUM_GROUPS; g++) port_granted[p] |= group_grant[g][p];
+
+      port_flushed[p] = 1'b0;
+      for (int c = 0; c < NUM_CLIENTS; c++)
+        if (port_client[p] == 4'(c) && flush_client[c]) port_flushed[p] = 1'b1;
+
+      unique case (port_state[p])
+        PORT_WRITE: jw_ready[p] = port_granted[p];
+        PORT_DROP:  jw_ready[p] = !clearing;
+        // a stray beat outside a packet is dropped
+        PORT_IDLE:  jw_ready[p] = !clearing && !jw_sop[p];
+        default:    jw_ready[p] = 1'b0;
+      endcase
+
+      beat_taken[p]    = jw_valid[p] && jw_ready[p];
+      port_conflict[p] = port_state[p] == PORT_WRITE && jw_valid[p] && !port_granted[p] && !clearing;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_state       <= '{default: PORT_IDLE};
+      port_verdict_due <= '0;
+      port_word        <= '0;
+      port_slot        <= '0;
+      port_client      <= '0;
+      port_verdict     <= '{default: JV_IDLE};
+      group_last       <= '0;
+    end else begin
+      for (int g = 0; g < NUM_GROUPS; g++)
+        if (group_grant[g] != '0) group_last[g] <= group_grant[g];
+
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        unique case (port_state[p])
+          PORT_IDLE:
+            if (sop_grant[p]) port_state[p] <= PORT_WAIT;
+          PORT_WAIT:
+            if (apply && verdict_port == 2'(p)) begin
+              port_state[p]       <= applied_take ? PORT_WRITE : PORT_DROP;
+              port_slot[p]        <= applied_slot;
+              port_client[p]      <= verdict_client;
+              port_word[p]        <= '0;
+              port_verdict[p]     <= applied;
+              port_verdict_due[p] <= 1'b1;
+            end
+          PORT_WRITE, PORT_DROP:
+            if (beat_taken[p]) begin
+              port_word[p]        <= port_word[p] + 3'd1;
+              port_verdict_due[p] <= 1'b0;
+              if (jw_eop[p] || port_word[p] == 3'd7) port_state[p] <= PORT_IDLE;
+            end
+          default: ;
+        endcase
+
+        // A flush of the client ends the commit and its remaining beats are
+        // dropped, so the slot is never shared with the next writer.
+        if (port_state[p] == PORT_WRITE && port_flushed[p] && !(beat_taken[p] && jw_eop[p]))
+          port_state[p] <= PORT_DROP;
+
+        // a mode change cancels the verdict and word 0 is judged again
+        if (clearing && port_state[p] == PORT_WAIT)
+          port_state[p] <= PORT_IDLE;
+      end
+    end
+  end
+
+  // verdict pulse, the cycle after word 0 was taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jv_valid   <= '0;
+      jv_verdict <= '{default: JV_IDLE};
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        jv_valid[p]   <= beat_taken[p] && port_verdict_due[p]
+                         && (port_state[p] == PORT_WRITE || port_state[p] == PORT_DROP);
+        jv_verdict[p] <= port_verdict[p];
+      end
+    end
+  end
+
+  // group write control, registered with the data in jbuf
+  always_comb begin
+    wr_select = '0;
+    for (int g = 0; g < NUM_GROUPS; g++)
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (group_grant[g][p]) wr_select[g] = 2'(p);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_en <= '0;
+    end else begin
+      for (int g = 0; g < NUM_GROUPS; g++)
+        wr_en[g] <= group_grant[g] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < NUM_GROUPS; g++)
+      wr_addr[g] <= {port_slot[wr_select[g]][SLOT_BITS-1:2], port_word[wr_select[g]]};
+  end
+
+  // ----------------------------------------------------------------------
+  // read pipeline
+
+  logic        read2_valid, read3_valid, read4_valid, read5_valid;
+  logic [3:0]  read2_unit, read3_unit, read4_unit, read5_unit;
+  logic [2:0]  read2_word, read3_word, read4_word, read5_word;
+  logic [1:0]  read3_group, read4_group;
+  logic [SLOT_BITS-1:0] read2_slot;
+  logic        read2_acq, read3_acq, read4_acq, read5_acq;
+  logic        read2_started, read3_started, read4_started, read5_started;
+  logic        read2_end, read3_end, read4_end, read5_end;
+  logic        read3_full, read4_full, read5_full;
+  logic [15:0] read2_due, read3_due, read4_due, read5_due;
+  logic [NUM_CLIENTS-1:0] slot_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read2_valid <= 1'b0;
+      read3_valid <= 1'b0;
+      read4_valid <= 1'b0;
+      read5_valid <= 1'b0;
+      rsp_valid   <= 1'b0;
+      slot_ok     <= '0;
+    end else begin
+      read2_valid <= read1_valid;
+      read3_valid <= read2_valid;
+      read4_valid <= read3_valid;
+      read5_valid <= read4_valid;
+      rsp_valid   <= read5_valid;
+
+      // word 0 decides for the whole slot
+      if (read5_valid && read5_word == 3'd0)
+        slot_ok[read5_unit] <= read5_acq && read5_full && return_seq == read5_due;
+      else if (read5_valid && read5_end)
+        slot_ok[read5_unit] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read2_unit    <= read1_unit;
+    read2_word    <= read1_word;
+    read2_slot    <= read_slot;
+    read2_acq     <= read_acq;
+    read2_started <= read_started;
+    read2_end     <= read_advance;
+    read2_due     <= read_due;
+
+    read3_unit    <= read2_unit;
+    read3_word    <= read2_word;
+    read3_group   <= read2_slot[1:0];
+    read3_acq     <= read2_acq;
+    read3_started <= read2_started;
+    read3_end     <= read2_end;
+    read3_due     <= read2_due;
+    read3_full    <= full[read2_slot];
+
+    read4_unit    <= read3_unit;
+    read4_word    <= read3_word;
+    read4_group   <= read3_group;
+    read4_acq     <= read3_acq;
+    read4_started <= read3_started;
+    read4_end     <= read3_end;
+    read4_due     <= read3_due;
+    read4_full    <= read3_full;
+
+    read5_unit    <= read4_unit;
+    read5_word    <= read4_word;
+    read5_acq     <= read4_acq;
+    read5_started <= read4_started;
+    read5_end     <= read4_end;
+    read5_due     <= read4_due;
+    read5_full    <= read4_full;
+
+    rsp_unit <= read5_unit;
+    rsp_word <= read5_word;
+    rsp_ok   <= read5_word == 3'd0
+                ? read5_acq && read5_full && return_seq == read5_due
+                : read5_acq && read5_started && slot_ok[read5_unit];
+  end
+
+  // an unacquired client's read leaves the banks alone, its data is unused
+  assign rd_en        = read2_valid && read2_acq;
+  assign rd_group     = read2_slot[1:0];
+  assign rd_addr      = {read2_slot[SLOT_BITS-1:2], read2_word};
+  assign return_group = read4_group;
+
+  // ----------------------------------------------------------------------
+  // client status and counters
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      client_restart  <= '0;
+      write_conflicts <= '0;
+      misdirected     <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CLIENTS; c++)
+        client_restart[c] <= acq[c] && flush_client[c];
+
+      if (write_conflicts != '1 && port_conflict != '0)
+        write_conflicts <= write_conflicts + 16'd1;
+
+      if (misdirected != '1 && apply && !applied_ok)
+        misdirected <= misdirected + 16'd1;
+    end
+  end
+
+  assign client_acq = acq;
+
+endmodule

@@ -1,0 +1,109 @@
+# Jitter buffer out-of-context timing
+
+Commit: `<commit>`
+
+The jitter buffer (`jbuf` with `jbuf_ctrl`, four `jbuf_group` and 96
+`ram_pdpw16kd`) was synthesized alone with yosys 0.69 and placed and routed
+out of context with nextpnr-ecp5 0.11.1 against a 67 MHz clock, a third above
+the 50 MHz engine clock. The current RTL meets it on every seed tried, at 81.9
+to 88.0 MHz without a floorplan.
+
+```
+read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
+read_slang -DSYNTHESIS rtl/pkg/ple_pkg.sv rtl/fpga/ram_pdpw16kd.sv \
+  rtl/jbuf/jbuf_group.sv rtl/jbuf/jbuf_ctrl.sv rtl/jbuf/jbuf.sv --top jbuf
+synth_ecp5 -nowidelut -top jbuf -json jbuf.json
+
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+  --json jbuf.json --pre-pack clk.py --seed N       # clk.py: ctx.addClock("clk", 67)
+```
+
+## Results
+
+| Run | RTL | Seed | Fmax after routing | Critical path |
+|---|---|---|---|---|
+| 1 | first version | 1 | 27.7 MHz, fail | 39 logic levels through the loop-coded arbiters and `clearing` |
+| 2 | verdict in seven stages, registered table updates and mode | 2 | 32.3 MHz, fail | read arbiter, 30 levels |
+| 2 | same | 3 | 33.2 MHz, fail | read arbiter |
+| 3 | round-robin picks by masking, as committed | 1 | 88.0 MHz | group grant to the crossbar data registers |
+| 3 | same | 4 | 86.9 MHz | read grant to the read pipeline |
+| 3 | same | 5 | 81.9 MHz | read grant to the read pipeline |
+| 3 | same, one bank group per EBR row | 4 | 78.0 MHz | group grant to the write address registers |
+
+The first version coded each round-robin arbiter as a loop over the request
+positions, which yosys builds as a chain, and took the verdict, the pointer
+update and the table write in one cycle. We split the verdict into seven
+stages with one verdict in flight, registered the mode, the client enables
+and the table's set and clear decodes, and moved the pointer update one cycle
+after the read grant (run 2). The arbiters then still formed a 30-level path,
+and rewriting them as a mask above the last grant followed by an isolation of
+the lowest set bit (run 3) closed timing with 11 ns paths, of which about 9 ns
+is routing.
+
+Report lines of run 3, seed 1:
+
+```
+Info:     Total LUT4s:     12646/83640    15%
+Info:         logic LUTs:  12200/83640    14%
+Info:         carry LUTs:    446/83640     0%
+Info: 	              DP16KD:      96/    208    46%
+Info: 	          TRELLIS_FF:    4726/  83640     5%
+Info: 	        TRELLIS_COMB:   12788/  83640    15%
+Info: Max frequency for clock 'clk': 88.03 MHz (PASS at 67.00 MHz)
+```
+
+## Utilization
+
+yosys reports 96 `PDPW16KD` cells, which nextpnr packs into 96 `DP16KD` sites
+(46% of 208), 12,200 logic LUT4s, 223 `CCU2C` and 4,726 flip-flops. The
+requirements estimate 7,500 LUTs for this unit, so we are 63% above it. The
+split after synthesis with the hierarchy kept is:
+
+| Part | LUT4 | Flip-flops |
+|---|---|---|
+| write crossbar and return bus (`jbuf`) | 4,324 | 1,728 |
+| four bank groups, 3-to-1 row select and output register | 2,328 | 1,160 |
+| control (`jbuf_ctrl`) | 5,558 | 1,844 |
+
+The 288-bit datapath alone takes 6,650 LUT4s, because without wide LUTs
+(`-nowidelut`) a 4-to-1 multiplexer bit costs three LUT4s. The slot-state
+table takes about 3,000 of the control's LUTs: 768 flip-flops with their set,
+clear and flush logic (about two LUT4s each) and two 768-to-1 read
+multiplexers (one for the verdict, one for the read path).
+
+## Floorplan
+
+The placement below is run 3, seed 4, with each group's 24 RAMs constrained
+to one EBR row (group 0 blue at Y 22, group 1 teal at Y 46, group 2 purple at
+Y 70, group 3 green at Y 82), control logic in red and datapath logic in
+yellow. The picture is drawn by `runs/jbuf_placement.py` from the routed
+netlist.
+
+![placement](jbuf-ooc.png)
+
+The constraint was a pre-place script:
+
+```
+rows = [22, 46, 70, 82]
+for group, y in enumerate(rows):
+    ctx.createRectangularRegion("row%d" % group, 0, y, 127, y)
+for name, cell in ctx.cells:
+    if cell.type in ("DP16KD", "PDPW16KD"):
+        for group in range(4):
+            if ("g_group[%d]" % group) in name:
+                ctx.constrainCellToRegion(name, "row%d" % group)
+```
+
+It gave 78.0 MHz against 86.9 MHz for the same seed without it, because the
+crossbar then reaches across three rows from the middle of the die. The
+unconstrained placer spreads every group over three rows and still closes, so
+we do not propose the row floorplan for the full design on this evidence.
+
+## What failed or was not run
+
+Runs 1 and 2 missed 67 MHz, as listed. One run of the run-2 netlist with seed
+1 stayed in the static placer with 25% of the RAMs overlapping for over 30
+minutes and was stopped. The LUT count is above the customer's estimate and
+belongs in the known-issues list. Hold time is not reported by an out-of-context
+run. The unit was not timed inside the full design, and no seed other than
+1, 4 and 5 was run on the committed RTL.

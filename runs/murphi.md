@@ -1,0 +1,74 @@
+# Murphi runs of the jitter buffer models
+
+Commit: `<commit>`
+
+`make -f model/murphi/model.mk model` was run with rumur v2025.02.02 and gcc
+12.4 (`-O2 -mcx16`), two checker threads and unpacked states, on the shared
+15-core machine. All fifteen runs gave their expected result and the target
+exited 0 after 7 min 29 s. The models, variants and findings are described in
+`model/murphi/README.md`.
+
+| Model | Variant | Expected | Result | States | Rules fired | Time |
+|---|---|---|---|---|---|---|
+| msg | 0 | no error | no error | 11,697,128 | 76,684,616 | 157 s |
+| msg | 1 | slot written while it is played | as expected | 5,753 | 21,085 | 0 s |
+| msg | 2 | duplicate verdict for a different packet | as expected | 5,671 | 18,890 | 0 s |
+| msg | 3 | slot plays as data with the wrong packet | as expected | 1,292 | 2,837 | 0 s |
+| msg | 4 | duplicate verdict for a different packet | as expected | 8,490 | 23,643 | 0 s |
+| msg | 5 | playout reads a slot while it is written | as expected | 46 | 130 | 0 s |
+| msg | 6 | one writer per slot | as expected | 1,913 | 5,802 | 0 s |
+| msg | 7 | last read of a slot that the playout did not start | as expected | 4,771 | 16,784 | 0 s |
+| pipe | 0 | no error | no error | 4,754,900 | 36,032,900 | 221 s |
+| pipe | 1 | playout reads a slot while it is written | as expected | 1,941 | 5,214 | 0 s |
+| pipe | 2 | playout reads a slot while it is written | as expected | 3,498 | 21,088 | 0 s |
+| pipe | 3 | slot written while it is played | as expected | 114,988 | 506,454 | 3 s |
+| pipe | 4 | playout reads a slot while it is written | as expected | 114,095 | 540,868 | 4 s |
+| pipe | 5 | one writer per slot | as expected | 26,340 | 121,416 | 0 s |
+| pipe | 6 | read starved | as expected | 24,334 | 97,268 | 0 s |
+
+The pipeline model's 221 s is the closest run to the five-minute limit that
+`run_model.sh` enforces, and a busier machine may push it over.
+
+The state counts of the failing variants depend on the order in which the two
+threads reach the first error, so they vary a little from run to run.
+
+Every cover statement of the two passing runs was hit, so no rule of interest
+was left unreachable:
+
+```
+msg  cover "accept" hit 1015376 times
+msg  cover "duplicate" hit 177884 times
+msg  cover "late or beyond" hit 5312988 times
+msg  cover "reacquire" hit 831420 times
+msg  cover "restarted far end adopted" hit 1091016 times
+msg  cover "data at the sequence wrap" hit 37344 times
+msg  cover "both ports writing" hit 38912 times
+pipe cover "data played" hit 265440 times
+pipe cover "reacquire" hit 129918 times
+pipe cover "duplicate" hit 244960 times
+pipe cover "late at the pointer" hit 25268 times
+pipe cover "two ports on one group" hit 1472 times
+```
+
+## Earlier runs
+
+The first message model had a region of 6 slots, a 4-bit sequence number and
+two packets in flight per port. It ran past 10 minutes (more than 110 million
+states) and was cut down to a region of 3 and one packet in flight per port,
+with sequence numbers kept relative to the sender's. A 3-bit sequence number
+was tried next. The checker then reported a duplicate of a different packet
+that needs a network delay of a whole sequence wrap, which the real sizes
+cannot reach, so the model keeps 4 bits. The first pipeline model stored
+every bank word and ran past 5 minutes. It now keeps only the data of full
+slots and of a slot being sampled. The checker also showed that the first
+abstraction dropped a slot's data at a flush,
+although the banks keep it, which made a correct read after a mode change
+look wrong. Rumur's liveness check of the pipeline model did not finish in
+five minutes and was replaced by the bounded wait of a read, which raised the
+pipeline model from 2.9 to 4.8 million states.
+
+## Not run
+
+The models were not run with a single checker thread or with symmetry
+reduction. The pipeline model checks progress only by the bounded wait (see
+the README).

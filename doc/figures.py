@@ -165,10 +165,10 @@ fig("drift per window step", f"{SETTING * step_ppm * 1e-6 * 1e9:.1f} ns")
 narrow_drift = NARROW_LOOP[0] * NARROW_LOOP[1]
 wide_drift = WIDE_LOOP[0] * WIDE_LOOP[1]
 terms = [
-    ("stamp", (-1.0, 0.0), (-1.0, 0.0)),
+    ("stamp", (-0.5, 0.5), (-0.5, 0.5)),
     ("filter", (-0.25, 0.25), (-0.25, 0.25)),
     ("skew", (0.0, 0.0), (-2.0, 2.0)),
-    ("egress conversion", (-0.8, 2**-8), (-0.8, 2**-8)),
+    ("egress conversion", (-2**-8, 2**-8), (-2**-8, 2**-8)),
     ("quantization", (-1.0, 1.0), (-1.0, 1.0)),
     ("loop", (-1.0 - narrow_drift, 1.0 + narrow_drift), (-1.0 - wide_drift, 1.0 + wide_drift)),
     ("slew", (-slew_narrow, slew_narrow), (-slew_wide, slew_wide)),

@@ -90,14 +90,28 @@ Dead-lane fill
 ~~~~~~~~~~~~~~
 
 In narrow mode a dead lane is replaced in the engine domain by fill blocks
-(``BLK_FILL``, valid low) at the nominal rate, one every 50 lane clocks of the
-timebase, each stamped with the timebase when it is made. In wide mode a dead
-lane is filled in step with the live lanes: every group that the live lanes
-deliver carries one fill block in the dead lane's place, and the group stamp
-comes from the lowest-numbered live lane. Nominal-rate fill is used in wide mode
-only when every lane is dead. A returning lane is readmitted only at a group
-boundary, once four consecutive records of it have fallen inside the deskew
-window.
+(``BLK_FILL``, valid low) at the nominal rate. The fill slots continue the
+lane's record starts, 50, 100, 150 lane clocks of the timebase after the stamp
+of its last block, and each fill block is stamped with its slot. A fill block is
+made 40 lane clocks after its slot, and only if the lane is still dead then. A
+returning lane turns live about 15 lane clocks after the start of its first
+delivered record, so that record never finds its own slot already filled, and
+the client's stream keeps exactly one block per record period. A slot found
+more than 256 lane clocks late restarts the slots from the current timebase.
+
+The slots run at exactly 50 lane clocks while a client at 100 ppm drifts by one
+lane clock every 200 records. An outage shorter than about 5,000 records (1.5
+ms) therefore keeps the block count exact. After a longer one the stream can
+gain or lose one block, and the loop removes the step of one period.
+
+In wide mode a dead lane is filled in step with the live lanes: every group that
+the live lanes deliver carries one fill block in the dead lane's place, and the
+group stamp comes from the lowest-numbered live lane. Records that reached the
+engine while a lane was live are delivered even if the lane dies before their
+group is assembled. Nominal-rate fill is used in wide mode only when every lane
+is dead. A returning lane is readmitted only at a group boundary, once four
+consecutive records of it have fallen inside the deskew window, so the first
+eight records after its return are replaced by fill.
 
 Block bus
 ~~~~~~~~~
@@ -381,6 +395,44 @@ within 32 of the previous one's sequence number and with no accepted packet
 between, make the fourth a reacquire: the client's region is flushed, the client
 returns to unacquired, and that packet starts it again.
 
+A disabled client's region is flushed and the client stays unacquired. A
+packet for a disabled client, for a client number above 9 or for a narrow
+client in wide mode gets the verdict beyond and is counted by the buffer as
+misdirected.
+
+Meeting rules
+~~~~~~~~~~~~~
+
+The Murphi models (``model/murphi``) found four places where a commit and
+playout can meet on one slot. The buffer follows these rules:
+
+* A packet with distance 0 is late once the slot at the pointer has been
+  started by a read of its word 0.
+* A read of the slot at a client's pointer is not granted while a port writes
+  that slot, from its accept verdict to its last beat.
+* A flush ends every commit into the flushed slots, and the port's remaining
+  beats of that packet are dropped.
+* A last read clears the full bit and advances the pointer only if word 0 of
+  the same slot was read since the pointer last moved. Otherwise it returns
+  ``rsp_ok`` low and changes nothing.
+
+The sequence rules cannot tell a far end that restarts quickly, with sequence
+numbers inside the window that its old stream still holds, from that old
+stream. The old packets then play in place of the new ones until the window
+drains. The rule for this is on the sending side: after an engine reset the
+encapsulator sends no packet for at least 1 ms, longer than the 768 µs lap of
+the wide region. It is not built yet.
+
+Buffer latencies
+~~~~~~~~~~~~~~~~
+
+A verdict is applied seven cycles after its word 0 is selected, and
+``jv_valid`` pulses the cycle after word 0 is taken. A read response leaves
+six cycles after its grant, and ``rsp_ok`` of words 1 to 7 follows word 0 of
+the same slot, so playout reads word 0 first. One unit never gets grants on
+two consecutive cycles. ``jw_ready`` and ``rd_gnt`` are low during an engine
+reset, in the first cycle after it and in the cycle after a mode change.
+
 Sizes and rates
 ~~~~~~~~~~~~~~~
 
@@ -467,9 +519,14 @@ Recovery loop
 
 Block 0 of a packet is due at its timestamp plus the setting. When block 0 of
 a data slot has been scheduled, the unit forms the error
-``e = start_tb(block 0) - (ts + delay)`` in lane clocks, signed 24.8 fixed
-point (32 bits, saturated), where ``start_tb`` takes its eight fraction bits
-from bits 23:16 of the timebase. It then updates
+``e = start_tb(block 0) - (ts + delay + 0.5)`` in lane clocks, signed 24.8
+fixed point (32 bits, saturated). ``start_tb`` takes its eight fraction bits
+from bits 23:16 of the timebase, and it converts the start with the exact
+egress count, ``eg_lc`` plus the fraction ``floor(256 (c mod 5) / 5) / 256``
+that ``eg_lc = floor(16c/5)`` drops at engine cycle *c* (the unit reads
+*c* mod 5 from ``eg_lc`` mod 16, which is 0, 3, 6, 9 or 12). The half lane
+clock centres the target, because a timestamp is the whole lane clock at or
+before the record start. It then updates
 
 .. code-block:: text
 
@@ -513,15 +570,22 @@ a setting takes, never the setting itself.
 
 Start-up
   When a client is acquired, its unit reads the first slot's metadata and keeps
-  sending ``BLK_LOST`` records at the nominal period. Once the timebase is 128
-  lane clocks short of the due time (timestamp plus setting), it schedules
-  block 0 on exactly the egress lane clock whose converted timebase is the due
-  time. It starts later only if that clock is less than 96 lane clocks away or
-  would overlap the last idle record. At the first acquisition the loop starts
-  from nominal with a zero integral, and after a reacquisition it keeps its
-  integral (`Recovery loop`_). Either way the first data block is within the
-  quantization terms below. After an engine reset or a mode change, the first
-  record of any kind starts at least 224 lane clocks after the release.
+  sending ``BLK_LOST`` records. From 2,048 lane clocks before the due time
+  (timestamp plus setting), each idle record starts 49, 50 or 51 lane clocks
+  after the previous one, whichever brings the grid of 50 that follows it one
+  lane clock closer to the egress lane clock whose converted timebase is the due
+  time, and the first record closer than 25 lane clocks to that clock carries
+  block 0. Block 0 therefore starts exactly on the due lane clock when the
+  metadata are read at least 1,350 lane clocks (8.4 µs) before the due time, and
+  otherwise on the nearest start that the period allows, at most 24 lane clocks
+  off unless the due time has passed, which the loop then removes. If the first
+  slot's words are not at the lanes 96 lane clocks before that start, the record
+  goes out idle and block 0 takes the next one. At the first acquisition the
+  loop starts from nominal with a zero integral, and after a reacquisition it
+  keeps its integral (`Recovery loop`_). After an exact start the first data
+  block is within the quantization terms below. After an engine reset or a mode
+  change, the first record of any kind starts at least 224 lane clocks after
+  the release.
 
 Loss
   A slot that is not full, or whose sequence number is not the due one, plays
@@ -567,19 +631,18 @@ signed bounds. A negative error means the block leaves early.
 ====================  ==================================  ================  ================
 Term                  Source                              Narrow            Wide
 ====================  ==================================  ================  ================
-ingress stamp         the timestamp is the integer part   -6.25 to 0        -6.25 to 0
+ingress stamp         the timestamp is the integer part   -3.12 to +3.12    -3.12 to +3.12
                       of the timebase at the sampling
-                      edge (lane-clock resolution)
+                      edge, and the loop aims half a
+                      lane clock after it
 conversion filter     rule for the stamp conversion:      -1.56 to +1.56    -1.56 to +1.56
                       within 0.25 lane clock of that
                       integer part once settled
 group skew            board assumption, the ten records   0 to 0            -12.50 to +12.50
                       of a group start within 2 lane
                       clocks of the stamp lane
-egress conversion     ``start_tb`` uses the timebase to   -5.00 to +0.02    -5.00 to +0.02
-                      eight fraction bits and
-                      ``eg_lc = floor(16c/5)``, so it is
-                      off by 0 to 0.8 lane clock
+egress conversion     ``start_tb`` to eight fraction      -0.02 to +0.02    -0.02 to +0.02
+                      bits with the exact egress count
 egress quantization   egress and ingress records start    -6.25 to +6.25    -6.25 to +6.25
                       on whole lane clocks (one lane
                       clock, 6.25 ns), taken against
@@ -593,22 +656,22 @@ loop residual         the loop's response to the whole-   -7.81 to +7.81    -7.5
                       0.20 lane clock wide)
 reference slew        one move of 38.1 ppm                -1.15 to +1.15    -0.14 to +0.14
                       (`Reference selection`_)
-sum                                                       -28.03 to +16.80  -39.20 to +27.97
+sum                                                       -19.93 to +19.93  -31.10 to +31.10
 ====================  ==================================  ================  ================
 
-The narrow sum meets its 312.5 ns tolerance with a margin of 284.47 ns. The wide
-sum misses the 31.25 ns tolerance by 7.95 ns on the early side, so the worst-case
-sum does not prove the wide requirement. The terms are not independent. The
-loop's own error contains the egress conversion and the quantization of block 0,
-so it cancels part of them, and the group skew of the board is one-sided once
-the stamp lane is known. The bit-exact model, which uses an ideal conversion
-filter, shows a worst block of 29.59 ns in its wide runs at both offset
-extremes (``runs/model-long.md``), inside the tolerance by 1.66 ns. That
-margin is about one conversion-filter allowance. The wide delay requirement is
-therefore a known risk. It rests on the model's runs and on the lane unit
-meeting the conversion rule, not on the worst-case sum. The error is biased
-early, because the stamp is the integer part of the timebase and the stamp
-lane starts first in the model's lane skews.
+The narrow sum meets its 312.5 ns tolerance with a margin of 292.57 ns, and the
+wide sum meets 31.25 ns with a margin of 0.15 ns. Two earlier forms of the
+loop missed the wide tolerance on paper: with the target at ``ts + delay`` and
+``start_tb`` converted with the integer ``eg_lc``, the sum was -39.20 to
++27.97 ns, 7.95 ns over on the early side. The exact egress count removes the
+0 to 0.8 lane-clock ripple of the conversion (which also kept the integral
+from learning the client's rate well enough for the 13 s narrow outage of R2),
+and the half lane clock centres the stamp term. The margin is thin, and it
+rests on the board's 2-lane-clock group skew and on the stamp conversion rule,
+so the wide delay stays a risk until both are measured. The bit-exact model
+and the testbench check every wide block against the tolerance. In the model's
+wide runs at both offset extremes (``runs/model-long.md``) it
+shows a worst block of 26.19 ns, inside the tolerance by 5.06 ns.
 
 Clocks
 ------
@@ -815,6 +878,23 @@ host           Every domain is reset with it (the button         Register access
 
 The MAC rows are those of ``eth_mac``. The lane and egress rows are rules for
 ``lane_ingress`` and ``lane_egress``.
+
+A reset cuts whatever its domain is sending on the pins when it is asserted,
+and nothing can repair that at the far end. A frame cut by an engine or
+Ethernet transmit reset ends short, with a bad FCS or with TX_ER, so the far
+end drops it and its packet counts as lost. An egress reset cuts the record in
+flight on each egress lane, and the far end sees one broken record there.
+
+An engine reset loses every block that has not yet left in a whole frame. In
+narrow mode that reaches back about 18 µs before the reset: a packet takes 10
+µs to fill, and its frame can wait behind the frames of the two other clients
+on its port and then take 2.6 µs on the wire.
+
+A lane reset restarts the lane-clock count a cycle or two before the crossings
+stop, so a record read just before the stop could be converted with the new
+offset. Every record converted from the cycle in which the engine sees the
+count restart to four cycles later is therefore dropped, and its slot is filled
+like any other slot of a dead lane.
 
 Mode change
 ~~~~~~~~~~~

@@ -439,8 +439,9 @@ int run_long(const std::vector<Case>& cases, int jobs, const std::string& folder
          "learns the client's frequency. A slip is a skipped or repeated block, or a late or beyond "
          "packet.\n\n"
          "The oscillator and the forwarded clock are taken at \u00b1100 ppm from nominal, and each client's "
-         "offset is from nominal, so a client is 200 ppm from the oscillator in every main run. Timebase "
-         "slew is 1 ppm (54 LSB) per 65,536-cycle window.\n\n";
+         "offset is from nominal, so a client is 200 ppm from the oscillator in every main run. After a "
+         "reference change the timebase increment moves by a quarter of the difference, at most 2,048 LSB "
+         "(38.1 ppm), every 262,144-cycle window.\n\n";
   doc << "## Summary\n\n| Case | Result |\n|---|---|\n";
   int misses = 0;
   for (size_t i = 0; i < cases.size(); ++i) {

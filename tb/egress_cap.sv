@@ -6,7 +6,8 @@ module egress_cap
   import tb_pkg::*;
 (
   input logic                 eg_clk,
-  input logic [NUM_LANES-1:0] eg_data
+  input logic [NUM_LANES-1:0] eg_data,
+  input logic                 cut_ok      // the egress reset is asserted
 );
 
   bit      enable;
@@ -26,6 +27,8 @@ module egress_cap
   logic [REC_BITS-1:0] word[NUM_LANES];
   realtime rec_time[NUM_LANES];
   longint  rec_clock[NUM_LANES];
+  bit      rec_cut[NUM_LANES];
+  longint  cut_records;
 
   // wide groups are collected by start clock and passed on in lane order
   rec_t    group[$];
@@ -69,6 +72,7 @@ module egress_cap
         got[lane] = 1;
         rec_time[lane] = t;
         rec_clock[lane] = clock_count;
+        rec_cut[lane] = cut_ok;
       end else if (b === 1'b0) begin
         zeros[lane]++;
       end else begin
@@ -80,11 +84,21 @@ module egress_cap
     end
     word[lane][got[lane]] = b;
     got[lane]++;
+    if (cut_ok) rec_cut[lane] = 1;
     if (got[lane] == REC_BITS) begin
       rec_t r;
       got[lane] = 0;
       zeros[lane] = 0;
       if (!enable) return;
+      // A record on the pins while the egress reset is asserted is cut short and
+      // reaches the far end broken. It is counted and left out of every check,
+      // and the next record of the lane starts a new period.
+      if (rec_cut[lane]) begin
+        cut_records++;
+        last_start[lane] = -1;
+        note($sformatf("egress lane %0d record at %0t cut by the egress reset", lane, rec_time[lane]));
+        return;
+      end
       if (word[lane][3:0] != REC_MARKER) begin
         fail($sformatf("egress lane %0d record at %0t has marker %b", lane, rec_time[lane], word[lane][3:0]));
         return;

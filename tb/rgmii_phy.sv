@@ -8,6 +8,7 @@ module rgmii_phy
   parameter int PORT = 0
 ) (
   input  logic       phy_rst_n,
+  input  logic       cut_ok,      // a reset of the engine or transmit side is asserted
   input  logic       txc,
   input  logic [3:0] txd,
   input  logic       tx_ctl,
@@ -26,8 +27,19 @@ module rgmii_phy
   logic [3:0] low_nibble;
   logic       tx_en_rise, tx_err;
   bit         in_frame;
+  bit         frame_cut_ok;
+  bit         frame_tx_err;
   int         idle_bytes;
-  longint     tx_good, tx_bad;
+  longint     tx_good, tx_bad, tx_cut;
+
+  // A frame on the wire while a reset is asserted may be cut short or ended with
+  // TX_ER. It is dropped as the far end would drop it, and counted.
+  function automatic bit dropped_cut(int n, string what);
+    if (!frame_cut_ok) return 0;
+    tx_cut++;
+    note($sformatf("port %0d frame of %0d bytes cut by a reset (%s), dropped", PORT, n, what));
+    return 1;
+  endfunction
 
   function automatic void end_of_frame();
     byte unsigned frame[$];
@@ -42,14 +54,21 @@ module rgmii_phy
       end else if (tx_bytes[i] != 8'h55) begin
         break;
       end
+    if (frame_tx_err) begin
+      tx_bad++;
+      void'(dropped_cut(n, "TX_ER"));
+      return;
+    end
     if (sfd != 7) begin
       tx_bad++;
+      if (dropped_cut(n, "no preamble")) return;
       fail($sformatf("port %0d frame of %0d bytes without a 7-byte preamble and SFD", PORT, n));
       return;
     end
     frame = tx_bytes[8 : n - 1];
     if (!fcs_good(frame)) begin
       tx_bad++;
+      if (dropped_cut(frame.size(), "bad FCS")) return;
       fail($sformatf("port %0d frame of %0d bytes with a bad FCS", PORT, frame.size()));
       return;
     end
@@ -70,9 +89,15 @@ module rgmii_phy
         if (enable && phy_rst_n && idle_bytes < 12)
           fail($sformatf("port %0d interframe gap of %0d bytes", PORT, idle_bytes));
         in_frame = 1;
+        frame_cut_ok = 0;
+        frame_tx_err = 0;
         tx_bytes.delete();
       end
-      if (tx_err && enable) fail($sformatf("port %0d transmit error asserted", PORT));
+      if (cut_ok) frame_cut_ok = 1;
+      if (tx_err) begin
+        if (enable && !frame_cut_ok && !frame_tx_err) fail($sformatf("port %0d transmit error asserted", PORT));
+        frame_tx_err = 1;
+      end
       tx_bytes.push_back({txd, low_nibble});
       idle_bytes = 0;
     end else begin

@@ -15,7 +15,7 @@ module tb_env;
   logic [NUM_LANES-1:0] lane_data, eg_data;
 
   client_emu u_client (.lane_clk(lane_clk), .lane_data(lane_data));
-  egress_cap u_cap    (.eg_clk(eg_clk), .eg_data(eg_data));
+  egress_cap u_cap    (.eg_clk(eg_clk), .eg_data(eg_data), .cut_ok(1'b0));
 
   typedef struct {
     realtime              t;
@@ -64,7 +64,7 @@ module tb_env;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     rgmii_phy #(.PORT(p)) u_phy (
-      .phy_rst_n(1'b1), .txc(txc[p]), .txd(txd[p]), .tx_ctl(tx_ctl[p]),
+      .phy_rst_n(1'b1), .cut_ok(1'b0), .txc(txc[p]), .txd(txd[p]), .tx_ctl(tx_ctl[p]),
       .rxc(rxc[p]), .rxd(rxd[p]), .rx_ctl(rx_ctl[p]));
 
     // transmitter with TXC a quarter period after the data

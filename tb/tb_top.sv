@@ -28,7 +28,7 @@ module tb_top;
 
   // board
   client_emu u_client (.lane_clk(lane_rx_clk), .lane_data(lane_rx));
-  egress_cap u_cap (.eg_clk(lane_tx_clk), .eg_data(lane_tx));
+  egress_cap u_cap (.eg_clk(lane_tx_clk), .eg_data(lane_tx), .cut_ok(!dut.rst_egress_n));
   ft245_host u_host (.d(usb_d), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n), .rd_n(usb_rd_n), .wr_n(usb_wr_n));
   sdram_model u_sdram (.clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
                        .cas_n(sdram_cas_n), .we_n(sdram_we_n), .a(sdram_a), .ba(sdram_ba),
@@ -39,6 +39,7 @@ module tb_top;
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     rgmii_phy #(.PORT(p)) u_phy (
       .phy_rst_n (phy_rst_n[p]),
+      .cut_ok    (!dut.rst_engine_n || !dut.rst_eth_tx_n),
       .txc       (rgmii_txc[p]),
       .txd       (rgmii_txd[4*p +: 4]),
       .tx_ctl    (rgmii_tx_ctl[p]),
@@ -179,6 +180,9 @@ module tb_top;
 
   function automatic void setup_wide();
     wide = 1;
+    // a returning wide lane loses eight records (four to turn live, four in the
+    // deskew window), and the first may start a period after the return
+    u_client.live_ns = 9 * REC_PERIOD_NOM * LANE_NS;
     delay_lc = 3200;        // 20 us
     run_ns = 500_000;
     u_client.client_ppm[0] = 100.0;
@@ -230,10 +234,20 @@ module tb_top;
   realtime engine_release, egress_release;
   int      engine_resets, egress_resets;
 
-  // sequence numbers may start afresh after an engine reset
+  // An engine reset loses every packet in assembly, staged or queued, so a block
+  // that entered up to ENGINE_HOLD_NS before it may be missing. That covers a
+  // block waiting while its packet fills (32 records, 10 us), two frames of the
+  // port's other clients ahead of its own and its own frame (3 x 2.61 us).
+  // Sequence numbers start afresh after the release.
+  localparam real ENGINE_HOLD_NS = 20_000.0;
+
   always @(negedge dut.rst_engine_n)
     if (traffic_start > 0)
-      foreach (check[c]) if (check[c] != null) check[c].new_epoch();
+      foreach (check[c])
+        if (check[c] != null) begin
+          check[c].disturb($realtime - ENGINE_HOLD_NS, $realtime);
+          check[c].new_epoch();
+        end
 
   always @(posedge dut.rst_engine_n) begin
     engine_release = $realtime;
@@ -514,7 +528,9 @@ module tb_top;
     if (mirror != null) mirror.summary();
 `endif
     for (int p = 0; p < NUM_PORTS; p++)
-      $display("SUMMARY phy %0d good=%0d bad=%0d sent=%0d", p, g_port_tx_good(p), g_port_tx_bad(p), g_port_rx_sent(p));
+      $display("SUMMARY phy %0d good=%0d bad=%0d (cut by a reset %0d) sent=%0d", p, g_port_tx_good(p), g_port_tx_bad(p),
+               g_port_tx_cut(p), g_port_rx_sent(p));
+    $display("SUMMARY egress records cut by a reset=%0d", u_cap.cut_records);
     $display("SUMMARY host accesses=%0d", u_host.accesses);
     $display("SUMMARY resets engine=%0d (last release %0t) egress=%0d (last release %0t) leds=%b mdc=%b siwu=%b",
              engine_resets, engine_release, egress_resets, egress_release, led, mdc, usb_siwu);
@@ -538,6 +554,15 @@ module tb_top;
       1: return g_port[1].u_phy.tx_bad;
       2: return g_port[2].u_phy.tx_bad;
       default: return g_port[3].u_phy.tx_bad;
+    endcase
+  endfunction
+
+  function automatic longint g_port_tx_cut(int p);
+    case (p)
+      0: return g_port[0].u_phy.tx_cut;
+      1: return g_port[1].u_phy.tx_cut;
+      2: return g_port[2].u_phy.tx_cut;
+      default: return g_port[3].u_phy.tx_cut;
     endcase
   endfunction
 

@@ -23,7 +23,11 @@ enum ple_counter {
   PLE_CNT_LOST_SLOTS,
   PLE_CNT_LANE_MISMATCH,
   PLE_CNT_FILL_BLOCKS,
-  PLE_CNT_LANE_DEAD
+  PLE_CNT_LANE_DEAD,
+  PLE_CNT_BUS_MISMATCH,
+  PLE_CNT_STAMP_OFF,
+  PLE_CNT_STAMP_MIN,   /* design stamp less the timebase at the pin, 2^-24 lane clocks, two's complement */
+  PLE_CNT_STAMP_MAX
 };
 
 enum ple_record_kind { PLE_REC_IDLE = 0, PLE_REC_DATA = 1, PLE_REC_LOST = 2 };
@@ -37,6 +41,8 @@ void ple_model_set_labels(void *model, uint32_t tunnel_label, uint32_t pw_label_
 void ple_model_set_loop(void *model, uint32_t kp, uint32_t ki);
 void ple_model_set_engine_clock(void *model, uint64_t release_fs, uint64_t period_fs);
 void ple_model_set_timebase(void *model, uint64_t value, uint32_t inc);
+void ple_model_follow_bus(void *model, int follow);
+void ple_model_set_idle_first(void *model, int64_t lane_clock);
 int ple_model_start(void *model);
 
 /* timebase increment from an engine cycle on, cycles counted from the common-phase release */
@@ -45,6 +51,13 @@ void ple_model_set_increment(void *model, int64_t cycle, uint32_t inc);
 /* ingress record: forwarded lane clocks since reset, pin time of its first marker bit, blk_t in three words */
 void ple_model_push_record(void *model, int lane, uint64_t lane_clock, uint64_t start_fs, uint32_t blk_31_0,
                            uint32_t blk_63_32, uint32_t blk_67_64);
+
+/* block on the design's block bus, when the model follows it */
+void ple_model_push_bus(void *model, int64_t cycle, int lane, uint32_t ts, uint32_t blk_31_0, uint32_t blk_63_32,
+                        uint32_t blk_67_64);
+
+/* cycle on which a client's playout unit has its first slot's metadata, when the model follows the bus */
+void ple_model_hold(void *model, int64_t cycle, int client);
 
 /* received frame, destination address to last block, committed at an engine cycle */
 void ple_model_frame_byte(void *model, int index, uint8_t value);

@@ -235,6 +235,7 @@ void Bench::build_timebase() {
   double osc = 1.0 + double(sc_.osc_ppb) * 1e-9;
   int64_t inc = kTbIncNominal;
   int64_t target = kTbIncNominal;
+  bool oscillator = true;
   std::vector<RefRequest> refs = sc_.refs;
   std::sort(refs.begin(), refs.end(), [](const RefRequest& a, const RefRequest& b) { return a.at < b.at; });
   size_t next = 0;
@@ -244,6 +245,7 @@ void Bench::build_timebase() {
       const RefRequest& request = refs[next++];
       if (request.lost) {
         target = kTbIncNominal;
+        oscillator = true;
         result_.ref_flag = true;
         continue;
       }
@@ -251,14 +253,17 @@ void Bench::build_timebase() {
       bool in_range = std::fabs(measured - 1.0) <= PLE_REF_RANGE_PPM * 1e-6;
       if (in_range || (sc_.mutation & kMutRefNoRangeCheck)) {
         target = std::llround(double(kTbIncNominal) * measured);
+        oscillator = false;
       } else {
         result_.ref_refused = true;
         result_.ref_flag = true;
       }
     }
-    if (inc != target) {
-      int64_t move = std::min<int64_t>(PLE_TB_SLEW_STEP, std::llabs(target - inc));
-      inc += target > inc ? move : -move;
+    // a quarter of the difference, or all of it on the oscillator, rounded down as the shift does
+    int64_t move = oscillator ? target - inc : floor_div(target - inc, int64_t(1) << PLE_TB_SLEW_GAIN_SHIFT);
+    move = std::min<int64_t>(std::max<int64_t>(move, -PLE_TB_SLEW_STEP), PLE_TB_SLEW_STEP);
+    if (move != 0) {
+      inc += move;
       tb_.set_inc(window, inc);
     }
   }
@@ -556,7 +561,7 @@ void Bench::on_record(const EgressRecord& record) {
     return;
   }
   out.delay_checked++;
-  int64_t cycle = handover_cycle(record.start);
+  int64_t cycle = schedule_cycle(record.start);
   int64_t start_tb = tb_.whole(cycle) + record.start - egress_count(cycle);
   int64_t stamp = int64_t(int32_t(entry.ts - uint32_t(entry.tb_pin >> kFracBits))) * (int64_t(1) << kFracBits) -
                   (entry.tb_pin & ((int64_t(1) << kFracBits) - 1));

@@ -74,6 +74,10 @@ void ple_model_set_timebase(void* model, uint64_t value, uint32_t inc) {
   as_model(model)->tb_inc = inc;
 }
 
+void ple_model_follow_bus(void* model, int follow) { as_model(model)->cfg.follow_bus = follow != 0; }
+
+void ple_model_set_idle_first(void* model, int64_t lane_clock) { as_model(model)->cfg.idle_first = lane_clock; }
+
 int ple_model_start(void* model) {
   ApiModel* m = as_model(model);
   if (m->engine) return -1;
@@ -98,6 +102,20 @@ void ple_model_push_record(void* model, int lane, uint64_t lane_clock, uint64_t 
   record.pin.den = uint64_t(period);
   record.blk = Block{uint64_t(blk_63_32) << 32 | blk_31_0, blk_67_64 & 0xf};
   m->engine->ingress(record);
+}
+
+void ple_model_push_bus(void* model, int64_t cycle, int lane, uint32_t ts, uint32_t blk_31_0, uint32_t blk_63_32,
+                        uint32_t blk_67_64) {
+  ApiModel* m = as_model(model);
+  if (!m->engine) return;
+  m->engine->observe_bus(lane, Block{uint64_t(blk_63_32) << 32 | blk_31_0, blk_67_64 & 0xf}, ts, cycle);
+}
+
+void ple_model_hold(void* model, int64_t cycle, int client) {
+  ApiModel* m = as_model(model);
+  if (!m->engine || client < 0 || client >= kClients) return;
+  m->engine->advance_playout(cycle);
+  m->engine->hold(client, cycle);
 }
 
 void ple_model_frame_byte(void* model, int index, uint8_t value) {
@@ -172,6 +190,10 @@ uint64_t ple_model_counter(void* model, int client, int which) {
     case PLE_CNT_LANE_MISMATCH: return c.lane_mismatch;
     case PLE_CNT_FILL_BLOCKS: return c.fill_blocks;
     case PLE_CNT_LANE_DEAD: return c.lane_dead;
+    case PLE_CNT_BUS_MISMATCH: return c.bus_mismatch;
+    case PLE_CNT_STAMP_OFF: return c.stamp_off;
+    case PLE_CNT_STAMP_MIN: return uint64_t(c.stamp_min);
+    case PLE_CNT_STAMP_MAX: return uint64_t(c.stamp_max);
     default: return 0;
   }
 }

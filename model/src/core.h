@@ -78,7 +78,12 @@ struct Config {
   // loop options; the defaults are the specified loop
   int32_t target_trim = 0;                  // lane clocks added to ts + delay
   bool hold_integral = true;                // a lost slot drops the proportional term
-  int error_fraction = 8;                   // fraction bits of the loop error, from the full timebase
+  int error_fraction = 8;                   // fraction bits of the loop error, 0 to 8
+
+  // Blocks and stamps are taken from the design's block bus, and the lane side
+  // only checks them. The stamp conversion filter is not modelled.
+  bool follow_bus = false;
+  int64_t idle_first = PLE_LAT_IDLE_FIRST;  // egress lane clock of the first idle record
 };
 
 // Piecewise-linear timebase in units of 2^-24 lane clocks
@@ -111,7 +116,15 @@ inline int64_t floor_div(int64_t a, int64_t b) { return a >= 0 ? a / b : -((-a +
 inline int64_t ceil_div(int64_t a, int64_t b) { return -floor_div(-a, b); }
 inline int64_t egress_count(int64_t cycle) { return floor_div(16 * cycle, 5); }
 inline int64_t handover_cycle(int64_t start) { return ceil_div(5 * (start - PLE_LAT_PLAY_HANDOVER), 16); }
+inline int64_t schedule_cycle(int64_t start) { return ceil_div(5 * (start - PLE_LAT_PLAY_SCHEDULE), 16); }
 int64_t egress_timebase(const Timebase& tb, int64_t start);
+
+// start converted with the timebase and eg_lc of one cycle, 24.8 lane clocks,
+// less the part of a lane clock that eg_lc drops, floor(256 (c mod 5) / 5)
+inline int64_t start_timebase(const Timebase& tb, int64_t start, int64_t cycle) {
+  int64_t phase = cycle - 5 * floor_div(cycle, 5);
+  return (tb.at(cycle) >> (kFracBits - 8)) + ((start - egress_count(cycle)) << 8) - (256 * phase) / 5;
+}
 
 // a point in engine time: cycle plus num/den of a cycle
 struct PinTime {
@@ -168,6 +181,8 @@ struct Counters {
   uint64_t misdirected = 0, bad_frame = 0, bad_fcs = 0;
   uint64_t data_slots = 0, lost_slots = 0, lane_mismatch = 0;
   uint64_t fill_blocks = 0, lane_dead = 0;
+  uint64_t bus_mismatch = 0, stamp_off = 0;
+  int64_t stamp_min = INT64_MAX, stamp_max = INT64_MIN;   // design stamp less the timebase at the pin
 };
 
 class Listener {
@@ -187,10 +202,12 @@ class Engine {
   Engine(const Config& cfg, const Timebase& tb, Listener& listener);
 
   void ingress(const LaneRecord& record);
+  void observe_bus(int lane, const Block& blk, uint32_t ts, int64_t cycle);
   void lane_idle_until(int lane, int64_t cycle);
   void receive(const uint8_t* bytes, int length, bool good, int64_t commit_cycle, int64_t tag);
   void advance_playout(int64_t cycle);
   void advance(int64_t cycle);
+  void hold(int client, int64_t cycle);
 
   const Counters& counters(int client) const { return counters_[client]; }
   const Config& config() const { return cfg_; }
@@ -207,6 +224,12 @@ class Engine {
     int64_t last_cycle = 0;
     bool admitted = false;
     int in_window = 0;
+  };
+
+  struct Expected {
+    Block blk;
+    uint32_t ts = 0;           // integer part of the timebase at the pin
+    int64_t tb_pin = 0;
   };
 
   struct Fill {
@@ -245,7 +268,7 @@ class Engine {
     uint16_t last_drop = 0;
   };
 
-  enum class PlayState { kIdle, kPlay };
+  enum class PlayState { kIdle, kHold, kPlay };
 
   struct GroupEntry {
     Block blk;
@@ -263,6 +286,8 @@ class Engine {
     int64_t next_claim = 0;
     int next_lane = 0;
     int64_t idle_next = 0;
+    int64_t first_convert = -1;   // conversion cycle of block 0 after a start
+    int64_t target = 0;           // due time of block 0, timebase lane clocks
     int64_t last_start = -kPeriodNominal;
     int64_t last_released = -kPeriodNominal;
     std::array<GroupEntry, kLanes> group{};
@@ -282,6 +307,7 @@ class Engine {
   void fill_until(int client, int64_t cycle);
   void fill_start(int client, int64_t cycle);
   void bus(int client, const Block& blk, int lane, uint32_t ts, int64_t tb_pin, bool is_record, int64_t cycle);
+  void deliver(int client, const Block& blk, int lane, uint32_t ts, int64_t tb_pin, bool is_record, int64_t cycle);
 
   // packet side
   void commit(const Packet& packet, int64_t cycle);
@@ -292,7 +318,7 @@ class Engine {
   void start(int client, uint32_t ts, int64_t cycle);
   void claim(int client);
   void step(Playout& play);
-  void update_loop(int client, int64_t start, uint32_t ts);
+  void update_loop(int client, int64_t start, uint32_t ts, int64_t cycle);
   void emit_group(int client, int64_t start);
   void emit_idle(int client, int64_t start);
   void restart(int client, int64_t cycle);
@@ -303,7 +329,9 @@ class Engine {
   Listener& listener_;
   std::array<Lane, kLanes> lanes_{};
   std::array<Fill, kClients> fill_{};
+  std::array<std::deque<Expected>, kLanes> expected_{};
   Group group_;
+  int64_t group_stamp_pin_ = 0;
   std::array<Assembly, kClients> assembly_{};
   std::vector<Slot> slots_;
   std::array<Pointer, kClients> pointer_{};

@@ -22,7 +22,7 @@ Engine::Engine(const Config& cfg, const Timebase& tb, Listener& listener)
   for (int c = 0; c < kClients; ++c) {
     bool used = cfg_.wide ? c == 0 : enabled(c);
     fill_[c].active = used;
-    play_[c].idle_next = 0;
+    play_[c].idle_next = cfg_.idle_first;
   }
 }
 
@@ -148,6 +148,7 @@ void Engine::close_group() {
       fill.active = false;
     }
     uint32_t ts = uint32_t(group_.pin[stamp_lane] >> kFracBits);
+    group_stamp_pin_ = group_.pin[stamp_lane];
     int64_t cycle = group_.first_cycle + PLE_LAT_LANE_TO_BUS + PLE_LAT_DESKEW;
     for (int j = 0; j < kLanes; ++j) {
       if (used[j])
@@ -173,6 +174,7 @@ void Engine::fill_start(int client, int64_t cycle) {
 
 void Engine::fill_until(int client, int64_t cycle) {
   Fill& fill = fill_[client];
+  if (cfg_.follow_bus) return;
   if (fill.next < 0) fill.next = tb_.whole(0);
   for (;;) {
     int64_t made = tb_.first_cycle_reaching(fill.next << kFracBits);
@@ -189,10 +191,61 @@ void Engine::fill_until(int client, int64_t cycle) {
   }
 }
 
-// encapsulation
+// design's block bus
 
 void Engine::bus(int client, const Block& blk, int lane, uint32_t ts, int64_t tb_pin, bool is_record,
                  int64_t cycle) {
+  if (!cfg_.follow_bus) {
+    deliver(client, blk, lane, ts, tb_pin, is_record, cycle);
+    return;
+  }
+  if (is_record) expected_[lane].push_back(Expected{blk, ts, cfg_.wide ? group_stamp_pin_ : tb_pin});
+}
+
+// A record block must be the next one that the lane side delivers, with the
+// stamp that the conversion rule allows. Fill blocks are
+// taken as they come, because their count depends on when the design sees a
+// lane turn live, which is a synchronizer's choice.
+void Engine::observe_bus(int lane, const Block& blk, uint32_t ts, int64_t cycle) {
+  if (lane < 0 || lane >= kLanes) return;
+  int client = cfg_.wide ? 0 : lane;
+  Counters& count = counters_[client];
+  bool fill = blk == kBlockFill;
+  int64_t tb_pin = int64_t(ts) << kFracBits;
+
+  if (!fill) {
+    std::deque<Expected>& queue = expected_[lane];
+    auto match = [&]() {
+      return std::find_if(queue.begin(), queue.end(), [&](const Expected& e) { return e.blk == blk; });
+    };
+    auto it = match();
+    if (it == queue.end() && cfg_.wide && group_.open) {
+      close_group();
+      it = match();
+    }
+    if (it == queue.end()) {
+      count.bus_mismatch++;
+    } else {
+      // the integer part at the sampling edge, a quarter lane clock after the pin, within the filter's 0.25
+      count.bus_mismatch += uint64_t(it - queue.begin());
+      int64_t offset = (int64_t(int32_t(ts - uint32_t(it->tb_pin >> kFracBits))) << kFracBits) -
+                       (it->tb_pin & (kOne - 1));
+      count.stamp_min = std::min(count.stamp_min, offset);
+      count.stamp_max = std::max(count.stamp_max, offset);
+      if (offset <= -kOne || offset > kOne / 2) count.stamp_off++;
+      tb_pin = it->tb_pin;
+      queue.erase(queue.begin(), it + 1);
+    }
+  } else {
+    count.fill_blocks++;
+  }
+  deliver(client, blk, lane, ts, tb_pin, !fill, cycle);
+}
+
+// encapsulation
+
+void Engine::deliver(int client, const Block& blk, int lane, uint32_t ts, int64_t tb_pin, bool is_record,
+                     int64_t cycle) {
   Assembly& assembly = assembly_[client];
   listener_.on_bus_block(client, assembly.bus_index++, blk, lane, ts, tb_pin, is_record);
 
@@ -325,19 +378,46 @@ void Engine::commit(const Packet& packet, int64_t cycle) {
 
 void Engine::start(int client, uint32_t ts, int64_t cycle) {
   Playout& play = play_[client];
-
-  // block 0 starts on the egress lane clock whose timebase is ts + delay
   int64_t now = tb_.whole(cycle);
-  int64_t target = now + int32_t(ts + cfg_.delay[client] + uint32_t(cfg_.target_trim) - uint32_t(now));
-  int64_t claim = tb_.first_cycle_reaching((target - PLE_LAT_PLAY_CLAIM) << kFracBits);
-  if (claim <= cycle) claim = cycle + 1;
-  int64_t start = egress_count(claim) + (target - tb_.whole(claim));
-  start = std::max(start, egress_count(claim) + PLE_LAT_PLAY_HANDOVER);
-  start = std::max(start, play.last_start + kPeriodNominal);
+  play.target = now + int32_t(ts + cfg_.delay[client] + uint32_t(cfg_.target_trim) - uint32_t(now));
+  play.state = PlayState::kHold;
+  if (!cfg_.follow_bus) hold(client, cycle + PLE_LAT_HOLD_ENTER);
+}
 
-  while (play.idle_next <= start - kPeriodNominal) {
-    emit_idle(client, play.idle_next);
-    play.idle_next += kPeriodNominal;
+// The unit holds on idle records from the cycle after its metadata are in.
+// Each one scheduled from then on starts a lane clock early or late, or on
+// time, to bring the grid of 50 that follows it onto the due lane clock, and
+// the first closer than 25 to that clock carries block 0. Every decision uses
+// the timebase and eg_lc of the cycle three before its scheduling cycle.
+void Engine::hold(int client, int64_t cycle) {
+  Playout& play = play_[client];
+  if (play.state != PlayState::kHold) return;
+
+  int64_t next = play.idle_next;
+  int64_t last_sched = cycle;
+  while (schedule_cycle(next) + 1 <= cycle) {
+    emit_idle(client, next);
+    next += kPeriodNominal;
+  }
+
+  int64_t start = next;
+  for (;;) {
+    int64_t sched = std::max(schedule_cycle(next) + 1, last_sched + PLE_LAT_SCHED_WAIT);
+    int64_t pair = sched - 1 - PLE_LAT_HOLD_STEER;
+    int64_t distance = play.target - tb_.whole(pair) - next + egress_count(pair);
+    if (distance < 25) {
+      start = next + (distance < 0 ? -1 : distance > 0 ? 1 : 0);
+      play.first_convert = pair;
+      break;
+    }
+    int64_t step = 0;
+    if (distance < 2048) {
+      int64_t remainder = distance % kPeriodNominal;
+      step = remainder == 0 ? 0 : remainder < 25 ? 1 : -1;
+    }
+    emit_idle(client, next + step);
+    next += step + kPeriodNominal;
+    last_sched = sched;
   }
 
   play.state = PlayState::kPlay;
@@ -378,7 +458,10 @@ void Engine::claim(int client) {
   int lanes = group_lanes();
   int lane = play.next_lane;
   if (data && cfg_.wide && slot.packet.first_lane != lane) count.lane_mismatch++;
-  if (data) update_loop(client, play.phase >> kFracBits, slot.packet.ts);
+  int64_t start = play.phase >> kFracBits;
+  int64_t convert = play.first_convert >= 0 ? play.first_convert : schedule_cycle(start);
+  play.first_convert = -1;
+  if (data) update_loop(client, start, slot.packet.ts, convert);
   if (!data && cfg_.hold_integral) {
     play.pending_period = clamp64(kPeriodNominal * kOne - play.integ, kPeriodMin * kOne, kPeriodMax * kOne);
     play.apply_in = PLE_LAT_LOOP_STEPS;
@@ -403,21 +486,15 @@ void Engine::claim(int client) {
   play.next_claim = ceil_div(5 * ((play.phase >> kFracBits) - PLE_LAT_PLAY_CLAIM), 16);
 }
 
-void Engine::update_loop(int client, int64_t start, uint32_t ts) {
+void Engine::update_loop(int client, int64_t start, uint32_t ts, int64_t cycle) {
   Playout& play = play_[client];
 
-  // error in lane clocks, as the unit sees it when block 0 is handed over
-  int64_t cycle = handover_cycle(start);
-  int64_t start_tb = tb_.whole(cycle) + start - egress_count(cycle);
-  int64_t error = int32_t(uint32_t(start_tb) - ts - cfg_.delay[client] - uint32_t(cfg_.target_trim));
-  int fraction = std::min(std::max(cfg_.error_fraction, 0), 16);
-  if (fraction > 0) {
-    // timebase and egress phase kept to 2^-24 lane clock, then cut to the error's own fraction
-    int64_t fine = tb_.at(cycle) + (start << kFracBits) - floor_div((16 * cycle) << kFracBits, 5);
-    int64_t whole = int32_t(uint32_t(fine >> kFracBits) - ts - cfg_.delay[client] - uint32_t(cfg_.target_trim));
-    error = floor_div((whole << kFracBits) + (fine & (kOne - 1)), int64_t(1) << (kFracBits - fraction));
-  }
-  error = clamp64(error, -(int64_t(1) << 23), (int64_t(1) << 23) - 1);
+  // error in 24.8 modulo 2^32, from the start converted with whole eg_lc counts
+  uint32_t due = ts + cfg_.delay[client] + uint32_t(cfg_.target_trim);
+  // the target is half a lane clock after ts + delay, where the record started on average
+  int64_t error = int32_t(uint32_t(start_timebase(tb_, start, cycle)) - (due << 8) - 128u);
+  int fraction = std::min(std::max(cfg_.error_fraction, 0), 8);
+  error = floor_div(error, int64_t(1) << (8 - fraction));
 
   // gains are 0.18 and the error has its own fraction bits, so products are cut toward minus infinity
   int64_t limit = std::min<int64_t>(cfg_.integ_limit, INT32_MAX);

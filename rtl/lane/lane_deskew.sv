@@ -26,6 +26,7 @@ module lane_deskew
   input  logic [15:0]                   lane_now,
   input  logic [15:0]                   tb_now,
   input  logic [15:0]                   stamp_adjust,
+  input  logic                          stamp_void,
 
   output logic [NUM_LANES-1:0]          pop,
   output logic                          beat_valid,
@@ -90,7 +91,10 @@ module lane_deskew
   // copy already leaves out.
   logic [NUM_LANES-1:0]      present_q;
 
-  assign present     = head_valid & ~stale & live & ~pop_held;
+  // A crossing holds only records written while its lane was live, so an
+  // admitted lane that has just gone dead still delivers the records it holds.
+  // Its admission ends once they are used up.
+  assign present     = head_valid & ~stale & (live | admitted) & ~pop_held;
   assign expected    = (admitted != '0) ? (admitted & live) : live;
   assign all_present = ((expected & ~present_q) == '0);
 
@@ -149,7 +153,7 @@ module lane_deskew
       deskew_event  <= '0;
     end else begin
       deskew_event <= '0;
-      admitted     <= admitted & live;
+      admitted     <= admitted & (live | head_valid);
       for (int j = 0; j < NUM_LANES; j++)
         if (!live[j]) qualify_count[j] <= '0;
 
@@ -221,10 +225,11 @@ module lane_deskew
             end
           end
 
-          if (admitted != '0) begin
+          // a group whose stamp straddles a lane-count restart is dropped whole
+          if (admitted != '0 && !stamp_void) begin
             emitting      <= 1'b1;
             beat          <= '0;
-            use_mask      <= admitted & live & in_window;
+            use_mask      <= admitted & in_window;
             group_x       <= ref_stamp + stamp_adjust;
             group_due     <= ref_stamp + stamp_adjust + 16'(REC_PERIOD_NOM);
             group_due_set <= 1'b1;
@@ -244,7 +249,7 @@ module lane_deskew
       if (state == DS_APPLY)
         pop_next = ((~admitted & in_window) | early) & head_valid;
       else if (state == DS_IDLE && !emitting)
-        pop_next = head_valid & (stale | ~live) & ~pop_held;
+        pop_next = head_valid & (stale | ~(live | admitted)) & ~pop_held;
     end
   end
 

@@ -27,7 +27,7 @@
 module lane_ingress
   import ple_pkg::*;
 #(
-  parameter int STAMP_OFFSET = -8   // lane clocks from pin to stamp, net of the count's crossing
+  parameter int STAMP_OFFSET = -9   // lane clocks from pin to stamp, net of the count's crossing
 ) (
   input  logic                          clk_engine,
   input  logic                          rst_engine_n,
@@ -55,6 +55,7 @@ module lane_ingress
   localparam int FILTER_SHIFT      = 6;
   localparam logic signed [15:0] REACQUIRE_LIMIT = 16'sd32;
   localparam int LATE_LIMIT        = 256;
+  localparam int FILL_HOLD         = 40;
 
   logic [15:0] tb_now;
   ts_t         tb_int;
@@ -136,10 +137,17 @@ module lane_ingress
   logic [15:0] filter_error;
   logic [23:0] filter_step;
   logic [15:0] stamp_adjust;
+  logic        count_restart;
+  logic [2:0]  restart_hold;
+  logic        stamp_void;
 
   assign filter_raw   = tb_now - lane_now;
   assign filter_error = filter_raw - filter[23:8];
   assign filter_step  = 24'($signed({filter_raw, 8'd0} - filter) >>> FILTER_SHIFT);
+
+  assign count_restart = !filter_set
+                         || ($signed(filter_error) > REACQUIRE_LIMIT)
+                         || ($signed(filter_error) < -REACQUIRE_LIMIT);
 
   always_ff @(posedge clk_engine or negedge rst_engine_n)
     if (!rst_engine_n) begin
@@ -148,16 +156,29 @@ module lane_ingress
       stamp_adjust <= '0;
     end else begin
       if (clock_lost) filter_set <= 1'b0;
-      else if (!filter_set
-               || ($signed(filter_error) > REACQUIRE_LIMIT)
-               || ($signed(filter_error) < -REACQUIRE_LIMIT)) begin
+      else if (count_restart) begin
         filter     <= {filter_raw, 8'd0};
         filter_set <= 1'b1;
       end else
         filter <= filter + filter_step;
 
+      // With an offset of -9 the top-level scenarios show converted stamps from
+      // 0.93 lane clock before to 0.45 after the pin, inside the rule for the
+      // integer part at the sampling edge. At -8 they ran up to 1.45 late.
       stamp_adjust <= filter[23:8] + 16'(filter[7]) + 16'(STAMP_OFFSET);
     end
+
+  // A lane reset restarts the lane count one or two cycles before the crossings
+  // stop, so a record read just before the stop could be converted with the new
+  // offset and leave with a stamp thousands of lane clocks off. Every stamped
+  // record converted from the restart until the new offset has settled is
+  // therefore dropped, as the lane reset loses lane records anyway.
+  always_ff @(posedge clk_engine or negedge rst_engine_n)
+    if (!rst_engine_n)                     restart_hold <= '0;
+    else if (count_restart || clock_lost) restart_hold <= 3'd4;
+    else if (restart_hold != '0)           restart_hold <= restart_hold - 3'd1;
+
+  assign stamp_void = count_restart || clock_lost || (restart_hold != '0);
 
   // ------------------------------------------------------------------
   // lane receivers
@@ -223,6 +244,7 @@ module lane_ingress
     .lane_now     (lane_now),
     .tb_now       (tb_now),
     .stamp_adjust (stamp_adjust),
+    .stamp_void   (stamp_void),
     .pop          (deskew_pop),
     .beat_valid   (beat_valid),
     .beat_lane    (beat_lane),
@@ -259,6 +281,13 @@ module lane_ingress
 
   // The due flags are registered, so a lane is also held off while its last
   // block is in the output stage and its timer not yet updated.
+  //
+  // A fill is made FILL_HOLD lane clocks after its slot, not on it. A returning
+  // lane turns live about 15 lane clocks after the start of its first delivered
+  // record, and a fill made on that record's slot would put one block too many
+  // into the stream and move every later block a period late. With the hold the
+  // decision falls half a period after the live flag, so the first real record
+  // lands within half a period of its slot whatever the phase.
   always_ff @(posedge clk_engine or negedge rst_engine_n)
     if (!rst_engine_n) begin
       fill_due    <= '0;
@@ -267,7 +296,7 @@ module lane_ingress
       for (int j = 0; j < NUM_LANES; j++) begin
         logic [15:0] late;
         late           = tb_now - next_due[j];
-        fill_due[j]    <= due_set[j] && (late < 16'(LATE_LIMIT));
+        fill_due[j]    <= due_set[j] && (late >= 16'(FILL_HOLD)) && (late < 16'(LATE_LIMIT));
         fill_resync[j] <= !due_set[j] || ((late >= 16'(LATE_LIMIT)) && (late < 16'(-LATE_LIMIT)));
       end
 
@@ -350,9 +379,11 @@ module lane_ingress
   // conversion to the timebase, exact while the stamp is less than 2^16 old
   logic [15:0] x;
   logic [15:0] age;
+  logic        r1_send;
 
-  assign x   = r1_stamp ? r1_x + stamp_adjust : r1_x;
-  assign age = tb_now - x;
+  assign x       = r1_stamp ? r1_x + stamp_adjust : r1_x;
+  assign age     = tb_now - x;
+  assign r1_send = r1_valid && !(r1_stamp && stamp_void);
 
   always_ff @(posedge clk_engine or negedge rst_engine_n)
     if (!rst_engine_n) begin
@@ -362,7 +393,7 @@ module lane_ingress
       bb_blk    <= '0;
       bb_ts     <= '0;
     end else begin
-      bb_valid  <= r1_valid;
+      bb_valid  <= r1_send;
       bb_client <= r1_wide ? 4'd0 : r1_lane;
       bb_lane   <= r1_lane;
       bb_blk    <= r1_blk;
@@ -378,7 +409,7 @@ module lane_ingress
       for (int j = 0; j < NUM_LANES; j++) begin
         if (wide || !enabled[j])
           due_set[j] <= 1'b0;
-        else if (r1_valid && r1_lane == 4'(j)) begin
+        else if (r1_send && r1_lane == 4'(j)) begin
           next_due[j] <= x + 16'(REC_PERIOD_NOM);
           due_set[j]  <= 1'b1;
         end else if (!live[j] && !head_valid[j] && fill_resync[j]) begin

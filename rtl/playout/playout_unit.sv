@@ -174,6 +174,7 @@ module playout_unit
   logic        group_b0;
   logic        slot_pending;
   logic [31:0] start_tb0;
+  logic [7:0]  start_frac;
 
   assign group_size = wide ? 6'd10 : 6'd1;
   assign group_b0   = next_b0 < group_size;
@@ -190,6 +191,27 @@ module playout_unit
   logic [TS_BITS-1:0] distance;
 
   assign next_tb  = tb_q + {{8{next_lead[15]}}, next_lead, 8'd0};
+
+  // The engine sees the egress lane clock as eg_lc = floor(16c/5), so the true
+  // count at this cycle is eg_lc plus (c mod 5)/5. The loop error takes that
+  // fraction off the start's timebase, which would otherwise carry a 0 to 0.8
+  // lane-clock ripple into the integral. eg_lc mod 16 is 0, 3, 6, 9 or 12 at
+  // c mod 5 = 0 to 4.
+  logic [7:0] eg_frac;
+
+  // A timestamp is the whole lane clock at or before the record start, so the
+  // start lies half a lane clock after it on average. The loop aims there.
+  localparam logic [31:0] STAMP_CENTRE = 32'd128;
+
+  always_comb begin
+    unique case (eg_lc_q[3:0])
+      4'd3:    eg_frac = 8'd51;
+      4'd6:    eg_frac = 8'd102;
+      4'd9:    eg_frac = 8'd153;
+      4'd12:   eg_frac = 8'd204;
+      default: eg_frac = 8'd0;
+    endcase
+  end
   assign distance = due - next_tb[31:8];
 
   // Start-up steering runs two register stages behind the next start, which the
@@ -208,8 +230,10 @@ module playout_unit
   logic        steer_last;
   logic [1:0]  steer_step, step;
   logic [31:0] steer_tb;
+  logic [7:0]  hold_frac, steer_frac;
 
   always_ff @(posedge clk) begin
+    hold_frac <= eg_frac;
     hold_far <= !distance[TS_BITS-1] && distance[TS_BITS-2:11] != '0;
     if (distance[TS_BITS-1] && distance[TS_BITS-2:11] != '1)
       hold_distance <= 12'h800;
@@ -237,6 +261,7 @@ module playout_unit
     else
       steer_step <= rem_zero ? 2'b00 : rem_later ? 2'b01 : 2'b11;
     steer_tb <= hold_tb;
+    steer_frac <= hold_frac;
   end
 
   assign step       = state == ST_HOLD ? steer_step : 2'b00;
@@ -395,7 +420,7 @@ module playout_unit
       tb_q        <= tb_now;
       eg_lc_q     <= eg_lc;
       next_phase  <= phase_last + {8'd0, period};
-      lateness    <= start_tb0 - {due, 8'd0};
+      lateness    <= start_tb0 - 32'(start_frac) - {due, 8'd0} - STAMP_CENTRE;
       meta_push_q <= meta_push;
       sched_wait  <= (sched || phase_init || mode_change || hold_enter) ? 2'd3 :
                      sched_wait - 2'(sched_wait != '0);
@@ -445,10 +470,13 @@ module playout_unit
     else if (sched)
       phase_last <= {start_next, next_phase[23:0]};
 
-    if (hold_go)
-      start_tb0 <= {steer_tb[31:8] + {{22{step[1]}}, step}, steer_tb[7:0]};
-    else if (play_go && group_b0)
-      start_tb0 <= next_tb;
+    if (hold_go) begin
+      start_tb0  <= {steer_tb[31:8] + {{22{step[1]}}, step}, steer_tb[7:0]};
+      start_frac <= steer_frac;
+    end else if (play_go && group_b0) begin
+      start_tb0  <= next_tb;
+      start_frac <= eg_frac;
+    end
   end
 
   // counters

@@ -194,7 +194,7 @@ module ple_core
 
   assign status[ST_LANE_CLK][31:16] = '0;
 
-  lane_egress egress (
+  lane_egress #(.EG_BRIDGE_LATENCY(3)) egress (
     .clk_engine, .rst_engine_n,
     .clk_egress, .rst_egress_n,
     .eg_valid, .eg_ready, .eg_start,

@@ -27,7 +27,9 @@ Engine cycles are the master time axis, and nothing is stepped per picosecond. T
 
 The timebase is kept as a piecewise-linear function of the engine cycle, with the increment changing only at slew steps. Its value at a pin edge is computed exactly and then cut to 2^-24 lane clock (0.37 fs), which is the resolution of every delay figure. A record's timestamp is the integer part of the timebase at the edge that sampled its first marker bit. This is what the specified conversion `tb_int - (lane_now - stamp) + offset` gives once its offset filter has settled, because the model has no filter of its own.
 
-Reference selection is modelled as a monitor check followed by a slew. A candidate more than 500 ppm from its nominal frequency, measured against the oscillator, is refused and keeps the old source. An accepted one moves the increment toward its target by 54 LSB (1 ppm of `TB_INC_NOM`) every 65,536 cycles (1.31 ms). Both figures are assumptions until the specification gives them, and they sit in `model/include/ple_latency.h`.
+Reference selection is modelled as a monitor check followed by a slew. A candidate more than 500 ppm from its nominal frequency, measured against the oscillator, is refused and keeps the old source. An accepted one moves the increment by a quarter of its distance to the target every 262,144 cycles (5.24 ms), never more than 2,048 LSB (38.1 ppm), and a return to the oscillator moves it by the whole distance under the same limit, as `timebase` does. The model takes the ideal rate of the reference, so the one-edge dither of the monitor count is left out.
+
+The egress conversion is the specified one, `tb_int + (start - eg_lc)` with `eg_lc = floor(16c/5)` and eight fraction bits of the timebase, taken on the cycle that `playout_unit` uses: the cycle before a record is scheduled, which is the first whose registered `eg_lc` is within 160 lane clocks of the start. Block 0 after a start-up hold is converted three cycles before its scheduling cycle, because the steering is two register stages deep.
 
 ## What is modelled
 
@@ -69,21 +71,31 @@ The delay error is also split into its parts (egress conversion, loop residual, 
 | `ple_model_set_client`, `_set_mac`, `_set_labels`, `_set_loop` | configuration, as in `cfg_t` |
 | `ple_model_set_engine_clock(release_fs, period_fs)` | engine cycle 0 is the common-phase release |
 | `ple_model_set_timebase(value, inc)` | timebase at cycle 0, and `_set_increment(cycle, inc)` for later changes |
+| `ple_model_follow_bus(follow)` | take blocks and stamps from the design's block bus (below) |
+| `ple_model_set_idle_first(lane_clock)` | egress lane clock of the first idle record |
 | `ple_model_start` | fix the configuration |
 | `ple_model_push_record(lane, lane_clock, start_fs, w0, w1, w2)` | ingress record with its forwarded lane-clock count and pin time |
+| `ple_model_push_bus(cycle, lane, ts, w0, w1, w2)` | a block seen on the design's block bus |
+| `ple_model_hold(cycle, client)` | the cycle on which the design's playout unit has its first slot's metadata |
 | `ple_model_frame_byte`, `ple_model_push_frame(port, cycle, length, good)` | received frame, committed at an engine cycle (or `_push_frame_bytes` from C) |
 | `ple_model_advance(cycle)` | run claims, fill and handover up to a cycle |
 | `ple_model_pull_frame`, `ple_model_frame_out_byte` | expected frames from the encapsulators |
 | `ple_model_pull_record` | expected egress records: lane, egress lane clock, handover cycle, block, kind |
 | `ple_model_counter(client, which)` | verdict and lane counters |
 
-Calls must come in time order. Egress start times are full counts since the release, and the RTL's 16-bit `eg_start` is their low half. Records of kind idle are the `BLK_LOST` records sent before acquisition and after a restart.
+Calls must come in time order. A record's lane clock is counted from the lane reset release, and engine cycles from the common-phase release.
+
+### Following the design
+
+The top-level testbench runs the model in follow mode. The lane side still takes the ingress records at the pins and decides which blocks it would deliver, but the blocks on the design's block bus, with their stamps and fill blocks, are what the encapsulators pack. Every record block on the bus must be the next one that the model's lane side delivers on that lane, and its stamp must lie between one lane clock before and half a lane clock after the timebase at the first marker bit (the integer part at the sampling edge, a quarter lane clock later, within the filter's 0.25). The stamp conversion filter of `lane_ingress` and the synchronizer that decides when a returning lane stops being filled are not modelled, so this is how their results enter the frames. For the same reason the playout unit's start-up hold begins on the cycle that the design reports, because the buffer's read arbitration is not modelled either. From there the idle-record steering, block 0's lane clock and every loop update are the model's own.
+
+Without follow mode (the long runs and the environment self-test) the lane side makes its own stamps and fill, and the hold begins `PLE_LAT_HOLD_ENTER` cycles after the commit. Egress start times are full counts since the release, and the RTL's 16-bit `eg_start` is their low half. Records of kind idle are the `BLK_LOST` records sent before acquisition and after a restart.
 
 ## Decisions where the specification is silent
 
 * A wide group's blocks all carry the group stamp on the bus, so a packet's timestamp is the group stamp of its block 0.
-* The first block 0 starts on the egress lane clock whose converted timebase equals its timestamp plus the setting, found a claim lead (160 lane clocks) ahead.
-* The loop error is saturated to 24 bits and the integral to the 8.24 range. With an integer error and 0.18 gains the products are exact, so the rounding rule has no effect.
+* Block 0 is placed by the start-up steering of `playout_unit`. From the hold, each idle record starts 49, 50 or 51 lane clocks after the previous one, so that the grid of 50 after it ends on the lane clock whose converted timebase is the due time, and the first record closer than 25 lane clocks to that clock carries block 0. When the hold begins too late for every step, block 0 starts off the due lane clock and the loop removes the difference.
+* The loop error is 24.8 modulo 2^32, as in `playout_loop`, and the integral is saturated to the 8.24 range. Products are rounded toward minus infinity.
 * A reacquisition keeps the integral and drops the proportional term. Records not yet handed over are withdrawn, and the lane sends `BLK_LOST` at the nominal period until the new start.
 * A wide slot whose control word disagrees with the lane that continuity predicts is counted as a first-lane mismatch, and continuity wins.
 * A narrow frame with a nonzero first lane, or a wide frame for a client other than 0, is misdirected.
@@ -91,7 +103,8 @@ Calls must come in time order. Egress start times are full counts since the rele
 
 ## Known issues
 
-The model follows the specification, and two results of the long runs are misses of the specification rather than of the model. Both are listed in `runs/model-long.md` with their figures.
+The model follows the specification, and the misses below are misses of the specification rather than of the model. They are listed in `runs/model-long.md` with their figures.
 
-* A narrow client whose port is down for 13.5 s (review finding R2) still plays exactly 32 local-fault blocks per missing packet, but its pointer drifts while the playout holds the period of the last data slot. That period includes the proportional term of the slot's error (156 ppm for one lane clock), and the integral alone is quantized to 9.8 ppm steps. The returning packets fall beyond the 160 µs of headroom that a 76-slot region leaves over a 600 µs setting, and the client reacquires. With two study options together, lost slots holding 50 - integ (`hold_integral`) and 8 fraction bits in the loop error (`error_fraction`), the same run passes, with the pointer 31 µs off when the port returns and the delay back within one block inside 200 ms.
-* The wide delay budget holds with little margin: the worst block in the 10 s runs is 29.6 ns against 31.25 ns. The error is biased early, because the stamp is the integer part of the timebase, the group stamp comes from the earliest lane and `start_tb` uses `tb_int`. A constant trim of about two lane clocks in the target (`target_trim`, off by default) would centre it.
+* A narrow client whose port is down for 13.5 s (review finding R2) still plays exactly 32 local-fault blocks per missing packet, but during the outage it plays at the rate its integral has learned, and that rate is only as good as the loop's error samples. With the specified egress conversion, whose whole `eg_lc` counts make each sample 0 to 0.8 lane clock early depending on the cycle it is taken on, client 8 (clients 0, 4 and 8 share the port) drifts beyond the 160 µs of headroom that a 76-slot region leaves over a 600 µs setting, sees three beyond packets and reacquires, back within one block 0.56 ms later. Clients 0 and 4 hold. Before the conversion followed the specification, with the exact egress phase, the same run passed.
+* The wide delay budget holds with little margin: the worst block in the 10 s runs is 29.6 ns against 31.25 ns. The error is biased early, because the stamp is the integer part of the timebase, the group stamp comes from the earliest lane and `start_tb` uses whole `eg_lc` counts. A constant trim of about two lane clocks in the target (`target_trim`, off by default) would centre it.
+* In follow mode the stamp conversion filter, the fill decisions around a returning lane and the cycle on which the playout hold begins are taken from the design and checked against their rules, not predicted. `PLE_LAT_HOLD_ENTER` (93 cycles) holds only for the first client of a burst of commits, because later clients wait for the shared read bus.

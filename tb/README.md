@@ -23,6 +23,7 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 * After the first data block reaches an egress lane, every egress record must be exactly the next one of the expected stream: the packet's block if any copy reached the engine with a good FCS, otherwise `BLK_LOST`. So a lost packet shows as exactly 32 local-fault blocks, and a replayed, reordered or misplaced block fails at once. In wide mode the ten records of a group start on one lane clock and block 10n+j leaves on lane j.
 * The delay of every data block, from its ingress record start to its egress record start at the pins, is converted to lane clocks of the timestamp reference and must be within one block of the setting (50 lane clocks narrow, 5 wide) once the client has played for `settle_ns`.
 * A reset, a lane drop or a reacquisition opens a window in which the egress may move forward to a later position once, never back.
+* A reset cuts what its domain is sending at the pins. A frame on the transmit pins while the engine or Ethernet transmit reset is asserted may end short, with a bad FCS or with TX_ER, and an egress record on the pins while the egress reset is asserted arrives broken. The PHY model and the capture count these as cut and drop them, and every later frame and record is checked as usual. After an engine reset, blocks that entered up to 20 µs before it may be missing, which covers a packet being filled and the frames queued ahead of it on its port.
 
 * With `+model` (bench built with `TB_MODEL`), the reference model in `model/` runs beside the design through DPI (`tb_model.sv`). It gets the same ingress records with their pin times and the same received frames, committed `PLE_LAT_RX_COMMIT` engine cycles after their last byte reaches the receive pins. Its frames must equal the frames at the transmit pins byte for byte, and from each lane's first data record on its egress records must equal the captured ones in block and start lane clock, counted from the engine's common-phase release. The model is started at that release with a timebase of zero.
 

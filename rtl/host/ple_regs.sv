@@ -52,7 +52,6 @@ module ple_regs
   localparam logic [15:0] A_PHY_RST   = 16'h0040;
   localparam logic [15:0] A_LEDS      = 16'h0044;
   localparam logic [15:0] A_DELAY0    = 16'h0080;   // 0x80 + 4c, c = 0..9
-  localparam logic [15:0] A_STATUS0   = 16'h1000;
 
   // defaults per mode: both poles near 0.875 per packet
   localparam logic [17:0] KP_NARROW = 18'h00800;   // 2^-7
@@ -60,11 +59,14 @@ module ple_regs
   localparam logic [17:0] KP_WIDE   = 18'h04000;   // 2^-4
   localparam logic [17:0] KI_WIDE   = 18'h00400;   // 2^-8
 
-  logic        is_status;
-  logic [15:0] status_index;
+  localparam int STATUS_SLOTS = 512;
+  localparam int STATUS_BANKS = STATUS_SLOTS / 16;
 
-  assign is_status    = rb_addr >= A_STATUS0;
-  assign status_index = (rb_addr - A_STATUS0) >> 2;
+  logic       is_status;
+  logic [8:0] status_index;
+
+  assign is_status    = rb_addr[15:12] == 4'h1 && rb_addr[11] == 1'b0;
+  assign status_index = rb_addr[10:2];
 
   // writes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -130,41 +132,88 @@ module ple_regs
     end
   end
 
-  // reads
+  // Status words are read through two registered stages of 16-to-1 and
+  // 32-to-1 multiplexers, so a status read is acknowledged two cycles after
+  // the others. One flat multiplexer over every word gathered thousands of
+  // nets into one spot of the die and mapped poorly.
+  logic [STATUS_SLOTS-1:0][31:0]  status_padded;
+  logic [STATUS_BANKS-1:0][31:0]  status_bank;
+  logic [4:0]                     bank_select;
+  logic [1:0]                     status_pending;
+  logic [31:0]                    control_rdata;
+  logic                           control_ack;
+
+  function automatic logic [31:0] word_of_bank(input logic [15:0][31:0] words,
+                                               input logic [3:0] select);
+    logic [31:0] word;
+    word = '0;
+    for (int i = 0; i < 16; i++)
+      if (select == 4'(i))
+        word = words[i];
+    return word;
+  endfunction
+
+  always_comb begin
+    status_padded = '0;
+    for (int i = 0; i < NUM_STATUS; i++)
+      status_padded[i] = status[i];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_bank    <= '0;
+      bank_select    <= '0;
+      status_pending <= '0;
+    end else begin
+      for (int b = 0; b < STATUS_BANKS; b++)
+        status_bank[b] <= word_of_bank(status_padded[16*b +: 16], status_index[3:0]);
+      bank_select    <= status_index[8:4];
+      status_pending <= {status_pending[0], rb_rd && is_status};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_rdata <= '0;
+      control_ack   <= 1'b0;
+    end else begin
+      control_ack <= rb_wr || (rb_rd && !is_status);
+      if (rb_rd) begin
+        control_rdata <= '0;
+        unique case (rb_addr)
+          A_ID:           control_rdata <= ID_VALUE;
+          A_VERSION:      control_rdata <= VERSION;
+          A_MODE:         control_rdata <= {31'd0, cfg.wide};
+          A_CLIENT_EN:    control_rdata <= 32'(cfg.client_en);
+          A_CLIENT_PORT:  control_rdata <= 32'(cfg.client_port);
+          A_MAC_LOCAL_LO: control_rdata <= cfg.mac_local[31:0];
+          A_MAC_LOCAL_HI: control_rdata <= {16'd0, cfg.mac_local[47:32]};
+          A_MAC_PEER_LO:  control_rdata <= cfg.mac_peer[31:0];
+          A_MAC_PEER_HI:  control_rdata <= {16'd0, cfg.mac_peer[47:32]};
+          A_TUNNEL:       control_rdata <= {12'd0, cfg.tunnel_label};
+          A_PW_BASE:      control_rdata <= {12'd0, cfg.pw_label_base};
+          A_LOOP_KP:      control_rdata <= {14'd0, cfg.loop_kp};
+          A_LOOP_KI:      control_rdata <= {14'd0, cfg.loop_ki};
+          A_REF_REQ:      control_rdata <= {30'd0, ref_req};
+          A_PHY_RST:      control_rdata <= {28'd0, phy_rst_n};
+          A_LEDS:         control_rdata <= {24'd0, leds_sw};
+          default: begin
+            for (int c = 0; c < NUM_CLIENTS; c++)
+              if (rb_addr == A_DELAY0 + 16'(4 * c))
+                control_rdata <= 32'(cfg.delay[c]);
+          end
+        endcase
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_rdata <= '0;
       rb_ack   <= 1'b0;
     end else begin
-      rb_ack <= rb_wr | rb_rd;
-      if (rb_rd) begin
-        rb_rdata <= '0;
-        unique case (rb_addr)
-          A_ID:           rb_rdata <= ID_VALUE;
-          A_VERSION:      rb_rdata <= VERSION;
-          A_MODE:         rb_rdata <= {31'd0, cfg.wide};
-          A_CLIENT_EN:    rb_rdata <= 32'(cfg.client_en);
-          A_CLIENT_PORT:  rb_rdata <= 32'(cfg.client_port);
-          A_MAC_LOCAL_LO: rb_rdata <= cfg.mac_local[31:0];
-          A_MAC_LOCAL_HI: rb_rdata <= {16'd0, cfg.mac_local[47:32]};
-          A_MAC_PEER_LO:  rb_rdata <= cfg.mac_peer[31:0];
-          A_MAC_PEER_HI:  rb_rdata <= {16'd0, cfg.mac_peer[47:32]};
-          A_TUNNEL:       rb_rdata <= {12'd0, cfg.tunnel_label};
-          A_PW_BASE:      rb_rdata <= {12'd0, cfg.pw_label_base};
-          A_LOOP_KP:      rb_rdata <= {14'd0, cfg.loop_kp};
-          A_LOOP_KI:      rb_rdata <= {14'd0, cfg.loop_ki};
-          A_REF_REQ:      rb_rdata <= {30'd0, ref_req};
-          A_PHY_RST:      rb_rdata <= {28'd0, phy_rst_n};
-          A_LEDS:         rb_rdata <= {24'd0, leds_sw};
-          default: begin
-            for (int c = 0; c < NUM_CLIENTS; c++)
-              if (rb_addr == A_DELAY0 + 16'(4 * c))
-                rb_rdata <= 32'(cfg.delay[c]);
-            if (is_status && 32'(status_index) < NUM_STATUS)
-              rb_rdata <= status[status_index];
-          end
-        endcase
-      end
+      rb_ack   <= control_ack || status_pending[1];
+      rb_rdata <= status_pending[1] ? status_bank[bank_select] : control_rdata;
     end
   end
 

@@ -2,69 +2,167 @@ Design review
 =============
 
 The plan was reviewed by working concrete cases through it and recomputing its
-budgets. Each row below is a fault that could be shown with a failing case, the
-fix taken, and the test or run that covers it. Rows M1 onwards come from the
-Murphi models.
+budgets. Each row is a fault that could be shown with a failing case, the fix
+taken and the test or run that covers it. Rows R1 to R7 come from the review
+of the plan, S1 to S5 from a second reading of it, and M1 to M5 from the
+Murphi models of the jitter buffer. Model runs are cases of ``make
+model-long`` (``runs/model-long.md``), testbench runs are keys of
+``tests/runsim.py``, and Murphi variants are listed in ``runs/murphi.md``.
 
-Plan review
------------
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
 
-====  ==================================================  ========  ==========================================  ==========================================
-Row   Failing case                                        Severity  Fix                                         Covered by
-====  ==================================================  ========  ==========================================  ==========================================
-R1    Wide packet *n* in slot *n* mod 768 with a 16-bit   high      Every slot is found relative to the         Model: ``r1_wide_wrap``. Testbench:
-      sequence: 65,536 is 256 mod 768, so after the wrap            playout pointer. The wide pointer starts    ``test_wide_seq_wrap``. Murphi: the
-      packets 0 to 255 overwrite 65,280 to 65,535 before            with slot and sequence equal mod 4, so the  ``seq_mod_region`` variant must fail.
-      they play. 8,192 blocks play as local fault every             group still equals the port.
-      65.5 ms at any setting above about 256 µs.
-R2    A port down for 2 s in wide mode: its 192 slots     high      768-entry slot-state table. A slot plays    Model: ``r2_port_down``. Testbench:
-      keep old packets whose 16-bit sequence matches the            as data only if full and its stored         ``test_port_down``. Murphi: the
-      due one again after 256 laps (196.6 ms), so 6,144             sequence is the due one.                    ``no_full_bit`` variant must fail.
-      stale blocks play as data.
-R3    Wide client at +100 ppm with lane 4 dead and        high      In wide mode a dead lane is filled in step  Model: ``r3_dead_lane``. Testbench:
-      filled at the nominal rate: nine live lanes run               with the live lanes, and readmitted only    ``test_lane_drop_wide``.
-      320 records/s faster than the fill, so the                    at a group boundary.
-      crossing RAMs overflow in about 0.8 s or groups
-      miss block 10n+4.
-R4    Fixed 225 ns record slots stamped after the         high      Records separated by whole lane clocks,     Specification, "Delay budget". Model:
-      crossing: with the forwarded clock 200 ppm from               stamped at lane-clock resolution before     ``r4_wide_budget``. Testbench: the delay
-      the oscillator the grids slide a slot every                   the crossing, and played out on chosen      check of every wide scenario.
-      1.125 s, so wide delay sweeps over 225 ns (7                  egress lane clocks.
-      blocks).
-R5    Egress domain reset alone restarts its read         medium    Engine and egress resets released only at   Testbench: ``test_reset_egress``,
-      pointer on an arbitrary 80 MHz cycle, so records              their common phase, and the egress          ``test_reset_engine``, each with an access
-      leave up to 212.5 ns late, and a zero offset                  crossing restarts with its fixed offset.    in the first cycle after the reset.
-      reads an entry while it is written.
-R6    PLL A needs an 800 MHz VCO, the datasheet limit,    medium    SDRAM clocks moved to PLL B, freeing an     Clock plan in ``doc/pins.rst``, PLL
-      so an oscillator 20 ppm fast exceeds it, and all              output for the quarter-phase egress clock.  parameters in the place-and-route record.
-      four outputs were in use.                                     The margin is listed as a known risk.
-R7    DP16KD has no 512 by 36 mode, so 1,536 by 72        medium    Banks built from PDPW16KD (512 by 36).      ``runs/jbuf-ooc.md`` and the full place
-      banks need 128 blocks, and the design 186 of 208.                                                         and route record: 96 blocks in the buffer.
-====  ==================================================  ========  ==========================================  ==========================================
-
-Second reading of the plan
---------------------------
-
-====  ==================================================  ========  ==========================================  ==========================================
-Row   Failing case                                        Severity  Fix                                         Covered by
-====  ==================================================  ========  ==========================================  ==========================================
-S1    Block 0 of a wide packet can belong on lane 0, 2,   high      The control word carries the first lane,    Model: ``wide_late_start``. Testbench:
-      4, 6 or 8, and 65,536 x 32 leaves remainder 2 mod             and playout starts on it.                   ``test_wide_first_lane``.
-      10, so a receiver that starts 65.536 ms into the
-      stream puts every block on the wrong lane.
-S2    After a 100 s outage with playout 1 ppm fast, or    high      Four consecutive late or beyond packets     Model: ``outage_reacquire``. Testbench:
-      after a far-end restart, every packet is late or              of a client reacquire it: the region is     ``test_reacquire``.
-      beyond and is dropped, so the client stays in                 flushed and the pointer reloaded.
-      local fault for ever.
-S3    The lane domain alone is reset with both pointers   high      A reset of either side of a pointer         Testbench: ``test_reset_lane``.
-      of an empty lane RAM at 21: its write pointer                 crossing clears both pointers, and no
-      becomes 0 and the engine reads eleven old records             transfer is taken until both sides have
-      as new.                                                       left reset.
-S4    A 20 MHz source on the 10 MHz reference input is    high      A source must be present and in range to    Model: ``ref_wrong_freq``. Testbench:
-      present, so it is accepted, and the timebase runs             be accepted and to be kept.                 ``test_ref_wrong_freq``.
-      at half rate, so a 600 µs setting needs 120 slots
-      and narrow clients are lost.
-S5    A permitted 200 ppm reference step at a 600 µs      high      The timebase increment is slewed after a    Model: ``ref_step_wide``. Testbench:
-      setting moves the wide delay by 120 ns (3.8                   source change or loss, slowly enough for    ``test_ref_change``.
-      blocks) until the recovery loop catches up.                   the recovery loop to hold 31.25 ns.
-====  ==================================================  ========  ==========================================  ==========================================
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Wide packet *n* in slot *n* mod 768 with a 16-bit sequence number:
+       65,536 is 256 mod 768, so after the wrap packets 0 to 255 overwrite
+       65,280 to 65,535 before they play, and 8,192 blocks play as local fault
+       every 65.5 ms at any setting above about 256 µs.
+     - high
+     - Every slot is found relative to the playout pointer. The wide pointer
+       starts with slot and sequence number equal mod 4, so the group still
+       equals the port.
+     - Model ``r1-wide-1``, ``r1-wide-2`` (15 wraps, no local fault).
+       Testbench ``top-wrap_wide_rx`` (listed miss, start-up undershoot),
+       ``top-wrap_wide_long`` (outside CI). Murphi message model, old slot
+       rule variant (msg 2) fails.
+   * - R2
+     - A port down for 2 s in wide mode: its 192 slots keep old packets whose
+       16-bit sequence number matches the due one again after 256 laps
+       (196.6 ms), so 6,144 stale blocks play as data.
+     - high
+     - 768-entry slot-state table. A slot plays as data only if it is full and
+       its stored sequence number is the due one.
+     - Model ``r2-wide`` (250 ms), ``r2-narrow`` (13.5 s), 32 local-fault
+       blocks per missing packet. Testbench ``top-port_down``. Murphi, no
+       full bit variant (msg 3) fails.
+   * - R3
+     - Wide client at +100 ppm with lane 4 dead and filled at the nominal
+       rate: nine live lanes run 320 records/s faster than the fill, so the
+       crossing RAMs overflow in about 0.8 s or groups miss block 10n+4.
+     - high
+     - A dead wide lane is filled in step with the live lanes and readmitted
+       only at a group boundary.
+     - Model ``r3-wide-1``, ``r3-wide-2`` (over 1 s at both offsets).
+       Testbench ``top-lane_drop_wide``, ``top-lane_drop_narrow``.
+   * - R4
+     - Fixed 225 ns record slots stamped after the crossing: with the
+       forwarded clock 200 ppm from the oscillator the grids slide a slot every
+       1.125 s, so the wide delay sweeps over 225 ns (7 blocks).
+     - high
+     - Records separated by whole lane clocks, stamped at lane-clock
+       resolution before the crossing and played out on chosen egress lane
+       clocks. The loop converts with the exact egress count and aims half a
+       lane clock after the stamp.
+     - Specification, "Delay budget" (-31.10 to +31.10 ns, the third form of
+       the loop). Model ``r4-wide-1``, ``r4-wide-2`` and every wide case.
+       Testbench delay check of every wide scenario.
+   * - R5
+     - An egress reset alone restarts its read pointer on an arbitrary 80 MHz
+       cycle, so records leave up to 212.5 ns late, and a zero offset reads an
+       entry while it is written.
+     - medium
+     - Engine and egress resets are released only at their common phase, and
+       the egress crossing restarts with its fixed offset.
+     - Testbench ``top-reset_egress``, ``top-reset_engine``, each with a
+       register read queued behind the reset.
+   * - R6
+     - PLL A needs an 800 MHz VCO, the datasheet limit, so an oscillator
+       20 ppm fast exceeds it, and all four outputs were in use.
+     - medium
+     - SDRAM clocks moved to PLL B, freeing an output for the quarter-phase
+       egress clock. The margin stays a known risk.
+     - Clock plan in ``doc/pins.rst``; the PLL wrappers check their dividers
+       at elaboration.
+   * - R7
+     - DP16KD has no 512 by 36 mode, so 1,536 by 72 banks need 128 blocks and
+       the design 186 of 208.
+     - medium
+     - Banks built from PDPW16KD (512 by 36).
+     - ``runs/jbuf-ooc.md`` and the full place-and-route record: 96 blocks
+       in the buffer.
+   * - S1
+     - Block 0 of a wide packet can belong on lane 0, 2, 4, 6 or 8, and
+       65,536 x 32 leaves remainder 2 mod 10, so a receiver that starts
+       65.536 ms into the stream puts every block on the wrong lane.
+     - high
+     - The control word carries the first lane, and playout starts on it.
+     - Model ``a-wide-first-lane``. Testbench ``top-first_lane2``.
+   * - S2
+     - After a 100 s outage with playout 1 ppm fast, or after a far-end
+       restart, every packet is late or beyond and is dropped, so the client
+       stays in local fault for ever.
+     - high
+     - Four consecutive late or beyond packets of a client reacquire it: the
+       region is flushed and the pointer reloaded.
+     - Model ``b-narrow-reacquire``, ``b2-narrow-client-step``. Testbench
+       ``top-reacquire``.
+   * - S3
+     - The lane domain alone is reset with both pointers of an empty lane RAM
+       at 21: its write pointer becomes 0 and the engine reads eleven old
+       records as new.
+     - high
+     - A reset of either side of a pointer crossing clears both pointers, and
+       no transfer is taken until both sides have left reset.
+     - Testbench ``top-reset_replay`` (lane, transmit and receive resets
+       alone).
+   * - S4
+     - A 20 MHz source on the 10 MHz reference input is present, so it is
+       accepted, and the timebase runs at half rate, so a 600 µs setting needs
+       120 slots and narrow clients are lost.
+     - high
+     - A source must be present and in range to be accepted and to be kept.
+     - Model ``c-ref-refused``. Testbench ``top-ext_ref_20mhz``, unit bench
+       ``tb_refsel``.
+   * - S5
+     - A permitted 200 ppm reference step at a 600 µs setting moves the wide
+       delay by 120 ns (3.8 blocks) until the recovery loop catches up.
+     - high
+     - The timebase increment slews at most 38.1 ppm per 5.24 ms window after
+       a source change or loss.
+     - Model ``d-ref-step``, ``e-ref-lost``. Testbench ``top-ref_change_wide``
+       (outside CI).
+   * - M1
+     - A packet due at the pointer arrives after playout has read word 0 of
+       its slot, is accepted with distance 0 and is written into a slot that
+       is being played.
+     - high
+     - Such a packet is late.
+     - Murphi message model variant 1. Case ``tests/cases/jbuf_late_at_pointer.txt``.
+   * - M2
+     - A packet accepted just before its slot comes due is still being
+       written when playout reads the slot.
+     - high
+     - No read of the slot at a pointer is granted while a port writes it.
+     - Murphi variants msg 5, pipe 1, 2, 3 and 4. Cases
+       ``jbuf_read_while_written.txt``, ``jbuf_read_during_verdict.txt``,
+       ``jbuf_select_cycle_read.txt``, ``jbuf_back_to_back_reads.txt``.
+   * - M3
+     - A reacquire or mode change flushes a slot that a port is still
+       writing, and a new packet is then accepted into it.
+     - high
+     - A flush ends every commit into the flushed slots.
+     - Murphi variants msg 6, pipe 5. Case ``jbuf_flush_during_commit.txt``.
+   * - M4
+     - After a reacquire the playout unit may still send the last read of
+       the slot it had started, which clears the full bit of the restarting
+       packet.
+     - medium
+     - A last read acts only if word 0 of the same slot was read since the
+       pointer moved.
+     - Murphi variant msg 7. Case ``jbuf_stray_last_read.txt``.
+   * - M5
+     - A far end that restarts with sequence numbers inside the window its
+       old stream still holds has its first packets dropped as duplicates,
+       and the old packets play in their place.
+     - medium
+     - None in the slot rules, which cannot tell the streams apart. The
+       encapsulator is to send nothing for 1 ms after an engine reset. Not
+       built yet.
+     - Murphi message model variant 4, an expected failure. Case
+       ``jbuf_quick_restart.txt``.

@@ -127,10 +127,7 @@ module clk_monitor #(
         end
 
         good_q <= present[i] && in_range[i];
-        if (clear[i])
-          lost[i] <= 1'b0;
-        else if (good_q && !(present[i] && in_range[i]))
-          lost[i] <= 1'b1;
+        lost[i] <= (lost[i] && !clear[i]) || (good_q && !(present[i] && in_range[i]));
       end
     end
 

@@ -38,15 +38,9 @@ module ref_select (
       else if (!sel_ok)
         ref_sel <= 2'd0;
 
-      if (clear_fail)
-        fail <= 1'b0;
-      else if (ref_req_valid && !req_ok)
-        fail <= 1'b1;
-
-      if (clear_lost)
-        lost <= 1'b0;
-      else if (!sel_ok && !(ref_req_valid && req_ok))
-        lost <= 1'b1;
+      // a new event wins over a clear in the same cycle
+      fail <= (fail && !clear_fail) || (ref_req_valid && !req_ok);
+      lost <= (lost && !clear_lost) || (!sel_ok && !(ref_req_valid && req_ok));
     end
   end
 

@@ -103,6 +103,9 @@ Word            Name              Content
 27              JBUF              bit 0 the slot-state table is being cleared
 28              JBUF_CONFLICTS    write beats stalled by another port on one group
 29              JBUF_MISDIRECT    commits refused by the buffer's client check
+30              STATS_OVERFLOW    sticky, a client counter event was lost because
+                                  its source had one pending (never expected: each
+                                  source makes at most one event per packet)
 31              CNT_CLEAR         write bit 0 to clear the encapsulator and
                                   decapsulator counters
 32 + 8p         MAC[p]            +0 transmitted frames, +1 good frames received,
@@ -115,14 +118,31 @@ Word            Name              Content
                                   +2 late hand-overs, +3 loop error of the last
                                   packet (signed, 1/256 lane clock), +4 wide lane
                                   mismatches, +5 bit 0 client acquired
-256 + 8c        CLIENT[c]         packets of client c over all ports: +0 sent,
-                                  +1 encapsulator overruns, +2 good packets
-                                  received, +3 accepted, +4 late, +5 duplicate,
-                                  +6 beyond, +7 reacquisitions
 ==============  ================  ===================================================
 
 A frame that fails several decapsulator checks is counted once, in this order:
 bad frame, foreign, length, misdirected, staging overrun.
+
+Client counters
+---------------
+
+The per-client packet counters of all four ports are kept in one block RAM and
+read at 0x1800 + 4(8c + k) for client *c* and kind *k*. A read is acknowledged
+a few cycles later. Writing status word 31 bit 0 (CNT_CLEAR) clears them, and
+the 80 counters are swept to zero over the next 80 cycles.
+
+====  ========================================================
+k     Counter
+====  ========================================================
+0     packets sent
+1     encapsulator overruns (a packet dropped whole before it was sent)
+2     good packets received (staged after a good FCS)
+3     packets accepted by the jitter buffer
+4     late
+5     duplicate
+6     beyond
+7     reacquisitions
+====  ========================================================
 
 Trace, injection and capture registers
 --------------------------------------
@@ -175,8 +195,9 @@ Offset   Name           Bits   Access  Meaning
                                        injected and bits 3:0 block bits 67:64
 =======  =============  =====  ======  ===============================================
 
-Addresses outside 0x0000 to 0x1FFF and 0x2000 to 0x2FFF are never
-acknowledged, so the host port answers them with 0x15.
+Addresses outside the control registers, the status words (0x1000 to 0x13FF),
+the client counters (0x1800 to 0x193F) and the trace unit (0x2000 to 0x2FFF)
+are never acknowledged, so the host port answers them with 0x15.
 
 Where requests meet
 -------------------

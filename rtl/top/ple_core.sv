@@ -5,7 +5,7 @@ module ple_core
 `include "ple_core_ports.svh"
 );
 
-  localparam int NUM_STATUS = 336;
+  localparam int NUM_STATUS = 256;
 
   // host port and registers
   cfg_t        cfg;
@@ -21,6 +21,9 @@ module ple_core
   logic        trace_sel;
   logic [31:0] trace_rdata;
   logic        trace_ack;
+  logic        stats_sel;
+  logic [31:0] stats_rdata;
+  logic        stats_ack;
   logic [1:0]  ref_req;
   logic        ref_req_valid;
   logic [31:0] mdio_cmd;
@@ -38,11 +41,13 @@ module ple_core
     .rb_addr, .rb_wr, .rb_rd, .rb_wdata, .rb_rdata, .rb_ack
   );
 
-  // register bus decode: trace unit at 0x2000 to 0x2FFF
+  // register bus decode: client counters at 0x1800 to 0x193F, trace unit at
+  // 0x2000 to 0x2FFF
   assign trace_sel = rb_addr[15:12] == 4'h2;
-  assign regs_sel  = rb_addr[15:13] == 3'b000;
-  assign rb_ack    = regs_ack | trace_ack;
-  assign rb_rdata  = regs_ack ? regs_rdata : trace_rdata;
+  assign stats_sel = rb_addr[15:11] == 5'b00011;
+  assign regs_sel  = rb_addr[15:13] == 3'b000 && !stats_sel;
+  assign rb_ack    = regs_ack | trace_ack | stats_ack;
+  assign rb_rdata  = regs_ack ? regs_rdata : stats_ack ? stats_rdata : trace_rdata;
 
   ple_regs #(.NUM_STATUS(NUM_STATUS)) regs (
     .clk      (clk_engine),
@@ -102,7 +107,6 @@ module ple_core
   localparam int ST_MAC       = 32;    // + 8 port
   localparam int ST_DECAP     = 64;    // + 8 port
   localparam int ST_PLAYOUT   = 96;    // + 16 client
-  localparam int ST_CLIENT    = 256;   // + 8 client
 
   logic cnt_clear;
   assign cnt_clear = status_clear[ST_CNT_CLEAR][0];
@@ -333,7 +337,7 @@ module ple_core
   end
 
   // per-client packet counters
-  logic [NUM_CLIENTS-1:0][7:0][31:0] client_count;
+  logic stats_overflow;
 
   client_stats stats (
     .clk            (clk_engine),
@@ -348,14 +352,12 @@ module ple_core
     .verdict_valid  (ev_verdict_valid),
     .verdict_client (ev_verdict_client),
     .verdict        (ev_verdict),
-    .count          (client_count)
+    .host_rd        (rb_rd && stats_sel && rb_addr[10:9] == 2'b00),
+    .host_addr      (rb_addr[8:2]),
+    .host_data      (stats_rdata),
+    .host_ack       (stats_ack),
+    .overflow       (stats_overflow)
   );
-
-  for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_client_status
-    for (genvar k = 0; k < 8; k++) begin : g_kind
-      assign status[ST_CLIENT + 8*c + k] = client_count[c][k];
-    end
-  end
 
   // jitter buffer
   logic [NUM_CLIENTS-1:0]      rd_req;
@@ -438,9 +440,9 @@ module ple_core
   for (genvar m = 0; m < MON_NUM; m++) begin : g_mon_status
     assign status[ST_CLK_COUNT + m] = 32'(mon_count[m]);
   end
-  assign status[30] = '0;
+  assign status[30] = {31'd0, stats_overflow};
   assign status[ST_CNT_CLEAR] = '0;
-  for (genvar i = ST_PLAYOUT + 16*NUM_CLIENTS; i < ST_CLIENT; i++) begin : g_spare_client
+  for (genvar i = ST_PLAYOUT + 16*NUM_CLIENTS; i < NUM_STATUS; i++) begin : g_spare_client
     assign status[i] = '0;
   end
 

@@ -195,7 +195,7 @@ Offset   Name           Bits   Access  Meaning
                                        injected and bits 3:0 block bits 67:64
 =======  =============  =====  ======  ===============================================
 
-Addresses outside the control registers, the status words (0x1000 to 0x13FF),
+Addresses outside the control registers, the status words (0x1000 to 0x17FF, where words above 255 read as zero),
 the client counters (0x1800 to 0x193F) and the trace unit (0x2000 to 0x2FFF)
 are never acknowledged, so the host port answers them with 0x15.
 

@@ -547,6 +547,17 @@ narrow outage of R2. The eight fraction bits of ``e`` are needed for the same
 case, because an integer error resolves the integral only to about 10 ppm.
 After a reacquisition the integral is kept and the proportional term dropped.
 
+An error larger than one block (5 lane clocks wide, 50 narrow) is a phase
+step, not a rate error: the integral is held and the period runs exactly one
+lane clock short or long, ``period = 50 - (integ + 1)`` for a late block and
+``50 - (integ - 1)`` for an early one, clamped to 49 to 51, until the error is
+back within one block. Such a step arises when a wide client acquires on a
+packet of start-up fill, whose stamps lie on the lane side's own 50-clock grid
+rather than the client's. Without the hold the integral stores the area of the
+step and gives it back as an undershoot of about 5 lane clocks. In the unit
+the step goes through the shared multiplier (0.5 times an error of 2.0), so it
+adds no level to the adder path.
+
 Egress
 ~~~~~~
 

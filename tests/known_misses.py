@@ -1,8 +1,6 @@
 """Tests known to fail, each with its reason. A test listed here that passes fails the run."""
 
 MISSES = {
-    "top-wrap_wide_rx": "the first checked wide blocks at a 600 us setting leave 5.02 lane clocks early, just over the "
-                        "5-lane-clock tolerance: the wide start-up settles with an undershoot",
     "top-wrap_wide_long": "not run: sim-long only, 132 ms of wide traffic",
     "top-ref_change_wide": "not run: sim-long only, 30 ms of wide traffic",
     "unit-jbuf-narrow": "rsp_ok is 0 on the first read of a slot that was accepted; bench handshake or buffer, not yet analysed",

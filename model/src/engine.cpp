@@ -501,6 +501,13 @@ void Engine::update_loop(int client, int64_t start, uint32_t ts, int64_t cycle) 
   int64_t integ = clamp64(play.integ + floor_div(ki_ * 64 * error, int64_t(1) << fraction),
                           -limit - (limit == INT32_MAX ? 1 : 0), limit);
   int64_t correction = floor_div(kp_ * 64 * error, int64_t(1) << fraction) + integ;
+
+  // an error beyond one block is a phase step, so the integral holds and the period runs a full lane clock off
+  int64_t block = int64_t(cfg_.wide ? kPeriodNominal / kLanes : kPeriodNominal) << fraction;
+  if (error > block || error < -block) {
+    integ = play.integ;
+    correction = integ + (error < 0 ? -kOne : kOne);
+  }
   if (cfg_.mutation & kMutLoopSign) correction = -correction;
   int64_t period = clamp64(kPeriodNominal * kOne - correction, kPeriodMin * kOne, kPeriodMax * kOne);
 

@@ -4,13 +4,16 @@
 // each product k * e takes two passes and is exact before it is rounded down to
 // 8.24. The integral product comes first, then the proportional one, and the
 // new period is clamped to 49..51 lane clocks. A lost slot skips the products
-// and sets the period from the integral alone.
+// and sets the period from the integral alone. An error beyond one block is a
+// phase step, not a rate error, so it holds the integral and runs the period a
+// full lane clock short or long until the error is back within the block.
 module playout_loop
   import ple_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        wide,
   input  logic        clear,
   input  logic        nominal,
   input  logic        start,
@@ -26,9 +29,19 @@ module playout_loop
 
   localparam logic [31:0] PERIOD_NOM = 32'(REC_PERIOD_NOM) << TB_FRAC_BITS;
 
+  // one block in 24.8 lane clocks
+  localparam logic signed [31:0] BLOCK_NARROW = 32'(REC_PERIOD_NOM) << 8;
+  localparam logic signed [31:0] BLOCK_WIDE   = 32'(REC_PERIOD_NOM / NUM_LANES) << 8;
+
+  // A phase step replaces kp * e with 0.5 * (+-2.0), exactly one lane clock, so
+  // the full step goes through the multiplier and the adder path keeps its depth.
+  localparam logic [17:0]        SLEW_GAIN    = 18'h2_0000;
+  localparam logic signed [31:0] SLEW_ERROR   = 32'sd512;
+
   // steps: 0..3 feed ki*lo, ki*hi, kp*lo, kp*hi; products arrive two cycles later
   logic [7:0]  step;
-  logic        drop_p;
+  logic        drop_p, slew, step_seen;
+  logic signed [31:0] block;
   logic [31:0] error_q;
   logic [17:0] mult_a, mult_b;
   logic [35:0] product;
@@ -41,7 +54,7 @@ module playout_loop
 
   assign busy = |step;
 
-  assign mult_a = (step[0] || step[1]) ? ki : kp;
+  assign mult_a = (step[0] || step[1]) ? ki : slew ? SLEW_GAIN : kp;
   assign mult_b = (step[0] || step[2]) ? {2'b00, error_q[15:0]} : {{2{error_q[31]}}, error_q[31:16]};
 
   mult18 mult (
@@ -80,18 +93,26 @@ module playout_loop
       limited = sum[25:0];
   end
 
+  assign block     = wide ? BLOCK_WIDE : BLOCK_NARROW;
+  assign step_seen = $signed(error) > block || $signed(error) < -block;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step   <= '0;
       drop_p <= 1'b0;
+      slew   <= 1'b0;
     end else if (nominal) begin
       step   <= '0;
       drop_p <= 1'b0;
+      slew   <= 1'b0;
     end else begin
       step <= {step[6:0], start && !busy};
       if (start_lost && !busy) begin
         step[5] <= 1'b1;
         drop_p  <= 1'b1;
+        slew    <= 1'b0;
+      end else if (start && !busy) begin
+        slew    <= step_seen;
       end else if (step[5]) begin
         drop_p  <= 1'b0;
       end
@@ -101,13 +122,13 @@ module playout_loop
   // datapath without reset: clear empties the integral, nominal holds the period
   always_ff @(posedge clk) begin
     if (start && !busy)
-      error_q <= error;
+      error_q <= !step_seen ? error : error[31] ? -SLEW_ERROR : SLEW_ERROR;
     if (step[2] || step[4])
       product_lo <= product[35:2];
 
     if (clear)
       integ <= '0;
-    else if (step[3] && !nominal)
+    else if (step[3] && !nominal && !slew)
       integ <= sum_sat;
 
     if (step[5])

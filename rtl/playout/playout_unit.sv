@@ -301,6 +301,7 @@ module playout_unit
   playout_loop loop (
     .clk       (clk),
     .rst_n     (rst_n),
+    .wide      (wide),
     .clear     (loop_clear),
     .nominal   (state != ST_PLAY),
     .start     (loop_start),

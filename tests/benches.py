@@ -105,5 +105,12 @@ add("unit-lane-plant-stamp", LANE, ["+plant=stamp"], 600)
 add("unit-jbuf-narrow", JBUF, [], 600)
 add("unit-jbuf-wide", JBUF, ["+wide"], 900)
 add("unit-jbuf-plant-verdict", JBUF, ["+plant=verdict"], 600)
+# one run per tests/cases/jbuf_*.txt
+JBUF_CASES = ["late_at_pointer", "read_while_written", "flush_during_commit", "quick_restart",
+              "read_during_verdict", "select_cycle_read", "stale_alias", "stray_last_read",
+              "wrap_placement", "back_to_back_reads"]
+for case in JBUF_CASES:
+    add(f"unit-jbuf-case-{case}", JBUF, [f"+case={case}"], 1800 if case == "stale_alias" else 900)
+add("unit-jbuf-case-quick_restart-holdoff", JBUF, ["+case=quick_restart", "+holdoff"], 900)
 add("unit-host", HOST, [], 300)
 add("unit-host-plant-read", HOST, ["+plant=read"], 300)

@@ -1,10 +1,10 @@
 """Tests known to fail, each with its reason. A test listed here that passes fails the run."""
 
 MISSES = {
+    "unit-jbuf-case-quick_restart": "the encapsulator's 1 ms hold-off after an engine reset is not built; a far end that "
+                                    "restarts at once loses 81 packets as duplicates and old ones play in their place",
     "top-wrap_wide_long": "not run: sim-long only, 132 ms of wide traffic",
     "top-ref_change_wide": "not run: sim-long only, 30 ms of wide traffic",
-    "unit-jbuf-narrow": "rsp_ok is 0 on the first read of a slot that was accepted; bench handshake or buffer, not yet analysed",
-    "unit-jbuf-wide": "rsp_ok is 0 on the first read of a slot that was accepted; bench handshake or buffer, not yet analysed",
 }
 
 

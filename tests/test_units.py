@@ -4,7 +4,10 @@ import pytest
 
 from known_misses import marks
 
+from benches import JBUF_CASES
+
 UNITS = ["pw-narrow", "pw-wide", "host", "lane-narrow", "lane-wide", "jbuf-narrow", "jbuf-wide"]
+UNITS += [f"jbuf-case-{case}" for case in JBUF_CASES] + ["jbuf-case-quick_restart-holdoff"]
 PLANTS = ["pw-plant-ts", "host-plant-read", "lane-plant-stamp", "jbuf-plant-verdict"]
 
 

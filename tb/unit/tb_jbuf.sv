@@ -1,5 +1,4 @@
-// Unit bench: jitter buffer verdicts, slot addressing and slot reads, against the
-// specification's rules kept in a small reference here
+// Unit bench: jitter buffer verdicts, slot addressing, slot reads and the meeting cases
 `timescale 1ns / 1ps
 
 module tb_jbuf;
@@ -7,9 +6,8 @@ module tb_jbuf;
   import tb_pkg::*;
 
   string  plant;
+  string  test_case;
   bit     wide;
-  longint seed;
-  prng    rng;
 
   logic clk, rst_n;
   initial begin
@@ -30,6 +28,8 @@ module tb_jbuf;
   logic [3:0]  rsp_unit;
   logic [2:0]  rsp_word;
   jword_t      rsp_data;
+  logic        jb_clearing;
+  logic [15:0] jb_write_conflicts, jb_misdirected;
 
   jbuf dut (
     .clk, .rst_n, .cfg,
@@ -37,10 +37,276 @@ module tb_jbuf;
     .jv_valid, .jv_verdict,
     .rd_req, .rd_word, .rd_last, .rd_gnt,
     .rsp_valid, .rsp_unit, .rsp_word, .rsp_data, .rsp_ok,
-    .client_acq, .client_restart
+    .client_acq, .client_restart,
+    .jb_clearing, .jb_write_conflicts, .jb_misdirected
   );
 
-  // reference: per client pointer, per slot full bit and stored sequence number
+  // Inputs change 1 ns after a rising edge and every handshake is sampled at
+  // the falling edge. Verilator may resume a process waiting on the edge after
+  // the buffer's flops have updated, and it may commit that process's
+  // nonblocking assignments only at the next event, so nothing here is read
+  // or driven on the rising edge itself.
+  longint cycle;
+  initial cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic step();
+    @(posedge clk);
+    #1;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // monitors
+
+  typedef struct packed {
+    longint   at;
+    int       unit;
+    logic [2:0] word;
+  } grant_t;
+
+  // One queue for all units and one for all ports, because Verilator 5.046
+  // loses entries of a queue that is an element of an array.
+  typedef struct packed {
+    logic [3:0] unit;
+    logic [2:0] word;
+    logic       ok;
+    jword_t     data;
+  } response_t;
+
+  grant_t    grants[$];
+  response_t responses[$];
+  logic [5:0] verdicts_seen[$];      // {port, verdict}
+  longint    last_grant[NUM_CLIENTS];
+  longint    eop_taken[NUM_PORTS];
+  longint    sop_shown[NUM_PORTS];
+  longint    asked[NUM_CLIENTS];
+  longint    beats[NUM_PORTS];
+  longint    verdicts[8];
+
+  initial begin
+    for (int u = 0; u < NUM_CLIENTS; u++) last_grant[u] = -10;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      eop_taken[p] = -1;
+      beats[p] = 0;
+    end
+  end
+
+  // read contract: one grant a cycle, never twice in a row to one unit,
+  // responses in grant order six cycles later
+  always @(negedge clk) if (rst_n) begin
+    grant_t g;
+    response_t r;
+    if (!$onehot0(rd_gnt)) fail($sformatf("two read grants in one cycle: %b", rd_gnt));
+    for (int u = 0; u < NUM_CLIENTS; u++)
+      if (rd_gnt[u]) begin
+        if (!rd_req[u]) fail($sformatf("unit %0d granted without a request", u));
+        if (last_grant[u] == cycle - 1) fail($sformatf("unit %0d granted in two consecutive cycles", u));
+        last_grant[u] = cycle;
+        g.at = cycle;
+        g.unit = u;
+        g.word = rd_word[u];
+        grants.push_back(g);
+      end
+    if (rsp_valid) begin
+      if (grants.size() == 0) begin
+        fail("response without a grant");
+      end else begin
+        g = grants.pop_front();
+        if (cycle != g.at + 6 || int'(rsp_unit) != g.unit || rsp_word != g.word)
+          fail($sformatf("response unit %0d word %0d in cycle %0d, granted unit %0d word %0d in cycle %0d",
+                         rsp_unit, rsp_word, cycle, g.unit, g.word, g.at));
+      end
+      r.unit = rsp_unit;
+      r.word = rsp_word;
+      r.ok = rsp_ok;
+      r.data = rsp_data;
+      responses.push_back(r);
+    end
+  end
+
+  // beats and verdicts
+  always @(negedge clk) if (rst_n) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (jv_valid[p]) verdicts_seen.push_back({3'(p), jv_verdict[p]});
+      if (jw_valid[p] && jw_ready[p]) begin
+        beats[p]++;
+        if (jw_eop[p]) eop_taken[p] = cycle;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // packets
+
+  // blocks drawn from the sequence number and the far end's epoch, metadata nibbles in place
+  function automatic jword_t packet_word(int c, logic [15:0] seq, int w, int epoch = 0);
+    logic [31:0]  stamp;
+    logic [127:0] meta;
+    blk_t         blk;
+    jword_t       word;
+    int           i;
+    stamp = 32'(seq) * 32'd7 + 32'd11 + 32'(epoch) * 32'd100_000;
+    meta = {76'd0, 4'(c), stamp, seq};
+    for (int b = 0; b < BLOCKS_PER_WORD; b++) begin
+      i = BLOCKS_PER_WORD * w + b;
+      blk = {4'(c), 16'(seq), 16'(i), 32'hA5C3_0000 ^ (32'(epoch) << 8) | 32'(i)};
+      word[72*b +: 72] = {meta[4*i +: 4], blk};
+    end
+    return word;
+  endfunction
+
+  // one beat, held until it is taken
+  task automatic beat(int port);
+    forever begin
+      @(negedge clk);
+      if (jw_ready[port]) break;
+      step();
+    end
+    step();
+  endtask
+
+  // words first to last of a packet, with valid low for gap cycles after word gap_after
+  task automatic send_words(int port, int c, logic [15:0] seq, int epoch, int first, int last,
+                            int gap_after = -1, int gap = 0);
+    for (int w = first; w <= last; w++) begin
+      jw_valid[port] = 1;
+      jw_sop[port] = w == 0;
+      jw_eop[port] = w == WORDS_PER_SLOT - 1;
+      jw_client[port] = 4'(c);
+      jw_seq[port] = seq;
+      jw_data[port] = packet_word(c, seq, w, epoch);
+      if (w == 0) begin
+        @(negedge clk);
+        sop_shown[port] = cycle;
+        if (jw_ready[port]) begin
+          step();
+        end else begin
+          step();
+          beat(port);
+        end
+      end else begin
+        beat(port);
+      end
+      if (w == gap_after && gap > 0) begin
+        jw_valid[port] = 0;
+        repeat (gap) step();
+      end
+    end
+    jw_valid[port] = 0;
+    jw_sop[port] = 0;
+    jw_eop[port] = 0;
+  endtask
+
+  function automatic int verdict_index(int port);
+    foreach (verdicts_seen[i])
+      if (int'(verdicts_seen[i][5:3]) == port) return i;
+    return -1;
+  endfunction
+
+  task automatic take_verdict(int port, output jverdict_e verdict);
+    int i;
+    for (int k = 0; k < 64 && verdict_index(port) < 0; k++) step();
+    i = verdict_index(port);
+    if (i < 0) begin
+      fail($sformatf("no verdict on port %0d", port));
+      verdict = JV_IDLE;
+    end else begin
+      verdict = jverdict_e'(verdicts_seen[i][2:0]);
+      verdicts_seen.delete(i);
+      verdicts[int'(verdict)]++;
+    end
+  endtask
+
+  task automatic send(int port, int c, logic [15:0] seq, output jverdict_e verdict, input int epoch = 0);
+    send_words(port, c, seq, epoch, 0, WORDS_PER_SLOT - 1);
+    take_verdict(port, verdict);
+  endtask
+
+  task automatic send_expect(int port, int c, logic [15:0] seq, jverdict_e want, int epoch = 0);
+    jverdict_e got;
+    send(port, c, seq, got, epoch);
+    if (got != want)
+      fail($sformatf("client %0d sequence %0d on port %0d: verdict %s, expected %s",
+                     c, seq, port, got.name(), want.name()));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // reads
+
+  // one read request, held until granted
+  task automatic request(int c, int w, bit last);
+    rd_req[c] = 1;
+    rd_word[c] = 3'(w);
+    rd_last[c] = last;
+    @(negedge clk);
+    asked[c] = cycle;
+    while (!rd_gnt[c]) begin
+      step();
+      @(negedge clk);
+    end
+    step();
+    rd_req[c] = 0;
+    rd_last[c] = 0;
+  endtask
+
+  function automatic int response_index(int c);
+    foreach (responses[i])
+      if (int'(responses[i].unit) == c) return i;
+    return -1;
+  endfunction
+
+  task automatic response(int c, output response_t r);
+    int i;
+    for (int k = 0; k < 200 && response_index(c) < 0; k++) step();
+    i = response_index(c);
+    if (i < 0) begin
+      fail($sformatf("no read response for unit %0d", c));
+      r.unit = 4'(c);
+      r.word = '0;
+      r.ok = 0;
+      r.data = '0;
+    end else begin
+      r = responses[i];
+      responses.delete(i);
+    end
+  endtask
+
+  // Play the slot at the pointer, all words or only word 0 and the last, and
+  // check that it plays as packet seq of epoch (want_ok) or as lost blocks.
+  // Returns how many words came back with rsp_ok.
+  task automatic play(int c, logic [15:0] seq, bit want_ok, int epoch = 0, bit short_read = 0,
+                      output int ok_words);
+    int words[$];
+    response_t r;
+    if (short_read) words = {0, WORDS_PER_SLOT - 1};
+    else words = {0, 1, 2, 3, 4, 5, 6, 7};
+    foreach (words[k]) request(c, words[k], words[k] == WORDS_PER_SLOT - 1);
+    ok_words = 0;
+    foreach (words[k]) begin
+      response(c, r);
+      if (r.word != 3'(words[k])) fail($sformatf("unit %0d read word %0d, got word %0d", c, words[k], r.word));
+      if (r.ok) ok_words++;
+      if (r.ok != want_ok)
+        fail($sformatf("client %0d sequence %0d word %0d: rsp_ok %0d, expected %0d", c, seq, r.word, r.ok, want_ok));
+      else if (want_ok && r.data != packet_word(c, seq, words[k], epoch))
+        fail($sformatf("client %0d sequence %0d word %0d: data is not that packet's", c, seq, r.word));
+    end
+  endtask
+
+  task automatic play_expect(int c, logic [15:0] seq, bit want_ok, int epoch = 0, bit short_read = 0);
+    /* verilator lint_off UNUSEDSIGNAL */
+    int ok_words;
+    /* verilator lint_on UNUSEDSIGNAL */
+    play(c, seq, want_ok, epoch, short_read, ok_words);
+  endtask
+
+  task automatic idle(int n);
+    repeat (n) step();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // reference of the slot rules, for the narrow and wide runs
+
   bit          acquired[NUM_CLIENTS];
   logic [15:0] due_seq[NUM_CLIENTS];
   int          play_slot[NUM_CLIENTS];
@@ -48,7 +314,6 @@ module tb_jbuf;
   logic [15:0] stored[SLOTS];
   int          strikes[NUM_CLIENTS];
   logic [15:0] strike_seq[NUM_CLIENTS];
-  longint      verdicts[8];
 
   function automatic int region();
     return wide ? SLOTS : REGION_NARROW;
@@ -69,7 +334,6 @@ module tb_jbuf;
     strikes[c] = 0;
   endfunction
 
-  // verdict for a packet, and the reference updated as the buffer must be
   function automatic jverdict_e judge(int c, logic [15:0] seq);
     int d;
     int slot;
@@ -101,7 +365,6 @@ module tb_jbuf;
         slot = slot_of(c, seq);
       end
     end else begin
-      // an accepted or duplicate packet ends a run of dropped ones
       strikes[c] = 0;
     end
     if (v == JV_ACCEPT || v == JV_REACQ) begin
@@ -111,76 +374,22 @@ module tb_jbuf;
     return v;
   endfunction
 
-  // packet contents: blocks drawn from the sequence number, metadata nibbles in place
-  function automatic jword_t packet_word(int c, logic [15:0] seq, int w);
-    logic [127:0] meta = {76'd0, 4'(c), 32'(seq) * 32'd7 + 32'd11, seq};
-    jword_t word;
-    for (int b = 0; b < BLOCKS_PER_WORD; b++) begin
-      int i = BLOCKS_PER_WORD * w + b;
-      blk_t blk = {4'(c), 16'(seq), 16'(i), 32'hA5C3_0000 | 32'(i)};
-      word[72*b +: 72] = {meta[4*i +: 4], blk};
-    end
-    return word;
-  endfunction
-
-  // write one packet on a port and check its verdict
   task automatic write_packet(int port, int c, logic [15:0] seq);
-    jverdict_e want = judge(c, seq);
-    bit got_verdict;
-    for (int w = 0; w < WORDS_PER_SLOT; w++) begin
-      jw_valid[port] <= 1;
-      jw_sop[port] <= w == 0;
-      jw_eop[port] <= w == WORDS_PER_SLOT - 1;
-      jw_client[port] <= 4'(c);
-      jw_seq[port] <= seq;
-      jw_data[port] <= packet_word(c, seq, w);
-      @(posedge clk);
-      while (!jw_ready[port]) @(posedge clk);
-      if (jv_valid[port]) check_verdict(port, c, seq, want, got_verdict);
-    end
-    jw_valid[port] <= 0;
-    for (int k = 0; k < 64 && !got_verdict; k++) begin
-      @(posedge clk);
-      if (jv_valid[port]) check_verdict(port, c, seq, want, got_verdict);
-    end
-    if (!got_verdict) fail($sformatf("no verdict for client %0d sequence %0d on port %0d", c, seq, port));
+    jverdict_e want;
+    want = judge(c, seq);
+    if (plant == "verdict" && want == JV_LATE) want = JV_BEYOND;
+    send_expect(port, c, seq, want);
   endtask
 
-  function automatic void check_verdict(int port, int c, logic [15:0] seq, jverdict_e want, ref bit got);
-    jverdict_e expected = want;
-    if (plant == "verdict" && want == JV_LATE) expected = JV_BEYOND;
-    got = 1;
-    verdicts[int'(jv_verdict[port])]++;
-    if (jv_verdict[port] != expected)
-      fail($sformatf("client %0d sequence %0d on port %0d: verdict %s, expected %s",
-                     c, seq, port, jv_verdict[port].name(), expected.name()));
-  endfunction
-
-  // play one slot of a client as its playout unit would, and check what comes back
   task automatic play_slot_of(int c);
     int slot = play_slot[c];
-    bit want_ok = full[slot] && stored[slot] == due_seq[c];
-    for (int w = 0; w < WORDS_PER_SLOT; w++) begin
-      rd_req[c] <= 1;
-      rd_word[c] <= 3'(w);
-      rd_last[c] <= w == WORDS_PER_SLOT - 1;
-      @(posedge clk);
-      while (!rd_gnt[c]) @(posedge clk);
-      rd_req[c] <= 0;
-      rd_last[c] <= 0;
-      while (!(rsp_valid && int'(rsp_unit) == c)) @(posedge clk);
-      if (rsp_word != 3'(w)) fail($sformatf("client %0d read word %0d, got word %0d", c, w, rsp_word));
-      if (rsp_ok != want_ok)
-        fail($sformatf("client %0d slot %0d due %0d: rsp_ok %0d, expected %0d", c, slot, due_seq[c], rsp_ok, want_ok));
-      else if (want_ok && rsp_data != packet_word(c, due_seq[c], w))
-        fail($sformatf("client %0d sequence %0d word %0d data differs", c, due_seq[c], w));
-    end
+    play_expect(c, due_seq[c], full[slot] && stored[slot] == due_seq[c]);
     full[slot] = 0;
     due_seq[c]++;
     play_slot[c] = base(c) + (slot - base(c) + 1) % region();
   endtask
 
-  // wide packet n arrives on port n mod 4
+  // wide packet n leaves on port n mod 4
   function automatic int port_of(logic [15:0] seq);
     return int'(seq[1:0]);
   endfunction
@@ -189,7 +398,6 @@ module tb_jbuf;
     logic [15:0] seq;
     int c = 2;
     int port = 1;
-    // acquire, fill a few slots with gaps, duplicates, late and beyond packets
     seq = 16'd65530;
     write_packet(port, c, seq);
     for (int k = 1; k < 40; k++)
@@ -200,11 +408,13 @@ module tb_jbuf;
     write_packet(port, c, seq + 16'd2);          // late
     write_packet(port, c, seq + 16'd3);          // late, its slot never filled
     for (int k = 0; k < 40; k++) play_slot_of(c);
-    // four late packets within 32 of each other make the fourth a reacquisition
+
+    // four late packets within 32 make the fourth a reacquisition
     for (int k = 0; k < 4; k++) write_packet(port, c, seq + 16'd10 + 16'(k));
     if (!client_acq[c]) fail("client not acquired after a reacquisition");
     for (int k = 1; k < 20; k++) write_packet(port, c, seq + 16'd13 + 16'(k));
     for (int k = 0; k < 20; k++) play_slot_of(c);
+
     // another client's region is separate
     write_packet(0, 7, 16'd100);
     write_packet(0, 7, 16'd101);
@@ -212,7 +422,6 @@ module tb_jbuf;
     play_slot_of(7);
   endtask
 
-  // wide: four ports, the sequence crossing the wrap with the buffer nearly full
   task automatic wide_run();
     logic [15:0] seq = 16'(65536 - 700);
     for (int k = 0; k < 760; k++) write_packet(port_of(seq + 16'(k)), 0, seq + 16'(k));
@@ -223,26 +432,372 @@ module tb_jbuf;
     for (int k = 0; k < 60; k++) play_slot_of(0);
   endtask
 
+  // ----------------------------------------------------------------------
+  // meeting cases, one per tests/cases/jbuf_*.txt
+
+  // packet n+2 is lost and arrives after word 0 of its slot was read
+  task automatic case_late_at_pointer();
+    logic [15:0] n = 16'd4000;
+    response_t r;
+    send_expect(0, 0, n, JV_ACCEPT);
+    send_expect(1, 0, n + 16'd1, JV_ACCEPT);
+    send_expect(1, 0, n + 16'd3, JV_ACCEPT);
+    play_expect(0, n, 1);
+    play_expect(0, n + 16'd1, 1);
+
+    request(0, 0, 0);
+    response(0, r);
+    if (r.ok) fail("word 0 of the empty slot came back with rsp_ok");
+    send_expect(2, 0, n + 16'd2, JV_LATE);
+    for (int w = 1; w < WORDS_PER_SLOT; w++) begin
+      request(0, w, w == WORDS_PER_SLOT - 1);
+      response(0, r);
+      if (r.ok) fail($sformatf("word %0d of the started slot came back with rsp_ok after a late packet", w));
+    end
+    play_expect(0, n + 16'd3, 1);
+  endtask
+
+  // Clients 0 and 1 write into group 1 together, so the crossbar takes each
+  // port's beats every other cycle while client 0's playout waits on the slot.
+  task automatic case_read_while_written();
+    logic [15:0] n = 16'd200;
+    logic [15:0] m = 16'd900;
+    longint granted;
+    send_expect(0, 0, n - 16'd1, JV_ACCEPT);
+    send_expect(1, 1, m, JV_ACCEPT);
+    play_expect(0, n - 16'd1, 1);
+
+    // port 1 pauses after word 0 so that its remaining beats meet all of n's
+    fork
+      begin
+        send_words(1, 1, m + 16'd1, 0, 0, WORDS_PER_SLOT - 1, 0, 6);
+      end
+      begin
+        step();
+        send_expect(0, 0, n, JV_ACCEPT);
+      end
+      begin
+        step();
+        while (verdict_index(0) < 0) step();
+        request(0, 0, 0);
+        granted = last_grant[0];
+      end
+    join
+    begin
+      jverdict_e v;
+      take_verdict(1, v);
+      if (v != JV_ACCEPT) fail($sformatf("client 1 packet: verdict %s, expected JV_ACCEPT", v.name()));
+    end
+    if (eop_taken[0] < asked[0]) fail("the commit of packet n closed before playout asked for its slot");
+    if (granted <= eop_taken[0])
+      fail($sformatf("word 0 of slot n granted in cycle %0d, its last beat was taken in cycle %0d",
+                     granted, eop_taken[0]));
+    if (jb_write_conflicts == 0) fail("the two ports never met on one group");
+
+    // rest of the slot, then the whole slot again through the next pointer check
+    for (int w = 1; w < WORDS_PER_SLOT; w++) request(0, w, w == WORDS_PER_SLOT - 1);
+    for (int w = 0; w < WORDS_PER_SLOT; w++) begin
+      response_t r;
+      response(0, r);
+      if (!r.ok || r.data != packet_word(0, n, w))
+        fail($sformatf("packet n word %0d: rsp_ok %0d, data %s", w, r.ok,
+                       r.data == packet_word(0, n, w) ? "right" : "wrong"));
+    end
+  endtask
+
+  // wide client 0 restarts on port 0 while port 1 still commits packet n into slot 1
+  task automatic case_flush_during_commit();
+    logic [15:0] a = 16'd100;
+    logic [15:0] n = 16'd101;
+    logic [15:0] restart = 16'd60005;    // slot 1 after the restart, 60005 mod 4
+    longint taken_before;
+    send_expect(0, 0, a, JV_ACCEPT);
+    send_words(1, 0, n, 0, 0, 3);
+    begin
+      jverdict_e v;
+      take_verdict(1, v);
+      if (v != JV_ACCEPT) fail($sformatf("packet n: verdict %s, expected JV_ACCEPT", v.name()));
+    end
+
+    send_expect(0, 0, restart - 16'd3, JV_LATE);
+    send_expect(0, 0, restart - 16'd2, JV_LATE);
+    send_expect(0, 0, restart - 16'd1, JV_LATE);
+    send_expect(0, 0, restart, JV_REACQ);
+
+    taken_before = beats[1];
+    send_words(1, 0, n, 0, 4, WORDS_PER_SLOT - 1);
+    if (beats[1] - taken_before != 4) fail("port 1's remaining beats were not all taken");
+    play_expect(0, restart, 1);
+  endtask
+
+  // Far end restarts at sequence 0 while 117 packets of the old stream wait.
+  // The encapsulator's hold-off after a reset is not built, so by default the
+  // new stream follows at once. With +holdoff the far end is silent for 1 ms
+  // (1000 wide packets) first.
+  task automatic case_quick_restart();
+    logic [15:0] first = 16'd65500;
+    bit holdoff = $test$plusargs("holdoff");
+    int old_count = 117;
+    int new_count = 81;
+    int ok_words;
+    int dups = 0;
+    int old_played = 0;
+    int new_played = 0;
+    int data_words = 0;
+    jverdict_e v;
+    logic [15:0] due;
+    for (int k = 0; k < old_count; k++) send_expect(port_of(first + 16'(k)), 0, first + 16'(k), JV_ACCEPT);
+
+    due = first;
+    if (holdoff)
+      for (int k = 0; k < 1000; k++) begin
+        play(0, due, k < old_count, 0, 1, ok_words);
+        data_words += ok_words;
+        due++;
+      end
+    for (int k = 0; k < new_count; k++) begin
+      send(port_of(16'(k)), 0, 16'(k), v, 1);
+      if (v == JV_DUP) dups++;
+      if (v == JV_REACQ) due = 16'(k);
+    end
+
+    // every slot played from here on must be the new stream or lost
+    for (int k = 0; k < 200; k++) begin
+      response_t r;
+      request(0, 0, 0);
+      response(0, r);
+      request(0, WORDS_PER_SLOT - 1, 1);
+      if (r.ok && int'(due) < new_count && r.data == packet_word(0, due, 0, 0)) old_played++;
+      if (r.ok && r.data == packet_word(0, due, 0, 1)) new_played++;
+      response(0, r);
+      due++;
+    end
+    if (holdoff) $display("SUMMARY hold-off: %0d words played as data before the new stream", data_words);
+    $display("SUMMARY restart: %0d duplicate verdicts for the new stream, %0d old and %0d new packets played after it",
+             dups, old_played, new_played);
+    if (dups > 0 || old_played > 0)
+      fail($sformatf("the restarted stream lost %0d packets as duplicates, %0d old packets played in their place",
+                     dups, old_played));
+    if (new_played == 0) fail("no packet of the restarted stream played");
+  endtask
+
+  // A late copy of n meets a read of slot n. Trial 0 (client 0) asks in the
+  // select cycle, trial 1 (client 1) a cycle later. The read must wait out the
+  // six cycles of the verdict, and the verdict and the slot must agree on
+  // which came first.
+  task automatic case_read_during_verdict(bit must_grant_at_select);
+    logic [15:0] n;
+    jverdict_e v;
+    longint shown;
+    longint granted;
+    int ok_words;
+    for (int c = 0; c < (must_grant_at_select ? 1 : 2); c++) begin
+      n = 16'd3000;
+      send_expect(0, c, n - 16'd1, JV_ACCEPT);
+      send_expect(1, c, n + 16'd1, JV_ACCEPT);
+      play_expect(c, n - 16'd1, 1);
+      idle(10);
+
+      fork
+        send(2, c, n, v);
+        begin
+          if (c == 1) step();
+          request(c, 0, 0);
+          granted = last_grant[c];
+        end
+      join
+      shown = sop_shown[2];
+      if (granted > shown && granted <= shown + 6)
+        fail($sformatf("trial %0d: read granted %0d cycles after select, inside the verdict", c, granted - shown));
+      if (must_grant_at_select && granted != shown)
+        fail($sformatf("read granted %0d cycles after select, not in the select cycle", granted - shown));
+
+      // rest of the slot
+      for (int w = 1; w < WORDS_PER_SLOT; w++) request(c, w, w == WORDS_PER_SLOT - 1);
+      ok_words = 0;
+      for (int w = 0; w < WORDS_PER_SLOT; w++) begin
+        response_t r;
+        response(c, r);
+        if (r.ok) begin
+          ok_words++;
+          if (r.data != packet_word(c, n, w)) fail($sformatf("trial %0d word %0d: data is not packet n", c, w));
+        end
+      end
+      if (granted == shown && (v != JV_LATE || ok_words != 0))
+        fail($sformatf("trial %0d: read granted in the select cycle, verdict %s, %0d words with rsp_ok",
+                       c, v.name(), ok_words));
+      if (granted > shown && (v != JV_ACCEPT || ok_words != WORDS_PER_SLOT))
+        fail($sformatf("trial %0d: read granted after the verdict, verdict %s, %0d words with rsp_ok",
+                       c, v.name(), ok_words));
+      play_expect(c, n + 16'd1, 1);
+    end
+  endtask
+
+  // Port 2 is down for one aliasing period of the wide region and 1,536
+  // packets more, and every slot of port 2 must play as lost blocks meanwhile.
+  // The alias repeats every 196,608 packets, so one period stands for the 2 s.
+  task automatic case_stale_alias();
+    logic [15:0] due = 16'd1000;
+    int lead = 8;
+    int outage_from = 1000;
+    int outage = 196_608 + 1536;
+    int total = outage_from + outage + 1000;
+    int stale_played = 0;
+    for (int k = 0; k < lead; k++) send_expect(port_of(due + 16'(k)), 0, due + 16'(k), JV_ACCEPT);
+    for (int k = 0; k < total; k++) begin
+      logic [15:0] next;
+      bit down_next;
+      bit down_now;
+      int ok_words;
+      next = due + 16'(lead);
+      down_next = port_of(next) == 2 && k + lead >= outage_from && k + lead < outage_from + outage;
+      down_now = port_of(due) == 2 && k >= outage_from && k < outage_from + outage;
+      fork
+        if (!down_next) send_expect(port_of(next), 0, next, JV_ACCEPT);
+        if (down_now) begin
+          play(0, due, 0, 0, 1, ok_words);
+          if (ok_words != 0) stale_played++;
+        end else begin
+          play(0, due, 1, 0, 1, ok_words);
+        end
+      join
+      due++;
+      if (fail_count > 0) break;
+    end
+    $display("SUMMARY stale: %0d slots of port 2 played as data during the outage", stale_played);
+  endtask
+
+  // after a reacquisition the last read of the abandoned slot must change nothing
+  task automatic case_stray_last_read();
+    logic [15:0] a = 16'd1000;
+    logic [15:0] restart = 16'd1203;
+    response_t r;
+    send_expect(0, 0, a, JV_ACCEPT);
+    send_expect(1, 0, a + 16'd1, JV_ACCEPT);
+    request(0, 0, 0);
+    response(0, r);
+    if (!r.ok) fail("word 0 of the first slot came back without rsp_ok");
+
+    send_expect(0, 0, restart - 16'd3, JV_BEYOND);
+    send_expect(0, 0, restart - 16'd2, JV_BEYOND);
+    send_expect(0, 0, restart - 16'd1, JV_BEYOND);
+    send_expect(0, 0, restart, JV_REACQ);
+
+    request(0, WORDS_PER_SLOT - 1, 1);
+    response(0, r);
+    if (r.ok) fail("the stray last read came back with rsp_ok");
+    play_expect(0, restart, 1);
+  endtask
+
+  // wide client from 65000 across two wraps with 600 packets waiting
+  task automatic case_wrap_placement();
+    logic [15:0] first = 16'd65000;
+    logic [15:0] due = first;
+    int lead = 600;
+    int total = 536 + 65536 + 700;
+    for (int k = 0; k < lead; k++) send_expect(port_of(first + 16'(k)), 0, first + 16'(k), JV_ACCEPT);
+    for (int k = 0; k < total; k++) begin
+      logic [15:0] next;
+      next = due + 16'(lead);
+      fork
+        send_expect(port_of(next), 0, next, JV_ACCEPT);
+        play_expect(0, due, 1);
+      join
+      due++;
+      if (fail_count > 0) break;
+    end
+    if (verdicts[int'(JV_DUP)] != 0) fail($sformatf("%0d duplicate verdicts", verdicts[int'(JV_DUP)]));
+  endtask
+
+  // last read of slot n, then word 0 of n+1 at once while a port still writes n+1
+  task automatic case_back_to_back_reads();
+    logic [15:0] n = 16'd500;
+    longint last_read;
+    longint next_read;
+    send_expect(0, 0, n, JV_ACCEPT);
+    for (int w = 0; w < WORDS_PER_SLOT - 1; w++) request(0, w, 0);
+
+    fork
+      send_words(1, 0, n + 16'd1, 0, 0, WORDS_PER_SLOT - 1, 2, 6);
+      begin
+        while (verdict_index(1) < 0) step();
+        request(0, WORDS_PER_SLOT - 1, 1);
+        last_read = last_grant[0];
+        request(0, 0, 0);
+        next_read = last_grant[0];
+      end
+    join
+    begin
+      jverdict_e v;
+      take_verdict(1, v);
+      if (v != JV_ACCEPT) fail($sformatf("packet n+1: verdict %s, expected JV_ACCEPT", v.name()));
+    end
+    if (eop_taken[1] <= last_read) fail("the commit of n+1 closed before the last read of n");
+    if (next_read <= eop_taken[1])
+      fail($sformatf("word 0 of n+1 granted %0d cycles after the last read of n, before the port's last beat %0d cycles after it",
+                     next_read - last_read, eop_taken[1] - last_read));
+
+    for (int w = 1; w < WORDS_PER_SLOT; w++) request(0, w, w == WORDS_PER_SLOT - 1);
+    for (int w = 0; w < WORDS_PER_SLOT; w++) begin
+      response_t r;
+      response(0, r);
+      if (!r.ok || r.data != packet_word(0, n, w)) fail($sformatf("packet n word %0d: rsp_ok %0d or data wrong", w, r.ok));
+    end
+    for (int w = 0; w < WORDS_PER_SLOT; w++) begin
+      response_t r;
+      response(0, r);
+      if (!r.ok || r.data != packet_word(0, n + 16'd1, w))
+        fail($sformatf("packet n+1 word %0d: rsp_ok %0d or data wrong", w, r.ok));
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+
+  function automatic bit case_is_wide(string name);
+    return name inside {"flush_during_commit", "quick_restart", "stale_alias", "wrap_placement"};
+  endfunction
+
   initial begin
     if (!$value$plusargs("plant=%s", plant)) plant = "";
-    if (!$value$plusargs("seed=%d", seed)) seed = 9;
-    wide = $test$plusargs("wide");
-    rng = new(seed);
+    if (!$value$plusargs("case=%s", test_case)) test_case = "";
+    wide = test_case == "" ? $test$plusargs("wide") : case_is_wide(test_case);
     cfg = '0;
     cfg.wide = wide;
     cfg.client_en = wide ? 10'h1 : 10'h3FF;
     jw_valid = '0;
+    jw_sop = '0;
+    jw_eop = '0;
+    jw_client = '0;
+    jw_seq = '0;
+    jw_data = '0;
     rd_req = '0;
     rd_last = '0;
+    rd_word = '0;
     #100;
-    @(posedge clk);
-    rst_n <= 1;
-    repeat (20) @(posedge clk);
-    if (wide) wide_run();
-    else narrow_run();
+    step();
+    rst_n = 1;
+    repeat (20) step();
+
+    case (test_case)
+      "":                    if (wide) wide_run(); else narrow_run();
+      "late_at_pointer":     case_late_at_pointer();
+      "read_while_written":  case_read_while_written();
+      "flush_during_commit": case_flush_during_commit();
+      "quick_restart":       case_quick_restart();
+      "read_during_verdict": case_read_during_verdict(0);
+      "select_cycle_read":   case_read_during_verdict(1);
+      "stale_alias":         case_stale_alias();
+      "stray_last_read":     case_stray_last_read();
+      "wrap_placement":      case_wrap_placement();
+      "back_to_back_reads":  case_back_to_back_reads();
+      default:               fail($sformatf("unknown case %s", test_case));
+    endcase
+    idle(20);
+    if (grants.size() != 0) fail($sformatf("%0d read grants without a response", grants.size()));
+
     $display("SUMMARY verdicts accept=%0d late=%0d dup=%0d beyond=%0d reacquire=%0d",
              verdicts[0], verdicts[1], verdicts[2], verdicts[3], verdicts[4]);
-    if (!wide && (verdicts[1] == 0 || verdicts[2] == 0 || verdicts[3] == 0 || verdicts[4] == 0))
+    if (test_case == "" && !wide && (verdicts[1] == 0 || verdicts[2] == 0 || verdicts[3] == 0 || verdicts[4] == 0))
       fail("not every verdict was seen");
     if (fail_count == 0) $display("RESULT PASS");
     else $display("RESULT FAIL %s", first_failure);

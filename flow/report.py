@@ -96,11 +96,14 @@ def main():
     parser.add_argument("--freq", type=float, help="one target in MHz for every clock (out of context)")
     parser.add_argument("--margin", type=float, default=1.0,
                         help="factor that every clock must reach above its target")
+    parser.add_argument("--timing-listed", action="store_true",
+                        help="print a missed clock as a listed miss and do not fail on it")
     args = parser.parse_args()
     if (args.lpf is None) == (args.freq is None):
         parser.error("give exactly one of --lpf and --freq")
 
     errors = []
+    listed = []
     try:
         with open(args.report) as handle:
             report = json.load(handle)
@@ -154,12 +157,18 @@ def main():
         ratio = achieved / target
         status = "ok" if ratio >= args.margin else "FAIL"
         if status == "FAIL":
-            errors.append(f"clock {name} reaches {achieved:.2f} MHz, needs {target * args.margin:.2f} MHz")
+            message = f"clock {name} reaches {achieved:.2f} MHz, needs {target * args.margin:.2f} MHz"
+            if args.timing_listed:
+                listed.append(message)
+            else:
+                errors.append(message)
         print(f"{name:<20} {target:>10.2f}  {achieved:>12.2f}  {ratio:>5.2f}x {status}")
 
     for name in sorted(set(fmax) - set(targets)):
         errors.append(f"clock {name} in the report has no target")
 
+    for miss in listed:
+        print(f"report: listed miss, not met: {miss}")
     for error in errors:
         print(f"report: {error}", file=sys.stderr)
     return 1 if errors else 0

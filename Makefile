@@ -7,6 +7,7 @@ export BUILD
 
 -include flow/flow.mk
 -include flow/ci.mk
+-include flow/release.mk
 -include model/model.mk
 -include model/murphi/model.mk
 -include tb/tb.mk

@@ -1,0 +1,55 @@
+# Gate-level Verilog netlist of the design for the smoke test. Settings come from release.mk.
+yosys -import
+
+set files   $::env(FLOW_FILES)
+set top     $::env(FLOW_TOP)
+set netlist $::env(NETLIST)
+set boxes   $::env(NETLIST_BOXES)
+
+# The wrappers in NETLIST_BOXES stay black boxes, so the testbench links their
+# behavioural models instead. Only their interfaces are read, with SYNTHESIS
+# defined so that the parser never sees the simulation models.
+yosys read_verilog -lib +/ecp5/cells_bb.v
+set box_options {}
+foreach box $boxes {
+  lappend box_options --blackboxed-module [file rootname [file tail $box]]
+}
+yosys read_slang -f $files --top $top {*}$box_options
+foreach box $boxes {
+  yosys read_verilog -sv -lib -DSYNTHESIS $box
+}
+
+# The front end also hands local parameters and genvars of a black box to its
+# instances, which the wrapper does not accept, so everything but its own
+# parameters is removed from each instance.
+foreach box $boxes {
+  set module [file rootname [file tail $box]]
+  set handle [open $box]
+  set source [read $handle]
+  close $handle
+  set own {}
+  foreach {match name} [regexp -all -inline {\mparameter\s+(?:(?:int|bit|logic|integer)\s+)?(\w+)\s*=} $source] {
+    lappend own $name
+  }
+  set dump [file rootname $netlist].$module.il
+  yosys tee -q -o $dump dump t:$module
+  set handle [open $dump]
+  set cells [read $handle]
+  close $handle
+  foreach {match name} [regexp -all -inline {parameter \\(\w+)} $cells] {
+    if {[lsearch -exact $own $name] < 0} {
+      yosys setparam -unset $name t:$module
+    }
+  }
+}
+yosys hierarchy -check -top $top
+
+# the testbench probes these reset nets by name
+yosys setattr -set keep 1 $top/w:rst_engine_n $top/w:rst_egress_n $top/w:rst_eth_tx_n $top/w:rst_lane_n
+
+# The cell library has no model of MULT18X18D, so multipliers inferred outside
+# mult18 are built from LUTs here.
+yosys synth_ecp5 -top $top -nodsp
+yosys select -assert-count 4 $top/w:rst_engine_n $top/w:rst_egress_n $top/w:rst_eth_tx_n $top/w:rst_lane_n
+yosys write_verilog -noattr $netlist
+yosys tee -q -o [file rootname $netlist].stat stat

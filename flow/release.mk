@@ -1,0 +1,53 @@
+# Release checks outside CI. Run `make release` without -j, from a clean checkout.
+RELEASE_DIR     := build/release
+RELEASE_JOBS    ?= 4
+RELEASE_PYTHON  ?= python3
+
+.PHONY: release release-tree coverage netlist-smoke xcheck seeds
+
+# coverage
+COVERAGE_BAR    ?= 90
+
+coverage:
+	$(RELEASE_PYTHON) flow/coverage.py --bar $(COVERAGE_BAR) --jobs $(RELEASE_JOBS) \
+	  --out $(RELEASE_DIR)/coverage --report $(RELEASE_DIR)/coverage.txt
+
+# gate-level smoke test
+SMOKE_SCENARIO  ?= wide
+
+# Wrappers kept as black boxes in the netlist, each linked with its behavioural
+# model. The yosys cell library has no model of EHXPLLL, ECLKSYNCB, CLKDIVF,
+# DELAYG, IDDRX1F, IDDRX2F, ODDRX1F, ODDRX2F, MULT18X18D or PDPW16KD, and
+# Verilator cannot take the TRELLIS_IO model behind BB as a tristate pin.
+SMOKE_BOXES     := rtl/fpga/fpga_pll.sv rtl/fpga/fpga_lane_rx_bridge.sv rtl/fpga/fpga_lane_tx_bridge.sv \
+                   rtl/fpga/fpga_iddr.sv rtl/fpga/fpga_oddr.sv rtl/fpga/fpga_bidir.sv rtl/fpga/mult18.sv \
+                   rtl/fpga/ram_pdpw16kd.sv rtl/fpga/ram_sdp_pw.sv rtl/fpga/ram_dc_ebr.sv
+smoke_dir       := $(RELEASE_DIR)/netlist
+
+netlist-smoke:
+	@mkdir -p $(smoke_dir)
+	rm -f $(smoke_dir)/$(FLOW_TOP).v
+	FLOW_FILES=$(FLOW_FILES) FLOW_TOP=$(FLOW_TOP) NETLIST=$(smoke_dir)/$(FLOW_TOP).v NETLIST_BOXES="$(SMOKE_BOXES)" \
+	  yosys -q -l $(smoke_dir)/synth.log -c flow/netlist_smoke.tcl > /dev/null
+	$(RELEASE_PYTHON) flow/netlist_smoke.py --netlist $(smoke_dir)/$(FLOW_TOP).v --boxes $(SMOKE_BOXES) \
+	  --scenario $(SMOKE_SCENARIO) --jobs $(RELEASE_JOBS) --out $(smoke_dir) --report $(RELEASE_DIR)/netlist-smoke.txt
+
+# four-state run
+xcheck:
+	$(RELEASE_PYTHON) flow/xcheck.py --out $(RELEASE_DIR)/xcheck --report $(RELEASE_DIR)/xcheck.txt
+
+# place and route on the committed seed and three others
+SEEDS_OTHER     ?= 2 3 4
+SEEDS_JSON      ?= build/synth/$(FLOW_TOP).json
+
+seeds: $(SEEDS_JSON)
+	$(RELEASE_PYTHON) flow/seeds.py --json $(SEEDS_JSON) --lpf $(LPF) --device "$(DEVICE_OPTS)" \
+	  --options "$(PNR_OPTS)" --committed $(SEED) --others $(SEEDS_OTHER) --jobs $(RELEASE_JOBS) \
+	  --out $(RELEASE_DIR) --report $(RELEASE_DIR)/seeds.txt
+
+# Results come from committed files only, so the tree must be clean.
+release-tree:
+	@test -z "$$(git status --porcelain)" || { git status --short; echo "release: uncommitted changes"; exit 1; }
+
+release: release-tree lint sim-short sim-long model-long model coverage netlist-smoke xcheck seeds pack
+	@echo "release: every check passed, results in $(RELEASE_DIR)"

@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""Place and route one synthesized design on several seeds side by side and
+report each with flow/report.py. Passes only when the committed seed and at
+least one other meet every clock with no hold violation."""
+
+import argparse
+import re
+import shlex
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+FORBIDDEN = ("--timing-allow-fail", "allow-unconstrained", "--ignore-loops", "--ignore-rel-clk")
+FMAX_LINE = re.compile(r"^(Info|ERROR|Warning): Max frequency for clock ")
+HOLD_LINE = re.compile(r"^Info: (\d+) Hold/min time violations")
+
+
+def hold_violations(log):
+    """Hold violations of the last timing report, which nextpnr lists only when there are some."""
+    lines = log.read_text(errors="replace").splitlines()
+    fmax = [i for i, line in enumerate(lines) if FMAX_LINE.match(line)]
+    if not fmax:
+        raise ValueError(f"{log}: no Max frequency lines")
+    start = fmax[-1]
+    while start - 1 in fmax:
+        start -= 1
+    earlier = [i for i in fmax if i < start]
+    first = earlier[-1] + 1 if earlier else 0
+    counts = [int(m[1]) for line in lines[first:start] if (m := HOLD_LINE.match(line))]
+    return sum(counts)
+
+
+def place_and_route(seed, args):
+    folder = ROOT / args.out / f"seed{seed}"
+    folder.mkdir(parents=True, exist_ok=True)
+    log = folder / "pnr.log"
+    for stale in ("pnr.log", "report.json", "summary.txt", "top.config"):
+        (folder / stale).unlink(missing_ok=True)
+    command = (["nextpnr-ecp5"] + shlex.split(args.device) + shlex.split(args.options)
+               + ["--seed", str(seed), "--json", args.json, "--lpf", args.lpf, "--textcfg", str(folder / "top.config"),
+                  "--report", str(folder / "report.json"), "-l", str(log), "-q"])
+    (folder / "command.txt").write_text(" ".join(command) + "\n")
+    try:
+        proc = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=args.timeout)
+        status = proc.returncode
+    except subprocess.TimeoutExpired:
+        return seed, False, [f"nextpnr time-out after {args.timeout} s"], ""
+
+    problems = []
+    if status != 0:
+        problems.append(f"nextpnr exit code {status}")
+    if not log.exists() or not (folder / "report.json").exists():
+        return seed, False, problems + ["no log or report"], ""
+    errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("ERROR")]
+    problems += errors[:10]
+
+    summary = subprocess.run([sys.executable, "flow/report.py", "--report", str(folder / "report.json"),
+                              "--log", str(log), "--lpf", args.lpf], cwd=ROOT, capture_output=True, text=True)
+    (folder / "summary.txt").write_text(summary.stdout + summary.stderr)
+    if summary.returncode != 0:
+        problems += [line for line in summary.stderr.splitlines() if line.strip()] or ["report.py failed"]
+
+    try:
+        hold = hold_violations(log)
+    except (OSError, ValueError) as error:
+        problems.append(str(error))
+        hold = None
+    hold_text = "hold: not read" if hold is None else f"hold: {hold} violations"
+    if hold:
+        problems.append(f"{hold} hold violations")
+    return seed, not problems, problems, summary.stdout + hold_text + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--json", required=True, help="synthesized design")
+    parser.add_argument("--lpf", required=True)
+    parser.add_argument("--device", required=True, help="device options of nextpnr-ecp5")
+    parser.add_argument("--options", default="", help="other options of nextpnr-ecp5")
+    parser.add_argument("--committed", type=int, default=1, help="the seed of the committed flow")
+    parser.add_argument("--others", type=int, nargs="+", default=[2, 3, 4])
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=6 * 3600, help="wall-clock limit of one run, in seconds")
+    parser.add_argument("--out", default="build/release")
+    parser.add_argument("--report", default="build/release/seeds.txt")
+    args = parser.parse_args()
+
+    flags = shlex.split(args.device) + shlex.split(args.options)
+    refused = [f for f in flags if any(bad in f for bad in FORBIDDEN)]
+    if refused:
+        print(f"seeds: refusing {' '.join(refused)}: every clock must be met as constrained", file=sys.stderr)
+        return 2
+    if not (ROOT / args.json).exists():
+        print(f"seeds: no synthesized design {args.json}", file=sys.stderr)
+        return 1
+
+    seeds = [args.committed] + [s for s in args.others if s != args.committed]
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda seed: place_and_route(seed, args), seeds))
+
+    lines = []
+    passed = {}
+    for seed, ok, problems, text in results:
+        role = "committed seed" if seed == args.committed else "other seed"
+        passed[seed] = ok
+        lines.append(f"Seed {seed} ({role}): {'met' if ok else 'MISSED'}")
+        lines += [f"  {line}" for line in text.splitlines()]
+        lines += [f"  problem: {p}" for p in problems]
+        lines.append("")
+    others_met = [s for s in seeds[1:] if passed[s]]
+    verdict = passed[args.committed] and bool(others_met)
+    lines.insert(0, f"seeds {'PASS' if verdict else 'FAIL'}: committed seed {args.committed} "
+                    f"{'met' if passed[args.committed] else 'missed'}, "
+                    f"others met: {', '.join(map(str, others_met)) or 'none'} of {', '.join(map(str, seeds[1:]))}")
+    lines.insert(1, f"nextpnr-ecp5 {args.device} {args.options}".rstrip())
+    lines.insert(2, "")
+
+    report = ROOT / args.report
+    report.parent.mkdir(parents=True, exist_ok=True)
+    report.write_text("\n".join(lines))
+    print("\n".join(lines))
+    return 0 if verdict else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -119,6 +119,10 @@ module trace_pack #(
   end
   assign side_set  = cur_count[4:3] - (cur_count[2:0] == 0 ? 2'd1 : 2'd0);
 
+  // three words a set, as shift and add so that no multiplier is inferred
+  logic [3:0]  side_base;
+  assign side_base = {1'b0, side_set, 1'b0} + {2'b00, side_set};
+
   always_comb begin
     ram_write      = 1'b1;
     ram_write_addr = {cur_slot, 7'd0};
@@ -137,15 +141,15 @@ module trace_pack #(
         ram_write_data = cur_ts;
       end
       Q_SIDE0: begin
-        ram_write_addr = {cur_slot, 7'(W_SIDE + 3 * side_set)};
+        ram_write_addr = {cur_slot, 7'(W_SIDE) + 7'(side_base)};
         ram_write_data = side_bits[31:0];
       end
       Q_SIDE1: begin
-        ram_write_addr = {cur_slot, 7'(W_SIDE + 1 + 3 * side_set)};
+        ram_write_addr = {cur_slot, 7'(W_SIDE + 1) + 7'(side_base)};
         ram_write_data = side_bits[63:32];
       end
       Q_SIDE2: begin
-        ram_write_addr = {cur_slot, 7'(W_SIDE + 2 + 3 * side_set)};
+        ram_write_addr = {cur_slot, 7'(W_SIDE + 2) + 7'(side_base)};
         ram_write_data = side_bits[95:64];
       end
       Q_HEAD: begin

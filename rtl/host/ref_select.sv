@@ -39,8 +39,15 @@ module ref_select (
         ref_sel <= 2'd0;
 
       // a new event wins over a clear in the same cycle
-      fail <= (fail && !clear_fail) || (ref_req_valid && !req_ok);
-      lost <= (lost && !clear_lost) || (!sel_ok && !(ref_req_valid && req_ok));
+      if (ref_req_valid && !req_ok)
+        fail <= 1'b1;
+      else if (clear_fail)
+        fail <= 1'b0;
+
+      if (!sel_ok && !(ref_req_valid && req_ok))
+        lost <= 1'b1;
+      else if (clear_lost)
+        lost <= 1'b0;
     end
   end
 

@@ -56,7 +56,7 @@ module client_stats
       event_valid[4*p + 2] = good[p];
       event_addr[4*p + 2]  = {good_client[p], 3'd2};
       event_valid[4*p + 3] = verdict_valid[p] && verdict[p] != JV_IDLE;
-      event_addr[4*p + 3]  = {verdict_client[p], verdict_kind(verdict[p])};
+      event_addr[4*p + 3]  = {verdict_client[p], verdict_kind(jverdict_e'(verdict[p]))};
     end
   end
 

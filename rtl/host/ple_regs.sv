@@ -68,6 +68,27 @@ module ple_regs
   assign is_status    = rb_addr[15:12] == 4'h1 && rb_addr[11] == 1'b0;
   assign status_index = rb_addr[10:2];
 
+  // Per-client delays are decoded into a whole row here rather than indexed
+  // inside cfg, because Icarus cannot index a packed struct member with a
+  // variable.
+  logic                                   delay_hit;
+  logic [NUM_CLIENTS-1:0][DELAY_BITS-1:0] delay_current;
+  logic [NUM_CLIENTS-1:0][DELAY_BITS-1:0] delay_written;
+  logic [DELAY_BITS-1:0]                  delay_rdata;
+
+  always_comb begin
+    delay_current = cfg.delay;
+    delay_written = cfg.delay;
+    delay_hit     = 1'b0;
+    delay_rdata   = '0;
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      if (rb_addr == A_DELAY0 + 16'(4 * c)) begin
+        delay_hit        = 1'b1;
+        delay_written[c] = rb_wdata[DELAY_BITS-1:0];
+        delay_rdata      = delay_current[c];
+      end
+  end
+
   // writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,9 +142,8 @@ module ple_regs
           A_PHY_RST:      phy_rst_n <= rb_wdata[3:0];
           A_LEDS:         leds_sw <= rb_wdata[7:0];
           default: begin
-            for (int c = 0; c < NUM_CLIENTS; c++)
-              if (rb_addr == A_DELAY0 + 16'(4 * c))
-                cfg.delay[c] <= rb_wdata[DELAY_BITS-1:0];
+            if (delay_hit)
+              cfg.delay <= delay_written;
             if (is_status && 32'(status_index) < NUM_STATUS)
               status_clear[status_index] <= rb_wdata;
           end
@@ -159,14 +179,20 @@ module ple_regs
       status_padded[i] = status[i];
   end
 
+  for (genvar b = 0; b < STATUS_BANKS; b++) begin : gen_bank
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        status_bank[b] <= '0;
+      else
+        status_bank[b] <= word_of_bank(status_padded[16*b +: 16], status_index[3:0]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_bank    <= '0;
       bank_select    <= '0;
       status_pending <= '0;
     end else begin
-      for (int b = 0; b < STATUS_BANKS; b++)
-        status_bank[b] <= word_of_bank(status_padded[16*b +: 16], status_index[3:0]);
       bank_select    <= status_index[8:4];
       status_pending <= {status_pending[0], rb_rd && is_status};
     end
@@ -198,9 +224,8 @@ module ple_regs
           A_PHY_RST:      control_rdata <= {28'd0, phy_rst_n};
           A_LEDS:         control_rdata <= {24'd0, leds_sw};
           default: begin
-            for (int c = 0; c < NUM_CLIENTS; c++)
-              if (rb_addr == A_DELAY0 + 16'(4 * c))
-                control_rdata <= 32'(cfg.delay[c]);
+            if (delay_hit)
+              control_rdata <= 32'(delay_rdata);
           end
         endcase
       end

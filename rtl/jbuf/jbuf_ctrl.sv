@@ -248,11 +248,11 @@ module jbuf_ctrl
       acquire    = 1'b1;
       drops_next = '0;
     end else if (in_region && !(at_pointer && was_started)) begin
-      decision   = slot_full ? JV_DUP : JV_ACCEPT;
+      decision   = jverdict_e'(slot_full ? JV_DUP : JV_ACCEPT);
       take_slot  = !slot_full;
       drops_next = slot_full ? prior_drops : '0;
     end else begin
-      decision   = (is_late || at_pointer) ? JV_LATE : JV_BEYOND;
+      decision   = jverdict_e'((is_late || at_pointer) ? JV_LATE : JV_BEYOND);
       drops_next = (prior_drops != '0 && is_near) ? prior_drops + 2'd1 : 2'd1;
       // the fourth close drop in a row restarts the client on this packet
       if (prior_drops == 2'd3 && is_near) begin
@@ -393,20 +393,24 @@ module jbuf_ctrl
   // ----------------------------------------------------------------------
   // slot-state table
 
+  logic [SLOTS-1:0] slot_flushed;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++)
+      if (s >= REGION_NARROW * NUM_CLIENTS)
+        slot_flushed[s] = clearing || (wide_q && flush_client[0]);
+      else
+        slot_flushed[s] = wide_q ? flush_client[0] : flush_client[s / REGION_NARROW];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       full <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        automatic logic flushed;
-        if (s >= REGION_NARROW * NUM_CLIENTS)
-          flushed = clearing || (wide_q && flush_client[0]);
-        else
-          flushed = wide_q ? flush_client[0] : flush_client[s / REGION_NARROW];
-
         if (apply && set_high[s / WORD_LOW] && set_low[s % WORD_LOW])
           full[s] <= 1'b1;
-        else if (flushed || (clear_high[s / WORD_LOW] && clear_low[s % WORD_LOW]))
+        else if (slot_flushed[s] || (clear_high[s / WORD_LOW] && clear_low[s % WORD_LOW]))
           full[s] <= 1'b0;
       end
     end
@@ -464,19 +468,27 @@ module jbuf_ctrl
   logic [NUM_PORTS-1:0]                 port_flushed;
   logic [NUM_PORTS-1:0]                 port_conflict;
 
+  // Rows are built or copied in locals before a bit is picked, because
+  // Icarus rejects a variable index followed by a further select.
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
+      logic [NUM_PORTS-1:0] request;
       for (int p = 0; p < NUM_PORTS; p++)
-        group_request[g][p] = port_state[p] == PORT_WRITE && jw_valid[p]
-                              && port_slot[p][1:0] == 2'(g) && !clearing;
-      group_grant[g] = pick_port(group_request[g], group_last[g]);
+        request[p] = port_state[p] == PORT_WRITE && jw_valid[p]
+                     && 2'(port_slot[p]) == 2'(g) && !clearing;
+      group_request[g] = request;
+      group_grant[g]   = pick_port(group_request[g], group_last[g]);
     end
   end
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       port_granted[p] = 1'b0;
-      for (int g = 0; g < NUM_GROUPS; g++) port_granted[p] |= group_grant[g][p];
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        logic [NUM_PORTS-1:0] grant;
+        grant = group_grant[g];
+        port_granted[p] |= grant[p];
+      end
 
       port_flushed[p] = 1'b0;
       for (int c = 0; c < NUM_CLIENTS; c++)
@@ -497,12 +509,12 @@ module jbuf_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_state       <= '{default: PORT_IDLE};
+      port_state       <= {NUM_PORTS{PORT_IDLE}};
       port_verdict_due <= '0;
       port_word        <= '0;
       port_slot        <= '0;
       port_client      <= '0;
-      port_verdict     <= '{default: JV_IDLE};
+      port_verdict     <= {NUM_PORTS{JV_IDLE}};
       group_last       <= '0;
     end else begin
       for (int g = 0; g < NUM_GROUPS; g++)
@@ -546,7 +558,7 @@ module jbuf_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       jv_valid   <= '0;
-      jv_verdict <= '{default: JV_IDLE};
+      jv_verdict <= {NUM_PORTS{JV_IDLE}};
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         jv_valid[p]   <= beat_taken[p] && port_verdict_due[p]
@@ -559,9 +571,12 @@ module jbuf_ctrl
   // group write control, registered with the data in jbuf
   always_comb begin
     wr_select = '0;
-    for (int g = 0; g < NUM_GROUPS; g++)
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      logic [NUM_PORTS-1:0] grant;
+      grant = group_grant[g];
       for (int p = 0; p < NUM_PORTS; p++)
-        if (group_grant[g][p]) wr_select[g] = 2'(p);
+        if (grant[p]) wr_select[g] = 2'(p);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -575,7 +590,7 @@ module jbuf_ctrl
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < NUM_GROUPS; g++)
-      wr_addr[g] <= {port_slot[wr_select[g]][SLOT_BITS-1:2], port_word[wr_select[g]]};
+      wr_addr[g] <= {(SLOT_BITS-2)'(port_slot[wr_select[g]] >> 2), port_word[wr_select[g]]};
   end
 
   // ----------------------------------------------------------------------

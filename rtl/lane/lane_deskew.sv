@@ -78,7 +78,7 @@ module lane_deskew
   always_comb
     for (int j = 0; j < NUM_LANES; j++) begin
       logic [7:0] delta;
-      delta        = head_stamp[j][7:0] - previous_ref[7:0];
+      delta        = 8'(head_stamp[j]) - previous_ref[7:0];
       stale[j]     = have_previous && (delta[7] || delta < 8'(STALE_LIMIT));
       late_join[j] = delta[7] ? (delta >= 8'(-WINDOW)) : (delta <= 8'(WINDOW));
     end
@@ -115,7 +115,7 @@ module lane_deskew
   always_comb
     for (int j = 0; j < NUM_LANES; j++) begin
       logic [7:0] offset;
-      offset       = head_stamp[j][7:0] - ref_stamp[7:0];
+      offset       = 8'(head_stamp[j]) - ref_stamp[7:0];
       in_window[j] = present[j] && (offset[7] ? (offset >= 8'(-WINDOW)) : (offset <= 8'(WINDOW)));
       early[j]     = present[j] && offset[7] && (offset < 8'(-WINDOW));
     end

@@ -63,8 +63,94 @@ of its inputs changes.
 
 ## Status
 
-STATUS_PLACEHOLDER
+The figures below come from commit `STATUSCOMMIT` unless a run record names
+another. Each run record in `runs/` gives its own commit.
+
+| Item | Target | Result | Source |
+|---|---|---|---|
+| Lint (Verilator `-Wall`) | clean | clean | `make lint` |
+| Top-level and unit benches | all pass | all pass but the listed misses below | `make sim-short` |
+| Egress records against the bit-exact model | equal, cycle for cycle | equal, narrow and wide (`top-model_narrow`, `top-model_wide`) | `make sim-short` |
+| Slips at ±100 ppm, 10 s each, narrow and wide | 0 | 0 | `runs/model-long.md` |
+| Local-fault blocks per lost packet | 32 | 32 | `runs/model-long.md` |
+| Worst delay error, narrow | within 312.5 ns | MODELNARROW | `runs/model-long.md` |
+| Worst delay error, wide | within 31.25 ns | MODELWIDE | `runs/model-long.md` |
+| Review cases R1 to R4 and S1 to S5 in the model | pass | 23 of 23 cases pass | `runs/model-long.md` |
+| Murphi models | expected results | 15 of 15 runs as expected | `runs/murphi.md` |
+| Jitter buffer out of context | 67 MHz | 81.9 to 88.0 MHz | `runs/jbuf-ooc.md` |
+| Jitter buffer block RAMs | 96 | 96 PDPW16KD | `runs/jbuf-ooc.md`, `runs/pnr-first.md` |
+| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 60,124 LUT4s (71%), 126 block RAMs, 10 multipliers | `runs/pnr-first.md` |
+| Every clock met after routing, hold too | met | not shown: routing did not finish in a session | `runs/pnr-first.md` |
+| Line coverage of the testbench | 90% | 85.4% | `make coverage` |
+| Netlist smoke test | passes | passes (wide scenario) | `make netlist-smoke` |
+| Four-state run, no unknown output after reset | none | none | `make xcheck` |
+
 
 ## Known issues
 
-KNOWN_PLACEHOLDER
+Each item is unmet, unbuilt or unchecked, with its reason. Failing tests stay
+in the suite as strict expected failures (`tests/known_misses.py`), so a test
+that starts to pass fails the run until it leaves the list.
+
+1. **Timing closure of the full design is not shown.** Routing of the whole
+   design did not finish within a session on this machine, so no clock, setup
+   or hold, is shown met after routing. Three attempts lowered the load:
+   per-client counters turned into events (97% to 86% of the logic cells),
+   the status multiplexer split into registered banks and the client counters
+   moved into a block RAM (86% to 75%), and router2 in place of router1, which
+   had stalled with over 280,000 overused wires. The figures and the
+   post-placement estimates are in `runs/pnr-first.md`. This nextpnr reports
+   no hold times, so hold is unchecked.
+2. **CI does not place, route or pack.** It stops at synthesis of the whole
+   design, because place and route take longer than a CI run. `make pack` and
+   `make release` make the bitstream.
+3. **The units exceed the customer's LUT estimates.** The jitter buffer takes
+   about 12,900 LUT4s against 7,500 (its 288-bit datapath without wide LUTs,
+   and a slot-state table of 768 flip-flops with two 768-to-1 read
+   multiplexers), the ten playout units about 13,900 against 9,500, the lane
+   side about 7,900 against 4,500 and the trace unit about 4,700 against
+   3,200. The whole design uses 60,124 LUT4s against 55,800. The estimates
+   were neither padded nor cut.
+4. **Line coverage is 85.4% against 90%.** Trace recording, injection, capture
+   and MDIO are reached only by their unit benches.
+5. **A far end that restarts at once can have its first packets dropped.**
+   The slot rules cannot tell a restarted stream from the old one inside the
+   window it still holds (Murphi finding M5). The rule that the encapsulator
+   sends nothing for 1 ms after an engine reset is not built, and
+   `unit-jbuf-case-quick_restart` is a listed miss.
+6. **Two long scenarios were not run.** `top-wrap_wide_long` (132 ms, two
+   sequence wraps at 600 µs) and `top-ref_change_wide` (30 ms) belong to
+   `make sim-long` and are listed as not run. R1 and S5 are covered by the
+   model's long runs and by `top-wrap_wide_rx`.
+7. **The wide delay margin is thin.** The worst-case budget sums to
+   ±31.10 ns against ±31.25 ns, and it rests on two assumptions about the
+   client emulator board (records of a group start within 2 lane clocks, a
+   record starts on a rising edge) and on the stamp conversion staying within
+   a quarter lane clock.
+8. **PLL A runs its VCO at 800 MHz, the datasheet maximum** (R6). An
+   oscillator 20 ppm fast puts it over. No lower common multiple of 50 and
+   160 MHz exists.
+9. **The I/O timing budgets use assumed figures.** RGMII receive relies on
+   the PHYs delaying RXC, the SDRAM read hold margin is 0.2 ns with an assumed
+   part, and the FT245 figures are taken as those of the FT245R. None is
+   checked against a part or the routed design.
+10. **The bridge latencies are calibrated against behavioural models.** The
+    egress bridge latency (3 lane clocks) and the ingress stamp offset (-9)
+    match the wrappers' simulation models of ODDRX2F and IDDRX2F, not a
+    measured device.
+11. **UDP over IPv4 is not built.** It is the later release; the header
+    offsets are constants in `ple_pkg`, ready for a second table.
+12. **A fourth narrow client pinned to one port is neither sent nor counted.**
+13. **The reference-selection unit bench samples right after the clock edge.**
+    A logically equivalent rewrite of the flag logic made it fail under
+    Verilator's evaluation order, so its result depends on that order.
+14. **The client counter RAM has no committed unit bench.** It was checked by a
+    scratch bench with random events at their real spacing and read back.
+15. **Synthesis survives an ABC crash.** yosys-abc's `&mfs` step aborts with
+    code 134 on the full design; yosys carries on with the mapping written
+    before it.
+16. **The model comparison takes three things from the design:** the
+    filtered stamps, the fill blocks around a returning lane and the cycle on
+    which playout's hold starts. Each is checked against its rule, not
+    predicted.
+

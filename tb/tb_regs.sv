@@ -21,16 +21,57 @@ package tb_regs;
   localparam logic [15:0] R_LEDS        = 16'h0044;
   localparam logic [15:0] R_DELAY0      = 16'h0080;
   localparam logic [15:0] R_STATUS0     = 16'h1000;
+  localparam logic [15:0] R_COUNTERS    = 16'h1800;
+
+  // trace unit
+  localparam logic [15:0] R_TRACE_CTRL   = 16'h2000;
+  localparam logic [15:0] R_TRACE_SELECT = 16'h2004;
+  localparam logic [15:0] R_TRACE_POST   = 16'h2008;
+  localparam logic [15:0] R_TRACE_STATUS = 16'h200C;
+  localparam logic [15:0] R_TRACE_WPTR   = 16'h2010;
+  localparam logic [15:0] R_TRACE_TPTR   = 16'h2014;
+  localparam logic [15:0] R_TRACE_DROPS  = 16'h2018;
+  localparam logic [15:0] R_TRACE_GROUPS = 16'h201C;
+  localparam logic [15:0] R_READ_ADDR    = 16'h2020;
+  localparam logic [15:0] R_READ_DATA    = 16'h2024;
+  localparam logic [15:0] R_INJ_IN       = 16'h2040;
+  localparam logic [15:0] R_INJ_EG       = 16'h2060;
+  localparam logic [15:0] R_CAP_CTRL     = 16'h2080;
+  localparam logic [15:0] R_CAP_DATA     = 16'h2800;
+
+  // injector registers, from R_INJ_IN or R_INJ_EG
+  localparam logic [15:0] INJ_CTRL       = 16'h00;
+  localparam logic [15:0] INJ_LENGTH     = 16'h04;
+  localparam logic [15:0] INJ_ENTRY      = 16'h08;
+  localparam logic [15:0] INJ_DATA0      = 16'h0C;
+  localparam logic [15:0] INJ_DATA1      = 16'h10;
+  localparam logic [15:0] INJ_DATA2      = 16'h14;
+
+  localparam int TRACE_GROUP_WORDS = 80;
+  localparam int TRACE_FLUSHED_BIT = 3;
+  localparam int TRACE_POST_STOP_BIT = 9;
+
+  // client counter kinds
+  localparam int CNT_SENT      = 0;
+  localparam int CNT_OVERRUN   = 1;
+  localparam int CNT_GOOD      = 2;
+  localparam int CNT_ACCEPTED  = 3;
+  localparam int CNT_LATE      = 4;
+  localparam int CNT_DUPLICATE = 5;
+  localparam int CNT_BEYOND    = 6;
+  localparam int CNT_REACQUIRE = 7;
 
   localparam logic [31:0] ID_VALUE      = 32'h504C_4531;
 
-  // Status words by index. doc/interface.rst does not list them yet, so these
-  // follow the engine's status map and must be checked against the document.
+  // status words by index
   localparam int ST_LANE      = 0;     // + lane: live in bit 8, sticky bits in 3:0
   localparam int ST_LANE_LIVE = 10;
+  localparam int ST_MDIO      = 13;    // busy in bit 16, last read data in 15:0
+  localparam int MDIO_BUSY_BIT = 16;
   localparam int ST_REF       = 14;    // source in 1:0, refused request in 8, source lost in 9
   localparam int REF_FAIL_BIT = 8;
   localparam int REF_LOST_BIT = 9;
+  localparam int ST_CNT_CLEAR = 31;
 
   // RST_REQ bits
   localparam int RST_ENGINE   = 0;
@@ -47,6 +88,10 @@ package tb_regs;
 
   function automatic logic [15:0] status_addr(int index);
     return R_STATUS0 + 16'(4 * index);
+  endfunction
+
+  function automatic logic [15:0] counter_addr(int client, int kind);
+    return R_COUNTERS + 16'(4 * (8 * client + kind));
   endfunction
 
 endpackage

@@ -14,7 +14,7 @@ module tb_top;
   logic [NUM_PORTS-1:0]      rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
   logic [4*NUM_PORTS-1:0]    rgmii_txd, rgmii_rxd;
   logic                      mdc;
-  wire                       mdio;
+  tri1                       mdio;
   logic [NUM_PORTS-1:0]      phy_rst_n;
   logic                      sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   logic [11:0]               sdram_a;
@@ -34,7 +34,7 @@ module tb_top;
                        .cas_n(sdram_cas_n), .we_n(sdram_we_n), .a(sdram_a), .ba(sdram_ba),
                        .dqm(sdram_dqm), .dq(sdram_dq));
 
-  assign mdio = 1'bz;
+  mdio_phy u_mdio (.mdc, .mdio);
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     rgmii_phy #(.PORT(p)) u_phy (
@@ -334,8 +334,22 @@ module tb_top;
         ext_hz = $test$plusargs("plant_ref10") ? 10e6 : 20e6;
         traffic_off = 1;
       end
+      "mdio", "ref_flag": traffic_off = 1;
+      "counters": begin
+        net.loss_ppm = 30_000;
+        net.dup_ppm = 50_000;
+        run_ns = 500_000;
+      end
+      "trace_lost": net.loss_ppm = 100_000;
       default: ;
     endcase
+    if (scenario == "ref_flag") ext_on = 0;
+    if (scenario inside {"trace", "trace_lost", "capture", "inject_egress", "inject_ingress"}) begin
+      pins = new(TRACED);
+      u_client.listener = pins;
+      u_cap.listener = pins;
+      if ($test$plusargs("plant")) plant_shift = 1;
+    end
     if (scenario == "first_lane2") net.gate_first_lane = 2;
   endfunction
 
@@ -433,6 +447,11 @@ module tb_top;
         expect_reference(REF_LANE);
         #(run_ns - 11_000_000.0);
       end
+      "mdio", "ref_flag", "counters", "trace", "trace_lost", "capture", "inject_egress",
+      "inject_ingress": begin
+        -> unit_start;
+        wait (unit_done);
+      end
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase
   endtask
@@ -483,6 +502,480 @@ module tb_top;
     if (value[3:0] != 0) fail($sformatf("lane %0d sticky bits %b stay set after a clear", lane, value[3:0]));
     if (!value[8]) fail($sformatf("lane %0d is not live after its return", lane));
   endtask
+
+
+  // ingress and egress records of one lane at the pins
+  class pin_log extends tb_listener;
+    int      lane;
+    blk_t    in_blk[$];
+    realtime in_t[$];
+    longint  in_clock[$];
+    rec_t    eg[$];
+
+    function new(int log_lane);
+      lane = log_lane;
+    endfunction
+
+    virtual function void record(int rec_lane, longint clock, realtime t_pin, blk_t b);
+      if (rec_lane != lane) return;
+      in_blk.push_back(b);
+      in_t.push_back(t_pin);
+      in_clock.push_back(clock);
+    endfunction
+
+    virtual function void egress(rec_t r);
+      if (r.lane == lane) eg.push_back(r);
+    endfunction
+
+    function int find_in(blk_t b);
+      for (int i = in_blk.size() - 1; i >= 0; i--) if (in_blk[i] == b) return i;
+      return -1;
+    endfunction
+
+    function int find_eg(blk_t b);
+      for (int i = eg.size() - 1; i >= 0; i--) if (eg[i].blk == b) return i;
+      return -1;
+    endfunction
+  endclass
+
+  localparam int TRACED = 3;
+  pin_log  pins;
+  int      plant_shift;        // a planted fault compares against the next logged block
+
+  function automatic bit is_data(blk_t b);
+    return b != BLK_LOST && b != BLK_FILL;
+  endfunction
+
+  task automatic wait_status(logic [15:0] addr, int bit_index, bit value, real timeout_ns, string what);
+    logic [31:0] word;
+    realtime deadline = $realtime + timeout_ns;
+    forever begin
+      host_read(addr, word);
+      if (word[bit_index] == value) return;
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: %h bit %0d still %b after %0.0f ns (%h)", what, addr, bit_index, !value, timeout_ns, word));
+        return;
+      end
+      #1000;
+    end
+  endtask
+
+  // MDIO through the status word
+  task automatic mdio_frame(logic [1:0] op, int phy, int register, logic [15:0] data, output logic [15:0] read_data);
+    logic [31:0] word;
+    logic [1:0]  turnaround = op == 2'b01 ? 2'b10 : 2'b11;
+    host_write(R_MDIO, {2'b01, op, 5'(phy), 5'(register), turnaround, data});
+    #200;
+    wait_status(status_addr(ST_MDIO), MDIO_BUSY_BIT, 0, 100_000.0, "MDIO");
+    host_read(status_addr(ST_MDIO), word);
+    read_data = word[15:0];
+  endtask
+
+  task automatic scenario_mdio();
+    logic [15:0] value;
+    logic [15:0] id_expected = $test$plusargs("plant") ? 16'h0023 : 16'h0022;
+    mdio_frame(2'b10, 1, 2, 16'hFFFF, value);
+    if (value != id_expected) fail($sformatf("MDIO read of PHY 1 register 2 gave %h, expected %h", value, id_expected));
+    mdio_frame(2'b01, 2, 4, 16'h01E1, value);
+    if (u_mdio.regs[2][4] != 16'h01E1) fail($sformatf("MDIO write left PHY 2 register 4 at %h", u_mdio.regs[2][4]));
+    mdio_frame(2'b10, 2, 4, 16'hFFFF, value);
+    if (value != 16'h01E1) fail($sformatf("MDIO read of PHY 2 register 4 gave %h, expected 01e1", value));
+    mdio_frame(2'b10, 3, 3, 16'hFFFF, value);
+    if (value != 16'h1623) fail($sformatf("MDIO read of PHY 3 register 3 gave %h, expected 1623", value));
+    if (u_mdio.errors != 0 || u_mdio.reads != 3 || u_mdio.writes != 1)
+      fail($sformatf("PHY saw %0d reads, %0d writes and %0d bad frames", u_mdio.reads, u_mdio.writes, u_mdio.errors));
+
+    // PHY reset outputs
+    host_write(R_PHY_RST, 32'h5);
+    #100;
+    if (phy_rst_n != 4'b0101) fail($sformatf("PHY_RST of 5 drives %b", phy_rst_n));
+    host_write(R_PHY_RST, 32'hF);
+    #100;
+    if (phy_rst_n != 4'b1111) fail($sformatf("PHY_RST of f drives %b", phy_rst_n));
+  endtask
+
+  // a request for an absent external reference fails and sets the sticky flag
+  task automatic scenario_ref_flag();
+    logic [31:0] value;
+    host_write(R_REF_REQ, REF_EXT);
+    #20_000;
+    host_read(status_addr(ST_REF), value);
+    if (value[1:0] != 2'(REF_OSC)) fail($sformatf("reference %0d in use after a request for an absent input", value[1:0]));
+    if (!value[REF_FAIL_BIT]) fail("request for an absent reference left no sticky flag");
+    host_write(status_addr(ST_REF), 32'h0);
+    host_read(status_addr(ST_REF), value);
+    if (!value[REF_FAIL_BIT]) fail("a write of zero cleared the reference flag");
+    if (!$test$plusargs("plant")) host_write(status_addr(ST_REF), 32'(1) << REF_FAIL_BIT);
+    host_read(status_addr(ST_REF), value);
+    if (value[REF_FAIL_BIT]) fail("reference flag stays set after a write of one");
+    if (value[1:0] != 2'(REF_OSC)) fail($sformatf("reference %0d in use after the clear", value[1:0]));
+  endtask
+
+  // Client counters against the network's record. The network is cut first so
+  // that nothing more is received while they are read, and only the sent count
+  // moves, by the frames queued at that moment.
+  task automatic scenario_counters();
+    logic [31:0] count[8];
+    longint sent_at_clear[NUM_CLIENTS];
+    #(run_ns);
+    for (int p = 0; p < NUM_PORTS; p++) net.down[p] = 1;
+    foreach (check[c]) if (check[c] != null) check[c].disturb($realtime, $realtime + 100_000.0);
+    #60_000;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      longint good, extra;
+      longint sent = check[c].packets_tx;
+      longint seen[8];
+      good = 0;
+      extra = 0;
+      foreach (check[c].pkts[u]) begin
+        good += longint'(check[c].pkts[u].good);
+        if (check[c].pkts[u].good > 1) extra += longint'(check[c].pkts[u].good) - 1;
+      end
+      if ($test$plusargs("plant") && c == 4) good++;
+      for (int k = 0; k < 8; k++) begin
+        host_read(counter_addr(c, k), count[k]);
+        seen[k] = longint'(count[k]);
+      end
+      if (seen[CNT_SENT] < sent || seen[CNT_SENT] > sent + 3)
+        fail($sformatf("client %0d: %0d packets sent by the counter, %0d at the pins", c, seen[CNT_SENT], sent));
+      if (seen[CNT_GOOD] != good)
+        fail($sformatf("client %0d: %0d good packets by the counter, the network delivered %0d", c, seen[CNT_GOOD], good));
+      if (seen[CNT_DUPLICATE] + seen[CNT_LATE] != extra)
+        fail($sformatf("client %0d: %0d duplicate and %0d late, the network duplicated %0d", c,
+                       seen[CNT_DUPLICATE], seen[CNT_LATE], extra));
+      if (seen[CNT_ACCEPTED] + seen[CNT_DUPLICATE] + seen[CNT_LATE] + seen[CNT_BEYOND] != good)
+        fail($sformatf("client %0d: verdicts %0d+%0d+%0d+%0d do not add up to %0d good packets", c,
+                       seen[CNT_ACCEPTED], seen[CNT_DUPLICATE], seen[CNT_LATE], seen[CNT_BEYOND], good));
+      if (seen[CNT_OVERRUN] != 0 || seen[CNT_REACQUIRE] != 0)
+        fail($sformatf("client %0d: %0d overruns and %0d reacquisitions", c, seen[CNT_OVERRUN], seen[CNT_REACQUIRE]));
+      note($sformatf("client %0d counters sent %0d good %0d accepted %0d late %0d duplicate %0d beyond %0d", c,
+                     seen[CNT_SENT], seen[CNT_GOOD], seen[CNT_ACCEPTED], seen[CNT_LATE], seen[CNT_DUPLICATE],
+                     seen[CNT_BEYOND]));
+    end
+
+    // the sent counts go on, so they are held against the frames sent since the clear
+    foreach (check[c]) sent_at_clear[c] = check[c].packets_tx;
+    host_write(status_addr(ST_CNT_CLEAR), 32'h1);
+    #2_000;
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      for (int k = 0; k < 8; k++) begin
+        longint since;
+        host_read(counter_addr(c, k), count[k]);
+        since = check[c].packets_tx - sent_at_clear[c];
+        if (k == CNT_SENT ? (longint'(count[k]) < since - 3 || longint'(count[k]) > since + 3) : count[k] != 0)
+          fail($sformatf("client %0d counter %0d reads %0d after CNT_CLEAR, %0d packets sent since", c, k, count[k], since));
+      end
+  endtask
+
+  // one record of a trace group or of the capture against the pins
+  function automatic void match_block(string what, bit egress, int at, blk_t b);
+    int index = at + plant_shift;
+    if (!egress) begin
+      if (index < 0 || index >= pins.in_blk.size()) fail($sformatf("%s: ingress block %0d not at the pins", what, index));
+      else if (pins.in_blk[index] != b)
+        fail($sformatf("%s: %h, ingress block %0d at the pins is %h", what, b, index, pins.in_blk[index]));
+    end else begin
+      if (index < 0 || index >= pins.eg.size()) fail($sformatf("%s: egress record %0d not at the pins", what, index));
+      else if (pins.eg[index].blk != b)
+        fail($sformatf("%s: %h, egress record %0d at the pins is %h", what, b, index, pins.eg[index].blk));
+    end
+  endfunction
+
+  // where a run of blocks starts in the pin log, found by its first data block
+  function automatic int locate(bit egress, const ref blk_t blocks[$]);
+    foreach (blocks[i])
+      if (is_data(blocks[i])) begin
+        int at = egress ? pins.find_eg(blocks[i]) : pins.find_in(blocks[i]);
+        return at < 0 ? -1 : at - i;
+      end
+    return -1;
+  endfunction
+
+  task automatic read_group(int group, output logic [31:0] words[TRACE_GROUP_WORDS]);
+    host_write(R_READ_ADDR, 32'(group * TRACE_GROUP_WORDS));
+    for (int w = 0; w < TRACE_GROUP_WORDS; w++) host_read(R_READ_DATA, words[w]);
+  endtask
+
+  // Check groups first to last against the pins. Each direction must continue
+  // block for block from its previous group.
+  int trace_next[2];
+  int trace_groups_seen[2];
+  logic [31:0] trace_last_ts[2];
+  int trigger_groups;
+  logic [31:0] heads[int];
+  logic [31:0] third[int];
+  blk_t trigger_block[int];
+
+  task automatic check_groups(int first, int last, bit from_start);
+    logic [31:0] words[TRACE_GROUP_WORDS];
+    logic [383:0] side;
+    blk_t blocks[$];
+    trace_next = '{-1, -1};
+    trace_groups_seen = '{0, 0};
+    for (int g = first; g <= last; g++) begin
+      bit egress;
+      int count, at;
+      string what;
+      read_group(g, words);
+      egress = words[0][23];
+      count = int'(words[0][5:0]);
+      what = $sformatf("trace group %0d (%s)", g, egress ? "egress" : "ingress");
+      if (words[0][31:24] != 8'hA5 || words[0][19:16] != 4'(TRACED) || words[0][22] || words[0][21])
+        fail($sformatf("%s: header %h", what, words[0]));
+      if (words[1] != 32'(g)) fail($sformatf("%s: group number %0d", what, words[1]));
+      if (count < 1 || count > BLOCKS_PER_PKT || (count < BLOCKS_PER_PKT && g < last - 1))
+        fail($sformatf("%s: %0d blocks", what, count));
+      if (words[3][15:0] != 0) fail($sformatf("%s: %0d blocks dropped", what, words[3][15:0]));
+      if (words[0][20]) trigger_groups++;
+      side = {words[79], words[78], words[77], words[76], words[75], words[74],
+              words[73], words[72], words[71], words[70], words[69], words[68]};
+      blocks.delete();
+      for (int i = 0; i < count; i++) blocks.push_back({side[12 * i +: 4], words[5 + 2 * i], words[4 + 2 * i]});
+      at = trace_next[egress] >= 0 ? trace_next[egress] : locate(egress, blocks);
+      if (at < 0) begin
+        fail($sformatf("%s: block %h never seen at the pins", what, blocks[0]));
+        continue;
+      end
+      for (int i = 0; i < count; i++) begin
+        int gap = int'(side[12 * i + 4 +: 8]);
+        match_block($sformatf("%s block %0d", what, i), egress, at + i, blocks[i]);
+        if (trace_groups_seen[egress] == 0 && i == 0) begin
+          if (from_start && gap != 0) fail($sformatf("%s: first block %0d lane clocks after the start, expected 0", what, gap));
+        end else if (at + i >= 1) begin
+          longint apart = $test$plusargs("wrong_gap") ? 2 : 0;
+          apart += egress ? (at + i < pins.eg.size() ? pins.eg[at + i].period : -1)
+                                 : (at + i < pins.in_clock.size() ? pins.in_clock[at + i] - pins.in_clock[at + i - 1] : -1);
+          if (longint'(gap) > apart + 1 || longint'(gap) < apart - 1)
+            fail($sformatf("%s: block %0d %0d lane clocks after the previous one, %0d at the pins", what, i, gap, apart));
+        end
+      end
+      heads[g] = words[0];
+      third[g] = words[3];
+      if (words[3][21]) begin
+        int position = int'(words[3][20:16]);
+        if (position < count) trigger_block[g] = blocks[position];
+        else fail($sformatf("%s: trigger block %0d of %0d", what, position, count));
+      end
+      if (trace_groups_seen[egress] > 0) begin
+        int step = int'(words[2] - trace_last_ts[egress]);
+        if (step < BLOCKS_PER_PKT * REC_PERIOD_MIN || step > BLOCKS_PER_PKT * REC_PERIOD_MAX)
+          fail($sformatf("%s: timestamp %0d lane clocks after the previous group", what, step));
+      end
+      trace_last_ts[egress] = words[2];
+      trace_groups_seen[egress]++;
+      trace_next[egress] = at + count;
+    end
+    if (trace_groups_seen[0] == 0 || trace_groups_seen[1] == 0)
+      fail($sformatf("trace holds %0d ingress and %0d egress groups", trace_groups_seen[0], trace_groups_seen[1]));
+  endtask
+
+  task automatic start_trace(int trigger, int post);
+    host_write(R_TRACE_SELECT, TRACED);
+    host_write(R_TRACE_POST, 32'(post));
+    wait_status(R_TRACE_STATUS, 4, 1, 400_000.0, "SDRAM initialization");
+    host_write(R_TRACE_CTRL, 32'(1 | trigger << 4));
+    wait_status(R_TRACE_STATUS, 0, 1, 20_000.0, "trace start");
+  endtask
+
+  task automatic scenario_trace();
+    logic [31:0] groups, drops, status;
+    #200_000;
+    start_trace(0, 0);
+    #60_000;
+    host_write(R_TRACE_CTRL, 32'h2);
+    wait_status(R_TRACE_STATUS, TRACE_FLUSHED_BIT, 1, 200_000.0, "trace flush");
+    host_read(R_TRACE_WPTR, groups);
+    host_read(R_TRACE_DROPS, drops);
+    host_read(R_TRACE_STATUS, status);
+    note($sformatf("trace holds %0d groups, status %h", groups, status));
+    if (drops != 0 || status[8] || status[2:0] != 3'b010) fail($sformatf("trace status %h with %0d drops", status, drops));
+    if (groups < 8 || groups > 40) fail($sformatf("trace holds %0d groups after 60 us", groups));
+    else check_groups(0, int'(groups) - 1, 1);
+    if (trigger_groups != int'(groups)) fail($sformatf("%0d of %0d groups marked as triggered", trigger_groups, groups));
+  endtask
+
+  // lost-block trigger with network loss, then TRACE_POST groups
+  task automatic scenario_trace_lost();
+    logic [31:0] status, wptr, tptr;
+    bit found;
+    #200_000;
+    start_trace(1, 6);
+    wait_status(R_TRACE_STATUS, TRACE_POST_STOP_BIT, 1, 1_500_000.0, "trace stop after TRACE_POST");
+    wait_status(R_TRACE_STATUS, TRACE_FLUSHED_BIT, 1, 200_000.0, "trace flush");
+    host_read(R_TRACE_STATUS, status);
+    host_read(R_TRACE_WPTR, wptr);
+    host_read(R_TRACE_TPTR, tptr);
+    note($sformatf("lost-block trigger at group %0d, %0d groups, status %h", tptr, wptr, status));
+    if (!status[1]) fail("trace stopped without its trigger");
+    if (tptr < 2 || wptr < tptr + 6 || wptr > tptr + 8) fail($sformatf("trigger at group %0d, %0d groups", tptr, wptr));
+    if (fail_count != 0) return;
+    check_groups(int'(tptr) - 2, int'(wptr) - 1, 0);
+    found = 0;
+    foreach (trigger_block[g]) begin
+      if (found) fail($sformatf("trace group %0d holds a second trigger block", g));
+      found = 1;
+      if (!heads[g][23] || trigger_block[g] != ($test$plusargs("wrong_trigger") ? BLK_FILL : BLK_LOST))
+        fail($sformatf("trace group %0d trigger block %0d is %h in direction %b", g, third[g][20:16],
+                       trigger_block[g], heads[g][23]));
+      // groups closed before TRACE_TPTR precede the trigger, those after its own group follow it
+      foreach (heads[h])
+        if ((h < int'(tptr) && heads[h][20]) || (h >= g && !heads[h][20]))
+          fail($sformatf("trace group %0d trigger mark %b, trigger block in group %0d, TRACE_TPTR %0d",
+                         h, heads[h][20], g, tptr));
+    end
+    if (!found) fail("no trace group holds the trigger block");
+  endtask
+
+  // capture of 128 records of the traced client, immediate trigger
+  task automatic scenario_capture();
+    logic [31:0] control;
+    logic [31:0] words[4];
+    int next[2];
+    blk_t one[$];
+    #200_000;
+    host_write(R_TRACE_SELECT, TRACED);
+    host_write(R_CAP_CTRL, 32'h1);
+    wait_status(R_CAP_CTRL, 4, 1, 100_000.0, "capture");
+    host_read(R_CAP_CTRL, control);
+    if (control[23:16] != 8'd128 || !control[3]) fail($sformatf("CAP_CTRL reads %h when done", control));
+    next = '{-1, -1};
+    for (int r = 0; r < 128; r++) begin
+      blk_t b;
+      bit egress;
+      for (int w = 0; w < 4; w++) host_read(R_CAP_DATA + 16'(16 * r + 4 * w), words[w]);
+      b = {words[3][3:0], words[2], words[1]};
+      egress = words[3][31];
+      if (words[3][30] || words[3][29:4] != 0) fail($sformatf("capture record %0d flags %h", r, words[3]));
+      if (next[egress] < 0) begin
+        one.delete();
+        one.push_back(b);
+        next[egress] = locate(egress, one);
+        if (next[egress] < 0) begin
+          fail($sformatf("capture record %0d: %h never seen at the pins", r, b));
+          continue;
+        end
+      end
+      match_block($sformatf("capture record %0d", r), egress, next[egress], b);
+      next[egress]++;
+    end
+  endtask
+
+  // Eight blocks through one of the injectors, which must replace eight records
+  // of the traced client at the egress. The records around them and their own
+  // delay must be as without injection.
+  task automatic inject(logic [15:0] base, output blk_t injected[8]);
+    logic [31:0] control;
+    for (int i = 0; i < 8; i++) injected[i] = {2'b01, 32'hC0DE_0000 | 32'(base) << 4 | 32'(i), 32'h1234_5678, 2'b10};
+    host_write(R_TRACE_SELECT, TRACED);
+    host_write(base + INJ_ENTRY, 0);
+    foreach (injected[i]) begin
+      host_write(base + INJ_DATA0, injected[i][31:0]);
+      host_write(base + INJ_DATA1, injected[i][63:32]);
+      host_write(base + INJ_DATA2, 32'(injected[i][67:64]));
+    end
+    host_write(base + INJ_LENGTH, 8);
+    host_write(base + INJ_CTRL, 1);
+    #20_000;
+    host_read(base + INJ_CTRL, control);
+    if (control[7] || control[8]) fail($sformatf("injection control %h reads %h after the injection", base, control));
+  endtask
+
+  function automatic void check_injected(const ref blk_t injected[8], input string what);
+    int first, preceding;
+    real delay_before, delay;
+    first = pins.find_eg(injected[0]);
+    if (first < 1 || first + 9 > pins.eg.size()) begin
+      fail($sformatf("%s: injected blocks never left the egress", what));
+      return;
+    end
+    for (int i = 0; i < 8; i++)
+      if (pins.eg[first + i + plant_shift].blk != injected[i])
+        fail($sformatf("%s: egress record %0d after the injection start is %h, expected %h", what, i,
+                       pins.eg[first + i + plant_shift].blk, injected[i]));
+    preceding = pins.find_in(pins.eg[first - 1].blk);
+    if (preceding < 0 || pins.find_in(pins.eg[first + 8].blk) != preceding + 9) begin
+      fail($sformatf("%s: the records around the injection are not the ingress blocks eight apart", what));
+      return;
+    end
+    delay_before = (pins.eg[first - 1].t - pins.in_t[preceding]) / LANE_NS;
+    for (int i = 0; i <= 8; i++) begin
+      delay = (pins.eg[first + i].t - pins.in_t[preceding + 1 + i]) / LANE_NS;
+      if (delay - delay_before > 3.0 || delay_before - delay > 3.0)
+        fail($sformatf("%s: egress record %0d of the injection %0.1f lane clocks after its ingress slot, %0.1f before it",
+                       what, i, delay, delay_before));
+    end
+    note($sformatf("%s: eight records in place at the egress, delay %0.1f lane clocks", what, delay_before));
+  endfunction
+
+  task automatic scenario_inject_egress();
+    blk_t injected[8];
+    #200_000;
+    // the client's own check would see the injected records as misplaced
+    u_cap.sink[TRACED] = null;
+    inject(R_INJ_EG, injected);
+    #20_000;
+    check_injected(injected, "egress injection");
+  endtask
+
+  // An ingress injection puts its blocks into the frames. Each replaced block is
+  // seen on the block bus, and the client's check is told that the injected block
+  // takes its place with its pin time, so that its frames and egress are checked
+  // as usual.
+  bit injecting_ingress;
+  int replaced;
+
+  always @(posedge dut.core.clk_engine)
+    if (injecting_ingress && dut.core.trace.in_pass && dut.core.trace.inject_in_active)
+      take_injected(dut.core.trace.bb_blk, dut.core.trace.bb_blk_out);
+
+  function automatic void take_injected(blk_t original, blk_t injected);
+    stream_check expect_in = check[TRACED];
+    int at;
+    if (!expect_in.idx_of.exists(original)) begin
+      fail($sformatf("ingress injection replaced %h, which is not a block of client %0d", original, TRACED));
+      return;
+    end
+    at = expect_in.idx_of[original];
+    expect_in.in_blk.insert(at, injected);
+    expect_in.in_t.insert(at, expect_in.in_t[at]);
+    expect_in.in_lane.insert(at, expect_in.in_lane[at]);
+    expect_in.in_may.insert(at, 1'b0);
+    expect_in.in_may[at + 1] = 1'b1;
+    for (int k = at; k < expect_in.in_blk.size(); k++) expect_in.idx_of[expect_in.in_blk[k]] = k;
+    replaced++;
+  endfunction
+
+  task automatic scenario_inject_ingress();
+    blk_t injected[8];
+    #200_000;
+    injecting_ingress = 1;
+    inject(R_INJ_IN, injected);
+    #40_000;
+    injecting_ingress = 0;
+    if (replaced != 8) fail($sformatf("ingress injection replaced %0d blocks on the block bus", replaced));
+    check_injected(injected, "ingress injection");
+  endtask
+
+  // The scenarios of the trace unit, MDIO and counters run in their own process,
+  // because Verilator 5.046 splits a forked process this large and loses its join.
+  event unit_start;
+  bit   unit_done;
+
+  initial begin
+    @(unit_start);
+    case (scenario)
+      "mdio": scenario_mdio();
+      "ref_flag": scenario_ref_flag();
+      "counters": scenario_counters();
+      "trace": scenario_trace();
+      "trace_lost": scenario_trace_lost();
+      "capture": scenario_capture();
+      "inject_egress": scenario_inject_egress();
+      "inject_ingress": scenario_inject_ingress();
+      default: ;
+    endcase
+    unit_done = 1;
+  end
 
   // run
   initial begin

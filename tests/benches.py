@@ -25,13 +25,16 @@ def unit_packages():
                   if p.name != "ple_pkg.sv")
 
 
+TOP_MODELS = TB_MODELS
+
+
 def top_bench(model=False):
     files, incdirs = rtl_files()
     at = files.index("rtl/pkg/ple_pkg.sv") + 1 if "rtl/pkg/ple_pkg.sv" in files else 0
     files = files[:at] + [p for p in unit_packages() if p not in files] + files[at:]
     if not model:
-        return Bench("top", "tb_top", files + TB_PACKAGES + TB_MODELS + ["tb/tb_top.sv"], incdirs, flags=LIBS)
-    return Bench("topmodel", "tb_top", files + TB_PACKAGES + ["tb/tb_model.sv"] + TB_MODELS + ["tb/tb_top.sv"]
+        return Bench("top", "tb_top", files + TB_PACKAGES + TOP_MODELS + ["tb/tb_top.sv"], incdirs, flags=LIBS)
+    return Bench("topmodel", "tb_top", files + TB_PACKAGES + ["tb/tb_model.sv"] + TOP_MODELS + ["tb/tb_top.sv"]
                  + MODEL_SRC, incdirs, flags=LIBS + MODEL_FLAGS, needs=["model/include/ple_model.h"])
 
 
@@ -82,7 +85,10 @@ SHORT = [
     "narrow_ppm", "wide", "loss", "reorder", "duplicate", "bad_fcs", "loss_wide",
     "lane_drop_narrow", "lane_drop_wide", "wrap_wide_rx", "reset_egress", "reset_engine",
     "reset_replay", "port_down", "first_lane2", "reacquire", "ext_ref_20mhz",
+    "trace", "trace_lost", "capture", "inject_ingress", "inject_egress", "mdio", "counters", "ref_flag",
 ]
+# each of these scenarios with one expectation planted wrong, which must fail
+PLANTED = ["trace", "trace_lost", "capture", "inject_ingress", "inject_egress", "mdio", "counters", "ref_flag"]
 LONG = ["wrap_wide_long", "ref_change_wide"]
 MODEL_COMPARE = ["model_narrow", "model_wide"]
 # The top level starts from zeroed state: with random power-up state an assertion in
@@ -90,6 +96,8 @@ MODEL_COMPARE = ["model_narrow", "model_wide"]
 for name in SHORT:
     add(f"top-{name}", TOP, [f"+scenario={name}"], 900, random_state=False)
 add("top-plant-ext_ref_10mhz", TOP, ["+scenario=ext_ref_20mhz", "+plant_ref10"], 900, random_state=False)
+for name in PLANTED:
+    add(f"top-plant-{name}", TOP, [f"+scenario={name}", "+plant"], 900, random_state=False)
 for name in MODEL_COMPARE:
     add(f"top-{name}", TOP_MODEL, [f"+scenario={name}", "+model"], 900, random_state=False)
 for name in LONG:

@@ -16,7 +16,7 @@ JOBS = int(os.environ.get("TB_JOBS", "8"))
 
 TB_PACKAGES = ["tb/tb_pkg.sv", "tb/tb_regs.sv"]
 TB_MODELS = ["tb/client_emu.sv", "tb/egress_cap.sv", "tb/rgmii_phy.sv",
-             "tb/ft245_host.sv", "tb/sdram_model.sv"]
+             "tb/ft245_host.sv", "tb/sdram_model.sv", "tb/mdio_phy.sv"]
 
 
 def rtl_files():

@@ -2,7 +2,7 @@
 
 import pytest
 
-from benches import LONG, MODEL_COMPARE, SHORT
+from benches import LONG, MODEL_COMPARE, PLANTED, SHORT
 from known_misses import marks
 
 
@@ -28,8 +28,9 @@ def test_scenario_long(sim, name):
     run(sim, f"top-{name}")
 
 
-# the refusal check must fail when the external input is a good 10 MHz clock
-@pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"top-plant-{n}")) for n in ["ext_ref_10mhz"]])
+# the refusal check must fail when the external input is a good 10 MHz clock, and
+# every other planted scenario on its wrong expectation
+@pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"top-plant-{n}")) for n in ["ext_ref_10mhz"] + PLANTED])
 def test_top_catches(sim, name):
     passed, reason, output = sim(f"top-plant-{name}")
     assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"

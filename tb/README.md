@@ -47,6 +47,13 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 | ext_ref_20mhz | 20 MHz on the 10 MHz input for two monitor windows, then a request for it, then the same at 10 MHz (22 ms, no traffic) | a refused change keeps the old source, a good one is taken |
 | ref_change_wide | switch to the forwarded lane clock after two monitor windows of wide traffic, no settling allowed (30 ms, sim-long) | wide delay within 31.25 ns |
 | model_narrow, model_wide | the design beside the reference model (`+model`) | egress records and frames cycle for cycle |
+| trace | client 3 recorded for 60 µs, all 14 groups read back through READ_DATA | trace format, blocks and gaps against the pins |
+| trace_lost | 10 % loss, lost-block trigger, stop 6 groups later | trigger pointer and marks |
+| capture | 128 records after a trigger, read from CAP_DATA | capture order and flags |
+| inject_ingress, inject_egress | eight known blocks injected once in each direction | injected blocks in place, delay unchanged |
+| mdio | PHY register reads and a write through the MDIO register (`mdio_phy.sv`) | MDIO frames, PHY resets |
+| counters | 3 % loss and 5 % duplicates, then CNT_CLEAR | client counters at 0x1800 |
+| ref_flag | a request for an absent external reference, then write-one-to-clear | refused request keeps the oscillator, sticky flag |
 
 The clock monitors judge a clock over whole windows of 5.24 ms, and a clock is in range only at the end of the first whole window it runs through. Both reference tests therefore wait 11 ms before a request, which is why the reference change runs outside CI.
 
@@ -115,4 +122,3 @@ Verilator 5.046 gets three constructs wrong, and the testbench avoids them:
 * A push onto a queue that is a member of an element of an array of objects (`lanes[i].recs.push_back`) can land in the wrong element. Such pushes go through a handle.
 * A null test inside a logical operator (`on && h == null`) can give the wrong answer. Null tests stand alone or in nested `if`s.
 
-The status words are not yet in doc/interface.rst, so `tb_regs.sv` takes the few that the scenarios read (lane sticky bits, reference in use) from the engine's status map. They must be checked against the document once it lists them.

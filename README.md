@@ -63,8 +63,12 @@ of its inputs changes.
 
 ## Status
 
-The figures below come from commit `STATUSCOMMIT` unless a run record names
-another. Each run record in `runs/` gives its own commit.
+Each figure below names the run that made it. The model and Murphi figures
+come from commit `302e5ab` (`runs/model-long.md`, `runs/murphi.md`), the
+place-and-route figures from the commits named in `runs/pnr-first.md`, and the
+coverage figure from `make coverage` on the working tree just before commit
+`9ebe332`, which added the scenarios it counts; it was not run again on a later
+commit. The test results are those of `make ci` on the landing commit.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -73,15 +77,15 @@ another. Each run record in `runs/` gives its own commit.
 | Egress records against the bit-exact model | equal, cycle for cycle | equal, narrow and wide (`top-model_narrow`, `top-model_wide`) | `make sim-short` |
 | Slips at ±100 ppm, 10 s each, narrow and wide | 0 | 0 | `runs/model-long.md` |
 | Local-fault blocks per lost packet | 32 | 32 | `runs/model-long.md` |
-| Worst delay error, narrow | within 312.5 ns | MODELNARROW | `runs/model-long.md` |
-| Worst delay error, wide | within 31.25 ns | MODELWIDE | `runs/model-long.md` |
+| Worst delay error, narrow | within 312.5 ns | 11.27 ns | `runs/model-long.md` |
+| Worst delay error, wide | within 31.25 ns | 26.19 ns | `runs/model-long.md` |
 | Review cases R1 to R4 and S1 to S5 in the model | pass | 23 of 23 cases pass | `runs/model-long.md` |
 | Murphi models | expected results | 15 of 15 runs as expected | `runs/murphi.md` |
 | Jitter buffer out of context | 67 MHz | 81.9 to 88.0 MHz | `runs/jbuf-ooc.md` |
 | Jitter buffer block RAMs | 96 | 96 PDPW16KD | `runs/jbuf-ooc.md`, `runs/pnr-first.md` |
 | Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 60,124 LUT4s (71%), 126 block RAMs, 10 multipliers | `runs/pnr-first.md` |
 | Every clock met after routing, hold too | met | not shown: routing did not finish in a session | `runs/pnr-first.md` |
-| Line coverage of the testbench | 90% | 85.4% | `make coverage` |
+| Line coverage of the testbench | 90% | 95.9% (2,820 of 2,940 lines) | `make coverage` |
 | Netlist smoke test | passes | passes (wide scenario) | `make netlist-smoke` |
 | Four-state run, no unknown output after reset | none | none | `make xcheck` |
 
@@ -111,46 +115,48 @@ that starts to pass fails the run until it leaves the list.
    side about 7,900 against 4,500 and the trace unit about 4,700 against
    3,200. The whole design uses 60,124 LUT4s against 55,800. The estimates
    were neither padded nor cut.
-4. **Line coverage is 85.4% against 90%.** Trace recording, injection, capture
-   and MDIO are reached only by their unit benches.
-5. **A far end that restarts at once can have its first packets dropped.**
+4. **A far end that restarts at once can have its first packets dropped.**
    The slot rules cannot tell a restarted stream from the old one inside the
    window it still holds (Murphi finding M5). The rule that the encapsulator
    sends nothing for 1 ms after an engine reset is not built, and
    `unit-jbuf-case-quick_restart` is a listed miss.
-6. **Two long scenarios were not run.** `top-wrap_wide_long` (132 ms, two
+5. **Two long scenarios were not run.** `top-wrap_wide_long` (132 ms, two
    sequence wraps at 600 µs) and `top-ref_change_wide` (30 ms) belong to
    `make sim-long` and are listed as not run. R1 and S5 are covered by the
    model's long runs and by `top-wrap_wide_rx`.
-7. **The wide delay margin is thin.** The worst-case budget sums to
+6. **The wide delay margin is thin.** The worst-case budget sums to
    ±31.10 ns against ±31.25 ns, and it rests on two assumptions about the
    client emulator board (records of a group start within 2 lane clocks, a
    record starts on a rising edge) and on the stamp conversion staying within
    a quarter lane clock.
-8. **PLL A runs its VCO at 800 MHz, the datasheet maximum** (R6). An
+7. **PLL A runs its VCO at 800 MHz, the datasheet maximum** (R6). An
    oscillator 20 ppm fast puts it over. No lower common multiple of 50 and
    160 MHz exists.
-9. **The I/O timing budgets use assumed figures.** RGMII receive relies on
+8. **The I/O timing budgets use assumed figures.** RGMII receive relies on
    the PHYs delaying RXC, the SDRAM read hold margin is 0.2 ns with an assumed
    part, and the FT245 figures are taken as those of the FT245R. None is
    checked against a part or the routed design.
-10. **The bridge latencies are calibrated against behavioural models.** The
+9. **The bridge latencies are calibrated against behavioural models.** The
     egress bridge latency (3 lane clocks) and the ingress stamp offset (-9)
     match the wrappers' simulation models of ODDRX2F and IDDRX2F, not a
     measured device.
-11. **UDP over IPv4 is not built.** It is the later release; the header
+10. **UDP over IPv4 is not built.** It is the later release; the header
     offsets are constants in `ple_pkg`, ready for a second table.
-12. **A fourth narrow client pinned to one port is neither sent nor counted.**
-13. **The reference-selection unit bench samples right after the clock edge.**
+11. **A fourth narrow client pinned to one port is neither sent nor counted.**
+12. **The reference-selection unit bench samples right after the clock edge.**
     A logically equivalent rewrite of the flag logic made it fail under
     Verilator's evaluation order, so its result depends on that order.
-14. **The client counter RAM has no committed unit bench.** It was checked by a
-    scratch bench with random events at their real spacing and read back.
-15. **Synthesis survives an ABC crash.** yosys-abc's `&mfs` step aborts with
+13. **The client counter RAM has no unit bench of its own.** The top-level
+    `counters` scenario checks it through the host port, and a scratch bench
+    checked random events at their real spacing.
+14. **Synthesis survives an ABC crash.** yosys-abc's `&mfs` step aborts with
     code 134 on the full design; yosys carries on with the mapping written
     before it.
-16. **The model comparison takes three things from the design:** the
+15. **The model comparison takes three things from the design:** the
     filtered stamps, the fill blocks around a returning lane and the cycle on
     which playout's hold starts. Each is checked against its rule, not
     predicted.
-
+16. **The trace's trigger pointer is loosely defined.** TRACE_TPTR holds the
+    write pointer when the trigger is seen, three groups before the trigger
+    block's own group is written, and the groups between carry no trigger
+    mark. The specification does not yet say which is meant.

@@ -21,9 +21,13 @@ module fpga_rgmii_rx (
     .q_fall (second_half)
   );
 
-  // RX_CTL carries DV on the rising edge and DV xor ER on the falling edge
-  assign rx_d  = {second_half[3:0], first_half[3:0]};
-  assign rx_dv = first_half[4];
-  assign rx_er = first_half[4] ^ second_half[4];
+  // RX_CTL carries DV on the rising edge and DV xor ER on the falling edge. The
+  // outputs are registered so that the path from the input cells to the MAC,
+  // which may sit far from its pins, has a cycle of its own.
+  always_ff @(posedge clk_rx) begin
+    rx_d  <= {second_half[3:0], first_half[3:0]};
+    rx_dv <= first_half[4];
+    rx_er <= first_half[4] ^ second_half[4];
+  end
 
 endmodule

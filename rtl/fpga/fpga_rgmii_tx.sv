@@ -10,10 +10,20 @@ module fpga_rgmii_tx (
   output logic [3:0] txd_pad
 );
 
+  // A register stage in front of the output cells lets the placer keep the
+  // last fabric path short, wherever the MAC lands on the die.
+  logic [4:0] rise_q;
+  logic [4:0] fall_q;
+
+  always_ff @(posedge clk_tx) begin
+    rise_q <= {tx_en, tx_d[3:0]};
+    fall_q <= {tx_en ^ tx_er, tx_d[7:4]};
+  end
+
   fpga_oddr #(.WIDTH(5)) data_oddr (
     .clk    (clk_tx),
-    .d_rise ({tx_en, tx_d[3:0]}),
-    .d_fall ({tx_en ^ tx_er, tx_d[7:4]}),
+    .d_rise (rise_q),
+    .d_fall (fall_q),
     .q      ({tx_ctl_pad, txd_pad})
   );
 

@@ -49,7 +49,38 @@ decapsulators, 8 in the encapsulators, 8 in the MACs, 5 in the trace,
 injection and capture buffers and 1 for the client counters. The
 156 I/O are the 178 pins, 22 of them LVDS pairs.
 
-PLACEMENT_RESULTS
+## Placement of run P
+
+![placement](pnr-first.png)
+
+The picture is drawn by `flow/placement.py` from the placed netlist, one
+colour a source file. The lane receivers sit by the ingress pins on the left,
+the jitter buffer's groups (lime and light green) spread over the lower RAM
+rows, and the playout units (orange and yellow) fill the middle.
+
+The placer's timing estimates before routing (routing was not run):
+
+| Clock | Target MHz | Estimate MHz | |
+|---|---|---|---|
+| clk_engine | 50 | 48.56 | short |
+| clk_egress (divided) | 80 | 73.98 | short |
+| clk_lane (divided) | 80 | 94.30 | met |
+| clk_eth_tx | 125 | 74.97 | short |
+| clk_rx[0] | 125 | 90.36 | short |
+| clk_rx[1] | 125 | 145.41 | met |
+| clk_rx[2] | 125 | 132.98 | met |
+| clk_rx[3] | 125 | 102.60 | short |
+| clk_sdram | 100 | 104.80 | met |
+| osc_clk, ext_ref, clk_frame | 25, 10, 10 | 367, 279, 1739 | met |
+
+The estimates run ahead of routing in both directions, so they decide
+nothing on their own. The MAC met 180 MHz and more on every clock out of
+context, so the short Ethernet clocks point at long paths between the MACs
+and their pins across the die. After this run the RGMII bridges got a
+register stage on each side of their I/O cells, which has not been placed
+yet. The run was made with `-q`, so its log holds no critical paths, and
+loading the placed netlist into nextpnr again for a timing report stopped on
+an assertion in its packer.
 
 ## What failed or went unchecked
 

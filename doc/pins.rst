@@ -135,8 +135,11 @@ Egress lanes
   goes through its own ECLKSYNCB, CLKDIVF and ODDRX2F sending 1010, so it takes
   the same path as the data and arrives a quarter period after each bit edge.
   In the model, bit 0 of the nibble taken on a rising ``clk_egress`` edge leaves
-  the pin one lane clock (6.25 ns) after that edge (``EG_BRIDGE_LATENCY`` = 1).
-  The silicon latency of ODDRX2F has not been measured.
+  the pin one lane clock (6.25 ns) after that edge. From the egress lane's
+  serializer to the pin the path is 3 lane clocks in simulation, which
+  ``ple_core`` gives ``lane_egress`` as ``EG_BRIDGE_LATENCY``, set where the
+  testbench's egress records matched the model's. The silicon latency of
+  ODDRX2F has not been measured.
 
 RGMII
   Receive uses IDDRX1F on the port's own ``rgmii_rxc``: ``rx_d[3:0]`` from the

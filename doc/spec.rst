@@ -956,7 +956,8 @@ ECLKSYNCB, CLKDIVF and ODDRX2F, so its edges sit in the middle of the bits. With
 0.2 ns of output skew on each side of a bit (assumed) and 0.2 ns of PLL jitter
 (assumed), the data are valid for 2.525 ns around each clock edge at the pins.
 The delay budget assumes that a nibble taken on a rising ``clk_egress`` edge
-leaves the pin one lane clock later, as in the model. The silicon latency of
+leaves the pin one lane clock later, as in the model, and the egress lane
+compensates 3 lane clocks from its serializer to the pin. The silicon latency of
 ODDRX2F has not been measured, and any difference shifts every egress record
 by the same amount.
 

@@ -1120,7 +1120,11 @@ words/s, and the trace takes 16.4% of it, under the fifth that the requirements
 allow.
 
 The trace writes the device as a ring from word 0 and stops on a host command
-or a set number of groups after its trigger. A block that finds the staging
+or a set number of groups after its trigger. Groups wait in staging before
+they are written, so TRACE_TPTR, the write pointer when the trigger is seen,
+can point up to three groups before the group that holds the trigger block.
+Bit 20 of word 0 is set from the trigger block's group on, and the groups
+between carry it clear. The host finds the trigger block by word 3. A block that finds the staging
 full is dropped and counted. The trace never holds up the block bus or the
 egress hand-over.
 

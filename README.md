@@ -47,9 +47,10 @@ which `.ci/run` calls after installing its Debian and Python packages. It checks
 the pin plan and the flow scripts against bad inputs, checks the
 specification's figures against `doc/figures.py`, lints the RTL, runs the
 model's short cases, runs the unit benches and the short top-level scenarios,
-checks that every planted fault is caught, synthesizes the whole design, places
-and routes it and packs the bitstream. Every stage is redone when the content
-of its inputs changes.
+checks that every planted fault is caught and synthesizes the whole design. It
+took about 13 minutes from a clean clone on the development machine. Place,
+route and pack are outside CI (see the known issues). Every stage is redone
+when the content of its inputs changes.
 
 | Target | What it does |
 |---|---|
@@ -156,7 +157,3 @@ that starts to pass fails the run until it leaves the list.
     filtered stamps, the fill blocks around a returning lane and the cycle on
     which playout's hold starts. Each is checked against its rule, not
     predicted.
-16. **The trace's trigger pointer is loosely defined.** TRACE_TPTR holds the
-    write pointer when the trigger is seen, three groups before the trigger
-    block's own group is written, and the groups between carry no trigger
-    mark. The specification does not yet say which is meant.

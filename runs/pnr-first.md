@@ -15,7 +15,7 @@ came from it and no clock is shown met after routing.
 | 4 | status words read through registered 16-word banks | about 70,000 (84%) | heap and static, router2 | stopped in placement |
 | 5a | client counters in one block RAM (commit `8c7e0c7` with the phase-step loop change then in progress) | 62,055 (74%) | static, router2, one thread | router2 iteration 3: 77,293 overused wires, stopped |
 | 5b | as 5a | 62,055 (74%) | heap, router2, four threads | router2 iteration 5: 39,019 overused wires (140,818, 97,554, 56,021, 46,054 before), stopped |
-| 6 | commit `d9f7ae8` | 63,494 (75%) | static, router2, eight threads (`make pack PNR_TIMING_GATE=0`) | still placing when the session ended |
+| 6 | commit `d9f7ae8` | 63,494 (75%) | static, router2, eight threads (`make pack PNR_TIMING_GATE=0`) | placed in about 35 minutes; router2 at about 5 minutes an iteration, 112,870, then 101,503 wires of overuse at iterations 2 and 3, still routing when the session ended |
 | P | commit `d9f7ae8`, placement only (`--no-route`) | 63,494 (75%) | static, four threads | see below |
 
 Runs 1 and 2 showed the cause. Router1 never brought the overuse down, and the
@@ -53,8 +53,8 @@ injection and capture buffers and 1 for the client counters. The
 
 ![placement](pnr-first.png)
 
-The picture is drawn by `flow/placement.py` from the placed netlist, one
-colour a source file. The lane receivers sit by the ingress pins on the left,
+The picture is drawn by `flow/placement.py` from the placed netlist, one colour
+a source file, and cut to a 32-colour palette. The lane receivers sit by the ingress pins on the left,
 the jitter buffer's groups (lime and light green) spread over the lower RAM
 rows, and the playout units (orange and yellow) fill the middle.
 

@@ -1,9 +1,9 @@
 // Word buffer, record register and hand-over of one egress lane
 //
-// Response words move through a three-stage queue into a shift register that
-// presents one block at a time, so the buffer needs no wide read multiplexer.
-// A word may carry one block only (wide mode), in which case it is shifted to
-// that block before use. A scheduled record is held until the egress lane takes
+// Response words move through a three-stage queue into a head register, and a
+// block index picks one block of the head at a time through a 4:1 multiplexer
+// of one block's width. A word may carry one block only (wide mode), in which
+// case the index first steps to that block. A scheduled record is held until the egress lane takes
 // it, and one that is not taken 64 lane clocks before its start is late.
 module playout_lane
   import ple_pkg::*;
@@ -48,6 +48,8 @@ module playout_lane
   logic [STAGES:1]        stage_valid, stage_lost, stage_single, move;
   logic [1:0]             stage_skip   [1:STAGES];
   logic [WORD_BLOCKS-1:0] head_data;
+  logic [1:0]             head_index;
+  blk_t                   head_blk;
   logic                   head_valid, head_lost;
   logic [1:0]             head_skip;
   logic [2:0]             head_left;
@@ -100,9 +102,17 @@ module playout_lane
         stage_data[s] <= stage_data[s+1];
     if (head_load)
       head_data <= stage_data[1];
-    else if (head_take || head_shift)
-      head_data <= {BLK_BITS'(0), head_data[WORD_BLOCKS-1:BLK_BITS]};
   end
+
+  // the block under the index; the index restarts with every loaded word
+  always_ff @(posedge clk) begin
+    if (head_load)
+      head_index <= '0;
+    else if (head_take || head_shift)
+      head_index <= head_index + 2'd1;
+  end
+
+  assign head_blk = head_data[head_index * BLK_BITS +: BLK_BITS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,7 +180,7 @@ module playout_lane
   always_ff @(posedge clk) begin
     if (sched) begin
       eg_start <= sched_start;
-      eg_blk   <= (head_take && !head_lost) ? head_data[BLK_BITS-1:0] : BLK_LOST;
+      eg_blk   <= (head_take && !head_lost) ? head_blk : BLK_LOST;
     end
   end
 

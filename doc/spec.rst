@@ -719,10 +719,10 @@ A is given under `PLL A`_.
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every crossing uses one of four mechanisms: a dual-port RAM with Gray pointers
-(``async_fifo``, or ``mac_fifo`` for whole frames), a fixed-offset RAM between
-PLL A's clocks, a Gray-coded counter (``gray_sync``), or a two-flop synchronizer
-on a single quasi-static bit (``sync_bit``). A pulse or event is never passed
+Every crossing uses one of three mechanisms: a dual-port RAM with Gray pointers
+(``async_fifo``, or ``mac_fifo`` for whole frames), a Gray-coded counter
+(``gray_sync``), or a two-flop synchronizer on a single quasi-static bit
+(``sync_bit``). A pulse or event is never passed
 through ``sync_bit`` directly. The source toggles a bit or counts, and the
 destination detects the change.
 
@@ -739,13 +739,11 @@ paths, so they are read from the routed design.
 ========================  ===========================  ====================  ==========  ================
 From, to                  What                         Mechanism             Bound       Where
 ========================  ===========================  ====================  ==========  ================
-clk_lane, clk_engine      lane records with stamps     async_fifo, LUT RAM   12.5 ns     lane_ingress
+clk_lane, clk_engine      lane records with stamps     async_fifo, EBR       12.5 ns     lane_ingress
 clk_lane, clk_engine      lane-clock count for stamp   gray_sync             12.5 ns     lane_ingress
                           conversion
 clk_lane, clk_engine      sticky error events          toggle and sync_bit   20 ns       lane_ingress
-clk_engine, clk_egress    egress records               fixed-offset LUT RAM  400 ns      lane_egress
-                                                       (``ram_dc_lut``)      (64 lane
-                                                                             clocks)
+clk_engine, clk_egress    egress records               async_fifo, EBR       12.5 ns     lane_egress
 clk_egress, clk_engine    late record events           toggle and sync_bit   20 ns       lane_egress
 clk_engine, clk_eth_tx    transmit frames              mac_fifo, EBR         8 ns        mac_tx
 clk_rx[p], clk_engine     receive frames               mac_fifo, EBR         8 ns        mac_rx
@@ -773,11 +771,9 @@ pins, clk_engine          USB data                     sampled 80 ns after   see
 pins, clk_engine          PLL lock                     sync_bit before use   20 ns       ple_core
 ========================  ===========================  ====================  ==========  ================
 
-The fixed-offset RAM of the egress lanes needs no pointer crossing. Both sides
-count from the same common-phase release, so the engine knows the egress lane
-clock of every entry, and a record is handed over 64 to 160 lane clocks before
-its start. An entry is therefore written at least 400 ns before it is read, and
-its read and write addresses are never equal within two egress cycles.
+The egress lanes take their records through an ``async_fifo`` in a block RAM,
+like the ingress lanes. A record is handed over 64 to 160 lane clocks before
+its start, far more than the few egress cycles of the pointer crossing.
 
 Configuration registers live in the engine domain. A configuration bit that is
 used in another domain is quasi-static and crosses through ``sync_bit``, and

@@ -6,9 +6,11 @@ FLOW_FILES      ?= flow/files.f
 FLOW_TOP        ?= ple_top
 SEED            ?= 1
 SYNTH_OPTS      ?=
-PNR_OPTS        ?= --placer static --router router2 --threads 8
+PNR_OPTS        ?= --placer heap --router router2 --threads 8
 # 0 lets a missed clock pass as a listed miss (CI only); releases keep the gate
 PNR_TIMING_GATE ?= 1
+# floorplan: jitter-buffer EBR sites and MAC boxes (flow/floorplan.py)
+PNR_FIXED       := --pre-place flow/floorplan.py
 LPF             := constraints/ple_top.lpf
 DEVICE_OPTS     := --85k --package CABGA756 --speed 8
 FLOW_PYTHON     ?= python3
@@ -52,13 +54,13 @@ synth: build/synth/$(FLOW_TOP).json
 
 # place and route
 build/pnr/inputs.sha256: build/synth/$(FLOW_TOP).json FORCE
-	@$(stamp) $@ --files build/synth/$(FLOW_TOP).json $(LPF) flow/report.py \
-	  --text "$(DEVICE_OPTS) --seed $(SEED) $(PNR_OPTS) gate=$(PNR_TIMING_GATE)" "$$(nextpnr-ecp5 --version 2>&1)"
+	@$(stamp) $@ --files build/synth/$(FLOW_TOP).json $(LPF) flow/floorplan.py flow/report.py \
+	  --text "$(DEVICE_OPTS) --seed $(SEED) $(PNR_FIXED) $(PNR_OPTS) gate=$(PNR_TIMING_GATE)" "$$(nextpnr-ecp5 --version 2>&1)"
 
 build/pnr/$(FLOW_TOP).config: build/pnr/inputs.sha256
 	@rm -f $@
 	nextpnr-ecp5 $(DEVICE_OPTS) --seed $(SEED) $(PNR_OPTS) $(if $(filter 0,$(PNR_TIMING_GATE)),--timing-allow-fail) \
-	  --json build/synth/$(FLOW_TOP).json \
+	  --json build/synth/$(FLOW_TOP).json $(PNR_FIXED) \
 	  --lpf $(LPF) --textcfg $@.tmp --report build/pnr/report.json --write build/pnr/routed.json \
 	  -l build/pnr/pnr.log -q
 	$(FLOW_PYTHON) flow/report.py --report build/pnr/report.json --log build/pnr/pnr.log --lpf $(LPF) \

@@ -40,9 +40,9 @@ xcheck:
 SEEDS_OTHER     ?= 2 3 4
 SEEDS_JSON      ?= build/synth/$(FLOW_TOP).json
 
-seeds: $(SEEDS_JSON)
+seeds: $(SEEDS_JSON) flow/floorplan.py
 	$(RELEASE_PYTHON) flow/seeds.py --json $(SEEDS_JSON) --lpf $(LPF) --device "$(DEVICE_OPTS)" \
-	  --options "$(PNR_OPTS)" --committed $(SEED) --others $(SEEDS_OTHER) --jobs $(RELEASE_JOBS) \
+	  --options "$(PNR_FIXED) $(PNR_OPTS)" --committed $(SEED) --others $(SEEDS_OTHER) --jobs $(RELEASE_JOBS) \
 	  --out $(RELEASE_DIR) --report $(RELEASE_DIR)/seeds.txt
 
 # Results come from committed files only, so the tree must be clean.

@@ -74,6 +74,23 @@ def main():
         code, _ = run(["flow/stamp.py", stamp, "--files", os.path.join(scratch, "missing.sv")])
         outcome("stamp fails on a missing input", code == 1, f"exit {code}")
 
+    # floorplan script: a netlist without the 96 jitter-buffer RAMs is refused
+    with tempfile.TemporaryDirectory() as scratch:
+        netlist = os.path.join(scratch, "no_jbuf.json")
+        synth = subprocess.run(["yosys", "-q", "-p", "read_verilog tests/cases/flow/floorplan/no_jbuf.v; "
+                                f"synth_ecp5 -top no_jbuf -json {netlist}"], cwd=ROOT, capture_output=True, text=True)
+        if synth.returncode != 0:
+            outcome("floorplan refuses a design without the jitter buffer", False, f"yosys exit {synth.returncode}")
+        else:
+            place = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--out-of-context",
+                                    "--json", netlist, "--pre-place", "flow/floorplan.py", "--no-route", "-q",
+                                    "-l", os.path.join(scratch, "pnr.log")],
+                                   cwd=ROOT, capture_output=True, text=True)
+            text = place.stdout + place.stderr
+            hit = [line for line in text.splitlines() if "floorplan: found 0 jitter-buffer RAMs" in line]
+            outcome("floorplan refuses a design without the jitter buffer", place.returncode != 0 and bool(hit),
+                    hit[0].strip() if hit else f"exit {place.returncode}, no refusal line")
+
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -743,7 +743,7 @@ clk_lane, clk_engine      lane records with stamps     async_fifo, EBR       12.
 clk_lane, clk_engine      lane-clock count for stamp   gray_sync             12.5 ns     lane_ingress
                           conversion
 clk_lane, clk_engine      sticky error events          toggle and sync_bit   20 ns       lane_ingress
-clk_engine, clk_egress    egress records               async_fifo, EBR       12.5 ns     lane_egress
+clk_engine, clk_egress    egress records               async_fifo, LUT RAM   12.5 ns     lane_egress
 clk_egress, clk_engine    late record events           toggle and sync_bit   20 ns       lane_egress
 clk_engine, clk_eth_tx    transmit frames              mac_fifo, EBR         8 ns        mac_tx
 clk_rx[p], clk_engine     receive frames               mac_fifo, EBR         8 ns        mac_rx
@@ -771,9 +771,10 @@ pins, clk_engine          USB data                     sampled 80 ns after   see
 pins, clk_engine          PLL lock                     sync_bit before use   20 ns       ple_core
 ========================  ===========================  ====================  ==========  ================
 
-The egress lanes take their records through an ``async_fifo`` in a block RAM,
-like the ingress lanes. A record is handed over 64 to 160 lane clocks before
-its start, far more than the few egress cycles of the pointer crossing.
+The egress lanes take their records through an ``async_fifo`` in LUT RAM, whose
+read data reaches the serializer sooner than a block RAM's would at 80 MHz. A
+record is handed over 64 to 160 lane clocks before its start, far more than
+the few egress cycles of the pointer crossing.
 
 Configuration registers live in the engine domain. A configuration bit that is
 used in another domain is quasi-static and crosses through ``sync_bit``, and

@@ -23,7 +23,7 @@
 # cannot silently drop a constraint.
 import re
 
-GROUP_ROWS = [70, 82]   # EBR rows (Y) of bank groups 0-1 and 2-3
+GROUP_ROWS = [46, 70]   # EBR rows (Y) of bank groups 0-1 and 2-3
 FIRST_SITE = 2          # first EBR site used in each of those rows
 RAMS = 96
 MAC_MARGIN = 8          # columns either side of a port's pins

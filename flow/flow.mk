@@ -54,13 +54,14 @@ synth: build/synth/$(FLOW_TOP).json
 
 # place and route
 build/pnr/inputs.sha256: build/synth/$(FLOW_TOP).json FORCE
-	@$(stamp) $@ --files build/synth/$(FLOW_TOP).json $(LPF) flow/floorplan.py flow/report.py \
+	@$(stamp) $@ --files build/synth/$(FLOW_TOP).json $(LPF) flow/floorplan.py flow/dump_placement.py flow/report.py \
 	  --text "$(DEVICE_OPTS) --seed $(SEED) $(PNR_FIXED) $(PNR_OPTS) gate=$(PNR_TIMING_GATE)" "$$(nextpnr-ecp5 --version 2>&1)"
 
 build/pnr/$(FLOW_TOP).config: build/pnr/inputs.sha256
 	@rm -f $@
+	PLACE_DUMP=build/pnr/placement.tsv \
 	nextpnr-ecp5 $(DEVICE_OPTS) --seed $(SEED) $(PNR_OPTS) $(if $(filter 0,$(PNR_TIMING_GATE)),--timing-allow-fail) \
-	  --json build/synth/$(FLOW_TOP).json $(PNR_FIXED) \
+	  --json build/synth/$(FLOW_TOP).json $(PNR_FIXED) --pre-route flow/dump_placement.py \
 	  --lpf $(LPF) --textcfg $@.tmp --report build/pnr/report.json --write build/pnr/routed.json \
 	  -l build/pnr/pnr.log -q
 	$(FLOW_PYTHON) flow/report.py --report build/pnr/report.json --log build/pnr/pnr.log --lpf $(LPF) \

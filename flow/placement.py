@@ -1,6 +1,11 @@
 #!/usr/bin/env python3
-"""Placement picture: every placed cell of a routed nextpnr JSON drawn at its
-BEL, coloured by the source file it came from."""
+"""Placement picture: every placed cell drawn at its BEL, coloured by the unit
+of the design it belongs to. The input is either the JSON that nextpnr writes
+with --write, or the placement list that flow/dump_placement.py writes before
+routing (one line per cell: name, type, BEL), for runs that do not finish
+routing. A cell's unit is taken from its hierarchical name (core.<unit>,
+with the port and lane indices dropped); cells that synthesis renamed after a
+net carry no hierarchy and are drawn as "renamed"."""
 
 import argparse
 import colorsys
@@ -16,16 +21,45 @@ BEL = re.compile(r"^X(?P<x>\d+)/Y(?P<y>\d+)/(?P<site>\S+)$")
 SCALE = 8
 LEGEND_WIDTH = 260
 LEGEND_ROWS = 24
-NO_SOURCE = "no source (LUTs, I/O)"
+NO_SOURCE = "renamed"
+TOP_UNITS = ("resets", "pll_a", "pll_b", "lane_rx_bridge", "lane_tx_bridge", "g_port")
 
 
-def unit_of(cell):
-    """Stem of the first project file in the cell's source list."""
-    for entry in cell.get("attributes", {}).get("src", "").split("|"):
-        path = entry.rsplit(":", 1)[0]
-        if path and not path.startswith("/") and "share/yosys" not in path:
-            return os.path.splitext(os.path.basename(path))[0]
+def unit_of(name):
+    """Design unit of a cell from its hierarchical name."""
+    parts = re.sub(r"\[\d+\]", "", name).split(".")
+    if parts[0] == "core" and len(parts) > 2:
+        unit = parts[1]
+        if unit == "g_port" and len(parts) > 3:
+            unit = parts[2]
+        return unit
+    if parts[0] in TOP_UNITS and len(parts) > 1:
+        return "pins" if parts[0] == "g_port" else parts[0]
+    if name.endswith("$tr_io") or name.startswith("$"):
+        return "pins, clocks"
     return NO_SOURCE
+
+
+def read_placement(path):
+    """(name, BEL) of every placed cell, from a routed JSON or a placement list."""
+    if path.endswith(".tsv"):
+        with open(path) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 3:
+                    raise ValueError(f"unreadable line in {path}: {line!r}")
+                if fields[2]:
+                    yield fields[0], fields[2]
+        return
+    with open(path) as handle:
+        design = json.load(handle)
+    top = [m for m in design["modules"].values() if m.get("attributes", {}).get("top")]
+    if len(top) != 1:
+        raise ValueError(f"{path} has no single top module")
+    for name, cell in top[0]["cells"].items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if bel:
+            yield name, bel
 
 
 def site_offset(site):
@@ -36,29 +70,23 @@ def site_offset(site):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("routed", help="JSON written by nextpnr --write")
+    parser.add_argument("placed", help="JSON written by nextpnr --write, or a placement list (.tsv)")
     parser.add_argument("picture", help="PNG to write")
     args = parser.parse_args()
 
-    with open(args.routed) as handle:
-        design = json.load(handle)
-    top = [m for m in design["modules"].values() if m.get("attributes", {}).get("top")]
-    if len(top) != 1:
-        print(f"placement: {args.routed} has no single top module", file=sys.stderr)
-        return 1
-
     placed = []
-    for name, cell in top[0]["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        if not bel:
-            continue
-        match = BEL.match(bel)
-        if not match:
-            print(f"placement: cannot read BEL '{bel}' of {name}", file=sys.stderr)
-            return 1
-        placed.append((int(match["x"]), int(match["y"]), match["site"], unit_of(cell)))
+    try:
+        for name, bel in read_placement(args.placed):
+            match = BEL.match(bel)
+            if not match:
+                print(f"placement: cannot read BEL '{bel}' of {name}", file=sys.stderr)
+                return 1
+            placed.append((int(match["x"]), int(match["y"]), match["site"], unit_of(name)))
+    except (OSError, ValueError) as error:
+        print(f"placement: {error}", file=sys.stderr)
+        return 1
     if not placed:
-        print(f"placement: {args.routed} has no placed cell", file=sys.stderr)
+        print(f"placement: {args.placed} has no placed cell", file=sys.stderr)
         return 1
 
     counts = Counter(unit for _, _, _, unit in placed)

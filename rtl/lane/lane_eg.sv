@@ -1,6 +1,6 @@
 // Egress lane: crossing and serializer
 //
-// Records cross into clk_egress through a dual-clock block RAM and wait there
+// Records cross into clk_egress through a small dual-clock LUT RAM and wait there
 // until the egress lane-clock count reaches their start, less the bridge
 // latency. The serializer then sends the marker first, bit 0 first, four bits
 // a cycle, starting at bit 2 of the nibble when the start is an odd lane clock.
@@ -40,8 +40,7 @@ module lane_eg
 
   async_fifo #(
     .WIDTH     (16 + BLK_BITS),
-    .ADDR_BITS (FIFO_ADDR_BITS),
-    .USE_EBR   (1'b1)
+    .ADDR_BITS (FIFO_ADDR_BITS)
   ) u_crossing (
     .wr_clk    (clk_engine),
     .wr_rst_n  (rst_engine_n),

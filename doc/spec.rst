@@ -739,7 +739,7 @@ paths, so they are read from the routed design.
 ========================  ===========================  ====================  ==========  ================
 From, to                  What                         Mechanism             Bound       Where
 ========================  ===========================  ====================  ==========  ================
-clk_lane, clk_engine      lane records with stamps     async_fifo, EBR       12.5 ns     lane_ingress
+clk_lane, clk_engine      lane records with stamps     async_fifo, LUT RAM   12.5 ns     lane_ingress
 clk_lane, clk_engine      lane-clock count for stamp   gray_sync             12.5 ns     lane_ingress
                           conversion
 clk_lane, clk_engine      sticky error events          toggle and sync_bit   20 ns       lane_ingress

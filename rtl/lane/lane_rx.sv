@@ -2,7 +2,7 @@
 //
 // We hunt for a one after at least eight zeros, check the marker that follows,
 // and stamp the start with the lane-clock count of the rising edge that sampled
-// it. Records of a live lane go with their stamp through a dual-clock block RAM
+// it. Records of a live lane go with their stamp through a small dual-clock RAM
 // into the engine domain, and error events reach the engine as toggles.
 module lane_rx
   import ple_pkg::*;
@@ -221,8 +221,7 @@ module lane_rx
 
   async_fifo #(
     .WIDTH     (STAMP_BITS + BLK_BITS),
-    .ADDR_BITS (FIFO_ADDR_BITS),
-    .USE_EBR   (1'b1)
+    .ADDR_BITS (FIFO_ADDR_BITS)
   ) u_crossing (
     .wr_clk    (clk_lane),
     .wr_rst_n  (rst_lane_n),

@@ -21,7 +21,7 @@ flow_headers    := $(wildcard $(patsubst +incdir+%,%/*.svh,$(shell grep '^+incdi
 flow_rtl        := $(FLOW_FILES) $(flow_sources) $(flow_headers)
 stamp           := $(FLOW_PYTHON) flow/stamp.py
 
-.PHONY: lint synth pnr pack pnr-ooc pinplan flow-selftest flow-venv flow-clean FORCE
+.PHONY: lint synth pnr pnr-placed-picture pack pnr-ooc pinplan flow-selftest flow-venv flow-clean FORCE
 
 # lint
 build/lint/inputs.sha256: FORCE
@@ -58,7 +58,8 @@ build/pnr/inputs.sha256: build/synth/$(FLOW_TOP).json FORCE
 	  --text "$(DEVICE_OPTS) --seed $(SEED) $(PNR_FIXED) $(PNR_OPTS) gate=$(PNR_TIMING_GATE)" "$$(nextpnr-ecp5 --version 2>&1)"
 
 build/pnr/$(FLOW_TOP).config: build/pnr/inputs.sha256
-	@rm -f $@
+	@rm -f $@ build/pnr/report.json build/pnr/routed.json build/pnr/summary.txt \
+	  build/pnr/placement.tsv build/pnr/placement.png build/pnr/placed.png
 	PLACE_DUMP=build/pnr/placement.tsv \
 	nextpnr-ecp5 $(DEVICE_OPTS) --seed $(SEED) $(PNR_OPTS) $(if $(filter 0,$(PNR_TIMING_GATE)),--timing-allow-fail) \
 	  --json build/synth/$(FLOW_TOP).json $(PNR_FIXED) --pre-route flow/dump_placement.py \
@@ -73,6 +74,11 @@ build/pnr/placement.png: build/pnr/$(FLOW_TOP).config | $(FLOW_VENV)/ok
 	$(FLOW_VENV)/bin/python flow/placement.py build/pnr/routed.json $@
 
 pnr: build/pnr/$(FLOW_TOP).config build/pnr/placement.png
+
+# picture of the placement that make pnr wrote before routing, for a run that
+# did not finish routing
+pnr-placed-picture: | $(FLOW_VENV)/ok
+	$(FLOW_VENV)/bin/python flow/placement.py build/pnr/placement.tsv build/pnr/placed.png
 
 # bitstream
 build/pack/inputs.sha256: build/pnr/$(FLOW_TOP).config FORCE

@@ -22,6 +22,11 @@ SCALE = 8
 LEGEND_WIDTH = 260
 LEGEND_ROWS = 24
 NO_SOURCE = "renamed"
+# distinct colours for the largest units, then evenly spaced hues
+PALETTE = [(230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200), (245, 130, 48),
+           (145, 30, 180), (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212),
+           (0, 128, 128), (220, 190, 255), (170, 110, 40), (255, 250, 200), (128, 0, 0),
+           (170, 255, 195), (128, 128, 0), (255, 215, 180), (0, 0, 128), (255, 255, 255)]
 TOP_UNITS = ("resets", "pll_a", "pll_b", "lane_rx_bridge", "lane_tx_bridge", "g_port")
 
 
@@ -94,10 +99,13 @@ def main():
     shown = units[:LEGEND_ROWS - 1]
     colours = {}
     for index, unit in enumerate(shown):
-        red, green, blue = colorsys.hsv_to_rgb(index / max(len(shown), 1), 0.75, 0.95)
-        colours[unit] = (int(red * 255), int(green * 255), int(blue * 255))
+        if index < len(PALETTE):
+            colours[unit] = PALETTE[index]
+        else:
+            red, green, blue = colorsys.hsv_to_rgb(index / max(len(shown), 1), 0.6, 0.8)
+            colours[unit] = (int(red * 255), int(green * 255), int(blue * 255))
     other = (150, 150, 150)
-    colours[NO_SOURCE] = (90, 90, 90)
+    colours[NO_SOURCE] = (95, 95, 95)
 
     width = (max(x for x, _, _, _ in placed) + 2) * SCALE
     height = (max(y for _, y, _, _ in placed) + 2) * SCALE
@@ -119,7 +127,8 @@ def main():
         draw.rectangle([width + 10, y, width + 20, y + 10], fill=colour)
         draw.text((width + 26, y - 1), f"{unit} ({count})", fill=(230, 230, 230))
 
-    image.save(args.picture)
+    # a 32-colour palette keeps the file small enough to commit with a record
+    image.convert("P", palette=Image.ADAPTIVE, colors=32).save(args.picture, optimize=True)
     print(f"placement: {len(placed)} cells in {len(units)} groups drawn to {args.picture}")
     return 0
 

@@ -50,11 +50,16 @@ model's short cases, runs the unit benches and the short top-level scenarios,
 checks that every planted fault is caught and synthesizes the whole design. It
 took about 13 minutes from a clean clone on the development machine. Place,
 route and pack are outside CI (see the known issues). Every stage is redone
-when the content of its inputs changes.
+when the content of its inputs changes. `make pnr` places with the floorplan
+of `flow/floorplan.py` (jitter-buffer RAMs on fixed EBR sites, each MAC in a
+box over its RGMII pins) and writes the placement to `build/pnr/placement.tsv`
+before routing, so that `flow/placement.py` can draw it even when routing does
+not finish.
 
 | Target | What it does |
 |---|---|
 | `make lint`, `make synth`, `make pnr SEED=n`, `make pack` | the flow stages, results under `build/` |
+| `make pnr-placed-picture` | the picture of the placement written before routing, for a run that did not finish |
 | `make pnr-ooc UNIT=m FREQ=f` | one unit out of context |
 | `make sim-short`, `make sim-long` | CI scenarios, full-length scenarios |
 | `make model-short`, `make model-long` | model cases for CI, and the long runs that write `runs/model-long.md` |
@@ -66,7 +71,8 @@ when the content of its inputs changes.
 
 Each figure below names the run that made it. The model and Murphi figures
 come from commit `302e5ab` (`runs/model-long.md`, `runs/murphi.md`), the
-place-and-route figures from the commits named in `runs/pnr-first.md`, and the
+place-and-route figures from the commits named in `runs/pnr-first.md` and
+`runs/pnr-floorplan.md`, and the
 coverage figure from `make coverage` on the working tree just before commit
 `9ebe332`, which added the scenarios it counts; it was not run again on a later
 commit. The test results are those of `make ci` on the landing commit.
@@ -84,8 +90,9 @@ commit. The test results are those of `make ci` on the landing commit.
 | Murphi models | expected results | 15 of 15 runs as expected | `runs/murphi.md` |
 | Jitter buffer out of context | 67 MHz | 81.9 to 88.0 MHz | `runs/jbuf-ooc.md` |
 | Jitter buffer block RAMs | 96 | 96 PDPW16KD | `runs/jbuf-ooc.md`, `runs/pnr-first.md` |
-| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 60,124 LUT4s (71%), 126 block RAMs, 10 multipliers | `runs/pnr-first.md` |
-| Every clock met after routing, hold too | met | not shown: routing did not finish in a session | `runs/pnr-first.md` |
+| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 59,915 LUT4s (71%), 63,285 logic cells (75%), 126 block RAMs, 10 multipliers | `runs/pnr-floorplan.md`, run R5 |
+| Every clock met after routing, hold too | met | not shown: no run of the full design finishes routing (known issue 1) | `runs/pnr-floorplan.md` |
+| RGMII, SDRAM, lane and egress clocks, routed without the engine's nets | 125, 100, 80, 80 MHz | 152.9 to 180.4, 111.0, 104.4, 94.5 MHz | `runs/pnr-floorplan.md`, run K1 |
 | Line coverage of the testbench | 90% | 95.9% (2,820 of 2,940 lines) | `make coverage` |
 | Netlist smoke test | passes | passes (wide scenario) | `make netlist-smoke` |
 | Four-state run, no unknown output after reset | none | none | `make xcheck` |
@@ -97,25 +104,38 @@ Each item is unmet, unbuilt or unchecked, with its reason. Failing tests stay
 in the suite as strict expected failures (`tests/known_misses.py`), so a test
 that starts to pass fails the run until it leaves the list.
 
-1. **Timing closure of the full design is not shown.** Routing of the whole
-   design did not finish within a session on this machine, so no clock, setup
-   or hold, is shown met after routing. Three attempts lowered the load:
-   per-client counters turned into events (97% to 86% of the logic cells),
-   the status multiplexer split into registered banks and the client counters
-   moved into a block RAM (86% to 75%), and router2 in place of router1, which
-   had stalled with over 280,000 overused wires. The figures and the
-   post-placement estimates are in `runs/pnr-first.md`. This nextpnr reports
-   no hold times, so hold is unchecked.
+1. **No run of the full design finishes routing, so timing closure is not
+   shown.** Three different attempts have missed. Lowering the load took the
+   logic cells from 97% to 75% (`runs/pnr-first.md`). A floorplan (the
+   jitter-buffer RAMs on fixed EBR sites, each MAC in a box over its pins)
+   lowered the placed wire length of the same netlist from 690,026 to
+   613,704, but router2 then falls for five iterations and turns: its best
+   figure is 33,235 overused wires (run E), and router1 stopped at 221,437
+   unrouted arcs (run F), all in `runs/pnr-floorplan.md`. The cause is the
+   wiring of the engine domain: the engine's nets alone, routed without the
+   rest, also turn at about 20,600 overused wires (run K2). Its wide paths
+   are the 288-bit jitter-buffer word through a 4 by 4 write crossbar and a
+   return bus to ten playout units, and ten playout lanes that each queue
+   four 272-bit words. All of the buffer's traffic is 0.41 such words a
+   cycle (`doc/spec.rst`, jitter buffer), against one word a cycle on each of
+   its four write ports and on the return bus alone, so a narrower word is
+   the next step; it changes the buffer's interfaces and was not attempted. The 125, 100 and 80 MHz
+   domains met in a routed analysis run of the same placement without the
+   engine's nets (run K1), which is optimistic. The engine's routed paths,
+   hold (this nextpnr reports none) and the bitstream are unshown.
 2. **CI does not place, route or pack.** It stops at synthesis of the whole
-   design, because place and route take longer than a CI run. `make pack` and
-   `make release` make the bitstream.
+   design, because no run of the full design finishes routing (item 1).
+   `make pack` and `make release` are the targets that would make the
+   bitstream.
 3. **The units exceed the customer's LUT estimates.** The jitter buffer takes
    about 12,900 LUT4s against 7,500 (its 288-bit datapath without wide LUTs,
    and a slot-state table of 768 flip-flops with two 768-to-1 read
    multiplexers), the ten playout units about 13,900 against 9,500, the lane
    side about 7,900 against 4,500 and the trace unit about 4,700 against
-   3,200. The whole design uses 60,124 LUT4s against 55,800. The estimates
-   were neither padded nor cut.
+   3,200 (per-unit figures from a synthesis with the hierarchy kept, made
+   before the changes of `runs/pnr-floorplan.md` and not repeated since). The
+   whole design uses 59,915 LUT4s against 55,800 (`runs/pnr-floorplan.md`,
+   run R5). The estimates were neither padded nor cut.
 4. **A far end that restarts at once can have its first packets dropped.**
    The slot rules cannot tell a restarted stream from the old one inside the
    window it still holds (Murphi finding M5). The rule that the encapsulator
@@ -151,8 +171,11 @@ that starts to pass fails the run until it leaves the list.
     `counters` scenario checks it through the host port, and a scratch bench
     checked random events at their real spacing.
 14. **Synthesis survives an ABC crash.** yosys-abc's `&mfs` step aborts with
-    code 134 on the full design; yosys carries on with the mapping written
-    before it.
+    code 134 on most netlists of the full design (an assertion in ABC), and
+    yosys carries on with the mapping written before it. It did not abort for
+    commit `e0a315a` and did for the later netlists synthesized in
+    `runs/pnr-floorplan.md`: commit `bd1cf32` maps to 45,321 LUT4s against
+    44,498 for `e0a315a`, although its only logic change removes LUTs.
 15. **The model comparison takes three things from the design:** the
     filtered stamps, the fill blocks around a returning lane and the cycle on
     which playout's hold starts. Each is checked against its rule, not

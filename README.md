@@ -89,7 +89,7 @@ commit. The test results are those of `make ci` on the landing commit.
 | Review cases R1 to R4 and S1 to S5 in the model | pass | 23 of 23 cases pass | `runs/model-long.md` |
 | Murphi models | expected results | 15 of 15 runs as expected | `runs/murphi.md` |
 | Jitter buffer out of context | 67 MHz | 81.9 to 88.0 MHz | `runs/jbuf-ooc.md` |
-| Jitter buffer block RAMs | 96 | 96 PDPW16KD | `runs/jbuf-ooc.md`, `runs/pnr-first.md` |
+| Jitter buffer block RAMs | 96 | 96 PDPW16KD on fixed EBR sites | `runs/jbuf-ooc.md`, `runs/pnr-floorplan.md` |
 | Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 59,915 LUT4s (71%), 63,285 logic cells (75%), 126 block RAMs, 10 multipliers | `runs/pnr-floorplan.md`, run R5 |
 | Every clock met after routing, hold too | met | not shown: no run of the full design finishes routing (known issue 1) | `runs/pnr-floorplan.md` |
 | RGMII, SDRAM, lane and egress clocks, routed without the engine's nets | 125, 100, 80, 80 MHz | 152.9 to 180.4, 111.0, 104.4, 94.5 MHz | `runs/pnr-floorplan.md`, run K1 |

@@ -110,8 +110,9 @@ that starts to pass fails the run until it leaves the list.
    jitter-buffer RAMs on fixed EBR sites, each MAC in a box over its pins)
    lowered the placed wire length of the same netlist from 690,026 to
    613,704, but router2 then falls for five iterations and turns: its best
-   figure is 33,235 overused wires (run E), and router1 stopped at 221,437
-   unrouted arcs (run F), all in `runs/pnr-floorplan.md`. The cause is the
+   figure is 33,235 overused wires (run E). router1 keeps falling, slowly:
+   117,853 unrouted arcs after 74 minutes on the final netlist, still
+   routing when recorded (run R6b), all in `runs/pnr-floorplan.md`. The cause is the
    wiring of the engine domain: the engine's nets alone, routed without the
    rest, also turn at about 20,600 overused wires (run K2). Its wide paths
    are the 288-bit jitter-buffer word through a 4 by 4 write crossbar and a
@@ -141,10 +142,16 @@ that starts to pass fails the run until it leaves the list.
    window it still holds (Murphi finding M5). The rule that the encapsulator
    sends nothing for 1 ms after an engine reset is not built, and
    `unit-jbuf-case-quick_restart` is a listed miss.
-5. **Two long scenarios were not run.** `top-wrap_wide_long` (132 ms, two
-   sequence wraps at 600 µs) and `top-ref_change_wide` (30 ms) belong to
-   `make sim-long` and are listed as not run. R1 and S5 are covered by the
-   model's long runs and by `top-wrap_wide_rx`.
+5. **The reference change fails at the top level, and one long scenario was
+   not run.** `top-ref_change_wide` (30 ms, `make sim-long`), run once at
+   commit `ad64b39` with `tests/runsim.py`, fails: after the reference
+   change, block 80 of the wide client plays at 3219.87 lane clocks against
+   a setting of 3200 and a limit of 5, so review finding S5 is met in the
+   model (`d-ref-step`, `e-ref-lost`) but not in the RTL. The cause is not
+   yet traced; the test is a listed miss. `top-wrap_wide_long` (132 ms, two
+   sequence wraps at 600 µs) was started and had not finished when this
+   was written; it stays listed as not run, and R1 rests on the model's long
+   runs and `top-wrap_wide_rx`.
 6. **The wide delay margin is thin.** The worst-case budget sums to
    ±31.10 ns against ±31.25 ns, and it rests on two assumptions about the
    client emulator board (records of a group start within 2 lane clocks, a

@@ -4,7 +4,8 @@ Device LFE5U-85F, speed grade 8, CABGA756; yosys 0.69 (`read_slang`,
 `synth_ecp5`), nextpnr-ecp5 0.11.1 with router2 unless stated, seed 1 unless
 stated. This record follows `runs/pnr-first.md`, where no run finished
 routing and router2 was seen lowering its overuse by about a fifth per
-iteration. Here every run was followed far enough to see where it ends.
+iteration. Here the runs were followed until their course was clear, or
+stopped where the table says.
 
 ## Netlists
 
@@ -33,18 +34,20 @@ placed wire length is the final figure of the placer's refinement.
 | C | N1 | static, as B | 680,739 | 129,746, 85,053, 65,540, 59,587, 58,359, 60,694 | stopped |
 | D | N1 | heap, group pairs on rows 70 and 82 | 649,197 | 124,185, 74,145, 54,799, 44,631, 40,029 | stopped, slower than E |
 | E | N1 | heap, group pairs on rows 46 and 70 | 613,704 | 122,628, 71,795, 51,079, 41,352, 36,104, 33,823, 33,276, 33,235, 34,328, 35,757, 37,582 | rising again, stopped |
-| F | N1 | as E, router1 | 613,704 | router1: 290,826 arcs left at the start, 221,437 after 177,000 iterations and no longer falling | stopped |
+| F | N1 | as E, router1 | 613,704 | router1: 290,826 arcs left at the start, 214,061 after 203,000 iterations (603 s), falling slowly | stopped for other runs |
 | G | N1 | as E, and each MAC in a box over its pins | 622,982 | 122,886, 72,465, 51,706, 42,323, 37,191, 34,488, 33,980, 34,408, 35,616, 36,980 | rising again, stopped |
 | K1 | N1 | as G; only the nets feeding the 125, 100 and 80 MHz domains routed | 622,982 | routed, 0 overuse after 50 iterations | finished, clocks below |
 | K2 | N1 | as G; only the nets feeding clk_engine routed (107,225 nets) | 622,982 | 106,349, 61,219, 42,472, 32,398, 27,173, 23,868, 22,078, 21,304, 21,068, 20,599, 21,524 | rising again, stopped |
 | M2 | N2 | as G | 664,758 | 128,785, 77,989, 58,374 | stopped for N3 |
 | R1 | N3 | `make pnr`: heap, eight threads, `flow/floorplan.py` (pair rows 46 and 70, MAC boxes from the pin positions) | 666,188 after 30 refinement iterations | none | stopped before routing for N4 |
 | R4 | N3 | as R1 with `--placer-heap-beta 0.75`, seven threads | 711,480 after 5 refinement iterations, equal to R1's at the same point | none | stopped: the setting changed nothing |
-| R5 | N4 | `make pnr PNR_TIMING_GATE=0` at `bd1cf32`: heap, eight threads, `flow/floorplan.py` | 597,586 | 122,893, 73,336, 52,374 | running when recorded |
-| R6 | N4 | as R5, router1, four threads (the same placement: the heap placer gave equal results with 2, 4, 7 and 8 threads) | as R5 | router1: 298,400 arcs left after 1,000 iterations, 220,777 after 177,000 iterations (295 s) | running when recorded |
+| R5 | N4 | `make pnr PNR_TIMING_GATE=0` at `bd1cf32`: heap, eight threads, `flow/floorplan.py` | 597,586 | 122,893, 73,336, 52,374, 42,364, 38,273, 35,954, 35,218 | stopped after seven iterations, on the course of G, to free the machine for R6b and R7 |
+| R6 | N4 | as R5, router1, four threads (the same placement: the heap placer gave equal results with 2, 4, 7 and 8 threads) | as R5 | router1: 298,400 arcs left after 1,000 iterations, 220,777 after 177,000, 187,288 after 289,000 (977 s), still falling | stopped in error at that point while still falling; repeated as R6b |
+| R7 | N4 | as R5 with `--no-tmdriv` (placement by wire length only), seven threads | 616,920 | 128,293, 73,990, 50,786, 41,582, 37,695, 37,492, 38,490 | rising again, stopped |
+| R6b | N4 | as R6, seven threads | 597,586 | router1: 297,498 arcs left after 2,000 iterations, 183,494 after 300,000 (1,148 s), 117,853 after 594,000 (4,420 s), about 18 arcs a second | still routing when this record was written; at that rate it needs about two more hours |
 
 Runs K1 and K2 are analysis runs, not results: a script before routing
-(`domain_only.py`, kept outside the repository) disconnected every net that
+(`flow/domain_only.py`, run with `--pre-route`) disconnected every net that
 does not feed a register of the chosen clocks, so the router saw only those
 nets. K1 gives routed delays for the small clock domains on a real placement,
 without the congestion of the rest of the design. K2 shows that the engine
@@ -61,8 +64,10 @@ about 20,600 overused wires.
   597,586 (R5), the lowest of all runs.
 * router2 falls fast for five iterations and then turns: the overuse rises
   again from about 33,000 overused wires in every full run, and from about
-  20,600 with the engine's nets alone. router1 stopped falling at 221,437
-  arcs. No setting tried routes this design.
+  20,600 with the engine's nets alone. router1 keeps lowering its count of
+  unrouted arcs, slowly: on the final netlist it went from 297,498 to
+  117,853 in 74 minutes (R6b), and whether it finishes is not known. No run
+  has routed this design.
 * The congestion is spread over the die, not one spot: after nine iterations
   of E it lay in a band along EBR row 46 and in the lower right quarter, where
   the playout units meet the egress lanes. In the placement of G the ten
@@ -132,7 +137,8 @@ The placer's estimates for this placement, before routing:
 ## What failed or was not run
 
 No run of the full design finished routing, so no clock is shown met on the
-routed design, no bitstream was made and hold is unchecked. The engine
+routed design, no bitstream was made and hold is unchecked. Run R6b was
+still routing, with router1, when this record was written. The engine
 domain's routed paths are unknown. Regions for the egress lanes beside their
 pins could not be legalized by the heap placer (a slice shared by lane logic
 and logic of other units cannot sit in two boxes) and were dropped. A

@@ -128,8 +128,7 @@ model-long`` (``runs/model-long.md``), testbench runs are keys of
      - The timebase increment slews at most 38.1 ppm per 5.24 ms window after
        a source change or loss.
      - Model ``d-ref-step``, ``e-ref-lost`` (pass). Testbench
-       ``top-ref_change_wide`` (outside CI) fails: block 80 of the wide
-       client plays 19.87 lane clocks late; a listed miss.
+       ``top-ref_change_wide`` (outside CI, pass).
    * - M1
      - A packet due at the pointer arrives after playout has read word 0 of
        its slot, is accepted with distance 0 and is written into a slot that

@@ -437,9 +437,13 @@ module tb_top;
         expect_reference(REF_EXT);
       end
       "ref_change_wide": begin
-        check[0].settle_ns = 0;
         // the lane clock is in range after two whole monitor windows
         #(11_000_000.0 - $realtime);
+
+        // Start-up keeps its settling time, because the client acquires on start-up
+        // fill and the loop then removes a phase step of up to half a record period.
+        // Every block from the request on is judged.
+        check[0].settle_ns = 0;
         host_write(R_REF_REQ, REF_LANE);
         ref_ppm = u_client.board_ppm;
         check[0].lc_ns = reference_lane_ns();

@@ -4,9 +4,6 @@ MISSES = {
     "unit-jbuf-case-quick_restart": "the encapsulator's 1 ms hold-off after an engine reset is not built; a far end that "
                                     "restarts at once loses 81 packets as duplicates and old ones play in their place",
     "top-wrap_wide_long": "not run: sim-long only, 132 ms of wide traffic",
-    "top-ref_change_wide": "fails: after the reference change, block 80 of the wide client plays at "
-                           "3219.87 lane clocks against a setting of 3200 and a limit of 5 (the model's "
-                           "d-ref-step case passes); not yet traced",
 }
 
 

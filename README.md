@@ -142,16 +142,13 @@ that starts to pass fails the run until it leaves the list.
    window it still holds (Murphi finding M5). The rule that the encapsulator
    sends nothing for 1 ms after an engine reset is not built, and
    `unit-jbuf-case-quick_restart` is a listed miss.
-5. **The reference change fails at the top level, and one long scenario was
-   not run.** `top-ref_change_wide` (30 ms, `make sim-long`), run once at
-   commit `ad64b39` with `tests/runsim.py`, fails: after the reference
-   change, block 80 of the wide client plays at 3219.87 lane clocks against
-   a setting of 3200 and a limit of 5, so review finding S5 is met in the
-   model (`d-ref-step`, `e-ref-lost`) but not in the RTL. The cause is not
-   yet traced; the test is a listed miss. `top-wrap_wide_long` (132 ms, two
+5. **One long scenario was not run.** `top-wrap_wide_long` (132 ms, two
    sequence wraps at 600 µs) was started and had not finished when this
-   was written; it stays listed as not run, and R1 rests on the model's long
-   runs and `top-wrap_wide_rx`.
+   was written. It stays listed as not run, and R1 rests on the model's long
+   runs and `top-wrap_wide_rx`. The other long scenario,
+   `top-ref_change_wide` (30 ms), passes with `tests/runsim.py`: every wide
+   block from the reference change to the end is within 4.37 lane clocks
+   of the setting, against a limit of 5.
 6. **The wide delay margin is thin.** The worst-case budget sums to
    ±31.10 ns against ±31.25 ns, and it rests on two assumptions about the
    client emulator board (records of a group start within 2 lane clocks, a

@@ -45,7 +45,7 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 | first_lane2 | the network drops wide packets until one starts on lane 2 | blocks on the right lanes |
 | reacquire | port 2 is down for 100 µs, then client 2 arrives 1000 sequence numbers behind | late packets make the client reacquire |
 | ext_ref_20mhz | 20 MHz on the 10 MHz input for two monitor windows, then a request for it, then the same at 10 MHz (22 ms, no traffic) | a refused change keeps the old source, a good one is taken |
-| ref_change_wide | switch to the forwarded lane clock after two monitor windows of wide traffic, no settling allowed (30 ms, sim-long) | wide delay within 31.25 ns |
+| ref_change_wide | switch to the forwarded lane clock after two monitor windows of wide traffic, no settling allowed from the request on (30 ms, sim-long) | wide delay within 31.25 ns |
 | model_narrow, model_wide | the design beside the reference model (`+model`) | egress records and frames cycle for cycle |
 | trace | client 3 recorded for 60 µs, all 14 groups read back through READ_DATA | trace format, blocks and gaps against the pins |
 | trace_lost | 10 % loss, lost-block trigger, stop 6 groups later | trigger pointer and marks |

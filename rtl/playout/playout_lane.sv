@@ -1,6 +1,6 @@
 // Word buffer, record register and hand-over of one egress lane
 //
-// Response words move through a three-stage queue into a head register, and a
+// Response words move through a two-stage queue into a head register, and a
 // block index picks one block of the head at a time through a 4:1 multiplexer
 // of one block's width. A word may carry one block only (wide mode), in which
 // case the index first steps to that block. A scheduled record is held until the egress lane takes
@@ -41,7 +41,9 @@ module playout_lane
   output logic        late
 );
 
-  localparam int STAGES = 3;
+  // Three words is the least that works. Block 0 keeps word 0 in the head
+  // until the slot's timestamp, in word 2, has reached the unit.
+  localparam int STAGES = 2;
   localparam int WORD_BLOCKS = BLOCKS_PER_WORD * BLK_BITS;
 
   logic [WORD_BLOCKS-1:0] stage_data   [1:STAGES];

@@ -88,8 +88,7 @@ writes = 4 * FULL_PKTS * BLOCKS
 reads = 10 * BLOCK_RATE
 fig("block accesses", f"{(writes + reads) / 1e6:.1f} M")
 fig("accesses per cycle", f"{(writes + reads) / ENGINE_HZ:.2f}")
-fig("words per cycle", f"{(writes + reads) / 4 / ENGINE_HZ:.2f}")
-fig("write words per port", f"{writes / 4 / 4 / ENGINE_HZ:.3f}")
+fig("write entries per port", f"{writes / 4 / ENGINE_HZ:.3f} entries")
 fig("read words per cycle", f"{reads / 4 / ENGINE_HZ:.2f}")
 fig("wrap", f"65,536 = {2**16 // SLOTS} × {SLOTS} + {2**16 % SLOTS}")
 wide_laps = 2**16 // math.gcd(SLOTS, 2**16)

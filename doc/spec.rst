@@ -337,7 +337,9 @@ A RAM word holds four 72-bit entries, entry *b* in bits 72b+71:72b as
 being bits 4i+3:4i, form a 128-bit field: bits 15:0 hold the sequence number,
 bits 47:16 the timestamp and bits 51:48 the first lane; the rest are zero. So
 word 0 carries the sequence number, words 1 and 2 the timestamp and word 3 the
-first lane.
+first lane. The buffer is written one entry at a time, so a write enables only
+the bank of that entry in the addressed group, while a read takes the whole
+288-bit word.
 
 A narrow client *c* owns the region of 76 slots starting at slot 76c. The wide
 client owns all 768 slots.
@@ -426,8 +428,8 @@ the wide region. It is not built yet.
 Buffer latencies
 ~~~~~~~~~~~~~~~~
 
-A verdict is applied seven cycles after its word 0 is selected, and
-``jv_valid`` pulses the cycle after word 0 is taken. A read response leaves
+A verdict is applied seven cycles after its entry 0 is selected, and
+``jv_valid`` pulses the cycle after entry 0 is taken. A read response leaves
 six cycles after its grant, and ``rsp_ok`` of words 1 to 7 follows word 0 of
 the same slot, so playout reads word 0 first. One unit never gets grants on
 two consecutive cycles. ``jw_ready`` and ``rd_gnt`` are low during an engine
@@ -453,11 +455,10 @@ headroom at 600 µs             16 slots (160 µs) narrow, 168 slots (168 µs)
 
 The buffer must take writes from four full ports, 49.1 M blocks/s, while
 playout reads 32 M blocks/s. That is 81.1 M block accesses a second, or 1.62
-per engine cycle, across the whole die. In 288-bit words it is 0.41 words a
-cycle, against four write ports and four read ports that can each move one word
-a cycle. A full port needs 0.061 write words a cycle and all playout 0.16 read
-words a cycle. Conflicts therefore cost a few cycles of staging in the crossbar
-and never throughput.
+per engine cycle, across the whole die. A full port writes 0.245 entries (72
+bits) a cycle against one a cycle on its write port, and all playout reads 0.16
+words (288 bits) a cycle against one a cycle on the return bus. Conflicts
+therefore cost a few cycles of staging in the crossbar and never throughput.
 
 In wide mode port *k* writes only group *k*. Packet *n* leaves on port *n* mod
 4 and lands in slot ``play_slot + (n - due_seq) mod 65536``, taken modulo 768.
@@ -1210,19 +1211,25 @@ Decapsulator to jitter buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each decapsulator commits a whole packet, after the MAC has reported a good
-FCS, as eight consecutive beats on its write port:
+FCS, as 32 beats on its write port, one RAM entry (``jentry_t``, a block with
+its metadata nibble in bits 71:68) a beat. Entry *e* is block *e* of the
+packet and lands in word *e*/4 of the slot, at bits 72(*e* mod 4) and up, so
+the RAM word is the same as if the four entries had been written at once. A
+beat moves a quarter of a word, which is all the decapsulator's staging RAM
+delivers a cycle anyway, and the crossbar and the port wiring are a quarter
+as wide. The decapsulator may pause between beats.
 
 ==============  =====  =======================================================
 Signal          Width  Meaning
 ==============  =====  =======================================================
 jw_valid        1
 jw_ready        1
-jw_sop          1      word 0
-jw_eop          1      word 7
-jw_client       4      valid with word 0
-jw_seq          16     valid with word 0
-jw_data         288    RAM word, metadata nibbles already in place
-jv_valid        1      one pulse per packet, after its word 0 was taken
+jw_sop          1      entry 0
+jw_eop          1      entry 31
+jw_client       4      valid with entry 0
+jw_seq          16     valid with entry 0
+jw_data         72     RAM entry, metadata nibble already in place
+jv_valid        1      one pulse per packet, after its entry 0 was taken
 jv_verdict      3      ``jverdict_e``
 ==============  =====  =======================================================
 

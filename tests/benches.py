@@ -107,12 +107,17 @@ for name in LONG:
 add("unit-pw-narrow", PW, [], 600)
 add("unit-pw-wide", PW, ["+wide"], 600)
 add("unit-pw-plant-ts", PW, ["+plant=ts"], 600)
+for fault in ["entry", "framing", "stall"]:
+    add(f"unit-pw-plant-{fault}", PW, [f"+plant={fault}"], 600)
 add("unit-lane-narrow", LANE, [], 600)
 add("unit-lane-wide", LANE, ["+wide"], 600)
 add("unit-lane-plant-stamp", LANE, ["+plant=stamp"], 600)
 add("unit-jbuf-narrow", JBUF, [], 600)
 add("unit-jbuf-wide", JBUF, ["+wide"], 900)
 add("unit-jbuf-plant-verdict", JBUF, ["+plant=verdict"], 600)
+add("unit-jbuf-plant-jv", JBUF, ["+plant=jv"], 600)
+add("unit-jbuf-plant-placement", JBUF, ["+plant=placement"], 600)
+add("unit-jbuf-plant-stray", JBUF, ["+case=flush_during_commit", "+plant=stray"], 600)
 # one run per tests/cases/jbuf_*.txt
 JBUF_CASES = ["late_at_pointer", "read_while_written", "flush_during_commit", "quick_restart",
               "read_during_verdict", "select_cycle_read", "stale_alias", "stray_last_read",

@@ -8,7 +8,9 @@ from benches import JBUF_CASES
 
 UNITS = ["pw-narrow", "pw-wide", "host", "lane-narrow", "lane-wide", "jbuf-narrow", "jbuf-wide"]
 UNITS += [f"jbuf-case-{case}" for case in JBUF_CASES] + ["jbuf-case-quick_restart-holdoff"]
-PLANTS = ["pw-plant-ts", "host-plant-read", "lane-plant-stamp", "jbuf-plant-verdict"]
+PLANTS = ["pw-plant-ts", "host-plant-read", "lane-plant-stamp", "jbuf-plant-verdict",
+          "pw-plant-entry", "pw-plant-framing", "pw-plant-stall", "jbuf-plant-jv", "jbuf-plant-placement",
+          "jbuf-plant-stray"]
 
 
 @pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"unit-{n}")) for n in UNITS])

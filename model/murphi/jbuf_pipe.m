@@ -8,7 +8,7 @@ const
   REGION:  4;     -- 768 slots of the wide client
   GROUPS:  2;     -- 4
   PORTS:   2;     -- 4
-  WORDS:   2;     -- 8 words a slot, the last one ends the packet
+  WORDS:   2;     -- 8 read words or 32 write entries a slot, the last one ends the packet
   REACQ:   2;     -- 4 close drops make a reacquire
 
 type

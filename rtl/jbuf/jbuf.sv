@@ -1,10 +1,10 @@
 // Jitter buffer: 24,576 blocks in sixteen banks, four 288-bit bank groups.
 //
-// Four decapsulator ports write whole packets through a 4 by 4 crossbar into
-// the group that holds their slot, and ten playout units read words back over
-// one pipelined return bus. jbuf_ctrl owns the slot rules and all
-// arbitration, and this level carries the data. A response leaves exactly
-// six cycles after its grant.
+// Four decapsulator ports write whole packets, one 72-bit entry a beat,
+// through a 4 by 4 crossbar into the group that holds their slot, and ten
+// playout units read 288-bit words back over one pipelined return bus.
+// jbuf_ctrl owns the slot rules and all arbitration, and this level carries
+// the data. A response leaves exactly six cycles after its grant.
 module jbuf
   import ple_pkg::*;
 (
@@ -21,7 +21,7 @@ module jbuf
   input  logic [NUM_PORTS-1:0]          jw_eop,
   input  logic [NUM_PORTS-1:0][3:0]     jw_client,
   input  logic [NUM_PORTS-1:0][15:0]    jw_seq,
-  input  jword_t [NUM_PORTS-1:0]        jw_data,
+  input  jentry_t [NUM_PORTS-1:0]       jw_data,
   output logic [NUM_PORTS-1:0]          jv_valid,
   output jverdict_e [NUM_PORTS-1:0]     jv_verdict,
 
@@ -47,7 +47,8 @@ module jbuf
   logic [NUM_GROUPS-1:0][1:0]                 wr_select;
   logic [NUM_GROUPS-1:0]                      wr_en;
   logic [NUM_GROUPS-1:0][GROUP_ADDR_BITS-1:0] wr_addr;
-  jword_t [NUM_GROUPS-1:0]                    wr_data;
+  logic [NUM_GROUPS-1:0][1:0]                 wr_block;
+  jentry_t [NUM_GROUPS-1:0]                   wr_data;
 
   logic                       rd_en;
   logic [1:0]                 rd_group;
@@ -73,6 +74,7 @@ module jbuf
     .wr_select       (wr_select),
     .wr_en           (wr_en),
     .wr_addr         (wr_addr),
+    .wr_block        (wr_block),
     .rd_req          (rd_req),
     .rd_word         (rd_word),
     .rd_last         (rd_last),
@@ -102,13 +104,14 @@ module jbuf
   // bank groups
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
     jbuf_group u_group (
-      .clk     (clk),
-      .wr_en   (wr_en[g]),
-      .wr_addr (wr_addr[g]),
-      .wr_data (wr_data[g]),
-      .rd_en   (rd_en && rd_group == 2'(g)),
-      .rd_addr (rd_addr),
-      .rd_data (group_data[g])
+      .clk      (clk),
+      .wr_en    (wr_en[g]),
+      .wr_addr  (wr_addr[g]),
+      .wr_block (wr_block[g]),
+      .wr_data  (wr_data[g]),
+      .rd_en    (rd_en && rd_group == 2'(g)),
+      .rd_addr  (rd_addr),
+      .rd_data  (group_data[g])
     );
   end
 

@@ -1,13 +1,13 @@
 // Jitter buffer control: slot rules, slot-state table, pointers, arbitration.
 //
-// Word 0 of each packet waits on its port while a verdict runs through seven
+// Entry 0 of each packet waits on its port while a verdict runs through seven
 // stages (select, wait, distance, slot, table read, decide, apply), one packet
 // at a time, so two verdicts never race. The apply stage sets or flushes full
-// bits, moves the client's pointer and releases the port to write its beats
-// through the group arbiters or to drop them. Playout reads are granted one a
-// cycle and held off while their client has a verdict in flight or a port is
-// still writing the slot at the pointer, and the last read of a started slot
-// clears its full bit and advances the pointer.
+// bits, moves the client's pointer and releases the port to write its 32
+// entries through the group arbiters or to drop them. Playout reads are
+// granted one a cycle and held off while their client has a verdict in flight
+// or a port is still writing the slot at the pointer, and the last read of a
+// started slot clears its full bit and advances the pointer.
 module jbuf_ctrl
   import ple_pkg::*;
 (
@@ -31,6 +31,7 @@ module jbuf_ctrl
   output logic [NUM_GROUPS-1:0][1:0]            wr_select,
   output logic [NUM_GROUPS-1:0]                 wr_en,
   output logic [NUM_GROUPS-1:0][GROUP_ADDR_BITS-1:0] wr_addr,
+  output logic [NUM_GROUPS-1:0][1:0]            wr_block,
 
   // playout reads
   input  logic [NUM_CLIENTS-1:0]                rd_req,
@@ -133,7 +134,7 @@ module jbuf_ctrl
   port_state_e [NUM_PORTS-1:0]           port_state;
   logic [NUM_PORTS-1:0][SLOT_BITS-1:0]   port_slot;
   logic [NUM_PORTS-1:0][3:0]             port_client;
-  logic [NUM_PORTS-1:0][2:0]             port_word;
+  logic [NUM_PORTS-1:0][4:0]             port_entry;
   logic [NUM_PORTS-1:0]                  port_verdict_due;
   jverdict_e [NUM_PORTS-1:0]             port_verdict;
 
@@ -151,7 +152,7 @@ module jbuf_ctrl
   assign verdict_busy  = verdict_stage != '0;
   assign verdict_index = verdict_client < 4'(NUM_CLIENTS) ? verdict_client : 4'd0;
 
-  // select: a port with word 0 waiting
+  // select: a port with entry 0 waiting
   logic [NUM_PORTS-1:0] sop_waiting;
   logic [NUM_PORTS-1:0] sop_grant;
   logic [NUM_PORTS-1:0] sop_last;
@@ -511,7 +512,7 @@ module jbuf_ctrl
     if (!rst_n) begin
       port_state       <= {NUM_PORTS{PORT_IDLE}};
       port_verdict_due <= '0;
-      port_word        <= '0;
+      port_entry       <= '0;
       port_slot        <= '0;
       port_client      <= '0;
       port_verdict     <= {NUM_PORTS{JV_IDLE}};
@@ -529,15 +530,15 @@ module jbuf_ctrl
               port_state[p]       <= applied_take ? PORT_WRITE : PORT_DROP;
               port_slot[p]        <= applied_slot;
               port_client[p]      <= verdict_client;
-              port_word[p]        <= '0;
+              port_entry[p]       <= '0;
               port_verdict[p]     <= applied;
               port_verdict_due[p] <= 1'b1;
             end
           PORT_WRITE, PORT_DROP:
             if (beat_taken[p]) begin
-              port_word[p]        <= port_word[p] + 3'd1;
+              port_entry[p]       <= port_entry[p] + 5'd1;
               port_verdict_due[p] <= 1'b0;
-              if (jw_eop[p] || port_word[p] == 3'd7) port_state[p] <= PORT_IDLE;
+              if (jw_eop[p] || port_entry[p] == 5'(ENTRIES_PER_SLOT - 1)) port_state[p] <= PORT_IDLE;
             end
           default: ;
         endcase
@@ -547,14 +548,14 @@ module jbuf_ctrl
         if (port_state[p] == PORT_WRITE && port_flushed[p] && !(beat_taken[p] && jw_eop[p]))
           port_state[p] <= PORT_DROP;
 
-        // a mode change cancels the verdict and word 0 is judged again
+        // a mode change cancels the verdict and entry 0 is judged again
         if (clearing && port_state[p] == PORT_WAIT)
           port_state[p] <= PORT_IDLE;
       end
     end
   end
 
-  // verdict pulse, the cycle after word 0 was taken
+  // verdict pulse, the cycle after entry 0 was taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       jv_valid   <= '0;
@@ -588,9 +589,24 @@ module jbuf_ctrl
     end
   end
 
+  // entry e of a slot goes to word e/4, block e mod 4
+  logic [NUM_GROUPS-1:0][2:0] select_word;
+  logic [NUM_GROUPS-1:0][1:0] select_block;
+
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      logic [4:0] entry;
+      entry           = port_entry[wr_select[g]];
+      select_word[g]  = entry[4:2];
+      select_block[g] = entry[1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int g = 0; g < NUM_GROUPS; g++)
-      wr_addr[g] <= {(SLOT_BITS-2)'(port_slot[wr_select[g]] >> 2), port_word[wr_select[g]]};
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      wr_addr[g]  <= {(SLOT_BITS-2)'(port_slot[wr_select[g]] >> 2), select_word[g]};
+      wr_block[g] <= select_block[g];
+    end
   end
 
   // ----------------------------------------------------------------------

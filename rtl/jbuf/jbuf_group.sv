@@ -6,7 +6,8 @@ module jbuf_group
 
   input  logic                       wr_en,
   input  logic [GROUP_ADDR_BITS-1:0] wr_addr,
-  input  jword_t                     wr_data,
+  input  logic [1:0]                 wr_block,
+  input  jentry_t                    wr_data,
 
   input  logic                       rd_en,
   input  logic [GROUP_ADDR_BITS-1:0] rd_addr,
@@ -19,13 +20,15 @@ module jbuf_group
   logic [ROWS-1:0][COLUMNS-1:0][35:0] row_data;
   logic [1:0] rd_row;
 
+  // Block b of a word is the column pair 2b and 2b+1, and a write beat
+  // carries one block, so only that pair of the addressed row is enabled.
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     for (genvar column = 0; column < COLUMNS; column++) begin : g_column
       ram_pdpw16kd u_ram (
         .clk   (clk),
-        .we    (wr_en && wr_addr[10:9] == 2'(row)),
+        .we    (wr_en && wr_addr[10:9] == 2'(row) && wr_block == 2'(column / 2)),
         .waddr (wr_addr[8:0]),
-        .wdata (wr_data[36*column +: 36]),
+        .wdata (wr_data[36*(column % 2) +: 36]),
         .re    (rd_en && rd_addr[10:9] == 2'(row)),
         .raddr (rd_addr[8:0]),
         .rdata (row_data[row][column])

@@ -64,6 +64,9 @@ package ple_pkg;
   localparam int BANK_DEPTH   = 1536;
   localparam int GROUP_ADDR_BITS = 11;       // 192 slots x 8 words per group
   typedef logic [WORD_BITS-1:0] jword_t;
+  localparam int ENTRY_BITS   = WORD_BITS / BLOCKS_PER_WORD;  // block and metadata nibble
+  localparam int ENTRIES_PER_SLOT = WORDS_PER_SLOT * BLOCKS_PER_WORD;
+  typedef logic [ENTRY_BITS-1:0] jentry_t;
 
   // delay setting and loop, in lane clocks
   localparam int DELAY_BITS = 17;            // up to 96,000 lane clocks (600 us)

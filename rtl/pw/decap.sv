@@ -3,8 +3,8 @@
 // configuration while a bit pool cuts the payload into 68-bit blocks. Every
 // block is written to a two-packet staging RAM together with its metadata
 // nibble, so a staged packet is already in jitter-buffer form. A packet is
-// committed as eight 288-bit words only after the MAC has reported rx_good on
-// its last word, so a bad frame never leaves the staging RAM.
+// committed as 32 entries, one a beat, only after the MAC has reported rx_good
+// on its last word, so a bad frame never leaves the staging RAM.
 module decap
   import ple_pkg::*;
 #(
@@ -32,7 +32,7 @@ module decap
   output logic        jw_eop,
   output logic [3:0]  jw_client,
   output logic [15:0] jw_seq,
-  output jword_t      jw_data,
+  output jentry_t     jw_data,
   input  logic        jv_valid,
   input  jverdict_e   jv_verdict,
 
@@ -59,7 +59,7 @@ module decap
   localparam int LAST_BYTES    = PKT_FRAME_BYTES - 4 * LAST_WORD;
   localparam int BLOCK_NIBBLES = BLK_BITS / 4;
   localparam int WINDOW_BITS   = 96;
-  localparam int ENTRY_BITS    = WORD_BITS / BLOCKS_PER_WORD;
+  localparam int LAST_ENTRY    = ENTRIES_PER_SLOT - 1;
   localparam int META_NIBBLES  = 13;
 
   // word count within the frame
@@ -248,7 +248,7 @@ module decap
   logic [5:0]            stage_write_addr;
   logic                  stage_read;
   logic [5:0]            stage_read_addr;
-  logic [ENTRY_BITS-1:0] stage_data;
+  jentry_t               stage_data;
   logic [5:0]            issue_count;
 
   assign stage_write      = extract && pool_has_buffer;
@@ -268,30 +268,36 @@ module decap
     .rd_data (stage_data)
   );
 
-  // commit, four entries a word
-  logic                  arrive;
-  logic [4:0]            arrive_index;
-  logic [ENTRY_BITS-1:0] gather [3];
-  logic                  beat;
+  // commit, one entry a beat
+  logic       stage_valid;
+  logic [4:0] stage_index;
+  logic       advance;
+  logic       beat;
 
   assign beat        = jw_valid && jw_ready;
   assign commit_done = beat && jw_eop;
+  assign advance     = stage_valid && (!jw_valid || jw_ready);
 
-  // The last entry of a word is read only when the output register will be
-  // free, so a stalled word is never overwritten.
-  assign stage_read = commit_busy && !issue_count[5]
-                   && (issue_count[1:0] != 2'd3 || !jw_valid || jw_ready);
+  // The RAM output register holds its entry while rd_en is low, so it serves
+  // as the second stage of the output queue. A read is issued only when that
+  // register is empty or hands its entry on in the same cycle.
+  assign stage_read = commit_busy && !issue_count[5] && (!stage_valid || advance);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_busy   <= 1'b0;
       commit_buffer <= 1'b0;
       issue_count   <= '0;
-      arrive        <= 1'b0;
-      arrive_index  <= '0;
+      stage_valid   <= 1'b0;
+      stage_index   <= '0;
     end else begin
-      arrive       <= stage_read;
-      arrive_index <= issue_count[4:0];
+      if (stage_read) begin
+        stage_valid <= 1'b1;
+        stage_index <= issue_count[4:0];
+      end else if (advance) begin
+        stage_valid <= 1'b0;
+      end
+
       if (!commit_busy && |full) begin
         commit_busy   <= 1'b1;
         commit_buffer <= &full ? older : full[1];
@@ -306,11 +312,6 @@ module decap
   end
 
   always_ff @(posedge clk) begin
-    if (arrive && arrive_index[1:0] != 2'd3)
-      gather[arrive_index[1:0]] <= stage_data;
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
       jw_valid  <= 1'b0;
       jw_sop    <= 1'b0;
@@ -318,13 +319,13 @@ module decap
       jw_client <= '0;
       jw_seq    <= '0;
       jw_data   <= '0;
-    end else if (arrive && arrive_index[1:0] == 2'd3) begin
+    end else if (advance) begin
       jw_valid  <= 1'b1;
-      jw_sop    <= arrive_index[4:2] == 3'd0;
-      jw_eop    <= arrive_index[4:2] == 3'd7;
+      jw_sop    <= stage_index == '0;
+      jw_eop    <= stage_index == 5'(LAST_ENTRY);
       jw_client <= buffer_client[commit_buffer];
       jw_seq    <= buffer_seq[commit_buffer];
-      jw_data   <= {stage_data, gather[2], gather[1], gather[0]};
+      jw_data   <= stage_data;
     end else if (beat) begin
       jw_valid <= 1'b0;
     end

@@ -229,7 +229,7 @@ module ple_core
   logic [NUM_PORTS-1:0]       jw_eop;
   logic [NUM_PORTS-1:0][3:0]  jw_client;
   logic [NUM_PORTS-1:0][15:0] jw_seq;
-  jword_t [NUM_PORTS-1:0]     jw_data;
+  jentry_t [NUM_PORTS-1:0]    jw_data;
   logic [NUM_PORTS-1:0]       jv_valid;
   jverdict_e [NUM_PORTS-1:0]  jv_verdict;
 

@@ -8,6 +8,9 @@ module tb_jbuf;
   string  plant;
   string  test_case;
   bit     wide;
+  longint seed;
+  prng    rng;
+  int     pause_ppm;
 
   logic clk, rst_n;
   initial begin
@@ -20,7 +23,7 @@ module tb_jbuf;
   logic [NUM_PORTS-1:0]       jw_valid, jw_ready, jw_sop, jw_eop, jv_valid;
   logic [NUM_PORTS-1:0][3:0]  jw_client;
   logic [NUM_PORTS-1:0][15:0] jw_seq;
-  jword_t [NUM_PORTS-1:0]     jw_data;
+  jentry_t [NUM_PORTS-1:0]    jw_data;
   jverdict_e [NUM_PORTS-1:0]  jv_verdict;
   logic [NUM_CLIENTS-1:0]      rd_req, rd_last, rd_gnt, client_acq, client_restart;
   logic [NUM_CLIENTS-1:0][2:0] rd_word;
@@ -79,14 +82,18 @@ module tb_jbuf;
   longint    last_grant[NUM_CLIENTS];
   longint    eop_taken[NUM_PORTS];
   longint    sop_shown[NUM_PORTS];
+  longint    sop_taken[NUM_PORTS];
   longint    asked[NUM_CLIENTS];
   longint    beats[NUM_PORTS];
+  longint    stall_cycles;
   longint    verdicts[8];
 
   initial begin
+    stall_cycles = 0;
     for (int u = 0; u < NUM_CLIENTS; u++) last_grant[u] = -10;
     for (int p = 0; p < NUM_PORTS; p++) begin
       eop_taken[p] = -1;
+      sop_taken[p] = -10;
       beats[p] = 0;
     end
   end
@@ -124,33 +131,44 @@ module tb_jbuf;
     end
   end
 
-  // beats and verdicts
+  // beats and verdicts, one verdict exactly a cycle after each entry 0
   always @(negedge clk) if (rst_n) begin
+    longint lag;
+    lag = plant == "jv" ? 2 : 1;
     for (int p = 0; p < NUM_PORTS; p++) begin
+      if (jv_valid[p] != (cycle == sop_taken[p] + lag))
+        fail($sformatf("port %0d: jv_valid %0d in cycle %0d, entry 0 taken in cycle %0d",
+                       p, jv_valid[p], cycle, sop_taken[p]));
       if (jv_valid[p]) verdicts_seen.push_back({3'(p), jv_verdict[p]});
       if (jw_valid[p] && jw_ready[p]) begin
         beats[p]++;
+        if (jw_sop[p]) sop_taken[p] = cycle;
         if (jw_eop[p]) eop_taken[p] = cycle;
       end
+      if (jw_valid[p] && !jw_ready[p]) stall_cycles++;
     end
   end
 
   // ----------------------------------------------------------------------
   // packets
 
-  // blocks drawn from the sequence number and the far end's epoch, metadata nibbles in place
-  function automatic jword_t packet_word(int c, logic [15:0] seq, int w, int epoch = 0);
+  // block e with its metadata nibble, drawn from the sequence number and the far end's epoch
+  function automatic jentry_t packet_entry(int c, logic [15:0] seq, int e, int epoch = 0);
     logic [31:0]  stamp;
     logic [127:0] meta;
     blk_t         blk;
-    jword_t       word;
-    int           i;
     stamp = 32'(seq) * 32'd7 + 32'd11 + 32'(epoch) * 32'd100_000;
     meta = {76'd0, 4'(c), stamp, seq};
+    blk = {4'(c), 16'(seq), 16'(e), 32'hA5C3_0000 ^ (32'(epoch) << 8) | 32'(e)};
+    return {meta[4*e +: 4], blk};
+  endfunction
+
+  // RAM word w as its four entries place it
+  function automatic jword_t packet_word(int c, logic [15:0] seq, int w, int epoch = 0);
+    jword_t word;
     for (int b = 0; b < BLOCKS_PER_WORD; b++) begin
-      i = BLOCKS_PER_WORD * w + b;
-      blk = {4'(c), 16'(seq), 16'(i), 32'hA5C3_0000 ^ (32'(epoch) << 8) | 32'(i)};
-      word[72*b +: 72] = {meta[4*i +: 4], blk};
+      int at = plant == "placement" ? BLOCKS_PER_WORD - 1 - b : b;
+      word[ENTRY_BITS*at +: ENTRY_BITS] = packet_entry(c, seq, BLOCKS_PER_WORD * w + b, epoch);
     end
     return word;
   endfunction
@@ -165,17 +183,31 @@ module tb_jbuf;
     step();
   endtask
 
-  // words first to last of a packet, with valid low for gap cycles after word gap_after
-  task automatic send_words(int port, int c, logic [15:0] seq, int epoch, int first, int last,
-                            int gap_after = -1, int gap = 0);
-    for (int w = first; w <= last; w++) begin
+  // valid low for n cycles, with junk on the other signals
+  task automatic pause(int port, int n);
+    jw_valid[port] = 0;
+    jw_sop[port] = 0;
+    jw_eop[port] = 0;
+    jw_client[port] = 4'(rng.range(0, 15));
+    jw_seq[port] = 16'(rng.range(0, 65535));
+    jw_data[port] = {8'(rng.range(0, 255)), rng.next()};
+    repeat (n) step();
+  endtask
+
+  // Entries first to last of a packet, with valid low for gap cycles after
+  // entry gap_after and for 1 to 3 cycles at random after others. Client and
+  // sequence number carry junk on entries 1 to 31 because they are only
+  // valid with entry 0.
+  task automatic send_entries(int port, int c, logic [15:0] seq, int epoch, int first, int last,
+                              int gap_after = -1, int gap = 0);
+    for (int e = first; e <= last; e++) begin
       jw_valid[port] = 1;
-      jw_sop[port] = w == 0;
-      jw_eop[port] = w == WORDS_PER_SLOT - 1;
-      jw_client[port] = 4'(c);
-      jw_seq[port] = seq;
-      jw_data[port] = packet_word(c, seq, w, epoch);
-      if (w == 0) begin
+      jw_sop[port] = e == 0;
+      jw_eop[port] = e == ENTRIES_PER_SLOT - 1;
+      jw_client[port] = e == 0 ? 4'(c) : 4'(rng.range(0, 15));
+      jw_seq[port] = e == 0 ? seq : 16'(rng.range(0, 65535));
+      jw_data[port] = packet_entry(c, seq, e, epoch);
+      if (e == 0) begin
         @(negedge clk);
         sop_shown[port] = cycle;
         if (jw_ready[port]) begin
@@ -187,10 +219,8 @@ module tb_jbuf;
       end else begin
         beat(port);
       end
-      if (w == gap_after && gap > 0) begin
-        jw_valid[port] = 0;
-        repeat (gap) step();
-      end
+      if (e == gap_after && gap > 0) pause(port, gap);
+      else if (e < last && rng.chance(pause_ppm)) pause(port, rng.range(1, 3));
     end
     jw_valid[port] = 0;
     jw_sop[port] = 0;
@@ -218,7 +248,7 @@ module tb_jbuf;
   endtask
 
   task automatic send(int port, int c, logic [15:0] seq, output jverdict_e verdict, input int epoch = 0);
-    send_words(port, c, seq, epoch, 0, WORDS_PER_SLOT - 1);
+    send_entries(port, c, seq, epoch, 0, ENTRIES_PER_SLOT - 1);
     take_verdict(port, verdict);
   endtask
 
@@ -470,7 +500,7 @@ module tb_jbuf;
     // port 1 pauses after word 0 so that its remaining beats meet all of n's
     fork
       begin
-        send_words(1, 1, m + 16'd1, 0, 0, WORDS_PER_SLOT - 1, 0, 6);
+        send_entries(1, 1, m + 16'd1, 0, 0, ENTRIES_PER_SLOT - 1, BLOCKS_PER_WORD - 1, 6);
       end
       begin
         step();
@@ -511,8 +541,10 @@ module tb_jbuf;
     logic [15:0] n = 16'd101;
     logic [15:0] restart = 16'd60005;    // slot 1 after the restart, 60005 mod 4
     longint taken_before;
+    longint earlier_sop;
+    int remaining;
     send_expect(0, 0, a, JV_ACCEPT);
-    send_words(1, 0, n, 0, 0, 3);
+    send_entries(1, 0, n, 0, 0, ENTRIES_PER_SLOT / 2 - 1);
     begin
       jverdict_e v;
       take_verdict(1, v);
@@ -522,11 +554,23 @@ module tb_jbuf;
     send_expect(0, 0, restart - 16'd3, JV_LATE);
     send_expect(0, 0, restart - 16'd2, JV_LATE);
     send_expect(0, 0, restart - 16'd1, JV_LATE);
-    send_expect(0, 0, restart, JV_REACQ);
 
+    // The rest of n starts a cycle after entry 0 of the restart was taken, so
+    // its stray beats meet the restart's commit into the same slot.
     taken_before = beats[1];
-    send_words(1, 0, n, 0, 4, WORDS_PER_SLOT - 1);
-    if (beats[1] - taken_before != 4) fail("port 1's remaining beats were not all taken");
+    earlier_sop = sop_taken[0];
+    fork
+      send_expect(0, 0, restart, JV_REACQ);
+      begin
+        while (sop_taken[0] == earlier_sop) step();
+        send_entries(1, 0, n, 0, ENTRIES_PER_SLOT / 2, ENTRIES_PER_SLOT - 1);
+      end
+    join
+    idle(4);
+    remaining = ENTRIES_PER_SLOT / 2 + (plant == "stray" ? 1 : 0);
+    if (int'(beats[1] - taken_before) != remaining)
+      fail($sformatf("port 1 took %0d of its %0d remaining beats", beats[1] - taken_before, remaining));
+    if (verdict_index(1) >= 0) fail("port 1's remaining beats drew a verdict");
     play_expect(0, restart, 1);
   endtask
 
@@ -718,7 +762,7 @@ module tb_jbuf;
     for (int w = 0; w < WORDS_PER_SLOT - 1; w++) request(0, w, 0);
 
     fork
-      send_words(1, 0, n + 16'd1, 0, 0, WORDS_PER_SLOT - 1, 2, 6);
+      send_entries(1, 0, n + 16'd1, 0, 0, ENTRIES_PER_SLOT - 1, 3 * BLOCKS_PER_WORD - 1, 6);
       begin
         while (verdict_index(1) < 0) step();
         request(0, WORDS_PER_SLOT - 1, 1);
@@ -760,6 +804,9 @@ module tb_jbuf;
   initial begin
     if (!$value$plusargs("plant=%s", plant)) plant = "";
     if (!$value$plusargs("case=%s", test_case)) test_case = "";
+    if (!$value$plusargs("seed=%d", seed)) seed = 5;
+    if (!$value$plusargs("pause=%d", pause_ppm)) pause_ppm = 125_000;
+    rng = new(seed);
     wide = test_case == "" ? $test$plusargs("wide") : case_is_wide(test_case);
     cfg = '0;
     cfg.wide = wide;
@@ -797,6 +844,8 @@ module tb_jbuf;
 
     $display("SUMMARY verdicts accept=%0d late=%0d dup=%0d beyond=%0d reacquire=%0d",
              verdicts[0], verdicts[1], verdicts[2], verdicts[3], verdicts[4]);
+    $display("SUMMARY write beats=%0d stall_cycles=%0d",
+             beats[0] + beats[1] + beats[2] + beats[3], stall_cycles);
     if (test_case == "" && !wide && (verdicts[1] == 0 || verdicts[2] == 0 || verdicts[3] == 0 || verdicts[4] == 0))
       fail("not every verdict was seen");
     if (fail_count == 0) $display("RESULT PASS");

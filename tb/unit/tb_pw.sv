@@ -64,7 +64,7 @@ module tb_pw;
   logic        jw_valid, jw_ready, jw_sop, jw_eop;
   logic [3:0]  jw_client;
   logic [15:0] jw_seq;
-  jword_t      jw_data;
+  jentry_t     jw_data;
   logic        jv_valid;
   jverdict_e   jv_verdict;
   logic [31:0] dec_good [NUM_CLIENTS];
@@ -290,11 +290,10 @@ module tb_pw;
     return 0;
   endfunction
 
-  // write port: eight beats per packet in jitter-buffer word form
+  // write port: 32 entries a packet, block and metadata nibble each
   int     beat;
   longint packets_committed;
   bit     verdict_due;
-  int     verdict_client;
   longint verdicts_sent[NUM_CLIENTS][5];
 
   // the buffer's answer is drawn at random, and the decapsulator must count it per client
@@ -303,15 +302,9 @@ module tb_pw;
     return r < 70 ? JV_ACCEPT : r < 80 ? JV_LATE : r < 88 ? JV_DUP : r < 96 ? JV_BEYOND : JV_REACQ;
   endfunction
 
+  // the verdict pulses in the cycle after entry 0 is taken
   always @(posedge clk) begin
     jw_ready <= rst_n && rng.chance(700_000);
-    jv_valid <= verdict_due;
-    if (verdict_due) begin
-      jverdict_e v;
-      v = draw_verdict();
-      jv_verdict <= v;
-      verdicts_sent[verdict_client][int'(v)]++;
-    end
     verdict_due = 0;
     if (rst_n && jw_valid && jw_ready) begin
       expect_pkt want;
@@ -323,40 +316,75 @@ module tb_pw;
       end
       beat++;
       if (jw_eop) begin
-        if (beat != WORDS_PER_SLOT) fail($sformatf("packet of %0d beats", beat));
+        if (beat != ENTRIES_PER_SLOT) fail($sformatf("packet of %0d beats", beat));
         if (committed.size() > 0) void'(committed.pop_front());
         packets_committed++;
         beat = 0;
       end
       if (jw_sop) begin
+        jverdict_e v;
+        v = draw_verdict();
+        jv_verdict <= v;
+        verdicts_sent[int'(jw_client)][int'(v)]++;
         verdict_due = 1;
-        verdict_client = int'(jw_client);
       end
     end
+    jv_valid <= verdict_due;
   end
 
   function automatic void check_beat(expect_pkt want);
     logic [127:0] meta;
+    jentry_t      entry_want;
+    int           first = plant == "framing" ? 1 : 0;
+    int           last = plant == "framing" ? ENTRIES_PER_SLOT - 2 : ENTRIES_PER_SLOT - 1;
     meta = '0;
     meta[15:0] = want.seq;
     meta[47:16] = want.ts;
     meta[51:48] = 4'(want.first_lane);
-    if (jw_sop != (beat == 0)) fail($sformatf("jw_sop %0d on beat %0d", jw_sop, beat));
-    if (jw_eop != (beat == WORDS_PER_SLOT - 1)) fail($sformatf("jw_eop %0d on beat %0d", jw_eop, beat));
+    if (jw_sop != (beat == first)) fail($sformatf("jw_sop %0d on entry %0d", jw_sop, beat));
+    if (jw_eop != (beat == last)) fail($sformatf("jw_eop %0d on entry %0d", jw_eop, beat));
     if (beat == 0 && (int'(jw_client) != want.client || jw_seq != want.seq))
       fail($sformatf("write of client %0d sequence %0d, expected client %0d sequence %0d",
                      jw_client, jw_seq, want.client, want.seq));
-    for (int b = 0; b < BLOCKS_PER_WORD; b++) begin
-      int i = BLOCKS_PER_WORD * beat + b;
-      logic [71:0] entry = jw_data[72*b +: 72];
-      logic [71:0] entry_want = {meta[4*i +: 4], want.blocks[i]};
-      if (entry != entry_want) begin
-        fail($sformatf("client %0d sequence %0d word %0d entry %0d is %h, expected %h",
-                       want.client, want.seq, beat, b, entry, entry_want));
-        break;
-      end
+    if (beat >= ENTRIES_PER_SLOT) begin
+      fail($sformatf("client %0d sequence %0d: entry %0d", want.client, want.seq, beat));
+      return;
     end
+    entry_want = {meta[4*beat +: 4], want.blocks[beat]};
+    if (plant == "entry" && packets_committed == 0 && beat == 13) entry_want[BLK_BITS] ^= 1'b1;
+    if (jw_data != entry_want)
+      fail($sformatf("client %0d sequence %0d entry %0d is %h, expected %h",
+                     want.client, want.seq, beat, jw_data, entry_want));
   endfunction
+
+  // a stalled beat must stay on the port unchanged
+  typedef struct packed {
+    logic        sop;
+    logic        eop;
+    logic [3:0]  client;
+    logic [15:0] seq;
+    jentry_t     data;
+  } held_beat_t;
+
+  bit         stalled;
+  held_beat_t held;
+  longint     stalls;
+
+  always @(posedge clk) begin
+    held_beat_t now;
+    now = '{sop: jw_sop, eop: jw_eop, client: jw_client, seq: jw_seq, data: jw_data};
+    if (rst_n && stalled) begin
+      if (!jw_valid) fail("jw_valid fell while its beat was stalled");
+      else if (now != held)
+        fail($sformatf("stalled beat changed from %h to %h", held, now));
+    end
+    stalled = rst_n && jw_valid && !jw_ready;
+    if (stalled) begin
+      held = now;
+      if (plant == "stall" && stalls == 0) held.data[0] ^= 1'b1;
+      stalls++;
+    end
+  end
 
   initial begin
     longint cycles;
@@ -364,6 +392,7 @@ module tb_pw;
     if (!$value$plusargs("seed=%d", seed)) seed = 3;
     wide = $test$plusargs("wide");
     rng = new(seed);
+    stalls = 0;
     fcfg.mac_local = 48'h02_50_4C_45_00_01;
     fcfg.mac_peer  = 48'h02_50_4C_45_00_02;
     fcfg.tunnel    = 20'd16;
@@ -386,8 +415,8 @@ module tb_pw;
       @(posedge clk);
       cycles++;
     end
-    $display("SUMMARY blocks=%0d frames=%0d dropped_in=%0d committed=%0d cycles=%0d bad_frame=%0d misdirected=%0d",
-             blocks_driven, frames_seen, frames_bad, packets_committed, cycles, dec_bad_frame, dec_misdirected);
+    $display("SUMMARY blocks=%0d frames=%0d dropped_in=%0d committed=%0d cycles=%0d bad_frame=%0d misdirected=%0d stall_cycles=%0d",
+             blocks_driven, frames_seen, frames_bad, packets_committed, cycles, dec_bad_frame, dec_misdirected, stalls);
     for (int c = 0; c < NUM_CLIENTS; c++)
       if (enc_overrun[c] != 0) fail($sformatf("client %0d: %0d overruns at 80%% ready", c, enc_overrun[c]));
     repeat (20) @(posedge clk);
@@ -398,6 +427,7 @@ module tb_pw;
       if (dec_reacq[c] != 32'(verdicts_sent[c][JV_REACQ])) fail($sformatf("client %0d reacquire count %0d, %0d sent", c, dec_reacq[c], verdicts_sent[c][JV_REACQ]));
     end
     if (packets_committed < 60) fail($sformatf("only %0d packets committed in %0d cycles", packets_committed, cycles));
+    if (stalls == 0) fail("no write beat was stalled");
     if (frames_bad == 0) fail("no bad frame was offered");
     if (fail_count == 0) $display("RESULT PASS");
     else $display("RESULT FAIL %s", first_failure);

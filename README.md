@@ -88,7 +88,7 @@ commit. The test results are those of `make ci` on the landing commit.
 | Worst delay error, wide | within 31.25 ns | 26.19 ns | `runs/model-long.md` |
 | Review cases R1 to R4 and S1 to S5 in the model | pass | 23 of 23 cases pass | `runs/model-long.md` |
 | Murphi models | expected results | 15 of 15 runs as expected | `runs/murphi.md` |
-| Jitter buffer out of context | 67 MHz | 81.9 to 88.0 MHz | `runs/jbuf-ooc.md` |
+| Jitter buffer out of context | 67 MHz | 89.7 to 91.5 MHz (seeds 1, 4, 5, commit `cec141f`) | `runs/jbuf-ooc.md`, run 4 |
 | Jitter buffer block RAMs | 96 | 96 PDPW16KD on fixed EBR sites | `runs/jbuf-ooc.md`, `runs/pnr-floorplan.md` |
 | Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 59,915 LUT4s (71%), 63,285 logic cells (75%), 126 block RAMs, 10 multipliers | `runs/pnr-floorplan.md`, run R5 |
 | Every clock met after routing, hold too | met | not shown: no run of the full design finishes routing (known issue 1) | `runs/pnr-floorplan.md` |

@@ -1,6 +1,7 @@
 # Jitter buffer out-of-context timing
 
-Commit: `<commit>`
+Runs 1 to 3 below were made while the unit was written; run 3 is the RTL
+of commit `07470d6`. Run 4 is commit `cec141f`.
 
 The jitter buffer (`jbuf` with `jbuf_ctrl`, four `jbuf_group` and 96
 `ram_pdpw16kd`) was synthesized alone with yosys 0.69 and placed and routed
@@ -98,6 +99,27 @@ It gave 78.0 MHz against 86.9 MHz for the same seed without it, because the
 crossbar then reaches across three rows from the middle of the die. The
 unconstrained placer spreads every group over three rows and still closes, so
 we do not propose the row floorplan for the full design on this evidence.
+
+## Write port one entry a beat
+
+Commit `cec141f` narrows the write port to one 72-bit entry a beat (the four
+decapsulator outputs, the 4 by 4 crossbar and its registers), because the
+whole design did not route and the write path was a large share of its
+wiring. Timed with `make pnr-ooc UNIT=jbuf FREQ=67`, which asks for 1.33 times
+67 MHz (89.1 MHz), on seeds 1, 4 and 5 against the unchanged RTL of the
+commit before:
+
+| Run | RTL | LUT4 | Flip-flops | Seed 1 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|---|
+| 3b | `1a1fd68`, word beats | 12,658 | 4,726 | 86.44 MHz | 86.00 MHz | 85.03 MHz |
+| 4 | `cec141f`, entry beats | 10,142 | 3,878 | 91.51 MHz | 89.68 MHz | 90.05 MHz |
+
+Run 3b misses the flow's 1.33 margin over 67 MHz on every seed, and run 4
+meets it by little. The worst path of run 4 is in the control, from the
+verdict's client to the read pipeline through the read arbiter. The placer's
+wire length did not fall (73,451 against 71,335), because the 72-bit write
+data of a group now reaches all 24 of its RAMs instead of 36 bits reaching
+three. The decapsulator side of the saving is outside this unit.
 
 ## What failed or was not run
 

@@ -28,9 +28,10 @@ model-long`` (``runs/model-long.md``), testbench runs are keys of
        starts with slot and sequence number equal mod 4, so the group still
        equals the port.
      - Model ``r1-wide-1``, ``r1-wide-2`` (15 wraps, no local fault).
-       Testbench ``top-wrap_wide_rx`` (listed miss, start-up undershoot),
-       ``top-wrap_wide_long`` (outside CI). Murphi message model, old slot
-       rule variant (msg 2) fails.
+       Testbench ``top-wrap_wide_rx`` (pass), ``top-wrap_wide_long``
+       (outside CI, pass: 132 ms, 4.2 M blocks within 4.25 lane clocks of
+       the setting). Murphi message model, old slot rule variant (msg 2)
+       fails.
    * - R2
      - A port down for 2 s in wide mode: its 192 slots keep old packets whose
        16-bit sequence number matches the due one again after 256 laps

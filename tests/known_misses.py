@@ -3,7 +3,6 @@
 MISSES = {
     "unit-jbuf-case-quick_restart": "the encapsulator's 1 ms hold-off after an engine reset is not built; a far end that "
                                     "restarts at once loses 81 packets as duplicates and old ones play in their place",
-    "top-wrap_wide_long": "not run: sim-long only, 132 ms of wide traffic",
 }
 
 

@@ -81,6 +81,7 @@ commit. The test results are those of `make ci` on the landing commit.
 |---|---|---|---|
 | Lint (Verilator `-Wall`) | clean | clean | `make lint` |
 | Top-level and unit benches | all pass | all pass but the listed misses below | `make sim-short` |
+| Long scenarios, wide delay after settling | within 5 lane clocks (31.25 ns) | `top-wrap_wide_long` 4.25 (132 ms, two sequence wraps), `top-ref_change_wide` 4.37 (30 ms, reference change) | `make sim-long` scenarios run with `tests/runsim.py` at commit `2ec77c9` |
 | Egress records against the bit-exact model | equal, cycle for cycle | equal, narrow and wide (`top-model_narrow`, `top-model_wide`) | `make sim-short` |
 | Slips at ±100 ppm, 10 s each, narrow and wide | 0 | 0 | `runs/model-long.md` |
 | Local-fault blocks per lost packet | 32 | 32 | `runs/model-long.md` |
@@ -142,13 +143,11 @@ that starts to pass fails the run until it leaves the list.
    window it still holds (Murphi finding M5). The rule that the encapsulator
    sends nothing for 1 ms after an engine reset is not built, and
    `unit-jbuf-case-quick_restart` is a listed miss.
-5. **One long scenario was not run.** `top-wrap_wide_long` (132 ms, two
-   sequence wraps at 600 µs) was started and had not finished when this
-   was written. It stays listed as not run, and R1 rests on the model's long
-   runs and `top-wrap_wide_rx`. The other long scenario,
-   `top-ref_change_wide` (30 ms), passes with `tests/runsim.py`: every wide
-   block from the reference change to the end is within 4.37 lane clocks
-   of the setting, against a limit of 5.
+5. **The trace does not write the specification's record format.** It
+   writes 80-word groups with a header word of its own (0xA5) and side fields
+   per block, not the 70-word records of `doc/spec.rst` (Trace, Record
+   format), so `unit-trace-spec-format` is a listed miss
+   (`tests/test_units_more.py`).
 6. **The wide delay margin is thin.** The worst-case budget sums to
    ±31.10 ns against ±31.25 ns, and it rests on two assumptions about the
    client emulator board (records of a group start within 2 lane clocks, a

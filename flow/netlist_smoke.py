@@ -49,7 +49,7 @@ def main():
     # The flat netlist makes C++ files that take most of an hour to optimize, for a run of a minute.
     command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               "--x-initial", "unique", "--timescale", "1ns/1ps", "--top-module", "tb_top",
+               "--x-initial", "unique", "--timescale", "1ns/1ps", "--top-module", "tb_top", "+define+TB_NETLIST",
                "-Mdir", str(out / "obj"), "-o", exe.name, "tb/tb.vlt", f"-I{cells.parent}",
                "rtl/pkg/ple_pkg.sv"] + TB_PACKAGES + TB_MODELS + ["tb/tb_top.sv", str(netlist), str(cells)]
     command += args.boxes

@@ -928,9 +928,13 @@ module tb_top;
   bit injecting_ingress;
   int replaced;
 
+  // The block bus is probed inside the design, so a flat netlist has no such
+  // probe and the ingress injection scenario is not run on one.
+`ifndef TB_NETLIST
   always @(posedge dut.core.clk_engine)
     if (injecting_ingress && dut.core.trace.in_pass && dut.core.trace.inject_in_active)
       take_injected(dut.core.trace.bb_blk, dut.core.trace.bb_blk_out);
+`endif
 
   function automatic void take_injected(blk_t original, blk_t injected);
     stream_check expect_in = check[TRACED];

@@ -70,12 +70,12 @@ not finish.
 ## Status
 
 Each figure below names the run that made it. The model and Murphi figures
-come from commit `302e5ab` (`runs/model-long.md`, `runs/murphi.md`), the
-place-and-route figures from the commits named in `runs/pnr-first.md` and
-`runs/pnr-floorplan.md`, and the
-coverage figure from `make coverage` on the working tree just before commit
-`9ebe332`, which added the scenarios it counts; it was not run again on a later
-commit. The test results are those of `make ci` on the landing commit.
+come from commit `302e5ab` (`runs/model-long.md`, `runs/murphi.md`; the
+pipeline model was run again at `cec141f`, each variant with its expected outcome), the
+place-and-route figures from the commits named in `runs/pnr-first.md`,
+`runs/pnr-floorplan.md` and `runs/pnr-narrow.md`, and the figures of the other
+release checks from the commit named in their row. The test results are those
+of `make ci` on the landing commit.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -91,12 +91,12 @@ commit. The test results are those of `make ci` on the landing commit.
 | Murphi models | expected results | 15 of 15 runs as expected | `runs/murphi.md` |
 | Jitter buffer out of context | 67 MHz | 89.7 to 91.5 MHz (seeds 1, 4, 5, commit `cec141f`) | `runs/jbuf-ooc.md`, run 4 |
 | Jitter buffer block RAMs | 96 | 96 PDPW16KD on fixed EBR sites | `runs/jbuf-ooc.md`, `runs/pnr-floorplan.md` |
-| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 59,915 LUT4s (71%), 63,285 logic cells (75%), 126 block RAMs, 10 multipliers | `runs/pnr-floorplan.md`, run R5 |
-| Every clock met after routing, hold too | met | not shown: no run of the full design finishes routing (known issue 1) | `runs/pnr-floorplan.md` |
+| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 56,953 LUT4s (68%), 60,339 logic cells (72%), 126 block RAMs, 10 multipliers | `runs/pnr-narrow.md`, run T5 |
+| Every clock met after routing, hold too | met | not shown: no run of the full design finishes routing (known issue 1) | `runs/pnr-narrow.md` |
 | RGMII, SDRAM, lane and egress clocks, routed without the engine's nets | 125, 100, 80, 80 MHz | 152.9 to 180.4, 111.0, 104.4, 94.5 MHz | `runs/pnr-floorplan.md`, run K1 |
-| Line coverage of the testbench | 90% | 95.9% (2,820 of 2,940 lines) | `make coverage` |
-| Netlist smoke test | passes | passes (wide scenario) | `make netlist-smoke` |
-| Four-state run, no unknown output after reset | none | none | `make xcheck` |
+| Line coverage of the testbench | 90% | 96.0% (2,831 of 2,950 lines) | `make coverage` at commit `5e8b538` |
+| Netlist smoke test | passes | passes (wide scenario, commit `5e8b538`) | `make netlist-smoke` |
+| Four-state run, no unknown output after reset | none | none (commit `5e8b538`) | `make xcheck` |
 
 
 ## Known issues
@@ -106,38 +106,44 @@ in the suite as strict expected failures (`tests/known_misses.py`), so a test
 that starts to pass fails the run until it leaves the list.
 
 1. **No run of the full design finishes routing, so timing closure is not
-   shown.** Three different attempts have missed. Lowering the load took the
-   logic cells from 97% to 75% (`runs/pnr-first.md`). A floorplan (the
+   shown.** Lowering the load took the logic cells from 97% to 72%
+   (`runs/pnr-first.md`, `runs/pnr-narrow.md`) and a floorplan (the
    jitter-buffer RAMs on fixed EBR sites, each MAC in a box over its pins)
-   lowered the placed wire length of the same netlist from 690,026 to
-   613,704, but router2 then falls for five iterations and turns: its best
-   figure is 33,235 overused wires (run E). router1 keeps falling, slowly:
-   117,853 unrouted arcs after 74 minutes on the final netlist, still
-   routing when recorded (run R6b), all in `runs/pnr-floorplan.md`. The cause is the
-   wiring of the engine domain: the engine's nets alone, routed without the
-   rest, also turn at about 20,600 overused wires (run K2). Its wide paths
-   are the 288-bit jitter-buffer word through a 4 by 4 write crossbar and a
-   return bus to ten playout units, and ten playout lanes that each queue
-   four 272-bit words. All of the buffer's traffic is 0.41 such words a
-   cycle (`doc/spec.rst`, jitter buffer), against one word a cycle on each of
-   its four write ports and on the return bus alone, so a narrower word is
-   the next step; it changes the buffer's interfaces and was not attempted. The 125, 100 and 80 MHz
-   domains met in a routed analysis run of the same placement without the
-   engine's nets (run K1), which is optimistic. The engine's routed paths,
-   hold (this nextpnr reports none) and the bitstream are unshown.
+   shortened the placed wire (`runs/pnr-floorplan.md`). router2 falls for
+   about eight iterations and then flattens or turns, on every full run. Its
+   best figure is 16,685 overused wires on the current netlist (run T5 of
+   `runs/pnr-narrow.md`, against about 33,000 before the playout queue and
+   the buffer's write port were narrowed), and the engine domain's nets
+   alone, routed without the rest, flatten at about 4,400 (run K3). Its
+   congestion report puts the overuse around EBR row 70, where bank groups 2
+   and 3 sit among the playout units and the egress lanes, and names the
+   playout lanes' word queues, the buffer's write data and RAM outputs, the
+   egress crossings and the response words to the lanes. router1 keeps
+   lowering its count of unrouted connections but slows towards the end: on
+   netlist N5 it had 12,942 left after 12,064 s of routing and on N6 17,941
+   after 8,825 s, both still routing when this was written (runs T3 and T7).
+   Three different attempts have missed (lower load, the floorplan, the
+   narrower queue and write port); the rest of the wide read side (the
+   lanes' word queues, the 288-bit response bus to ten lanes and the bank
+   groups' row multiplexers) is what remains to narrow.
+   The 125, 100 and 80 MHz domains met in a routed analysis run without the
+   engine's nets (run K1 of `runs/pnr-floorplan.md`, an older netlist),
+   which is optimistic. The engine's routed paths, hold (this nextpnr reports
+   none) and the bitstream are unshown.
 2. **CI does not place, route or pack.** It stops at synthesis of the whole
    design, because no run of the full design finishes routing (item 1).
    `make pack` and `make release` are the targets that would make the
    bitstream.
 3. **The units exceed the customer's LUT estimates.** The jitter buffer takes
-   about 12,900 LUT4s against 7,500 (its 288-bit datapath without wide LUTs,
-   and a slot-state table of 768 flip-flops with two 768-to-1 read
-   multiplexers), the ten playout units about 13,900 against 9,500, the lane
-   side about 7,900 against 4,500 and the trace unit about 4,700 against
-   3,200 (per-unit figures from a synthesis with the hierarchy kept, made
-   before the changes of `runs/pnr-floorplan.md` and not repeated since). The
-   whole design uses 59,915 LUT4s against 55,800 (`runs/pnr-floorplan.md`,
-   run R5). The estimates were neither padded nor cut.
+   10,142 LUT4s against 7,500 out of context (`runs/jbuf-ooc.md`, run 4: its
+   288-bit read path without wide LUTs, and a slot-state table of 768
+   flip-flops with two 768-to-1 read multiplexers). A synthesis with the
+   hierarchy kept, made before the changes of `runs/pnr-floorplan.md` and
+   not repeated since, gave the ten playout units about 13,900 against
+   9,500, the lane side about 7,900 against 4,500 and the trace unit about
+   4,700 against 3,200. The whole design uses 56,953 LUT4s against 55,800
+   (`runs/pnr-narrow.md`, run T5). The estimates were neither padded nor
+   cut.
 4. **A far end that restarts at once can have its first packets dropped.**
    The slot rules cannot tell a restarted stream from the old one inside the
    window it still holds (Murphi finding M5). The rule that the encapsulator
@@ -183,3 +189,23 @@ that starts to pass fails the run until it leaves the list.
     filtered stamps, the fill blocks around a returning lane and the cycle on
     which playout's hold starts. Each is checked against its rule, not
     predicted.
+16. **The decapsulator's commit waits on the buffer within one cycle.** Its
+    staging-RAM read and its output register depend on `jw_ready` in the
+    same cycle, a path from the buffer's group arbiter back across the die
+    that is taken on every entry. It has not been timed in the full design.
+    A third place in the output queue (72 flip-flops a port) would cut it.
+17. **A wide client plays its first blocks off the setting while its loop
+    settles.** When it acquires on start-up fill, the client's own grid can
+    lie up to half a record period from the fill's, and the first data plays
+    up to about 21 lane clocks off the setting for about 5 µs. The testbench
+    judges the delay from 8 µs after lock in every scenario, and from the
+    request on in `top-ref_change_wide`.
+18. **`top-ref_change_wide` measures with the new rate at once.** After the
+    request the testbench expects the new lane rate while the timebase slews
+    to it, an error of at most about 0.12 lane clock at the scenario's 20 µs
+    setting. At that setting the slew limit of review finding S5 is hardly
+    exercised, and the 600 µs case rests on the model (`d-ref-step`).
+19. **Two write-port cases are not exercised by the jitter-buffer bench:**
+    beats of a flushed packet that arrive before the flush (in
+    `flush_during_commit` they all arrive after it), and `jw_ready` held low
+    during reset and after a mode change.

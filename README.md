@@ -111,7 +111,7 @@ that starts to pass fails the run until it leaves the list.
    jitter-buffer RAMs on fixed EBR sites, each MAC in a box over its pins)
    shortened the placed wire (`runs/pnr-floorplan.md`). router2 falls for
    about eight iterations and then flattens or turns, on every full run. Its
-   best figure is 16,685 overused wires on the current netlist (run T5 of
+   best figure is 16,685 overused wires on the netlist of `cec141f` (run T5 of
    `runs/pnr-narrow.md`, against about 33,000 before the playout queue and
    the buffer's write port were narrowed), and the engine domain's nets
    alone, routed without the rest, flatten at about 4,400 (run K3). Its

@@ -1,5 +1,5 @@
 # Checks that CI runs on every landing. Place, route and pack of the full
-# design take longer than a CI run on this machine (runs/pnr-first.md), so they
+# design take longer than a CI run on this machine (runs/pnr-narrow.md), so they
 # run in make release and by hand with make pack.
 .PHONY: ci spec-figures
 

@@ -6,7 +6,7 @@ FLOW_FILES      ?= flow/files.f
 FLOW_TOP        ?= ple_top
 SEED            ?= 1
 SYNTH_OPTS      ?=
-PNR_OPTS        ?= --placer heap --router router2 --threads 8
+PNR_OPTS        ?= --placer heap --router router1 --threads 8
 # 0 lets a missed clock pass as a listed miss (CI only); releases keep the gate
 PNR_TIMING_GATE ?= 1
 # floorplan: jitter-buffer EBR sites and MAC boxes (flow/floorplan.py)

@@ -49,7 +49,8 @@ specification's figures against `doc/figures.py`, lints the RTL, runs the
 model's short cases, runs the unit benches and the short top-level scenarios,
 checks that every planted fault is caught and synthesizes the whole design. It
 took about 13 minutes from a clean clone on the development machine. Place,
-route and pack are outside CI (see the known issues). Every stage is redone
+route and pack are outside CI, because routing takes about four hours (see
+the known issues). Every stage is redone
 when the content of its inputs changes. `make pnr` places with the floorplan
 of `flow/floorplan.py` (jitter-buffer RAMs on fixed EBR sites, each MAC in a
 box over its RGMII pins) and writes the placement to `build/pnr/placement.tsv`
@@ -92,8 +93,7 @@ of `make ci` on the landing commit.
 | Jitter buffer out of context | 67 MHz | 89.7 to 91.5 MHz (seeds 1, 4, 5, commit `cec141f`) | `runs/jbuf-ooc.md`, run 4 |
 | Jitter buffer block RAMs | 96 | 96 PDPW16KD on fixed EBR sites | `runs/jbuf-ooc.md`, `runs/pnr-floorplan.md` |
 | Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 56,953 LUT4s (68%), 60,339 logic cells (72%), 126 block RAMs, 10 multipliers | `runs/pnr-narrow.md`, run T5 |
-| Every clock met after routing, hold too | met | not shown: no run of the full design finishes routing (known issue 1) | `runs/pnr-narrow.md` |
-| RGMII, SDRAM, lane and egress clocks, routed without the engine's nets | 125, 100, 80, 80 MHz | 152.9 to 180.4, 111.0, 104.4, 94.5 MHz | `runs/pnr-floorplan.md`, run K1 |
+| Every clock met after routing, hold too | met | met on netlist `1a1fd68` (router1, seed 1): clk_engine 62.32 MHz against 50, egress 100.54 against 80, clk_eth_tx 135.69 and receive 160.64 to 186.12 against 125, SDRAM 122.00 against 100, lane 120.44 against 80; hold not checked; the current netlist not yet routed (known issue 1) | `runs/pnr-narrow.md`, run T3 |
 | Line coverage of the testbench | 90% | 96.0% (2,831 of 2,950 lines) | `make coverage` at commit `5e8b538` |
 | Netlist smoke test | passes | passes (wide scenario, commit `5e8b538`) | `make netlist-smoke` |
 | Four-state run, no unknown output after reset | none | none (commit `5e8b538`) | `make xcheck` |
@@ -105,35 +105,30 @@ Each item is unmet, unbuilt or unchecked, with its reason. Failing tests stay
 in the suite as strict expected failures (`tests/known_misses.py`), so a test
 that starts to pass fails the run until it leaves the list.
 
-1. **No run of the full design finishes routing, so timing closure is not
-   shown.** Lowering the load took the logic cells from 97% to 72%
-   (`runs/pnr-first.md`, `runs/pnr-narrow.md`) and a floorplan (the
-   jitter-buffer RAMs on fixed EBR sites, each MAC in a box over its pins)
-   shortened the placed wire (`runs/pnr-floorplan.md`). router2 falls for
-   about eight iterations and then flattens or turns, on every full run. Its
-   best figure is 16,685 overused wires on the netlist of `cec141f` (run T5 of
-   `runs/pnr-narrow.md`, against about 33,000 before the playout queue and
-   the buffer's write port were narrowed), and the engine domain's nets
-   alone, routed without the rest, flatten at about 4,400 (run K3). Its
-   congestion report puts the overuse around EBR row 70, where bank groups 2
-   and 3 sit among the playout units and the egress lanes, and names the
-   playout lanes' word queues, the buffer's write data and RAM outputs, the
-   egress crossings and the response words to the lanes. router1 keeps
-   lowering its count of unrouted connections but slows towards the end: on
-   netlist N5 it had 12,942 left after 12,064 s of routing and on N6 17,941
-   after 8,825 s, both still routing when this was written (runs T3 and T7).
-   Three different attempts have missed (lower load, the floorplan, the
-   narrower queue and write port); the rest of the wide read side (the
-   lanes' word queues, the 288-bit response bus to ten lanes and the bank
-   groups' row multiplexers) is what remains to narrow.
-   The 125, 100 and 80 MHz domains met in a routed analysis run without the
-   engine's nets (run K1 of `runs/pnr-floorplan.md`, an older netlist),
-   which is optimistic. The engine's routed paths, hold (this nextpnr reports
-   none) and the bitstream are unshown.
+1. **Routing takes hours, and the current netlist has not been routed.**
+   The first full place and route finished on the netlist of commit
+   `1a1fd68` (run T3 of `runs/pnr-narrow.md`): router1 took 3.7 hours, and
+   every clock met its target (the engine at 62.32 MHz against 50). The
+   netlist of `cec141f` and later, which only narrows the buffer's write
+   port, was still routing when this was written (run T7, 13,137 arcs left
+   after 10,488 s). router2, the faster router, does not finish on this
+   design: on every full run it falls for about eight iterations and then
+   flattens or turns, at best 16,685 overused wires (run T5), and the
+   engine domain's nets alone flatten at about 4,400 (run K3). Three
+   different attempts lowered the congestion without reaching a router2
+   finish (lower load, the floorplan, the narrower playout queue and write
+   port). Its congestion report puts the rest around EBR row 70, where bank
+   groups 2 and 3 sit among the playout units and the egress lanes, and
+   names the playout lanes' word queues, the buffer's write data and RAM
+   outputs, the egress crossings and the response words to the lanes; the
+   wide read side is what remains to narrow. `make pnr` therefore uses
+   router1. Hold is not checked (this nextpnr reports none), only seed 1 was
+   routed and `make seeds` was not run.
 2. **CI does not place, route or pack.** It stops at synthesis of the whole
-   design, because no run of the full design finishes routing (item 1).
-   `make pack` and `make release` are the targets that would make the
-   bitstream.
+   design, because routing takes about four hours with router1 (item 1),
+   beyond CI's time. `make pack` after `make pnr`, and `make release`, make
+   the bitstream; a bitstream was made from run T3 with `ecppack` but not
+   loaded into a device.
 3. **The units exceed the customer's LUT estimates.** The jitter buffer takes
    10,142 LUT4s against 7,500 out of context (`runs/jbuf-ooc.md`, run 4: its
    288-bit read path without wide LUTs, and a slot-state table of 768

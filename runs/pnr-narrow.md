@@ -74,27 +74,66 @@ legal. T1, T4, T6a, T6b and K3 used scripts that are not part of the flow.
 * `--router2-alt-weights` (T1) starts lower but falls by only about 3% an
   iteration and was still near 40,000 after eleven.
 
-## Placement of run T5
+## The routed run T3
+
+router1 finished run T3 (netlist N5, commit `1a1fd68`) after 13,436 s of
+routing, 3.7 hours, on top of about 20 minutes of placement. It is the first
+full place and route of the design, and every clock meets its target.
+`flow/report.py` on its report and log:
+
+```
+Resource           used  available   share
+LUT4              59423      83640   71.0%
+FF                44429      83640   53.1%
+DP16KD/PDPW16KD     126        208   60.6%
+MULT18X18D           10        156    6.4%
+IO                  156        365   42.7%
+PLL                   2          4   50.0%
+
+Clock               target MHz  achieved MHz  margin
+osc_clk                   25.00        452.49  18.10x ok
+clk_engine                50.00         62.32   1.25x ok
+clk_frame                 10.00       1154.73  115.47x ok
+clk_egress                80.00        100.54   1.26x ok
+clk_eth_tx               125.00        135.69   1.09x ok
+clk_sdram                100.00        122.00   1.22x ok
+clk_lane                  80.00        120.44   1.51x ok
+clk_rx[0]                125.00        160.64   1.29x ok
+clk_rx[1]                125.00        164.88   1.32x ok
+clk_rx[2]                125.00        181.23   1.45x ok
+clk_rx[3]                125.00        186.12   1.49x ok
+ext_ref                   10.00        477.78  47.78x ok
+```
+
+The placer had estimated 48.60 MHz for clk_engine, 104.80 MHz for
+clk_eth_tx, 90.66 MHz for clk_sdram and 75.36 MHz for clk_egress, all below
+target; routed, each is a fifth to a third faster. The engine's worst path
+runs from the buffer's mode register through the read arbiter to the read
+pipeline, 16.05 ns of which 12.42 ns is routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.buffer.u_ctrl.wide_TRELLIS_FF_Q.Q
+...
+Info:      setup  0.00  16.05 Source core.buffer.u_ctrl.read1_last_TRELLIS_FF_Q.M
+Info: 3.63 ns logic, 12.42 ns routing
+```
+
+`ecppack --compress` made a bitstream of 1,641,493 bytes from its
+configuration; it was not loaded into a device. The picture shows T3's
+routed placement, one colour a unit, drawn by `flow/placement.py`. The
+playout units (red) and the egress lanes (purple) share the lower half, the
+jitter buffer (green) lies along EBR rows 46 and 70, the MACs (blue) and the
+decapsulators (orange) are at the top, the ingress lanes (yellow) on the left
+by their pins and the trace unit (magenta) at the lower left.
 
 ![placement](pnr-narrow.png)
 
-Drawn by `flow/placement.py` from the placement written before routing, one
-colour a unit. The playout units (red) and the egress lanes (orange) share the
-lower half, the jitter buffer (green) lies along EBR rows 46 and 70, the
-decapsulators (cyan) and MACs (blue) are at the top, the ingress lanes
-(yellow) on the left by their pins and the trace unit (magenta) at the lower
-left.
-
-The placer's estimates for T5, before routing:
+The placer's estimates for T5 (netlist N6), before routing:
 
 ```
 '$glbnet$clk_sdram': 75.05 MHz (FAIL at 100.00 MHz)
 '$glbnet$clk_lane': 106.08 MHz (PASS at 80.00 MHz)
-'$glbnet$clk_rx[3]': 189.97 MHz (PASS at 125.00 MHz)
-'$glbnet$clk_rx[2]': 183.49 MHz (PASS at 125.00 MHz)
-'$glbnet$clk_rx[1]': 200.36 MHz (PASS at 125.00 MHz)
 '$glbnet$clk_eth_tx': 100.24 MHz (FAIL at 125.00 MHz)
-'$glbnet$clk_rx[0]': 179.40 MHz (PASS at 125.00 MHz)
 '$glbnet$clk_egress': 83.60 MHz (PASS at 80.00 MHz)
 '$glbnet$clk_engine': 44.33 MHz (FAIL at 50.00 MHz)
 ```
@@ -107,19 +146,23 @@ netlists where router2 stops, but slowly. Arcs left, by elapsed routing time:
 
 | Run | Netlist | Placement | start | about 1,000 s | about 2,500 s | about 4,700 s | about 5,600 s | about 7,100 s | about 8,700 s | End |
 |---|---|---|---|---|---|---|---|---|---|---|
-| T3 | N5 | as T2 | 291,379 | 183,267 | 126,404 | 87,597 | 63,678 | 41,809 | 25,404 | still routing: 12,942 after 12,064 s |
+| T3 | N5 | as T2 | 291,379 | 183,267 | 126,404 | 87,597 | 63,678 | 41,809 | 25,404 | routed after 13,436 s |
 | T7 | N6 | as T5 | 277,473 | 201,907 (1,349 s) | 134,210 (2,428 s) | 83,933 (4,648 s) | 55,773 (5,555 s) | | | still routing: 17,941 after 8,825 s |
 
 Between about 9,800 s and 11,300 s T3 gained only about 1,500 arcs, and then
-picked up again. Neither run had finished when this record was written, so
-no clock of the full design has been timed after routing.
+picked up again and finished. T7, on the current netlist, had not finished
+when this record was written.
 
 ## What failed or was not run
 
-No run of the full design finished routing: no clock is shown met or missed
-on a routed design, hold is unchecked and no bitstream was made. The placer's
-estimates above are all there is for the engine domain, and they miss 50 MHz
-(44.33 MHz for N6). The runs with router2 were stopped once their overuse had
-flattened or turned, and T6b was stopped in placement. The netlists N5 and N6
-were synthesized from working trees equal to commits `1a1fd68` and `cec141f`
-in their RTL.
+The routed run T3 is netlist N5 (`1a1fd68`). The current netlist N6
+(`cec141f`) has not finished routing (T7), so its clocks are not shown after
+routing; N6 differs from N5 only in the jitter buffer's write port and the
+decapsulator's output. This nextpnr reports no hold analysis, so hold is
+unchecked. Only seed 1 was routed, and `make seeds` was not run. The
+bitstream was made but not loaded into a device. router2 did not finish on
+any netlist: its runs were stopped once their overuse had flattened or
+turned, and T6b was stopped in placement. The netlists N5 and N6 were
+synthesized from working trees equal to commits `1a1fd68` and `cec141f` in
+their RTL, and T3 ran with `--threads 4` where `make pnr` uses 8 (the heap
+placer gave T2, with six threads, the same placement as T3).

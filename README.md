@@ -110,8 +110,8 @@ that starts to pass fails the run until it leaves the list.
    `1a1fd68` (run T3 of `runs/pnr-narrow.md`): router1 took 3.7 hours, and
    every clock met its target (the engine at 62.32 MHz against 50). The
    netlist of `cec141f` and later, which only narrows the buffer's write
-   port, was still routing when this was written (run T7, 13,137 arcs left
-   after 10,488 s). router2, the faster router, does not finish on this
+   port, was still routing when this was written (run T7, 2,868 arcs left
+   after 12,348 s). router2, the faster router, does not finish on this
    design: on every full run it falls for about eight iterations and then
    flattens or turns, at best 16,685 overused wires (run T5), and the
    engine domain's nets alone flatten at about 4,400 (run K3). Three

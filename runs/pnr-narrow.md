@@ -147,7 +147,7 @@ netlists where router2 stops, but slowly. Arcs left, by elapsed routing time:
 | Run | Netlist | Placement | start | about 1,000 s | about 2,500 s | about 4,700 s | about 5,600 s | about 7,100 s | about 8,700 s | End |
 |---|---|---|---|---|---|---|---|---|---|---|
 | T3 | N5 | as T2 | 291,379 | 183,267 | 126,404 | 87,597 | 63,678 | 41,809 | 25,404 | routed after 13,436 s |
-| T7 | N6 | as T5 | 277,473 | 201,907 (1,349 s) | 134,210 (2,428 s) | 83,933 (4,648 s) | 55,773 (5,555 s) | | | still routing: 17,941 after 8,825 s |
+| T7 | N6 | as T5 | 277,473 | 201,907 (1,349 s) | 134,210 (2,428 s) | 83,933 (4,648 s) | 55,773 (5,555 s) | | | still routing: 2,868 after 12,348 s |
 
 Between about 9,800 s and 11,300 s T3 gained only about 1,500 arcs, and then
 picked up again and finished. T7, on the current netlist, had not finished

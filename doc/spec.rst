@@ -559,6 +559,32 @@ step and gives it back as an undershoot of about 5 lane clocks. In the unit
 the step goes through the shared multiplier (0.5 times an error of 2.0), so it
 adds no level to the adder path.
 
+Lane block store
+~~~~~~~~~~~~~~~~
+
+Response words are not sent to the lanes. They are written into one block
+store next to the buffer's return bus, and each lane fetches only the block it
+plays next. The store (``playout_store``) has four banks of 64 by 68 bits, one
+for each block position of a word, in eight PDPW16KD, and gives every lane four
+word slots. Block *b* of a word for lane *l* in slot *s* goes to address
+``{l, s}`` of bank *b*. In wide mode one word carries blocks for four lanes, so
+each bank is written at its own lane's address in the same cycle.
+
+A lane keeps the control of its three words (valid, lost, single, skip) and a
+single block register. While its head word has a block to play and the
+register is empty, the lane requests a fetch of that block. The store grants
+the lowest-numbered requesting lane that has no fetch in flight, one lane a
+cycle, reads the four banks at ``{lane, slot}`` and returns the selected block
+to all lanes, tagged with the lane, three cycles after the grant. A lane is
+ready for a record once the block is in its register. That is four cycles
+later than with the whole word held in the lane, and a lane takes at most one
+block in 30 engine cycles, so every lane has its block within 13 cycles of
+taking the last one, inside the 31 cycles between records or groups.
+
+With the word queues in the lanes, the 288-bit response word fanned out to ten
+lanes across the die, and each lane held three words in 816 flip-flops plus a
+head register. The store replaces them with 68 flip-flops a lane.
+
 Egress
 ~~~~~~
 
@@ -590,8 +616,8 @@ Start-up
   block 0. Block 0 therefore starts exactly on the due lane clock when the
   metadata are read at least 1,350 lane clocks (8.4 µs) before the due time, and
   otherwise on the nearest start that the period allows, at most 24 lane clocks
-  off unless the due time has passed, which the loop then removes. If the first
-  slot's words are not at the lanes 96 lane clocks before that start, the record
+  off unless the due time has passed, which the loop then removes. If block 0 of
+  the first slot is not in its lane 96 lane clocks before that start, the record
   goes out idle and block 0 takes the next one. At the first acquisition the
   loop starts from nominal with a zero integral, and after a reacquisition it
   keeps its integral (`Recovery loop`_). After an exact start the first data
@@ -1256,6 +1282,29 @@ rsp_ok          1      slot full and stored sequence number equals due_seq
 client_acq      10     client has a pointer
 client_restart  10     one-cycle pulse when a client is flushed
 ==============  =====  =======================================================
+
+Playout lanes to the block store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =====  =====  ==================================================
+Port            Dir    Width  Meaning
+==============  =====  =====  ==================================================
+wr_data         in     288    response word, one cycle after ``rsp_data``
+wr_bank[10]     in     4      lane l takes block b of the word when bit b is set
+wr_slot[10]     in     2      lane l's word slot for the write
+fetch_req[10]   in     1      lane l wants a block, held until the block arrives
+fetch_addr[10]  in     4      word slot (bits 3:2) and block (bits 1:0)
+fetch_valid     out    1      a fetched block is on ``fetch_blk``
+fetch_lane      out    4      lane that requested it
+fetch_blk       out    68     the block, metadata nibble removed
+==============  =====  =====  ==================================================
+
+At most one lane sets a given bit of ``wr_bank`` in a cycle. A fetch returns
+exactly three cycles after the cycle in which its request was granted, and a
+lane's request is not granted again while its fetch is in flight. A fetch
+requested one cycle or more after the write of its word returns the written
+block. A lane never has more than three words, so a write never lands in the
+slot that a fetch reads.
 
 Playout to the egress lanes uses ``eg_*`` above. The timebase gives ``tb`` (56
 bits) to every unit.

@@ -42,6 +42,7 @@ rtl/jbuf/jbuf_ctrl.sv
 rtl/jbuf/jbuf_group.sv
 rtl/playout/playout_array.sv
 rtl/playout/playout_lane.sv
+rtl/playout/playout_store.sv
 rtl/playout/playout_loop.sv
 rtl/playout/playout_unit.sv
 rtl/trace/capture.sv

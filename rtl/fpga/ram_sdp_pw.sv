@@ -1,4 +1,4 @@
-// Simple dual-port RAM for the pseudowire units, one clock, registered read
+// Simple dual-port block RAM, one clock, registered read
 module ram_sdp_pw #(
   parameter int WIDTH = 72,
   parameter int DEPTH = 64,

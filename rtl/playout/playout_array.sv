@@ -64,9 +64,29 @@ module playout_array
   lane_pos_t            pos_out [NUM_CLIENTS];
   logic [NUM_LANES-1:0] lane_ready_ok, lane_room_ok, lane_free;
 
-  // response words for the lanes, one cycle behind the units
+  // block store, written one cycle behind the units
+  logic [NUM_LANES-1:0][3:0] wr_bank, fetch_addr;
+  logic [NUM_LANES-1:0][1:0] wr_slot;
+  logic [NUM_LANES-1:0]      fetch_req;
+  logic                      fetch_valid;
+  logic [3:0]                fetch_lane;
+  blk_t                      fetch_blk;
+
   always_ff @(posedge clk)
     rsp_data_q <= rsp_data;
+
+  playout_store store (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .wr_data    (rsp_data_q),
+    .wr_bank    (wr_bank),
+    .wr_slot    (wr_slot),
+    .fetch_req  (fetch_req),
+    .fetch_addr (fetch_addr),
+    .fetch_valid(fetch_valid),
+    .fetch_lane (fetch_lane),
+    .fetch_blk  (fetch_blk)
+  );
 
   for (genvar u = 0; u < NUM_CLIENTS; u++) begin : gen_unit
     logic grp_ready, grp_room, grp_free;
@@ -109,7 +129,13 @@ module playout_array
       .rsp_word      (rsp_word),
       .rsp_data      (rsp_data),
       .rsp_ok        (rsp_ok),
-      .rsp_data_q    (rsp_data_q),
+      .wr_bank       (wr_bank[u]),
+      .wr_slot       (wr_slot[u]),
+      .fetch_req     (fetch_req[u]),
+      .fetch_addr    (fetch_addr[u]),
+      .fetch_valid   (fetch_valid),
+      .fetch_lane    (fetch_lane),
+      .fetch_blk     (fetch_blk),
       .ctl_out       (ctl_out[u]),
       .pos_out       (pos_out[u]),
       .ctl_wide      (ctl_out[0]),

@@ -1,10 +1,10 @@
-// Word buffer, record register and hand-over of one egress lane
+// Word control, block fetches, record register and hand-over of one egress lane
 //
-// Response words move through a two-stage queue into a head register, and a
-// block index picks one block of the head at a time through a 4:1 multiplexer
-// of one block's width. A word may carry one block only (wide mode), in which
-// case the index first steps to that block. A scheduled record is held until the egress lane takes
-// it, and one that is not taken 64 lane clocks before its start is late.
+// The lane's words live in the shared block store, and the lane keeps only
+// their control and fetches its blocks one at a time, in order, into a queue
+// of two. A word may carry one block only (wide mode), and then only that
+// block is fetched. A scheduled record is held until the egress lane takes it,
+// and one that is not taken 64 lane clocks before its start is late.
 module playout_lane
   import ple_pkg::*;
 (
@@ -22,7 +22,14 @@ module playout_lane
   input  logic        wr_lost,
   input  logic        wr_single,
   input  logic [1:0]  wr_skip,
-  input  jword_t      wr_data,
+  output logic [3:0]  wr_bank,
+  output logic [1:0]  wr_slot,
+
+  // block fetches
+  output logic        fetch_req,
+  output logic [3:0]  fetch_addr,
+  input  logic        fetch_hit,
+  input  blk_t        fetch_blk,
 
   // scheduling
   input  logic        sched,
@@ -41,39 +48,31 @@ module playout_lane
   output logic        late
 );
 
-  // Three words is the least that works. Block 0 keeps word 0 in the head
+  // Three words is the least that works. Block 0 keeps word 0 in the lane
   // until the slot's timestamp, in word 2, has reached the unit.
-  localparam int STAGES = 2;
-  localparam int WORD_BLOCKS = BLOCKS_PER_WORD * BLK_BITS;
+  localparam int WORDS = 3;
 
-  logic [WORD_BLOCKS-1:0] stage_data   [1:STAGES];
-  logic [STAGES:1]        stage_valid, stage_lost, stage_single, move;
-  logic [1:0]             stage_skip   [1:STAGES];
-  logic [WORD_BLOCKS-1:0] head_data;
-  logic [1:0]             head_index;
-  blk_t                   head_blk;
-  logic                   head_valid, head_lost;
-  logic [1:0]             head_skip;
-  logic [2:0]             head_left;
-  logic [2:0]             pending;
-  logic [2:0]             stored;
-  logic                   head_take, head_done, head_load, head_shift;
-  logic                   handed, overdue, dropped;
-  logic [15:6]            lead;
+  typedef struct packed {
+    logic lost;
+    logic last;
+    blk_t blk;
+  } queued_t;
 
-  // strip the metadata nibbles
-  logic [WORD_BLOCKS-1:0] wr_blocks;
-  always_comb
-    for (int b = 0; b < BLOCKS_PER_WORD; b++)
-      wr_blocks[b*BLK_BITS +: BLK_BITS] = wr_data[b*(BLK_BITS+4) +: BLK_BITS];
+  logic [2:0]       words, pending;
+  logic [1:0]       wr_ptr, fetch_ptr;
+  logic [3:0]       slot_lost, slot_single;
+  logic [1:0]       slot_skip [4];
+  logic             fetch_mid, fetch_last, accept;
+  logic [1:0]       fetch_index, fetch_block;
+  queued_t          queue [2];
+  queued_t          fetched;
+  logic [1:0]       queued;
+  logic             write, head_take, word_done;
+  logic             handed, overdue, dropped;
+  logic [15:6]      lead;
 
-  // credits, one per stage and one for the head
-  always_comb begin
-    stored = 3'(head_valid);
-    for (int s = 1; s <= STAGES; s++)
-      stored += 3'(stage_valid[s]);
-  end
-  assign room = (stored + pending) < 3'(STAGES + 1);
+  // credits, one a word until its last block is taken
+  assign room = (words + pending) < 3'(WORDS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -84,77 +83,68 @@ module playout_lane
       pending <= pending + 3'(grant) - 3'(wr);
   end
 
-  // queue moves, every stage behind a gap advances
-  assign head_ready = head_valid && head_skip == 2'd0;
+  // writes into the store
+  assign write   = wr && !flush;
+  assign wr_bank = !write ? 4'd0 : wr_single ? 4'd1 << wr_skip : 4'hf;
+  assign wr_slot = wr_ptr;
+
+  // next block to fetch: the word's first block is its skip
+  assign fetch_block = fetch_mid ? fetch_index : slot_skip[fetch_ptr];
+  assign fetch_last  = slot_single[fetch_ptr] || fetch_block == 2'd3;
+  assign fetch_req   = !flush && fetch_ptr != wr_ptr && queued != 2'd2;
+  assign fetch_addr  = {fetch_ptr, fetch_block};
+  assign accept      = fetch_hit && fetch_req;
+
+  assign fetched.lost = slot_lost[fetch_ptr];
+  assign fetched.last = fetch_last;
+  assign fetched.blk  = fetch_blk;
+
+  // queue of fetched blocks
+  assign head_ready = queued != 2'd0;
   assign head_take  = sched && sched_take && head_ready;
-  assign head_done  = head_take && head_left == 3'd1;
-  assign head_shift = head_valid && head_skip != 2'd0;
-  assign head_load  = stage_valid[1] && (!head_valid || head_done);
-
-  assign move[1] = head_load;
-  for (genvar s = 2; s <= STAGES; s++) begin : gen_move
-    assign move[s] = stage_valid[s] && (!stage_valid[s-1] || move[s-1]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (wr)
-      stage_data[STAGES] <= wr_blocks;
-    for (int s = 1; s < STAGES; s++)
-      if (move[s+1])
-        stage_data[s] <= stage_data[s+1];
-    if (head_load)
-      head_data <= stage_data[1];
-  end
-
-  // the block under the index; the index restarts with every loaded word
-  always_ff @(posedge clk) begin
-    if (head_load)
-      head_index <= '0;
-    else if (head_take || head_shift)
-      head_index <= head_index + 2'd1;
-  end
-
-  assign head_blk = head_data[head_index * BLK_BITS +: BLK_BITS];
+  assign word_done  = head_take && queue[0].last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid  <= '0;
-      stage_lost   <= '0;
-      stage_single <= '0;
-      for (int s = 1; s <= STAGES; s++)
-        stage_skip[s] <= '0;
-      head_valid <= 1'b0;
-      head_lost  <= 1'b0;
-      head_skip  <= '0;
-      head_left  <= '0;
+      words       <= '0;
+      wr_ptr      <= '0;
+      fetch_ptr   <= '0;
+      fetch_mid   <= 1'b0;
+      fetch_index <= '0;
+      queued      <= '0;
     end else if (flush) begin
-      stage_valid <= '0;
-      head_valid  <= 1'b0;
+      words       <= '0;
+      wr_ptr      <= '0;
+      fetch_ptr   <= '0;
+      fetch_mid   <= 1'b0;
+      queued      <= '0;
     end else begin
-      for (int s = 1; s <= STAGES; s++) begin
-        if (s == STAGES ? wr : move[s % STAGES + 1]) begin
-          stage_valid[s]  <= 1'b1;
-          stage_lost[s]   <= s == STAGES ? wr_lost   : stage_lost[s % STAGES + 1];
-          stage_single[s] <= s == STAGES ? wr_single : stage_single[s % STAGES + 1];
-          stage_skip[s]   <= s == STAGES ? wr_skip   : stage_skip[s % STAGES + 1];
-        end else if (move[s]) begin
-          stage_valid[s] <= 1'b0;
-        end
-      end
-
-      if (head_load) begin
-        head_valid <= 1'b1;
-        head_lost  <= stage_lost[1];
-        head_skip  <= stage_skip[1];
-        head_left  <= stage_single[1] ? 3'd1 : 3'(BLOCKS_PER_WORD) - 3'(stage_skip[1]);
-      end else if (head_take) begin
-        head_left <= head_left - 3'd1;
-        if (head_done)
-          head_valid <= 1'b0;
-      end else if (head_shift) begin
-        head_skip <= head_skip - 2'd1;
+      words  <= words + 3'(write) - 3'(word_done);
+      queued <= queued + 2'(accept) - 2'(head_take);
+      if (write)
+        wr_ptr <= wr_ptr + 2'd1;
+      if (accept) begin
+        fetch_mid   <= !fetch_last;
+        fetch_index <= fetch_block + 2'd1;
+        if (fetch_last)
+          fetch_ptr <= fetch_ptr + 2'd1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      slot_lost[wr_ptr]   <= wr_lost;
+      slot_single[wr_ptr] <= wr_single;
+      slot_skip[wr_ptr]   <= wr_skip;
+    end
+
+    if (head_take)
+      queue[0] <= (queued == 2'd2) ? queue[1] : fetched;
+    else if (accept && queued == 2'd0)
+      queue[0] <= fetched;
+    if (accept && (queued == 2'd2 || (queued == 2'd1 && !head_take)))
+      queue[1] <= fetched;
   end
 
   // record register; a record not taken 64 lane clocks before its start is
@@ -182,7 +172,7 @@ module playout_lane
   always_ff @(posedge clk) begin
     if (sched) begin
       eg_start <= sched_start;
-      eg_blk   <= (head_take && !head_lost) ? head_blk : BLK_LOST;
+      eg_blk   <= (head_take && !queue[0].lost) ? queue[0].blk : BLK_LOST;
     end
   end
 
@@ -194,7 +184,7 @@ module playout_lane
   always @(posedge clk) begin
     if (check_on) begin
       assert (!(sched && eg_valid)) else $error("record scheduled over a pending one");
-      assert (!(wr && stage_valid[STAGES] && !move[STAGES])) else $error("lane queue overrun");
+      assert (!(write && words == 3'(WORDS))) else $error("lane word overrun");
       assert (!(sched && sched_take && !head_ready)) else $error("block taken before it is ready");
     end
   end

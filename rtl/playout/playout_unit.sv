@@ -38,7 +38,15 @@ module playout_unit
   input  logic [2:0]             rsp_word,
   input  jword_t                 rsp_data,
   input  logic                   rsp_ok,
-  input  jword_t                 rsp_data_q,
+
+  // block store
+  output logic [3:0]             wr_bank,
+  output logic [1:0]             wr_slot,
+  output logic                   fetch_req,
+  output logic [3:0]             fetch_addr,
+  input  logic                   fetch_valid,
+  input  logic [3:0]             fetch_lane,
+  input  blk_t                   fetch_blk,
 
   // lane control: own scheduler out, unit 0's in
   output lane_ctl_t              ctl_out,
@@ -588,7 +596,12 @@ module playout_unit
     .wr_lost    (ctl.wr_lost),
     .wr_single  (wide),
     .wr_skip    (wide ? lane_offset[1:0] : 2'd0),
-    .wr_data    (rsp_data_q),
+    .wr_bank    (wr_bank),
+    .wr_slot    (wr_slot),
+    .fetch_req  (fetch_req),
+    .fetch_addr (fetch_addr),
+    .fetch_hit  (fetch_valid && fetch_lane == UNIT_LANE),
+    .fetch_blk  (fetch_blk),
     .sched      (ctl.sched),
     .sched_take (lane_take),
     .sched_start(ctl.sched_start),

@@ -138,6 +138,9 @@ BENCHES = {
     "trace": ("tb_trace", TRACE_FILES, ["rtl/trace/trace.sv"],
               ("rtl/trace/trace.sv", "(inject_in_active && in_match) ? inject_in_block",
                "inject_in_active ? inject_in_block"), "block bus: client"),
+    "pstore": ("tb_pstore", ["tb/unit/tb_pstore.sv"], ["rtl/playout/playout_store.sv"],
+               ("rtl/playout/playout_store.sv", "else if (fetch_valid && fetch_lane == 4'(l))",
+                "else if (select_valid && select_lane == 4'(l))"), "with its fetch in flight"),
 }
 
 # runs of each bench on the design: key, bench, plusargs
@@ -150,6 +153,7 @@ RUNS = [
     ("refsel", "refsel", []),
     ("trace", "trace", []),
     ("trace-spec-format", "trace", ["+format=spec"]),
+    ("pstore", "pstore", []),
 ]
 
 # the same checks on the copy with the planted fault
@@ -159,6 +163,7 @@ PLANT_RUNS = [
     ("playout", ["+wide", "+ppm=100"]),
     ("refsel", []),
     ("trace", []),
+    ("pstore", []),
 ]
 
 # runs that fail on the design, with the reason

@@ -71,7 +71,9 @@ There is no register to start the sequence numbers near the wrap, so `wrap_wide_
 
 `unit/tb_jbuf.sv` writes packets on the four ports and plays slots as a playout unit would, against a reference of the specification's rules kept in the bench: the slot found from the pointer, the verdict table (accept, late, duplicate, beyond), four dropped packets within 32 making a reacquisition, and a slot reading as data only if it is full with the due sequence number. The wide run crosses the sequence wrap with 700 packets waiting. Each counterexample of the Murphi models (`tests/cases/jbuf_*.txt`) is a run of its own, `unit-jbuf-case-<name>`. The bench drives 1 ns after the rising edge and samples on the falling edge, because Verilator resumed it after the buffer's flops had updated and it read `jw_ready` a cycle early, and it keeps one flat queue for responses because an array of queues lost entries.
 
-`unit/tb_pw.sv` drives the block bus into `encap`, parses every frame against the packet format (fields, timestamp of block 0, first lane, 32 blocks) and feeds the frames into `decap`, whose eight write beats per packet must carry the blocks and metadata nibbles in the jitter buffer's word layout. Every seventh frame has a bad FCS and every eleventh a foreign tunnel label, and neither may reach the write port. It runs narrow and wide, with random back-pressure on both sides.
+`unit/tb_pw.sv` drives the block bus into `encap`, parses every frame against the packet format (fields, timestamp of block 0, first lane, 32 blocks) and feeds the frames into `decap`, whose 32 write beats per packet, one 72-bit entry each, must carry the blocks and metadata nibbles in the jitter buffer's layout. Every seventh frame has a bad FCS and every eleventh a foreign tunnel label, and neither may reach the write port. It runs narrow and wide, with random back-pressure on both sides.
+
+`unit/tb_pstore.sv` drives `playout_store` as ten lanes would and keeps a reference store. Every fetched block must equal block b of the word written for that lane and slot, narrow words and wide words that write four lanes at once, and must return three cycles after its grant. Grants go to the lowest requesting lane without a fetch in flight, a fetch one cycle after its write returns the new block, withdrawn requests still return, and lanes that request once in 30 cycles wait at most 12 cycles.
 
 ## Running
 

@@ -570,20 +570,22 @@ word slots. Block *b* of a word for lane *l* in slot *s* goes to address
 ``{l, s}`` of bank *b*. In wide mode one word carries blocks for four lanes, so
 each bank is written at its own lane's address in the same cycle.
 
-A lane keeps the control of its three words (valid, lost, single, skip) and a
-single block register. While its head word has a block to play and the
-register is empty, the lane requests a fetch of that block. The store grants
-the lowest-numbered requesting lane that has no fetch in flight, one lane a
-cycle, reads the four banks at ``{lane, slot}`` and returns the selected block
-to all lanes, tagged with the lane, three cycles after the grant. A lane is
-ready for a record once the block is in its register. That is four cycles
-later than with the whole word held in the lane, and a lane takes at most one
-block in 30 engine cycles, so every lane has its block within 13 cycles of
-taking the last one, inside the 31 cycles between records or groups.
+A lane keeps the control of its three words (lost, single, skip) and a queue
+of two fetched blocks. While one of its words has a block not yet fetched and
+the queue has room, it requests a fetch of the next block in order. The store
+grants the lowest-numbered requesting lane that has no fetch in flight, one
+lane a cycle, reads the four banks at ``{lane, slot}`` and returns the selected
+block to all lanes, tagged with the lane, three cycles after the grant. A lane
+is ready for a record while its queue holds a block. A block written to a
+lane with an empty queue is ready two cycles later than it was with the whole
+word held in the lane. After that a lane takes at most one block in 15 engine cycles (the
+shortest record period of 49 lane clocks), and its next block is already
+queued, so the refill, at most 13 cycles with all ten lanes asking at once,
+never holds a record back.
 
 With the word queues in the lanes, the 288-bit response word fanned out to ten
-lanes across the die, and each lane held three words in 816 flip-flops plus a
-head register. The store replaces them with 68 flip-flops a lane.
+lanes across the die, and each lane held its three words in 816 flip-flops.
+The store leaves each lane a queue of two blocks, 140 flip-flops.
 
 Egress
 ~~~~~~

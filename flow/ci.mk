@@ -1,9 +1,8 @@
-# Checks that CI runs on every landing. Place, route and pack of the full
-# design take longer than a CI run on this machine (runs/pnr-narrow.md), so they
-# run in make release and by hand with make pack.
+# Checks that CI runs on every landing, down to the bitstream. Routing takes
+# about half an hour of the run (runs/pnr-store.md).
 .PHONY: ci spec-figures
 
 spec-figures:
 	python3 doc/figures.py --check doc/spec.rst > /dev/null
 
-ci: flow-selftest pinplan spec-figures lint model-short sim-short mutants synth
+ci: flow-selftest pinplan spec-figures lint model-short sim-short mutants pack

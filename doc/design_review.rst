@@ -87,9 +87,10 @@ model-long`` (``runs/model-long.md``), testbench runs are keys of
      - Banks built from PDPW16KD (512 by 36).
      - ``runs/jbuf-ooc.md`` and the full place-and-route records
        (``runs/pnr-first.md``, ``runs/pnr-floorplan.md``,
-       ``runs/pnr-narrow.md``): 96 blocks in the buffer, on the fixed EBR
-       sites of ``flow/floorplan.py``, 126 of 208 in the design. Run T3
-       routed the netlist of ``1a1fd68`` with every clock met.
+       ``runs/pnr-narrow.md``, ``runs/pnr-store.md``): 96 blocks in the
+       buffer, on the fixed EBR sites of ``flow/floorplan.py``, 134 of 208
+       in the design. Run U3 routed the netlist of ``1922937`` with every
+       clock met, and CI routes and packs it.
    * - S1
      - Block 0 of a wide packet can belong on lane 0, 2, 4, 6 or 8, and
        65,536 x 32 leaves remainder 2 mod 10, so a receiver that starts

@@ -1,0 +1,105 @@
+# Place and route with the playout block store
+
+Device LFE5U-85F, speed grade 8, CABGA756; yosys 0.69 (`read_slang`,
+`synth_ecp5`), nextpnr-ecp5 0.11.1, heap placer, seed 1, the floorplan of
+`flow/floorplan.py` unless stated. This record follows `runs/pnr-narrow.md`,
+where router2 flattened at about 16,700 overused wires on netlist N6 and
+router1 needed 3.7 hours, and where the playout lanes' word queues and the
+response words to the lanes carried a sixth of the congestion.
+
+## What changed in the netlist
+
+The ten playout lanes held their three words each in flip-flops, and the
+288-bit response word went to all ten. Netlist N7 writes the response words
+once into a block store of eight PDPW16KD (`playout_store`), and each lane
+fetches one block at a time into a queue of two (doc/spec.rst, Lane block
+store).
+
+| Netlist | Commit | LUT4 | Logic cells (TRELLIS_COMB) | Flip-flops | Block RAMs | Placed wire length |
+|---|---|---|---|---|---|---|
+| N6 | `cec141f` | 56,953 (68%) | 60,339 (72%) | 41,853 | 126 | 507,111 (T5) |
+| N7 | `1922937` | 56,800 (68%) | 60,186 (71%) | 36,078 | 134 | 470,127 (U1, U3) |
+
+LUT4, logic-cell and block-RAM figures are nextpnr's, the flip-flop figures
+yosys's. The RTL has not changed since `1922937`; later commits add tests
+and documents.
+
+## Runs
+
+| Run | Netlist | Router | Result |
+|---|---|---|---|
+| U1, U2 | N7 | router2 (U2 with `--router2-heatmap`) | overuse by iteration 99,491, 53,435, 32,719, 21,971, 16,305, 12,818, 9,958, 8,420, 7,185, 6,372, 5,548, 5,175, 4,812, 4,470, 4,418, 4,318, 4,193, then rising to 5,445 at iteration 22; stopped |
+| U3 | N7 | router1 | routed in 1,722 s, every clock met |
+| V2 | N7 | router2, bank groups 2 and 3 on EBR row 82 instead of 70 | see below |
+
+U3 ran `nextpnr-ecp5` with the options of `make pnr` but six threads and
+without the pre-route placement dump; the heap placer gives the same placement
+for any thread count. Placement took 214 s (HeAP) and 393 s (refinement), and
+the whole run 40 minutes of wall time in 2.2 GB.
+
+## The routed run U3
+
+`flow/report.py` on its report and log:
+
+```
+Resource           used  available   share
+LUT4              56800      83640   67.9%
+FF                36078      83640   43.1%
+DP16KD/PDPW16KD     134        208   64.4%
+MULT18X18D           10        156    6.4%
+IO                  156        365   42.7%
+PLL                   2          4   50.0%
+
+Clock               target MHz  achieved MHz  margin
+osc_clk                   25.00        493.34  19.73x ok
+clk_engine                50.00         64.91   1.30x ok
+clk_frame                 10.00       1154.73  115.47x ok
+clk_egress                80.00        103.95   1.30x ok
+clk_eth_tx               125.00        145.71   1.17x ok
+clk_sdram                100.00        122.99   1.23x ok
+clk_lane                  80.00        102.16   1.28x ok
+clk_rx[0]                125.00        183.05   1.46x ok
+clk_rx[1]                125.00        152.32   1.22x ok
+clk_rx[2]                125.00        174.64   1.40x ok
+clk_rx[3]                125.00        180.93   1.45x ok
+ext_ref                   10.00        452.90  45.29x ok
+```
+
+Against run T3 (netlist N5) the engine went from 62.32 to 64.91 MHz, the
+egress domain from 100.54 to 103.95 MHz and clk_eth_tx from 135.69 to
+145.71 MHz, and routing took 1,722 s instead of 13,436 s. The engine's worst
+path is no longer in the buffer's read arbiter. It runs in the ingress side,
+from the lane-cycle register through the stamp-void carry chain to the enable
+of a lane's live flag:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.ingress.lane_cycle_seen_LUT4_Z_3_C_LUT4_C_Z_TRELLIS_FF_Q_2.Q
+...
+Info:      setup  0.00  15.41 Source core.ingress.g_lane[1].u_rx.live_sync_..._TRELLIS_FF_Q.CE
+Info: 4.86 ns logic, 10.55 ns routing
+```
+
+`ecppack --compress` made a bitstream of 1,570,931 bytes from the
+configuration; it was not loaded into a device. The picture shows U3's routed
+placement, one colour a unit (`flow/placement.py`). The store's eight RAMs
+are part of the playout units (red) in the lower half.
+
+![placement](pnr-store.png)
+
+## router2
+
+router2 fell twice as far as on N6 before it turned: 4,193 overused wires at
+iteration 17 against 16,685 at iteration 9 of T5, at about 30 s an
+iteration. Its congestion report for iteration 17 (U2) still centres on
+columns 80 to 115 and rows 55 to 80, around EBR row 70. By net, the buffer's
+group write data carry 7.2%, the bank groups' RAM outputs 6.0% (8.5% with
+their row multiplexers), the egress lanes' crossings, records and serializer
+about 20% together, and the buffer's read control (`read_acq`, `client_ok`,
+`read_slot`, `slot_full`, `read_due`) 13.1%. The playout lanes themselves are
+down to 2.3%.
+
+## What failed or was not run
+
+router2 does not finish on N7, so `make pnr` keeps router1. This nextpnr
+reports no hold analysis, so hold is unchecked. Only seed 1 was routed, and
+`make seeds` was not run. The bitstream was not loaded into a device.

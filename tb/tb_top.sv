@@ -669,6 +669,14 @@ module tb_top;
         if (k == CNT_SENT ? (longint'(count[k]) < since - 3 || longint'(count[k]) > since + 3) : count[k] != 0)
           fail($sformatf("client %0d counter %0d reads %0d after CNT_CLEAR, %0d packets sent since", c, k, count[k], since));
       end
+
+    // nothing answers beyond the 80 counters
+    begin
+      bit ok;
+      logic [31:0] value;
+      u_host.reg_read(16'h1940, value, ok);
+      if (ok) fail($sformatf("read of 1940, beyond the client counters, acknowledged with %h", value));
+    end
   endtask
 
   // one record of a trace group or of the capture against the pins

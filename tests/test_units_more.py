@@ -141,6 +141,9 @@ BENCHES = {
     "pstore": ("tb_pstore", ["tb/unit/tb_pstore.sv"], ["rtl/playout/playout_store.sv"],
                ("rtl/playout/playout_store.sv", "else if (fetch_valid && fetch_lane == 4'(l))",
                 "else if (select_valid && select_lane == 4'(l))"), "with its fetch in flight"),
+    "stats": ("tb_stats", ["tb/unit/tb_stats.sv"], ["rtl/host/client_stats.sv"],
+              ("rtl/host/client_stats.sv", "JV_DUP:    return 3'd5;", "JV_DUP:    return 3'd4;"),
+              "after a duplicate verdict of client 0 on port 0"),
 }
 
 # runs of each bench on the design: key, bench, plusargs
@@ -154,6 +157,8 @@ RUNS = [
     ("trace", "trace", []),
     ("trace-spec-format", "trace", ["+format=spec"]),
     ("pstore", "pstore", []),
+    ("stats", "stats", []),
+    ("stats-sweep-reads", "stats", ["+sweep_reads"]),
 ]
 
 # the same checks on the copy with the planted fault
@@ -164,6 +169,7 @@ PLANT_RUNS = [
     ("refsel", []),
     ("trace", []),
     ("pstore", []),
+    ("stats", []),
 ]
 
 # runs that fail on the design, with the reason

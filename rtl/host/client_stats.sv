@@ -27,7 +27,8 @@ module client_stats
   output logic [31:0]                   host_data,
   output logic                          host_ack,
 
-  output logic                          overflow
+  output logic                          overflow,
+  input  logic                          overflow_clear
 );
 
   localparam int SOURCES  = 4 * NUM_PORTS;
@@ -107,6 +108,8 @@ module client_stats
           pending[s] <= 1'b0;
         end
       end
+      if (overflow_clear && !(|(event_valid & pending & ~take)))
+        overflow <= 1'b0;
       if (|take)
         last_pick <= pick;
     end
@@ -125,7 +128,9 @@ module client_stats
   logic        host_read;
 
   assign rmw_read  = !phase && !sweeping && pick_valid;
-  assign host_read = phase && host_pending && !(rmw_write && write_addr == host_addr);
+  // A host read of the address being written, by a count or the sweep, waits
+  // for the next odd cycle, because the RAM's read data is undefined then.
+  assign host_read = phase && host_pending && !((sweeping || rmw_write) && write_addr == host_addr);
   assign read_en   = rmw_read || host_read;
   assign read_addr = rmw_read ? pending_addr[pick] : host_addr;
 

@@ -352,11 +352,12 @@ module ple_core
     .verdict_valid  (ev_verdict_valid),
     .verdict_client (ev_verdict_client),
     .verdict        (ev_verdict),
-    .host_rd        (rb_rd && stats_sel && rb_addr[10:9] == 2'b00),
+    .host_rd        (rb_rd && stats_sel && rb_addr[10:9] == 2'b00 && rb_addr[8:2] < 7'(8 * NUM_CLIENTS)),
     .host_addr      (rb_addr[8:2]),
     .host_data      (stats_rdata),
     .host_ack       (stats_ack),
-    .overflow       (stats_overflow)
+    .overflow       (stats_overflow),
+    .overflow_clear (status_clear[30][0])
   );
 
   // jitter buffer

@@ -110,11 +110,19 @@ module tb_refsel;
     stopped_source = SRC_OSC;
   end
 
+  // Inputs change 1 ns after a rising edge and the units are sampled at the
+  // falling edge, so no result depends on Verilator's order of evaluation
+  // within the edge.
+  task automatic step();
+    @(posedge clk);
+    #1;
+  endtask
+
   function automatic int signed_move(logic [TB_INC_BITS-1:0] now, logic [TB_INC_BITS-1:0] was);
     return int'(now) - int'(was);
   endfunction
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     int move;
     cycle++;
     if (running) begin
@@ -148,34 +156,38 @@ module tb_refsel;
     done_q = window_done;
     req_q = ref_req_valid;
     req_sel_q = ref_req;
-    if (window_done) windows++;
+    // Counted from the reset release only, because the clock can fall at time
+    // zero and would then see the flag's random start value.
+    if (running && window_done) windows++;
   end
 
   task automatic wait_window(int n);
-    while (windows < n) @(posedge clk);
+    while (windows < n) @(negedge clk);
     #(50_000);
   endtask
 
   // request a source and see it taken or refused on the next cycle
   task automatic request(logic [1:0] source, bit taken, string what);
     logic [1:0] before_sel;
-    @(posedge clk);
+    @(negedge clk);
     before_sel = ref_sel;
-    ref_req <= source;
-    ref_req_valid <= 1;
-    @(posedge clk);
-    ref_req_valid <= 0;
-    @(posedge clk);
+    step();
+    ref_req = source;
+    ref_req_valid = 1;
+    step();
+    ref_req_valid = 0;
+    @(negedge clk);
     if (taken && ref_sel != source)
       fail($sformatf("%s: request for source %0d not taken, %0d in use", what, source, ref_sel));
     if (taken && ref_fail) fail($sformatf("%s: fail flag set by a good request", what));
     if (!taken && ref_sel != before_sel)
       fail($sformatf("%s: refused request moved the source from %0d to %0d", what, before_sel, ref_sel));
     if (!taken && !ref_fail) fail($sformatf("%s: refused request left the fail flag clear", what));
-    clear_fail <= 1;
-    @(posedge clk);
-    clear_fail <= 0;
-    @(posedge clk);
+    step();
+    clear_fail = 1;
+    step();
+    clear_fail = 0;
+    @(negedge clk);
     if (ref_fail) fail($sformatf("%s: fail flag not cleared", what));
   endtask
 
@@ -220,10 +232,10 @@ module tb_refsel;
     lane_on = 1;
 
     #200;
-    @(posedge clk);
-    rst_n <= 1;
-    @(posedge clk);
-    @(posedge clk);
+    step();
+    rst_n = 1;
+    step();
+    step();
     running = 1;
 
     // two windows: the 20 MHz input is present but out of range
@@ -284,22 +296,23 @@ module tb_refsel;
     if (ref_sel != SRC_EXT) fail("failed change did not keep the external input");
 
     // losing the external input reverts to the oscillator and sets the flag
-    @(posedge clk);
+    step();
     stopped_source = SRC_EXT;
     ext_on = 0;
     wait (!ext_clk);
     stop_cycle = cycle;
     #3_000;
+    @(negedge clk);
     if (ref_sel != SRC_OSC) fail($sformatf("source %0d in use 3 us after the external input stopped", ref_sel));
     if (!ref_lost) fail("loss of the external input left the lost flag clear");
     if (!lost[1]) fail("monitor lost flag of the external input clear");
-    @(posedge clk);
-    clear_lost <= 1;
-    mon_clear <= 7'b0000110;
-    @(posedge clk);
-    clear_lost <= 0;
-    mon_clear <= '0;
-    @(posedge clk);
+    step();
+    clear_lost = 1;
+    mon_clear = 7'b0000110;
+    step();
+    clear_lost = 0;
+    mon_clear = '0;
+    @(negedge clk);
     if (ref_lost || lost[1] || lost[2])
       fail($sformatf("lost flags not cleared: reference %0d, monitors %b", ref_lost, lost));
 

@@ -27,7 +27,7 @@ the wrappers under `rtl/fpga` and in the pin bridges of `rtl/top/ple_top.sv`.
 | `rtl/pw` | encapsulators and decapsulators |
 | `rtl/mac` | RGMII MACs with their FIFOs, CRC, counters and MDIO |
 | `rtl/jbuf` | the banked jitter buffer with its crossbar and slot-state table |
-| `rtl/playout` | playout units, oscillators and recovery loops |
+| `rtl/playout` | playout units, oscillators, recovery loops and the lanes' block store |
 | `rtl/trace` | trace capture, SDRAM controller, injection and capture buffers |
 | `rtl/host` | USB FIFO bridge, registers, timebase, clock monitors, reference selection |
 | `rtl/top`, `rtl/fpga`, `rtl/lib` | device top, core, wrappers, synchronizers and FIFOs |
@@ -47,10 +47,10 @@ which `.ci/run` calls after installing its Debian and Python packages. It checks
 the pin plan and the flow scripts against bad inputs, checks the
 specification's figures against `doc/figures.py`, lints the RTL, runs the
 model's short cases, runs the unit benches and the short top-level scenarios,
-checks that every planted fault is caught and synthesizes the whole design. It
-took about 13 minutes from a clean clone on the development machine. Place,
-route and pack are outside CI, because routing takes about four hours (see
-the known issues). Every stage is redone
+checks that every planted fault is caught, and synthesizes, places, routes
+and packs the whole design (seed 1), failing if a clock misses its target.
+It took about 42 minutes from a clean clone on the development machine, most
+of it in place and route (known issue 2). Every stage is redone
 when the content of its inputs changes. `make pnr` places with the floorplan
 of `flow/floorplan.py` (jitter-buffer RAMs on fixed EBR sites, each MAC in a
 box over its RGMII pins) and writes the placement to `build/pnr/placement.tsv`
@@ -74,7 +74,7 @@ Each figure below names the run that made it. The model and Murphi figures
 come from commit `302e5ab` (`runs/model-long.md`, `runs/murphi.md`; the
 pipeline model was run again at `cec141f`, each variant with its expected outcome), the
 place-and-route figures from the commits named in `runs/pnr-first.md`,
-`runs/pnr-floorplan.md` and `runs/pnr-narrow.md`, and the figures of the other
+`runs/pnr-floorplan.md`, `runs/pnr-narrow.md` and `runs/pnr-store.md`, and the figures of the other
 release checks from the commit named in their row. The test results are those
 of `make ci` on the landing commit.
 
@@ -92,8 +92,8 @@ of `make ci` on the landing commit.
 | Murphi models | expected results | 15 of 15 runs as expected | `runs/murphi.md` |
 | Jitter buffer out of context | 67 MHz | 89.7 to 91.5 MHz (seeds 1, 4, 5, commit `cec141f`) | `runs/jbuf-ooc.md`, run 4 |
 | Jitter buffer block RAMs | 96 | 96 PDPW16KD on fixed EBR sites | `runs/jbuf-ooc.md`, `runs/pnr-floorplan.md` |
-| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 56,953 LUT4s (68%), 60,339 logic cells (72%), 126 block RAMs, 10 multipliers | `runs/pnr-narrow.md`, run T5 |
-| Every clock met after routing, hold too | met | met on netlist `1a1fd68` (router1, seed 1): clk_engine 62.32 MHz against 50, egress 100.54 against 80, clk_eth_tx 135.69 and receive 160.64 to 186.12 against 125, SDRAM 122.00 against 100, lane 120.44 against 80; hold not checked; the current netlist not yet routed (known issue 1) | `runs/pnr-narrow.md`, run T3 |
+| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 56,800 LUT4s (68%), 60,186 logic cells (71%), 134 block RAMs, 10 multipliers | `runs/pnr-store.md`, run U3 |
+| Every clock met after routing, hold too | met | met on netlist `1922937` (router1, seed 1, routed in 29 minutes): clk_engine 64.91 MHz against 50, egress 103.95 against 80, clk_eth_tx 145.71 and receive 152.32 to 183.05 against 125, SDRAM 122.99 against 100, lane 102.16 against 80; hold not checked (known issue 1) | `runs/pnr-store.md`, run U3, and `make pack` in CI |
 | Line coverage of the testbench | 90% | 96.0% (2,831 of 2,950 lines) | `make coverage` at commit `5e8b538` |
 | Netlist smoke test | passes | passes (wide scenario, commit `5e8b538`) | `make netlist-smoke` |
 | Four-state run, no unknown output after reset | none | none (commit `5e8b538`) | `make xcheck` |
@@ -105,30 +105,20 @@ Each item is unmet, unbuilt or unchecked, with its reason. Failing tests stay
 in the suite as strict expected failures (`tests/known_misses.py`), so a test
 that starts to pass fails the run until it leaves the list.
 
-1. **Routing takes hours, and the current netlist has not been routed.**
-   The first full place and route finished on the netlist of commit
-   `1a1fd68` (run T3 of `runs/pnr-narrow.md`): router1 took 3.7 hours, and
-   every clock met its target (the engine at 62.32 MHz against 50). The
-   netlist of `cec141f` and later, which only narrows the buffer's write
-   port, was still routing when this was written (run T7, 2,868 arcs left
-   after 12,348 s). router2, the faster router, does not finish on this
-   design: on every full run it falls for about eight iterations and then
-   flattens or turns, at best 16,685 overused wires (run T5), and the
-   engine domain's nets alone flatten at about 4,400 (run K3). Three
-   different attempts lowered the congestion without reaching a router2
-   finish (lower load, the floorplan, the narrower playout queue and write
-   port). Its congestion report puts the rest around EBR row 70, where bank
-   groups 2 and 3 sit among the playout units and the egress lanes, and
-   names the playout lanes' word queues, the buffer's write data and RAM
-   outputs, the egress crossings and the response words to the lanes; the
-   wide read side is what remains to narrow. `make pnr` therefore uses
-   router1. Hold is not checked (this nextpnr reports none), only seed 1 was
-   routed and `make seeds` was not run.
-2. **CI does not place, route or pack.** It stops at synthesis of the whole
-   design, because routing takes about four hours with router1 (item 1),
-   beyond CI's time. `make pack` after `make pnr`, and `make release`, make
-   the bitstream; a bitstream was made from run T3 with `ecppack` but not
-   loaded into a device.
+1. **router2 does not finish, and hold is unchecked.** `make pnr` routes
+   with router1, which took 29 minutes on the netlist of `1922937` (run U3
+   of `runs/pnr-store.md`) with every clock met. router2 falls for 17
+   iterations and then turns at about 4,200 overused wires (runs U1 and U2),
+   against about 16,700 before the playout block store (`runs/pnr-narrow.md`).
+   Its congestion report centres on EBR row 70 and names the buffer's write
+   data and RAM outputs, the egress lanes and the buffer's read control.
+   This nextpnr reports no hold analysis, so hold is not checked. Only seed 1
+   was routed, and `make seeds` was not run. No bitstream was loaded into a
+   device.
+2. **CI takes about 42 minutes, beyond its twenty-minute aim.** Place and
+   route of the whole design take about 45 minutes of it (placement about 10,
+   routing with router1 about 29), and the simulations run alongside. A
+   finishing router2 would cut the routing to a few minutes (item 1).
 3. **The units exceed the customer's LUT estimates.** The jitter buffer takes
    10,142 LUT4s against 7,500 out of context (`runs/jbuf-ooc.md`, run 4: its
    288-bit read path without wide LUTs, and a slot-state table of 768
@@ -136,8 +126,8 @@ that starts to pass fails the run until it leaves the list.
    hierarchy kept, made before the changes of `runs/pnr-floorplan.md` and
    not repeated since, gave the ten playout units about 13,900 against
    9,500, the lane side about 7,900 against 4,500 and the trace unit about
-   4,700 against 3,200. The whole design uses 56,953 LUT4s against 55,800
-   (`runs/pnr-narrow.md`, run T5). The estimates were neither padded nor
+   4,700 against 3,200. The whole design uses 56,800 LUT4s against 55,800
+   (`runs/pnr-store.md`, run U3). The estimates were neither padded nor
    cut.
 4. **A far end that restarts at once can have its first packets dropped.**
    The slot rules cannot tell a restarted stream from the old one inside the
@@ -168,12 +158,15 @@ that starts to pass fails the run until it leaves the list.
 10. **UDP over IPv4 is not built.** It is the later release; the header
     offsets are constants in `ple_pkg`, ready for a second table.
 11. **A fourth narrow client pinned to one port is neither sent nor counted.**
-12. **The reference-selection unit bench samples right after the clock edge.**
-    A logically equivalent rewrite of the flag logic made it fail under
-    Verilator's evaluation order, so its result depends on that order.
-13. **The client counter RAM has no unit bench of its own.** The top-level
-    `counters` scenario checks it through the host port, and a scratch bench
-    checked random events at their real spacing.
+12. **A clear of the client counters during back-to-back commits loses
+    events.** Each event source of `client_stats` holds one pending event,
+    and the 80-cycle sweep holds them all, so a port committing a packet
+    every 32 cycles has a second event in that time, the first is lost and
+    STATS_OVERFLOW rises. This follows from the design and no run shows it.
+13. **Encapsulator overruns in one cycle are counted once.** The
+    encapsulator reports one overrun a cycle, so channels that drop a packet
+    in the same cycle lose counts. This follows from the design and no run
+    shows it.
 14. **Synthesis survives an ABC crash.** yosys-abc's `&mfs` step aborts with
     code 134 on most netlists of the full design (an assertion in ABC), and
     yosys carries on with the mapping written before it. It did not abort for
@@ -187,7 +180,8 @@ that starts to pass fails the run until it leaves the list.
 16. **The decapsulator's commit waits on the buffer within one cycle.** Its
     staging-RAM read and its output register depend on `jw_ready` in the
     same cycle, a path from the buffer's group arbiter back across the die
-    that is taken on every entry. It has not been timed in the full design.
+    that is taken on every entry. It meets the engine clock in run U3, but
+    it is the kind of path that the full design's routing takes back first.
     A third place in the output queue (72 flip-flops a port) would cut it.
 17. **A wide client plays its first blocks off the setting while its loop
     settles.** When it acquires on start-up fill, the client's own grid can

@@ -75,6 +75,8 @@ There is no register to start the sequence numbers near the wrap, so `wrap_wide_
 
 `unit/tb_pstore.sv` drives `playout_store` as ten lanes would and keeps a reference store. Every fetched block must equal block b of the word written for that lane and slot, narrow words and wide words that write four lanes at once, and must return three cycles after its grant. Grants go to the lowest requesting lane without a fetch in flight, a fetch one cycle after its write returns the new block, withdrawn requests still return, and lanes that request once in 30 cycles wait at most 12 cycles.
 
+`unit/tb_stats.sv` drives `client_stats` from all sixteen event sources and keeps its own count of every event. Each kind of event on each port must count for its client and kind alone, long random runs at the real packet spacing and at back-to-back commits must count every event, host reads must be acknowledged within 16 cycles, a clear must sweep every counter to zero and count the events of the sweep after it, counters must saturate, and the overflow flag must rise on a lost event, stay through a clear and fall on its write-one-to-clear. A separate run (`+sweep_reads`) aims host reads at the address being swept, where the RAM must never be read and written in one cycle.
+
 ## Running
 
 | Target | What it runs |

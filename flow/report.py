@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Utilization and clock summary of a nextpnr-ecp5 run, from its JSON report
-and log. Exits 1 when a clock misses its target, a clock has no section, or a
-line cannot be read."""
+"""Utilization, clock and hold summary of a nextpnr-ecp5 run, from its JSON
+report and log. Exits 1 when a clock misses its target, a clock has no
+section, nextpnr reports a hold violation, or a line cannot be read."""
 
 import argparse
 import json
@@ -25,6 +25,7 @@ RESOURCES = [
 
 FMAX_LINE = re.compile(r"^Info: Max frequency for clock\s+'(?P<clock>[^']+)': "
                        r"(?P<achieved>[0-9.]+) MHz \((?P<status>PASS|FAIL) at (?P<target>[0-9.]+) MHz\)$")
+HOLD_LINE = re.compile(r"^Info: (?P<count>\d+) Hold/min time violations")
 LUT_LINE = re.compile(r"^Info:\s+Total LUT4s:\s+(?P<used>\d+)/(?P<available>\d+)\s")
 FREQUENCY_LINE = re.compile(r'^FREQUENCY\s+(?:PORT|NET)\s+"(?P<name>[^"]+)"\s+(?P<mhz>[0-9.]+)\s+MHz;$')
 
@@ -43,20 +44,29 @@ def clock_name(net):
 
 
 def read_log(path):
-    """Last block of Fmax lines (after routing) and the LUT4 count."""
+    """Last block of Fmax lines (after routing), the hold violations of the
+    same timing report and the LUT4 count."""
     blocks = []
     current = None
     luts = None
+    hold = 0
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
+            # nextpnr prints the hold count ahead of the Fmax lines, and only when it is not zero
+            if "Hold/min time violations" in line:
+                match = HOLD_LINE.match(line)
+                if not match:
+                    raise ReportError(f"{path}:{number}: cannot read '{line}'")
+                hold += int(match["count"])
             if line.startswith("Info: Max frequency for clock"):
                 match = FMAX_LINE.match(line)
                 if not match:
                     raise ReportError(f"{path}:{number}: cannot read '{line}'")
                 if current is None:
                     current = {}
-                    blocks.append(current)
+                    blocks.append((current, hold))
+                    hold = 0
                 current[clock_name(match["clock"])] = (float(match["achieved"]), float(match["target"]),
                                                        match["status"])
             else:
@@ -70,7 +80,8 @@ def read_log(path):
         raise ReportError(f"{path}: no Max frequency lines")
     if luts is None:
         raise ReportError(f"{path}: no LUT4 count")
-    return blocks[-1], luts
+    fmax, hold = blocks[-1]
+    return fmax, hold, luts
 
 
 def read_lpf(path):
@@ -109,7 +120,7 @@ def main():
             report = json.load(handle)
         if "fmax" not in report or "utilization" not in report:
             raise ReportError(f"{args.report}: no fmax or utilization section")
-        log_fmax, luts = read_log(args.log)
+        log_fmax, hold, luts = read_log(args.log)
         fmax = {clock_name(net): entry for net, entry in report["fmax"].items()}
         if args.lpf:
             targets = read_lpf(args.lpf)
@@ -166,6 +177,16 @@ def main():
 
     for name in sorted(set(fmax) - set(targets)):
         errors.append(f"clock {name} in the report has no target")
+
+    # hold
+    print()
+    print(f"Hold violations: {hold}")
+    if hold:
+        message = f"{hold} hold violations after routing"
+        if args.timing_listed:
+            listed.append(message)
+        else:
+            errors.append(message)
 
     for miss in listed:
         print(f"report: listed miss, not met: {miss}")

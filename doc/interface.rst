@@ -105,7 +105,8 @@ Word            Name              Content
 29              JBUF_MISDIRECT    commits refused by the buffer's client check
 30              STATS_OVERFLOW    sticky, a client counter event was lost because
                                   its source had one pending (never expected: each
-                                  source makes at most one event per packet)
+                                  source makes at most one event per packet, and
+                                  one waits at most 32 cycles)
 31              CNT_CLEAR         write bit 0 to clear the encapsulator and
                                   decapsulator counters
 32 + 8p         MAC[p]            +0 transmitted frames, +1 good frames received,
@@ -128,8 +129,11 @@ Client counters
 
 The per-client packet counters of all four ports are kept in one block RAM and
 read at 0x1800 + 4(8c + k) for client *c* and kind *k*. A read is acknowledged
-a few cycles later. Writing status word 31 bit 0 (CNT_CLEAR) clears them, and
-the 80 counters are swept to zero over the next 80 cycles.
+a few cycles later. Writing status word 31 bit 0 (CNT_CLEAR) clears all 80 at
+once: from the next cycle on, every counter reads zero until an event counts
+in it, and events keep counting through the clear. An event made up to 40
+engine cycles before the clear may count either before it, and so be cleared,
+or after it.
 
 ====  ========================================================
 k     Counter

@@ -421,9 +421,15 @@ playout can meet on one slot. The buffer follows these rules:
 The sequence rules cannot tell a far end that restarts quickly, with sequence
 numbers inside the window that its old stream still holds, from that old
 stream. The old packets then play in place of the new ones until the window
-drains. The rule for this is on the sending side: after an engine reset the
-encapsulator sends no packet for at least 1 ms, longer than the 768 µs lap of
-the wide region. It is not built yet.
+drains. The rule for this is on the sending side. After an engine reset the
+encapsulators give no channel to any client for 65,536 engine cycles
+(1.31 ms), longer than the 768 µs lap of the wide region, so they build and
+send no packet in that time. One counter in the engine serves all four, so in
+wide mode every encapsulator still takes its channel on the same block. By
+the time the first new packet arrives, the far end has played every slot of
+the old stream, so the new packets are either accepted or make the client
+reacquire. The hold-off also follows power-up. A far end that does not hold
+off this way still loses its first packets after a quick restart.
 
 Buffer latencies
 ~~~~~~~~~~~~~~~~
@@ -926,6 +932,8 @@ An engine reset loses every block that has not yet left in a whole frame. In
 narrow mode that reaches back about 18 µs before the reset: a packet takes 10
 µs to fill, and its frame can wait behind the frames of the two other clients
 on its port and then take 2.6 µs on the wire.
+Nothing is sent for the 1.31 ms hold-off after it (Meeting rules), so the far
+end sees a gap of about 1.33 ms in every client.
 
 A lane reset restarts the lane-clock count a cycle or two before the crossings
 stop, so a record read just before the stop could be converted with the new

@@ -459,6 +459,14 @@ module encap
       end
   end
 
+`ifndef SYNTHESIS
+  // A client holds one channel at most and the bus brings one block a cycle,
+  // so one overrun event a cycle loses no count.
+  always @(posedge clk)
+    if (rst_n)
+      assert ($onehot0(drop)) else $error("port %0d: two channels dropped a packet in one cycle", PORT);
+`endif
+
   assign ev_sent           = sent_event;
   assign ev_sent_client    = send_client;
   assign ev_overrun        = overrun_event;

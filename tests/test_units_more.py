@@ -174,8 +174,8 @@ PLANT_RUNS = [
 
 # runs that fail on the design, with the reason
 MISSES = {
-    "trace-spec-format": "trace writes the 80-word groups of its own header (0xA5 header word, per-block "
-                         "side fields), not the 70-word records of the specification (Trace, Record format)",
+    "trace-spec-format": "trace writes the 80-word groups that the specification now gives (Trace, Record format), "
+                         "not the 70-word records of its first version that this run checks",
 }
 
 _lock = threading.Lock()

@@ -93,7 +93,7 @@ of `make ci` on the landing commit.
 | Jitter buffer out of context | 67 MHz | 89.7 to 91.5 MHz (seeds 1, 4, 5, commit `cec141f`) | `runs/jbuf-ooc.md`, run 4 |
 | Jitter buffer block RAMs | 96 | 96 PDPW16KD on fixed EBR sites | `runs/jbuf-ooc.md`, `runs/pnr-floorplan.md` |
 | Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 56,800 LUT4s (68%), 60,186 logic cells (71%), 134 block RAMs, 10 multipliers | `runs/pnr-store.md`, run U3 |
-| Every clock met after routing, hold too | met | met on netlist `1922937` (router1, seed 1, routed in 29 minutes): clk_engine 64.91 MHz against 50, egress 103.95 against 80, clk_eth_tx 145.71 and receive 152.32 to 183.05 against 125, SDRAM 122.99 against 100, lane 102.16 against 80; hold not checked (known issue 1) | `runs/pnr-store.md`, run U3, and `make pack` in CI |
+| Every clock met after routing, hold too | met on the committed seed and one other | met on all four seeds of `make seeds` on netlist `1922937` (router1): seed 1 clk_engine 64.91 MHz against 50, egress 103.95 against 80, clk_eth_tx 145.71 and receive 152.32 to 183.05 against 125, SDRAM 122.99 against 100, lane 102.16 against 80; lowest margin clk_engine 61.31 on seed 2; no hold violation on any seed. Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was loaded into a device | `runs/pnr-store.md`, runs U3 and S1 to S4 |
 | Line coverage of the testbench | 90% | 96.0% (2,831 of 2,950 lines) | `make coverage` at commit `5e8b538` |
 | Netlist smoke test | passes | passes (wide scenario, commit `5e8b538`) | `make netlist-smoke` |
 | Four-state run, no unknown output after reset | none | none (commit `5e8b538`) | `make xcheck` |
@@ -105,16 +105,15 @@ Each item is unmet, unbuilt or unchecked, with its reason. Failing tests stay
 in the suite as strict expected failures (`tests/known_misses.py`), so a test
 that starts to pass fails the run until it leaves the list.
 
-1. **router2 does not finish, and hold is unchecked.** `make pnr` routes
-   with router1, which took 29 minutes on the netlist of `1922937` (run U3
-   of `runs/pnr-store.md`) with every clock met. router2 falls for 17
-   iterations and then turns at about 4,200 overused wires (runs U1 and U2),
-   against about 16,700 before the playout block store (`runs/pnr-narrow.md`).
-   Its congestion report centres on EBR row 70 and names the buffer's write
-   data and RAM outputs, the egress lanes and the buffer's read control.
-   This nextpnr reports no hold analysis, so hold is not checked. Only seed 1
-   was routed, and `make seeds` was not run. No bitstream was loaded into a
-   device.
+1. **router2 does not finish.** `make pnr` routes with router1, which took
+   29 minutes on the netlist of `1922937` (run U3 of `runs/pnr-store.md`)
+   with every clock met. router2 falls for 17 iterations and then turns at
+   about 4,200 overused wires (runs U1 and U2), against about 16,700 before
+   the playout block store (`runs/pnr-narrow.md`). Its congestion report
+   centres on EBR row 70 and names the buffer's write data and RAM outputs,
+   the egress lanes and the buffer's read control. Moving two bank groups
+   off that row lowered router2's turn to about 2,000 but did not make it
+   finish (runs V2 to V4).
 2. **CI takes about 42 minutes, beyond its twenty-minute aim.** Place and
    route of the whole design take about 45 minutes of it (placement about 10,
    routing with router1 about 29), and the simulations run alongside. A
@@ -134,11 +133,13 @@ that starts to pass fails the run until it leaves the list.
    window it still holds (Murphi finding M5). The rule that the encapsulator
    sends nothing for 1 ms after an engine reset is not built, and
    `unit-jbuf-case-quick_restart` is a listed miss.
-5. **The trace does not write the specification's record format.** It
-   writes 80-word groups with a header word of its own (0xA5) and side fields
-   per block, not the 70-word records of `doc/spec.rst` (Trace, Record
-   format), so `unit-trace-spec-format` is a listed miss
-   (`tests/test_units_more.py`).
+5. **The trace writes groups, not the first specification's records.** The
+   trace writes the 80-word groups that `doc/spec.rst` (Trace, Record
+   format) now describes, with a time delta for every block, 0.524 s of
+   trace at 16.4% of the SDRAM's usable rate. The specification first gave
+   70-word records of 32 packed blocks and one timestamp, and
+   `unit-trace-spec-format` (`tests/test_units_more.py`), written against
+   that first format, stays a listed miss.
 6. **The wide delay margin is thin.** The worst-case budget sums to
    ±31.10 ns against ±31.25 ns, and it rests on two assumptions about the
    client emulator board (records of a group start within 2 lane clocks, a
@@ -158,43 +159,43 @@ that starts to pass fails the run until it leaves the list.
 10. **UDP over IPv4 is not built.** It is the later release; the header
     offsets are constants in `ple_pkg`, ready for a second table.
 11. **A fourth narrow client pinned to one port is neither sent nor counted.**
+    An encapsulator has three channels, and the specification gives a fourth
+    enabled client on the port none (Packet, Rates and port load). No
+    counter or status bit shows such a client, so a wrong `CLIENT_PORT`
+    setting is seen only as a client that never plays.
 12. **A clear of the client counters during back-to-back commits loses
     events.** Each event source of `client_stats` holds one pending event,
     and the 80-cycle sweep holds them all, so a port committing a packet
     every 32 cycles has a second event in that time, the first is lost and
     STATS_OVERFLOW rises. This follows from the design and no run shows it.
-13. **Encapsulator overruns in one cycle are counted once.** The
-    encapsulator reports one overrun a cycle, so channels that drop a packet
-    in the same cycle lose counts. This follows from the design and no run
-    shows it.
-14. **Synthesis survives an ABC crash.** yosys-abc's `&mfs` step aborts with
+13. **Synthesis survives an ABC crash.** yosys-abc's `&mfs` step aborts with
     code 134 on most netlists of the full design (an assertion in ABC), and
     yosys carries on with the mapping written before it. It did not abort for
     commit `e0a315a` and did for the later netlists synthesized in
     `runs/pnr-floorplan.md`: commit `bd1cf32` maps to 45,321 LUT4s against
     44,498 for `e0a315a`, although its only logic change removes LUTs.
-15. **The model comparison takes three things from the design:** the
+14. **The model comparison takes three things from the design:** the
     filtered stamps, the fill blocks around a returning lane and the cycle on
     which playout's hold starts. Each is checked against its rule, not
     predicted.
-16. **The decapsulator's commit waits on the buffer within one cycle.** Its
+15. **The decapsulator's commit waits on the buffer within one cycle.** Its
     staging-RAM read and its output register depend on `jw_ready` in the
     same cycle, a path from the buffer's group arbiter back across the die
     that is taken on every entry. It meets the engine clock in run U3, but
     it is the kind of path that the full design's routing takes back first.
     A third place in the output queue (72 flip-flops a port) would cut it.
-17. **A wide client plays its first blocks off the setting while its loop
+16. **A wide client plays its first blocks off the setting while its loop
     settles.** When it acquires on start-up fill, the client's own grid can
     lie up to half a record period from the fill's, and the first data plays
     up to about 21 lane clocks off the setting for about 5 µs. The testbench
     judges the delay from 8 µs after lock in every scenario, and from the
     request on in `top-ref_change_wide`.
-18. **`top-ref_change_wide` measures with the new rate at once.** After the
+17. **`top-ref_change_wide` measures with the new rate at once.** After the
     request the testbench expects the new lane rate while the timebase slews
     to it, an error of at most about 0.12 lane clock at the scenario's 20 µs
     setting. At that setting the slew limit of review finding S5 is hardly
     exercised, and the 600 µs case rests on the model (`d-ref-step`).
-19. **Two write-port cases are not exercised by the jitter-buffer bench:**
+18. **Two write-port cases are not exercised by the jitter-buffer bench:**
     beats of a flushed packet that arrive before the flush (in
     `flush_during_commit` they all arrive after it), and `jw_ready` held low
     during reset and after a mode change.

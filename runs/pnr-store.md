@@ -21,8 +21,9 @@ store).
 | N7 | `1922937` | 56,800 (68%) | 60,186 (71%) | 36,078 | 134 | 470,127 (U1, U3) |
 
 LUT4, logic-cell and block-RAM figures are nextpnr's, the flip-flop figures
-yosys's. The RTL has not changed since `1922937`; later commits add tests
-and documents.
+yosys's. Commit `e599f5e` changed the client counters and the host read
+decode after these runs, so its netlist is not N7. Its figures come from
+the place and route in CI (below).
 
 ## Runs
 
@@ -30,7 +31,10 @@ and documents.
 |---|---|---|---|
 | U1, U2 | N7 | router2 (U2 with `--router2-heatmap`) | overuse by iteration 99,491, 53,435, 32,719, 21,971, 16,305, 12,818, 9,958, 8,420, 7,185, 6,372, 5,548, 5,175, 4,812, 4,470, 4,418, 4,318, 4,193, then rising to 5,445 at iteration 22; stopped |
 | U3 | N7 | router1 | routed in 1,722 s, every clock met |
-| V2 | N7 | router2, bank groups 2 and 3 on EBR row 82 instead of 70 | see below |
+| V2 | N7 | router2, bank groups 2 and 3 on EBR row 82 instead of 70 | stopped early, see below |
+| V3 | N7 | router2, bank groups 2 and 3 spread over EBR rows 70 and 82 | best 2,009 at iteration 18, then rising; stopped |
+| V4 | N7 | router1, floorplan of V3 | slower than U3 (77,600 arcs left at 937 s against 54,000 at 1,038 s); stopped |
+| S1 to S4 | N7 | router1, `make seeds` | every clock met on all four seeds |
 
 U3 ran `nextpnr-ecp5` with the options of `make pnr` but six threads and
 without the pre-route placement dump; the heap placer gives the same placement
@@ -98,8 +102,38 @@ about 20% together, and the buffer's read control (`read_acq`, `client_ok`,
 `read_slot`, `slot_full`, `read_due`) 13.1%. The playout lanes themselves are
 down to 2.3%.
 
+## Four seeds
+
+`make seeds` placed and routed N7 with seeds 1 to 4, each with router1 and
+the committed floorplan. Every clock met its target on every seed, and
+nextpnr reported no hold violation on any of them.
+
+| Clock (target MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_engine (50) | 64.91 | 61.31 | 65.53 | 64.85 |
+| clk_egress (80) | 103.95 | 105.74 | 113.37 | 104.07 |
+| clk_eth_tx (125) | 145.71 | 133.00 | 130.67 | 141.06 |
+| clk_rx[0..3] (125) | 152.32 to 183.05 | 153.89 to 194.06 | 170.24 to 190.33 | 152.56 to 189.43 |
+| clk_sdram (100) | 122.99 | 117.41 | 115.51 | 127.32 |
+| clk_lane (80) | 102.16 | 108.94 | 110.69 | 105.45 |
+| Routing time (s) | 1,722 | 1,835 | 1,394 | 1,273 |
+
+The lowest margin is clk_engine on seed 2 (1.23x). Seed 1's figures equal
+run U3's.
+
+## Floorplan variants
+
+Runs V2 to V4 moved bank groups 2 and 3 off EBR row 70, where router2's
+congestion centres. Row 82 alone (V2) was stopped before routing showed a
+trend. Spreading the two groups over rows 70 and 82 (V3) took router2 to
+2,009 overused wires at iteration 18, half of U1's turn, but it rose again
+after that, and router1 routed the same placement more slowly than U3 (V4).
+None was adopted, so `flow/floorplan.py` keeps both groups on row 70.
+
 ## What failed or was not run
 
-router2 does not finish on N7, so `make pnr` keeps router1. This nextpnr
-reports no hold analysis, so hold is unchecked. Only seed 1 was routed, and
-`make seeds` was not run. The bitstream was not loaded into a device.
+router2 does not finish on N7, so `make pnr` keeps router1. Hold is checked
+only by nextpnr's own analysis of the routed design at speed grade 8, which
+prints a count of hold violations when there are any; no routed run printed
+one. No other timing corner was analysed. The bitstream was not loaded into
+a device.

@@ -152,7 +152,8 @@ model-long`` (``runs/model-long.md``), testbench runs are keys of
        writing, and a new packet is then accepted into it.
      - high
      - A flush ends every commit into the flushed slots.
-     - Murphi variants msg 6, pipe 5. Case ``jbuf_flush_during_commit.txt``.
+     - Murphi variants msg 6, pipe 5. Cases ``jbuf_flush_during_commit.txt``
+       and ``jbuf_beats_before_flush.txt``.
    * - M4
      - After a reacquire the playout unit may still send the last read of
        the slot it had started, which clears the full bit of the restarting

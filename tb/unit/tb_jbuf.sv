@@ -1,4 +1,4 @@
-// Unit bench: jitter buffer verdicts, slot addressing, slot reads and the meeting cases
+// Unit bench: jitter buffer verdicts, slot addressing, slot reads, the meeting cases and the write-port holds
 `timescale 1ns / 1ps
 
 module tb_jbuf;
@@ -149,6 +149,72 @@ module tb_jbuf;
     end
   end
 
+  // Cycle-by-cycle record of the port and read levels, the beats taken and
+  // the group writes, for the cases that judge them afterwards. The group
+  // write ports are probed inside the buffer, because nothing at its ports
+  // shows whether a taken beat was written or dropped.
+  typedef struct packed {
+    longint                 at;
+    logic                   rst_n;
+    logic                   wide;
+    logic [NUM_PORTS-1:0]   valid;
+    logic [NUM_PORTS-1:0]   ready;
+    logic [NUM_CLIENTS-1:0] req;
+    logic [NUM_CLIENTS-1:0] gnt;
+    logic [NUM_CLIENTS-1:0] acq;
+  } level_t;
+
+  typedef struct packed {
+    longint     at;
+    logic [1:0] port;
+    jentry_t    data;
+  } taken_t;
+
+  typedef struct packed {
+    longint                     at;
+    logic [1:0]                 group;
+    logic [GROUP_ADDR_BITS-1:0] addr;
+    logic [1:0]                 block;
+    jentry_t                    data;
+  } write_t;
+
+  bit     recording;
+  level_t levels[$];
+  taken_t taken[$];
+  write_t writes[$];
+  initial recording = 0;
+
+  always @(negedge clk) if (recording) begin
+    level_t l;
+    taken_t b;
+    write_t w;
+    l.at = cycle;
+    l.rst_n = rst_n;
+    l.wide = cfg.wide;
+    l.valid = jw_valid;
+    l.ready = jw_ready;
+    l.req = rd_req;
+    l.gnt = rd_gnt;
+    l.acq = client_acq;
+    levels.push_back(l);
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (jw_valid[p] && jw_ready[p]) begin
+        b.at = cycle;
+        b.port = 2'(p);
+        b.data = jw_data[p];
+        taken.push_back(b);
+      end
+    for (int g = 0; g < NUM_GROUPS; g++)
+      if (dut.wr_en[g]) begin
+        w.at = cycle;
+        w.group = 2'(g);
+        w.addr = dut.wr_addr[g];
+        w.block = dut.wr_block[g];
+        w.data = dut.wr_data[g];
+        writes.push_back(w);
+      end
+  end
+
   // ----------------------------------------------------------------------
   // packets
 
@@ -172,6 +238,22 @@ module tb_jbuf;
     end
     return word;
   endfunction
+
+  // entry e on a port, left there without waiting for it to be taken
+  task automatic show_entry(int port, int c, logic [15:0] seq, int e, int epoch = 0);
+    jw_valid[port] = 1;
+    jw_sop[port] = e == 0;
+    jw_eop[port] = e == ENTRIES_PER_SLOT - 1;
+    jw_client[port] = e == 0 ? 4'(c) : 4'(rng.range(0, 15));
+    jw_seq[port] = e == 0 ? seq : 16'(rng.range(0, 65535));
+    jw_data[port] = packet_entry(c, seq, e, epoch);
+  endtask
+
+  task automatic hide(int port);
+    jw_valid[port] = 0;
+    jw_sop[port] = 0;
+    jw_eop[port] = 0;
+  endtask
 
   // one beat, held until it is taken
   task automatic beat(int port);
@@ -201,12 +283,7 @@ module tb_jbuf;
   task automatic send_entries(int port, int c, logic [15:0] seq, int epoch, int first, int last,
                               int gap_after = -1, int gap = 0);
     for (int e = first; e <= last; e++) begin
-      jw_valid[port] = 1;
-      jw_sop[port] = e == 0;
-      jw_eop[port] = e == ENTRIES_PER_SLOT - 1;
-      jw_client[port] = e == 0 ? 4'(c) : 4'(rng.range(0, 15));
-      jw_seq[port] = e == 0 ? seq : 16'(rng.range(0, 65535));
-      jw_data[port] = packet_entry(c, seq, e, epoch);
+      show_entry(port, c, seq, e, epoch);
       if (e == 0) begin
         @(negedge clk);
         sop_shown[port] = cycle;
@@ -796,9 +873,314 @@ module tb_jbuf;
   endtask
 
   // ----------------------------------------------------------------------
+  // write-port cases, judged on the record afterwards
+
+  // The buffer holds jw_ready and rd_gnt low during an engine reset, in the
+  // first cycle after it and in the cycle after a mode change. We count the
+  // cycle in which rst_n rises as part of the reset, because the buffer's
+  // registers still show their reset values in it. Entry i of levels is
+  // cycle levels[0].at + i.
+  function automatic bit in_reset(int i);
+    return i >= 0 && i < levels.size() && !levels[i].rst_n;
+  endfunction
+
+  function automatic bit held(int i);
+    int k;
+    k = i;
+    if (plant == "hold_early") k++;
+    if (plant == "hold_late") k--;
+    if (in_reset(k) || in_reset(k - 1) || in_reset(k - 2)) return 1;
+    return k >= 2 && k < levels.size() && levels[k - 1].wide != levels[k - 2].wide;
+  endfunction
+
+  function automatic int level_index(longint at);
+    return int'(at - levels[0].at);
+  endfunction
+
+  // Nothing is taken or granted in a held cycle, although beats and reads
+  // wait there, and no client is acquired from the reset to the first open
+  // cycle after each hold. In every other cycle a waiting read of an idle
+  // unit is granted.
+  function automatic void judge_levels(logic [NUM_CLIENTS-1:0] idle_units);
+    int held_count;
+    logic [NUM_CLIENTS-1:0] waiting;
+    held_count = 0;
+    for (int i = 0; i < levels.size(); i++) begin
+      waiting = levels[i].req & idle_units;
+      if (i > 0) waiting = waiting & ~levels[i - 1].gnt;
+      if (held(i)) begin
+        held_count++;
+        if (levels[i].ready != '0 || levels[i].gnt != '0)
+          fail($sformatf("cycle %0d is held, yet jw_ready is %b and rd_gnt %b",
+                         levels[i].at, levels[i].ready, levels[i].gnt));
+        if (levels[i].valid == '0 || levels[i].req == '0)
+          fail($sformatf("cycle %0d is held with no beat or no read waiting", levels[i].at));
+      end else if (waiting != '0 && levels[i].gnt == '0) begin
+        fail($sformatf("cycle %0d is not held, yet no read is granted to waiting units %b", levels[i].at, waiting));
+      end
+      if ((in_reset(i) || in_reset(i - 1) || in_reset(i - 2) || (!held(i) && i > 0 && held(i - 1)))
+          && levels[i].acq != '0)
+        fail($sformatf("client_acq %b in cycle %0d, expected no client acquired", levels[i].acq, levels[i].at));
+    end
+    $display("SUMMARY hold: %0d of %0d recorded cycles held", held_count, levels.size());
+  endfunction
+
+  // A port inside a packet shows a beat in every cycle from from_at to to_at,
+  // and the beat is taken in every cycle that is not held.
+  function automatic void judge_stream(int port, longint from_at, longint to_at);
+    int i;
+    for (longint at = from_at; at <= to_at; at++) begin
+      i = level_index(at);
+      if (!levels[i].valid[port])
+        fail($sformatf("port %0d shows no beat in cycle %0d", port, at));
+      else if (levels[i].ready[port] && held(i))
+        fail($sformatf("port %0d: jw_ready high in cycle %0d, which is held", port, at));
+      else if (!levels[i].ready[port] && !held(i))
+        fail($sformatf("port %0d: jw_ready low in cycle %0d, which is not held", port, at));
+    end
+  endfunction
+
+  // Every beat of the packet taken before the flush is written once, into its
+  // own entry of the slot, and no beat taken from the flush on reaches a bank.
+  function automatic void judge_writes(int c, logic [15:0] seq, int slot, longint flush_at);
+    int written;
+    int dropped;
+    int e;
+    int hits;
+    int placed;
+    logic [GROUP_ADDR_BITS-1:0] addr;
+    written = 0;
+    dropped = 0;
+    foreach (taken[i]) begin
+      e = -1;
+      for (int k = 0; k < ENTRIES_PER_SLOT; k++)
+        if (taken[i].data == packet_entry(c, seq, k)) e = k;
+      if (e >= 0) begin
+        addr = GROUP_ADDR_BITS'((slot / NUM_GROUPS) * WORDS_PER_SLOT + e / BLOCKS_PER_WORD);
+        hits = 0;
+        placed = 0;
+        foreach (writes[j])
+          if (writes[j].data == taken[i].data) begin
+            hits++;
+            if (writes[j].group == 2'(slot) && writes[j].addr == addr && writes[j].block == 2'(e))
+              placed++;
+          end
+        if (taken[i].at < flush_at) begin
+          written++;
+          if (hits != 1 || placed != 1)
+            fail($sformatf("entry %0d of packet %0d, taken in cycle %0d before the flush in cycle %0d, written %0d times, %0d of them into slot %0d",
+                           e, seq, taken[i].at, flush_at, hits, placed, slot));
+        end else begin
+          dropped++;
+          if (hits != 0)
+            fail($sformatf("entry %0d of packet %0d, taken in cycle %0d after the flush in cycle %0d, was written",
+                           e, seq, taken[i].at, flush_at));
+        end
+      end
+    end
+    if (written == 0 || dropped == 0)
+      fail($sformatf("packet %0d has %0d beats before the flush and %0d after it, expected some of each", seq, written, dropped));
+    $display("SUMMARY flush in cycle %0d: %0d beats of packet %0d written before it, %0d dropped from it on",
+             flush_at, written, seq, dropped);
+  endfunction
+
+  // entry 0 shown from a held cycle on is selected in the first open cycle
+  // and taken with its verdict seven cycles later
+  function automatic void judge_release(longint shown_at, longint taken_at, string what);
+    int i;
+    i = level_index(shown_at);
+    while (i < levels.size() && held(i)) i++;
+    if (taken_at != levels[0].at + longint'(i) + 7)
+      fail($sformatf("%s: entry 0 taken in cycle %0d, expected %0d, seven cycles after the first open cycle",
+                     what, taken_at, levels[0].at + longint'(i) + 7));
+  endfunction
+
+  // word 0 for each of the units, each request held until granted
+  task automatic hold_reads(logic [NUM_CLIENTS-1:0] units);
+    logic [NUM_CLIENTS-1:0] waiting;
+    waiting = units;
+    for (int u = 0; u < NUM_CLIENTS; u++)
+      if (units[u]) begin
+        rd_word[u] = '0;
+        rd_last[u] = 0;
+      end
+    rd_req = rd_req | units;
+    while (waiting != '0) begin
+      @(negedge clk);
+      waiting = waiting & ~rd_gnt;
+      step();
+      rd_req = rd_req & ~(units & ~waiting);
+    end
+  endtask
+
+  task automatic drain_reads(logic [NUM_CLIENTS-1:0] units);
+    /* verilator lint_off UNUSEDSIGNAL */
+    response_t r;
+    /* verilator lint_on UNUSEDSIGNAL */
+    for (int u = 0; u < NUM_CLIENTS; u++)
+      if (units[u]) response(u, r);
+  endtask
+
+  // Port 1 goes on with packet n from the cycle in which entry 0 of the
+  // restart is selected, so its beats meet the restart's verdict, its apply
+  // and the new commit into the same slot.
+  task automatic case_beats_before_flush();
+    logic [15:0] a = 16'd100;
+    logic [15:0] n = 16'd101;
+    logic [15:0] restart = 16'd60005;    // slot 1 after the restart, like n
+    longint resumed;
+    longint flush_at;
+    jverdict_e v;
+    pause_ppm = 0;
+    recording = 1;
+    send_expect(0, 0, a, JV_ACCEPT);
+    send_entries(1, 0, n, 0, 0, 2 * BLOCKS_PER_WORD - 1);
+    take_verdict(1, v);
+    if (v != JV_ACCEPT) fail($sformatf("packet n: verdict %s, expected JV_ACCEPT", v.name()));
+
+    send_expect(0, 0, restart - 16'd3, JV_LATE);
+    send_expect(0, 0, restart - 16'd2, JV_LATE);
+    send_expect(0, 0, restart - 16'd1, JV_LATE);
+
+    fork
+      send_expect(0, 0, restart, JV_REACQ);
+      begin
+        resumed = cycle;
+        send_entries(1, 0, n, 0, 2 * BLOCKS_PER_WORD, ENTRIES_PER_SLOT - 1);
+      end
+    join
+    idle(4);
+    recording = 0;
+
+    // the verdict takes effect seven cycles after select
+    flush_at = sop_shown[0] + 7;
+    if (plant == "flush_early") flush_at--;
+    if (plant == "flush_late") flush_at++;
+    if (sop_shown[0] != resumed)
+      fail($sformatf("entry 0 of the restart first shown in cycle %0d, port 1 resumed in cycle %0d", sop_shown[0], resumed));
+    if (sop_taken[0] != flush_at)
+      fail($sformatf("entry 0 of the restart taken %0d cycles after its select, expected %0d",
+                     sop_taken[0] - sop_shown[0], flush_at - sop_shown[0]));
+    judge_stream(1, resumed, eop_taken[1]);
+    judge_writes(0, n, 1, flush_at);
+    if (verdict_index(1) >= 0) fail("port 1's remaining beats drew a verdict");
+    play_expect(0, restart, 1);
+  endtask
+
+  // Engine reset while port 1 is inside packet 21 of client 1, then a change
+  // to wide while it is inside packet 22, and back to narrow. Beats and reads
+  // of the idle units 5 to 9 wait in every held cycle.
+  task automatic case_ready_low();
+    logic [NUM_CLIENTS-1:0] idle_units = 10'h3E0;
+    longint reset_at;
+    longint reset_sop;
+    longint changed;
+    longint change_sop;
+    longint back;
+    longint back_sop;
+    longint stream_from;
+    longint stream_to;
+    longint flush_at;
+    longint start_beats;
+    int i;
+    jverdict_e v;
+    pause_ppm = 0;
+    recording = 1;
+    send_expect(0, 0, 16'd10, JV_ACCEPT);
+    send_expect(1, 1, 16'd20, JV_ACCEPT);
+
+    // reset after entry 11, with entry 0 of new packets on ports 0 and 2 and a stray beat on port 3
+    send_entries(1, 1, 16'd21, 0, 0, 11);
+    take_verdict(1, v);
+    if (v != JV_ACCEPT) fail($sformatf("packet 21: verdict %s, expected JV_ACCEPT", v.name()));
+    show_entry(1, 1, 16'd21, 12);
+    show_entry(0, 0, 16'd0, 0);
+    show_entry(2, 2, 16'd0, 0);
+    show_entry(3, 3, 16'd7, 5);
+    rst_n = 0;
+    reset_at = cycle;
+    fork
+      hold_reads(idle_units);
+      begin
+        repeat (20) step();
+        rst_n = 1;
+        step();
+        step();
+        hide(1);
+        hide(3);
+        fork
+          send_expect(0, 0, 16'd0, JV_ACCEPT);
+          send_expect(2, 2, 16'd0, JV_ACCEPT);
+        join
+      end
+    join
+    reset_sop = sop_taken[0];
+    drain_reads(idle_units);
+
+    // Client 1 acquires on 20 again, so the cut packet 21 comes due in the
+    // slot whose full bit it set before the reset.
+    send_expect(1, 1, 16'd20, JV_ACCEPT);
+    play_expect(0, 16'd0, 1);
+    play_expect(2, 16'd0, 1);
+    play_expect(1, 16'd20, 1);
+    play_expect(1, 16'd21, 0);
+
+    // change to wide after 12 beats of packet 22, entry 0 of a wide packet from the held cycle on
+    start_beats = beats[1];
+    fork
+      send_expect(1, 1, 16'd22, JV_ACCEPT);
+      begin
+        while (beats[1] < start_beats + 12) step();
+        cfg.wide = 1;
+        changed = cycle;
+        fork
+          hold_reads(idle_units);
+          begin
+            step();
+            send_expect(0, 0, 16'd1000, JV_ACCEPT);
+          end
+        join
+      end
+    join
+    stream_from = sop_taken[1] + 1;
+    stream_to = eop_taken[1];
+    change_sop = sop_taken[0];
+    drain_reads(idle_units);
+    play_expect(0, 16'd1000, 1);
+
+    // back to narrow
+    idle(10);
+    cfg.wide = 0;
+    back = cycle;
+    fork
+      hold_reads(idle_units);
+      begin
+        step();
+        send_expect(2, 2, 16'd5, JV_ACCEPT);
+      end
+    join
+    back_sop = sop_taken[2];
+    drain_reads(idle_units);
+    play_expect(2, 16'd5, 1);
+    idle(4);
+    recording = 0;
+
+    judge_levels(idle_units);
+    judge_release(reset_at, reset_sop, "after the reset");
+    judge_release(changed + 1, change_sop, "after the change to wide");
+    judge_release(back + 1, back_sop, "after the change to narrow");
+    judge_stream(1, stream_from, stream_to);
+    i = level_index(changed);
+    while (i < levels.size() && !held(i)) i++;
+    flush_at = levels[0].at + longint'(i);
+    judge_writes(1, 16'd22, REGION_NARROW + 2, flush_at);
+  endtask
+
+  // ----------------------------------------------------------------------
 
   function automatic bit case_is_wide(string name);
-    return name inside {"flush_during_commit", "quick_restart", "stale_alias", "wrap_placement"};
+    return name inside {"flush_during_commit", "beats_before_flush", "quick_restart", "stale_alias",
+                        "wrap_placement"};
   endfunction
 
   initial begin
@@ -837,6 +1219,8 @@ module tb_jbuf;
       "stray_last_read":     case_stray_last_read();
       "wrap_placement":      case_wrap_placement();
       "back_to_back_reads":  case_back_to_back_reads();
+      "beats_before_flush":  case_beats_before_flush();
+      "ready_low":           case_ready_low();
       default:               fail($sformatf("unknown case %s", test_case));
     endcase
     idle(20);

@@ -195,7 +195,3 @@ that starts to pass fails the run until it leaves the list.
     to it, an error of at most about 0.12 lane clock at the scenario's 20 µs
     setting. At that setting the slew limit of review finding S5 is hardly
     exercised, and the 600 µs case rests on the model (`d-ref-step`).
-18. **Two write-port cases are not exercised by the jitter-buffer bench:**
-    beats of a flushed packet that arrive before the flush (in
-    `flush_during_commit` they all arrive after it), and `jw_ready` held low
-    during reset and after a mode change.

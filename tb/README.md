@@ -69,7 +69,7 @@ There is no register to start the sequence numbers near the wrap, so `wrap_wide_
 
 `unit/tb_lane.sv` drives `lane_ingress` with nibbles as the IDDRX2F bridge gives them. Every lane must go live on good records and deliver them in order with no sticky bit, and stamps must advance with the record starts to within one lane clock (two in wide mode, where a group takes the stamp of its lowest live lane). A bad marker, a 47-clock period and a silent lane must set `frame_err` or `period_err`, take the lane out of live and bring fill blocks. After the fault and a clear of ones, the lane must be live and clean again, and a stopped forwarded clock must set `clk_lost` on every lane. The wide run keeps each lane's skew within one lane clock.
 
-`unit/tb_jbuf.sv` writes packets on the four ports and plays slots as a playout unit would, against a reference of the specification's rules kept in the bench: the slot found from the pointer, the verdict table (accept, late, duplicate, beyond), four dropped packets within 32 making a reacquisition, and a slot reading as data only if it is full with the due sequence number. The wide run crosses the sequence wrap with 700 packets waiting. Each counterexample of the Murphi models (`tests/cases/jbuf_*.txt`) is a run of its own, `unit-jbuf-case-<name>`. The bench drives 1 ns after the rising edge and samples on the falling edge, because Verilator resumed it after the buffer's flops had updated and it read `jw_ready` a cycle early, and it keeps one flat queue for responses because an array of queues lost entries.
+`unit/tb_jbuf.sv` writes packets on the four ports and plays slots as a playout unit would, against a reference of the specification's rules kept in the bench: the slot found from the pointer, the verdict table (accept, late, duplicate, beyond), four dropped packets within 32 making a reacquisition, and a slot reading as data only if it is full with the due sequence number. The wide run crosses the sequence wrap with 700 packets waiting. Each counterexample of the Murphi models and each write-port case (`tests/cases/jbuf_*.txt`) is a run of its own, `unit-jbuf-case-<name>`. The two write-port cases are judged cycle by cycle from a record of the run. In `beats_before_flush` a port sends one beat a cycle through the verdict that flushes its slot, so every beat taken before the verdict takes effect (seven cycles after select) must be written once into its own entry, and no beat taken from then on may reach a bank. In `ready_low` an engine reset and two mode changes come while beats and reads wait. `jw_ready` and `rd_gnt` must be low in every cycle that the specification holds, and a waiting read must be granted in every other. We count the cycle in which `rst_n` rises as part of the reset, because the buffer's registers still hold their reset values in it, so the first cycle after the reset is the one after that. Whether a taken beat was written shows only on the group write ports inside `jbuf`, which the bench probes. The bench drives 1 ns after the rising edge and samples on the falling edge, because Verilator resumed it after the buffer's flops had updated and it read `jw_ready` a cycle early, and it keeps one flat queue for responses because an array of queues lost entries.
 
 `unit/tb_pw.sv` drives the block bus into `encap`, parses every frame against the packet format (fields, timestamp of block 0, first lane, 32 blocks) and feeds the frames into `decap`, whose 32 write beats per packet, one 72-bit entry each, must carry the blocks and metadata nibbles in the jitter buffer's layout. Every seventh frame has a bad FCS and every eleventh a foreign tunnel label, and neither may reach the write port. It runs narrow and wide, with random back-pressure on both sides.
 
@@ -102,7 +102,9 @@ Each check has been run once on a bad input, and these runs stay in the suite as
 | host protocol | `tb_env +plant=host` corrupts one read | `RESULT FAIL host read a5a50100 from 00000000` |
 | encap and decap formats | `tb_pw +plant=ts` expects each timestamp one higher | `RESULT FAIL frame 1 timestamp 1234000d, block 0 was stamped 1234000e` |
 | lane stamps | `tb_lane +plant=stamp` expects every stamp three lane clocks later | `RESULT FAIL lane 5 stamps 51 lane clocks apart for records 53 apart` |
-| jitter buffer verdicts | `tb_jbuf +plant=verdict` expects beyond in place of late | fails; the Murphi cases each have a planted copy that fails, see the bench header |
+| jitter buffer verdicts | `tb_jbuf +plant=verdict` expects beyond in place of late | fails. Of the Murphi cases, only `flush_during_commit` has a planted copy (`+plant=stray`) |
+| flush of a commit in the jitter buffer | `tb_jbuf +case=beats_before_flush +plant=flush_early` expects the flush a cycle early (`flush_late` a cycle late) | `RESULT FAIL entry 0 of the restart taken 7 cycles after its select, expected 6`, and entry 14 is reported written after the flush (entry 15 not written for `flush_late`) |
+| jitter buffer holds | `tb_jbuf +case=ready_low +plant=hold_early` expects every hold a cycle early (`hold_late` a cycle late) | `RESULT FAIL cycle 122 is held, yet jw_ready is 1111 and rd_gnt 0000000000` |
 | reference refusal | `tb_top +scenario=ext_ref_20mhz +plant_ref10` keeps the input at 10 MHz | `RESULT FAIL reference 1 in use after a request for a 20 MHz external input` |
 | register access | `tb_host +plant=read` expects every value with bit 0 flipped | `RESULT FAIL ID (0000) reads 504c4531, expected 504c4530` |
 | model comparison | `tb_env +scenario=model +plant=compare` starts the second model one lane clock late | `RESULT FAIL model compare: port 1 frame differs from the model's at byte 29` |

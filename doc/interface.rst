@@ -118,7 +118,9 @@ Word            Name              Content
 96 + 16c        PLAYOUT[c]        +0 slots played as data, +1 slots played as lost,
                                   +2 late hand-overs, +3 loop error of the last
                                   packet (signed, 1/256 lane clock), +4 wide lane
-                                  mismatches, +5 bit 0 client acquired
+                                  mismatches, +5 bit 0 client acquired, bit 1
+                                  refused a channel (narrow, enabled, and its
+                                  port's three channels serve other clients)
 ==============  ================  ===================================================
 
 A frame that fails several decapsulator checks is counted once, in this order:

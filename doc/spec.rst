@@ -192,8 +192,9 @@ write rate it is sized for below.
 
 Narrow clients are pinned to ports by ``CLIENT_PORT``. An encapsulator has three
 channels, so at most three enabled narrow clients may share a port, and ten
-clients fit as 3, 3, 2 and 2. A fourth enabled client on a port gets no channel
-and none of its packets are sent. A client's port may be changed only while the
+clients fit as 3, 3, 2 and 2. A fourth enabled client on a port gets no channel,
+none of its packets are sent, and bit 1 of its playout status word +5 is set
+while it waits for a channel. A client's port may be changed only while the
 client is disabled. On receive the decapsulator does not check the port, so a
 packet that the network returns on another port is still accepted.
 

@@ -33,7 +33,9 @@ module encap
   output logic        ev_sent,
   output logic [3:0]  ev_sent_client,
   output logic        ev_overrun,
-  output logic [3:0]  ev_overrun_client
+  output logic [3:0]  ev_overrun_client,
+
+  output logic [NUM_CLIENTS-1:0] refused
 );
 
   localparam int NUM_CHANNELS = 3;
@@ -145,6 +147,16 @@ module encap
         channel_client[grant_channel] <= grant_client;
       end
     end
+  end
+
+  // Refused clients: a channel released this cycle is granted in the next,
+  // so a client waiting on it is not reported.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      refused <= '0;
+    else
+      for (int c = 0; c < NUM_CLIENTS; c++)
+        refused[c] <= want[c] && !has_channel[c] && &channel_used && !(|release_channel);
   end
 
   // channel state

@@ -243,6 +243,15 @@ module ple_core
   logic [NUM_PORTS-1:0][3:0]  ev_verdict_client;
   jverdict_e [NUM_PORTS-1:0]  ev_verdict;
 
+  logic [NUM_PORTS-1:0][NUM_CLIENTS-1:0] port_refused;
+  logic [NUM_CLIENTS-1:0]                 client_refused;
+
+  always_comb begin
+    client_refused = '0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      client_refused |= port_refused[p];
+  end
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic        tx_up;
     logic        rx_up;
@@ -262,7 +271,8 @@ module ple_core
       .ev_sent           (ev_sent[p]),
       .ev_sent_client    (ev_sent_client[p]),
       .ev_overrun        (ev_overrun[p]),
-      .ev_overrun_client (ev_overrun_client[p])
+      .ev_overrun_client (ev_overrun_client[p]),
+      .refused           (port_refused[p])
     );
 
     eth_mac #(.PORT(p)) mac (
@@ -420,7 +430,7 @@ module ple_core
     assign status[BASE + 2] = {16'd0, play_late[c]};
     assign status[BASE + 3] = {{8{play_error[c][23]}}, play_error[c]};
     assign status[BASE + 4] = {16'd0, play_lane_err[c]};
-    assign status[BASE + 5] = {31'd0, client_acq[c]};
+    assign status[BASE + 5] = {30'd0, client_refused[c], client_acq[c]};
     for (genvar k = 6; k < 16; k++) begin : g_spare
       assign status[BASE + k] = '0;
     end

@@ -34,13 +34,15 @@ module tb_pw;
   logic [2:0]  tx_bytes;
   logic [31:0] enc_sent [NUM_CLIENTS];
   logic [31:0] enc_overrun [NUM_CLIENTS];
+  logic [NUM_CLIENTS-1:0] refused;
 
   encap #(.PORT(PORT)) u_encap (
     .clk, .rst_n, .cfg,
     .bb_valid, .bb_client, .bb_lane, .bb_blk, .bb_ts,
     .tx_data, .tx_valid, .tx_ready, .tx_last, .tx_bytes,
     .ev_sent(enc_ev_sent), .ev_sent_client(enc_ev_sent_client),
-    .ev_overrun(enc_ev_overrun), .ev_overrun_client(enc_ev_overrun_client)
+    .ev_overrun(enc_ev_overrun), .ev_overrun_client(enc_ev_overrun_client),
+    .refused
   );
 
   // per-client counts from the encapsulator's events

@@ -109,6 +109,9 @@ add("unit-pw-wide", PW, ["+wide"], 600)
 add("unit-pw-plant-ts", PW, ["+plant=ts"], 600)
 for fault in ["entry", "framing", "stall"]:
     add(f"unit-pw-plant-{fault}", PW, [f"+plant={fault}"], 600)
+# a fourth narrow client on the port, and the same with no client expected to wait
+add("unit-pw-refused", PW, ["+case=refused"], 600)
+add("unit-pw-plant-refused", PW, ["+case=refused", "+plant=refused"], 600)
 add("unit-lane-narrow", LANE, [], 600)
 add("unit-lane-wide", LANE, ["+wide"], 600)
 add("unit-lane-plant-stamp", LANE, ["+plant=stamp"], 600)

@@ -16,6 +16,7 @@ module tb_pw;
   always #10 clk = !clk;
 
   string  plant;
+  string  test_case;
   bit     wide;
   longint seed;
   prng    rng;
@@ -55,8 +56,8 @@ module tb_pw;
   end
 
   always @(posedge clk) begin
-    if (enc_ev_sent) enc_sent[enc_ev_sent_client] <= enc_sent[enc_ev_sent_client] + 1;
-    if (enc_ev_overrun) enc_overrun[enc_ev_overrun_client] <= enc_overrun[enc_ev_overrun_client] + 1;
+    if (rst_n && enc_ev_sent) enc_sent[enc_ev_sent_client] <= enc_sent[enc_ev_sent_client] + 1;
+    if (rst_n && enc_ev_overrun) enc_overrun[enc_ev_overrun_client] <= enc_overrun[enc_ev_overrun_client] + 1;
   end
 
   // frame words into decap
@@ -102,9 +103,11 @@ module tb_pw;
     dec_reacq[c] = 0;
   end
 
+  // Events count only out of reset. In the first reset cycle the bench's jv_valid
+  // still holds its random power-up value and can take a verdict for a stale client.
   always @(posedge clk) begin
-    if (dec_ev_good) dec_good[dec_ev_good_client] <= dec_good[dec_ev_good_client] + 1;
-    if (dec_ev_verdict_valid)
+    if (rst_n && dec_ev_good) dec_good[dec_ev_good_client] <= dec_good[dec_ev_good_client] + 1;
+    if (rst_n && dec_ev_verdict_valid)
       case (dec_ev_verdict)
         JV_LATE:   dec_late[dec_ev_verdict_client] <= dec_late[dec_ev_verdict_client] + 1;
         JV_DUP:    dec_dup[dec_ev_verdict_client] <= dec_dup[dec_ev_verdict_client] + 1;
@@ -133,9 +136,24 @@ module tb_pw;
   int        assembling[NUM_CLIENTS];
   expect_pkt building[NUM_CLIENTS];
 
+  // narrow clients holding a channel of this port
+  bit          served[NUM_CLIENTS];
+  bit          seq_learn[NUM_CLIENTS];
+  logic [15:0] seq_offset[NUM_CLIENTS];
+  longint      frames_of[NUM_CLIENTS];
+
   function automatic bit on_port(int client, int packet);
     if (wide) return packet % NUM_PORTS == PORT;
-    return client % NUM_PORTS == PORT;
+    return served[client];
+  endfunction
+
+  // a client's next block on the bus starts a new packet
+  function automatic void restart_client(int client, bit learn);
+    building[client] = null;
+    assembling[client] = 0;
+    next_seq[client] = 0;
+    seq_learn[client] = learn;
+    seq_offset[client] = 0;
   endfunction
 
   function automatic void bus_block(int client, int lane, blk_t b, ts_t ts);
@@ -160,26 +178,28 @@ module tb_pw;
 
   // bus driver: narrow clients in turn, or the wide stream in lane order
   longint blocks_driven;
+  bit     bus_hold;
+  int     drive_client, drive_lane;
+
   initial begin
-    int client, lane;
     bb_valid = 0;
     bb_ts = 32'h1234_0000;
-    client = 0;
-    lane = 0;
+    drive_client = 0;
+    drive_lane = 0;
     wait (rst_n);
     forever begin
       @(posedge clk);
       #1;
       bb_ts += 32'(rng.range(3, 4));
-      bb_valid = rng.chance(640_000);
+      bb_valid = !bus_hold && rng.chance(640_000);
       if (bb_valid) begin
         bb_blk = random_block(rng, 50_000, 50_000);
-        bb_client = wide ? 4'd0 : 4'(client);
-        bb_lane = wide ? 4'(lane) : 4'(client);
+        bb_client = wide ? 4'd0 : 4'(drive_client);
+        bb_lane = wide ? 4'(drive_lane) : 4'(drive_client);
         bus_block(int'(bb_client), int'(bb_lane), bb_blk, bb_ts);
         blocks_driven++;
-        client = (client + 1) % NUM_CLIENTS;
-        lane = (lane + 1) % NUM_LANES;
+        drive_client = (drive_client + 1) % NUM_CLIENTS;
+        drive_lane = (drive_lane + 1) % NUM_LANES;
       end
     end
   end
@@ -213,12 +233,27 @@ module tb_pw;
       fail($sformatf("frame %0d: %s", frames_seen, p.error));
       return;
     end
+    if (!wide && p.client >= 0 && p.client < NUM_CLIENTS && !served[p.client]) begin
+      fail($sformatf("frame %0d of client %0d sequence %0d, which holds no channel of port %0d",
+                     frames_seen, p.client, p.seq, PORT));
+      return;
+    end
     if (expected.size() == 0) begin
       fail($sformatf("frame %0d of client %0d sequence %0d was not expected", frames_seen, p.client, p.seq));
       return;
     end
     want = expected.pop_front();
     if (plant == "ts") want.ts++;
+
+    // A client that gets a channel after waiting may start at any sequence
+    // number, so its first frame sets the count that later frames must follow.
+    if (seq_learn[want.client] && p.client == want.client) begin
+      seq_offset[want.client] = p.seq - want.seq;
+      seq_learn[want.client] = 0;
+    end
+    want.seq += seq_offset[want.client];
+    if (p.client == want.client) frames_of[want.client]++;
+
     if (p.client != want.client || p.seq != want.seq)
       fail($sformatf("frame %0d is client %0d sequence %0d, expected client %0d sequence %0d",
                      frames_seen, p.client, p.seq, want.client, want.seq));
@@ -388,10 +423,178 @@ module tb_pw;
     end
   end
 
+  // channel refusal
+  // We judge the refused bits from the fifth cycle after a configuration change.
+  // That allows a cycle to release channels, three to grant them one a cycle
+  // (after a reset or a mode change all three are free), and one for the status
+  // register. Until then a bit may still show its old value.
+  localparam int SETTLE = 5;
+  localparam int EXTRA = (PORT + 1) % NUM_PORTS;
+  localparam longint DRAIN_LIMIT = 50_000;
+  localparam longint STEP_LIMIT = 200_000;
+
+  logic [NUM_CLIENTS-1:0] refused_want, refused_prev, refused_open;
+  longint cycle, change_cycle;
+  bit     refused_wrong;
+
+  function automatic string clients(logic [NUM_CLIENTS-1:0] set);
+    string text;
+    text = "";
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      if (set[c]) text = {text, text == "" ? "" : " ", $sformatf("%0d", c)};
+    return text == "" ? "none" : text;
+  endfunction
+
+  always @(posedge clk) cycle++;
+
+  always @(negedge clk) begin
+    logic [NUM_CLIENTS-1:0] wrong;
+    wrong = '0;
+    if (rst_n && cycle > change_cycle) begin
+      wrong = (refused ^ refused_want) & ~refused_open;
+      if (cycle - change_cycle < longint'(SETTLE)) wrong &= refused ^ refused_prev;
+      if (wrong != 0 && !refused_wrong)
+        fail($sformatf("clients %s refused %0d cycles after the last change, expected %s",
+                       clients(refused), cycle - change_cycle, clients(refused_want)));
+    end
+    refused_wrong = wrong != 0;
+  end
+
+  always @(posedge clk)
+    if (rst_n && enc_ev_sent && !wide)
+      if (int'(enc_ev_sent_client) >= NUM_CLIENTS || !served[enc_ev_sent_client])
+        fail($sformatf("packet sent counted for client %0d, which holds no channel of port %0d",
+                       enc_ev_sent_client, PORT));
+
+  // The bus is held while the port drains and while a new setting settles, so
+  // every packet of a step starts on a known block.
+  task automatic drain();
+    longint waited;
+    bus_hold = 1;
+    waited = 0;
+    while ((expected.size() > 0 || frames_out.size() > 0 || committed.size() > 0 || rx_valid)
+           && waited < DRAIN_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == DRAIN_LIMIT) fail($sformatf("port %0d did not drain in %0d cycles", PORT, DRAIN_LIMIT));
+  endtask
+
+  // When four clients of the port want channels at once, any one of them may be
+  // left waiting. Exactly one must be flagged, and it must then send nothing.
+  task automatic settle(bit restart_all);
+    bit now;
+    repeat (SETTLE) @(posedge clk);
+    #1;
+    if (refused_open != 0) begin
+      if ($countones(refused & refused_open) != 1)
+        fail($sformatf("clients %s refused with clients %s enabled on port %0d, expected one of them",
+                       clients(refused), clients(refused_open), PORT));
+      refused_want = plant == "refused" ? '0 : refused & refused_open;
+      refused_open = '0;
+    end
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      now = !cfg.wide && cfg.client_en[c] && cfg.client_port[c] == 2'(PORT) && !refused_want[c];
+      if (restart_all) restart_client(c, 0);
+      else if (now && !served[c]) restart_client(c, 1);
+      served[c] = now;
+    end
+    repeat (10) @(posedge clk);
+  endtask
+
+  task automatic reconfigure(cfg_t next, logic [NUM_CLIENTS-1:0] want, logic [NUM_CLIENTS-1:0] open);
+    bit mode_change;
+    drain();
+    @(posedge clk);
+    #1;
+    mode_change = next.wide != cfg.wide;
+    refused_prev = refused_want;
+    refused_want = want;
+    refused_open = open;
+    cfg = next;
+    cfg_rx = next;
+    cfg_rx.mac_local = fcfg.mac_peer;
+    change_cycle = cycle;
+    wide = next.wide;
+    if (mode_change) drive_lane = 0;
+    settle(mode_change);
+  endtask
+
+  // run the bus until every client with a channel has sent its frames
+  task automatic run_step(string name, int frames_min);
+    longint start[NUM_CLIENTS];
+    longint waited;
+    bit     done;
+    string  counts;
+    foreach (start[c]) start[c] = frames_of[c];
+    bus_hold = 0;
+    waited = 0;
+    done = 0;
+    while (!done && fail_count == 0 && waited < STEP_LIMIT) begin
+      @(posedge clk);
+      waited++;
+      done = 1;
+      for (int c = 0; c < NUM_CLIENTS; c++)
+        if ((wide ? c == 0 : served[c]) && frames_of[c] - start[c] < longint'(frames_min)) done = 0;
+    end
+    counts = "";
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      if (frames_of[c] != start[c]) counts = {counts, $sformatf(" %0d:%0d", c, frames_of[c] - start[c])};
+    $display("STEP %s: waiting %s, frames per client%s, %0d cycles", name, clients(refused_want), counts, waited);
+    if (!done && fail_count == 0) fail($sformatf("%s: fewer than %0d frames from a client with a channel in %0d cycles",
+                              name, frames_min, STEP_LIMIT));
+  endtask
+
+  // Four narrow clients share the port, one of the three served is disabled
+  // and enabled again, and the engine goes wide and back.
+  task automatic run_refused();
+    cfg_t next;
+    int   dropped;
+    logic [NUM_CLIENTS-1:0] on_this_port;
+
+    on_this_port = refused_open;
+    settle(1);
+    run_step("four enabled", 3);
+    if (fail_count > 0) return;
+
+    dropped = -1;
+    while (dropped < 0) begin
+      int c;
+      c = rng.range(0, NUM_CLIENTS - 1);
+      if (served[c]) dropped = c;
+    end
+    next = cfg;
+    next.client_en[dropped] = 1'b0;
+    reconfigure(next, '0, '0);
+    run_step($sformatf("client %0d disabled", dropped), 3);
+    if (fail_count > 0) return;
+
+    next.client_en[dropped] = 1'b1;
+    reconfigure(next, NUM_CLIENTS'(1) << dropped, '0);
+    run_step($sformatf("client %0d enabled again", dropped), 3);
+    if (fail_count > 0) return;
+
+    next.wide = 1'b1;
+    reconfigure(next, '0, '0);
+    run_step("wide", 6);
+    if (fail_count > 0) return;
+
+    next.wide = 1'b0;
+    reconfigure(next, '0, on_this_port);
+    run_step("narrow again", 3);
+    drain();
+  endtask
+
   initial begin
     longint cycles;
+    longint released;
     if (!$value$plusargs("plant=%s", plant)) plant = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 3;
+    if (!$value$plusargs("case=%s", test_case)) test_case = "";
+    if (test_case != "" && test_case != "refused") begin
+      $display("RESULT FAIL unknown case %s", test_case);
+      $finish;
+    end
     wide = $test$plusargs("wide");
     rng = new(seed);
     stalls = 0;
@@ -403,6 +606,31 @@ module tb_pw;
     cfg.wide = wide;
     cfg.client_en = wide ? 10'h1 : 10'h3FF;
     for (int c = 0; c < NUM_CLIENTS; c++) cfg.client_port[c] = 2'(c % NUM_PORTS);
+
+    // bench view of the channels
+    refused_want = '0;
+    refused_prev = '0;
+    refused_open = '0;
+    refused_wrong = 0;
+    cycle = 0;
+    change_cycle = 0;
+    bus_hold = 0;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      served[c] = c % NUM_PORTS == PORT;
+      seq_learn[c] = 0;
+      seq_offset[c] = 0;
+      frames_of[c] = 0;
+    end
+
+    // a fourth client on the port, with the bus held until the channels settle
+    if (test_case == "refused") begin
+      cfg.client_port[EXTRA] = 2'(PORT);
+      for (int c = 0; c < NUM_CLIENTS; c++) begin
+        served[c] = 0;
+        refused_open[c] = cfg.client_port[c] == 2'(PORT);
+      end
+      bus_hold = 1;
+    end
     cfg.mac_local = fcfg.mac_local;
     cfg.mac_peer = fcfg.mac_peer;
     cfg.tunnel_label = fcfg.tunnel;
@@ -412,10 +640,18 @@ module tb_pw;
     cfg_rx.mac_local = fcfg.mac_peer;
     repeat (5) @(posedge clk);
     rst_n = 1;
+    #1;
+    change_cycle = cycle;
+    released = cycle;
     cycles = 0;
-    while (packets_committed < 60 && cycles < 400_000) begin
-      @(posedge clk);
-      cycles++;
+    if (test_case == "refused") begin
+      run_refused();
+      cycles = cycle - released;
+    end else begin
+      while (packets_committed < 60 && cycles < 400_000) begin
+        @(posedge clk);
+        cycles++;
+      end
     end
     $display("SUMMARY blocks=%0d frames=%0d dropped_in=%0d committed=%0d cycles=%0d bad_frame=%0d misdirected=%0d stall_cycles=%0d",
              blocks_driven, frames_seen, frames_bad, packets_committed, cycles, dec_bad_frame, dec_misdirected, stalls);
@@ -428,7 +664,7 @@ module tb_pw;
       if (dec_beyond[c] != 32'(verdicts_sent[c][JV_BEYOND])) fail($sformatf("client %0d beyond count %0d, %0d sent", c, dec_beyond[c], verdicts_sent[c][JV_BEYOND]));
       if (dec_reacq[c] != 32'(verdicts_sent[c][JV_REACQ])) fail($sformatf("client %0d reacquire count %0d, %0d sent", c, dec_reacq[c], verdicts_sent[c][JV_REACQ]));
     end
-    if (packets_committed < 60) fail($sformatf("only %0d packets committed in %0d cycles", packets_committed, cycles));
+    if (test_case != "refused" && packets_committed < 60) fail($sformatf("only %0d packets committed in %0d cycles", packets_committed, cycles));
     if (stalls == 0) fail("no write beat was stalled");
     if (frames_bad == 0) fail("no bad frame was offered");
     if (fail_count == 0) $display("RESULT PASS");

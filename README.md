@@ -49,8 +49,9 @@ specification's figures against `doc/figures.py`, lints the RTL, runs the
 model's short cases, runs the unit benches and the short top-level scenarios,
 checks that every planted fault is caught, and synthesizes, places, routes
 and packs the whole design (seed 1), failing if a clock misses its target.
-It took about 42 minutes from a clean clone on the development machine, most
-of it in place and route (known issue 2). Every stage is redone
+It took 42 minutes from a clean clone at `290c9a9` on an otherwise idle
+machine and 64 minutes at `e599f5e` beside other simulation jobs, most of it
+in place and route (known issue 2). Every stage is redone
 when the content of its inputs changes. `make pnr` places with the floorplan
 of `flow/floorplan.py` (jitter-buffer RAMs on fixed EBR sites, each MAC in a
 box over its RGMII pins) and writes the placement to `build/pnr/placement.tsv`
@@ -93,7 +94,7 @@ of `make ci` on the landing commit.
 | Jitter buffer out of context | 67 MHz | 89.7 to 91.5 MHz (seeds 1, 4, 5, commit `cec141f`) | `runs/jbuf-ooc.md`, run 4 |
 | Jitter buffer block RAMs | 96 | 96 PDPW16KD on fixed EBR sites | `runs/jbuf-ooc.md`, `runs/pnr-floorplan.md` |
 | Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 56,800 LUT4s (68%), 60,186 logic cells (71%), 134 block RAMs, 10 multipliers | `runs/pnr-store.md`, run U3 |
-| Every clock met after routing, hold too | met on the committed seed and one other | met on all four seeds of `make seeds` on netlist `1922937` (router1): seed 1 clk_engine 64.91 MHz against 50, egress 103.95 against 80, clk_eth_tx 145.71 and receive 152.32 to 183.05 against 125, SDRAM 122.99 against 100, lane 102.16 against 80; lowest margin clk_engine 61.31 on seed 2; no hold violation on any seed. Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was loaded into a device | `runs/pnr-store.md`, runs U3 and S1 to S4 |
+| Every clock met after routing, hold too | met on the committed seed and one other | met on all four seeds of `make seeds` on netlist `1922937` (router1): seed 1 clk_engine 64.91 MHz against 50, egress 103.95 against 80, clk_eth_tx 145.71 and receive 152.32 to 183.05 against 125, SDRAM 122.99 against 100, lane 102.16 against 80; lowest margin clk_engine 61.31 on seed 2; no hold violation on any seed. Netlist N8 (`e599f5e`) met every clock in CI, clk_engine 65.57 MHz. Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was loaded into a device | `runs/pnr-store.md`, runs U3 and S1 to S4, and CI; `make ci` gates every landing on seed 1 |
 | Line coverage of the testbench | 90% | 96.0% (2,831 of 2,950 lines) | `make coverage` at commit `5e8b538` |
 | Netlist smoke test | passes | passes (wide scenario, commit `5e8b538`) | `make netlist-smoke` |
 | Four-state run, no unknown output after reset | none | none (commit `5e8b538`) | `make xcheck` |
@@ -114,10 +115,11 @@ that starts to pass fails the run until it leaves the list.
    the egress lanes and the buffer's read control. Moving two bank groups
    off that row lowered router2's turn to about 2,000 but did not make it
    finish (runs V2 to V4).
-2. **CI takes about 42 minutes, beyond its twenty-minute aim.** Place and
-   route of the whole design take about 45 minutes of it (placement about 10,
-   routing with router1 about 29), and the simulations run alongside. A
-   finishing router2 would cut the routing to a few minutes (item 1).
+2. **CI takes 42 to 64 minutes, beyond its twenty-minute aim.** Place and
+   route of the whole design take most of it: placement about 13 minutes
+   and routing with router1 29 to 43 minutes (`runs/pnr-store.md`), while
+   the simulations run alongside. A finishing router2 would cut the routing
+   to a few minutes (item 1).
 3. **The units exceed the customer's LUT estimates.** The jitter buffer takes
    10,142 LUT4s against 7,500 out of context (`runs/jbuf-ooc.md`, run 4: its
    288-bit read path without wide LUTs, and a slot-state table of 768

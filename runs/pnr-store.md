@@ -102,6 +102,41 @@ about 20% together, and the buffer's read control (`read_acq`, `client_ok`,
 `read_slot`, `slot_full`, `read_due`) 13.1%. The playout lanes themselves are
 down to 2.3%.
 
+## Netlist N8 in CI
+
+`make ci` from a clean clone at `e599f5e` (netlist N8: N7 with the client
+counter and host read changes) placed, routed and packed the design with
+seed 1 and every clock met. Five other simulation jobs ran on the machine at
+the same time, and the whole CI run took 64 minutes, of which placement
+took 800 s (HeAP 276 s, refinement 523 s) and router1 2,566 s.
+
+```
+Resource           used  available   share
+LUT4              56452      83640   67.5%
+FF                36079      83640   43.1%
+DP16KD/PDPW16KD     134        208   64.4%
+
+Clock               target MHz  achieved MHz  margin
+clk_engine                50.00         65.57   1.31x ok
+clk_egress                80.00        112.38   1.40x ok
+clk_eth_tx               125.00        150.44   1.20x ok
+clk_sdram                100.00        129.90   1.30x ok
+clk_lane                  80.00        112.27   1.40x ok
+clk_rx[0]                125.00        168.15   1.35x ok
+clk_rx[1]                125.00        161.16   1.29x ok
+clk_rx[2]                125.00        174.49   1.40x ok
+clk_rx[3]                125.00        176.93   1.42x ok
+```
+
+The engine's worst path now runs from the buffer's mode register
+(`core.buffer.u_ctrl.wide`) through a playout unit's read request logic to
+the read grant of unit 5, 3.25 ns of logic and 12.00 ns of routing.
+
+A placement with `--parallel-refine` (four threads) on the same netlist was
+stopped after 18 minutes without progress in its refinement, which had
+reached a wire length of 501,483 after five iterations against 485,769 for
+the serial refinement.
+
 ## Four seeds
 
 `make seeds` placed and routed N7 with seeds 1 to 4, each with router1 and

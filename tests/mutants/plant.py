@@ -210,17 +210,23 @@ def check(ids):
         print("mutants: no row in constraints or flow settings")
         return 1
     bad = 0
+    run = 0
+    equivalent = 0
     for row in rows:
         if ids and row["id"] not in ids:
             continue
         if row["note"].startswith("equivalent"):
             print(f"{row['id']}: listed as {row['note']}")
+            equivalent += 1
             continue
+        run += 1
         status, detail = check_row(row)
         print(f"{row['id']}: {row['file']}:{row['line']} {row['operator']} -> {row['check']}: {status} ({detail})")
         if status != "caught":
             bad += 1
-    print(f"mutants: {bad} of {len(rows)} rows not caught" if bad else f"mutants: all {len(rows)} rows caught")
+    listed = f", {equivalent} listed as equivalent and not run" if equivalent else ""
+    print(f"mutants: {bad} of {run} rows run not caught{listed}" if bad
+          else f"mutants: all {run} rows run caught{listed}")
     return 1 if bad else 0
 
 

@@ -227,4 +227,9 @@ RST_REQ bits for several domains  every requested domain is reset; the engine an
 in one write                      egress releases still wait for the common phase
 a trace read (READ_DATA) while    the read waits for at most one burst; the order of
 the trace is writing              write bursts is kept
+CNT_CLEAR and a client counter    an event made up to 40 cycles before the clear
+event                             counts before it, and is cleared, or after it;
+                                  an event made after the clear always counts
+CNT_CLEAR and a host read of a    a read answered after the clear's cycle returns
+client counter                    zero unless an event has counted since
 ================================  ==================================================

@@ -167,8 +167,12 @@ model-long`` (``runs/model-long.md``), testbench runs are keys of
        old stream still holds has its first packets dropped as duplicates,
        and the old packets play in their place.
      - medium
-     - None in the slot rules, which cannot tell the streams apart. The
-       encapsulator is to send nothing for 1 ms after an engine reset. Not
-       built yet.
+     - None in the slot rules, which cannot tell the streams apart. After
+       an engine reset and after power-up the encapsulators grant no channel
+       for 65,536 engine cycles (1.31 ms), longer than a lap of the wide
+       region. One counter in ``ple_core`` (``HOLDOFF_CYCLES``) drives all
+       four. A far end without such a hold-off still loses its first packets.
      - Murphi message model variant 4, an expected failure. Case
-       ``jbuf_quick_restart.txt``.
+       ``jbuf_quick_restart.txt``: ``unit-jbuf-case-quick_restart`` (far end
+       without a hold-off, listed miss) and
+       ``unit-jbuf-case-quick_restart-holdoff`` (pass).

@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="Verilog netlist of ple_top from write_verilog")
     parser.add_argument("--boxes", nargs="*", default=[], help="wrapper sources that the netlist keeps as black boxes")
     parser.add_argument("--scenario", default="wide")
+    parser.add_argument("--holdoff", type=int, required=True,
+                        help="HOLDOFF_CYCLES that the netlist was synthesized with, given to the testbench")
     parser.add_argument("--out", default="build/release/netlist")
     parser.add_argument("--report", default="build/release/netlist-smoke.txt")
     parser.add_argument("--jobs", type=int, default=4)
@@ -50,6 +52,7 @@ def main():
     command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "--x-initial", "unique", "--timescale", "1ns/1ps", "--top-module", "tb_top", "+define+TB_NETLIST",
+               f"-GHOLDOFF_CYCLES={args.holdoff}",
                "-Mdir", str(out / "obj"), "-o", exe.name, "tb/tb.vlt", f"-I{cells.parent}",
                "rtl/pkg/ple_pkg.sv"] + TB_PACKAGES + TB_MODELS + ["tb/tb_top.sv", str(netlist), str(cells)]
     command += args.boxes
@@ -74,6 +77,7 @@ def main():
     lines += [l for l in text.splitlines() if l.startswith(("SUMMARY", "- Verilator: $finish", "- Verilator: cpu"))]
     lines.append("Black boxes linked with their behavioural models: "
                  + (", ".join(Path(b).stem for b in args.boxes) or "none"))
+    lines.append(f"Netlist and testbench built with a hold-off of {args.holdoff} engine cycles")
     if passed:
         return finish(0, f"netlist smoke PASS: {args.scenario} on the gate-level netlist")
     return finish(1, f"netlist smoke FAIL: {args.scenario}: {reason}")

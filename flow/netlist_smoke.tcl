@@ -5,6 +5,7 @@ set files   $::env(FLOW_FILES)
 set top     $::env(FLOW_TOP)
 set netlist $::env(NETLIST)
 set boxes   $::env(NETLIST_BOXES)
+set holdoff $::env(NETLIST_HOLDOFF)
 
 # The wrappers in NETLIST_BOXES stay black boxes, so the testbench links their
 # behavioural models instead. Only their interfaces are read, with SYNTHESIS
@@ -14,7 +15,7 @@ set box_options {}
 foreach box $boxes {
   lappend box_options --blackboxed-module [file rootname [file tail $box]]
 }
-yosys read_slang -f $files --top $top {*}$box_options
+yosys read_slang -f $files --top $top -G HOLDOFF_CYCLES=$holdoff {*}$box_options
 foreach box $boxes {
   yosys read_verilog -sv -lib -DSYNTHESIS $box
 }

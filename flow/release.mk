@@ -14,6 +14,9 @@ coverage:
 
 # gate-level smoke test
 SMOKE_SCENARIO  ?= wide
+# The netlist is built with the testbench's hold-off, because the design's own
+# 1.31 ms would outlast the scenario.
+SMOKE_HOLDOFF   ?= 1024
 
 # Wrappers kept as black boxes in the netlist, each linked with its behavioural
 # model. The yosys cell library has no model of EHXPLLL, ECLKSYNCB, CLKDIVF,
@@ -28,9 +31,10 @@ netlist-smoke:
 	@mkdir -p $(smoke_dir)
 	rm -f $(smoke_dir)/$(FLOW_TOP).v
 	FLOW_FILES=$(FLOW_FILES) FLOW_TOP=$(FLOW_TOP) NETLIST=$(smoke_dir)/$(FLOW_TOP).v NETLIST_BOXES="$(SMOKE_BOXES)" \
-	  yosys -q -l $(smoke_dir)/synth.log -c flow/netlist_smoke.tcl > /dev/null
+	  NETLIST_HOLDOFF=$(SMOKE_HOLDOFF) yosys -q -l $(smoke_dir)/synth.log -c flow/netlist_smoke.tcl > /dev/null
 	$(RELEASE_PYTHON) flow/netlist_smoke.py --netlist $(smoke_dir)/$(FLOW_TOP).v --boxes $(SMOKE_BOXES) \
-	  --scenario $(SMOKE_SCENARIO) --jobs $(RELEASE_JOBS) --out $(smoke_dir) --report $(RELEASE_DIR)/netlist-smoke.txt
+	  --scenario $(SMOKE_SCENARIO) --holdoff $(SMOKE_HOLDOFF) --jobs $(RELEASE_JOBS) --out $(smoke_dir) \
+	  --report $(RELEASE_DIR)/netlist-smoke.txt
 
 # four-state run
 xcheck:

@@ -33,10 +33,12 @@ $(MODEL_BUILD)/api_check: $(MODEL_DIR)/test/api_check.c $(MODEL_LIB) $(MODEL_HDR
 	$(MODEL_CC) $(MODEL_CFLAGS) -I$(MODEL_DIR)/include -c $< -o $(MODEL_BUILD)/obj/api_check.o
 	$(MODEL_CXX) $(MODEL_BUILD)/obj/api_check.o $(MODEL_LIB) -o $@
 
-# the corrupted loopback must be caught, or the check proves nothing
+# the corrupted loopback and a model given a later hold-off must be caught,
+# or the check proves nothing
 model-short: $(MODEL_BUILD)/longrun $(MODEL_BUILD)/api_check
 	$(MODEL_BUILD)/api_check
 	! $(MODEL_BUILD)/api_check corrupt
+	! $(MODEL_BUILD)/api_check late_holdoff
 	$(MODEL_BUILD)/longrun short
 
 model-long: $(MODEL_BUILD)/longrun

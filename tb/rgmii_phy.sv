@@ -31,6 +31,7 @@ module rgmii_phy
   bit         frame_tx_err;
   int         idle_bytes;
   longint     tx_good, tx_bad, tx_cut;
+  event       tx_started;
 
   // A frame on the wire while a reset is asserted may be cut short or ended with
   // TX_ER. It is dropped as the far end would drop it, and counted.
@@ -92,6 +93,7 @@ module rgmii_phy
         frame_cut_ok = 0;
         frame_tx_err = 0;
         tx_bytes.delete();
+        -> tx_started;
       end
       if (cut_ok) frame_cut_ok = 1;
       if (tx_err) begin

@@ -16,6 +16,7 @@ package tb_model;
                                                       input int unsigned inc);
   import "DPI-C" function void ple_model_follow_bus(input chandle model, input int follow);
   import "DPI-C" function void ple_model_set_idle_first(input chandle model, input longint lane_clock);
+  import "DPI-C" function void ple_model_set_holdoff(input chandle model, input longint cycles);
   import "DPI-C" function void ple_model_hold(input chandle model, input longint cycle, input int client);
   import "DPI-C" function void ple_model_push_bus(input chandle model, input longint cycle, input int lane,
                                                   input int unsigned ts, input int unsigned blk_31_0,
@@ -130,6 +131,11 @@ package tb_model_check;
     function void set_client(int client, bit enable, int port, longint delay_lc);
       ple_model_set_client(model, client, int'(enable), port, 32'(delay_lc));
       enables[client] = enable;
+    endfunction
+
+    // engine cycles after the release in which the encapsulators take no block
+    function void set_holdoff(longint cycles);
+      ple_model_set_holdoff(model, cycles);
     endfunction
 
     // Beside the design, the model starts on the cycle that the engine takes

@@ -6,6 +6,9 @@ package tb_pkg;
 
   localparam real LANE_NS = 6.25;
 
+  // encapsulator hold-off of the design under test, in engine cycles
+  int holdoff_cycles;
+
   // pass or fail bookkeeping
   int    fail_count;
   string first_failure;
@@ -257,6 +260,7 @@ package tb_pkg;
     int      pkt_where_useq[blk_t];
     longint  useq_of_blk[blk_t];
     int      pos_of_blk[blk_t];
+    longint  held[blk_t];      // blocks that reached the encapsulators in a hold-off, by cycle
 
     // egress position
     bit      locked;
@@ -357,9 +361,18 @@ package tb_pkg;
           pos_of_blk[p.blocks[i]] = i;
         end
       end
+      foreach (p.blocks[i])
+        if (held.exists(p.blocks[i])) begin
+          fail($sformatf("%s: packet %0d block %0d reached the encapsulators %0d engine cycles after the engine reset's release, inside the hold-off",
+                         name, p.seq, i, held[p.blocks[i]]));
+          break;
+        end
+
+      // Sequence numbers start at 0 after every engine reset, so the check starts
+      // there and not at whichever port's packet arrives first.
       if (!have_check) begin
         have_check = 1;
-        next_check_useq = u;
+        next_check_useq = epoch_base;
       end
       check_packets();
       return u;

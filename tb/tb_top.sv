@@ -1,7 +1,10 @@
 // Top-level testbench: ple_top between the board, network and host models
 `timescale 1ns / 1ps
 
-module tb_top;
+module tb_top #(
+  // 1,024 keeps the scenarios' timing. A netlist has its own value built in.
+  parameter int HOLDOFF_CYCLES = 1024
+);
   import ple_pkg::*;
   import tb_pkg::*;
   import tb_regs::*;
@@ -24,7 +27,11 @@ module tb_top;
   wire  [7:0]                usb_d;
   logic                      usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_siwu;
 
+`ifdef TB_NETLIST
   ple_top dut (.*);
+`else
+  ple_top #(.HOLDOFF_CYCLES(HOLDOFF_CYCLES)) dut (.*);
+`endif
 
   // board
   client_emu u_client (.lane_clk(lane_rx_clk), .lane_data(lane_rx));
@@ -234,24 +241,137 @@ module tb_top;
   realtime engine_release, egress_release;
   int      engine_resets, egress_resets;
 
+  // Hold-off. From every release of the engine reset, power-up included, the
+  // encapsulators take no channel for HOLDOFF_CYCLES engine cycles. A channel's
+  // first packet then needs 32 blocks from the bus, which carries one a cycle at
+  // most, and 76 words into the MAC, which starts a frame only once its last word
+  // is stored. So no frame can start within HOLDOFF_CYCLES + 108 cycles of the
+  // release, and every later latency only adds to that.
+  localparam int FIRST_FRAME_CYCLES = BLOCKS_PER_PKT + (PKT_FRAME_BYTES + 3) / 4;
+
+  // A packet fills in 10.2 us at most, and its frame can wait behind the first
+  // frames of two other clients on its port (2 x 2.61 us) and then take 1.52 us
+  // into the MAC and 2.61 us on the wire. At power-up the lanes also take about
+  // ten record periods to turn live.
+  localparam real RESUME_NS = 25_000.0;
+
+  longint  holdoff_expected = longint'(HOLDOFF_CYCLES);
+  longint  engine_cycles;
+  longint  release_cycle;
+  realtime engine_reset_t;
+  realtime holdoff_end;
+  bit      resume_pending;
+  longint  sent_at_release[NUM_CLIENTS];
+  longint  first_frame[NUM_PORTS];
+  longint  shortest_gap = -1;
+  int      resumed;
+
+  function automatic real engine_ns();
+    return 20.0 / (1.0 + osc_ppm * 1e-6);
+  endfunction
+
   // An engine reset loses every packet in assembly, staged or queued, so a block
   // that entered up to ENGINE_HOLD_NS before it may be missing. That covers a
   // block waiting while its packet fills (32 records, 10 us), two frames of the
   // port's other clients ahead of its own and its own frame (3 x 2.61 us).
-  // Sequence numbers start afresh after the release.
+  // Sequence numbers start afresh after the release. The new epoch begins at the
+  // release, because a frame already on the wire can still end whole while the
+  // engine is in reset.
   localparam real ENGINE_HOLD_NS = 20_000.0;
 
-  always @(negedge dut.rst_engine_n)
+  always @(negedge dut.rst_engine_n) begin
+    engine_reset_t = $realtime;
+    if (resume_pending && traffic_start > 0)
+      fail($sformatf("engine reset again at %0t, before the clients could resume after the hold-off of the release at %0t",
+                     $realtime, engine_release));
+    resume_pending = 0;
     if (traffic_start > 0)
       foreach (check[c])
-        if (check[c] != null) begin
-          check[c].disturb($realtime - ENGINE_HOLD_NS, $realtime);
-          check[c].new_epoch();
-        end
+        if (check[c] != null) check[c].disturb($realtime - ENGINE_HOLD_NS, $realtime);
+  end
 
+  // No packet is built until the hold-off after the release has ended.
   always @(posedge dut.rst_engine_n) begin
     engine_release = $realtime;
     engine_resets++;
+    release_cycle = engine_cycles;
+    holdoff_end = $realtime + real'(holdoff_expected) * engine_ns();
+    first_frame = '{default: -1};
+    sent_at_release = '{default: 0};
+    foreach (check[c])
+      if (check[c] != null) begin
+        sent_at_release[c] = check[c].packets_tx;
+        check[c].disturb(engine_reset_t, holdoff_end);
+        check[c].new_epoch();
+      end
+    resume_pending = 1;
+  end
+
+  // Blocks that the encapsulators' bus register loads in the hold-off must never
+  // be sent. A count that reaches HOLDOFF_CYCLES on edge H after the release lets
+  // the first packet take the block loaded on edge H + 1, and one edge is left
+  // for a count that starts an edge sooner.
+  always @(posedge dut.clk_engine) begin
+    engine_cycles++;
+`ifndef TB_NETLIST
+    if (dut.rst_engine_n && dut.core.bb_valid && engine_cycles - release_cycle < holdoff_expected)
+      hold_block(int'(dut.core.bb_client), dut.core.bb_blk_enc, engine_cycles - release_cycle);
+`endif
+  end
+
+  function automatic void hold_block(int client, blk_t b, longint cycle);
+    stream_check sc;
+    if (client >= NUM_CLIENTS || b == BLK_FILL || b == BLK_LOST) return;
+    sc = check[client];
+    if (sc != null) sc.held[b] = cycle;
+  endfunction
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_holdoff
+    always @(g_port[p].u_phy.tx_started) frame_started(p);
+  end
+
+  // A frame that starts while the engine is in reset is cut, and the PHY model drops it.
+  function automatic void frame_started(int port);
+    longint gap = engine_cycles - release_cycle;
+    if (engine_resets == 0 || !dut.rst_engine_n) return;
+    if (first_frame[port] < 0) begin
+      first_frame[port] = gap;
+      if (shortest_gap < 0 || gap < shortest_gap) shortest_gap = gap;
+    end
+    if (gap < holdoff_expected + longint'(FIRST_FRAME_CYCLES))
+      fail($sformatf("port %0d frame started %0d engine cycles after the engine reset's release, within the hold-off of %0d and the %0d cycles of a first packet",
+                     port, gap, holdoff_expected, FIRST_FRAME_CYCLES));
+  endfunction
+
+  // Once the hold-off has ended with the clients enabled, every running client
+  // and each of their ports must send again.
+  function automatic realtime resume_deadline();
+    return (holdoff_end > traffic_start ? holdoff_end : traffic_start) + RESUME_NS;
+  endfunction
+
+  function automatic void check_resumed();
+    bit port_used[NUM_PORTS];
+    resume_pending = 0;
+    resumed++;
+    foreach (check[c])
+      if (check[c] != null) begin
+        if (wide) port_used = '{default: 1};
+        else port_used[client_port[c]] = 1;
+        if (check[c].packets_tx == sent_at_release[c])
+          fail($sformatf("client %0d sent no packet within %0.1f us of the hold-off's end at %0t",
+                         c, RESUME_NS / 1000.0, holdoff_end));
+      end
+    foreach (port_used[p])
+      if (port_used[p] && first_frame[p] < 0)
+        fail($sformatf("port %0d sent no frame within %0.1f us of the hold-off's end at %0t",
+                       p, RESUME_NS / 1000.0, holdoff_end));
+    note($sformatf("hold-off of %0d cycles from the release at %0t: first frames %0d %0d %0d %0d engine cycles after it",
+                   holdoff_expected, engine_release, first_frame[0], first_frame[1], first_frame[2], first_frame[3]));
+  endfunction
+
+  initial forever begin
+    #1000;
+    if (resume_pending && traffic_start > 0 && $realtime >= resume_deadline()) check_resumed();
   end
 
   always @(posedge dut.rst_egress_n) begin
@@ -275,6 +395,7 @@ module tb_top;
       mirror = new(wide, osc_ppm);
       for (int c = 0; c < NUM_CLIENTS; c++)
         mirror.set_client(c, !wide || c == 0, client_port[c], longint'(delay_lc));
+      mirror.set_holdoff(longint'(HOLDOFF_CYCLES));
       mirror.lane_clock_base = lane_clock_at_reset;
       // the timebase counts from zero after an engine reset
       mirror.start(fcfg, $realtime, 0);
@@ -313,6 +434,7 @@ module tb_top;
         setup_wide();
         run_ns = 600_000;
       end
+      "reset_engine_wide": setup_wide();
       "wrap_wide_rx": begin
         // sequence numbers on the wire start 650 packets before the wrap
         setup_wide();
@@ -399,6 +521,24 @@ module tb_top;
         reset_domain(RST_ENGINE, "engine");
         #(run_ns - 350_000);
         expect_release(engine_resets, 2, "engine");
+      end
+      "reset_engine_wide": begin
+        #200_000;
+        reset_domain(RST_ENGINE, "engine");
+        #(run_ns - 200_000);
+        expect_release(engine_resets, 2, "engine");
+        expect_data_after(0, holdoff_end);
+      end
+      "holdoff_full": begin
+        // the clients are enabled inside the power-up hold-off
+        #(holdoff_end + 300_000.0 - $realtime);
+        for (int c = 0; c < NUM_CLIENTS; c++) expect_data_after(c, holdoff_end);
+        reset_domain(RST_ENGINE, "engine");
+        wait (engine_resets == 2);
+        #(holdoff_end + 300_000.0 - $realtime);
+        expect_release(engine_resets, 2, "engine");
+        if (resumed != 2) fail($sformatf("clients resumed after %0d of 2 hold-offs", resumed));
+        for (int c = 0; c < NUM_CLIENTS; c++) expect_data_after(c, holdoff_end);
       end
       "reset_replay": begin
         #250_000;
@@ -998,9 +1138,13 @@ module tb_top;
     real timeout_ns;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "narrow_ppm";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    $display("scenario %s seed %0d", scenario, seed);
+    holdoff_cycles = HOLDOFF_CYCLES;
+    $display("scenario %s seed %0d hold-off %0d engine cycles", scenario, seed, holdoff_cycles);
     setup_defaults();
     setup_scenario();
+
+    // the planted fault expects twice the design's hold-off
+    if ($test$plusargs("plant_holdoff")) holdoff_expected = 2 * longint'(HOLDOFF_CYCLES);
 `ifdef TB_MODEL
     model_on = $test$plusargs("model");
 `else
@@ -1032,6 +1176,9 @@ module tb_top;
         check[c].summary();
       end
     if (net != null) net.summary();
+    if (resume_pending && traffic_start > 0)
+      fail($sformatf("run ended at %0t, before the clients could resume after the hold-off of the release at %0t",
+                     $realtime, engine_release));
 `ifdef TB_MODEL
     if (mirror == null) if (model_on) fail("model compare: the engine reset was never released");
     if (mirror != null) mirror.summary();
@@ -1041,6 +1188,8 @@ module tb_top;
                g_port_tx_cut(p), g_port_rx_sent(p));
     $display("SUMMARY egress records cut by a reset=%0d", u_cap.cut_records);
     $display("SUMMARY host accesses=%0d", u_host.accesses);
+    $display("SUMMARY hold-off %0d engine cycles, resumed after %0d of %0d releases, shortest release to frame %0d cycles",
+             holdoff_expected, resumed, engine_resets, shortest_gap);
     $display("SUMMARY resets engine=%0d (last release %0t) egress=%0d (last release %0t) leds=%b mdc=%b siwu=%b",
              engine_resets, engine_release, egress_resets, egress_release, led, mdc, usb_siwu);
     if (fail_count == 0) $display("RESULT PASS");

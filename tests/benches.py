@@ -28,10 +28,13 @@ def unit_packages():
 TOP_MODELS = TB_MODELS
 
 
-def top_bench(model=False):
+def top_bench(model=False, holdoff=None):
     files, incdirs = rtl_files()
     at = files.index("rtl/pkg/ple_pkg.sv") + 1 if "rtl/pkg/ple_pkg.sv" in files else 0
     files = files[:at] + [p for p in unit_packages() if p not in files] + files[at:]
+    if holdoff is not None:
+        return Bench(f"top-holdoff{holdoff}", "tb_top", files + TB_PACKAGES + TOP_MODELS + ["tb/tb_top.sv"], incdirs,
+                     flags=LIBS + [f"-GHOLDOFF_CYCLES={holdoff}"])
     if not model:
         return Bench("top", "tb_top", files + TB_PACKAGES + TOP_MODELS + ["tb/tb_top.sv"], incdirs, flags=LIBS)
     return Bench("topmodel", "tb_top", files + TB_PACKAGES + ["tb/tb_model.sv"] + TOP_MODELS + ["tb/tb_top.sv"]
@@ -46,6 +49,8 @@ HOST = Bench("host", "tb_host", PKG + TB_PACKAGES + ["tb/ft245_host.sv", "tb/uni
 
 TOP = top_bench()
 TOP_MODEL = top_bench(model=True)
+# the bench keeps a short hold-off so that the scenarios keep their timing; this one has the design's own
+TOP_FULL_HOLDOFF = top_bench(holdoff=65536)
 
 ENV = Bench("env", "tb_env", PKG + TB_PACKAGES + TB_MODELS + ["tb/tb_env.sv"])
 
@@ -83,7 +88,7 @@ for key, (case, plant) in ENV_PLANTS.items():
 # top-level scenarios: CI ones first, then those for sim-long
 SHORT = [
     "narrow_ppm", "wide", "loss", "reorder", "duplicate", "bad_fcs", "loss_wide",
-    "lane_drop_narrow", "lane_drop_wide", "wrap_wide_rx", "reset_egress", "reset_engine",
+    "lane_drop_narrow", "lane_drop_wide", "wrap_wide_rx", "reset_egress", "reset_engine", "reset_engine_wide",
     "reset_replay", "port_down", "first_lane2", "reacquire", "ext_ref_20mhz",
     "trace", "trace_lost", "capture", "inject_ingress", "inject_egress", "mdio", "counters", "ref_flag",
 ]
@@ -91,17 +96,21 @@ SHORT = [
 PLANTED = ["trace", "trace_lost", "capture", "inject_ingress", "inject_egress", "mdio", "counters", "ref_flag"]
 LONG = ["wrap_wide_long", "ref_change_wide"]
 MODEL_COMPARE = ["model_narrow", "model_wide"]
+FULL_HOLDOFF = ["holdoff_full"]
 # The top level starts from zeroed state: with random power-up state an assertion in
 # playout_lane fires before the first reset edge.
 for name in SHORT:
     add(f"top-{name}", TOP, [f"+scenario={name}"], 900, random_state=False)
 add("top-plant-ext_ref_10mhz", TOP, ["+scenario=ext_ref_20mhz", "+plant_ref10"], 900, random_state=False)
+add("top-plant-holdoff", TOP, ["+scenario=reset_engine", "+plant_holdoff"], 900, random_state=False)
 for name in PLANTED:
     add(f"top-plant-{name}", TOP, [f"+scenario={name}", "+plant"], 900, random_state=False)
 for name in MODEL_COMPARE:
     add(f"top-{name}", TOP_MODEL, [f"+scenario={name}", "+model"], 900, random_state=False)
 for name in LONG:
     add(f"top-{name}", TOP, [f"+scenario={name}"], 6 * 3600, random_state=False)
+for name in FULL_HOLDOFF:
+    add(f"top-{name}", TOP_FULL_HOLDOFF, [f"+scenario={name}"], 900, random_state=False)
 
 # unit benches
 add("unit-pw-narrow", PW, [], 600)

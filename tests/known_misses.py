@@ -1,8 +1,9 @@
 """Tests known to fail, each with its reason. A test listed here that passes fails the run."""
 
 MISSES = {
-    "unit-jbuf-case-quick_restart": "the encapsulator's 1 ms hold-off after an engine reset is not built; a far end that "
-                                    "restarts at once loses 81 packets as duplicates and old ones play in their place",
+    "unit-jbuf-case-quick_restart": "the far end restarts at once, without the hold-off that this engine's encapsulators "
+                                    "keep after a reset; the slot rules cannot tell its new stream from the old one, so "
+                                    "it loses 81 packets as duplicates and old ones play in their place",
 }
 
 

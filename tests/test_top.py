@@ -2,7 +2,7 @@
 
 import pytest
 
-from benches import LONG, MODEL_COMPARE, PLANTED, SHORT
+from benches import FULL_HOLDOFF, LONG, MODEL_COMPARE, PLANTED, SHORT
 from known_misses import marks
 
 
@@ -22,6 +22,12 @@ def test_model_compare(sim, name):
     run(sim, f"top-{name}")
 
 
+# the bench built with the design's hold-off of 65,536 engine cycles
+@pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"top-{n}")) for n in FULL_HOLDOFF])
+def test_full_holdoff(sim, name):
+    run(sim, f"top-{name}")
+
+
 @pytest.mark.long
 @pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"top-{n}")) for n in LONG])
 def test_scenario_long(sim, name):
@@ -34,3 +40,11 @@ def test_scenario_long(sim, name):
 def test_top_catches(sim, name):
     passed, reason, output = sim(f"top-plant-{name}")
     assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
+
+
+# the hold-off check must fail when it expects twice the design's hold-off
+@pytest.mark.parametrize("name", [pytest.param("holdoff", marks=marks("top-plant-holdoff"))])
+def test_holdoff_catches(sim, name):
+    passed, reason, output = sim(f"top-plant-{name}")
+    assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
+    assert "hold-off" in reason, f"planted fault caught by another check: {reason}"

@@ -43,6 +43,7 @@ void ple_model_set_engine_clock(void *model, uint64_t release_fs, uint64_t perio
 void ple_model_set_timebase(void *model, uint64_t value, uint32_t inc);
 void ple_model_follow_bus(void *model, int follow);
 void ple_model_set_idle_first(void *model, int64_t lane_clock);
+void ple_model_set_holdoff(void *model, int64_t cycles);
 int ple_model_start(void *model);
 
 /* timebase increment from an engine cycle on, cycles counted from the common-phase release */

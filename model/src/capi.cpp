@@ -78,6 +78,8 @@ void ple_model_follow_bus(void* model, int follow) { as_model(model)->cfg.follow
 
 void ple_model_set_idle_first(void* model, int64_t lane_clock) { as_model(model)->cfg.idle_first = lane_clock; }
 
+void ple_model_set_holdoff(void* model, int64_t cycles) { as_model(model)->cfg.holdoff = cycles < 0 ? 0 : cycles; }
+
 int ple_model_start(void* model) {
   ApiModel* m = as_model(model);
   if (m->engine) return -1;

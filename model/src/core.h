@@ -84,6 +84,9 @@ struct Config {
   // only checks them. The stamp conversion filter is not modelled.
   bool follow_bus = false;
   int64_t idle_first = PLE_LAT_IDLE_FIRST;  // egress lane clock of the first idle record
+
+  // engine cycles after the release in which the encapsulators grant no channel
+  int64_t holdoff = 0;
 };
 
 // Piecewise-linear timebase in units of 2^-24 lane clocks
@@ -333,6 +336,7 @@ class Engine {
   Group group_;
   int64_t group_stamp_pin_ = 0;
   std::array<Assembly, kClients> assembly_{};
+  std::array<int64_t, kClients> grant_{};   // first bus cycle whose block is packed
   std::vector<Slot> slots_;
   std::array<Pointer, kClients> pointer_{};
   std::array<Playout, kClients> play_{};

@@ -24,6 +24,17 @@ Engine::Engine(const Config& cfg, const Timebase& tb, Listener& listener)
     fill_[c].active = used;
     play_[c].idle_next = cfg_.idle_first;
   }
+
+  // After the hold-off each encapsulator grants one channel a cycle, lowest
+  // client first, and a block on the bus is packed from the cycle of its
+  // client's grant on. In wide mode all four grant client 0 on the same cycle.
+  for (int c = 0; c < kClients; ++c) {
+    int rank = 0;
+    if (!cfg_.wide)
+      for (int other = 0; other < c; ++other)
+        if (enabled(other) && cfg_.client_port[other] == cfg_.client_port[c]) rank++;
+    grant_[c] = cfg_.holdoff + rank;
+  }
 }
 
 // lane checks
@@ -246,6 +257,7 @@ void Engine::observe_bus(int lane, const Block& blk, uint32_t ts, int64_t cycle)
 
 void Engine::deliver(int client, const Block& blk, int lane, uint32_t ts, int64_t tb_pin, bool is_record,
                      int64_t cycle) {
+  if (cycle < grant_[client]) return;
   Assembly& assembly = assembly_[client];
   listener_.on_bus_block(client, assembly.bus_index++, blk, lane, ts, tb_pin, is_record);
 

@@ -9,6 +9,7 @@
 #define MAX_FRAMES 1024
 #define LANE_FS 6250000ull
 #define ENGINE_FS 20000000ull
+#define HOLDOFF 5000
 
 struct held {
   int64_t commit;
@@ -28,22 +29,38 @@ static uint64_t next_random(void) {
   return state;
 }
 
-static int run(int wide, int corrupt) {
+/* pin time of record k's first marker bit */
+static uint64_t record_fs(int lanes, long k) {
+  uint64_t lane_clock = 40 + 50 * (uint64_t)(k / lanes) + (uint64_t)(k % lanes % 2);
+  return lane_clock * LANE_FS + 1000000;
+}
+
+/* The first packet starts on the first record that reaches the block bus
+   after the hold-off, and a wide group reaches it on the cycle of its lane 0. */
+static long first_sent(int lanes) {
+  int64_t latency = PLE_LAT_LANE_TO_BUS + (lanes > 1 ? PLE_LAT_DESKEW : 0);
+  for (long k = 0; k < RECORDS; k += lanes)
+    if ((int64_t)(record_fs(lanes, k) / ENGINE_FS) + latency >= HOLDOFF) return k;
+  return -1;
+}
+
+static int run(int wide, int corrupt, int late_holdoff) {
   int lanes = wide ? 10 : 1;
   int queued = 0, head = 0, frames = 0;
-  long data = 0, lost = 0, mismatches = 0, expected = -1;
+  long data = 0, lost = 0, mismatches = 0, expected = -1, first = -1;
 
   void *model = ple_model_new(wide);
   ple_model_set_client(model, 0, 1, 0, wide ? 96000 : 16000);
   ple_model_set_engine_clock(model, 0, ENGINE_FS);
   ple_model_set_timebase(model, (uint64_t)0x5000 << 24, 53687091);
+  ple_model_set_holdoff(model, HOLDOFF + (late_holdoff ? 200 : 0));
   if (ple_model_start(model)) return 0;
 
   for (int k = 0; k < RECORDS; ++k) {
     /* ingress record, lanes of a wide group one lane clock apart at most */
     int lane = k % lanes;
     uint64_t lane_clock = 40 + 50 * (uint64_t)(k / lanes) + (uint64_t)(lane % 2);
-    uint64_t start_fs = lane_clock * LANE_FS + 1000000;
+    uint64_t start_fs = record_fs(lanes, k);
     int64_t cycle = (int64_t)(start_fs / ENGINE_FS);
     uint64_t payload = next_random();
     sent[k][0] = (uint32_t)payload << 2 | 1;
@@ -95,6 +112,7 @@ static int run(int wide, int corrupt) {
           mismatches++;
           continue;
         }
+        first = expected;
       }
       if (expected >= RECORDS || sent[expected][0] != w0 || sent[expected][1] != w1 || sent[expected][2] != w2 ||
           out_lane != expected % lanes)
@@ -106,18 +124,20 @@ static int run(int wide, int corrupt) {
 
   uint64_t duplicates = ple_model_counter(model, 0, PLE_CNT_DUPLICATE);
   uint64_t bad = ple_model_counter(model, 0, PLE_CNT_BAD_FCS);
+  long want_first = first_sent(lanes);
   printf("api check %s: %d frames, %ld data records, %ld lost records, %ld mismatches, %llu duplicate, "
-         "%llu bad FCS\n",
+         "%llu bad FCS, first record played %ld, %ld after a hold-off of %d cycles\n",
          wide ? "wide" : "narrow", frames, data, lost, mismatches, (unsigned long long)duplicates,
-         (unsigned long long)bad);
+         (unsigned long long)bad, first, want_first, HOLDOFF);
   ple_model_free(model);
-  return data > RECORDS / 3 && mismatches == 0 && lost == 64 && duplicates == 1 && bad == 1;
+  return data > RECORDS / 3 && mismatches == 0 && lost == 64 && duplicates == 1 && bad == 1 && first == want_first;
 }
 
 int main(int argc, char **argv) {
   int corrupt = argc > 1 && !strcmp(argv[1], "corrupt");
-  int pass = run(0, corrupt);
-  pass = run(1, corrupt) && pass;
+  int late_holdoff = argc > 1 && !strcmp(argv[1], "late_holdoff");
+  int pass = run(0, corrupt, late_holdoff);
+  pass = run(1, corrupt, late_holdoff) && pass;
   printf("api check: %s\n", pass ? "PASS" : "FAIL");
   return pass ? 0 : 1;
 }

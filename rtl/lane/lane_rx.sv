@@ -26,7 +26,7 @@ module lane_rx
   output logic        period_event
 );
 
-  localparam int HOLDOFF_CYCLES = 4;   // toggle spacing, longer than two engine cycles
+  localparam int TOGGLE_GAP = 4;       // toggle spacing, longer than two engine cycles
   localparam int QUIET_CYCLES   = 32;  // 64 lane clocks without a start
 
   typedef enum logic [1:0] {
@@ -201,7 +201,7 @@ module lane_rx
     end else begin
       event_toggle  <= event_toggle ^ event_pending;
       event_pending <= {period_hit, frame_hit};
-      if (event_pending != 2'd0) holdoff <= 3'(HOLDOFF_CYCLES - 1);
+      if (event_pending != 2'd0) holdoff <= 3'(TOGGLE_GAP - 1);
     end
 
   logic live_lane_q;

@@ -72,6 +72,9 @@ package ple_pkg;
   localparam int DELAY_BITS = 17;            // up to 96,000 lane clocks (600 us)
   localparam int DELAY_MAX  = 96000;
 
+  // encapsulator hold-off after an engine reset, in engine cycles (1.31 ms)
+  localparam int ENCAP_HOLDOFF = 65536;
+
   // decapsulator verdicts returned by the jitter buffer
   typedef enum logic [2:0] {
     JV_ACCEPT = 3'd0,

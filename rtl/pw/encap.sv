@@ -13,6 +13,7 @@ module encap
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        holdoff,
   // only the mode, client map, addresses and labels are used
   /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t        cfg,
@@ -110,7 +111,8 @@ module encap
 
   // A freed channel is taken again one cycle later at the earliest. In wide
   // mode every encapsulator therefore starts counting the stream on the same
-  // block, because the grant depends only on the configuration.
+  // block, because the grant depends only on the configuration and on the
+  // hold-off, which one counter in the core drives for all four.
   always_comb begin
     logic client_found;
     logic channel_found;
@@ -128,7 +130,7 @@ module encap
         channel_found = 1'b1;
         grant_channel = channel_t'(s);
       end
-    grant = client_found && channel_found && !mode_change;
+    grant = client_found && channel_found && !mode_change && !holdoff;
   end
 
   always_ff @(posedge clk) begin

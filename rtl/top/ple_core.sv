@@ -1,7 +1,9 @@
 // Engine core: lane side, pseudowire units, MACs, jitter buffer, playout, host
 module ple_core
   import ple_pkg::*;
-(
+#(
+  parameter int HOLDOFF_CYCLES = ple_pkg::ENCAP_HOLDOFF
+) (
 `include "ple_core_ports.svh"
 );
 
@@ -252,6 +254,24 @@ module ple_core
       client_refused |= port_refused[p];
   end
 
+  // One counter holds off all four encapsulators, so that in wide mode each
+  // one takes its channel on the same block.
+  localparam int HOLDOFF_BITS = $clog2(HOLDOFF_CYCLES + 1);
+
+  logic [HOLDOFF_BITS-1:0] holdoff_count;
+  logic                    holdoff;
+
+  always_ff @(posedge clk_engine) begin
+    if (!rst_engine_n) begin
+      holdoff_count <= '0;
+      holdoff       <= 1'b1;
+    end else if (holdoff) begin
+      holdoff_count <= holdoff_count + 1'b1;
+      if (holdoff_count == HOLDOFF_BITS'(HOLDOFF_CYCLES - 1))
+        holdoff <= 1'b0;
+    end
+  end
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic        tx_up;
     logic        rx_up;
@@ -259,6 +279,7 @@ module ple_core
     encap #(.PORT(p)) encap (
       .clk       (clk_engine),
       .rst_n     (rst_engine_n),
+      .holdoff,
       .cfg,
       .bb_valid, .bb_client, .bb_lane,
       .bb_blk    (bb_blk_enc),

@@ -1,7 +1,9 @@
 // Device top: pins, speed bridges, PLLs and domain resets around ple_core
 module ple_top
   import ple_pkg::*;
-(
+#(
+  parameter int HOLDOFF_CYCLES = ple_pkg::ENCAP_HOLDOFF
+) (
   // board clocks, reset button and status
   input  logic                           osc_clk,
   input  logic                           ext_ref,
@@ -237,7 +239,9 @@ module ple_top
   );
 
   // core
-  ple_core core (
+  ple_core #(
+    .HOLDOFF_CYCLES (HOLDOFF_CYCLES)
+  ) core (
     .clk_engine   (clk_engine),
     .rst_engine_n (rst_engine_n),
     .rst_host_n   (rst_host_n),

@@ -652,9 +652,9 @@ module tb_jbuf;
   endtask
 
   // Far end restarts at sequence 0 while 117 packets of the old stream wait.
-  // The encapsulator's hold-off after a reset is not built, so by default the
-  // new stream follows at once. With +holdoff the far end is silent for 1 ms
-  // (1000 wide packets) first.
+  // By default the far end has no hold-off after its reset and the new stream
+  // follows at once. With +holdoff the far end is silent for 1 ms (1000 wide
+  // packets) first, as the encapsulators are after an engine reset.
   task automatic case_quick_restart();
     logic [15:0] first = 16'd65500;
     bit holdoff = $test$plusargs("holdoff");

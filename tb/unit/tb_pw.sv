@@ -38,7 +38,7 @@ module tb_pw;
   logic [NUM_CLIENTS-1:0] refused;
 
   encap #(.PORT(PORT)) u_encap (
-    .clk, .rst_n, .cfg,
+    .clk, .rst_n, .holdoff(1'b0), .cfg,
     .bb_valid, .bb_client, .bb_lane, .bb_blk, .bb_ts,
     .tx_data, .tx_valid, .tx_ready, .tx_last, .tx_bytes,
     .ev_sent(enc_ev_sent), .ev_sent_client(enc_ev_sent_client),

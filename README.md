@@ -132,9 +132,20 @@ that starts to pass fails the run until it leaves the list.
    cut.
 4. **A far end that restarts at once can have its first packets dropped.**
    The slot rules cannot tell a restarted stream from the old one inside the
-   window it still holds (Murphi finding M5). The rule that the encapsulator
-   sends nothing for 1 ms after an engine reset is not built, and
-   `unit-jbuf-case-quick_restart` is a listed miss.
+   window it still holds (Murphi finding M5). The engine's own side of the
+   rule is built: after an engine reset and after power-up, one counter in
+   `ple_core` holds all four encapsulators off for 65,536 engine cycles
+   (1.31 ms), and they build and send no packet in that time. A far end
+   without such a hold-off still loses its first packets after a quick
+   restart, so `unit-jbuf-case-quick_restart` stays a listed miss. The
+   top-level bench runs the hold-off at 1,024 cycles to keep its scenarios
+   short, and `top-holdoff_full` runs it at the full length. Two gaps follow
+   from the rules and no run shows them. A mode change, or a client disabled
+   and enabled again, also restarts its sequence numbers at 0 with no
+   hold-off. And a first new packet that falls inside the region ahead of
+   the far end's running pointer is accepted rather than reacquired, so the
+   client plays up to one region off its setting until the recovery loop's
+   phase steps bring it back.
 5. **The trace writes groups, not the first specification's records.** The
    trace writes the 80-word groups that `doc/spec.rst` (Trace, Record
    format) now describes, with a time delta for every block, 0.524 s of

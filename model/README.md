@@ -19,7 +19,7 @@ build/model/longrun list
 build/model/longrun case wide-2 1.0
 ```
 
-`model-short` runs the C interface loopback (narrow and wide), the same loopback with one corrupted frame, which must fail, and seventeen short cases. Ten of those are ordinary short versions of the long cases. The other seven carry a planted fault in the engine (a slot played on a sequence match without its full bit, slots addressed by sequence number alone, a lost slot one block short, the wide first lane taken from the sequence number, a reference accepted without its range check, a loop with the wrong sign, a flipped payload bit), and each must be reported as a failure.
+`model-short` runs the C interface loopback (narrow and wide, with a hold-off of 5,000 cycles whose end must decide the first block played), the same loopback with one corrupted frame and again with the model given a hold-off 200 cycles longer than the check expects, both of which must fail, and seventeen short cases. Ten of those are ordinary short versions of the long cases. The other seven carry a planted fault in the engine (a slot played on a sequence match without its full bit, slots addressed by sequence number alone, a lost slot one block short, the wide first lane taken from the sequence number, a reference accepted without its range check, a loop with the wrong sign, a flipped payload bit), and each must be reported as a failure.
 
 ## Time and clocks
 
@@ -39,7 +39,7 @@ The egress conversion is the specified one, `tb_int + (start - eg_lc)` with `eg_
 | Deskew | groups by arrival within 8 lane clocks, group stamp from the lowest-numbered admitted lane, readmission at a group boundary after four records in the window |
 | Dead-lane fill | narrow and all-dead wide at 50 timebase lane clocks, wide in step with the live lanes |
 | Block bus | one entry per block with lane, timestamp and a fixed latency, no contention |
-| Encapsulation | byte-exact frames (302 bytes, destination address to last block), sequence per client, wide port *n* mod 4 |
+| Encapsulation | byte-exact frames (302 bytes, destination address to last block), sequence per client, wide port *n* mod 4, hold-off after the release |
 | Network | per-port serialization at 326 byte times each way, delay and jitter, loss, hold-back reordering, duplication, bad FCS, port outage |
 | Decapsulation | length, EtherType, both labels and their S bits, client map, FCS |
 | Jitter buffer | pointer-relative slot addressing, full bits, all five verdicts, reacquisition |
@@ -73,6 +73,7 @@ The delay error is also split into its parts (egress conversion, loop residual, 
 | `ple_model_set_timebase(value, inc)` | timebase at cycle 0, and `_set_increment(cycle, inc)` for later changes |
 | `ple_model_follow_bus(follow)` | take blocks and stamps from the design's block bus (below) |
 | `ple_model_set_idle_first(lane_clock)` | egress lane clock of the first idle record |
+| `ple_model_set_holdoff(cycles)` | engine cycles after the release in which the encapsulators grant no channel (zero by default) |
 | `ple_model_start` | fix the configuration |
 | `ple_model_push_record(lane, lane_clock, start_fs, w0, w1, w2)` | ingress record with its forwarded lane-clock count and pin time |
 | `ple_model_push_bus(cycle, lane, ts, w0, w1, w2)` | a block seen on the design's block bus |
@@ -94,6 +95,7 @@ Without follow mode (the long runs and the environment self-test) the lane side 
 ## Decisions where the specification is silent
 
 * A wide group's blocks all carry the group stamp on the bus, so a packet's timestamp is the group stamp of its block 0.
+* After the hold-off each encapsulator grants one channel a cycle, lowest client first, as `encap` does, and a client's blocks are packed from the bus cycle of its grant on. The clients are taken as enabled before the hold-off ends. The testbench passes its own `HOLDOFF_CYCLES`, and the long runs set no hold-off, so their traffic is packed from the start.
 * Block 0 is placed by the start-up steering of `playout_unit`. From the hold, each idle record starts 49, 50 or 51 lane clocks after the previous one, so that the grid of 50 after it ends on the lane clock whose converted timebase is the due time, and the first record closer than 25 lane clocks to that clock carries block 0. When the hold begins too late for every step, block 0 starts off the due lane clock and the loop removes the difference.
 * The loop error is 24.8 modulo 2^32, as in `playout_loop`, and the integral is saturated to the 8.24 range. Products are rounded toward minus infinity.
 * A reacquisition keeps the integral and drops the proportional term. Records not yet handed over are withdrawn, and the lane sends `BLK_LOST` at the nominal period until the new start.

@@ -15,6 +15,8 @@ The top-level testbench (`tb_top`) drives `ple_top` at its pins the way the lab 
 
 The register map is in `tb_regs.sv`, taken from doc/interface.rst.
 
+`tb_top` sets the length of the encapsulators' hold-off after an engine reset through its parameter `HOLDOFF_CYCLES`. It passes the value to `ple_top` and to the reference model, and copies it to `tb_pkg::holdoff_cycles` so that the classes there can use it. The default is 1,024 engine cycles (20.48 µs), so the power-up hold-off ends while the host is still configuring the engine and the scenarios keep their timing. The design's own value is 65,536, and a bench built with `-GHOLDOFF_CYCLES=65536` runs it, but every scenario below ends before its power-up hold-off does (`wide` at 543 µs sends no packet), so such a build needs runs of its own. A netlist has its value built in, so the netlist smoke test synthesizes it with the bench's default.
+
 ## Checks
 
 Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingress records at the pins with their start times, frames at the transmit pins, and egress records with their start times.
@@ -23,7 +25,9 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 * After the first data block reaches an egress lane, every egress record must be exactly the next one of the expected stream: the packet's block if any copy reached the engine with a good FCS, otherwise `BLK_LOST`. So a lost packet shows as exactly 32 local-fault blocks, and a replayed, reordered or misplaced block fails at once. In wide mode the ten records of a group start on one lane clock and block 10n+j leaves on lane j.
 * The delay of every data block, from its ingress record start to its egress record start at the pins, is converted to lane clocks of the timestamp reference and must be within one block of the setting (50 lane clocks narrow, 5 wide) once the client has played for `settle_ns`.
 * A reset, a lane drop or a reacquisition opens a window in which the egress may move forward to a later position once, never back.
-* A reset cuts what its domain is sending at the pins. A frame on the transmit pins while the engine or Ethernet transmit reset is asserted may end short, with a bad FCS or with TX_ER, and an egress record on the pins while the egress reset is asserted arrives broken. The PHY model and the capture count these as cut and drop them, and every later frame and record is checked as usual. After an engine reset, blocks that entered up to 20 µs before it may be missing, which covers a packet being filled and the frames queued ahead of it on its port.
+* A reset cuts what its domain is sending at the pins. A frame on the transmit pins while the engine or Ethernet transmit reset is asserted may end short, with a bad FCS or with TX_ER, and an egress record on the pins while the egress reset is asserted arrives broken. The PHY model and the capture count these as cut and drop them, and every later frame and record is checked as usual. After an engine reset, blocks that entered up to 20 µs before it may be missing, which covers a packet being filled and the frames queued ahead of it on its port. A frame that ends whole while the engine is in reset still belongs to the old stream, and the sequence numbers start again at the release.
+* Sequence numbers restart at 0 at every release of the engine reset, so each client's packet check starts at packet 0 and not at whichever packet reaches the pins first. In wide mode the four ports' first packets must then continue one stream, block for block, with packet n on port n mod 4.
+* From every release of the engine reset, power-up included, the encapsulators give no channel for `HOLDOFF_CYCLES` engine cycles. The bench counts engine cycles from the rising edge of `rst_engine_n`, and no frame may start on a transmit pin until `HOLDOFF_CYCLES` + 108 cycles have passed. The 108 cycles are the least that a first packet needs after its channel is granted: 32 blocks from the block bus, which carries one a cycle at most, and 76 words into the MAC, which starts a frame only once it holds the whole frame. No other slack is allowed, because every further latency makes the gap longer. A block that the encapsulators' bus register loads within `HOLDOFF_CYCLES` - 1 cycles of the release must never appear in a frame (one cycle is left for where the design's count starts), and every block that entered before the hold-off's end may be missing. Once the hold-off has ended with clients enabled, every running client must send a packet and every port that carries one a frame within 25 µs. The bus probe is left out of netlist builds (`TB_NETLIST`).
 
 * With `+model` (bench built with `TB_MODEL`), the reference model in `model/` runs beside the design through DPI (`tb_model.sv`). It gets the same ingress records with their pin times and the same received frames, committed `PLE_LAT_RX_COMMIT` engine cycles after their last byte reaches the receive pins. Its frames must equal the frames at the transmit pins byte for byte, and from each lane's first data record on its egress records must equal the captured ones in block and start lane clock, counted from the engine's common-phase release. The model is started at that release with a timebase of zero.
 
@@ -39,7 +43,9 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 | lane_drop_wide | lane 4 sends garbage for 100 µs | in-step fill, readmission (R3) |
 | wrap_wide_rx | 600 µs setting, sequence numbers on the wire start 650 packets before the wrap | R1, receive side |
 | wrap_wide_long | 600 µs setting for 132 ms, two wraps (sim-long) | R1 |
-| reset_egress, reset_engine | one domain reset alone through RST_REQ in mid-traffic, a register read queued behind it | R5, no replay |
+| reset_egress, reset_engine | one domain reset alone through RST_REQ in mid-traffic, a register read queued behind it | R5, no replay, hold-off |
+| reset_engine_wide | the engine reset alone in mid-traffic on the wide client | hold-off, the four ports' first packets continue one stream |
+| holdoff_full | the design's hold-off of 65,536 cycles (bench built with `-GHOLDOFF_CYCLES=65536`): clients enabled inside the power-up hold-off, then an engine reset in mid-traffic, each followed by 300 µs of play (3.3 ms) | 1.31 ms without a frame, every client plays again |
 | reset_replay | lane, Ethernet transmit and receive port 1 reset alone in turn | no replay through a crossing |
 | port_down | port 1 drops everything for 150 µs | lost-packet accounting |
 | first_lane2 | the network drops wide packets until one starts on lane 2 | blocks on the right lanes |
@@ -54,6 +60,8 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 | mdio | PHY register reads and a write through the MDIO register (`mdio_phy.sv`) | MDIO frames, PHY resets |
 | counters | 3 % loss and 5 % duplicates, then CNT_CLEAR | client counters at 0x1800 |
 | ref_flag | a request for an absent external reference, then write-one-to-clear | refused request keeps the oscillator, sticky flag |
+
+The bench's own `HOLDOFF_CYCLES` is 1,024 (20.5 µs) against the design's 65,536, so that the power-up hold-off ends before `configure()` enables the clients and every other scenario keeps its timing. Only `holdoff_full` uses the design's value.
 
 The clock monitors judge a clock over whole windows of 5.24 ms, and a clock is in range only at the end of the first whole window it runs through. Both reference tests therefore wait 11 ms before a request, which is why the reference change runs outside CI.
 
@@ -111,6 +119,7 @@ Each check has been run once on a bad input, and these runs stay in the suite as
 | reference refusal | `tb_top +scenario=ext_ref_20mhz +plant_ref10` keeps the input at 10 MHz | `RESULT FAIL reference 1 in use after a request for a 20 MHz external input` |
 | register access | `tb_host +plant=read` expects every value with bit 0 flipped | `RESULT FAIL ID (0000) reads 504c4531, expected 504c4530` |
 | model comparison | `tb_env +scenario=model +plant=compare` starts the second model one lane clock late | `RESULT FAIL model compare: port 1 frame differs from the model's at byte 29` |
+| hold-off | `tb_top +scenario=reset_engine +plant_holdoff` expects twice the bench's hold-off | `RESULT FAIL port 3 frame started 588 engine cycles after the engine reset's release, within the hold-off of 2048 and the 108 cycles of a first packet` |
 
 The environment self-test (`tb_env.sv`) needs no design. It loops the client emulator through a delay line into the egress capture, packs the ingress records into real frames with a stand-in packer, sends them through the RGMII PHYs and the lab network with every impairment on, and runs the host model against a stand-in FIFO responder.
 

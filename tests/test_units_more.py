@@ -158,7 +158,7 @@ RUNS = [
     ("trace-spec-format", "trace", ["+format=spec"]),
     ("pstore", "pstore", []),
     ("stats", "stats", []),
-    ("stats-sweep-reads", "stats", ["+sweep_reads"]),
+    ("stats-hot-reads", "stats", ["+hot_reads"]),
 ]
 
 # the same checks on the copy with the planted fault
@@ -170,6 +170,12 @@ PLANT_RUNS = [
     ("trace", []),
     ("pstore", []),
     ("stats", []),
+]
+
+# faults planted through a bench's plusargs on the unchanged design: key, bench,
+# plusargs, and the failure that must report it
+BENCH_PLANTS = [
+    ("stats-plant-late-clear", "stats", ["+plant=late_clear"], "events around a clear"),
 ]
 
 # runs that fail on the design, with the reason
@@ -189,6 +195,8 @@ def _make_runs():
     runs = {key: UnitRun(benches[name], key, args, 600) for key, name, args in RUNS}
     for name, args in PLANT_RUNS:
         runs[f"{name}-plant"] = UnitRun(planted[name], f"{name}-plant", args, 600)
+    for key, name, args, _ in BENCH_PLANTS:
+        runs[key] = UnitRun(benches[name], key, args, 600)
     return runs
 
 
@@ -236,3 +244,12 @@ def test_unit_catches(name, selected):
     passed, reason, output = result(f"{name}-plant", selected)
     assert not passed and "RESULT FAIL" in output, f"planted fault not caught: {reason}"
     assert BENCHES[name][4] in reason, f"planted fault caught by another check: {reason}"
+
+
+# a bench check must fail, through the check named, when its plusargs plant a fault
+@pytest.mark.parametrize("key", [pytest.param(k, marks=marks(k)) for k, _, _, _ in BENCH_PLANTS])
+def test_unit_bench_catches(key, selected):
+    passed, reason, output = result(key, selected)
+    check = next(p[3] for p in BENCH_PLANTS if p[0] == key)
+    assert not passed and "RESULT FAIL" in output, f"planted fault not caught: {reason}"
+    assert check in reason, f"planted fault caught by another check: {reason}"

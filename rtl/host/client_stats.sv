@@ -1,8 +1,11 @@
 // Per-client packet counters in one block RAM, fed by the events of all ports.
 // Each event source holds one pending event, and a round-robin picks one every
-// second cycle for a read-modify-write of its counter. The read port serves the
-// host in the other cycles. A clear sweeps zeros through all 80 counters and
-// keeps the pending events, which are counted after the sweep.
+// second cycle for a read-modify-write of its counter, while the host reads in
+// the other cycles. A clear sets a cleared flag on every counter, and a flagged
+// counter reads as zero and counts on from zero, which drops its flag. A count
+// written in the clear's cycle is cleared along with the rest, a count read
+// from the RAM in that cycle starts from zero after it, and a host read that
+// reaches the RAM in that cycle already returns zero.
 module client_stats
   import ple_pkg::*;
 (
@@ -67,8 +70,6 @@ module client_stats
   logic [SOURCES-1:0]      take;
   logic [$clog2(SOURCES)-1:0] last_pick;
   logic                    phase;
-  logic                    sweeping;
-  logic [6:0]              sweep_addr;
   logic                    pick_valid;
   logic [$clog2(SOURCES)-1:0] pick;
 
@@ -87,7 +88,7 @@ module client_stats
 
   always_comb begin
     take = '0;
-    if (!phase && !sweeping && pick_valid)
+    if (!phase && pick_valid)
       take[pick] = 1'b1;
   end
 
@@ -119,71 +120,77 @@ module client_stats
   logic        rmw_read;
   logic [6:0]  rmw_addr;
   logic        rmw_write;
-  logic [6:0]  write_addr;
   logic [31:0] write_data;
   logic        read_en;
   logic [6:0]  read_addr;
   logic [31:0] read_data;
   logic        host_pending;
   logic        host_read;
+  logic        host_zero;
 
-  assign rmw_read  = !phase && !sweeping && pick_valid;
-  // A host read of the address being written, by a count or the sweep, waits
-  // for the next odd cycle, because the RAM's read data is undefined then.
-  assign host_read = phase && host_pending && !((sweeping || rmw_write) && write_addr == host_addr);
+  assign rmw_read  = !phase && pick_valid;
+  // A host read of the address being counted waits for the next odd cycle,
+  // because the RAM's read data is undefined then.
+  assign host_read = phase && host_pending && !(rmw_write && rmw_addr == host_addr);
   assign read_en   = rmw_read || host_read;
   assign read_addr = rmw_read ? pending_addr[pick] : host_addr;
+
+  // cleared flags
+  logic [COUNTERS-1:0] cleared;
+
+  function automatic logic flagged(input logic [6:0] addr);
+    return 32'(addr) < COUNTERS && cleared[addr];
+  endfunction
+
+  // Reset sets every flag, because nothing ever writes zeros into the RAM.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cleared <= '1;
+    else if (clear)
+      cleared <= '1;
+    else if (rmw_write && 32'(rmw_addr) < COUNTERS)
+      cleared[rmw_addr] <= 1'b0;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase        <= 1'b0;
-      sweeping     <= 1'b1;
-      sweep_addr   <= '0;
       rmw_write    <= 1'b0;
       rmw_addr     <= '0;
       host_pending <= 1'b0;
       host_ack     <= 1'b0;
+      host_zero    <= 1'b0;
     end else begin
       phase     <= !phase;
       rmw_write <= rmw_read;
       rmw_addr  <= read_addr;
       host_ack  <= 1'b0;
 
-      if (clear) begin
-        sweeping   <= 1'b1;
-        sweep_addr <= '0;
-      end else if (sweeping) begin
-        sweep_addr <= sweep_addr + 7'd1;
-        if (32'(sweep_addr) == COUNTERS - 1)
-          sweeping <= 1'b0;
-      end
-
       if (host_rd)
         host_pending <= 1'b1;
       else if (host_read)
         host_pending <= 1'b0;
-      if (host_read)
-        host_ack <= 1'b1;
+      if (host_read) begin
+        host_ack  <= 1'b1;
+        host_zero <= clear || flagged(host_addr);
+      end
     end
   end
 
-  assign host_data = read_data;
+  assign host_data = host_zero ? '0 : read_data;
 
-  // saturating increment, or the sweep's zero
+  // saturating increment, from zero on a flagged counter
+  logic [31:0] count;
+
   always_comb begin
-    if (sweeping) begin
-      write_addr = sweep_addr;
-      write_data = '0;
-    end else begin
-      write_addr = rmw_addr;
-      write_data = (read_data == '1) ? read_data : read_data + 32'd1;
-    end
+    count      = flagged(rmw_addr) ? '0 : read_data;
+    write_data = (count == '1) ? count : count + 32'd1;
   end
 
   ram_sdp_pw #(.WIDTH(32), .DEPTH(128)) counters (
     .clk,
-    .wr_en   (sweeping || rmw_write),
-    .wr_addr (write_addr),
+    .wr_en   (rmw_write),
+    .wr_addr (rmw_addr),
     .wr_data (write_data),
     .rd_en   (read_en),
     .rd_addr (read_addr),

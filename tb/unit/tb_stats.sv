@@ -15,23 +15,28 @@ module tb_stats;
   // bring verdicts every 32 cycles.
   localparam int PACKET_CYCLES = 130;
   localparam int COMMIT_CYCLES = 32;
-  localparam int SWEEP_CYCLES  = 80;
 
-  // The documents give no counting latency. We allow 40 cycles, a little over
-  // one round of the 16 sources at one count every second cycle, so a read can
-  // miss the events of the last 40 cycles and the events of the 40 cycles
-  // before a clear can be counted on either side of it.
+  // An event made up to 40 cycles before a clear may count on either side of
+  // it. The documents give no latency for a read, so we allow the same 40
+  // cycles there: a read can miss the events of the 40 cycles before it.
   localparam int COUNT_LATENCY = 40;
 
   // "a few cycles" for a read's acknowledge
   localparam int ACK_LIMIT = 16;
+
+  // reads issued this long after a clear count as reads right after it
+  localparam int AFTER_CLEAR = 80;
+
+  // The planted fault hands each clear to the unit this many cycles late.
+  localparam int LATE_CLEAR = 48;
 
   localparam string KIND_NAME[8] = '{"sent", "overrun", "good", "accepted", "late",
                                      "duplicate", "beyond", "reacquired"};
 
   int     seed;
   prng    rng;
-  bit     sweep_reads;
+  bit     hot_reads;
+  string  plant;
   bit     running;
 
   logic clk, rst_n;
@@ -71,14 +76,19 @@ module tb_stats;
   // ----------------------------------------------------------------------
   // reference count
 
-  // Event times of each counter, in order. base is added to the count since
-  // the last clear, for counters preloaded near the top.
+  // Event times of each counter, in order. base is added to the count of the
+  // epoch base_epoch, for counters preloaded near the top.
   int     event_time[COUNTERS][MAX_EVENTS];
   int     event_count[COUNTERS];
   longint base[COUNTERS];
-  longint base_before[COUNTERS];
+  int     base_epoch[COUNTERS];
   int     clears[$];
   int     events_total;
+
+  // the last few events, for reads aimed at counters being counted
+  int     recent_addr[16];
+  int     recent_at[16];
+  int     recent_next;
 
   function automatic int first_at_or_after(int k, int at);
     int lo = 0;
@@ -108,10 +118,17 @@ module tb_stats;
     event_time[k][event_count[k]] = cycle;
     event_count[k]++;
     events_total++;
+    recent_addr[recent_next] = k;
+    recent_at[recent_next] = cycle;
+    recent_next = (recent_next + 1) % 16;
   endfunction
 
   function automatic string counter_name(int k);
     return $sformatf("client %0d %s", k / 8, KIND_NAME[k % 8]);
+  endfunction
+
+  function automatic string span(longint lo, longint hi);
+    return lo == hi ? $sformatf("%0d", lo) : $sformatf("%0d to %0d", lo, hi);
   endfunction
 
   // ----------------------------------------------------------------------
@@ -125,6 +142,9 @@ module tb_stats;
   bit        read_now;
   int        read_now_addr;
 
+  // clears on their way to the unit, delayed only by the planted fault
+  int     clear_due[$];
+
   // read in flight
   bit     reading;
   int     read_addr;
@@ -132,10 +152,11 @@ module tb_stats;
   longint read_value;
   bit     loose_reads;
   bit     loss_allowed;
+  bit     overflow_seen;
   string  phase;
 
   // figures for the summary
-  int     reads_done, sweep_reads_done, ack_worst, clears_done, collisions;
+  int     reads_done, reads_after_clear, reads_across_clear, ack_worst, clears_done, collisions;
 
   function automatic int verdict_kind(jverdict_e value);
     case (value)
@@ -159,13 +180,21 @@ module tb_stats;
     endcase
   endfunction
 
+  function automatic int source_of(int port, int event_kind);
+    return 4 * port + (event_kind < 3 ? event_kind : 3);
+  endfunction
+
   // kind 0 to 7 on the source that carries it; verdict kinds share source 3 of a port
   function automatic void post(int port, int event_kind, int client);
-    int source = 4 * port + (event_kind < 3 ? event_kind : 3);
+    int source = source_of(port, event_kind);
     if (fire[source]) fail($sformatf("bench: two events on source %0d in one cycle", source));
     fire[source] = 1;
     fire_client[source] = client;
     if (event_kind >= 3) fire_verdict[port] = kind_verdict(event_kind);
+  endfunction
+
+  function automatic void post_counter(int port, int k);
+    post(port, k % 8, k / 8);
   endfunction
 
   function automatic void post_idle_verdict(int port, int client);
@@ -200,18 +229,18 @@ module tb_stats;
     end
     for (int s = 0; s < SOURCES; s++) fire[s] = 0;
 
-    // clear, never with a read in flight
-    clear = clear_now;
+    // clear, taken by the reference in this cycle
     if (clear_now) begin
-      if (reading) fail("bench: clear with a read in flight");
       clears.push_back(cycle);
       clears_done++;
-      for (int k = 0; k < COUNTERS; k++) begin
-        base_before[k] = base[k];
-        base[k] = 0;
-      end
+      clear_due.push_back(plant == "late_clear" ? cycle + LATE_CLEAR : cycle);
     end
     clear_now = 0;
+    clear = 0;
+    if (clear_due.size() > 0 && clear_due[0] <= cycle) begin
+      clear = 1;
+      void'(clear_due.pop_front());
+    end
 
     // host read, address held until the acknowledge
     host_rd = 0;
@@ -227,12 +256,18 @@ module tb_stats;
     end
     read_now = 0;
 
+    // An unexpected overflow is reported once and then written back as one,
+    // so that a later loss is reported again.
+    overflow_clear = overflow_seen && !loss_allowed;
+
     @(negedge clk);
     sample();
   endtask
 
   function automatic void sample();
-    if (overflow && !loss_allowed) fail($sformatf("%s: overflow set with no event lost", phase));
+    if (overflow && !loss_allowed && !overflow_seen)
+      fail($sformatf("%s: overflow set with no event lost", phase));
+    overflow_seen = overflow;
 
     if (host_ack && !reading) fail($sformatf("%s: acknowledge without a read", phase));
     if (host_ack && reading) begin
@@ -248,42 +283,37 @@ module tb_stats;
     end
   endfunction
 
-  // A read issued in cycle issued and acknowledged in cycle acked holds every
-  // event since the last clear that is older than the counting latency, and
-  // none that is newer than the acknowledge. A read issued within the sweep
-  // may still see the counter's value from before the clear.
+  // A read may return the counter as it stood in any cycle from its issue to
+  // its acknowledge. Between two clears (epoch e) a counter holds every event
+  // made after the first clear and older than the counting latency, may hold
+  // those of the 40 cycles before that clear, and holds nothing older. A
+  // clear written in cycle c starts its epoch in cycle c + 1.
   function automatic void check_read(int k, int issued, int acked, longint value);
-    int     last, previous;
-    longint lo, hi, old_lo, old_hi;
-    bit     in_sweep, ok;
-    int     n = clears.size();
-    last = clears[n - 1];
-    lo = issued - COUNT_LATENCY >= last + SWEEP_CYCLES
-       ? events_between(k, last, issued - COUNT_LATENCY) : 0;
-    hi = events_between(k, last - COUNT_LATENCY, acked);
-    lo = saturate(base[k] + lo);
-    hi = saturate(base[k] + hi);
-    ok = value >= lo && value <= hi;
-
-    in_sweep = issued <= last + SWEEP_CYCLES + 4;
-    if (in_sweep) sweep_reads_done++;
-    if (in_sweep && n > 1) begin
-      previous = clears[n - 2];
-      old_lo = last - COUNT_LATENCY >= previous + SWEEP_CYCLES
-             ? events_between(k, previous, last - COUNT_LATENCY) : 0;
-      old_hi = events_between(k, previous - COUNT_LATENCY, last);
-      old_lo = saturate(base_before[k] + old_lo);
-      old_hi = saturate(base_before[k] + old_hi);
-      if (value >= old_lo && value <= old_hi) ok = 1;
-      if (!ok)
-        fail($sformatf("%s: %s reads %0d during the sweep, expected %0d to %0d or from before the clear %0d to %0d",
-                       phase, counter_name(k), value, lo, hi, old_lo, old_hi));
-    end else if (!ok) begin
-      if (lo == hi)
-        fail($sformatf("%s: %s reads %0d, expected %0d", phase, counter_name(k), value, lo));
-      else
-        fail($sformatf("%s: %s reads %0d, expected %0d to %0d", phase, counter_name(k), value, lo, hi));
+    string  expected = "";
+    int     epochs = 0;
+    bit     ok = 0;
+    for (int e = clears.size() - 1; e >= 0; e--) begin
+      int     from, upto;
+      longint lo, hi;
+      if (clears[e] >= acked) continue;
+      from = issued > clears[e] ? issued : clears[e] + 1;
+      upto = e + 1 < clears.size() && clears[e + 1] < acked ? clears[e + 1] : acked;
+      if (from > upto) break;
+      lo = events_between(k, clears[e] + 1, from - COUNT_LATENCY);
+      hi = events_between(k, clears[e] - COUNT_LATENCY, upto);
+      if (base_epoch[k] == e) begin
+        lo = saturate(base[k] + lo);
+        hi = saturate(base[k] + hi);
+      end
+      if (value >= lo && value <= hi) ok = 1;
+      if (epochs == 0) expected = span(lo, hi);
+      else expected = {expected, $sformatf(", or %s before the clear of cycle %0d", span(lo, hi), clears[e + 1])};
+      epochs++;
     end
+
+    if (issued - clears[clears.size() - 1] <= AFTER_CLEAR) reads_after_clear++;
+    if (epochs > 1) reads_across_clear++;
+    if (!ok) fail($sformatf("%s: %s reads %0d, expected %s", phase, counter_name(k), value, expected));
   endfunction
 
   // The block RAM gives undefined data for a read of the address written in
@@ -329,6 +359,42 @@ module tb_stats;
     apply();
   endtask
 
+  // A random counter, or with +hot_reads one that had an event in the last
+  // two commit times, which is where a count's write can meet the read.
+  function automatic void pick_read();
+    int k = rng.range(0, COUNTERS - 1);
+    if (hot_reads) begin
+      int i = rng.range(0, 15);
+      if (cycle - recent_at[i] <= 2 * COMMIT_CYCLES) k = recent_addr[i];
+    end
+    read_now = 1;
+    read_now_addr = k;
+  endfunction
+
+  // One event on every counter, each source firing once a commit time. The
+  // clients take turns on the ports.
+  task automatic fill();
+    int plan[SOURCES][16];
+    int planned[SOURCES];
+    int turn;
+    turn = rng.range(0, NUM_PORTS - 1);
+    for (int s = 0; s < SOURCES; s++) planned[s] = 0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      int s;
+      s = source_of((k / 8 + turn) % NUM_PORTS, k % 8);
+      plan[s][planned[s]] = k;
+      planned[s]++;
+    end
+
+    for (int round = 0; round < 16; round++) begin
+      step();
+      for (int s = 0; s < SOURCES; s++)
+        if (round < planned[s]) post_counter(s / 4, plan[s][round]);
+      apply();
+      idle(COMMIT_CYCLES - 1);
+    end
+  endtask
+
   // ----------------------------------------------------------------------
   // phases
 
@@ -355,6 +421,200 @@ module tb_stats;
       apply();
       idle(COUNT_LATENCY);
       read_all();
+    end
+  endtask
+
+  // Each source fires every 32 to 64 cycles from 160 cycles before a clear to
+  // 120 after it, with one event on an offset near the edges of the 40-cycle
+  // window. Reads go on throughout, and every counter is read afterwards.
+  task automatic clear_fates(int rounds);
+    int offsets[12] = '{-80, -42, -41, -40, -39, -20, -1, 0, 1, 2, 31, 32};
+    int times[SOURCES][16];
+    int count[SOURCES];
+    int next[SOURCES];
+    int cleared, last;
+    phase = "events around a clear";
+
+    for (int round = 0; round < rounds; round++) begin
+      cleared = cycle + 240;
+      for (int s = 0; s < SOURCES; s++) begin
+        int anchor, t, n;
+        anchor = cleared + offsets[(round + s) % 12];
+
+        // earlier events, latest first, then put in order
+        n = 0;
+        t = anchor - rng.range(COMMIT_CYCLES, 2 * COMMIT_CYCLES);
+        while (t >= cleared - 160) begin
+          times[s][n] = t;
+          n++;
+          t -= rng.range(COMMIT_CYCLES, 2 * COMMIT_CYCLES);
+        end
+        for (int i = 0; i < n / 2; i++) begin
+          t = times[s][i];
+          times[s][i] = times[s][n - 1 - i];
+          times[s][n - 1 - i] = t;
+        end
+
+        // the anchor and the later events
+        t = anchor;
+        while (t <= cleared + 120) begin
+          times[s][n] = t;
+          n++;
+          t += rng.range(COMMIT_CYCLES, 2 * COMMIT_CYCLES);
+        end
+        count[s] = n;
+        next[s] = 0;
+      end
+
+      last = cleared + 120;
+      while (cycle < last) begin
+        step();
+        for (int s = 0; s < SOURCES; s++)
+          if (next[s] < count[s] && times[s][next[s]] == cycle) begin
+            post_random(s);
+            next[s]++;
+          end
+        if (cycle == cleared) clear_now = 1;
+        if (!reading && rng.chance(300_000)) pick_read();
+        apply();
+      end
+      idle(COUNT_LATENCY);
+      read_all();
+    end
+  endtask
+
+  // Every counter holds at least one event and nothing is pending when the
+  // clear is written. From the next cycle on, reads follow each other for 80
+  // cycles, the first aimed at a different counter each round. In odd rounds
+  // that counter has an event in the first cycle after the clear, and every
+  // fourth round each source makes one event, four cycles apart.
+  task automatic clear_reads();
+    int cleared, k;
+    bit first;
+    phase = "reads right after a clear";
+    for (int round = 0; round < COUNTERS; round++) begin
+      fill();
+      idle(COUNT_LATENCY + 8);
+      k = (79 + 47 * round) % COUNTERS;
+      do_clear();
+      cleared = cycle;
+      first = 1;
+      while (cycle < cleared + AFTER_CLEAR) begin
+        step();
+        if (round % 2 == 1 && cycle == cleared + 1) post_counter(k / 8 % NUM_PORTS, k);
+        if (round % 4 == 2 && (cycle - cleared) % 4 == 1 && cycle - cleared < 4 * SOURCES)
+          post_random((cycle - cleared) / 4);
+        if (!reading) begin
+          read_now = 1;
+          read_now_addr = first ? k : rng.range(0, COUNTERS - 1);
+          first = 0;
+        end
+        apply();
+      end
+      idle(COUNT_LATENCY);
+      read_counter(k);
+    end
+  endtask
+
+  // A read of a counter with a known value, and a clear written from three
+  // cycles before the read's issue to six after it. The read returns the value
+  // before the clear or after it, and never anything else. In odd rounds the
+  // counter has an event in the cycle after the clear.
+  task automatic clear_meets_read(int rounds);
+    int k, offset, issued, cleared;
+    phase = "a clear meeting a read";
+    for (int round = 0; round < rounds; round++) begin
+      fill();
+      if (round % 3 == 0) fill();
+      idle(COUNT_LATENCY + 8);
+      k = rng.range(0, COUNTERS - 1);
+      offset = round % 10 - 3;
+      issued = cycle + 5;
+      cleared = issued + offset;
+      while (cycle < issued || cycle < cleared + 2 || reading) begin
+        step();
+        if (cycle == issued) begin
+          read_now = 1;
+          read_now_addr = k;
+        end
+        if (cycle == cleared) clear_now = 1;
+        if (round % 2 == 1 && cycle == cleared + 1) post_counter(k / 8 % NUM_PORTS, k);
+        apply();
+      end
+      read_counter(k);
+      idle(COUNT_LATENCY);
+      read_counter(k);
+    end
+  endtask
+
+  // Two to four clears one to eight cycles apart, with one event on each
+  // source somewhere from 40 cycles before the first to 40 after the last,
+  // and reads one after the other throughout.
+  task automatic repeated_clears(int rounds);
+    int at[4];
+    int fire_at[SOURCES];
+    int n, last;
+    phase = "repeated clears";
+    for (int round = 0; round < rounds; round++) begin
+      fill();
+      idle(rng.range(0, 60));
+      n = rng.range(2, 4);
+      at[0] = cycle + 50;
+      for (int i = 1; i < n; i++) at[i] = at[i - 1] + rng.range(1, 8);
+      last = at[n - 1];
+      for (int s = 0; s < SOURCES; s++) fire_at[s] = rng.range(at[0] - COUNT_LATENCY, last + COUNT_LATENCY);
+
+      while (cycle < last + AFTER_CLEAR) begin
+        step();
+        for (int i = 0; i < n; i++) if (cycle == at[i]) clear_now = 1;
+        for (int s = 0; s < SOURCES; s++) if (cycle == fire_at[s]) post_random(s);
+        if (!reading) pick_read();
+        apply();
+      end
+      idle(COUNT_LATENCY);
+      read_all();
+    end
+  endtask
+
+  // Every source fires every 32 cycles, and clears land 3 to 6 commit times
+  // apart, each at a different offset from the firing cycle. Every eighth
+  // clear is followed by a second one 1 to 8 cycles later, and every
+  // sixteenth moves the firing cycles by one onto the other phase of the
+  // unit's count and read cycles. The overflow flag must stay low.
+  task automatic clear_commits(int wanted);
+    int  next_at, last_fire, next_clear, second, done, finish;
+    bit  shift;
+    phase = "clears during commit spacing";
+    next_at = cycle + 1;
+    last_fire = next_at;
+    next_clear = next_at + 4 * COMMIT_CYCLES;
+    second = -1;
+    done = 0;
+    finish = -1;
+    shift = 0;
+
+    while (finish < 0 || cycle < finish) begin
+      step();
+      if (cycle == next_at) begin
+        for (int s = 0; s < SOURCES; s++) post_random(s);
+        last_fire = cycle;
+        next_at = cycle + COMMIT_CYCLES + (shift ? 1 : 0);
+        shift = 0;
+      end
+      if (cycle == second) clear_now = 1;
+      if (cycle == next_clear) begin
+        clear_now = 1;
+        done++;
+        if (done % 8 == 0) second = cycle + rng.range(1, 8);
+        if (done % 16 == 0) shift = 1;
+        next_clear = last_fire + rng.range(3, 6) * COMMIT_CYCLES + done % COMMIT_CYCLES;
+        if (done == wanted) begin
+          next_clear = -1;
+          finish = cycle + 4 * COMMIT_CYCLES;
+        end
+      end
+      if (!reading && rng.chance(300_000)) pick_read();
+      apply();
     end
   endtask
 
@@ -399,33 +659,15 @@ module tb_stats;
 
       // in lockstep the clear lands within three cycles of a firing cycle
       near_firing = cycle - (lockstep_at - PACKET_CYCLES) <= 3 || lockstep_at - cycle <= 3;
-      if (cycle >= next_clear && !reading && (!lockstep || near_firing)) begin
+      if (cycle >= next_clear && (!lockstep || near_firing)) begin
         clear_now = 1;
         next_clear = cycle + rng.range(8_000, 40_000);
       end
 
-      if (!clear_now && !reading && rng.chance(100_000)) pick_read();
+      if (!reading && rng.chance(100_000)) pick_read();
       apply();
     end
   endtask
-
-  // A read within the sweep keeps four counters away from the address being
-  // swept, unless the run aims at it (+sweep_reads).
-  function automatic void pick_read();
-    int last = clears[clears.size() - 1];
-    int k = rng.range(0, COUNTERS - 1);
-    if (cycle <= last + SWEEP_CYCLES + 4) begin
-      int swept = cycle - last;
-      if (sweep_reads) begin
-        k = swept + rng.range(0, 1);
-        if (k >= COUNTERS) return;
-      end else if (k >= swept - 4 && k <= swept + 4) begin
-        return;
-      end
-    end
-    read_now = 1;
-    read_now_addr = k;
-  endfunction
 
   // Verdict spacing of back-to-back commits on every port at once, no clear.
   // One gap of 33 halfway puts the firing cycles on the other phase of the
@@ -451,48 +693,33 @@ module tb_stats;
     end
   endtask
 
-  // A clear after a quiet spell, with half the sources firing in the clear's
-  // own cycle and the rest spread over the sweep, one event each. Every one
-  // must be counted after the sweep.
-  task automatic clear_with_events();
-    int     cleared;
-    int     at[SOURCES];
-    phase = "clear with events in the sweep";
-    idle(PACKET_CYCLES);
-    for (int s = 0; s < SOURCES; s++) at[s] = s < SOURCES / 2 ? 0 : rng.range(1, SWEEP_CYCLES);
-    at[SOURCES - 1] = SWEEP_CYCLES;
-    step();
-    clear_now = 1;
-    cleared = cycle;
-    for (int s = 0; s < SOURCES; s++) if (at[s] == 0) post_random(s);
-    apply();
-    while (cycle < cleared + SWEEP_CYCLES) begin
-      step();
-      for (int s = 0; s < SOURCES; s++) if (cycle == cleared + at[s]) post_random(s);
-      if (!reading) pick_read();
-      apply();
-    end
-    idle(COUNT_LATENCY);
-    read_all();
-  endtask
-
   // Counters are taken to saturate like the status counters. Four are
   // preloaded one below the top through the RAM model, because 2^32 events
-  // are out of reach, and must stay at the top after two more events.
+  // are out of reach, and must stay at the top after two more events. Each
+  // counts one event after a clear before it is preloaded, so that the unit
+  // holds it in the RAM and not as cleared.
   task automatic saturation();
     int picked[4] = '{3, 17, 46, 79};
     phase = "saturation";
+    do_clear();
+    idle(2 * COUNT_LATENCY);
+    foreach (picked[i]) begin
+      step();
+      post_counter(i, picked[i]);
+      apply();
+    end
     idle(COUNT_LATENCY);
     foreach (picked[i]) begin
       int k = picked[i];
       dut.counters.mem[k] = 32'hFFFF_FFFE;
-      base[k] = 64'hFFFF_FFFE - events_between(k, clears[clears.size() - 1], cycle);
+      base[k] = 64'hFFFF_FFFE - events_between(k, clears[clears.size() - 1] + 1, cycle);
+      base_epoch[k] = clears.size() - 1;
     end
     for (int round = 0; round < 2; round++) begin
       foreach (picked[i]) begin
         int k = picked[i];
         step();
-        post(i, k % 8, k / 8);
+        post_counter(i, k);
         apply();
         idle(COUNT_LATENCY);
         read_counter(k);
@@ -509,7 +736,7 @@ module tb_stats;
     longint total, posted;
     phase = "events lost";
     do_clear();
-    idle(SWEEP_CYCLES + COUNT_LATENCY);
+    idle(2 * COUNT_LATENCY);
     if (overflow) fail("events lost: overflow set before any loss");
 
     loose_reads = 1;
@@ -550,7 +777,7 @@ module tb_stats;
       event_count[k] = 0;
     end
     do_clear();
-    idle(SWEEP_CYCLES + COUNT_LATENCY);
+    idle(2 * COUNT_LATENCY);
     phase = "after the loss and a clear";
     if (!overflow) fail("after the loss and a clear: overflow no longer set");
     read_all();
@@ -568,7 +795,8 @@ module tb_stats;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 7;
-    sweep_reads = $test$plusargs("sweep_reads");
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
+    hot_reads = $test$plusargs("hot_reads");
     rng = new(64'(seed));
     running = 0;
     phase = "reset";
@@ -577,16 +805,23 @@ module tb_stats;
     foreach (event_count[k]) begin
       event_count[k] = 0;
       base[k] = 0;
-      base_before[k] = 0;
+      base_epoch[k] = -1;
     end
+    foreach (recent_at[i]) begin
+      recent_addr[i] = 0;
+      recent_at[i] = -1_000_000;
+    end
+    recent_next = 0;
     clear_now = 0;
     read_now = 0;
     reading = 0;
     loose_reads = 0;
     loss_allowed = 0;
+    overflow_seen = 0;
     events_total = 0;
     reads_done = 0;
-    sweep_reads_done = 0;
+    reads_after_clear = 0;
+    reads_across_clear = 0;
     ack_worst = 0;
     clears_done = 0;
     collisions = 0;
@@ -604,18 +839,26 @@ module tb_stats;
     host_addr = '0;
     overflow_clear = 0;
 
-    // The documents imply zero counts after reset without saying so. The unit
-    // sweeps on reset as on a clear, and the bench takes the reset as a clear.
+    // The documents imply zero counts after reset without saying when. The
+    // bench takes the reset as a clear and reads 100 cycles after it.
     #100;
     step();
     rst_n = 1;
     running = 1;
     clears.push_back(cycle);
-    idle(SWEEP_CYCLES + 20);
+    idle(100);
     phase = "after reset";
     read_all();
 
     directed();
+    clear_fates(48);
+    clear_reads();
+    clear_meets_read(40);
+    repeated_clears(40);
+    clear_commits(64);
+    phase = "after clears during commit spacing";
+    idle(COUNT_LATENCY);
+    read_all();
     traffic(400_000);
     phase = "after traffic";
     idle(COUNT_LATENCY);
@@ -624,12 +867,11 @@ module tb_stats;
     phase = "after commit spacing";
     idle(COUNT_LATENCY);
     read_all();
-    clear_with_events();
     saturation();
     loss();
 
-    $display("SUMMARY events=%0d clears=%0d reads=%0d sweep_reads=%0d worst_ack=%0d collisions=%0d",
-             events_total, clears_done, reads_done, sweep_reads_done, ack_worst, collisions);
+    $display("SUMMARY events=%0d clears=%0d reads=%0d reads_after_clear=%0d reads_across_clear=%0d worst_ack=%0d collisions=%0d",
+             events_total, clears_done, reads_done, reads_after_clear, reads_across_clear, ack_worst, collisions);
     if (fail_count == 0) $display("RESULT PASS");
     else $display("RESULT FAIL %s", first_failure);
     $finish;

@@ -171,34 +171,29 @@ that starts to pass fails the run until it leaves the list.
     measured device.
 10. **UDP over IPv4 is not built.** It is the later release; the header
     offsets are constants in `ple_pkg`, ready for a second table.
-11. **A clear of the client counters during back-to-back commits loses
-    events.** Each event source of `client_stats` holds one pending event,
-    and the 80-cycle sweep holds them all, so a port committing a packet
-    every 32 cycles has a second event in that time, the first is lost and
-    STATS_OVERFLOW rises. This follows from the design and no run shows it.
-12. **Synthesis survives an ABC crash.** yosys-abc's `&mfs` step aborts with
+11. **Synthesis survives an ABC crash.** yosys-abc's `&mfs` step aborts with
     code 134 on most netlists of the full design (an assertion in ABC), and
     yosys carries on with the mapping written before it. It did not abort for
     commit `e0a315a` and did for the later netlists synthesized in
     `runs/pnr-floorplan.md`: commit `bd1cf32` maps to 45,321 LUT4s against
     44,498 for `e0a315a`, although its only logic change removes LUTs.
-13. **The model comparison takes three things from the design:** the
+12. **The model comparison takes three things from the design:** the
     filtered stamps, the fill blocks around a returning lane and the cycle on
     which playout's hold starts. Each is checked against its rule, not
     predicted.
-14. **The decapsulator's commit waits on the buffer within one cycle.** Its
+13. **The decapsulator's commit waits on the buffer within one cycle.** Its
     staging-RAM read and its output register depend on `jw_ready` in the
     same cycle, a path from the buffer's group arbiter back across the die
     that is taken on every entry. It meets the engine clock in run U3, but
     it is the kind of path that the full design's routing takes back first.
     A third place in the output queue (72 flip-flops a port) would cut it.
-15. **A wide client plays its first blocks off the setting while its loop
+14. **A wide client plays its first blocks off the setting while its loop
     settles.** When it acquires on start-up fill, the client's own grid can
     lie up to half a record period from the fill's, and the first data plays
     up to about 21 lane clocks off the setting for about 5 µs. The testbench
     judges the delay from 8 µs after lock in every scenario, and from the
     request on in `top-ref_change_wide`.
-16. **`top-ref_change_wide` measures with the new rate at once.** After the
+15. **`top-ref_change_wide` measures with the new rate at once.** After the
     request the testbench expects the new lane rate while the timebase slews
     to it, an error of at most about 0.12 lane clock at the scenario's 20 µs
     setting. At that setting the slew limit of review finding S5 is hardly

@@ -85,7 +85,9 @@ A third run (`+case=refused`) puts a fourth narrow client on the bench's port, s
 
 `unit/tb_pstore.sv` drives `playout_store` as ten lanes would and keeps a reference store. Every fetched block must equal block b of the word written for that lane and slot, narrow words and wide words that write four lanes at once, and must return three cycles after its grant. Grants go to the lowest requesting lane without a fetch in flight, a fetch one cycle after its write returns the new block, withdrawn requests still return, and lanes that request once in 30 cycles wait at most 12 cycles.
 
-`unit/tb_stats.sv` drives `client_stats` from all sixteen event sources and keeps its own count of every event. Each kind of event on each port must count for its client and kind alone, long random runs at the real packet spacing and at back-to-back commits must count every event, host reads must be acknowledged within 16 cycles, a clear must sweep every counter to zero and count the events of the sweep after it, counters must saturate, and the overflow flag must rise on a lost event, stay through a clear and fall on its write-one-to-clear. A separate run (`+sweep_reads`) aims host reads at the address being swept, where the RAM must never be read and written in one cycle.
+`unit/tb_stats.sv` drives `client_stats` from all sixteen event sources and keeps its own count of every event. Each kind of event on each port must count for its client and kind alone, long random runs at the real packet spacing and at back-to-back commits must count every event, host reads must be acknowledged within 16 cycles, counters must saturate, and the overflow flag must rise on a lost event, stay through a clear and fall on its write-one-to-clear.
+
+The clear checks follow the interface document. We let a read return the counter as it stood in any cycle from its issue to its acknowledge, and a clear written in cycle c starts a new count in cycle c + 1. In that count an event made after the clear must appear once it is 40 cycles old, an event made up to 40 cycles before the clear (the clear's own cycle included) may appear once or not at all, and an older event must not appear. The reset is taken as a clear, because the documents give no count after reset. Five phases aim at the clear. Events are placed on both edges of the 40-cycle window. Every counter holds a count when the clear is written, and reads follow one another from the next cycle on, each counter being the first one read in one of the rounds. A clear is written from three cycles before a read's issue to six cycles after it, and two to four clears come one to eight cycles apart. Finally every source commits every 32 cycles while clears land on every offset from the commit cycle, and the overflow flag must stay low. A separate run (`+hot_reads`) aims host reads at counters with an event in the last 64 cycles, where a count's write can meet the read and the RAM must never be read and written in one cycle.
 
 ## Running
 
@@ -118,6 +120,7 @@ Each check has been run once on a bad input, and these runs stay in the suite as
 | jitter buffer holds | `tb_jbuf +case=ready_low +plant=hold_early` expects every hold a cycle early (`hold_late` a cycle late) | `RESULT FAIL cycle 122 is held, yet jw_ready is 1111 and rd_gnt 0000000000` |
 | reference refusal | `tb_top +scenario=ext_ref_20mhz +plant_ref10` keeps the input at 10 MHz | `RESULT FAIL reference 1 in use after a request for a 20 MHz external input` |
 | register access | `tb_host +plant=read` expects every value with bit 0 flipped | `RESULT FAIL ID (0000) reads 504c4531, expected 504c4530` |
+| client counter clear | `tb_stats +plant=late_clear` hands every clear to the unit 48 cycles after the bench takes it | `RESULT FAIL events around a clear: client 5 duplicate reads 5, expected 0 to 1` |
 | model comparison | `tb_env +scenario=model +plant=compare` starts the second model one lane clock late | `RESULT FAIL model compare: port 1 frame differs from the model's at byte 29` |
 | hold-off | `tb_top +scenario=reset_engine +plant_holdoff` expects twice the bench's hold-off | `RESULT FAIL port 3 frame started 588 engine cycles after the engine reset's release, within the hold-off of 2048 and the 108 cycles of a first packet` |
 

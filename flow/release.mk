@@ -36,9 +36,10 @@ netlist-smoke:
 	  --scenario $(SMOKE_SCENARIO) --holdoff $(SMOKE_HOLDOFF) --jobs $(RELEASE_JOBS) --out $(smoke_dir) \
 	  --report $(RELEASE_DIR)/netlist-smoke.txt
 
-# four-state run
+# four-state run, then the same with unknown data planted at the egress lanes
 xcheck:
 	$(RELEASE_PYTHON) flow/xcheck.py --out $(RELEASE_DIR)/xcheck --report $(RELEASE_DIR)/xcheck.txt
+	$(RELEASE_PYTHON) flow/xcheck.py --plant x --out $(RELEASE_DIR)/xcheck-plant --report $(RELEASE_DIR)/xcheck-plant.txt
 
 # place and route on the committed seed and three others
 SEEDS_OTHER     ?= 2 3 4

@@ -48,6 +48,18 @@ def compile_errors(text):
     return list(dict.fromkeys(lines))
 
 
+def other_messages(text):
+    """Icarus messages of a build that succeeded, without the harmless ones."""
+    lines = [l.strip() for l in text.splitlines() if l.strip() and not any(h in l for h in HARMLESS)]
+    return list(dict.fromkeys(lines))
+
+
+def unexpected_lines(text):
+    """Lines of the run that are neither the bench's own nor the closing $finish."""
+    known = re.compile(r"^(RESULT |RELEASED |UNKNOWN )|: \$finish called at ")
+    return [l for l in text.splitlines() if l.strip() and not known.search(l)]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=str(ROOT), help="tree whose flow/files.f and rtl/ are simulated")
@@ -57,6 +69,8 @@ def main():
     parser.add_argument("--report", default="build/release/xcheck.txt")
     parser.add_argument("--check-ns", type=float, default=5000.0, help="time checked after the last release")
     parser.add_argument("--timeout", type=int, default=1800, help="wall-clock limit of the run, in seconds")
+    parser.add_argument("--plant", default="",
+                        help="planted fault of the bench (x); the run must then fail on an unknown output")
     args = parser.parse_args()
 
     out = ROOT / args.out
@@ -88,16 +102,36 @@ def main():
         lines += [f"  {e.replace(str(ROOT) + '/', '')}" for e in errors] or ["  (no message, see compile.log)"]
         return finish(1, "xcheck FAIL: the design does not compile in Icarus")
 
+    # A message Icarus gives for a build it finished can still mean a design it
+    # elaborated otherwise than the other tools, so every new one fails the run.
+    messages = other_messages(proc.stdout + proc.stderr)
+    if messages:
+        lines.append(f"iverilog -g2012 compiled the design with {len(messages)} unlisted messages:")
+        lines += [f"  {m.replace(str(ROOT) + '/', '')}" for m in messages]
+        return finish(1, "xcheck FAIL: unlisted Icarus messages")
+
+    command = ["vvp", "-n", str(image), f"+check_ns={args.check_ns}"]
+    if args.plant:
+        command.append(f"+plant={args.plant}")
     try:
-        proc = subprocess.run(["vvp", "-n", str(image), f"+check_ns={args.check_ns}"], cwd=ROOT,
-                              capture_output=True, text=True, timeout=args.timeout)
+        proc = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=args.timeout)
         text, code = proc.stdout + proc.stderr, proc.returncode
     except subprocess.TimeoutExpired:
         return finish(1, f"xcheck FAIL: time-out after {args.timeout} s")
     (out / "run.log").write_text(text)
     passed, reason = parse_result(text, code)
-    lines += [l for l in text.splitlines() if l.startswith(("RELEASED", "UNKNOWN"))]
+    unknown = [l for l in text.splitlines() if l.startswith("UNKNOWN")]
+    lines += [l for l in text.splitlines() if l.startswith("RELEASED")] + unknown
     lines.append(f"outputs checked for {args.check_ns:.0f} ns after the last domain reset release")
+    stray = unexpected_lines(text)
+    if stray:
+        lines.append(f"{len(stray)} unexpected lines in the run:")
+        lines += [f"  {l}" for l in stray]
+        return finish(1, "xcheck FAIL: unexpected lines in the run")
+    if args.plant:
+        if not passed and unknown:
+            return finish(0, f"xcheck planted fault {args.plant} caught: {reason}")
+        return finish(1, f"xcheck FAIL: planted fault {args.plant} not caught ({reason})")
     if passed:
         return finish(0, "xcheck PASS: no unknown output after reset")
     return finish(1, f"xcheck FAIL: {reason}")

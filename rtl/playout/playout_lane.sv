@@ -64,7 +64,8 @@ module playout_lane
   logic [1:0]       slot_skip [4];
   logic             fetch_mid, fetch_last, accept;
   logic [1:0]       fetch_index, fetch_block;
-  queued_t          queue [2];
+  // packed, because Icarus cannot select a member of a struct in an unpacked array
+  queued_t [1:0]    queue;
   queued_t          fetched;
   logic [1:0]       queued;
   logic             write, head_take, word_done;

@@ -26,6 +26,14 @@ module playout_store
 
   localparam int ADDR_BITS = 6;
 
+  // Icarus rejects a variable index into the outer dimension of a packed array
+  // when another select follows it, so the write enables are read from a flat
+  // copy (bit 4l+b for lane l and bank b) and the granted address through
+  // grant_addr.
+  logic [NUM_LANES*4-1:0] wr_bank_bits;
+
+  assign wr_bank_bits = wr_bank;
+
   // write port, registered next to the banks
   logic [BLOCKS_PER_WORD-1:0]                bank_we;
   logic [BLOCKS_PER_WORD-1:0][ADDR_BITS-1:0] bank_waddr;
@@ -38,7 +46,7 @@ module playout_store
       for (int b = 0; b < BLOCKS_PER_WORD; b++) begin
         bank_we[b] <= 1'b0;
         for (int l = 0; l < NUM_LANES; l++)
-          if (wr_bank[l][b])
+          if (wr_bank_bits[4*l + b])
             bank_we[b] <= 1'b1;
       end
   end
@@ -47,7 +55,7 @@ module playout_store
     for (int b = 0; b < BLOCKS_PER_WORD; b++) begin
       bank_waddr[b] <= '0;
       for (int l = 0; l < NUM_LANES; l++)
-        if (wr_bank[l][b])
+        if (wr_bank_bits[4*l + b])
           bank_waddr[b] <= {4'(l), wr_slot[l]};
       bank_wdata[b] <= wr_data[b*(BLK_BITS+4) +: BLK_BITS];
     end
@@ -56,9 +64,10 @@ module playout_store
   // fetch arbiter
   logic [NUM_LANES-1:0] in_flight, eligible;
   logic                 grant_valid;
-  logic [3:0]           grant_lane;
+  logic [3:0]           grant_lane, grant_addr;
 
-  assign eligible = fetch_req & ~in_flight;
+  assign eligible   = fetch_req & ~in_flight;
+  assign grant_addr = fetch_addr[grant_lane];
 
   always_comb begin
     grant_valid = 1'b0;
@@ -98,8 +107,8 @@ module playout_store
 
   always_ff @(posedge clk) begin
     read_lane    <= grant_lane;
-    read_addr    <= {grant_lane, fetch_addr[grant_lane][3:2]};
-    read_block   <= fetch_addr[grant_lane][1:0];
+    read_addr    <= {grant_lane, grant_addr[3:2]};
+    read_block   <= grant_addr[1:0];
     select_lane  <= read_lane;
     select_block <= read_block;
     fetch_lane   <= select_lane;
@@ -126,7 +135,7 @@ module playout_store
         int writers;
         writers = 0;
         for (int l = 0; l < NUM_LANES; l++)
-          writers += int'(wr_bank[l][b]);
+          writers += int'(wr_bank_bits[4*l + b]);
         assert (writers <= 1) else $error("store bank %0d written by %0d lanes", b, writers);
       end
   end

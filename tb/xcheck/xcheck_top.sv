@@ -107,9 +107,11 @@ module xcheck_top;
 
   // run
   initial begin
-    real press_ns;
-    real limit_ns;
-    real check_ns;
+    real   press_ns;
+    real   limit_ns;
+    real   check_ns;
+    string plant;
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
     if (!$value$plusargs("press_ns=%f", press_ns)) press_ns = 1000.0;
     if (!$value$plusargs("limit_ns=%f", limit_ns)) limit_ns = 50_000.0;
     if (!$value$plusargs("check_ns=%f", check_ns)) check_ns = 5_000.0;
@@ -128,6 +130,14 @@ module xcheck_top;
     $display("RELEASED at %0.1f ns", $realtime);
 
     checking = 1'b1;
+
+    // planted fault: unknown data into the egress lane bridge
+    if (plant == "x") force dut.lane_tx_bridge.tx_bits = 'x;
+    else if (plant != "") begin
+      $display("RESULT FAIL unknown planted fault %s", plant);
+      $finish;
+    end
+
     #(check_ns);
     if (unknown_ports == 0) $display("RESULT PASS");
     else $display("RESULT FAIL %0d ports unknown after reset:%s", unknown_ports, unknown_names);

@@ -122,7 +122,8 @@ Each check has been run once on a bad input, and these runs stay in the suite as
 | register access | `tb_host +plant=read` expects every value with bit 0 flipped | `RESULT FAIL ID (0000) reads 504c4531, expected 504c4530` |
 | client counter clear | `tb_stats +plant=late_clear` hands every clear to the unit 48 cycles after the bench takes it | `RESULT FAIL events around a clear: client 5 duplicate reads 5, expected 0 to 1` |
 | model comparison | `tb_env +scenario=model +plant=compare` starts the second model one lane clock late | `RESULT FAIL model compare: port 1 frame differs from the model's at byte 29` |
-| hold-off | `tb_top +scenario=reset_engine +plant_holdoff` expects twice the bench's hold-off | `RESULT FAIL port 3 frame started 588 engine cycles after the engine reset's release, within the hold-off of 2048 and the 108 cycles of a first packet` |
+| hold-off | `tb_top +scenario=reset_engine +plant_holdoff` expects twice the bench's hold-off | `RESULT FAIL port 0 frame started 1596 engine cycles after the engine reset's release, within the hold-off of 2048 and the 108 cycles of a first packet` |
+| four-state outputs after reset | `xcheck_top +plant=x` forces X onto the data of the egress lane bridge once the resets are released. `make xcheck` runs it after the clean run and requires it to fail | `RESULT FAIL 1 ports unknown after reset: lane_tx` |
 
 The environment self-test (`tb_env.sv`) needs no design. It loops the client emulator through a delay line into the egress capture, packs the ingress records into real frames with a stand-in packer, sends them through the RGMII PHYs and the lab network with every impairment on, and runs the host model against a stand-in FIFO responder.
 
@@ -143,3 +144,9 @@ Verilator 5.046 gets three constructs wrong, and the testbench avoids them:
 * A push onto a queue that is a member of an element of an array of objects (`lanes[i].recs.push_back`) can land in the wrong element. Such pushes go through a handle.
 * A null test inside a logical operator (`on && h == null`) can give the wrong answer. Null tests stand alone or in nested `if`s.
 
+The four-state run (`make xcheck`) elaborates the design in Icarus 13, which fails on two constructs that Verilator and yosys accept, and the RTL avoids both:
+
+* A member of a struct held in an unpacked array (`queue[0].last`) stops Icarus with an internal assertion. Such arrays are packed.
+* A variable index into the outer dimension of a packed array followed by another select (`wr_bank[l][b]`) is rejected as a non-constant index. The element is taken into a signal of its own first, or the bit is read from a flat copy.
+
+The run fails on any Icarus message that is not listed in `flow/xcheck.py` as harmless.

@@ -37,8 +37,11 @@ def top_bench(model=False, holdoff=None):
                      flags=LIBS + [f"-GHOLDOFF_CYCLES={holdoff}"])
     if not model:
         return Bench("top", "tb_top", files + TB_PACKAGES + TOP_MODELS + ["tb/tb_top.sv"], incdirs, flags=LIBS)
+    # 4,007 cycles end the power-up hold-off after the clients are enabled, so the
+    # model's channel grants after a hold-off are compared too
     return Bench("topmodel", "tb_top", files + TB_PACKAGES + ["tb/tb_model.sv"] + TOP_MODELS + ["tb/tb_top.sv"]
-                 + MODEL_SRC, incdirs, flags=LIBS + MODEL_FLAGS, needs=["model/include/ple_model.h"])
+                 + MODEL_SRC, incdirs, flags=LIBS + MODEL_FLAGS + ["-GHOLDOFF_CYCLES=4007"],
+                 needs=["model/include/ple_model.h"])
 
 
 PW = unit_bench("pw", "tb_pw", ["rtl/pw/encap.sv", "rtl/pw/decap.sv"])

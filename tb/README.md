@@ -15,7 +15,7 @@ The top-level testbench (`tb_top`) drives `ple_top` at its pins the way the lab 
 
 The register map is in `tb_regs.sv`, taken from doc/interface.rst.
 
-`tb_top` sets the length of the encapsulators' hold-off after an engine reset through its parameter `HOLDOFF_CYCLES`. It passes the value to `ple_top` and to the reference model, and copies it to `tb_pkg::holdoff_cycles` so that the classes there can use it. The default is 1,024 engine cycles (20.48 µs), so the power-up hold-off ends while the host is still configuring the engine and the scenarios keep their timing. The design's own value is 65,536, and a bench built with `-GHOLDOFF_CYCLES=65536` runs it, but every scenario below ends before its power-up hold-off does (`wide` at 543 µs sends no packet), so such a build needs runs of its own. A netlist has its value built in, so the netlist smoke test synthesizes it with the bench's default.
+`tb_top` sets the length of the encapsulators' hold-off after an engine reset through its parameter `HOLDOFF_CYCLES`. It passes the value to `ple_top` and to the reference model, and copies it to `tb_pkg::holdoff_cycles` so that the classes there can use it. The default is 1,024 engine cycles (20.48 µs), so the power-up hold-off ends while the host is still configuring the engine and the scenarios keep their timing. The design's own value is 65,536, and a bench built with `-GHOLDOFF_CYCLES=65536` runs it, but every scenario below ends before its power-up hold-off does (`wide` at 543 µs sends no packet), so such a build needs runs of its own. A netlist has its value built in, so the netlist smoke test synthesizes it with the bench's default. The model comparison bench (`+model`) is built with 4,007 cycles, so its power-up hold-off ends after the clients are enabled and the encapsulators' first grants are compared with the model's, cycle for cycle.
 
 ## Checks
 
@@ -61,7 +61,7 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 | counters | 3 % loss and 5 % duplicates, then CNT_CLEAR | client counters at 0x1800 |
 | ref_flag | a request for an absent external reference, then write-one-to-clear | refused request keeps the oscillator, sticky flag |
 
-The bench's own `HOLDOFF_CYCLES` is 1,024 (20.5 µs) against the design's 65,536, so that the power-up hold-off ends before `configure()` enables the clients and every other scenario keeps its timing. Only `holdoff_full` uses the design's value.
+The bench's own `HOLDOFF_CYCLES` is 1,024 (20.5 µs) against the design's 65,536, so that the power-up hold-off ends before `configure()` enables the clients and every other scenario keeps its timing. Only `holdoff_full` uses the design's value, and `model_narrow` and `model_wide` use 4,007.
 
 The clock monitors judge a clock over whole windows of 5.24 ms, and a clock is in range only at the end of the first whole window it runs through. Both reference tests therefore wait 11 ms before a request, which is why the reference change runs outside CI.
 

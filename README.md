@@ -97,7 +97,7 @@ of `make ci` on the landing commit.
 | Every clock met after routing, hold too | met on the committed seed and one other | met on all four seeds of `make seeds` on netlist `1922937` (router1): seed 1 clk_engine 64.91 MHz against 50, egress 103.95 against 80, clk_eth_tx 145.71 and receive 152.32 to 183.05 against 125, SDRAM 122.99 against 100, lane 102.16 against 80; lowest margin clk_engine 61.31 on seed 2; no hold violation on any seed. Netlist N8 (`e599f5e`) met every clock in CI, clk_engine 65.57 MHz. Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was loaded into a device | `runs/pnr-store.md`, runs U3 and S1 to S4, and CI; `make ci` gates every landing on seed 1 |
 | Line coverage of the testbench | 90% | 96.0% (2,831 of 2,950 lines) | `make coverage` at commit `5e8b538` |
 | Netlist smoke test | passes | passes (wide scenario, commit `5e8b538`) | `make netlist-smoke` |
-| Four-state run, no unknown output after reset | none | none (commit `5e8b538`) | `make xcheck` |
+| Four-state run, no unknown output after reset | none | none, idle inputs, 5 µs after the last release (commit `bdee71c`); the planted X is caught | `make xcheck` |
 
 
 ## Known issues
@@ -198,3 +198,15 @@ that starts to pass fails the run until it leaves the list.
     to it, an error of at most about 0.12 lane clock at the scenario's 20 µs
     setting. At that setting the slew limit of review finding S5 is hardly
     exercised, and the 600 µs case rests on the model (`d-ref-step`).
+16. **The four-state run sees idle inputs only.** `make xcheck` runs ple_top
+    in Icarus for 5 µs after the last reset release with no traffic and no
+    host access, so paths that only traffic reaches (the block store's
+    fetches, the buffer's writes) are not checked for unknowns, and Icarus
+    takes the else branch of an `if` on an unknown condition.
+17. **The refused-channel bit is checked in the unit bench only.**
+    `unit-pw-refused` checks each encapsulator's bit. No top-level run reads
+    PLAYOUT[c] +5 bit 1 through the host port, so the core's OR of the four
+    ports is not exercised.
+18. **An unacquired playout unit reads slot 0.** Its read pointer rests at
+    slot 0, so its reads can wait while a port writes that slot. This is
+    seen in the RTL, and no run shows an effect.

@@ -95,7 +95,7 @@ of `make ci` on the landing commit.
 | Jitter buffer block RAMs | 96 | 96 PDPW16KD on fixed EBR sites | `runs/jbuf-ooc.md`, `runs/pnr-floorplan.md` |
 | Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 56,800 LUT4s (68%), 60,186 logic cells (71%), 134 block RAMs, 10 multipliers | `runs/pnr-store.md`, run U3 |
 | Every clock met after routing, hold too | met on the committed seed and one other | met on all four seeds of `make seeds` on netlist `1922937` (router1): seed 1 clk_engine 64.91 MHz against 50, egress 103.95 against 80, clk_eth_tx 145.71 and receive 152.32 to 183.05 against 125, SDRAM 122.99 against 100, lane 102.16 against 80; lowest margin clk_engine 61.31 on seed 2; no hold violation on any seed. Netlist N8 (`e599f5e`) met every clock in CI, clk_engine 65.57 MHz. Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was loaded into a device | `runs/pnr-store.md`, runs U3 and S1 to S4, and CI; `make ci` gates every landing on seed 1 |
-| Line coverage of the testbench | 90% | 96.0% (2,831 of 2,950 lines) | `make coverage` at commit `5e8b538` |
+| Line coverage of the testbench | 90% | 96.1% (2,879 of 2,996 lines) | `make coverage` at commit `a9744a5` |
 | Netlist smoke test | passes | passes (wide scenario on a netlist synthesized with a 1,024-cycle hold-off, commit `bdee71c`) | `make netlist-smoke` |
 | Four-state run, no unknown output after reset | none | none, idle inputs, 5 µs after the last release (commit `bdee71c`); the planted X is caught | `make xcheck` |
 

@@ -171,7 +171,9 @@ model-long`` (``runs/model-long.md``), testbench runs are keys of
        an engine reset and after power-up the encapsulators grant no channel
        for 65,536 engine cycles (1.31 ms), longer than a lap of the wide
        region. One counter in ``ple_core`` (``HOLDOFF_CYCLES``) drives all
-       four. A far end without such a hold-off still loses its first packets.
+       four, and it starts again after a client is disabled or the mode
+       changes. A far end without such a hold-off still loses its first
+       packets.
      - Murphi message model variant 4, an expected failure. Case
        ``jbuf_quick_restart.txt``: ``unit-jbuf-case-quick_restart`` (far end
        without a hold-off, listed miss) and

@@ -47,7 +47,9 @@ Offset   Name             Bits  Reset       Meaning
                                             0 engine datapath, 1 egress, 2 lane,
                                             3 Ethernet transmit, 4 to 7 receive
                                             ports 0 to 3, 8 SDRAM
-0x0010   CLIENT_EN        9:0               client enable (wide uses client 0)
+0x0010   CLIENT_EN        9:0               client enable (wide uses client 0); a
+                                            client disabled gives up its channel,
+                                            and no channel is given for 1.31 ms
 0x0014   CLIENT_PORT      19:0              port of client c in bits 2c+1:2c
 0x0018   MAC_LOCAL_LO     31:0              local MAC address, bits 31:0
 0x001C   MAC_LOCAL_HI     15:0              local MAC address, bits 47:32

@@ -194,8 +194,10 @@ Narrow clients are pinned to ports by ``CLIENT_PORT``. An encapsulator has three
 channels, so at most three enabled narrow clients may share a port, and ten
 clients fit as 3, 3, 2 and 2. A fourth enabled client on a port gets no channel,
 none of its packets are sent, and bit 1 of its playout status word +5 is set
-while it waits for a channel. A client's port may be changed only while the
-client is disabled. On receive the decapsulator does not check the port, so a
+while it waits for a channel. A client that is disabled gives up its channel,
+and no channel is given to any client for the 1.31 ms hold-off that follows
+(Meeting rules), so a client waiting for that channel gets it then. A client's
+port may be changed only while the client is disabled. On receive the decapsulator does not check the port, so a
 packet that the network returns on another port is still accepted.
 
 The wide client is striped. Every encapsulator counts the whole wide packet
@@ -431,6 +433,15 @@ the time the first new packet arrives, the far end has played every slot of
 the old stream, so the new packets are either accepted or make the client
 reacquire. The hold-off also follows power-up. A far end that does not hold
 off this way still loses its first packets after a quick restart.
+
+The same hold-off follows every channel that the configuration takes away: a
+client disabled, or a mode change. The counter restarts in the cycle after the
+release, so no encapsulator gives a channel to any client until 65,536 engine
+cycles after the last such release, and a client enabled again at once starts
+its new stream at sequence 0 only after the far end has played its old one
+out. Channels that their clients keep are not touched, so the other clients
+send on. In wide mode the four encapsulators release on the same cycle and
+still take their channels on the same block.
 
 Buffer latencies
 ~~~~~~~~~~~~~~~~
@@ -948,7 +959,8 @@ Mode change
 A write to ``MODE`` that changes narrow to wide or back takes effect on the next
 cycle, and every write to ``MODE`` reloads KP and KI with the mode's defaults.
 The encapsulators release all channels, drop any partial packet and restart
-every sequence at 0. The buffer clears every full bit and every client becomes
+every sequence at 0, and give no channel for the 1.31 ms hold-off that follows
+(Meeting rules). The buffer clears every full bit and every client becomes
 unacquired. The playout units go idle and start sending ``BLK_LOST`` records at
 least 224 lane clocks later. The deskew starts a new group search. The timebase, the MACs and the
 lane crossings are not touched, so a mode change costs no reset handshake.

@@ -36,7 +36,9 @@ module encap
   output logic        ev_overrun,
   output logic [3:0]  ev_overrun_client,
 
-  output logic [NUM_CLIENTS-1:0] refused
+  output logic [NUM_CLIENTS-1:0] refused,
+  // a channel is released this cycle, which restarts the hold-off
+  output logic        released
 );
 
   localparam int NUM_CHANNELS = 3;
@@ -108,6 +110,8 @@ module encap
           has_channel[c] = 1'b1;
     end
   end
+
+  assign released = |release_channel;
 
   // A freed channel is taken again one cycle later at the earliest. In wide
   // mode every encapsulator therefore starts counting the stream on the same

@@ -255,14 +255,20 @@ module ple_core
   end
 
   // One counter holds off all four encapsulators, so that in wide mode each
-  // one takes its channel on the same block.
+  // one takes its channel on the same block. It starts at an engine reset and
+  // starts again in the cycle after any encapsulator releases a channel, the
+  // earliest cycle in which a channel could be given again.
   localparam int HOLDOFF_BITS = $clog2(HOLDOFF_CYCLES + 1);
 
   logic [HOLDOFF_BITS-1:0] holdoff_count;
   logic                    holdoff;
+  logic [NUM_PORTS-1:0]    port_released;
 
   always_ff @(posedge clk_engine) begin
     if (!rst_engine_n) begin
+      holdoff_count <= '0;
+      holdoff       <= 1'b1;
+    end else if (|port_released) begin
       holdoff_count <= '0;
       holdoff       <= 1'b1;
     end else if (holdoff) begin
@@ -293,7 +299,8 @@ module ple_core
       .ev_sent_client    (ev_sent_client[p]),
       .ev_overrun        (ev_overrun[p]),
       .ev_overrun_client (ev_overrun_client[p]),
-      .refused           (port_refused[p])
+      .refused           (port_refused[p]),
+      .released          (port_released[p])
     );
 
     eth_mac #(.PORT(p)) mac (

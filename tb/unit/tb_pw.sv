@@ -43,7 +43,7 @@ module tb_pw;
     .tx_data, .tx_valid, .tx_ready, .tx_last, .tx_bytes,
     .ev_sent(enc_ev_sent), .ev_sent_client(enc_ev_sent_client),
     .ev_overrun(enc_ev_overrun), .ev_overrun_client(enc_ev_overrun_client),
-    .refused
+    .refused, .released()
   );
 
   // per-client counts from the encapsulator's events

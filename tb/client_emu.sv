@@ -194,4 +194,32 @@ module client_emu
     lane_restored[lane] = $realtime;
   endfunction
 
+  // From narrow to wide on a running board. The first group starts a record
+  // period from now, once every record in flight has ended. Its start is a jump
+  // in every lane's record period, so the lanes count as restored from here.
+  function automatic void enter_wide();
+    foreach (next_start[lane]) begin
+      next_start[lane] = -1;
+      lane_restored[lane] = $realtime;
+    end
+    group_next = real'(clock_count) + REC_PERIOD_NOM;
+    last_group_start = real'(clock_count);
+    group_count = 0;
+    wide = 1;
+  endfunction
+
+  // From wide to narrow on a running board. The switch waits until every drawn
+  // record has started, and each lane's first narrow record starts where its
+  // next wide one would have, so no lane sees a period outside 49 to 51.
+  task automatic leave_wide();
+    bit drawn;
+    do begin
+      drawn = 0;
+      foreach (pending_valid[lane]) drawn |= pending_valid[lane];
+      if (drawn) #1;
+    end while (drawn);
+    foreach (next_start[lane]) next_start[lane] = group_next + real'(group_skew[lane]);
+    wide = 0;
+  endtask
+
 endmodule

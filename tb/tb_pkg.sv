@@ -261,6 +261,8 @@ package tb_pkg;
     longint  useq_of_blk[blk_t];
     int      pos_of_blk[blk_t];
     longint  held[blk_t];      // blocks that reached the encapsulators in a hold-off, by cycle
+    string   hold_cause = "the engine reset's release";
+    bit      first_seq_any;    // a client served after waiting starts at a sequence of the design's choice
 
     // egress position
     bit      locked;
@@ -363,8 +365,8 @@ package tb_pkg;
       end
       foreach (p.blocks[i])
         if (held.exists(p.blocks[i])) begin
-          fail($sformatf("%s: packet %0d block %0d reached the encapsulators %0d engine cycles after the engine reset's release, inside the hold-off",
-                         name, p.seq, i, held[p.blocks[i]]));
+          fail($sformatf("%s: packet %0d block %0d reached the encapsulators %0d engine cycles after %s, inside the hold-off",
+                         name, p.seq, i, held[p.blocks[i]], hold_cause));
           break;
         end
 
@@ -372,7 +374,7 @@ package tb_pkg;
       // there and not at whichever port's packet arrives first.
       if (!have_check) begin
         have_check = 1;
-        next_check_useq = epoch_base;
+        next_check_useq = first_seq_any ? u : epoch_base;
       end
       check_packets();
       return u;

@@ -72,6 +72,10 @@ package tb_regs;
   localparam int REF_FAIL_BIT = 8;
   localparam int REF_LOST_BIT = 9;
   localparam int ST_CNT_CLEAR = 31;
+  localparam int ST_PLAYOUT   = 96;    // + 16 client
+  localparam int PLAYOUT_STATE = 5;    // acquired in bit 0, refused a channel in bit 1
+  localparam int ACQUIRED_BIT = 0;
+  localparam int REFUSED_BIT  = 1;
 
   // RST_REQ bits
   localparam int RST_ENGINE   = 0;
@@ -88,6 +92,10 @@ package tb_regs;
 
   function automatic logic [15:0] status_addr(int index);
     return R_STATUS0 + 16'(4 * index);
+  endfunction
+
+  function automatic logic [15:0] playout_addr(int client, int word);
+    return status_addr(ST_PLAYOUT + 16 * client + word);
   endfunction
 
   function automatic logic [15:0] counter_addr(int client, int kind);

@@ -113,6 +113,7 @@ module tb_top #(
   stream_check check[NUM_CLIENTS];
   frame_cfg_t fcfg;
   int      client_port[NUM_CLIENTS];
+  bit [NUM_CLIENTS-1:0] idle_clients;   // left disabled by configure()
 
   function automatic real reference_lane_ns();
     return LANE_NS / (1.0 + ref_ppm * 1e-6);
@@ -152,7 +153,7 @@ module tb_top #(
     host_write(R_CLIENT_PORT, ports);
     for (int c = 0; c < NUM_CLIENTS; c++)
       if (!wide || c == 0) host_write(R_DELAY0 + 16'(4 * c), 32'(longint'(delay_lc)));
-    enables = wide ? 32'h1 : 32'h3FF;
+    enables = (wide ? 32'h1 : 32'h3FF) & ~32'(idle_clients);
     host_write(R_CLIENT_EN, enables);
     host_read(R_CLIENT_EN, value);
     if (value != enables) fail($sformatf("CLIENT_EN reads %h", value));
@@ -203,6 +204,7 @@ module tb_top #(
     u_cap.wide = wide;
     net.wide = wide;
     for (int c = 0; c < clients; c++) begin
+      if (idle_clients[c]) continue;
       check[c] = new($sformatf("client %0d", c), wide, delay_lc, lane_ns);
       u_client.sink[c] = check[c];
       u_cap.sink[c] = check[c];
@@ -316,6 +318,8 @@ module tb_top #(
 `ifndef TB_NETLIST
     if (dut.rst_engine_n && dut.core.bb_valid && engine_cycles - release_cycle < holdoff_expected)
       hold_block(int'(dut.core.bb_client), dut.core.bb_blk_enc, engine_cycles - release_cycle);
+    if (dut.rst_engine_n && dut.core.bb_valid && release_waiting != 0 && engine_cycles - channel_release < held_window)
+      hold_waiting(int'(dut.core.bb_client), dut.core.bb_blk_enc, engine_cycles - channel_release);
 `endif
   end
 
@@ -333,6 +337,7 @@ module tb_top #(
   // A frame that starts while the engine is in reset is cut, and the PHY model drops it.
   function automatic void frame_started(int port);
     longint gap = engine_cycles - release_cycle;
+    if (watch != null) watch.start_cycle[port] = engine_cycles;
     if (engine_resets == 0 || !dut.rst_engine_n) return;
     if (first_frame[port] < 0) begin
       first_frame[port] = gap;
@@ -351,13 +356,24 @@ module tb_top #(
 
   function automatic void check_resumed();
     bit port_used[NUM_PORTS];
+    int running[NUM_PORTS];
+    int quiet[NUM_PORTS];
     resume_pending = 0;
     resumed++;
     foreach (check[c])
       if (check[c] != null) begin
+        int port = wide ? 0 : client_port[c];
         if (wide) port_used = '{default: 1};
-        else port_used[client_port[c]] = 1;
-        if (check[c].packets_tx == sent_at_release[c])
+        else port_used[port] = 1;
+        running[port]++;
+        if (check[c].packets_tx == sent_at_release[c]) quiet[port]++;
+      end
+
+    // clients beyond the three channels of a port wait, and only they
+    foreach (check[c])
+      if (check[c] != null) begin
+        int port = wide ? 0 : client_port[c];
+        if (check[c].packets_tx == sent_at_release[c] && quiet[port] > running[port] - PORT_CHANNELS)
           fail($sformatf("client %0d sent no packet within %0.1f us of the hold-off's end at %0t",
                          c, RESUME_NS / 1000.0, holdoff_end));
       end
@@ -378,6 +394,145 @@ module tb_top #(
     egress_release = $realtime;
     egress_resets++;
   end
+
+  // Channel releases. Disabling a client or changing the mode takes channels
+  // away, and the hold-off starts again in the cycle in which the register takes
+  // the new value. Until it ends the clients in release_waiting get no channel,
+  // while the others keep theirs and packets built before the release may still
+  // leave.
+  localparam int PORT_CHANNELS = 3;
+
+  longint  release_window = longint'(HOLDOFF_CYCLES);
+  longint  held_window = longint'(HOLDOFF_CYCLES);
+  longint  channel_release;
+  realtime channel_release_t;
+  realtime release_end;
+  realtime release_end_actual;
+  string   release_what;
+  bit [NUM_CLIENTS-1:0] release_waiting;
+  bit [NUM_CLIENTS-1:0] next_waiting;
+  bit      release_armed;
+  string   plant_name;
+
+  // Frames against the last release. One that starts inside the hold-off and
+  // its first-packet latency may carry a waiting client only if the packet was
+  // built before the release, which the pin time of its last block shows.
+  class frame_watch extends tb_listener;
+    frame_cfg_t cfg;
+    realtime    pin_time[blk_t];
+    longint     start_cycle[NUM_PORTS];
+    longint     released_at = -1;
+    realtime    release_t;
+    logic [NUM_CLIENTS-1:0] waiting;
+    longint     window;
+    string      cause;
+    longint     old_frames;
+
+    virtual function void record(int lane, longint clock, realtime t_pin, blk_t b);
+      if (b != BLK_LOST && b != BLK_FILL) pin_time[b] = t_pin;
+    endfunction
+
+    virtual function void transmitted(int port, const ref bytes_t frame);
+      pkt_t    p;
+      realtime last = -1.0;
+      longint  gap = start_cycle[port] - released_at;
+      if (released_at < 0 || gap < 0 || gap >= window) return;
+      p = parse_frame(cfg, frame);
+      if (!p.ok || !waiting[p.client]) return;
+      foreach (p.blocks[i])
+        if (pin_time.exists(p.blocks[i]) && pin_time[p.blocks[i]] > last) last = pin_time[p.blocks[i]];
+      if (last < 0) begin
+        fail($sformatf("port %0d frame of client %0d started %0d engine cycles after %s and carries no block seen at the pins",
+                       port, p.client, gap, cause));
+        return;
+      end
+      if (last < release_t) begin
+        old_frames++;
+        return;
+      end
+      fail($sformatf("port %0d frame of client %0d started %0d engine cycles after %s, within the hold-off of %0d and the %0d cycles of a first packet",
+                     port, p.client, gap, cause, window - longint'(FIRST_FRAME_CYCLES), FIRST_FRAME_CYCLES));
+    endfunction
+  endclass
+
+  frame_watch watch;
+
+`ifndef TB_NETLIST
+  always @(dut.core.cfg.client_en or dut.core.cfg.wide)
+    if (release_armed) begin
+      release_armed = 0;
+      channel_release = engine_cycles;
+      channel_release_t = $realtime;
+      release_waiting = next_waiting;
+      if (watch != null) begin
+        watch.released_at = engine_cycles;
+        watch.release_t = $realtime;
+        watch.waiting = next_waiting;
+        watch.window = release_window + longint'(FIRST_FRAME_CYCLES);
+        watch.cause = release_what;
+      end
+    end
+`endif
+
+  function automatic void hold_waiting(int client, blk_t b, longint cycle);
+    if (client < NUM_CLIENTS) if (release_waiting[client]) hold_block(client, b, cycle);
+  endfunction
+
+  // Write a register that takes channels away. The clients in waiting have no
+  // channel from then until the hold-off has ended.
+  task automatic release_channels(logic [15:0] addr, logic [31:0] value, logic [NUM_CLIENTS-1:0] waiting, string what);
+`ifdef TB_NETLIST
+    fail($sformatf("%s: a release is timed on the engine's registers, which a netlist build does not probe", what));
+`else
+    if (watch == null) begin
+      fail($sformatf("%s: no frame watch in this scenario", what));
+      return;
+    end
+    release_what = what;
+    next_waiting = waiting;
+    foreach (check[c]) if (check[c] != null) if (waiting[c]) check[c].hold_cause = what;
+    release_armed = 1;
+    host_write(addr, value);
+    if (release_armed) begin
+      release_armed = 0;
+      fail($sformatf("%s: the register kept its value through the write", what));
+      return;
+    end
+    release_end = channel_release_t + real'(release_window) * engine_ns();
+    release_end_actual = channel_release_t + real'(HOLDOFF_CYCLES) * engine_ns();
+    note($sformatf("%s at %0t, engine cycle %0d, hold-off expected until %0t", what, channel_release_t,
+                   channel_release, release_end));
+`endif
+  endtask
+
+  task automatic wait_until(realtime t);
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  // Every client in clients must send again within RESUME_NS of the hold-off's end.
+  function automatic void expect_sent_since(logic [NUM_CLIENTS-1:0] clients, const ref longint sent[NUM_CLIENTS]);
+    foreach (check[c])
+      if (clients[c] && check[c].packets_tx == sent[c])
+        fail($sformatf("client %0d sent no packet within %0.1f us of the hold-off's end after %s",
+                       c, RESUME_NS / 1000.0, release_what));
+  endfunction
+
+  task automatic expect_state(int client, int bit_index, bit value, string when);
+    logic [31:0] state;
+    string name;
+    if (bit_index == REFUSED_BIT) name = "refused";
+    else name = "acquired";
+    host_read(playout_addr(client, PLAYOUT_STATE), state);
+    if (state[bit_index] != value)
+      fail($sformatf("client %0d PLAYOUT +5 reads %h %s, expected its %s bit %b", client, state, when, name, value));
+  endtask
+
+  function automatic string client_list(const ref int clients[$]);
+    string text;
+    if (clients.size() == 0) return "none";
+    foreach (clients[i]) text = i == 0 ? $sformatf("%0d", clients[i]) : $sformatf("%s, %0d", text, clients[i]);
+    return text;
+  endfunction
 
 `ifdef TB_MODEL
   // The reference model beside the design, started at the common-phase release
@@ -473,6 +628,17 @@ module tb_top #(
       if ($test$plusargs("plant")) plant_shift = 1;
     end
     if (scenario == "first_lane2") net.gate_first_lane = 2;
+    if (scenario inside {"reenable", "reenable_full", "mode_narrow", "mode_wide", "refused"}) begin
+      watch = new;
+      watch.cfg = fcfg;
+      u_client.listener = watch;
+      net.listener = watch;
+      if (plant_name == "release") release_window = 2 * longint'(HOLDOFF_CYCLES);
+      if (plant_name == "held") held_window = longint'(HOLDOFF_CYCLES) + 64;
+    end
+    if (scenario == "mode_narrow") setup_wide();
+    if (scenario == "mode_wide") idle_clients[0] = 1;
+    if (scenario == "refused") client_port[SHARED_PORT_GUEST] = SHARED_PORT;
   endfunction
 
   // timeline
@@ -592,7 +758,7 @@ module tb_top #(
         #(run_ns - 11_000_000.0);
       end
       "mdio", "ref_flag", "counters", "trace", "trace_lost", "capture", "inject_egress",
-      "inject_ingress": begin
+      "inject_ingress", "reenable", "reenable_full", "mode_narrow", "mode_wide", "refused": begin
         -> unit_start;
         wait (unit_done);
       end
@@ -647,6 +813,242 @@ module tb_top #(
     if (!value[8]) fail($sformatf("lane %0d is not live after its return", lane));
   endtask
 
+
+  // One client disabled and enabled again at once, well inside the hold-off.
+  // Its new stream must start only after the hold-off and play again, while the
+  // other clients keep their channels and lose nothing.
+  localparam int REENABLED = 5;
+
+  task automatic scenario_reenable(int client);
+    logic [31:0] enables = 32'h3FF;
+    logic [NUM_CLIENTS-1:0] one = NUM_CLIENTS'(1) << client;
+    longint  sent[NUM_CLIENTS];
+    longint  least;
+    longint  back;
+    realtime judged;
+
+    // Its partial packet and any built packet not yet started are dropped at the
+    // release, which reaches back as far as an engine reset does. The far end
+    // flushes the client at once, so the window opens before the write.
+    check[client].disturb($realtime - ENGINE_HOLD_NS, $realtime + real'(release_window) * engine_ns());
+    foreach (check[c]) sent[c] = check[c].packets_tx;
+    release_channels(R_CLIENT_EN, enables & ~32'(one), one, $sformatf("client %0d disabled", client));
+    if (plant_name != "no_enable") host_write(R_CLIENT_EN, enables);
+    back = engine_cycles - channel_release;
+    note($sformatf("client %0d enabled again %0d engine cycles after its release", client, back));
+    if (back >= release_window) fail($sformatf("client %0d was enabled again only %0d cycles after its release", client, back));
+    check[client].disturb(channel_release_t - ENGINE_HOLD_NS, release_end);
+
+    // the others send on through the hold-off
+    wait_until(release_end);
+    least = longint'($floor(real'(release_window) * engine_ns() / (BLOCKS_PER_PKT * REC_PERIOD_MAX * LANE_NS))) - 1;
+    if (plant_name == "keep") least += 2;
+    foreach (check[c])
+      if (c != client && check[c].packets_tx - sent[c] < least)
+        fail($sformatf("client %0d sent %0d packets in the hold-off after %s, at least %0d expected",
+                       c, check[c].packets_tx - sent[c], release_what, least));
+
+    // The new stream starts at sequence 0. Its first frame cannot start before
+    // the hold-off's end, by which time the old frames have left.
+    wait_until(release_end_actual);
+    check[client].new_epoch();
+    sent[client] = check[client].packets_tx;
+    #(RESUME_NS);
+    expect_sent_since(one, sent);
+
+    // judged like any client from the end of its restart window on
+    judged = check[client].resync_until;
+    wait_until(judged + 100_000.0);
+    expect_data_after(client, judged);
+    expect_state(client, ACQUIRED_BIT, 1, "at the end");
+    expect_state(client, REFUSED_BIT, 0, "at the end");
+    note_counters(client);
+    note($sformatf("%0d frames of the old stream left inside the hold-off", watch.old_frames));
+  endtask
+
+  // Wide to narrow in mid-traffic. All channels are released together, and the
+  // ten narrow clients get theirs when the hold-off ends.
+  localparam real NARROW_DELAY_LC = 6400;
+
+  task automatic scenario_mode_narrow();
+    stream_check wide_check = check[0];
+    stream_check narrow[NUM_CLIENTS];
+    real     lane_ns = reference_lane_ns();
+    longint  sent[NUM_CLIENTS];
+    realtime judged;
+
+    // narrow settings first, which the wide client does not use
+    for (int c = 1; c < NUM_CLIENTS; c++) host_write(R_DELAY0 + 16'(4 * c), 32'(longint'(NARROW_DELAY_LC)));
+    host_write(R_CLIENT_EN, 32'h3FF);
+
+    wide_check.disturb($realtime - ENGINE_HOLD_NS, $realtime + run_ns);
+    release_channels(R_MODE, 32'h0, '1, "the change to narrow");
+    host_write(R_DELAY0, 32'(longint'(NARROW_DELAY_LC)));
+
+    // The egress of the old mode is no longer checked. Ingress and egress go to
+    // the narrow checks at once, the network only after the hold-off, because
+    // frames of the wide client can still leave until then.
+    u_cap.sink[0] = null;
+    u_cap.wide = 0;
+    foreach (narrow[c]) begin
+      narrow[c] = new($sformatf("client %0d", c), 0, NARROW_DELAY_LC, lane_ns);
+      narrow[c].hold_cause = release_what;
+      narrow[c].disturb(channel_release_t, release_end);
+    end
+    u_client.leave_wide();
+    foreach (narrow[c]) begin
+      u_client.sink[c] = narrow[c];
+      u_cap.sink[c] = narrow[c];
+      check[c] = narrow[c];
+    end
+
+    wait_until(release_end_actual);
+    note($sformatf("wide client after the change: %0d frames of the old stream left inside the hold-off",
+                   watch.old_frames));
+    wide_check.final_check();
+    wide_check.summary();
+    net.wide = 0;
+    wide = 0;
+    foreach (narrow[c]) begin
+      net.sink[c] = narrow[c];
+      sent[c] = 0;
+    end
+    wait_until(release_end + RESUME_NS);
+    expect_sent_since('1, sent);
+
+    judged = narrow[0].resync_until;
+    wait_until(judged + 100_000.0);
+    for (int c = 0; c < NUM_CLIENTS; c++) expect_data_after(c, judged);
+    expect_state(0, ACQUIRED_BIT, 1, "at the end");
+    note_counters(0);
+  endtask
+
+  // Narrow to wide in mid-traffic, with client 0 idle in narrow mode so that
+  // the narrow frames still on their way are misdirected in wide mode. The
+  // client is enabled inside the hold-off.
+  task automatic scenario_mode_wide();
+    stream_check wide_check;
+    real lane_ns = reference_lane_ns();
+    realtime judged;
+    longint  sent[NUM_CLIENTS];
+
+    for (int c = 1; c < NUM_CLIENTS; c++) check[c].disturb($realtime - ENGINE_HOLD_NS, $realtime + run_ns);
+    release_channels(R_MODE, 32'h1, '1, "the change to wide");
+    host_write(R_CLIENT_EN, 32'h1);
+
+    // The narrow egress is no longer checked, and the board sends the wide
+    // client from the next group period on.
+    wide_check = new("client 0", 1, delay_lc, lane_ns);
+    wide_check.hold_cause = release_what;
+    wide_check.disturb(channel_release_t, release_end);
+    u_client.live_ns = 9 * REC_PERIOD_NOM * LANE_NS;
+    u_client.enter_wide();
+    foreach (check[c]) begin
+      u_client.sink[c] = null;
+      u_cap.sink[c] = null;
+    end
+    u_client.sink[0] = wide_check;
+    check[0] = wide_check;
+
+    // Frames of the narrow clients can leave until the hold-off's end, and by
+    // then unit 0 drives every egress lane.
+    wait_until(release_end_actual);
+    note($sformatf("narrow clients after the change: %0d frames of the old streams left inside the hold-off",
+                   watch.old_frames));
+    for (int c = 1; c < NUM_CLIENTS; c++) begin
+      check[c].final_check();
+      check[c].summary();
+      check[c] = null;
+      net.sink[c] = null;
+    end
+    wide = 1;
+    net.wide = 1;
+    net.sink[0] = wide_check;
+    u_cap.wide = 1;
+    u_cap.sink[0] = wide_check;
+    sent[0] = 0;
+    wait_until(release_end + RESUME_NS);
+    expect_sent_since(1, sent);
+
+    judged = wide_check.resync_until;
+    wait_until(judged + 100_000.0);
+    expect_data_after(0, judged);
+    expect_state(0, ACQUIRED_BIT, 1, "at the end");
+    note_counters(0);
+  endtask
+
+  task automatic note_counters(int client);
+    logic [31:0] count[8];
+    for (int k = 0; k < 8; k++) host_read(counter_addr(client, k), count[k]);
+    note($sformatf("client %0d counters sent %0d good %0d accepted %0d late %0d duplicate %0d beyond %0d reacquired %0d",
+                   client, count[CNT_SENT], count[CNT_GOOD], count[CNT_ACCEPTED], count[CNT_LATE],
+                   count[CNT_DUPLICATE], count[CNT_BEYOND], count[CNT_REACQUIRE]));
+  endtask
+
+  // Four narrow clients on one port. One waits with its refused bit set while
+  // the others are served, and it takes the channel that a disabled client
+  // frees once the hold-off has ended.
+  localparam int SHARED_PORT = 1;
+  localparam int SHARED_PORT_GUEST = 2;
+
+  task automatic scenario_refused();
+    int sharing[$];
+    int flagged[$];
+    int waiting, freed, judged;
+    logic [31:0] state;
+    logic [31:0] count;
+    longint  sent[NUM_CLIENTS];
+    longint  first_useq;
+    realtime settled;
+
+    foreach (client_port[c]) if (client_port[c] == SHARED_PORT) sharing.push_back(c);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      host_read(playout_addr(c, PLAYOUT_STATE), state);
+      if (state[REFUSED_BIT]) flagged.push_back(c);
+    end
+    if (plant_name == "none") begin
+      if (flagged.size() != 0) fail($sformatf("clients %s refused a channel, expected none", client_list(flagged)));
+    end else if (flagged.size() != 1 || !(flagged[0] inside {sharing}))
+      fail($sformatf("clients %s refused a channel, expected one of %s on port %0d", client_list(flagged),
+                     client_list(sharing), SHARED_PORT));
+    if (flagged.size() != 1) return;
+    waiting = flagged[0];
+    note($sformatf("client %0d waits for a channel on port %0d", waiting, SHARED_PORT));
+
+    // none of its packets may have been sent
+    judged = waiting;
+    if (plant_name == "served") judged = sharing[0] == waiting ? sharing[1] : sharing[0];
+    host_read(counter_addr(judged, CNT_SENT), count);
+    if (check[judged].packets_tx != 0 || count != 0)
+      fail($sformatf("client %0d waits for a channel, yet %0d of its packets left the pins and %0d were counted as sent",
+                     judged, check[judged].packets_tx, count));
+
+    // free one of the three channels
+    freed = sharing[0] == waiting ? sharing[1] : sharing[0];
+    check[freed].disturb($realtime - ENGINE_HOLD_NS, $realtime + run_ns);
+    check[waiting].first_seq_any = 1;
+    foreach (check[c]) sent[c] = check[c].packets_tx;
+    release_channels(R_CLIENT_EN, 32'h3FF & ~(32'(1) << freed), NUM_CLIENTS'(1) << waiting,
+                     $sformatf("client %0d disabled", freed));
+    check[waiting].disturb(0, release_end);
+
+    // The interface document sets the bit only while the port's three channels
+    // serve other clients, which is not so inside the hold-off.
+    host_read(playout_addr(waiting, PLAYOUT_STATE), state);
+    note($sformatf("client %0d PLAYOUT +5 reads %h inside the hold-off", waiting, state));
+
+    wait_until(release_end + RESUME_NS);
+    expect_sent_since(NUM_CLIENTS'(1) << waiting, sent);
+    if (check[waiting].pkts.first(first_useq) != 0)
+      note($sformatf("client %0d starts at sequence %0d", waiting, first_useq & 64'hFFFF));
+    foreach (sharing[i])
+      expect_state(sharing[i], REFUSED_BIT, plant_name == "kept" && sharing[i] == waiting, "after the hold-off");
+
+    settled = check[waiting].resync_until;
+    wait_until(settled + 100_000.0);
+    expect_data_after(waiting, settled);
+    expect_state(waiting, ACQUIRED_BIT, 1, "at the end");
+  endtask
 
   // ingress and egress records of one lane at the pins
   class pin_log extends tb_listener;
@@ -1112,8 +1514,9 @@ module tb_top #(
     check_injected(injected, "ingress injection");
   endtask
 
-  // The scenarios of the trace unit, MDIO and counters run in their own process,
-  // because Verilator 5.046 splits a forked process this large and loses its join.
+  // The scenarios of the trace unit, MDIO, counters and channel releases run in
+  // their own process, because Verilator 5.046 splits a forked process this
+  // large and loses its join.
   event unit_start;
   bit   unit_done;
 
@@ -1128,6 +1531,23 @@ module tb_top #(
       "capture": scenario_capture();
       "inject_egress": scenario_inject_egress();
       "inject_ingress": scenario_inject_ingress();
+      "reenable", "reenable_full": begin
+        // with the full hold-off the clients start only after the power-up hold-off
+        wait_until((holdoff_end > traffic_start ? holdoff_end : traffic_start) + 250_000.0);
+        scenario_reenable(REENABLED);
+      end
+      "mode_narrow": begin
+        #200_000;
+        scenario_mode_narrow();
+      end
+      "mode_wide": begin
+        #200_000;
+        scenario_mode_wide();
+      end
+      "refused": begin
+        #200_000;
+        scenario_refused();
+      end
       default: ;
     endcase
     unit_done = 1;
@@ -1138,6 +1558,7 @@ module tb_top #(
     real timeout_ns;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "narrow_ppm";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("plant=%s", plant_name));
     holdoff_cycles = HOLDOFF_CYCLES;
     $display("scenario %s seed %0d hold-off %0d engine cycles", scenario, seed, holdoff_cycles);
     setup_defaults();

@@ -94,12 +94,26 @@ SHORT = [
     "lane_drop_narrow", "lane_drop_wide", "wrap_wide_rx", "reset_egress", "reset_engine", "reset_engine_wide",
     "reset_replay", "port_down", "first_lane2", "reacquire", "ext_ref_20mhz",
     "trace", "trace_lost", "capture", "inject_ingress", "inject_egress", "mdio", "counters", "ref_flag",
+    "reenable", "mode_narrow", "mode_wide", "refused",
 ]
 # each of these scenarios with one expectation planted wrong, which must fail
 PLANTED = ["trace", "trace_lost", "capture", "inject_ingress", "inject_egress", "mdio", "counters", "ref_flag"]
 LONG = ["wrap_wide_long", "ref_change_wide"]
 MODEL_COMPARE = ["model_narrow", "model_wide"]
-FULL_HOLDOFF = ["holdoff_full"]
+FULL_HOLDOFF = ["holdoff_full", "reenable_full"]
+# checks of the hold-off after a release and of the refused channel, each on its
+# wrong expectation or bad input (+plant=<name>)
+RELEASE_PLANTS = {
+    "reenable-release": ("reenable", "release"),
+    "reenable-held": ("reenable", "held"),
+    "reenable-keep": ("reenable", "keep"),
+    "reenable-no_enable": ("reenable", "no_enable"),
+    "mode_wide-release": ("mode_wide", "release"),
+    "refused-none": ("refused", "none"),
+    "refused-served": ("refused", "served"),
+    "refused-kept": ("refused", "kept"),
+    "refused-release": ("refused", "release"),
+}
 # The top level starts from zeroed state: with random power-up state an assertion in
 # playout_lane fires before the first reset edge.
 for name in SHORT:
@@ -108,6 +122,8 @@ add("top-plant-ext_ref_10mhz", TOP, ["+scenario=ext_ref_20mhz", "+plant_ref10"],
 add("top-plant-holdoff", TOP, ["+scenario=reset_engine", "+plant_holdoff"], 900, random_state=False)
 for name in PLANTED:
     add(f"top-plant-{name}", TOP, [f"+scenario={name}", "+plant"], 900, random_state=False)
+for key, (name, plant) in RELEASE_PLANTS.items():
+    add(f"top-plant-{key}", TOP, [f"+scenario={name}", f"+plant={plant}"], 900, random_state=False)
 for name in MODEL_COMPARE:
     add(f"top-{name}", TOP_MODEL, [f"+scenario={name}", "+model"], 900, random_state=False)
 for name in LONG:

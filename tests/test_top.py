@@ -2,7 +2,7 @@
 
 import pytest
 
-from benches import FULL_HOLDOFF, LONG, MODEL_COMPARE, PLANTED, SHORT
+from benches import FULL_HOLDOFF, LONG, MODEL_COMPARE, PLANTED, RELEASE_PLANTS, SHORT
 from known_misses import marks
 
 
@@ -48,3 +48,31 @@ def test_holdoff_catches(sim, name):
     passed, reason, output = sim(f"top-plant-{name}")
     assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
     assert "hold-off" in reason, f"planted fault caught by another check: {reason}"
+
+
+# The hold-off after a release and the refused channel, each check on its own
+# planted fault. The first failure must be the planted check's, and a bad input
+# that several checks see must fail each of them.
+RELEASE_REASONS = {
+    "reenable-release": "disabled, within the hold-off",
+    "reenable-held": "disabled, inside the hold-off",
+    "reenable-keep": "packets in the hold-off after",
+    "reenable-no_enable": "sent no packet within",
+    "mode_wide-release": "after the change to wide, within the hold-off",
+    "refused-none": "refused a channel, expected none",
+    "refused-served": "waits for a channel, yet",
+    "refused-kept": "expected its refused bit 1",
+    "refused-release": "disabled, within the hold-off",
+}
+RELEASE_OUTPUTS = {
+    "reenable-no_enable": ["no data after", "expected its acquired bit 1"],
+}
+
+
+@pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"top-plant-{n}")) for n in RELEASE_PLANTS])
+def test_release_catches(sim, name):
+    passed, reason, output = sim(f"top-plant-{name}")
+    assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
+    assert RELEASE_REASONS[name] in reason, f"planted fault caught by another check: {reason}"
+    for words in RELEASE_OUTPUTS.get(name, []):
+        assert words in output, f"planted fault missed by the check that reports '{words}': {reason}"

@@ -27,7 +27,8 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 * A reset, a lane drop or a reacquisition opens a window in which the egress may move forward to a later position once, never back.
 * A reset cuts what its domain is sending at the pins. A frame on the transmit pins while the engine or Ethernet transmit reset is asserted may end short, with a bad FCS or with TX_ER, and an egress record on the pins while the egress reset is asserted arrives broken. The PHY model and the capture count these as cut and drop them, and every later frame and record is checked as usual. After an engine reset, blocks that entered up to 20 µs before it may be missing, which covers a packet being filled and the frames queued ahead of it on its port. A frame that ends whole while the engine is in reset still belongs to the old stream, and the sequence numbers start again at the release.
 * Sequence numbers restart at 0 at every release of the engine reset, so each client's packet check starts at packet 0 and not at whichever packet reaches the pins first. In wide mode the four ports' first packets must then continue one stream, block for block, with packet n on port n mod 4.
-* From every release of the engine reset, power-up included, the encapsulators give no channel for `HOLDOFF_CYCLES` engine cycles. The bench counts engine cycles from the rising edge of `rst_engine_n`, and no frame may start on a transmit pin until `HOLDOFF_CYCLES` + 108 cycles have passed. The 108 cycles are the least that a first packet needs after its channel is granted: 32 blocks from the block bus, which carries one a cycle at most, and 76 words into the MAC, which starts a frame only once it holds the whole frame. No other slack is allowed, because every further latency makes the gap longer. A block that the encapsulators' bus register loads within `HOLDOFF_CYCLES` - 1 cycles of the release must never appear in a frame (one cycle is left for where the design's count starts), and every block that entered before the hold-off's end may be missing. Once the hold-off has ended with clients enabled, every running client must send a packet and every port that carries one a frame within 25 µs. The bus probe is left out of netlist builds (`TB_NETLIST`).
+* From every release of the engine reset, power-up included, the encapsulators give no channel for `HOLDOFF_CYCLES` engine cycles. The bench counts engine cycles from the rising edge of `rst_engine_n`, and no frame may start on a transmit pin until `HOLDOFF_CYCLES` + 108 cycles have passed. The 108 cycles are the least that a first packet needs after its channel is granted: 32 blocks from the block bus, which carries one a cycle at most, and 76 words into the MAC, which starts a frame only once it holds the whole frame. No other slack is allowed, because every further latency makes the gap longer. A block that the encapsulators' bus register loads within `HOLDOFF_CYCLES` - 1 cycles of the release must never appear in a frame (one cycle is left for where the design's count starts), and every block that entered before the hold-off's end may be missing. Once the hold-off has ended with clients enabled, every running client must send a packet and every port that carries one a frame within 25 µs. A port with four enabled clients has only three channels, so there one client, and only one, may stay quiet. The bus probe is left out of netlist builds (`TB_NETLIST`).
+* The same hold-off follows every channel that the configuration takes away, a client disabled or a mode change. The bench counts from the engine cycle in which `CLIENT_EN` or `MODE` takes its new value inside the design, which it probes like the block bus, so these scenarios do not run on a netlist. The clients that lost their channel or wait for one must not start a new stream before `HOLDOFF_CYCLES` + 108 cycles have passed. Packets built before the release may still leave, so a frame of such a client that starts in that time fails only if the last of its blocks entered the pins after the release. Their blocks that the bus register loads within `HOLDOFF_CYCLES` - 1 cycles of the release must never appear in a frame, and they must send again within 25 µs of the hold-off's end. The clients that keep their channels get no window at all, so they must lose no block and keep their delay, and each must send at least one packet for every 10.2 µs of the hold-off, less one.
 
 * With `+model` (bench built with `TB_MODEL`), the reference model in `model/` runs beside the design through DPI (`tb_model.sv`). It gets the same ingress records with their pin times and the same received frames, committed `PLE_LAT_RX_COMMIT` engine cycles after their last byte reaches the receive pins. Its frames must equal the frames at the transmit pins byte for byte, and from each lane's first data record on its egress records must equal the captured ones in block and start lane clock, counted from the engine's common-phase release. The model is started at that release with a timebase of zero.
 
@@ -46,6 +47,11 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 | reset_egress, reset_engine | one domain reset alone through RST_REQ in mid-traffic, a register read queued behind it | R5, no replay, hold-off |
 | reset_engine_wide | the engine reset alone in mid-traffic on the wide client | hold-off, the four ports' first packets continue one stream |
 | holdoff_full | the design's hold-off of 65,536 cycles (bench built with `-GHOLDOFF_CYCLES=65536`): clients enabled inside the power-up hold-off, then an engine reset in mid-traffic, each followed by 300 µs of play (3.3 ms) | 1.31 ms without a frame, every client plays again |
+| reenable | client 5 disabled in mid-traffic and enabled again 92 engine cycles later | hold-off after a release, the nine others untouched, client 5 plays again from sequence 0 |
+| reenable_full | the same with the design's hold-off (bench built with `-GHOLDOFF_CYCLES=65536`), 250 µs after the power-up hold-off (3.1 ms) | 1.31 ms without a new stream of client 5 while the others play |
+| mode_wide | narrow to wide in mid-traffic, with client 0 idle in narrow mode and enabled inside the hold-off | hold-off after a mode change, wide start-up after it |
+| mode_narrow | wide to narrow in mid-traffic, all ten clients enabled after it (known miss) | the same, narrow |
+| refused | clients 1, 2, 5 and 9 on port 1, then client 1 disabled | PLAYOUT +5 bit 1, the waiting client takes the freed channel after the hold-off |
 | reset_replay | lane, Ethernet transmit and receive port 1 reset alone in turn | no replay through a crossing |
 | port_down | port 1 drops everything for 150 µs | lost-packet accounting |
 | first_lane2 | the network drops wide packets until one starts on lane 2 | blocks on the right lanes |
@@ -61,7 +67,13 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 | counters | 3 % loss and 5 % duplicates, then CNT_CLEAR | client counters at 0x1800 |
 | ref_flag | a request for an absent external reference, then write-one-to-clear | refused request keeps the oscillator, sticky flag |
 
-The bench's own `HOLDOFF_CYCLES` is 1,024 (20.5 µs) against the design's 65,536, so that the power-up hold-off ends before `configure()` enables the clients and every other scenario keeps its timing. Only `holdoff_full` uses the design's value, and `model_narrow` and `model_wide` use 4,007.
+The bench's own `HOLDOFF_CYCLES` is 1,024 (20.5 µs) against the design's 65,536, so that the power-up hold-off ends before `configure()` enables the clients and every other scenario keeps its timing. Only `holdoff_full` and `reenable_full` use the design's value, and `model_narrow` and `model_wide` use 4,007.
+
+The far end of every scenario is the engine itself, and disabling a client flushes its region in the buffer at once. So the loopback cannot show what the hold-off after a release protects against, a far end that still holds the old stream, and the new stream is taken with any hold-off (with the restart on a release taken out of `ple_core`, the client counters below come out the same). The full run is kept because it shows the 1.31 ms and the nine other clients playing through it. In both runs one old frame of client 5 is still in the network when the client is enabled again, and it acquires the client. The first three packets of the new stream, which starts at sequence 0, are then late and the fourth makes the client reacquire (client counters: late 3, reacquired 1), as the specification allows. The duplicates that the hold-off prevents are shown by `unit-jbuf-case-quick_restart` and its `-holdoff` run.
+
+A mode change releases all channels, and the board is reconfigured with the engine. In `mode_wide` the client emulator starts its wide groups a record period after the change. A lane whose record starts jump then fails its period check once and comes back as after a drop, all inside the hold-off. Client 0 stays disabled in narrow mode, because a narrow packet of client 0 carries the same label as a wide one and the far end could not tell them apart. `mode_narrow` runs the other direction with client 0 enabled throughout, and there exactly this happens. The wide frames still in the network, and one that left a MAC after the change, come back to a narrow engine, the decapsulator accepts them for client 0, and five packets of old wide blocks play on egress lane 0. The specification counts wide traffic in narrow mode as misdirected, so the run is listed in `tests/known_misses.py`. Its hold-off checks pass.
+
+The specification does not say which of four clients enabled together is left waiting, nor where the waiting client's sequence numbers start, so `refused` takes both as it finds them (client 9 waits, and its first packet is sequence 0). Inside the hold-off the waiting client's bit reads clear, because the interface document sets it only while the port's three channels serve other clients, so the bench reads the bit before the release and after the hold-off and only notes it in between.
 
 The clock monitors judge a clock over whole windows of 5.24 ms, and a clock is in range only at the end of the first whole window it runs through. Both reference tests therefore wait 11 ms before a request, which is why the reference change runs outside CI.
 
@@ -123,6 +135,13 @@ Each check has been run once on a bad input, and these runs stay in the suite as
 | client counter clear | `tb_stats +plant=late_clear` hands every clear to the unit 48 cycles after the bench takes it | `RESULT FAIL events around a clear: client 5 duplicate reads 5, expected 0 to 1` |
 | model comparison | `tb_env +scenario=model +plant=compare` starts the second model one lane clock late | `RESULT FAIL model compare: port 1 frame differs from the model's at byte 29` |
 | hold-off | `tb_top +scenario=reset_engine +plant_holdoff` expects twice the bench's hold-off | `RESULT FAIL port 0 frame started 1596 engine cycles after the engine reset's release, within the hold-off of 2048 and the 108 cycles of a first packet` |
+| hold-off after a release | `tb_top +scenario=reenable +plant=release` expects twice the bench's hold-off, and the same in `refused` and `mode_wide` | `RESULT FAIL port 1 frame of client 5 started 1678 engine cycles after client 5 disabled, within the hold-off of 2048 and the 108 cycles of a first packet` |
+| blocks held after a release | `tb_top +scenario=reenable +plant=held` widens the bus probe by 64 cycles | `RESULT FAIL client 5: packet 0 block 0 reached the encapsulators 1026 engine cycles after client 5 disabled, inside the hold-off` |
+| clients that keep their channels | `tb_top +scenario=reenable +plant=keep` expects two packets more in the hold-off than a client can send | `RESULT FAIL client 0 sent 2 packets in the hold-off after client 5 disabled, at least 3 expected` |
+| the client back after the hold-off | `tb_top +scenario=reenable +plant=no_enable` leaves client 5 disabled | `RESULT FAIL client 5 sent no packet within 25.0 us of the hold-off's end after client 5 disabled`, followed by the failures of its data and of its acquired bit |
+| refused bit | `tb_top +scenario=refused +plant=none` expects no client to wait | `RESULT FAIL clients 9 refused a channel, expected none` |
+| no packet while refused | `tb_top +scenario=refused +plant=served` judges a served client of the port as the waiting one | `RESULT FAIL client 1 waits for a channel, yet 21 of its packets left the pins and 21 were counted as sent` |
+| refused bit after the hold-off | `tb_top +scenario=refused +plant=kept` expects the waiting client still flagged | `RESULT FAIL client 9 PLAYOUT +5 reads 00000001 after the hold-off, expected its refused bit 1` |
 | four-state outputs after reset | `xcheck_top +plant=x` forces X onto the data of the egress lane bridge once the resets are released. `make xcheck` runs it after the clean run and requires it to fail | `RESULT FAIL 1 ports unknown after reset: lane_tx` |
 
 The environment self-test (`tb_env.sv`) needs no design. It loops the client emulator through a delay line into the egress capture, packs the ingress records into real frames with a stand-in packer, sends them through the RGMII PHYs and the lab network with every impairment on, and runs the host model against a stand-in FIFO responder.

@@ -158,7 +158,8 @@ Bits      Field
 ========  ===========================================================
 31:28     0000
 27:24     first lane: the ingress lane of block 0 (wide), else 0
-23:16     0
+23:17     0
+16        wide: 1 in the wide client's packets, 0 in a narrow client's
 15:0      sequence number, counting packets per client
 ========  ===========================================================
 
@@ -194,9 +195,11 @@ Narrow clients are pinned to ports by ``CLIENT_PORT``. An encapsulator has three
 channels, so at most three enabled narrow clients may share a port, and ten
 clients fit as 3, 3, 2 and 2. A fourth enabled client on a port gets no channel,
 none of its packets are sent, and bit 1 of its playout status word +5 is set
-while it waits for a channel. A client that is disabled gives up its channel,
-and no channel is given to any client for the 1.31 ms hold-off that follows
-(Meeting rules), so a client waiting for that channel gets it then. A client's
+while the port's three channels serve other clients. A client that is
+disabled gives up its channel, and no channel is given to any client for the
+1.31 ms hold-off that follows (Meeting rules), so a client waiting for that
+channel gets it then. Its bit 1 reads 0 from the release on, because a channel
+is free. A client's
 port may be changed only while the client is disabled. On receive the decapsulator does not check the port, so a
 packet that the network returns on another port is still accepted.
 
@@ -382,7 +385,9 @@ reacquire         see below: the region is flushed and the pointer reloaded
 
 A packet for a client that is not enabled, or that is narrow traffic in wide
 mode or the reverse, is counted as misdirected by the decapsulator and never
-reaches the buffer.
+reaches the buffer. The wide bit of the control word tells the two apart,
+because the wide client and narrow client 0 share a label. A narrow packet
+whose first lane is not 0 is misdirected too.
 
 Acquisition and reacquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -957,10 +962,12 @@ Mode change
 ~~~~~~~~~~~
 
 A write to ``MODE`` that changes narrow to wide or back takes effect on the next
-cycle, and every write to ``MODE`` reloads KP and KI with the mode's defaults.
+cycle and reloads KP and KI with the new mode's defaults. A write that leaves
+the mode as it is changes nothing.
 The encapsulators release all channels, drop any partial packet and restart
 every sequence at 0, and give no channel for the 1.31 ms hold-off that follows
-(Meeting rules). The buffer clears every full bit and every client becomes
+(Meeting rules). Frames of the old mode that are still in the network arrive
+with the other wide bit and are counted as misdirected. The buffer clears every full bit and every client becomes
 unacquired. The playout units go idle and start sending ``BLK_LOST`` records at
 least 224 lane clocks later. The deskew starts a new group search. The timebase, the MACs and the
 lane crossings are not touched, so a mode change costs no reset handshake.

@@ -177,7 +177,7 @@ module tb_env;
     byte unsigned frame[$];
     int port = u_client.wide ? int'(k.seq[1:0]) : c % NUM_PORTS;
     foreach (blocks[i]) blocks[i] = k.blocks[i];
-    build_frame(fcfg, c, k.seq, k.lane0, 32'(longint'(k.t0 / LANE_NS)), blocks, frame);
+    build_frame(fcfg, c, k.seq, k.lane0, u_client.wide, 32'(longint'(k.t0 / LANE_NS)), blocks, frame);
     append_fcs(frame);
     for (int i = 0; i < 8; i++) frame.push_front(i == 0 ? 8'hD5 : 8'h55);
     tx_frames[port].push_back(frame);

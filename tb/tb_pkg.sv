@@ -107,18 +107,19 @@ package tb_pkg;
     int          client;
     logic [15:0] seq;
     int          first_lane;
+    bit          wide;
     logic [31:0] ts;
     blk_t        blocks[BLOCKS_PER_PKT];
   } pkt_t;
 
   // frame bytes from destination address to last block, no FCS
   function automatic void build_frame(frame_cfg_t cfg, int client, logic [15:0] seq,
-                                      int first_lane, logic [31:0] ts,
+                                      int first_lane, bit wide, logic [31:0] ts,
                                       const ref blk_t blocks[BLOCKS_PER_PKT],
                                       ref byte unsigned frame[$]);
     logic [31:0] tunnel_word = {cfg.tunnel, 3'd0, 1'b0, 8'd64};
     logic [31:0] pw_word     = {cfg.pw_base + 20'(client), 3'd0, 1'b1, 8'd64};
-    logic [31:0] control     = {4'd0, 4'(first_lane), 8'd0, seq};
+    logic [31:0] control     = {4'd0, 4'(first_lane), 7'd0, wide, seq};
     logic [BLOCKS_PER_PKT*BLK_BITS-1:0] payload;
 
     frame.delete();
@@ -172,13 +173,14 @@ package tb_pkg;
       p.error = $sformatf("pseudowire label word %h", pw_word);
       return p;
     end
-    if (control[31:28] != 0 || control[23:16] != 0 || int'(control[27:24]) >= NUM_LANES) begin
+    if (control[31:28] != 0 || control[23:17] != 0 || int'(control[27:24]) >= NUM_LANES) begin
       p.error = $sformatf("control word %h", control);
       return p;
     end
     p.client     = int'(32'(pw_word[31:12] - cfg.pw_base));
     p.seq        = control[15:0];
     p.first_lane = int'(control[27:24]);
+    p.wide       = control[16];
     p.ts         = be32(frame, OFS_TS);
     for (int i = 0; i < PKT_PAYLOAD_BYTES; i++) payload[8*i +: 8] = frame[OFS_BLK + i];
     for (int i = 0; i < BLOCKS_PER_PKT; i++) p.blocks[i] = payload[BLK_BITS*i +: BLK_BITS];

@@ -4,10 +4,6 @@ MISSES = {
     "unit-jbuf-case-quick_restart": "the far end restarts at once, without the hold-off that this engine's encapsulators "
                                     "keep after a reset; the slot rules cannot tell its new stream from the old one, so "
                                     "it loses 81 packets as duplicates and old ones play in their place",
-    "top-mode_narrow": "after the change from wide to narrow, the wide frames still in the network and the one that "
-                       "leaves after the change come back with the pseudowire label of narrow client 0; the "
-                       "decapsulator accepts them, although the specification counts wide traffic in narrow mode as "
-                       "misdirected, and five packets of old wide blocks play on egress lane 0",
 }
 
 

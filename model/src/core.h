@@ -156,6 +156,7 @@ struct Packet {
   uint16_t seq = 0;
   uint32_t ts = 0;
   int first_lane = 0;
+  bool wide = false;
   int64_t tag = -1;
   std::array<Block, kBlocksPerPacket> blocks;
 };

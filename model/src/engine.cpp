@@ -265,6 +265,7 @@ void Engine::deliver(int client, const Block& blk, int lane, uint32_t ts, int64_
   if (assembly.count == 0) {
     packet.ts = ts;
     packet.first_lane = cfg_.wide ? lane : 0;
+    packet.wide = cfg_.wide;
   }
   packet.blocks[assembly.count++] = blk;
   if (assembly.count < kBlocksPerPacket) return;

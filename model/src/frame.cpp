@@ -32,7 +32,7 @@ void encode_frame(const Config& cfg, const Packet& packet, Frame& frame) {
   put_be(out + kOfsType, kEtherTypeMpls, 2);
   put_be(out + kOfsTunnel, label_word(cfg.tunnel_label, false), 4);
   put_be(out + kOfsPw, label_word(cfg.pw_label_base + packet.client, true), 4);
-  put_be(out + kOfsControl, uint32_t(packet.first_lane & 0xf) << 24 | packet.seq, 4);
+  put_be(out + kOfsControl, uint32_t(packet.first_lane & 0xf) << 24 | uint32_t(packet.wide) << 16 | packet.seq, 4);
   put_be(out + kOfsTs, packet.ts, 4);
 
   // blocks little-endian in one 2,176-bit vector
@@ -67,12 +67,14 @@ Decode decode_frame(const Config& cfg, const uint8_t* in, int length, Packet& pa
 
   packet.client = int(label - cfg.pw_label_base);
   packet.first_lane = int(control >> 24 & 0xf);
+  packet.wide = (control >> 16 & 1) != 0;
   packet.seq = uint16_t(control);
   packet.ts = uint32_t(get_be(in + kOfsTs, 4));
   if (packet.first_lane >= kLanes) return Decode::kBadHeader;
 
   // client map
   if (!(cfg.client_enable >> packet.client & 1)) return Decode::kMisdirected;
+  if (packet.wide != cfg.wide) return Decode::kMisdirected;
   if (cfg.wide ? packet.client != 0 : packet.first_lane != 0) return Decode::kMisdirected;
 
   // blocks

@@ -92,6 +92,7 @@ module decap
   logic [19:0] field_pw;
   logic [3:0]  field_cw_zero;
   logic [3:0]  field_lane;
+  logic        field_wide;
   logic [15:0] field_seq;
   ts_t         field_ts;
 
@@ -101,6 +102,7 @@ module decap
   assign field_pw      = header[HEADER_BITS - 8*OFS_PW   - 1 -: 20];
   assign field_cw_zero = header[HEADER_BITS - 8*OFS_CW   - 1 -: 4];
   assign field_lane    = header[HEADER_BITS - 8*OFS_CW   - 5 -: 4];
+  assign field_wide    = header[HEADER_BITS - 8*OFS_CW   - 16];
   assign field_seq     = header[HEADER_BITS - 8*OFS_CW   - 17 -: 16];
   assign field_ts      = header[HEADER_BITS - 8*OFS_TS   - 1 -: 32];
 
@@ -122,6 +124,8 @@ module decap
                 && pw_offset < 20'(NUM_CLIENTS)
                 && client_en[client]
                 && (!cfg.wide || client == '0)
+                && field_wide == cfg.wide
+                && (cfg.wide || field_lane == '0)
                 && field_cw_zero == 4'h0;
     client_q    <= client;
   end

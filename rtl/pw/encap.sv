@@ -184,6 +184,7 @@ module encap
   logic [15:0] send_seq;
   ts_t         send_ts;
   logic [3:0]  send_lane;
+  logic        send_wide;
   channel_t    round_robin;
 
   // sender start
@@ -353,7 +354,7 @@ module encap
   assign header = {cfg.mac_peer, cfg.mac_local, ETHERTYPE_MPLS,
                    cfg.tunnel_label, 3'b000, 1'b0, TTL,
                    pw_label, 3'b000, 1'b1, TTL,
-                   4'b0000, send_lane, 8'h00, send_seq,
+                   4'b0000, send_lane, 7'h00, send_wide, send_seq,
                    send_ts};
 
   always_comb begin
@@ -410,6 +411,7 @@ module encap
       send_seq     <= '0;
       send_ts      <= '0;
       send_lane    <= '0;
+      send_wide    <= 1'b0;
       round_robin  <= '0;
       word_index   <= '0;
       read_count   <= '0;
@@ -423,6 +425,7 @@ module encap
         send_seq     <= buffer_seq[start_channel][start_buffer];
         send_ts      <= send_ts_next;
         send_lane    <= buffer_lane[start_channel][start_buffer];
+        send_wide    <= wide_q;
         round_robin  <= start_channel == channel_t'(NUM_CHANNELS - 1) ? '0 : start_channel + 1'b1;
         word_index   <= '0;
         read_count   <= '0;

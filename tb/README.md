@@ -50,7 +50,7 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 | reenable | client 5 disabled in mid-traffic and enabled again 92 engine cycles later | hold-off after a release, the nine others untouched, client 5 plays again from sequence 0 |
 | reenable_full | the same with the design's hold-off (bench built with `-GHOLDOFF_CYCLES=65536`), 250 µs after the power-up hold-off (3.1 ms) | 1.31 ms without a new stream of client 5 while the others play |
 | mode_wide | narrow to wide in mid-traffic, with client 0 idle in narrow mode and enabled inside the hold-off | hold-off after a mode change, wide start-up after it |
-| mode_narrow | wide to narrow in mid-traffic, all ten clients enabled after it (known miss) | the same, narrow |
+| mode_narrow | wide to narrow in mid-traffic, all ten clients enabled after it | the same, narrow, and the old wide frames dropped as misdirected |
 | refused | clients 1, 2, 5 and 9 on port 1, then client 1 disabled | PLAYOUT +5 bit 1, the waiting client takes the freed channel after the hold-off |
 | reset_replay | lane, Ethernet transmit and receive port 1 reset alone in turn | no replay through a crossing |
 | port_down | port 1 drops everything for 150 µs | lost-packet accounting |
@@ -71,7 +71,7 @@ The bench's own `HOLDOFF_CYCLES` is 1,024 (20.5 µs) against the design's 65,536
 
 The far end of every scenario is the engine itself, and disabling a client flushes its region in the buffer at once. So the loopback cannot show what the hold-off after a release protects against, a far end that still holds the old stream, and the new stream is taken with any hold-off (with the restart on a release taken out of `ple_core`, the client counters below come out the same). The full run is kept because it shows the 1.31 ms and the nine other clients playing through it. In both runs one old frame of client 5 is still in the network when the client is enabled again, and it acquires the client. The first three packets of the new stream, which starts at sequence 0, are then late and the fourth makes the client reacquire (client counters: late 3, reacquired 1), as the specification allows. The duplicates that the hold-off prevents are shown by `unit-jbuf-case-quick_restart` and its `-holdoff` run.
 
-A mode change releases all channels, and the board is reconfigured with the engine. In `mode_wide` the client emulator starts its wide groups a record period after the change. A lane whose record starts jump then fails its period check once and comes back as after a drop, all inside the hold-off. Client 0 stays disabled in narrow mode, because a narrow packet of client 0 carries the same label as a wide one and the far end could not tell them apart. `mode_narrow` runs the other direction with client 0 enabled throughout, and there exactly this happens. The wide frames still in the network, and one that left a MAC after the change, come back to a narrow engine, the decapsulator accepts them for client 0, and five packets of old wide blocks play on egress lane 0. The specification counts wide traffic in narrow mode as misdirected, so the run is listed in `tests/known_misses.py`. Its hold-off checks pass.
+A mode change releases all channels, and the board is reconfigured with the engine. In `mode_wide` the client emulator starts its wide groups a record period after the change. A lane whose record starts jump then fails its period check once and comes back as after a drop, all inside the hold-off. Client 0 stays disabled in narrow mode there. `mode_narrow` runs the other direction with client 0 enabled throughout. The wide frames still in the network, and one that left a MAC after the change, come back to a narrow engine with the same label as narrow client 0, and only the wide bit of their control word tells them apart. The specification has the decapsulator drop them as misdirected. The bench does not read the DECAP counters here, and it fails if a block of client 0 plays that its narrow stream never sent. Before the control word carried that bit, the run failed with five packets of old wide blocks played on egress lane 0.
 
 The specification does not say which of four clients enabled together is left waiting, nor where the waiting client's sequence numbers start, so `refused` takes both as it finds them (client 9 waits, and its first packet is sequence 0). Inside the hold-off the waiting client's bit reads clear, because the interface document sets it only while the port's three channels serve other clients, so the bench reads the bit before the release and after the hold-off and only notes it in between.
 

@@ -9,7 +9,8 @@ module reset_sync #(
 
   logic [STAGES-1:0] chain;
 
-  always_ff @(posedge clk or negedge arst_n) begin
+  // keep stops yosys from merging copies that share a clock and a reset
+  (* keep *) always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) chain <= '0;
     else         chain <= {chain[STAGES-2:0], 1'b1};
   end

@@ -73,6 +73,13 @@ module eth_mac #(
     $error("eth_mac: PORT must be 0 to 3");
   end
 
+  // One synchronizer drives the transmit reset of all four ports, which lie
+  // across the die, and its fan-out through the FIFO's clear missed 125 MHz.
+  // Each port therefore releases its own copy two cycles later.
+  logic rst_tx_n;
+
+  reset_sync tx_reset (.clk(clk_eth_tx), .arst_n(rst_eth_tx_n), .rst_n(rst_tx_n));
+
   // transmit
   logic tx_sent, tx_clear;
 
@@ -81,7 +88,7 @@ module eth_mac #(
   ) transmit (
     .clk_engine, .rst_engine_n, .tx_data, .tx_valid, .tx_ready, .tx_last, .tx_bytes,
     .engine_run(tx_up),
-    .clk_eth_tx, .rst_eth_tx_n, .gtx_d, .gtx_en, .gtx_er,
+    .clk_eth_tx, .rst_eth_tx_n(rst_tx_n), .gtx_d, .gtx_en, .gtx_er,
     .frame_sent(tx_sent), .eth_clear(tx_clear)
   );
 

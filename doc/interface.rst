@@ -125,8 +125,13 @@ Word            Name              Content
                                   port's three channels serve other clients)
 ==============  ================  ===================================================
 
-A frame that fails several decapsulator checks is counted once, in this order:
-bad frame, foreign, length, misdirected, staging overrun.
+The decapsulator counts a frame with a bad FCS or a receive error as a bad
+frame, one not sent to ``MAC_LOCAL`` or without the MPLS EtherType as foreign,
+and one of the wrong length as a length error. A frame whose tunnel label,
+pseudowire label or control word does not belong to an enabled client in the
+current mode is misdirected (specification, section "Packet verdicts"). A frame
+that fails several checks is counted once, in this order: bad frame, foreign,
+length, misdirected, staging overrun.
 
 Client counters
 ---------------

@@ -140,6 +140,11 @@ for fault in ["entry", "framing", "stall"]:
 # a fourth narrow client on the port, and the same with no client expected to wait
 add("unit-pw-refused", PW, ["+case=refused"], 600)
 add("unit-pw-plant-refused", PW, ["+case=refused", "+plant=refused"], 600)
+# the control word's wide bit on both sides, and each of its checks on a wrong expectation
+# (control: a bad input, bit 17 set in the first frame)
+add("unit-pw-mode_bit", PW, ["+case=mode_bit"], 600)
+for fault in ["wide_bit", "control", "misdirected", "drop", "commit", "old_mode"]:
+    add(f"unit-pw-plant-{fault}", PW, ["+case=mode_bit", f"+plant={fault}"], 600)
 add("unit-lane-narrow", LANE, [], 600)
 add("unit-lane-wide", LANE, ["+wide"], 600)
 add("unit-lane-plant-stamp", LANE, ["+plant=stamp"], 600)

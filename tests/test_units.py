@@ -6,12 +6,14 @@ from known_misses import marks
 
 from benches import JBUF_CASES
 
-UNITS = ["pw-narrow", "pw-wide", "pw-refused", "host", "lane-narrow", "lane-wide", "jbuf-narrow", "jbuf-wide"]
+UNITS = ["pw-narrow", "pw-wide", "pw-refused", "pw-mode_bit", "host", "lane-narrow", "lane-wide",
+         "jbuf-narrow", "jbuf-wide"]
 UNITS += [f"jbuf-case-{case}" for case in JBUF_CASES] + ["jbuf-case-quick_restart-holdoff"]
 PLANTS = ["pw-plant-ts", "host-plant-read", "lane-plant-stamp", "jbuf-plant-verdict",
           "pw-plant-entry", "pw-plant-framing", "pw-plant-stall", "jbuf-plant-jv", "jbuf-plant-placement",
           "jbuf-plant-stray", "jbuf-plant-flush_early", "jbuf-plant-flush_late", "jbuf-plant-hold_early",
-          "jbuf-plant-hold_late", "pw-plant-refused"]
+          "jbuf-plant-hold_late", "pw-plant-refused", "pw-plant-wide_bit", "pw-plant-control",
+          "pw-plant-misdirected", "pw-plant-drop", "pw-plant-commit", "pw-plant-old_mode"]
 
 
 @pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"unit-{n}")) for n in UNITS])

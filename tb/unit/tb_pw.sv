@@ -127,11 +127,15 @@ module tb_pw;
     int          client;
     logic [15:0] seq;
     int          first_lane;
+    bit          built_wide;
+    bit          stale;        // built before the last mode change
+    bit          droppable;    // stale and not yet leaving at the change
     ts_t         ts;
     blk_t        blocks[BLOCKS_PER_PKT];
   endclass
   expect_pkt expected[$];      // frames expected from this port, in order
   expect_pkt committed[$];     // packets expected on the write port, in order
+  bit        must_drop[int];   // client and sequence of frames the decapsulator must refuse
   int        next_seq[NUM_CLIENTS];
   int        assembling[NUM_CLIENTS];
   expect_pkt building[NUM_CLIENTS];
@@ -163,6 +167,7 @@ module tb_pw;
       p.client = client;
       p.seq = 16'(next_seq[client]);
       p.first_lane = wide ? lane : 0;
+      p.built_wide = wide;
       p.ts = ts;
       building[client] = p;
     end
@@ -218,6 +223,7 @@ module tb_pw;
       if (tx_last && (tx_bytes == 0 || tx_bytes > 4)) fail($sformatf("tx_bytes %0d on the last word", tx_bytes));
       for (int i = 0; i < n; i++) frame.push_back(tx_data[8*i +: 8]);
       if (tx_last) begin
+        if (plant == "control" && frames_seen == 0) frame[OFS_CW + 1] |= 8'h02;
         check_frame();
         frames_out.push_back(frame);
         frame.delete();
@@ -225,15 +231,37 @@ module tb_pw;
     end
   end
 
+  function automatic string mode_name(bit is_wide);
+    if (is_wide) return "wide";
+    return "narrow";
+  endfunction
+
+  function automatic bit same_packet(expect_pkt want, pkt_t p);
+    return want.client == p.client && want.seq == p.seq && want.blocks[0] == p.blocks[0];
+  endfunction
+
+  function automatic int frame_key(int client, logic [15:0] seq);
+    return client * 65536 + int'(seq);
+  endfunction
+
   function automatic void check_frame();
     pkt_t p = parse_frame(fcfg, frame);
     expect_pkt want;
+    bit stale;
+    bit mode_want;
     frames_seen++;
     if (!p.ok) begin
       fail($sformatf("frame %0d: %s", frames_seen, p.error));
       return;
     end
-    if (!wide && p.client >= 0 && p.client < NUM_CLIENTS && !served[p.client]) begin
+
+    // old mode's packets that had not started at a mode change may be dropped
+    while (expected.size() > 0 && expected[0].droppable && !same_packet(expected[0], p))
+      void'(expected.pop_front());
+    stale = 0;
+    if (expected.size() > 0) stale = expected[0].stale;
+
+    if (!wide && !stale && p.client >= 0 && p.client < NUM_CLIENTS && !served[p.client]) begin
       fail($sformatf("frame %0d of client %0d sequence %0d, which holds no channel of port %0d",
                      frames_seen, p.client, p.seq, PORT));
       return;
@@ -260,17 +288,37 @@ module tb_pw;
     if (p.ts != want.ts) fail($sformatf("frame %0d timestamp %h, block 0 was stamped %h", frames_seen, p.ts, want.ts));
     if (p.first_lane != want.first_lane)
       fail($sformatf("frame %0d first lane %0d, expected %0d", frames_seen, p.first_lane, want.first_lane));
+
+    // wide bit of the mode the packet was built in
+    mode_want = want.built_wide;
+    if (plant == "wide_bit" && frames_seen == 1) mode_want = !mode_want;
+    if (plant == "old_mode" && want.stale) mode_want = !mode_want;
+    if (p.wide != mode_want) begin
+      string built;
+      built = {"built in ", mode_name(want.built_wide), " mode"};
+      if (want.stale) built = {built, " before the mode change"};
+      fail($sformatf("frame %0d of client %0d sequence %0d has wide bit %0d, expected %0d (%s)",
+                     frames_seen, p.client, p.seq, p.wide, mode_want, built));
+    end
+
     for (int i = 0; i < BLOCKS_PER_PKT; i++)
       if (p.blocks[i] != want.blocks[i]) begin
         fail($sformatf("frame %0d block %0d is %h, expected %h", frames_seen, i, p.blocks[i], want.blocks[i]));
         break;
       end
-    committed.push_back(want);
+
+    // A frame of the old mode reaches the decapsulator after the change, so it
+    // must be refused there.
+    if (want.stale) must_drop[frame_key(want.client, want.seq)] = 1;
+    else committed.push_back(want);
   endfunction
 
   // receive side: frames a word a cycle, with a bad FCS and a foreign label now and then
+  // Hand-built frames go first and are sent as they are.
   longint frames_in, frames_bad;
   bit     expect_drop[$];
+  byte unsigned frames_hand[$][$];
+  bit     rx_hold, rx_busy;
 
   initial begin
     rx_valid = 0;
@@ -278,21 +326,30 @@ module tb_pw;
     rx_good = 0;
     rx_bytes = 0;
     rx_data = 0;
+    rx_hold = 0;
+    rx_busy = 0;
     wait (rst_n);
     forever begin
       @(posedge clk);
-      if (frames_out.size() > 0) begin
+      if (frames_hand.size() > 0 || (!rx_hold && frames_out.size() > 0)) begin
         byte unsigned bytes[$];
         bit bad_fcs, foreign;
         int words;
-        bytes = frames_out.pop_front();
-        bad_fcs = frames_in % 7 == 3;
-        foreign = frames_in % 11 == 5;
-        if (foreign) bytes[OFS_TUN + 1] ^= 8'h10;
-        frames_in++;
-        if (bad_fcs || foreign) begin
-          frames_bad++;
-          void'(committed_drop(bytes));
+        rx_busy = 1;
+        bad_fcs = 0;
+        foreign = 0;
+        if (frames_hand.size() > 0) begin
+          bytes = frames_hand.pop_front();
+        end else begin
+          bytes = frames_out.pop_front();
+          bad_fcs = frames_in % 7 == 3;
+          foreign = frames_in % 11 == 5;
+          if (foreign) bytes[OFS_TUN + 1] ^= 8'h10;
+          frames_in++;
+          if (bad_fcs || foreign) begin
+            frames_bad++;
+            void'(committed_drop(bytes));
+          end
         end
         words = (bytes.size() + 3) / 4;
         for (int w = 0; w < words; w++) begin
@@ -310,6 +367,7 @@ module tb_pw;
         rx_valid = 0;
         rx_last = 0;
         rx_good = 0;
+        rx_busy = 0;
         repeat (rng.range(3, 20)) @(posedge clk);
       end
     end
@@ -345,7 +403,10 @@ module tb_pw;
     verdict_due = 0;
     if (rst_n && jw_valid && jw_ready) begin
       expect_pkt want;
-      if (committed.size() == 0) begin
+      if (beat == 0 && must_drop.exists(frame_key(int'(jw_client), jw_seq))) begin
+        fail($sformatf("client %0d sequence %0h reached the write port, expected to be misdirected",
+                       jw_client, jw_seq));
+      end else if (committed.size() == 0) begin
         fail("write beat with no packet expected");
       end else begin
         want = committed[0];
@@ -460,8 +521,11 @@ module tb_pw;
     refused_wrong = wrong != 0;
   end
 
+  // The frames that the old mode leaves after a mode change count as sent.
+  bit old_mode_sending;
+
   always @(posedge clk)
-    if (rst_n && enc_ev_sent && !wide)
+    if (rst_n && enc_ev_sent && !wide && !old_mode_sending)
       if (int'(enc_ev_sent_client) >= NUM_CLIENTS || !served[enc_ev_sent_client])
         fail($sformatf("packet sent counted for client %0d, which holds no channel of port %0d",
                        enc_ev_sent_client, PORT));
@@ -503,10 +567,14 @@ module tb_pw;
   endtask
 
   task automatic reconfigure(cfg_t next, logic [NUM_CLIENTS-1:0] want, logic [NUM_CLIENTS-1:0] open);
-    bit mode_change;
     drain();
     @(posedge clk);
     #1;
+    switch_to(next, want, open);
+  endtask
+
+  task automatic switch_to(cfg_t next, logic [NUM_CLIENTS-1:0] want, logic [NUM_CLIENTS-1:0] open);
+    bit mode_change;
     mode_change = next.wide != cfg.wide;
     refused_prev = refused_want;
     refused_want = want;
@@ -585,19 +653,231 @@ module tb_pw;
     drain();
   endtask
 
+  // hand-built frames into the decapsulator
+  typedef struct {
+    int client;
+    int lane;
+    bit mark;      // wide bit written into the control word
+    bit refuse;    // misdirected in the current mode
+  } hand_t;
+
+  localparam longint HAND_LIMIT = 5_000;
+  int hand_count;
+  bit hand_planted;
+
+  function automatic string describe(hand_t h);
+    return $sformatf("%s mode, client %0d, wide bit %0d, first lane %0d",
+                     mode_name(cfg_rx.wide), h.client, h.mark, h.lane);
+  endfunction
+
+  // Queue one frame and its expectation, and return how many misdirected
+  // counts it should add. A refused frame is built as the current mode would
+  // send it and then patched.
+  function automatic int offer(hand_t h);
+    expect_pkt    p;
+    blk_t         blocks[BLOCKS_PER_PKT];
+    byte unsigned bytes[$];
+    p = new;
+    p.client = h.client;
+    p.seq = (h.refuse ? 16'hB000 : 16'h4000) + 16'(hand_count);
+    p.first_lane = h.lane;
+    p.built_wide = h.mark;
+    p.ts = 32'h5000_0000 + 32'(hand_count) * 32'd160;
+    foreach (blocks[i]) begin
+      blocks[i] = random_block(rng, 50_000, 50_000);
+      p.blocks[i] = blocks[i];
+    end
+    hand_count++;
+
+    build_frame(fcfg, h.client, p.seq, cfg_rx.wide ? h.lane : 0, cfg_rx.wide, p.ts, blocks, bytes);
+    if (h.mark != cfg_rx.wide) bytes[OFS_CW + 1] ^= 8'h01;
+    if (!cfg_rx.wide && h.lane != 0) bytes[OFS_CW] |= 8'(h.lane);
+    frames_hand.push_back(bytes);
+
+    if (h.refuse) must_drop[frame_key(h.client, p.seq)] = 1;
+    else committed.push_back(p);
+
+    // planted wrong expectations, each on the first frame it fits
+    if (!hand_planted) begin
+      if (plant == "drop" && !h.refuse) begin
+        must_drop[frame_key(h.client, p.seq)] = 1;
+        hand_planted = 1;
+      end
+      if (plant == "commit" && h.refuse) begin
+        committed.push_back(p);
+        hand_planted = 1;
+      end
+      if (plant == "misdirected" && h.refuse) begin
+        hand_planted = 1;
+        return 0;
+      end
+    end
+    return h.refuse ? 1 : 0;
+  endfunction
+
+  // Wait until the decapsulator is done with the offered frames, then judge
+  // the commits and the misdirected count.
+  task automatic hand_settle(logic [31:0] start_count, int misdirected_want, string what);
+    longint waited;
+    waited = 0;
+    while ((frames_hand.size() > 0 || rx_busy || committed.size() > 0) && waited < HAND_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (committed.size() > 0)
+      fail($sformatf("%s: client %0d sequence %0h not written to the buffer within %0d cycles",
+                     what, committed[0].client, committed[0].seq, HAND_LIMIT));
+    committed.delete();
+
+    // Wait on with the refused frames still listed, so that late beats of one are caught.
+    repeat (32) @(posedge clk);
+    if (dec_misdirected - start_count != 32'(misdirected_want))
+      fail($sformatf("%s: misdirected count rose by %0d, expected %0d", what, dec_misdirected - start_count,
+                     misdirected_want));
+    must_drop.delete();
+  endtask
+
+  // Frames with the wrong wide bit or a narrow first lane other than 0, between
+  // good ones, first one at a time and then back to back.
+  task automatic run_hand();
+    hand_t       list[$];
+    logic [31:0] start_count;
+    int          misdirected_want;
+    if (cfg_rx.wide) begin
+      list.push_back('{client: 0, lane: 0, mark: 1, refuse: 0});
+      list.push_back('{client: 0, lane: 0, mark: 0, refuse: 1});
+      list.push_back('{client: 0, lane: 4, mark: 1, refuse: 0});
+      list.push_back('{client: 0, lane: 6, mark: 0, refuse: 1});
+      list.push_back('{client: 0, lane: 2, mark: 1, refuse: 0});
+    end else begin
+      list.push_back('{client: 0, lane: 0, mark: 0, refuse: 0});
+      list.push_back('{client: 0, lane: 0, mark: 1, refuse: 1});
+      list.push_back('{client: 0, lane: 0, mark: 0, refuse: 0});
+      list.push_back('{client: 0, lane: 3, mark: 0, refuse: 1});
+      list.push_back('{client: 5, lane: 0, mark: 0, refuse: 0});
+      list.push_back('{client: 5, lane: 9, mark: 0, refuse: 1});
+      list.push_back('{client: 0, lane: 4, mark: 1, refuse: 1});
+      list.push_back('{client: 0, lane: 0, mark: 0, refuse: 0});
+    end
+    drain();
+
+    foreach (list[i]) begin
+      start_count = dec_misdirected;
+      misdirected_want = offer(list[i]);
+      hand_settle(start_count, misdirected_want, describe(list[i]));
+    end
+
+    start_count = dec_misdirected;
+    misdirected_want = 0;
+    foreach (list[i]) misdirected_want += offer(list[i]);
+    hand_settle(start_count, misdirected_want, $sformatf("%0d frames back to back in %s mode", list.size(),
+                                           mode_name(cfg_rx.wide)));
+    $display("STEP hand-built frames, %s mode: %0d frames, misdirected count %0d",
+             mode_name(cfg_rx.wide), 2 * list.size(), dec_misdirected);
+  endtask
+
+  // The mode changes once a frame has sent the given number of words to the
+  // MAC. The frame keeps its old mode's bit, and the decapsulator, already in
+  // the new mode, must refuse it. The receive side is held until the change so
+  // that every frame of the old mode reaches the decapsulator after it.
+  task automatic change_mid_frame(int words);
+    cfg_t        next;
+    logic [31:0] start_count;
+    longint      waited, quiet;
+    int          stale;
+    drain();
+    start_count = dec_misdirected;
+    rx_hold = 1;
+    bus_hold = 0;
+    waited = 0;
+    while (frame.size() < 4 * words && waited < STEP_LIMIT) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    bus_hold = 1;
+    if (frame.size() < 4 * words) begin
+      fail($sformatf("no frame reached word %0d on port %0d in %0d cycles", words, PORT, STEP_LIMIT));
+      rx_hold = 0;
+      return;
+    end
+
+    foreach (expected[i]) begin
+      expected[i].stale = 1;
+      expected[i].droppable = i > 0;
+    end
+    next = cfg;
+    next.wide = !cfg.wide;
+    $display("STEP mode change to %s with %0d bytes of a frame sent and %0d more packets built",
+             mode_name(next.wide), frame.size(), expected.size() - 1);
+    old_mode_sending = 1;
+    switch_to(next, '0, '0);
+
+    // with the bus held, anything that leaves now is of the old mode
+    waited = 0;
+    quiet = 0;
+    while (quiet < 200 && waited < DRAIN_LIMIT) begin
+      @(posedge clk);
+      waited++;
+      quiet = tx_valid || frame.size() > 0 ? 0 : quiet + 1;
+    end
+    old_mode_sending = 0;
+    while (expected.size() > 0 && expected[0].droppable) void'(expected.pop_front());
+    if (expected.size() > 0)
+      fail($sformatf("client %0d sequence %0d started before the mode change and did not arrive",
+                     expected[0].client, expected[0].seq));
+    expected.delete();
+
+    stale = frames_out.size();
+    while (frames_out.size() > 0) frames_hand.push_back(frames_out.pop_front());
+    rx_hold = 0;
+    hand_settle(start_count, stale, $sformatf("%0d frames of the old mode after the change to %s", stale,
+                                         mode_name(wide)));
+    $display("STEP old mode's frames after the change: %0d, misdirected count %0d", stale, dec_misdirected);
+  endtask
+
+  task automatic run_mode_bit();
+    cfg_t next;
+    run_step("narrow", 2);
+    if (fail_count > 0) return;
+    run_hand();
+    if (fail_count > 0) return;
+
+    next = cfg;
+    next.wide = 1'b1;
+    reconfigure(next, '0, '0);
+    run_step("wide", 4);
+    if (fail_count > 0) return;
+    run_hand();
+    if (fail_count > 0) return;
+
+    // the first change comes before the control word has left, the second after it
+    change_mid_frame(1);
+    if (fail_count > 0) return;
+    run_step("narrow after a change in mid-frame", 2);
+    if (fail_count > 0) return;
+    change_mid_frame(40);
+    if (fail_count > 0) return;
+    run_step("wide after a change in mid-frame", 4);
+    drain();
+  endtask
+
   initial begin
     longint cycles;
     longint released;
     if (!$value$plusargs("plant=%s", plant)) plant = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 3;
     if (!$value$plusargs("case=%s", test_case)) test_case = "";
-    if (test_case != "" && test_case != "refused") begin
+    if (test_case != "" && test_case != "refused" && test_case != "mode_bit") begin
       $display("RESULT FAIL unknown case %s", test_case);
       $finish;
     end
     wide = $test$plusargs("wide");
     rng = new(seed);
     stalls = 0;
+    hand_count = 0;
+    hand_planted = 0;
+    old_mode_sending = 0;
     fcfg.mac_local = 48'h02_50_4C_45_00_01;
     fcfg.mac_peer  = 48'h02_50_4C_45_00_02;
     fcfg.tunnel    = 20'd16;
@@ -647,6 +927,9 @@ module tb_pw;
     if (test_case == "refused") begin
       run_refused();
       cycles = cycle - released;
+    end else if (test_case == "mode_bit") begin
+      run_mode_bit();
+      cycles = cycle - released;
     end else begin
       while (packets_committed < 60 && cycles < 400_000) begin
         @(posedge clk);
@@ -664,7 +947,7 @@ module tb_pw;
       if (dec_beyond[c] != 32'(verdicts_sent[c][JV_BEYOND])) fail($sformatf("client %0d beyond count %0d, %0d sent", c, dec_beyond[c], verdicts_sent[c][JV_BEYOND]));
       if (dec_reacq[c] != 32'(verdicts_sent[c][JV_REACQ])) fail($sformatf("client %0d reacquire count %0d, %0d sent", c, dec_reacq[c], verdicts_sent[c][JV_REACQ]));
     end
-    if (test_case != "refused" && packets_committed < 60) fail($sformatf("only %0d packets committed in %0d cycles", packets_committed, cycles));
+    if (test_case == "" && packets_committed < 60) fail($sformatf("only %0d packets committed in %0d cycles", packets_committed, cycles));
     if (stalls == 0) fail("no write beat was stalled");
     if (frames_bad == 0) fail("no bad frame was offered");
     if (fail_count == 0) $display("RESULT PASS");

@@ -34,7 +34,7 @@ CANDIDATES = [
 
 # each check is a list of commands run in the copy; the fault is caught when one fails
 CHECKS = {
-    "unit-pw": [[sys.executable, "tests/runsim.py", "unit-pw-narrow", "unit-pw-wide"]],
+    "unit-pw": [[sys.executable, "tests/runsim.py", "unit-pw-narrow", "unit-pw-wide", "unit-pw-mode_bit"]],
     "unit-lane": [[sys.executable, "tests/runsim.py", "unit-lane-narrow", "unit-lane-wide"]],
     "pinplan": [[sys.executable, "flow/pinplan.py", "--compare", "constraints/ple_top.lpf"]],
 }

@@ -91,9 +91,27 @@ There is no register to start the sequence numbers near the wrap, so `wrap_wide_
 
 `unit/tb_jbuf.sv` writes packets on the four ports and plays slots as a playout unit would, against a reference of the specification's rules kept in the bench: the slot found from the pointer, the verdict table (accept, late, duplicate, beyond), four dropped packets within 32 making a reacquisition, and a slot reading as data only if it is full with the due sequence number. The wide run crosses the sequence wrap with 700 packets waiting. Each counterexample of the Murphi models and each write-port case (`tests/cases/jbuf_*.txt`) is a run of its own, `unit-jbuf-case-<name>`. The two write-port cases are judged cycle by cycle from a record of the run. In `beats_before_flush` a port sends one beat a cycle through the verdict that flushes its slot, so every beat taken before the verdict takes effect (seven cycles after select) must be written once into its own entry, and no beat taken from then on may reach a bank. In `ready_low` an engine reset and two mode changes come while beats and reads wait. `jw_ready` and `rd_gnt` must be low in every cycle that the specification holds, and a waiting read must be granted in every other. We count the cycle in which `rst_n` rises as part of the reset, because the buffer's registers still hold their reset values in it, so the first cycle after the reset is the one after that. Whether a taken beat was written shows only on the group write ports inside `jbuf`, which the bench probes. The bench drives 1 ns after the rising edge and samples on the falling edge, because Verilator resumed it after the buffer's flops had updated and it read `jw_ready` a cycle early, and it keeps one flat queue for responses because an array of queues lost entries.
 
-`unit/tb_pw.sv` drives the block bus into `encap`, parses every frame against the packet format (fields, timestamp of block 0, first lane, 32 blocks) and feeds the frames into `decap`, whose 32 write beats per packet, one 72-bit entry each, must carry the blocks and metadata nibbles in the jitter buffer's layout. Every seventh frame has a bad FCS and every eleventh a foreign tunnel label, and neither may reach the write port. It runs narrow and wide, with random back-pressure on both sides, and in both runs no client may ever be flagged in `refused`.
+`unit/tb_pw.sv` drives the block bus into `encap`, parses every frame against the packet format (fields, timestamp of block 0, first lane, the wide bit of the mode the packet was built in, 32 blocks) and feeds the frames into `decap`, whose 32 write beats per packet, one 72-bit entry each, must carry the blocks and metadata nibbles in the jitter buffer's layout. Every seventh frame has a bad FCS and every eleventh a foreign tunnel label, and neither may reach the write port. It runs narrow and wide, with random back-pressure on both sides, and in both runs no client may ever be flagged in `refused`.
 
 A third run (`+case=refused`) puts a fourth narrow client on the bench's port, so clients 1, 2, 5 and 9 share port 1 while the other six are enabled on other ports. Exactly one of the four must be flagged in `refused`, and it must send no frame and count no sent packet. When one of the three served clients is disabled, the waiting client's flag must clear and its frames must start. When the disabled client is enabled again, it is the one that must wait while the other three keep their channels. The run then goes wide, where no client may be flagged, and back to narrow, where one of the four must wait again. Before each change the bus is held until the port has drained, so every packet after it starts on a known block. The flags are judged from the fifth cycle after a change, which allows a cycle to release channels, three to grant them one a cycle after a reset or a mode change, and one for the status register. Before that a flag may only keep its old value or take its new one. The specification says neither which of four clients enabled together is left waiting nor where a client's sequence numbers start when it gets a channel after waiting, so the run takes the flagged client and the first sequence number as it finds them.
+
+A fourth run (`+case=mode_bit`) checks bit 16 of the control word, which tells the wide client's packets from narrow client 0's, on both sides. Every frame from `encap` must carry the bit of the mode its packet was built in, with bits 23:17 zero. After a narrow and a wide step of bus traffic the bench holds the bus, lets the port drain and feeds hand-built frames straight into `decap`. They are made with `build_frame` for the current mode, and the ones to be refused are then patched in the control word. Each refused frame must raise the misdirected counter (DECAP +0) by exactly one and write no beat, and the good frames around it must be committed as usual. The frames are offered one at a time, each judged once the decapsulator is done with it, and then once more back to back.
+
+| Mode | Client | Wide bit | First lane | Expected |
+|---|---|---|---|---|
+| narrow | 0 | 0 | 0 | committed (three times) |
+| narrow | 0 | 1 | 0 | misdirected |
+| narrow | 0 | 0 | 3 | misdirected |
+| narrow | 5 | 0 | 0 | committed |
+| narrow | 5 | 0 | 9 | misdirected |
+| narrow | 0 | 1 | 4 | misdirected |
+| wide | 0 | 1 | 0, 4 and 2 | committed |
+| wide | 0 | 0 | 0 | misdirected |
+| wide | 0 | 0 | 6 | misdirected |
+
+The run then changes the mode while a frame is leaving, wide to narrow after the frame's first word and narrow to wide after its fortieth, so once before and once after the control word has gone out. The receive side is held until the change and the bus from the change on, so every frame of the old mode reaches the decapsulator in the new mode. The frame that had started must complete with its old bit, and the decapsulator must count it as misdirected and write no beat. The specification drops a partial packet at a mode change but does not say whether a complete packet that has not started is still sent, so the bench takes such packets either way as long as they carry their old bit. In the second change two such packets were waiting, and the encapsulator sent neither.
+
+Hand-built and old-mode frames never get the random bad FCS or foreign label, because a frame that fails an earlier check is counted there and not as misdirected. The misdirected count is judged only across these frames. The design counts the random traffic's frames with a changed tunnel label as misdirected, while the interface document lists a separate counter of foreign frames and does not define either, so that count is left unjudged. With the encapsulator from before the control word carried the bit, the run fails on the first wide frame, and with the decapsulator from then, on the first wide-marked frame in narrow mode.
 
 `unit/tb_pstore.sv` drives `playout_store` as ten lanes would and keeps a reference store. Every fetched block must equal block b of the word written for that lane and slot, narrow words and wide words that write four lanes at once, and must return three cycles after its grant. Grants go to the lowest requesting lane without a fetch in flight, a fetch one cycle after its write returns the new block, withdrawn requests still return, and lanes that request once in 30 cycles wait at most 12 cycles.
 
@@ -126,6 +144,12 @@ Each check has been run once on a bad input, and these runs stay in the suite as
 | host protocol | `tb_env +plant=host` corrupts one read | `RESULT FAIL host read a5a50100 from 00000000` |
 | encap and decap formats | `tb_pw +plant=ts` expects each timestamp one higher | `RESULT FAIL frame 1 timestamp 1234000f, block 0 was stamped 12340010` |
 | channel refusal | `tb_pw +case=refused +plant=refused` expects no client to wait with four on the port | `RESULT FAIL clients 9 refused 5 cycles after the last change, expected none` |
+| wide bit from the encapsulator | `tb_pw +case=mode_bit +plant=wide_bit` expects the other mode's bit in the first frame | `RESULT FAIL frame 1 of client 1 sequence 0 has wide bit 0, expected 1 (built in narrow mode)` |
+| control word bits 23:17 | `tb_pw +case=mode_bit +plant=control` sets bit 17 of the first frame as it is captured | `RESULT FAIL frame 1: control word 00020000` |
+| misdirected count | `tb_pw +case=mode_bit +plant=misdirected` expects no count for the first refused hand-built frame | `RESULT FAIL narrow mode, client 0, wide bit 1, first lane 0: misdirected count rose by 1, expected 0` |
+| no beats of a refused frame | `tb_pw +case=mode_bit +plant=drop` lists the first good hand-built frame as one to refuse | `RESULT FAIL client 0 sequence 4000 reached the write port, expected to be misdirected` |
+| good frames committed | `tb_pw +case=mode_bit +plant=commit` also expects the first refused frame on the write port | `RESULT FAIL narrow mode, client 0, wide bit 1, first lane 0: client 0 sequence b001 not written to the buffer within 5000 cycles` |
+| old bit across a mode change | `tb_pw +case=mode_bit +plant=old_mode` expects the new mode's bit in the frame leaving at the change | `RESULT FAIL frame 11 of client 0 sequence 17 has wide bit 1, expected 0 (built in wide mode before the mode change)` |
 | lane stamps | `tb_lane +plant=stamp` expects every stamp three lane clocks later | `RESULT FAIL lane 5 stamps 51 lane clocks apart for records 53 apart` |
 | jitter buffer verdicts | `tb_jbuf +plant=verdict` expects beyond in place of late | fails. Of the Murphi cases, only `flush_during_commit` has a planted copy (`+plant=stray`) |
 | flush of a commit in the jitter buffer | `tb_jbuf +case=beats_before_flush +plant=flush_early` expects the flush a cycle early (`flush_late` a cycle late) | `RESULT FAIL entry 0 of the restart taken 7 cycles after its select, expected 6`, and entry 14 is reported written after the flush (entry 15 not written for `flush_late`) |

@@ -964,13 +964,20 @@ Mode change
 A write to ``MODE`` that changes narrow to wide or back takes effect on the next
 cycle and reloads KP and KI with the new mode's defaults. A write that leaves
 the mode as it is changes nothing.
-The encapsulators release all channels, drop any partial packet and restart
-every sequence at 0, and give no channel for the 1.31 ms hold-off that follows
-(Meeting rules). Frames of the old mode that are still in the network arrive
-with the other wide bit and are counted as misdirected. The buffer clears every full bit and every client becomes
-unacquired. The playout units go idle and start sending ``BLK_LOST`` records at
-least 224 lane clocks later. The deskew starts a new group search. The timebase, the MACs and the
-lane crossings are not touched, so a mode change costs no reset handshake.
+
+The encapsulators release all channels and restart every sequence at 0. A
+packet that an encapsulator has started to hand to its MAC is still sent, with
+the old mode's wide bit, and every other packet of the old mode, partial or
+complete, is dropped. No channel
+is given for the 1.31 ms hold-off that follows (Meeting rules). Frames of the
+old mode that are still in the network arrive with the other wide bit and are
+counted as misdirected. A client that is disabled loses its packets the same
+way.
+
+The buffer clears every full bit and every client becomes unacquired. The
+playout units go idle and start sending ``BLK_LOST`` records at least 224 lane
+clocks later. The deskew starts a new group search. The timebase, the MACs and
+the lane crossings are not touched, so a mode change costs no reset handshake.
 
 I/O timing
 ----------

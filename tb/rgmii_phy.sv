@@ -31,7 +31,10 @@ module rgmii_phy
   bit         frame_tx_err;
   int         idle_bytes;
   longint     tx_good, tx_bad, tx_cut;
+  // tb_top waits on it through the hierarchy
+  /* verilator lint_off UNUSEDSIGNAL */
   event       tx_started;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // A frame on the wire while a reset is asserted may be cut short or ended with
   // TX_ER. It is dropped as the far end would drop it, and counted.

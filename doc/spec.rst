@@ -191,22 +191,25 @@ full port              383,436 packets/s       100%, which is 12.27 M blocks/s
 Four full ports deliver 49.1 M blocks/s to the jitter buffer, which is the
 write rate it is sized for below.
 
-Narrow clients are pinned to ports by ``CLIENT_PORT``. An encapsulator has three
-channels, so at most three enabled narrow clients may share a port, and ten
-clients fit as 3, 3, 2 and 2. A fourth enabled client on a port gets no channel,
-none of its packets are sent, and bit 1 of its playout status word +5 is set
-while the port's three channels serve other clients. A client that is
-disabled gives up its channel, and no channel is given to any client for the
-1.31 ms hold-off that follows (Meeting rules), so a client waiting for that
-channel gets it then. Its bit 1 reads 0 from the release on, because a channel
-is free. A client's
-port may be changed only while the client is disabled. On receive the decapsulator does not check the port, so a
-packet that the network returns on another port is still accepted.
+Narrow clients are pinned to ports by ``CLIENT_PORT``. An encapsulator has
+three channels, so at most three enabled narrow clients may share a port, and
+ten clients fit as 3, 3, 2 and 2. Channels are given one a cycle, to the
+lowest-numbered client that waits, and a client keeps its channel until it is
+disabled or the mode changes. Its sequence numbers start at 0 when it gets the
+channel. A fourth enabled client on a port (the highest-numbered of four
+enabled together) gets no channel, none of its packets are sent, and bit 1 of
+its playout status word +5 is set while the port's three channels serve other
+clients. A client that is disabled gives up its channel, and no channel is
+given to any client for the 1.31 ms hold-off that follows (Meeting rules), so a
+client waiting for that channel gets it then. Its bit 1 reads 0 from the
+release on, because a channel is free. A client's port may be changed only
+while the client is disabled. On receive the decapsulator does not check the
+port, so a packet that the network returns on another port is still accepted.
 
 The wide client is striped. Every encapsulator counts the whole wide packet
 stream and sends packet *n* only if *n* mod 4 is its port number. All four start
 counting on the same block because their channel grant depends only on the
-configuration. With 1 M packets/s, each port carries 250 k packets/s.
+configuration and the hold-off. With 1 M packets/s, each port carries 250 k packets/s.
 
 UDP over IPv4
 ~~~~~~~~~~~~~

@@ -73,7 +73,7 @@ The far end of every scenario is the engine itself, and disabling a client flush
 
 A mode change releases all channels, and the board is reconfigured with the engine. In `mode_wide` the client emulator starts its wide groups a record period after the change. A lane whose record starts jump then fails its period check once and comes back as after a drop, all inside the hold-off. Client 0 stays disabled in narrow mode there. `mode_narrow` runs the other direction with client 0 enabled throughout. The wide frames still in the network, and one that left a MAC after the change, come back to a narrow engine with the same label as narrow client 0, and only the wide bit of their control word tells them apart. The specification has the decapsulator drop them as misdirected. The bench does not read the DECAP counters here, and it fails if a block of client 0 plays that its narrow stream never sent. Before the control word carried that bit, the run failed with five packets of old wide blocks played on egress lane 0.
 
-The specification does not say which of four clients enabled together is left waiting, nor where the waiting client's sequence numbers start, so `refused` takes both as it finds them (client 9 waits, and its first packet is sequence 0). Inside the hold-off the waiting client's bit reads clear, because the interface document sets it only while the port's three channels serve other clients, so the bench reads the bit before the release and after the hold-off and only notes it in between.
+`refused` takes the waiting client and its first sequence number as it finds them, without judging them. It finds client 9 and sequence 0, which is what the specification gives (the highest-numbered of four enabled together waits, and a client's sequence starts at 0 when it gets a channel). Inside the hold-off the waiting client's bit reads clear, because the interface document sets it only while the port's three channels serve other clients, so the bench reads the bit before the release and after the hold-off and only notes it in between.
 
 The clock monitors judge a clock over whole windows of 5.24 ms, and a clock is in range only at the end of the first whole window it runs through. Both reference tests therefore wait 11 ms before a request, which is why the reference change runs outside CI.
 
@@ -93,7 +93,7 @@ There is no register to start the sequence numbers near the wrap, so `wrap_wide_
 
 `unit/tb_pw.sv` drives the block bus into `encap`, parses every frame against the packet format (fields, timestamp of block 0, first lane, the wide bit of the mode the packet was built in, 32 blocks) and feeds the frames into `decap`, whose 32 write beats per packet, one 72-bit entry each, must carry the blocks and metadata nibbles in the jitter buffer's layout. Every seventh frame has a bad FCS and every eleventh a foreign tunnel label, and neither may reach the write port. It runs narrow and wide, with random back-pressure on both sides, and in both runs no client may ever be flagged in `refused`.
 
-A third run (`+case=refused`) puts a fourth narrow client on the bench's port, so clients 1, 2, 5 and 9 share port 1 while the other six are enabled on other ports. Exactly one of the four must be flagged in `refused`, and it must send no frame and count no sent packet. When one of the three served clients is disabled, the waiting client's flag must clear and its frames must start. When the disabled client is enabled again, it is the one that must wait while the other three keep their channels. The run then goes wide, where no client may be flagged, and back to narrow, where one of the four must wait again. Before each change the bus is held until the port has drained, so every packet after it starts on a known block. The flags are judged from the fifth cycle after a change, which allows a cycle to release channels, three to grant them one a cycle after a reset or a mode change, and one for the status register. Before that a flag may only keep its old value or take its new one. The specification says neither which of four clients enabled together is left waiting nor where a client's sequence numbers start when it gets a channel after waiting, so the run takes the flagged client and the first sequence number as it finds them.
+A third run (`+case=refused`) puts a fourth narrow client on the bench's port, so clients 1, 2, 5 and 9 share port 1 while the other six are enabled on other ports. Exactly one of the four must be flagged in `refused`, and it must send no frame and count no sent packet. When one of the three served clients is disabled, the waiting client's flag must clear and its frames must start. When the disabled client is enabled again, it is the one that must wait while the other three keep their channels. The run then goes wide, where no client may be flagged, and back to narrow, where one of the four must wait again. Before each change the bus is held until the port has drained, so every packet after it starts on a known block. The flags are judged from the fifth cycle after a change, which allows a cycle to release channels, three to grant them one a cycle after a reset or a mode change, and one for the status register. Before that a flag may only keep its old value or take its new one. The run takes the flagged client and the first sequence number as it finds them, without judging them against the specification's rule (the highest-numbered of four enabled together waits, and its sequence starts at 0).
 
 A fourth run (`+case=mode_bit`) checks bit 16 of the control word, which tells the wide client's packets from narrow client 0's, on both sides. Every frame from `encap` must carry the bit of the mode its packet was built in, with bits 23:17 zero. After a narrow and a wide step of bus traffic the bench holds the bus, lets the port drain and feeds hand-built frames straight into `decap`. They are made with `build_frame` for the current mode, and the ones to be refused are then patched in the control word. Each refused frame must raise the misdirected counter (DECAP +0) by exactly one and write no beat, and the good frames around it must be committed as usual. The frames are offered one at a time, each judged once the decapsulator is done with it, and then once more back to back.
 

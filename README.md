@@ -139,13 +139,16 @@ that starts to pass fails the run until it leaves the list.
    without such a hold-off still loses its first packets after a quick
    restart, so `unit-jbuf-case-quick_restart` stays a listed miss. The
    top-level bench runs the hold-off at 1,024 cycles to keep its scenarios
-   short, and `top-holdoff_full` runs it at the full length. Two gaps follow
-   from the rules and no run shows them. A mode change, or a client disabled
-   and enabled again, also restarts its sequence numbers at 0 with no
-   hold-off. And a first new packet that falls inside the region ahead of
-   the far end's running pointer is accepted rather than reacquired, so the
-   client plays up to one region off its setting until the recovery loop's
-   phase steps bring it back.
+   short, and `top-holdoff_full` runs it at the full length. The same
+   hold-off follows a client disabled or a mode change (`top-reenable`,
+   `top-reenable_full`, `top-mode_wide`, `top-mode_narrow`, `top-refused`).
+   The testbench's far end is the engine itself, which flushes a disabled
+   client at once, so no top-level run can show the duplicates that this
+   hold-off prevents, and only `unit-jbuf-case-quick_restart` shows them. One
+   gap follows from the rules and no run shows it. A first new packet that
+   falls inside the region ahead of the far end's running pointer is accepted
+   rather than reacquired, so the client plays up to one region off its
+   setting until the recovery loop's phase steps bring it back.
 5. **The trace writes groups, not the first specification's records.** The
    trace writes the 80-word groups that `doc/spec.rst` (Trace, Record
    format) now describes, with a time delta for every block, 0.524 s of
@@ -203,10 +206,15 @@ that starts to pass fails the run until it leaves the list.
     host access, so paths that only traffic reaches (the block store's
     fetches, the buffer's writes) are not checked for unknowns, and Icarus
     takes the else branch of an `if` on an unknown condition.
-17. **The refused-channel bit is checked in the unit bench only.**
-    `unit-pw-refused` checks each encapsulator's bit. No top-level run reads
-    PLAYOUT[c] +5 bit 1 through the host port, so the core's OR of the four
-    ports is not exercised.
-18. **An unacquired playout unit reads slot 0.** Its read pointer rests at
+17. **An unacquired playout unit reads slot 0.** Its read pointer rests at
     slot 0, so its reads can wait while a port writes that slot. This is
     seen in the RTL, and no run shows an effect.
+18. **The model has no configuration change in mid-run.** A mode change, a
+    client disabled and the hold-off after it are judged in the testbench
+    against the specification's rules, not against the bit-exact model,
+    which is configured once at the start.
+19. **Some decapsulator counts are not judged.** `unit-pw-mode_bit` judges
+    the misdirected count across its hand-built frames only. No bench judges
+    the order in which a frame failing several checks is counted, a frame
+    for a disabled client, a wide-marked frame with another client's label,
+    or DECAP +0 read through the host port.

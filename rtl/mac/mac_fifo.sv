@@ -7,7 +7,8 @@
 module mac_fifo #(
   parameter int WIDTH      = 36,
   parameter int ADDR_BITS  = 9,
-  parameter int FREE_WORDS = 2
+  parameter int FREE_WORDS = 2,
+  parameter bit SEEN_STAGE = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -96,12 +97,23 @@ module mac_fifo #(
   end
 
   // read side, with the frame count registered for timing
-  logic rd_pending;
+  logic                rd_pending;
+  logic [PTR_BITS-1:0] rd_seen_compare;
 
   assign rd_frame = rd_run && rd_pending;
 
+  // At 125 MHz the Gray decode and the compare do not fit one cycle, so the
+  // transmit FIFO registers the decoded count first. A count seen a cycle late
+  // only starts a frame a cycle later.
+  if (SEEN_STAGE) begin : g_seen_stage
+    always_ff @(posedge rd_clk)
+      rd_seen_compare <= rd_seen_frames;
+  end else begin : g_seen_direct
+    assign rd_seen_compare = rd_seen_frames;
+  end
+
   always_ff @(posedge rd_clk)
-    rd_pending <= rd_seen_frames != rd_done_count + PTR_BITS'(rd_done);
+    rd_pending <= rd_seen_compare != rd_done_count + PTR_BITS'(rd_done);
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin

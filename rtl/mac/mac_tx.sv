@@ -41,7 +41,8 @@ module mac_tx #(
 
   mac_fifo #(
     .WIDTH(36),
-    .ADDR_BITS(ADDR_BITS)
+    .ADDR_BITS(ADDR_BITS),
+    .SEEN_STAGE(1'b1)
   ) fifo (
     .wr_clk(clk_engine), .wr_rst_n(rst_engine_n), .wr_run, .wr_clear,
     .wr_room, .wr_en, .wr_data, .wr_commit, .wr_drop,

@@ -75,7 +75,7 @@ Each figure below names the run that made it. The model and Murphi figures
 come from commit `302e5ab` (`runs/model-long.md`, `runs/murphi.md`; the
 pipeline model was run again at `cec141f`, each variant with its expected outcome), the
 place-and-route figures from the commits named in `runs/pnr-first.md`,
-`runs/pnr-floorplan.md`, `runs/pnr-narrow.md` and `runs/pnr-store.md`, and the figures of the other
+`runs/pnr-floorplan.md`, `runs/pnr-narrow.md`, `runs/pnr-store.md` and `runs/pnr-reset.md`, and the figures of the other
 release checks from the commit named in their row. The test results are those
 of `make ci` on the landing commit.
 
@@ -93,11 +93,11 @@ of `make ci` on the landing commit.
 | Murphi models | expected results | 15 of 15 runs as expected | `runs/murphi.md` |
 | Jitter buffer out of context | 67 MHz | 89.7 to 91.5 MHz (seeds 1, 4, 5, commit `cec141f`) | `runs/jbuf-ooc.md`, run 4 |
 | Jitter buffer block RAMs | 96 | 96 PDPW16KD on fixed EBR sites | `runs/jbuf-ooc.md`, `runs/pnr-floorplan.md` |
-| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 56,800 LUT4s (68%), 60,186 logic cells (71%), 134 block RAMs, 10 multipliers | `runs/pnr-store.md`, run U3 |
-| Every clock met after routing, hold too | met on the committed seed and one other | met on all four seeds of `make seeds` on netlist `1922937` (router1): seed 1 clk_engine 64.91 MHz against 50, egress 103.95 against 80, clk_eth_tx 145.71 and receive 152.32 to 183.05 against 125, SDRAM 122.99 against 100, lane 102.16 against 80; lowest margin clk_engine 61.31 on seed 2; no hold violation on any seed. Netlist N8 (`e599f5e`) met every clock in CI, clk_engine 65.57 MHz. Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was loaded into a device | `runs/pnr-store.md`, runs U3 and S1 to S4, and CI; `make ci` gates every landing on seed 1 |
+| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 57,018 LUT4s (68.2%), 36,266 flip-flops, 134 block RAMs, 10 multipliers, 156 I/O (netlist N11, `75a1914`) | `runs/pnr-reset.md` |
+| Every clock met after routing, hold too | met on the committed seed and one other | netlist N11 (`75a1914`) seed 1: clk_engine 64.69 MHz against 50, egress 112.85 against 80, clk_eth_tx 150.60 and receive 155.18 to 183.86 against 125, SDRAM 134.08 against 100, lane 109.25 against 80, no hold violation. Seeds 2 to 4 of N11 were not all run (`runs/pnr-reset.md` lists which). Netlist N9 (`bdee71c`) missed clk_eth_tx on seeds 1 and 2 (118.91 and 121.48 MHz) through the shared transmit reset, which N10 and N11 fix. Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was loaded into a device | `runs/pnr-reset.md`; `make ci` gates every landing on seed 1 |
 | Line coverage of the testbench | 90% | 96.1% (2,879 of 2,996 lines) | `make coverage` at commit `a9744a5` |
 | Netlist smoke test | passes | passes (wide scenario on a netlist synthesized with a 1,024-cycle hold-off, commit `bdee71c`) | `make netlist-smoke` |
-| Four-state run, no unknown output after reset | none | none, idle inputs, 5 µs after the last release (commit `bdee71c`); the planted X is caught | `make xcheck` |
+| Four-state run, no unknown output after reset | none | none, idle inputs, 5 µs after the last release (commit `75a1914`); the planted X is caught | `make xcheck` |
 
 
 ## Known issues

@@ -218,3 +218,8 @@ that starts to pass fails the run until it leaves the list.
     the order in which a frame failing several checks is counted, a frame
     for a disabled client, a wide-marked frame with another client's label,
     or DECAP +0 read through the host port.
+20. **The receive FIFO's Gray decode is the thinnest path on some seeds.**
+    Netlist N10 seed 1 met clk_rx[0] at 125.77 MHz (1.01x) through the
+    decode of the synchronized read pointer, a chain of one XOR a bit
+    (`runs/pnr-reset.md`). N11 seed 1 met it at 158.88 MHz. A balanced
+    decode or a register stage, as the transmit FIFO got, was not tried.

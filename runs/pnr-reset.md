@@ -58,18 +58,22 @@ model comparison uses is unchanged. This is netlist N11 (`75a1914`).
 
 ## Results
 
-| Clock (target MHz) | N10 seed 3 | N10 seed 4 | N11 seed 1 |
-|---|---|---|---|
-| clk_engine (50) | 62.85 | 63.10 | 64.69 |
-| clk_egress (80) | 109.25 | 97.49 | 112.85 |
-| clk_eth_tx (125) | 152.93 | 157.95 | 150.60 |
-| clk_rx[0..3] (125) | 162.58 to 176.80 | 162.52 to 188.15 | 155.18 to 183.86 |
-| clk_sdram (100) | 109.99 | 117.07 | 134.08 |
-| clk_lane (80) | 108.65 | 100.54 | 109.25 |
-| Router1 time (s) | 4,018 | 3,123 | 3,375 |
+| Clock (target MHz) | N10 seed 1 | N10 seed 3 | N10 seed 4 | N11 seed 1 |
+|---|---|---|---|---|
+| clk_engine (50) | 65.39 | 62.85 | 63.10 | 64.69 |
+| clk_egress (80) | 96.49 | 109.25 | 97.49 | 112.85 |
+| clk_eth_tx (125) | 140.15 | 152.93 | 157.95 | 150.60 |
+| clk_rx[0..3] (125) | **125.77** to 183.18 | 162.58 to 176.80 | 162.52 to 188.15 | 155.18 to 183.86 |
+| clk_sdram (100) | 127.37 | 109.99 | 117.07 | 134.08 |
+| clk_lane (80) | 103.21 | 108.65 | 100.54 | 109.25 |
+| Router1 time (s) | 5,072 | 4,018 | 3,123 | 3,375 |
 
 No run reported a hold violation. N10 seed 4's clk_eth_tx path was the FIFO
-compare. On N11 seed 1 the worst clk_eth_tx path still ends at `rd_pending`,
+compare. On N10 seed 1 clk_rx[0] met with 1.01x. Its worst path is the
+receive FIFO's write side, from the read pointer's synchronizer through the
+Gray decode into `wr_seen_rd_ptr_q`, 2.02 ns of logic and 5.94 ns of routing.
+The decode is a chain of one XOR a bit, so this path is a candidate for the
+next fix. On N11 seed 1 the worst clk_eth_tx path still ends at `rd_pending`,
 now 1.67 ns of logic and 4.97 ns of routing.
 
 N11 seed 1 uses 57,018 LUT4s (68.2%), 36,266 flip-flops, 134 block RAMs, 10
@@ -79,6 +83,5 @@ N11 seed 1.
 ## What failed or was not run
 
 N10 seed 2 was stopped after 4,100 s of router1 with 162,000 arcs still to
-route, because N11 had replaced N10 by then. N10 seed 1 and the seeds 2 to 4
-of N11 are listed below as they finished or not. Hold is nextpnr's own
+route, because N11 had replaced N10 by then. Hold is nextpnr's own
 analysis at speed grade 8 only, and no bitstream was loaded into a device.

@@ -94,7 +94,7 @@ of `make ci` on the landing commit.
 | Jitter buffer out of context | 67 MHz | 89.7 to 91.5 MHz (seeds 1, 4, 5, commit `cec141f`) | `runs/jbuf-ooc.md`, run 4 |
 | Jitter buffer block RAMs | 96 | 96 PDPW16KD on fixed EBR sites | `runs/jbuf-ooc.md`, `runs/pnr-floorplan.md` |
 | Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 57,018 LUT4s (68.2%), 36,266 flip-flops, 134 block RAMs, 10 multipliers, 156 I/O (netlist N11, `75a1914`) | `runs/pnr-reset.md` |
-| Every clock met after routing, hold too | met on the committed seed and one other | netlist N11 (`75a1914`) seed 1: clk_engine 64.69 MHz against 50, egress 112.85 against 80, clk_eth_tx 150.60 and receive 155.18 to 183.86 against 125, SDRAM 134.08 against 100, lane 109.25 against 80, no hold violation. Seeds 2 to 4 of N11 were not all run (`runs/pnr-reset.md` lists which). Netlist N9 (`bdee71c`) missed clk_eth_tx on seeds 1 and 2 (118.91 and 121.48 MHz) through the shared transmit reset, which N10 and N11 fix. Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was loaded into a device | `runs/pnr-reset.md`; `make ci` gates every landing on seed 1 |
+| Every clock met after routing, hold too | met on the committed seed and one other | netlist N11 (`75a1914`) seed 1: clk_engine 64.69 MHz against 50, egress 112.85 against 80, clk_eth_tx 150.60 and receive 155.18 to 183.86 against 125, SDRAM 134.08 against 100, lane 109.25 against 80, no hold violation. Seed 3 of N11 met every clock too (clk_engine 62.41, clk_eth_tx 164.20); seeds 2 and 4 of N11 were not run. Netlist N9 (`bdee71c`) missed clk_eth_tx on seeds 1 and 2 (118.91 and 121.48 MHz) through the shared transmit reset, which N10 and N11 fix. Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was loaded into a device | `runs/pnr-reset.md`; `make ci` gates every landing on seed 1 |
 | Line coverage of the testbench | 90% | 96.6% (2,901 of 3,003 lines) | `make coverage` at commit `bed574b` (RTL of `75a1914`) |
 | Netlist smoke test | passes | passes (wide scenario on a netlist synthesized with a 1,024-cycle hold-off, commit `48d981d`, RTL of `75a1914`) | `make netlist-smoke` |
 | Four-state run, no unknown output after reset | none | none, idle inputs, 5 µs after the last release (commit `75a1914`); the planted X is caught | `make xcheck` |

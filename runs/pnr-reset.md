@@ -58,15 +58,15 @@ model comparison uses is unchanged. This is netlist N11 (`75a1914`).
 
 ## Results
 
-| Clock (target MHz) | N10 seed 1 | N10 seed 3 | N10 seed 4 | N11 seed 1 |
-|---|---|---|---|---|
-| clk_engine (50) | 65.39 | 62.85 | 63.10 | 64.69 |
-| clk_egress (80) | 96.49 | 109.25 | 97.49 | 112.85 |
-| clk_eth_tx (125) | 140.15 | 152.93 | 157.95 | 150.60 |
-| clk_rx[0..3] (125) | **125.77** to 183.18 | 162.58 to 176.80 | 162.52 to 188.15 | 155.18 to 183.86 |
-| clk_sdram (100) | 127.37 | 109.99 | 117.07 | 134.08 |
-| clk_lane (80) | 103.21 | 108.65 | 100.54 | 109.25 |
-| Router1 time (s) | 5,072 | 4,018 | 3,123 | 3,375 |
+| Clock (target MHz) | N10 seed 1 | N10 seed 3 | N10 seed 4 | N11 seed 1 | N11 seed 3 |
+|---|---|---|---|---|---|
+| clk_engine (50) | 65.39 | 62.85 | 63.10 | 64.69 | 62.41 |
+| clk_egress (80) | 96.49 | 109.25 | 97.49 | 112.85 | 111.35 |
+| clk_eth_tx (125) | 140.15 | 152.93 | 157.95 | 150.60 | 164.20 |
+| clk_rx[0..3] (125) | **125.77** to 183.18 | 162.58 to 176.80 | 162.52 to 188.15 | 155.18 to 183.86 | 174.06 to 189.07 |
+| clk_sdram (100) | 127.37 | 109.99 | 117.07 | 134.08 | 122.17 |
+| clk_lane (80) | 103.21 | 108.65 | 100.54 | 109.25 | 105.35 |
+| Router1 time (s) | 5,072 | 4,018 | 3,123 | 3,375 | 3,182 |
 
 No run reported a hold violation. N10 seed 4's clk_eth_tx path was the FIFO
 compare. On N10 seed 1 clk_rx[0] met with 1.01x. Its worst path is the
@@ -83,5 +83,7 @@ N11 seed 1.
 ## What failed or was not run
 
 N10 seed 2 was stopped after 4,100 s of router1 with 162,000 arcs still to
-route, because N11 had replaced N10 by then. Hold is nextpnr's own
+route, because N11 had replaced N10 by then. Seeds 2 and 4 of N11 were not
+run for lack of time, so `make seeds` has not been run on N11 as a whole.
+Hold is nextpnr's own
 analysis at speed grade 8 only, and no bitstream was loaded into a device.

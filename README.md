@@ -115,11 +115,12 @@ that starts to pass fails the run until it leaves the list.
    the egress lanes and the buffer's read control. Moving two bank groups
    off that row lowered router2's turn to about 2,000 but did not make it
    finish (runs V2 to V4).
-2. **CI takes 42 to 64 minutes, beyond its twenty-minute aim.** Place and
-   route of the whole design take most of it: placement about 13 minutes
-   and routing with router1 29 to 43 minutes (`runs/pnr-store.md`), while
-   the simulations run alongside. A finishing router2 would cut the routing
-   to a few minutes (item 1).
+2. **CI takes 42 to 87 minutes, beyond its twenty-minute aim.** Place and
+   route of the whole design take most of it: placement about 13 to 20
+   minutes and routing with router1 29 to 55 minutes (`runs/pnr-store.md`,
+   `runs/pnr-reset.md`), while the simulations run alongside. The 87-minute
+   run, at `75a1914`, shared the machine with three other release runs. A
+   finishing router2 would cut the routing to a few minutes (item 1).
 3. **The units exceed the customer's LUT estimates.** The jitter buffer takes
    10,142 LUT4s against 7,500 out of context (`runs/jbuf-ooc.md`, run 4: its
    288-bit read path without wide LUTs, and a slot-state table of 768

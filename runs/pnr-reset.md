@@ -76,6 +76,12 @@ The decode is a chain of one XOR a bit, so this path is a candidate for the
 next fix. On N11 seed 1 the worst clk_eth_tx path still ends at `rd_pending`,
 now 1.67 ns of logic and 4.97 ns of routing.
 
+A CI run from a clean clone at `75a1914` (`bash .ci/run`, empty HOME) passed
+in 87 minutes, with the coverage run, the netlist smoke test and N11 seed 3
+on the machine at the same time. Its place and route gave N11 seed 1's
+figures exactly (placement 1,177 s, router1 3,293 s), and the design packed.
+The short simulations gave 127 passed and the 2 listed misses.
+
 N11 seed 1 uses 57,018 LUT4s (68.2%), 36,266 flip-flops, 134 block RAMs, 10
 multipliers and 156 I/O. The placement picture (`pnr-reset.png`) is that of
 N11 seed 1.

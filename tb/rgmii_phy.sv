@@ -119,6 +119,18 @@ module rgmii_phy
   int           rx_gap;
   longint       rx_sent;
 
+  // RXC edge k rises at rx_start_time + (k + 1/4) rx_period. While rx_hold is
+  // set no frame starts, except one for edge rx_start_rise. tb_top uses them
+  // through the hierarchy.
+  /* verilator lint_off UNUSEDSIGNAL */
+  /* verilator lint_off UNDRIVEN */
+  realtime      rx_start_time;
+  real          rx_period;
+  bit           rx_hold;
+  /* verilator lint_on UNDRIVEN */
+  /* verilator lint_on UNUSEDSIGNAL */
+  longint       rx_start_rise = -1;
+
   initial begin
     idle_bytes = 100;
     rxc = 0;
@@ -135,12 +147,14 @@ module rgmii_phy
     wait (enable);
     period = 8.0 / (1.0 + ppm * 1e-6);
     start = $realtime;
+    rx_period = period;
+    rx_start_time = start;
     tick = 0;
     forever begin
       case (tick % 4)
         0: begin
           active = 0;
-          if (rx_line.size() == 0 && rx_gap >= 12 && phy_rst_n) begin
+          if (rx_line.size() == 0 && rx_gap >= 12 && phy_rst_n && (!rx_hold || tick / 4 == rx_start_rise)) begin
             net_frame f;
             f = net.next_for(PORT, $realtime);
             if (f != null) begin

@@ -639,6 +639,7 @@ module tb_top #(
     if (scenario == "mode_narrow") setup_wide();
     if (scenario == "mode_wide") idle_clients[0] = 1;
     if (scenario == "refused") client_port[SHARED_PORT_GUEST] = SHARED_PORT;
+    setup_first();
   endfunction
 
   // timeline
@@ -761,6 +762,10 @@ module tb_top #(
       "inject_ingress", "reenable", "reenable_full", "mode_narrow", "mode_wide", "refused": begin
         -> unit_start;
         wait (unit_done);
+      end
+      "first_lane", "first_engine", "first_egress", "first_eth_tx", "first_rx", "first_sdram", "first_button": begin
+        -> first_start;
+        wait (first_done);
       end
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase
@@ -1653,5 +1658,7 @@ module tb_top #(
       default: return g_port[3].u_phy.rx_sent;
     endcase
   endfunction
+
+`include "tb/tb_resets.svh"
 
 endmodule

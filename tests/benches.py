@@ -1,5 +1,6 @@
 """The testbenches and the simulations that the tests run."""
 
+from first_cycle import FIRST, FIRST_PLANTS
 from tbsim import ROOT, Bench, Run, TB_MODELS, TB_PACKAGES, rtl_files
 
 PKG = ["rtl/pkg/ple_pkg.sv"]
@@ -130,6 +131,10 @@ for name in LONG:
     add(f"top-{name}", TOP, [f"+scenario={name}"], 6 * 3600, random_state=False)
 for name in FULL_HOLDOFF:
     add(f"top-{name}", TOP_FULL_HOLDOFF, [f"+scenario={name}"], 900, random_state=False)
+for name in FIRST:
+    add(f"top-{name}", TOP, [f"+scenario={name}"], 900, random_state=False)
+for key, (name, plant, _) in FIRST_PLANTS.items():
+    add(f"top-plant-{key}", TOP, [f"+scenario={name}", f"+plant={plant}"], 900, random_state=False)
 
 # unit benches
 add("unit-pw-narrow", PW, [], 600)

@@ -53,6 +53,7 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 | mode_narrow | wide to narrow in mid-traffic, all ten clients enabled after it | the same, narrow, and the old wide frames dropped as misdirected |
 | refused | clients 1, 2, 5 and 9 on port 1, then client 1 disabled | PLAYOUT +5 bit 1, the waiting client takes the freed channel after the hold-off |
 | reset_replay | lane, Ethernet transmit and receive port 1 reset alone in turn | no replay through a crossing |
+| first_lane, first_engine, first_egress, first_eth_tx, first_rx, first_sdram, first_button | each reset alone with a transfer in the first cycle after its release (below) | doc/spec.rst, Reset of one domain |
 | port_down | port 1 drops everything for 150 µs | lost-packet accounting |
 | first_lane2 | the network drops wide packets until one starts on lane 2 | blocks on the right lanes |
 | reacquire | port 2 is down for 100 µs, then client 2 arrives 1000 sequence numbers behind | late packets make the client reacquire |
@@ -78,6 +79,34 @@ A mode change releases all channels, and the board is reconfigured with the engi
 The clock monitors judge a clock over whole windows of 5.24 ms, and a clock is in range only at the end of the first whole window it runs through. Both reference tests therefore wait 11 ms before a request, which is why the reference change runs outside CI.
 
 There is no register to start the sequence numbers near the wrap, so `wrap_wide_rx` shifts the numbers on the wire instead. That covers the jitter buffer's wrap but not the encapsulator's, which only `wrap_wide_long` reaches.
+
+### First cycle after a reset
+
+The `first_*` scenarios (`tb_resets.svh`, run by `tests/test_first_cycle.py`) reset one domain alone in mid-traffic and aim a transfer at the first cycle after the release, then check what doc/spec.rst (Resets, Reset of one domain) gives for that cycle. A request holds its domain for 17 engine cycles and then two cycles of the domain's own `reset_sync`, so when the reset is asserted the bench knows the release about 340 ns ahead. It computes the first cycle from the clock edges it has seen, moves the transfer onto it, and then confirms through probes that the transfer landed there, printing the offset, which must be 0. The probes reach into `ple_core`, so these scenarios do not run on a netlist.
+
+| Test | Transfer aimed at the first cycle | Checks |
+|---|---|---|
+| first_lane | the lane record that starts nearest the predicted first lane clock is moved onto it (by 12 pin clocks in the committed run). The bench first learns on lane 0 which pin clock puts a start into the receiver on which lane clock | the receiver takes the marker on the first lane clock, no block of that record reaches the block bus, and every lane is live again no sooner than 200 lane clocks after the release (230 to 285 seen) |
+| first_engine | traffic on every port, the engine reset alone | in the first cycle no MAC has `tx_ready` or `rx_valid`, no lane crossing offers a record, the buffer has no `jw_ready` or read grant, `eg_ready` is low and no client is acquired. From then on no port moves a word before its own handshake or the buffer's clear has ended, no client acquires within the hold-off, and the first egress record is `BLK_LOST` starting at least 224 lane clocks after the release (228 seen) |
+| first_egress | playout offers records on all ten lanes in the first engine cycle | `eg_ready` is low in that cycle, `tx_bits` are zero in the first egress cycle, and every record handed over after the release leaves the pins with the same latency from its start lane clock as before the reset, to 0.01 ns (1,940 records) |
+| first_eth_tx | a frame waits on `tx_valid` at the release of the transmit domain. The reset is repeated up to twelve times until one does | `tx_ready` is low in that cycle, `gtx_en` stays low for at least 12 cycles on every port, the rest of a frame begun before the reset is taken and dropped, a frame not yet begun is stored and leaves whole |
+| first_rx | per port, the PHY holds its frames for 10 µs and starts one so that its first preamble byte reaches the receiver on the first receive clock | the frame is dropped (it finds the FIFO handshake running at its SFD), the next frame is committed, and the port's overrun count rises by exactly one |
+| first_sdram | an SDRAM reset with the trace idle measures when the trace unit's crossing runs again (24 engine cycles after the request). A second SDRAM reset stops a recording, and the start is written in the first cycle in which the crossing runs | the recording stops with TRACE_STATUS bit 10, does not run again until the start, no SDRAM command comes within 100 µs of a release and none reaches a row before two REFRESH and the MODE write, and the two groups of the new recording read back equal to the pins |
+| first_button | a read of ID waits in the USB FIFO while the button is held | RD# falls exactly two engine cycles after the host logic leaves reset (the RXF# synchronizer), the read returns ID, and CLIENT_EN, MODE, TUNNEL and PW_BASE read their reset values |
+
+The host port cannot place a write within 24 cycles of an RST_REQ write, because the next command takes seven bytes of at least 11 cycles each. So `first_sdram` puts the start on the register bus itself for that one write, while the bridge is idle. `first_rx` counts the dropped frame as an overrun, which the specification does not settle (it says only that events during the handshake are not counted, and this frame ends after it). The stream checks of `first_button` end before the button, which clears the configuration.
+
+Each check is run once with a wrong expectation (`+plant=<name>`), and `tests/first_cycle.py` lists the words its failure must start with.
+
+| Plant | Wrong expectation |
+|---|---|
+| first_lane `taken`, `live` | the record of the first lane clock on the bus; lanes live only after 2,000 lane clocks |
+| first_engine `ready`, `lost` | `tx_ready` high in the first cycle; the first egress record 2,240 lane clocks after the release |
+| first_egress `ready`, `offset` | `eg_ready` high in the first cycle; records one lane clock later than before the reset |
+| first_eth_tx `ready`, `quiet`, `rest` | the waiting frame taken in the first cycle; `gtx_en` low for 2,000 cycles; the rest of a begun frame stored |
+| first_rx `commit`, `count` | the frame of the first cycle committed; no overrun counted |
+| first_sdram `init`, `shift` | no SDRAM command within 400 µs of the release; each trace block compared with the next one at the pins |
+| first_button `strobe`, `values` | RD# one cycle after the release; CLIENT_EN reading 3ff |
 
 ## The model in the loop
 

@@ -125,13 +125,33 @@ Word            Name              Content
                                   port's three channels serve other clients)
 ==============  ================  ===================================================
 
-The decapsulator counts a frame with a bad FCS or a receive error as a bad
-frame, one not sent to ``MAC_LOCAL`` or without the MPLS EtherType as foreign,
-and one of the wrong length as a length error. A frame whose tunnel label,
-pseudowire label or control word does not belong to an enabled client in the
-current mode is misdirected (specification, section "Packet verdicts"). A frame
-that fails several checks is counted once, in this order: bad frame, foreign,
-length, misdirected, staging overrun.
+The decapsulator of port *p* judges each frame on its last word and counts a
+frame that it drops in exactly one DECAP[p] word. The checks are made in the
+order of the table below, and a frame that fails several of them is counted
+only by the first. A frame with a bad FCS that is also sent to another address
+is a bad frame, and a frame of the wrong length for a disabled client is a
+length error. A frame that passes all five is staged and committed to the
+jitter buffer, and a dropped frame never reaches it.
+
+=====  ====  ================  =========================================================
+Order  Word  Counter           The frame
+=====  ====  ================  =========================================================
+1      +1    bad frames        ended with a bad FCS or a receive error, or with its FCS
+                               was shorter than 64 or longer than 1,522 bytes (MAC[p]
+                               counts these too)
+2      +4    foreign frames    is not sent to ``MAC_LOCAL`` or lacks the MPLS EtherType
+3      +2    length errors     is not 302 bytes long from destination address to last
+                               block
+4      +0    misdirected       does not belong to an enabled client in the current mode
+                               (specification, section "Packet verdicts"): its tunnel
+                               label is not ``TUNNEL``, its pseudowire label is not
+                               ``PW_BASE`` + *c* for an enabled client *c* (only
+                               client 0 in wide mode), its wide bit differs from the
+                               mode, it is narrow with a first lane other than 0, or
+                               bits 31:28 of its control word are not zero
+5      +3    staging overruns  passed every check above but found both staging
+                               buffers full
+=====  ====  ================  =========================================================
 
 Client counters
 ---------------

@@ -72,6 +72,12 @@ package tb_regs;
   localparam int REF_FAIL_BIT = 8;
   localparam int REF_LOST_BIT = 9;
   localparam int ST_CNT_CLEAR = 31;
+  localparam int ST_DECAP     = 64;    // + 8 port
+  localparam int DECAP_MISDIRECTED = 0;
+  localparam int DECAP_BAD_FRAME   = 1;
+  localparam int DECAP_LENGTH      = 2;
+  localparam int DECAP_OVERRUN     = 3;
+  localparam int DECAP_FOREIGN     = 4;
   localparam int ST_PLAYOUT   = 96;    // + 16 client
   localparam int PLAYOUT_STATE = 5;    // acquired in bit 0, refused a channel in bit 1
   localparam int ACQUIRED_BIT = 0;

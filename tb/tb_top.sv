@@ -1162,6 +1162,64 @@ module tb_top #(
     if (value[1:0] != 2'(REF_OSC)) fail($sformatf("reference %0d in use after the clear", value[1:0]));
   endtask
 
+  // Frames that the decapsulator of one port must drop, put straight into the
+  // network's queue for that port, against its DECAP words read through the
+  // host port. Nothing else arrives while the network is cut.
+  task automatic decap_injected(int port);
+    frame_cfg_t  peer;
+    blk_t        blocks[BLOCKS_PER_PKT];
+    int          want[5];
+    logic [31:0] start_counts[5], end_counts[5];
+    string       seen, expected_text;
+    bit          wrong;
+
+    peer = fcfg;
+    peer.mac_local = fcfg.mac_peer;
+    peer.mac_peer = fcfg.mac_local;
+    foreach (blocks[i]) blocks[i] = BLK_BITS'(i);
+    for (int k = 0; k < 5; k++) host_read(status_addr(ST_DECAP + 8 * port + k), start_counts[k]);
+
+    want = '{default: 0};
+    for (int n = 0; n < 6; n++) begin
+      byte unsigned bytes[$];
+      net_frame f;
+      int last;
+      build_frame(peer, n == 1 ? 12 : 3, 16'h7000 + 16'(n), 0, 1'b0, 32'h100 * 32'(n), blocks, bytes);
+      case (n)
+        0: begin bytes[OFS_CW + 1] ^= 8'h01; want[DECAP_MISDIRECTED]++; end   // wide bit in narrow mode
+        1: want[DECAP_MISDIRECTED]++;                                          // label of no client
+        2: begin bytes[OFS_CW] |= 8'h05; want[DECAP_MISDIRECTED]++; end       // narrow, first lane 5
+        3: begin bytes[OFS_DST] ^= 8'h02; want[DECAP_FOREIGN]++; end
+        4: begin void'(bytes.pop_back()); want[DECAP_LENGTH]++; end
+        default: want[DECAP_BAD_FRAME]++;
+      endcase
+      append_fcs(bytes);
+      last = bytes.size() - 1;
+      if (n == 5) bytes[last] = bytes[last] ^ 8'h5A;
+      f = new;
+      f.data = bytes;
+      f.due = $realtime + 1_000.0 * real'(n);
+      f.from_port = port;
+      net.queue(port, f);
+    end
+    if (plant_name == "decap") want[DECAP_MISDIRECTED]++;
+    // six frames of 314 bytes at 8 ns a byte, with margin
+    #40_000;
+
+    for (int k = 0; k < 5; k++) host_read(status_addr(ST_DECAP + 8 * port + k), end_counts[k]);
+    wrong = 0;
+    seen = "";
+    expected_text = "";
+    for (int k = 0; k < 5; k++) begin
+      if (32'(end_counts[k] - start_counts[k]) != 32'(want[k])) wrong = 1;
+      seen = {seen, $sformatf(" +%0d:%0d", k, end_counts[k] - start_counts[k])};
+      expected_text = {expected_text, $sformatf(" +%0d:%0d", k, want[k])};
+    end
+    if (wrong)
+      fail($sformatf("DECAP[%0d] rose by%s after the injected frames, expected%s", port, seen, expected_text));
+    note($sformatf("DECAP[%0d] after the injected frames:%s", port, seen));
+  endtask
+
   // Client counters against the network's record. The network is cut first so
   // that nothing more is received while they are read, and only the sent count
   // moves, by the frames queued at that moment.
@@ -1182,7 +1240,7 @@ module tb_top #(
         good += longint'(check[c].pkts[u].good);
         if (check[c].pkts[u].good > 1) extra += longint'(check[c].pkts[u].good) - 1;
       end
-      if ($test$plusargs("plant") && c == 4) good++;
+      if ($test$plusargs("plant") && plant_name == "" && c == 4) good++;
       for (int k = 0; k < 8; k++) begin
         host_read(counter_addr(c, k), count[k]);
         seen[k] = longint'(count[k]);
@@ -1203,6 +1261,8 @@ module tb_top #(
                      seen[CNT_SENT], seen[CNT_GOOD], seen[CNT_ACCEPTED], seen[CNT_LATE], seen[CNT_DUPLICATE],
                      seen[CNT_BEYOND]));
     end
+
+    decap_injected(1);
 
     // the sent counts go on, so they are held against the frames sent since the clear
     foreach (check[c]) sent_at_clear[c] = check[c].packets_tx;

@@ -123,6 +123,8 @@ add("top-plant-ext_ref_10mhz", TOP, ["+scenario=ext_ref_20mhz", "+plant_ref10"],
 add("top-plant-holdoff", TOP, ["+scenario=reset_engine", "+plant_holdoff"], 900, random_state=False)
 for name in PLANTED:
     add(f"top-plant-{name}", TOP, [f"+scenario={name}", "+plant"], 900, random_state=False)
+# the DECAP words of a port against frames injected into it, with one more misdirected expected
+add("top-plant-counters-decap", TOP, ["+scenario=counters", "+plant=decap"], 900, random_state=False)
 for key, (name, plant) in RELEASE_PLANTS.items():
     add(f"top-plant-{key}", TOP, [f"+scenario={name}", f"+plant={plant}"], 900, random_state=False)
 for name in MODEL_COMPARE:
@@ -150,6 +152,10 @@ add("unit-pw-plant-refused", PW, ["+case=refused", "+plant=refused"], 600)
 add("unit-pw-mode_bit", PW, ["+case=mode_bit"], 600)
 for fault in ["wide_bit", "control", "misdirected", "drop", "commit", "old_mode"]:
     add(f"unit-pw-plant-{fault}", PW, ["+case=mode_bit", f"+plant={fault}"], 600)
+# the decapsulator's five counters on hand-built frames, and each check on a wrong expectation
+add("unit-pw-counts", PW, ["+case=counts"], 600)
+for fault in ["order", "disabled", "wide_label"]:
+    add(f"unit-pw-plant-{fault}", PW, ["+case=counts", f"+plant={fault}"], 600)
 add("unit-lane-narrow", LANE, [], 600)
 add("unit-lane-wide", LANE, ["+wide"], 600)
 add("unit-lane-plant-stamp", LANE, ["+plant=stamp"], 600)

@@ -76,3 +76,11 @@ def test_release_catches(sim, name):
     assert RELEASE_REASONS[name] in reason, f"planted fault caught by another check: {reason}"
     for words in RELEASE_OUTPUTS.get(name, []):
         assert words in output, f"planted fault missed by the check that reports '{words}': {reason}"
+
+
+# the DECAP words read through the host port must fail on a wrong expected count
+@pytest.mark.parametrize("name", [pytest.param("counters-decap", marks=marks("top-plant-counters-decap"))])
+def test_decap_catches(sim, name):
+    passed, reason, output = sim(f"top-plant-{name}")
+    assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
+    assert "after the injected frames" in reason, f"planted fault caught by another check: {reason}"

@@ -6,7 +6,7 @@ from known_misses import marks
 
 from benches import JBUF_CASES
 
-UNITS = ["pw-narrow", "pw-wide", "pw-refused", "pw-mode_bit", "host", "lane-narrow", "lane-wide",
+UNITS = ["pw-narrow", "pw-wide", "pw-refused", "pw-mode_bit", "pw-counts", "host", "lane-narrow", "lane-wide",
          "jbuf-narrow", "jbuf-wide"]
 UNITS += [f"jbuf-case-{case}" for case in JBUF_CASES] + ["jbuf-case-quick_restart-holdoff"]
 PLANTS = ["pw-plant-ts", "host-plant-read", "lane-plant-stamp", "jbuf-plant-verdict",
@@ -27,3 +27,18 @@ def test_unit(sim, name):
 def test_unit_catches(sim, name):
     passed, reason, output = sim(f"unit-{name}")
     assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
+
+
+# the decapsulator counter checks, each on its own wrong expectation
+COUNT_REASONS = {
+    "pw-plant-order": "bad FCS, another destination, 298 bytes: counted bad frame +1, expected misdirected +1",
+    "pw-plant-disabled": "(disabled): counted misdirected +1, expected none",
+    "pw-plant-wide_label": "client 3, wide bit 1: counted misdirected +1, expected none",
+}
+
+
+@pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"unit-{n}")) for n in COUNT_REASONS])
+def test_unit_counts_catches(sim, name):
+    passed, reason, output = sim(f"unit-{name}")
+    assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
+    assert COUNT_REASONS[name] in reason, f"planted fault caught by another check: {reason}"

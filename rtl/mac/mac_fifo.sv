@@ -8,7 +8,8 @@ module mac_fifo #(
   parameter int WIDTH      = 36,
   parameter int ADDR_BITS  = 9,
   parameter int FREE_WORDS = 2,
-  parameter bit SEEN_STAGE = 1'b0
+  parameter bit SEEN_STAGE = 1'b0,
+  parameter bit ROOM_STAGE = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -71,10 +72,43 @@ module mac_fifo #(
   // Room is registered for timing, so it lags the writes by a cycle or two.
   // It therefore asks for FREE_WORDS free words, which must cover the writes
   // that the user can make before room falls.
-  logic [PTR_BITS-1:0] wr_seen_rd_ptr_q;
+  logic [PTR_BITS-1:0] wr_seen_decoded, wr_seen_rd_ptr_q;
 
+  // At 125 MHz the ripple decode of the synchronized pointer can be the write
+  // side's longest path, so the receive FIFO splits it at groups of four bits
+  // over two registers.
+  if (ROOM_STAGE) begin : g_room_stage
+    logic [PTR_BITS-1:0] wr_seen_part, wr_seen_part_q;
+
+    // parity from each bit up to the top of its group
+    always_comb
+      for (int i = 0; i < PTR_BITS; i++) begin
+        wr_seen_part[i] = 1'b0;
+        for (int j = 0; j < PTR_BITS; j++)
+          if (j >= i && j / 4 == i / 4)
+            wr_seen_part[i] = wr_seen_part[i] ^ wr_seen_gray[j];
+      end
+
+    always_ff @(posedge wr_clk)
+      wr_seen_part_q <= wr_seen_part;
+
+    // add the whole parity of every group above
+    always_comb
+      for (int i = 0; i < PTR_BITS; i++) begin
+        wr_seen_decoded[i] = wr_seen_part_q[i];
+        for (int j = 0; j < PTR_BITS; j += 4)
+          if (j / 4 > i / 4)
+            wr_seen_decoded[i] = wr_seen_decoded[i] ^ wr_seen_part_q[j];
+      end
+  end else begin : g_room_direct
+    assign wr_seen_decoded = wr_seen_rd_ptr;
+  end
+
+  // The stage shows this side a read pointer one cycle older. The reader's
+  // pointer only moves forward between clears, so an older value understates
+  // the free space and room can rise late but never early.
   always_ff @(posedge wr_clk) begin
-    wr_seen_rd_ptr_q <= wr_seen_rd_ptr;
+    wr_seen_rd_ptr_q <= wr_seen_decoded;
     wr_room          <= PTR_BITS'(wr_ptr - wr_seen_rd_ptr_q) <= PTR_BITS'(DEPTH - FREE_WORDS);
   end
 
@@ -140,6 +174,6 @@ module mac_fifo #(
   );
 
   logic unused;
-  assign unused = ^{rd_seen_gray, wr_seen_gray};
+  assign unused = ^{rd_seen_gray, wr_seen_gray, wr_seen_rd_ptr};
 
 endmodule

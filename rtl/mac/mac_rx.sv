@@ -48,7 +48,8 @@ module mac_rx #(
   mac_fifo #(
     .WIDTH(36),
     .ADDR_BITS(ADDR_BITS),
-    .FREE_WORDS(3)
+    .FREE_WORDS(3),
+    .ROOM_STAGE(1'b1)
   ) fifo (
     .wr_clk(clk_rx), .wr_rst_n(rst_rx_n), .wr_run, .wr_clear(rx_clear),
     .wr_room, .wr_en(fifo_en), .wr_data(fifo_data), .wr_commit(fifo_commit), .wr_drop(fifo_drop),

@@ -318,6 +318,7 @@ module tb_pw;
   longint frames_in, frames_bad;
   bit     expect_drop[$];
   byte unsigned frames_hand[$][$];
+  bit           hand_bad[$];   // the hand-built frame ends with rx_good low
   bit     rx_hold, rx_busy;
 
   initial begin
@@ -340,6 +341,7 @@ module tb_pw;
         foreign = 0;
         if (frames_hand.size() > 0) begin
           bytes = frames_hand.pop_front();
+          bad_fcs = hand_bad.pop_front();
         end else begin
           bytes = frames_out.pop_front();
           bad_fcs = frames_in % 7 == 3;
@@ -398,8 +400,10 @@ module tb_pw;
   endfunction
 
   // the verdict pulses in the cycle after entry 0 is taken
+  bit port_hold;
+
   always @(posedge clk) begin
-    jw_ready <= rst_n && rng.chance(700_000);
+    jw_ready <= rst_n && !port_hold && rng.chance(700_000);
     verdict_due = 0;
     if (rst_n && jw_valid && jw_ready) begin
       expect_pkt want;
@@ -693,6 +697,7 @@ module tb_pw;
     if (h.mark != cfg_rx.wide) bytes[OFS_CW + 1] ^= 8'h01;
     if (!cfg_rx.wide && h.lane != 0) bytes[OFS_CW] |= 8'(h.lane);
     frames_hand.push_back(bytes);
+    hand_bad.push_back(0);
 
     if (h.refuse) must_drop[frame_key(h.client, p.seq)] = 1;
     else committed.push_back(p);
@@ -829,7 +834,10 @@ module tb_pw;
     expected.delete();
 
     stale = frames_out.size();
-    while (frames_out.size() > 0) frames_hand.push_back(frames_out.pop_front());
+    while (frames_out.size() > 0) begin
+      frames_hand.push_back(frames_out.pop_front());
+      hand_bad.push_back(0);
+    end
     rx_hold = 0;
     hand_settle(start_count, stale, $sformatf("%0d frames of the old mode after the change to %s", stale,
                                          mode_name(wide)));
@@ -862,13 +870,279 @@ module tb_pw;
     drain();
   endtask
 
+  // Decapsulator counters. Each hand-built frame fails the checks it lists, and
+  // exactly one DECAP word must count it: the first of bad frame, foreign,
+  // length, misdirected and staging overrun (doc/interface.rst, Status words).
+  localparam int DC_MISDIRECTED = 0;
+  localparam int DC_BAD         = 1;
+  localparam int DC_LENGTH      = 2;
+  localparam int DC_OVERRUN     = 3;
+  localparam int DC_FOREIGN     = 4;
+  localparam int DC_NONE        = -1;
+
+  typedef struct {
+    int client;
+    bit mark;      // wide bit written into the control word
+    bit bad_fcs;
+    bit foreign;   // another station's address, or another EtherType
+    bit other_type;
+    int resize;    // bytes added to the frame, or taken off it
+    bit refuse;    // misdirected in the current mode
+    int counter;   // DECAP word that must count the frame
+  } fault_t;
+
+  function automatic string counter_name(int word);
+    case (word)
+      DC_MISDIRECTED: return "misdirected";
+      DC_BAD:         return "bad frame";
+      DC_LENGTH:      return "length";
+      DC_OVERRUN:     return "staging overrun";
+      DC_FOREIGN:     return "foreign";
+      default:        return "none";
+    endcase
+  endfunction
+
+  function automatic string fault_text(fault_t f);
+    string text;
+    text = $sformatf("%s mode, client %0d", mode_name(cfg_rx.wide), f.client);
+    if (!cfg_rx.client_en[f.client]) text = {text, " (disabled)"};
+    if (f.mark != cfg_rx.wide) text = {text, $sformatf(", wide bit %0d", f.mark)};
+    if (f.bad_fcs) text = {text, ", bad FCS"};
+    if (f.foreign) text = {text, f.other_type ? ", EtherType 8846" : ", another destination"};
+    if (f.resize != 0) text = {text, $sformatf(", %0d bytes", PKT_FRAME_BYTES + f.resize)};
+    return text;
+  endfunction
+
+  function automatic void decap_counts(output logic [31:0] counts[5]);
+    counts[DC_MISDIRECTED] = dec_misdirected;
+    counts[DC_BAD]         = dec_bad_frame;
+    counts[DC_LENGTH]      = dec_length;
+    counts[DC_OVERRUN]     = dec_overrun;
+    counts[DC_FOREIGN]     = dec_foreign;
+  endfunction
+
+  // Queue one frame. A frame that some check drops must not reach the write
+  // port, and any other must be committed.
+  function automatic void offer_fault(fault_t f, bit commit);
+    expect_pkt    p;
+    blk_t         blocks[BLOCKS_PER_PKT];
+    byte unsigned bytes[$];
+    p = new;
+    p.client = f.client;
+    p.seq = 16'hC000 + 16'(hand_count);
+    p.first_lane = 0;
+    p.built_wide = f.mark;
+    p.ts = 32'h6000_0000 + 32'(hand_count) * 32'd160;
+    foreach (blocks[i]) begin
+      blocks[i] = random_block(rng, 50_000, 50_000);
+      p.blocks[i] = blocks[i];
+    end
+    hand_count++;
+
+    build_frame(fcfg, f.client, p.seq, 0, cfg_rx.wide, p.ts, blocks, bytes);
+    if (f.mark != cfg_rx.wide) bytes[OFS_CW + 1] ^= 8'h01;
+    if (f.foreign && f.other_type) bytes[OFS_TYPE + 1] ^= 8'h01;
+    if (f.foreign && !f.other_type) bytes[OFS_DST + 5] ^= 8'h01;
+    for (int i = 0; i < f.resize; i++) bytes.push_back(8'(i));
+    for (int i = 0; i < -f.resize; i++) void'(bytes.pop_back());
+    frames_hand.push_back(bytes);
+    hand_bad.push_back(f.bad_fcs);
+
+    if (commit) committed.push_back(p);
+    else must_drop[frame_key(f.client, p.seq)] = 1;
+  endfunction
+
+  // Offer frames, wait until the last has left the receive side, and judge
+  // the five counters. Frames that are held back from the buffer by
+  // port_hold are committed after it falls.
+  task automatic offer_judged(fault_t list[$], string what);
+    logic [31:0] start_counts[5], end_counts[5];
+    int          want[5];
+    longint      waited;
+    string       seen, expected_text;
+    bit          wrong;
+
+    decap_counts(start_counts);
+    want = '{default: 0};
+    foreach (list[i]) begin
+      offer_fault(list[i], list[i].counter == DC_NONE);
+      if (list[i].counter != DC_NONE) want[list[i].counter]++;
+    end
+    waited = 0;
+    while ((frames_hand.size() > 0 || rx_busy) && waited < HAND_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (40) @(posedge clk);
+    decap_counts(end_counts);
+
+    wrong = 0;
+    seen = "";
+    expected_text = "";
+    for (int w = 0; w < 5; w++) begin
+      if (32'(end_counts[w] - start_counts[w]) != 32'(want[w])) wrong = 1;
+      if (end_counts[w] != start_counts[w])
+        seen = {seen, $sformatf(" %s +%0d", counter_name(w), end_counts[w] - start_counts[w])};
+      if (want[w] != 0) expected_text = {expected_text, $sformatf(" %s +%0d", counter_name(w), want[w])};
+    end
+    if (seen == "") seen = " none";
+    if (expected_text == "") expected_text = " none";
+    if (wrong) fail($sformatf("%s: counted%s, expected%s", what, seen, expected_text));
+  endtask
+
+  task automatic commits_done(string what);
+    longint waited;
+    waited = 0;
+    while (committed.size() > 0 && waited < HAND_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (committed.size() > 0)
+      fail($sformatf("%s: client %0d sequence %0h not written to the buffer within %0d cycles",
+                     what, committed[0].client, committed[0].seq, HAND_LIMIT));
+    committed.delete();
+    repeat (32) @(posedge clk);
+    must_drop.delete();
+  endtask
+
+  // one frame at a time, each judged on its own
+  task automatic judge_each(fault_t list[$]);
+    foreach (list[i]) begin
+      fault_t f;
+      fault_t one[$];
+      f = list[i];
+      // planted wrong expectations, each on the first frame it fits
+      if (plant == "order" && !hand_planted && f.counter != DC_NONE && f.counter != DC_MISDIRECTED
+          && f.refuse) begin
+        f.counter = DC_MISDIRECTED;
+        hand_planted = 1;
+      end
+      if (plant == "disabled" && !hand_planted && !cfg_rx.client_en[f.client] && f.counter == DC_MISDIRECTED) begin
+        f.counter = DC_NONE;
+        hand_planted = 1;
+      end
+      if (plant == "wide_label" && !hand_planted && f.mark && f.client != 0 && f.counter == DC_MISDIRECTED) begin
+        f.counter = DC_NONE;
+        hand_planted = 1;
+      end
+      one.push_back(f);
+      offer_judged(one, fault_text(list[i]));
+      commits_done(fault_text(list[i]));
+    end
+  endtask
+
+  function automatic fault_t fault(int client, bit mark, bit bad_fcs, bit foreign, bit other_type, int resize,
+                                   int counter);
+    fault_t f;
+    f.client = client;
+    f.mark = mark;
+    f.bad_fcs = bad_fcs;
+    f.foreign = foreign;
+    f.other_type = other_type;
+    f.resize = resize;
+    f.refuse = !cfg_rx.client_en[client] || mark != cfg_rx.wide || (cfg_rx.wide && client != 0);
+    f.counter = counter;
+    return f;
+  endfunction
+
+  // Both staging buffers are filled while the write port is held, so the next
+  // frame that passes every check is an overrun and one that fails a check is
+  // counted by that check alone.
+  task automatic judge_overrun(int good_client, int refused_client);
+    fault_t list[$];
+    fault_t f;
+    drain();
+    port_hold = 1;
+    list.push_back(fault(good_client, cfg_rx.wide, 0, 0, 0, 0, DC_NONE));
+    list.push_back(fault(good_client, cfg_rx.wide, 0, 0, 0, 0, DC_NONE));
+    offer_judged(list, $sformatf("two frames into the staging buffers, %s mode", mode_name(cfg_rx.wide)));
+
+    list.delete();
+    list.push_back(fault(good_client, cfg_rx.wide, 0, 0, 0, 0, DC_OVERRUN));
+    list.push_back(fault(refused_client, cfg_rx.wide, 0, 0, 0, 0, DC_MISDIRECTED));
+    list.push_back(fault(good_client, cfg_rx.wide, 0, 0, 0, -4, DC_LENGTH));
+    list.push_back(fault(good_client, cfg_rx.wide, 1, 0, 0, 0, DC_BAD));
+    foreach (list[i]) begin
+      fault_t one[$];
+      f = list[i];
+      if (plant == "order" && !hand_planted && f.counter == DC_MISDIRECTED) begin
+        f.counter = DC_OVERRUN;
+        hand_planted = 1;
+      end
+      one.push_back(f);
+      offer_judged(one, {fault_text(list[i]), ", staging buffers full"});
+    end
+    port_hold = 0;
+    commits_done($sformatf("staging buffers released, %s mode", mode_name(cfg_rx.wide)));
+  endtask
+
+  task automatic run_counts();
+    cfg_t   next;
+    fault_t list[$];
+    run_step("narrow", 2);
+    if (fail_count > 0) return;
+    drain();
+
+    // narrow mode with client 7 disabled at the receive side
+    cfg_rx.client_en[7] = 1'b0;
+    list.push_back(fault(1, 0, 0, 0, 0, 0, DC_NONE));
+    list.push_back(fault(7, 0, 0, 0, 0, 0, DC_MISDIRECTED));
+    list.push_back(fault(3, 1, 0, 0, 0, 0, DC_MISDIRECTED));
+    list.push_back(fault(7, 1, 1, 1, 0, -4, DC_BAD));
+    list.push_back(fault(3, 1, 0, 1, 0, 4, DC_FOREIGN));
+    list.push_back(fault(7, 0, 0, 1, 1, 0, DC_FOREIGN));
+    list.push_back(fault(7, 0, 0, 0, 0, -4, DC_LENGTH));
+    list.push_back(fault(3, 1, 0, 0, 0, 4, DC_LENGTH));
+    list.push_back(fault(5, 0, 1, 0, 0, 4, DC_BAD));
+    list.push_back(fault(5, 0, 0, 0, 0, 0, DC_NONE));
+    judge_each(list);
+    if (fail_count > 0) return;
+    judge_overrun(1, 7);
+    if (fail_count > 0) return;
+    cfg_rx.client_en[7] = 1'b1;
+    $display("STEP decapsulator counters, narrow mode: misdirected %0d, bad %0d, length %0d, overrun %0d, foreign %0d",
+             dec_misdirected, dec_bad_frame, dec_length, dec_overrun, dec_foreign);
+
+    // wide mode: the other clients stay enabled, so their labels are refused
+    // only because the mode has one client
+    next = cfg;
+    next.wide = 1'b1;
+    reconfigure(next, '0, '0);
+    run_step("wide", 4);
+    if (fail_count > 0) return;
+    drain();
+    list.delete();
+    list.push_back(fault(0, 1, 0, 0, 0, 0, DC_NONE));
+    list.push_back(fault(3, 1, 0, 0, 0, 0, DC_MISDIRECTED));
+    list.push_back(fault(3, 0, 0, 0, 0, 0, DC_MISDIRECTED));
+    list.push_back(fault(3, 1, 0, 0, 0, -4, DC_LENGTH));
+    list.push_back(fault(3, 1, 1, 1, 0, 0, DC_BAD));
+    list.push_back(fault(0, 1, 0, 1, 0, -4, DC_FOREIGN));
+    list.push_back(fault(0, 1, 0, 0, 0, 0, DC_NONE));
+    judge_each(list);
+    if (fail_count > 0) return;
+    judge_overrun(0, 3);
+    if (fail_count > 0) return;
+
+    // the wide client disabled at the receive side
+    cfg_rx.client_en[0] = 1'b0;
+    list.delete();
+    list.push_back(fault(0, 1, 0, 0, 0, 0, DC_MISDIRECTED));
+    list.push_back(fault(0, 1, 0, 0, 0, 4, DC_LENGTH));
+    judge_each(list);
+    cfg_rx.client_en[0] = 1'b1;
+    $display("STEP decapsulator counters, wide mode: misdirected %0d, bad %0d, length %0d, overrun %0d, foreign %0d",
+             dec_misdirected, dec_bad_frame, dec_length, dec_overrun, dec_foreign);
+    if (plant != "" && !hand_planted) fail($sformatf("plant %s found no frame to act on", plant));
+  endtask
+
   initial begin
     longint cycles;
     longint released;
     if (!$value$plusargs("plant=%s", plant)) plant = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 3;
     if (!$value$plusargs("case=%s", test_case)) test_case = "";
-    if (test_case != "" && test_case != "refused" && test_case != "mode_bit") begin
+    if (test_case != "" && test_case != "refused" && test_case != "mode_bit" && test_case != "counts") begin
       $display("RESULT FAIL unknown case %s", test_case);
       $finish;
     end
@@ -878,6 +1152,7 @@ module tb_pw;
     hand_count = 0;
     hand_planted = 0;
     old_mode_sending = 0;
+    port_hold = 0;
     fcfg.mac_local = 48'h02_50_4C_45_00_01;
     fcfg.mac_peer  = 48'h02_50_4C_45_00_02;
     fcfg.tunnel    = 20'd16;
@@ -929,6 +1204,9 @@ module tb_pw;
       cycles = cycle - released;
     end else if (test_case == "mode_bit") begin
       run_mode_bit();
+      cycles = cycle - released;
+    end else if (test_case == "counts") begin
+      run_counts();
       cycles = cycle - released;
     end else begin
       while (packets_committed < 60 && cycles < 400_000) begin

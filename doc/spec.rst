@@ -1283,7 +1283,19 @@ packet and lands in word *e*/4 of the slot, at bits 72(*e* mod 4) and up, so
 the RAM word is the same as if the four entries had been written at once. A
 beat moves a quarter of a word, which is all the decapsulator's staging RAM
 delivers a cycle anyway, and the crossbar and the port wiring are a quarter
-as wide. The decapsulator may pause between beats.
+as wide. The buffer must accept a pause between any two beats.
+
+The decapsulator shows entry 0 until the buffer takes it and from then on
+keeps ``jw_valid`` high until entry 31 has been taken, so the other 31 entries
+follow on consecutive cycles unless the buffer stalls them. ``jw_ready`` comes
+from the buffer's group arbiter at the far side of the die, and in the
+decapsulator it reaches only a few control flops (the output queue's state,
+the staging buffers' full bits and the verdict list). The staging-RAM read
+and the loading of the queue are decided on registered state alone. The
+queue therefore has three places, the RAM output register and two 72-bit
+places that take turns on the port, and ``jw_data`` is the head place,
+selected by a flop. With two places the queue would learn of each beat a
+cycle late and pass one entry every second cycle.
 
 ==============  =====  =======================================================
 Signal          Width  Meaning

@@ -9,6 +9,13 @@ package tb_pkg;
   // encapsulator hold-off of the design under test, in engine cycles
   int holdoff_cycles;
 
+  // playout read check (playout_read_check.sv): engine cycles judged, read requests,
+  // cycles with a request while some unit was unacquired, unacquired requests
+  longint read_check_cycles;
+  longint read_check_requests;
+  longint read_check_mixed;
+  longint read_check_unacquired;
+
   // pass or fail bookkeeping
   int    fail_count;
   string first_failure;

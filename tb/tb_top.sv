@@ -1674,6 +1674,11 @@ module tb_top #(
                g_port_tx_cut(p), g_port_rx_sent(p));
     $display("SUMMARY egress records cut by a reset=%0d", u_cap.cut_records);
     $display("SUMMARY host accesses=%0d", u_host.accesses);
+`ifndef TB_NETLIST
+    $display("SUMMARY playout reads: %0d requests in %0d cycles, %0d of them beside an unacquired unit, %0d unacquired",
+             read_check_requests, read_check_cycles, read_check_mixed, read_check_unacquired);
+    if (read_check_cycles == 0) fail("the playout read check judged no cycle");
+`endif
     $display("SUMMARY hold-off %0d engine cycles, resumed after %0d of %0d releases, shortest release to frame %0d cycles",
              holdoff_expected, resumed, engine_resets, shortest_gap);
     $display("SUMMARY resets engine=%0d (last release %0t) egress=%0d (last release %0t) leds=%b mdc=%b siwu=%b",

@@ -26,7 +26,7 @@ def unit_packages():
                   if p.name != "ple_pkg.sv")
 
 
-TOP_MODELS = TB_MODELS
+TOP_MODELS = TB_MODELS + ["tb/playout_read_check.sv"]
 
 
 def top_bench(model=False, holdoff=None):
@@ -121,6 +121,8 @@ for name in SHORT:
     add(f"top-{name}", TOP, [f"+scenario={name}"], 900, random_state=False)
 add("top-plant-ext_ref_10mhz", TOP, ["+scenario=ext_ref_20mhz", "+plant_ref10"], 900, random_state=False)
 add("top-plant-holdoff", TOP, ["+scenario=reset_engine", "+plant_holdoff"], 900, random_state=False)
+# the playout read check with acquisition seen three cycles late
+add("top-plant-read_acq", TOP, ["+scenario=narrow_ppm", "+plant=acq_late"], 900, random_state=False)
 for name in PLANTED:
     add(f"top-plant-{name}", TOP, [f"+scenario={name}", "+plant"], 900, random_state=False)
 # the DECAP words of a port against frames injected into it, with one more misdirected expected
@@ -142,7 +144,7 @@ for key, (name, plant, _) in FIRST_PLANTS.items():
 add("unit-pw-narrow", PW, [], 600)
 add("unit-pw-wide", PW, ["+wide"], 600)
 add("unit-pw-plant-ts", PW, ["+plant=ts"], 600)
-for fault in ["entry", "framing", "stall"]:
+for fault in ["entry", "framing", "stall", "gap", "ready_path", "overrun"]:
     add(f"unit-pw-plant-{fault}", PW, [f"+plant={fault}"], 600)
 # a fourth narrow client on the port, and the same with no client expected to wait
 add("unit-pw-refused", PW, ["+case=refused"], 600)

@@ -50,6 +50,14 @@ def test_holdoff_catches(sim, name):
     assert "hold-off" in reason, f"planted fault caught by another check: {reason}"
 
 
+# the playout read check must fail when it sees acquisition three cycles late
+@pytest.mark.parametrize("name", [pytest.param("read_acq", marks=marks("top-plant-read_acq"))])
+def test_read_check_catches(sim, name):
+    passed, reason, output = sim(f"top-plant-{name}")
+    assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
+    assert "while its client is unacquired" in reason, f"planted fault caught by another check: {reason}"
+
+
 # The hold-off after a release and the refused channel, each check on its own
 # planted fault. The first failure must be the planted check's, and a bad input
 # that several checks see must fail each of them.

@@ -13,7 +13,8 @@ PLANTS = ["pw-plant-ts", "host-plant-read", "lane-plant-stamp", "jbuf-plant-verd
           "pw-plant-entry", "pw-plant-framing", "pw-plant-stall", "jbuf-plant-jv", "jbuf-plant-placement",
           "jbuf-plant-stray", "jbuf-plant-flush_early", "jbuf-plant-flush_late", "jbuf-plant-hold_early",
           "jbuf-plant-hold_late", "pw-plant-refused", "pw-plant-wide_bit", "pw-plant-control",
-          "pw-plant-misdirected", "pw-plant-drop", "pw-plant-commit", "pw-plant-old_mode"]
+          "pw-plant-misdirected", "pw-plant-drop", "pw-plant-commit", "pw-plant-old_mode",
+          "pw-plant-gap", "pw-plant-ready_path", "pw-plant-overrun"]
 
 
 @pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"unit-{n}")) for n in UNITS])

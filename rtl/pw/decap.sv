@@ -275,17 +275,30 @@ module decap
   // commit, one entry a beat
   logic       stage_valid;
   logic [4:0] stage_index;
-  logic       advance;
+  logic       move;
   logic       beat;
+
+  // The output queue has three places: the RAM output register, which holds
+  // its entry while rd_en is low, and two places that take turns on the port.
+  // Reads and moves are decided on registered state only, so jw_ready, which
+  // comes from the buffer's group arbiter across the die, reaches only a few
+  // control flops. The third place covers the cycle that a full queue needs
+  // to see a beat, so a port that stays ready still takes one entry a cycle.
+  logic [1:0]    place_full;
+  logic [1:0]    place_full_next;
+  logic [1:0]    place_sop;
+  logic [1:0]    place_sop_next;
+  logic [1:0]    place_eop;
+  logic [1:0]    place_eop_next;
+  jentry_t [1:0] place_data;
+  logic          head;
+  logic          head_next;
+  logic          tail;
 
   assign beat        = jw_valid && jw_ready;
   assign commit_done = beat && jw_eop;
-  assign advance     = stage_valid && (!jw_valid || jw_ready);
-
-  // The RAM output register holds its entry while rd_en is low, so it serves
-  // as the second stage of the output queue. A read is issued only when that
-  // register is empty or hands its entry on in the same cycle.
-  assign stage_read = commit_busy && !issue_count[5] && (!stage_valid || advance);
+  assign move        = stage_valid && !(&place_full);
+  assign stage_read  = commit_busy && !issue_count[5] && (!stage_valid || move);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -298,7 +311,7 @@ module decap
       if (stage_read) begin
         stage_valid <= 1'b1;
         stage_index <= issue_count[4:0];
-      end else if (advance) begin
+      end else if (move) begin
         stage_valid <= 1'b0;
       end
 
@@ -315,23 +328,64 @@ module decap
     end
   end
 
+  // queue places, head on the port
+  always_comb begin
+    place_full_next = place_full;
+    place_sop_next  = place_sop;
+    place_eop_next  = place_eop;
+    if (beat)
+      place_full_next[head] = 1'b0;
+    if (move) begin
+      place_full_next[tail] = 1'b1;
+      place_sop_next[tail]  = stage_index == '0;
+      place_eop_next[tail]  = stage_index == 5'(LAST_ENTRY);
+    end
+    head_next = head ^ beat;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      jw_valid  <= 1'b0;
-      jw_sop    <= 1'b0;
-      jw_eop    <= 1'b0;
+      place_full <= '0;
+      place_sop  <= '0;
+      place_eop  <= '0;
+      head       <= 1'b0;
+      tail       <= 1'b0;
+      jw_valid   <= 1'b0;
+      jw_sop     <= 1'b0;
+      jw_eop     <= 1'b0;
+    end else begin
+      place_full <= place_full_next;
+      place_sop  <= place_sop_next;
+      place_eop  <= place_eop_next;
+      head       <= head_next;
+      tail       <= tail ^ move;
+      jw_valid   <= place_full_next[head_next];
+      jw_sop     <= place_sop_next[head_next];
+      jw_eop     <= place_eop_next[head_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_data[0] <= '0;
+      place_data[1] <= '0;
+    end else if (move) begin
+      place_data[tail] <= stage_data;
+    end
+  end
+
+  assign jw_data = place_data[head];
+
+  // A commit starts only after the last one's entry 31 has been taken, so
+  // every entry in the queue belongs to one packet and its client and
+  // sequence number load with entry 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       jw_client <= '0;
       jw_seq    <= '0;
-      jw_data   <= '0;
-    end else if (advance) begin
-      jw_valid  <= 1'b1;
-      jw_sop    <= stage_index == '0;
-      jw_eop    <= stage_index == 5'(LAST_ENTRY);
+    end else if (move && stage_index == '0) begin
       jw_client <= buffer_client[commit_buffer];
       jw_seq    <= buffer_seq[commit_buffer];
-      jw_data   <= stage_data;
-    end else if (beat) begin
-      jw_valid <= 1'b0;
     end
   end
 

@@ -321,6 +321,38 @@ module tb_pw;
   bit           hand_bad[$];   // the hand-built frame ends with rx_good low
   bit     rx_hold, rx_busy;
 
+  // Now and then the write port is held off for long enough that both staging
+  // buffers fill and later frames overrun. An overrun is allowed only while
+  // the port is held and for HOLD_TAIL cycles after, while the two staged
+  // packets drain.
+  localparam int READY_HOLD = 1_000;
+  localparam int HOLD_TAIL = 200;
+  localparam int HOLD_EVERY = 10;
+  bit     ready_hold = 0;
+  bit     port_hold;     // held by the counts case, which judges its overruns itself
+  longint hold_release = 0;
+  longint holds = 0;
+  longint overruns_seen = 0;
+
+  function automatic bit overrun_allowed();
+    if (plant == "overrun") return 0;
+    return ready_hold || port_hold || (holds > 0 && cycle - hold_release < longint'(HOLD_TAIL));
+  endfunction
+
+  initial begin
+    wait (rst_n);
+    if (test_case == "")
+      forever begin
+        wait (packets_committed >= longint'(HOLD_EVERY) * (holds + 1));
+        @(posedge clk);
+        ready_hold = 1;
+        holds++;
+        repeat (READY_HOLD) @(posedge clk);
+        ready_hold = 0;
+        hold_release = cycle;
+      end
+  end
+
   initial begin
     rx_valid = 0;
     rx_last = 0;
@@ -334,12 +366,15 @@ module tb_pw;
       @(posedge clk);
       if (frames_hand.size() > 0 || (!rx_hold && frames_out.size() > 0)) begin
         byte unsigned bytes[$];
-        bit bad_fcs, foreign;
+        bit bad_fcs, foreign, hand;
         int words;
+        logic [31:0] overruns_before;
         rx_busy = 1;
+        overruns_before = dec_overrun;
         bad_fcs = 0;
         foreign = 0;
-        if (frames_hand.size() > 0) begin
+        hand = frames_hand.size() > 0;
+        if (hand) begin
           bytes = frames_hand.pop_front();
           bad_fcs = hand_bad.pop_front();
         end else begin
@@ -366,6 +401,14 @@ module tb_pw;
           @(posedge clk);
         end
         #1;
+        // hand-built frames are judged by the counts case
+        if (!hand && dec_overrun != overruns_before) begin
+          overruns_seen++;
+          if (!overrun_allowed())
+            fail($sformatf("frame %0d overran the staging buffers while the write port was not held", frames_in));
+          else if (!committed_drop(bytes))
+            fail($sformatf("frame %0d overran the staging buffers and was not expected to commit", frames_in));
+        end
         rx_valid = 0;
         rx_last = 0;
         rx_good = 0;
@@ -400,10 +443,9 @@ module tb_pw;
   endfunction
 
   // the verdict pulses in the cycle after entry 0 is taken
-  bit port_hold;
 
   always @(posedge clk) begin
-    jw_ready <= rst_n && !port_hold && rng.chance(700_000);
+    jw_ready <= rst_n && !port_hold && !ready_hold && rng.chance(700_000);
     verdict_due = 0;
     if (rst_n && jw_valid && jw_ready) begin
       expect_pkt want;
@@ -485,6 +527,51 @@ module tb_pw;
       held = now;
       if (plant == "stall" && stalls == 0) held.data[0] ^= 1'b1;
       stalls++;
+    end
+  end
+
+  // Once a packet's entry 0 is on the port, jw_valid stays high until entry 31
+  // is taken, so the buffer holds reads of the slot off only for as long as it
+  // stalls the port itself.
+  bit     packet_open = 0;
+  longint open_packets = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      packet_open = 0;
+    end else begin
+      if (packet_open && !jw_valid) fail("jw_valid fell inside a packet");
+      if (jw_valid && jw_sop && !packet_open) begin
+        packet_open = 1;
+        open_packets++;
+      end
+      if (jw_valid && jw_ready && jw_eop && !(plant == "gap" && open_packets == 1)) packet_open = 0;
+    end
+  end
+
+  // jw_ready must reach only registers of the decapsulator. In the middle of
+  // each cycle it is turned over and back, and the staging-RAM read and the
+  // queue's load must not follow it.
+  longint ready_probes = 0;
+
+  function automatic logic [7:0] ready_fanout();
+    logic [7:0] seen;
+    seen = {u_decap.u_stage.rd_en, u_decap.u_stage.rd_addr, u_decap.move};
+    if (plant == "ready_path") seen[0] ^= u_decap.beat;
+    return seen;
+  endfunction
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      logic [7:0] steady, turned;
+      steady = ready_fanout();
+      jw_ready = !jw_ready;
+      #1;
+      turned = ready_fanout();
+      jw_ready = !jw_ready;
+      if (turned != steady)
+        fail($sformatf("the staging-RAM read or the queue load follows jw_ready (%h, %h)", steady, turned));
+      if (jw_valid) ready_probes++;
     end
   end
 
@@ -1214,8 +1301,9 @@ module tb_pw;
         cycles++;
       end
     end
-    $display("SUMMARY blocks=%0d frames=%0d dropped_in=%0d committed=%0d cycles=%0d bad_frame=%0d misdirected=%0d stall_cycles=%0d",
-             blocks_driven, frames_seen, frames_bad, packets_committed, cycles, dec_bad_frame, dec_misdirected, stalls);
+    $display("SUMMARY blocks=%0d frames=%0d dropped_in=%0d committed=%0d cycles=%0d bad_frame=%0d misdirected=%0d stall_cycles=%0d holds=%0d overruns=%0d",
+             blocks_driven, frames_seen, frames_bad, packets_committed, cycles, dec_bad_frame, dec_misdirected, stalls,
+             holds, overruns_seen);
     for (int c = 0; c < NUM_CLIENTS; c++)
       if (enc_overrun[c] != 0) fail($sformatf("client %0d: %0d overruns at 80%% ready", c, enc_overrun[c]));
     repeat (20) @(posedge clk);
@@ -1227,7 +1315,10 @@ module tb_pw;
     end
     if (test_case == "" && packets_committed < 60) fail($sformatf("only %0d packets committed in %0d cycles", packets_committed, cycles));
     if (stalls == 0) fail("no write beat was stalled");
+    if (ready_probes == 0) fail("jw_ready was never turned over with an entry on the port");
+    if (open_packets == 0) fail("no packet was opened on the write port");
     if (frames_bad == 0) fail("no bad frame was offered");
+    if (test_case == "" && overruns_seen == 0) fail("no frame overran the staging buffers");
     if (fail_count == 0) $display("RESULT PASS");
     else $display("RESULT FAIL %s", first_failure);
     $finish;

@@ -29,6 +29,7 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 * Sequence numbers restart at 0 at every release of the engine reset, so each client's packet check starts at packet 0 and not at whichever packet reaches the pins first. In wide mode the four ports' first packets must then continue one stream, block for block, with packet n on port n mod 4.
 * From every release of the engine reset, power-up included, the encapsulators give no channel for `HOLDOFF_CYCLES` engine cycles. The bench counts engine cycles from the rising edge of `rst_engine_n`, and no frame may start on a transmit pin until `HOLDOFF_CYCLES` + 108 cycles have passed. The 108 cycles are the least that a first packet needs after its channel is granted: 32 blocks from the block bus, which carries one a cycle at most, and 76 words into the MAC, which starts a frame only once it holds the whole frame. No other slack is allowed, because every further latency makes the gap longer. A block that the encapsulators' bus register loads within `HOLDOFF_CYCLES` - 1 cycles of the release must never appear in a frame (one cycle is left for where the design's count starts), and every block that entered before the hold-off's end may be missing. Once the hold-off has ended with clients enabled, every running client must send a packet and every port that carries one a frame within 25 µs. A port with four enabled clients has only three channels, so there one client, and only one, may stay quiet. The bus probe is left out of netlist builds (`TB_NETLIST`).
 * The same hold-off follows every channel that the configuration takes away, a client disabled or a mode change. The bench counts from the engine cycle in which `CLIENT_EN` or `MODE` takes its new value inside the design, which it probes like the block bus, so these scenarios do not run on a netlist. The clients that lost their channel or wait for one must not start a new stream before `HOLDOFF_CYCLES` + 108 cycles have passed. Packets built before the release may still leave, so a frame of such a client that starts in that time fails only if the last of its blocks entered the pins after the release. Their blocks that the bus register loads within `HOLDOFF_CYCLES` - 1 cycles of the release must never appear in a frame, and they must send again within 25 µs of the hold-off's end. The clients that keep their channels get no window at all, so they must lose no block and keep their delay, and each must send at least one packet for every 10.2 µs of the hold-off, less one.
+* A playout unit whose client is unacquired (`client_acq` low) must not request a buffer read. `playout_read_check.sv` is bound into `playout_array` and judges every unit on every engine cycle out of reset, with no allowance at an acquisition, a flush or a mode change. Every top-level scenario runs it, start-up included, and `mode_wide` and `refused` add clients disabled or idle while others play. Its summary line gives the requests, those made while another unit was unacquired, and those made while the unit's own client was. With `+plant=acq_late` (`top-plant-read_acq`) it sees acquisition three cycles late and must fail on the first reads after it. The check probes the design, so netlist builds leave it out.
 
 * With `+model` (bench built with `TB_MODEL`), the reference model in `model/` runs beside the design through DPI (`tb_model.sv`). It gets the same ingress records with their pin times and the same received frames, committed `PLE_LAT_RX_COMMIT` engine cycles after their last byte reaches the receive pins. Its frames must equal the frames at the transmit pins byte for byte, and from each lane's first data record on its egress records must equal the captured ones in block and start lane clock, counted from the engine's common-phase release. The model is started at that release with a timebase of zero.
 

@@ -208,53 +208,88 @@ fig("vco at +20", f"{VCO * (1 + 20e-6) / 1e6:.3f} MHz at +20 ppm")
 fig("vco at -50", f"{VCO * (1 - 50e-6) / 1e6:.3f} MHz")
 fig("common phase", f"{100 // 20} engine cycles, {int(100 / 12.5)} divided egress cycles and {int(100 / LANE_NS)} lane clocks")
 
-# lanes, assumed figures in ns
+# I/O budgets in ns. Part and board figures are assumed, and the device figures
+# are those that make io-timing prints for netlist N11 seed 1.
 UI = 1e9 / 320e6
 fig("lane unit interval", f"{UI:.3f} ns")
-lane_window = {"transmitter skew": 0.5, "board skew": 0.2, "IDDRX2F window": 0.6,
+IDDRX2F_SETUP, IDDRX2F_HOLD = 0.284, 0.098
+lane_window = {"transmitter skew": 0.5, "board skew": 0.2, "IDDRX2F window": IDDRX2F_SETUP + IDDRX2F_HOLD,
                "clock jitter": 0.3, "DELAYG error": 0.4}
 lane_used = sum(lane_window.values())
-fig("lane window used", f"total used {lane_used:.2f}")
+fig("lane IDDRX2F window", f"window {IDDRX2F_SETUP + IDDRX2F_HOLD:.3f}")
+fig("lane window used", f"total used {lane_used:.3f}")
 fig("lane window margin", f"margin {UI - lane_used:.3f}")
-OUTPUT_SKEW, PLL_JITTER = 0.2, 0.2
-fig("egress lane window", f"{UI - 2 * OUTPUT_SKEW - PLL_JITTER:.3f} ns")
+EGRESS_PIN_SKEW, PLL_JITTER = 0.006, 0.2
+fig("egress lane window", f"{UI - 2 * EGRESS_PIN_SKEW - PLL_JITTER:.3f} ns")
 
-# RGMII, assumed figures in ns
+# RGMII
 HALF = 1e9 / 125e6 / 2
 TXC_SHIFT = HALF / 2
-PHY_SETUP, PHY_HOLD, TX_SKEW = 1.0, 0.8, 0.5
-PHY_VALID, INSERTION, IO_SETUP, IO_HOLD = 1.2, 0.2, 0.5, 0.5
+PHY_SETUP, PHY_HOLD, TX_BOARD = 1.0, 0.8, 0.5
+TX_OUT = (0.15 + 0.739 + 0.10 + 1.736, 0.15 + 0.743 + 0.10 + 1.766)
+tx_skew = TX_OUT[1] - TX_OUT[0]
 fig("RGMII half period", f"{HALF:.0f} ns")
-fig("RGMII transmit setup margin", f"setup margin of {TXC_SHIFT - TX_SKEW - PHY_SETUP:.1f} ns")
-fig("RGMII transmit hold margin", f"hold margin of {TXC_SHIFT - TX_SKEW - PHY_HOLD:.1f} ns")
-fig("RGMII receive setup margin", f"setup margin is {PHY_VALID - INSERTION - IO_SETUP:.1f} ns")
-fig("RGMII receive hold margin", f"hold margin {PHY_VALID - INSERTION - IO_HOLD:.1f} ns")
-fig("RGMII receive limit", f"exceeds {PHY_VALID - IO_SETUP:.1f} ns")
+fig("RGMII transmit pins", f"{TX_OUT[0]:.3f} to {TX_OUT[1]:.3f} ns")
+fig("RGMII transmit skew", f"at most {tx_skew:.3f} ns")
+fig("RGMII transmit setup margin", f"{TXC_SHIFT - tx_skew - TX_BOARD - PHY_SETUP:.3f}")
+fig("RGMII transmit hold margin", f"{HALF - TXC_SHIFT - tx_skew - TX_BOARD - PHY_HOLD:.3f}")
+PHY_VALID, IDDRX1F_SETUP, IDDRX1F_HOLD = 1.2, 0.305, 0.197
+TAP = (0.020, 0.030)
+RX_TAPS = 25
+rx_ports = {"0 to 2": ((1.076, 1.126), (0.876, 0.926), 0), "3": ((1.610, 1.822), (0.876, 0.926), 0),
+            "3 with DELAYG": ((1.610, 1.822), (0.876, 0.926), RX_TAPS)}
+fig("RGMII receive delay", f"the {RX_TAPS} taps delay the data by {RX_TAPS * TAP[0]:.2f} to {RX_TAPS * TAP[1]:.2f} ns")
+for name, (clock, data, taps) in rx_ports.items():
+    data = (data[0] + taps * TAP[0], data[1] + taps * TAP[1])
+    early, late = clock[0] - data[1], clock[1] - data[0]
+    setup, hold = PHY_VALID + early - IDDRX1F_SETUP, PHY_VALID - late - IDDRX1F_HOLD
+    if taps:
+        fig(f"RGMII receive {name}", f"setup margin of {setup:.3f} ns and a hold margin of {hold:.3f} ns")
+        continue
+    fig(f"RGMII receive {name} data", f"{data[0]:.3f} to {data[1]:.3f}")
+    fig(f"RGMII receive {name} skew", f"{early:.3f} to {late:.3f}")
+    fig(f"RGMII receive {name} setup", f"{setup:.3f}")
+    fig(f"RGMII receive {name} hold", f"{hold:.3f}")
+    fig(f"RGMII receive insertion limit {name}", f"exceeds {hold:.2f} ns")
+
+# MDIO, clause 22, MDC from 12-cycle halves of the engine clock
+MDIO_HALF = 12 * 20.0
+MDC_OUT, MDIO_OUT, MDIO_IN, SLICE_HOLD = (2.813, 3.113), (2.973, 3.807), (1.524, 1.703), 0.231
+fig("MDC period", f"{2 * MDIO_HALF:.0f} ns period")
+fig("MDIO setup margin", f"{MDIO_HALF - (MDIO_OUT[1] - MDC_OUT[0]) - 10:.3f}")
+fig("MDIO hold margin", f"{MDIO_HALF - (MDC_OUT[1] - MDIO_OUT[0]) - 10:.3f}")
+fig("MDIO read setup margin", f"{2 * MDIO_HALF - 2 * 20 - (MDC_OUT[1] + 300 + MDIO_IN[1]):.3f}")
+fig("MDIO read hold margin", f"{2 * MDIO_HALF + MDC_OUT[0] + MDIO_IN[0] - (2 * MDIO_HALF - 20) - SLICE_HOLD:.3f}")
 
 # SDRAM, 100 MHz, CAS latency 3 (assumed part figures)
 SD_NS = 10.0
 T_AC, T_OH, T_IS, T_IH = 5.4, 2.7, 1.5, 0.8
-CO_MIN, CO_MAX = 2.5, 4.5
 BOARD = 0.5
-SKEW = 0.5
-IN_SETUP, IN_HOLD = 0.5, 1.0
-fig("SDRAM command setup margin", f"{SD_NS / 2 - T_IS - SKEW:.1f} ns")
-fig("SDRAM command hold margin", f"{SD_NS / 2 - T_IH - SKEW:.1f} ns")
+SD_OUT = (0.15 + 0.739 + 0.10 + 1.819, 0.15 + 0.743 + 0.10 + 2.193)
+SD_IN = (0.921 + 0.05, 0.970 + 0.05)
+SD_CAPTURE = 0.15
+fig("SDRAM clock to pin", f"{SD_OUT[0]:.3f} to {SD_OUT[1]:.3f} ns")
+fig("SDRAM command setup margin", f"setup margin of {SD_NS / 2 + SD_OUT[0] - SD_OUT[1] - T_IS:.3f} ns")
+fig("SDRAM command hold margin", f"hold margin of {SD_NS / 2 - (SD_OUT[1] - SD_OUT[0]) - T_IH:.3f} ns")
 # READ at SDRAM edge 0 (clk_sdram edge 0 plus 5 ns); data valid after edge 2, held after edge 3
-open_max = 2 * SD_NS + SD_NS / 2 + CO_MAX + BOARD + T_AC + BOARD
-close_min = 3 * SD_NS + SD_NS / 2 + CO_MIN + BOARD + T_OH + BOARD
-fig("SDRAM read window", f"{open_max:.1f} to {close_min:.1f} ns")
-fig("SDRAM read setup margin", f"{4 * SD_NS - IN_SETUP - open_max:.1f} ns")
-fig("SDRAM read hold margin", f"{close_min - 4 * SD_NS - IN_HOLD:.1f} ns")
+open_max = 2 * SD_NS + SD_NS / 2 + SD_OUT[1] + BOARD + T_AC + BOARD
+close_min = 3 * SD_NS + SD_NS / 2 + SD_OUT[0] + BOARD + T_OH + BOARD
+read_setup = 4 * SD_NS + SD_CAPTURE - IDDRX1F_SETUP - (open_max + SD_IN[1])
+read_hold = close_min + SD_IN[0] - (4 * SD_NS + SD_CAPTURE) - IDDRX1F_HOLD
+fig("SDRAM read window", f"{open_max:.3f} to {close_min:.3f} ns")
+fig("SDRAM read input", f"{SD_IN[0]:.3f} to {SD_IN[1]:.3f} ns")
+fig("SDRAM read setup margin", f"{read_setup:.3f}")
+fig("SDRAM read hold margin", f"{read_hold:.3f}")
+fig("SDRAM sampling offset", f"{(read_setup - read_hold) / 2:.2f} ns after the centre")
 
 # USB FIFO, 20 ns engine cycles, strobes timed by usb_bridge
-OUT_MIN, OUT_MAX, IN_MIN, IN_MAX = 3.0, 6.0, 1.0, 3.0
-REG_SETUP, REG_HOLD = 0.5, 0.5
-fig("USB read setup margin", f"{80 - (OUT_MAX + 50 + IN_MAX) - REG_SETUP:.1f} ns")
-fig("USB read hold margin", f"{OUT_MIN + IN_MIN - REG_HOLD:.1f} ns")
-fig("USB strobe margin", f"{80 - 50 - (OUT_MAX - OUT_MIN):.0f} ns")
-fig("USB write setup margin", f"{100 - 20 - (OUT_MAX - OUT_MIN):.0f} ns")
-fig("USB write hold margin", f"{20 - 0 - (OUT_MAX - OUT_MIN):.0f} ns")
+OUT_MIN, OUT_MAX, IN_MIN, IN_MAX = 2.896, 4.741, 1.341, 2.127
+REG_SETUP, REG_HOLD = 0.0, 0.231
+fig("USB read setup margin", f"{80 - (OUT_MAX + 50 + IN_MAX) - REG_SETUP:.3f} ns")
+fig("USB read hold margin", f"{OUT_MIN + IN_MIN - REG_HOLD:.3f} ns")
+fig("USB strobe margin", f"{80 - 50 - (OUT_MAX - OUT_MIN):.3f} ns")
+fig("USB write setup margin", f"{100 - 20 - (OUT_MAX - OUT_MIN):.3f} ns")
+fig("USB write hold margin", f"{20 - 0 - (OUT_MAX - OUT_MIN):.3f} ns")
 
 # SDRAM usable rate, for the trace's burst-8 writes
 REFRESHES = 8192

@@ -36,8 +36,10 @@ free. The ingress pairs have the 100 ohm on-chip termination switched on.
 Clock pins
 ~~~~~~~~~~
 
-Every clock input lands on a PCLKT pin of its bank, so it reaches the primary
+Every clock input lands on a PCLKT pin of its bank, so it can reach the primary
 clock network (or the edge clock, for the lanes) without general routing.
+nextpnr nevertheless routes ``rgmii_rxc[3]`` (PCLKT1_1) to its clock buffer
+through general routing (see RGMII below).
 
 ================  ======  ====  =============  ======================
 Port              Site    Bank  Function       Standard
@@ -145,7 +147,10 @@ RGMII
   Receive uses IDDRX1F on the port's own ``rgmii_rxc``: ``rx_d[3:0]`` from the
   rising edge, ``rx_d[7:4]`` from the falling edge, ``rx_dv`` from RX_CTL on
   the rising edge and ``rx_er`` as the XOR of both RX_CTL samples. We assume
-  the PHYs delay RXC internally (RGMII-ID). Transmit uses ODDRX1F on
+  the PHYs delay RXC internally (RGMII-ID). nextpnr routes ``rgmii_rxc[3]``
+  from its pin to its clock buffer through general routing rather than the
+  dedicated clock path, which leaves port 3 almost no hold margin (spec, "I/O
+  timing"). Transmit uses ODDRX1F on
   ``clk_eth_tx``, and TXC is an ODDRX1F on ``clk_eth_tx_90``, so the PHY must
   not add its own transmit delay.
 
@@ -299,20 +304,22 @@ Flow
 folder under ``build/``. A stage reruns when the SHA-256 of its inputs, settings
 or tool version changes, so touching a file does nothing.
 
-=====================================  ========================================
-Command                                Result
-=====================================  ========================================
-``make lint``                          Verilator ``-Wall`` on ``flow/files.f``,
-                                       waivers in ``flow/lint.vlt``
+======================================  ========================================
+Command                                 Result
+======================================  ========================================
+``make lint``                           Verilator ``-Wall`` on ``flow/files.f``,
+                                        waivers in ``flow/lint.vlt``
 ``make synth [SYNTH_OPTS=-nowidelut]``  ``build/synth/ple_top.json``
-``make pnr [SEED=n]``                  ``build/pnr``: routed design, report,
-                                       summary, ``placement.png``
-``make pack``                          ``build/pack/ple_top.bit``
-``make pnr-ooc UNIT=m FREQ=f``         out-of-context run in ``build/ooc/m``,
-                                       every clock at least 1.33 f
-``make pinplan``                       plan against the committed LPF
-``make flow-selftest``                 the flow's checks on bad cases
-=====================================  ========================================
+``make pnr [SEED=n]``                   ``build/pnr``: routed design, report,
+                                        summary, ``placement.png``
+``make pack``                           ``build/pack/ple_top.bit``
+``make pnr-ooc UNIT=m FREQ=f``          out-of-context run in ``build/ooc/m``,
+                                        every clock at least 1.33 f
+``make pinplan``                        plan against the committed LPF
+``make io-timing``                      I/O budgets of ``build/pnr/routed.json``
+                                        (or ``IO_JSON``) in ``build/io``
+``make flow-selftest``                  the flow's checks on bad cases
+======================================  ========================================
 
 ``flow/report.py`` prints LUT4, FF, block RAM, multiplier, I/O and PLL use and
 the achieved Fmax of every clock in the LPF against its target. It fails when a
@@ -324,6 +331,11 @@ only drive I/O cells (``clk_egress_edge``, ``clk_eg_fwd``, ``clk_eth_tx_90``,
 needs Pillow, which the flow installs into ``build/venv``.
 
 The log and report of this nextpnr-ecp5 version give no hold figures and no pin
-timing, so the I/O budgets of the lanes, RGMII and SDRAM rest on the bridge
-structure above and are not checked by the flow. Paths between PLL A's clocks
-appear only as "Max delay" lines in the log.
+timing. ``make io-timing`` has nextpnr reload the routed design only to write
+its SDF, and ``flow/io_timing.py`` adds the fixed timing of the pad buffers and
+I/O registers from the Trellis timing database and works out every budget of
+the specification ("I/O timing"). It fails on a negative margin or a missing
+path, and ``flow/seeds.py`` runs it on every seed. nextpnr gives the primary
+clock network, the edge-clock buffers and DELAYG no delay, which the
+specification takes into account. Paths between PLL A's clocks appear only as
+"Max delay" lines in the log.

@@ -986,8 +986,52 @@ I/O timing
 ----------
 
 Each external interface has its budget here. Figures marked (assumed) are
-typical values of the parts and the board, and must be checked against the
-fitted parts and the routed design. The rest follow from the design.
+typical values of the parts and the board, or device figures that nextpnr's
+model does not hold, and must be checked against the fitted parts and the
+datasheet. Every other device figure comes from the routed design, and
+``make io-timing`` (``flow/io_timing.py``) computes them again from a routed
+run, prints each budget and fails on a negative margin or on a path that the
+design does not have. The figures below are those of netlist N11
+(``75a1914``) seed 1.
+
+Device figures
+~~~~~~~~~~~~~~
+
+nextpnr-ecp5 reloads the routed JSON without packing, placing or routing and
+writes an SDF with the delay of every routed connection. The SDF has no timing
+for the pad buffers and only placeholders for the I/O registers (0.5 ns clock to
+output, 0.1 ns setup), so we take the fixed timing of those cells from the
+Trellis timing database of the LFE5U-85F at speed grade 8
+(``ECP5/timing/speed_8/cells.json``), from which nextpnr's chip database is
+built.
+
+==========================  ===============================  ==============
+Cell                        Path                             ns
+==========================  ===============================  ==============
+pad buffer, LVCMOS25        pad to fabric                    0.826 to 0.876
+pad buffer, LVCMOS25        fabric to pad                    1.736 to 1.766
+pad buffer, LVCMOS33        pad to fabric                    0.921 to 0.970
+pad buffer, LVCMOS33        fabric to pad                    1.819 to 2.193
+pad buffer, LVCMOS33        output enable to pad             2.113 to 2.542
+pad buffer, LVDS            pad to fabric                    0.437
+pad buffer, LVDS            fabric to pad                    0.957 to 0.959
+IDDRX1F                     setup and hold                   0.305, 0.197
+IDDRX2F                     setup and hold to ECLK           0.284, 0.098
+ODDRX1F                     clock to output                  0.739 to 0.743
+ODDRX2F                     ECLK to output                   0.973 to 0.977
+slice flip-flop, M input    setup and hold                   0, 0.231
+==========================  ===============================  ==============
+
+The model is nominal where the I/O paths are concerned. It gives no delay to
+the primary clock network, to the edge-clock buffers or to DELAYG, and the
+dedicated hops into the clock networks and the I/O cells have fixed values:
+0.25 ns from a clock pin to its clock buffer, 0.15 ns from a PLL output, 0.05 ns
+from a pad buffer to its input register and 0.10 ns from an output register to
+its pad buffer. Where a budget compares two clocks that both cross the primary
+network, as for the SDRAM and RGMII transmit, the missing insertion delays
+cancel. Where it compares a clock with a data input, as for the ingress lanes
+and RGMII receive, the clock's insertion delay is missing from the figure, and
+the budget says how much of it the margin can take.
 
 Ingress lanes
 ~~~~~~~~~~~~~
@@ -996,29 +1040,40 @@ A lane runs at 320 Mb/s, double data rate on the forwarded 160 MHz clock, so a
 bit lasts 3.125 ns. The board centres the clock edges in the bits (assumed).
 The forwarded clock drives the edge clock, and each data input passes a DELAYG
 in ``ECLK_CENTERED`` mode, which delays it by the edge clock's insertion delay,
-so the IDDRX2F samples in the middle of the bit.
+so the IDDRX2F samples in the middle of the bit. nextpnr sets the DELAYG to 11
+taps in that mode.
 
-=======================================================  =========
+In the routed design the forwarded clock reaches the IDDRX2F 0.787 ns after its
+pin and a lane input reaches it 0.487 ns after its pin, both without the edge
+clock's own insertion delay and without the DELAYG, which nextpnr does not time.
+The error of the DELAYG against the edge clock therefore stays assumed.
+
+=======================================================  =============
 Item                                                     ns
-=======================================================  =========
+=======================================================  =============
 bit time                                                 3.125
 transmitter skew and jitter, data against clock          0.5 (assumed)
 board skew, pair against clock pair                      0.2 (assumed)
-IDDRX2F setup and hold window                            0.6 (assumed)
+IDDRX2F setup and hold window                            0.382
 forwarded-clock jitter                                   0.3 (assumed)
 DELAYG error against the edge-clock insertion delay      0.4 (assumed)
-total used                                               2.00
-margin                                                   1.125
-=======================================================  =========
+total used                                               1.782
+margin                                                   1.343
+=======================================================  =============
 
 Egress lanes
 ~~~~~~~~~~~~
 
 Each egress lane is an ODDRX2F on the 160 MHz edge clock. The forwarded clock
 comes from PLL A a quarter period (1.5625 ns) late and takes its own
-ECLKSYNCB, CLKDIVF and ODDRX2F, so its edges sit in the middle of the bits. With
-0.2 ns of output skew on each side of a bit (assumed) and 0.2 ns of PLL jitter
-(assumed), the data are valid for 2.525 ns around each clock edge at the pins.
+ECLKSYNCB, CLKDIVF and ODDRX2F, so its edges sit in the middle of the bits.
+From the PLL to the pins the forwarded clock takes 2.280 to 2.286 ns and every
+lane the same, so the routed skew between clock and data is at most 0.006 ns on
+each side of a bit. Both paths run through edge-clock buffers to which nextpnr
+gives no delay, and they are alike, so we take the skew as routed. With 0.2 ns of
+PLL jitter (assumed), the data are valid for 2.913 ns around each clock edge at
+the pins.
+
 The delay budget assumes that a nibble taken on a rising ``clk_egress`` edge
 leaves the pin one lane clock later, as in the model, and the egress lane
 compensates 3 lane clocks from its serializer to the pin. The silicon latency of
@@ -1033,20 +1088,80 @@ The ports run at 1,000 Mb/s, double data rate on 125 MHz, so a half period is
 by about 2 ns on receive and add no delay on transmit.
 
 On transmit the data leave ODDRX1F on ``clk_eth_tx`` and TXC leaves ODDRX1F on
-``clk_eth_tx_90``, so TXC edges come 2 ns after the data edges. The PHY needs
-1.0 ns of setup and 0.8 ns of hold (assumed), and TXC and the data may be
-skewed by 0.5 ns at the PHY pins (assumed), which leaves a setup margin of
-0.5 ns and a hold margin of 0.7 ns.
+``clk_eth_tx_90``, so TXC edges come 2 ns after the data edges. Every transmit
+pin, clock or data, is driven 2.725 to 2.759 ns after its PLL output, so TXC
+and the data differ by at most 0.034 ns at the FPGA pins beyond the PLL's 2 ns.
+The PHY needs 1.0 ns of setup and 0.8 ns of hold (assumed), and the board may
+skew TXC and the data by 0.5 ns (assumed).
+
+=====================================  ==========  ==========
+Item                                   Setup, ns   Hold, ns
+=====================================  ==========  ==========
+TXC after the data edge, PLL phase     2.0         2.0
+FPGA pins, TXC against data            0.034       0.034
+board skew (assumed)                   0.5         0.5
+PHY requirement (assumed)              1.0         0.8
+margin                                 0.466       0.666
+=====================================  ==========  ==========
 
 On receive the PHY keeps the data valid 1.2 ns before and after each RXC edge
 at its pins (assumed). RXC reaches the IDDRX1F through a PCLKT pin and the
-primary clock network. With the clock's insertion delay within 0.2 ns of the
-data input delay (assumed) and 0.5 ns each of setup and hold at the I/O register
-(assumed), the setup margin is 0.5 ns and the hold margin 0.5 ns. The insertion
-delay of the primary network is several nanoseconds and nextpnr does not report
-I/O register timing, so this budget is a known risk. If the difference exceeds
-0.7 ns, the data inputs need a matching DELAYG, or the PHY's receive delay is
-switched off so that the insertion delay provides the shift.
+primary clock network. Ports 0 to 2 enter the network through the dedicated
+path of their clock pins. The clock pin of port 3 (E17, PCLKT1_1) reaches its
+clock buffer through general routing instead, on seeds 1 and 3 of N11 alike,
+which costs it 0.53 to 0.70 ns more than the others.
+
+=================================  ==============  ==============
+Port                               0 to 2          3
+=================================  ==============  ==============
+RXC pin to IDDRX1F, ns             1.076 to 1.126  1.610 to 1.822
+data pin to IDDRX1F, ns            0.876 to 0.926  0.876 to 0.926
+clock later than data, ns          0.150 to 0.250  0.684 to 0.946
+setup margin, ns                   1.045           1.579
+hold margin, ns                    0.753           0.057
+=================================  ==============  ==============
+
+The margins take the IDDRX1F's 0.305 ns of setup and 0.197 ns of hold. They do
+not include the primary network's own insertion delay, which the model gives as
+zero, and which comes straight off every hold margin. Ports 0 to 2 lose hold if
+that delay exceeds 0.75 ns, and port 3 if it exceeds 0.06 ns, so port 3 has no
+margin to speak of. This is a known risk, and the insertion delay must be taken
+from the datasheet before the board is built.
+
+A DELAYG of 25 taps on the data inputs of port 3 would put it level with the
+other ports. Taking a tap as 20 to 30 ps (assumed), the 25 taps delay the data
+by 0.50 to 0.75 ns, which gives port 3 a setup margin of 0.829 ns and a hold
+margin of 0.557 ns. With those five DELAYG cells, however, the heap placer of
+nextpnr-ecp5 0.11.1 did not finish its first iteration on the full design
+(run record "I/O budgets from the routed design", RGMII port 3), so the design
+has none. If the insertion delay turns out larger than the hold margins, every
+receive input needs a DELAYG that matches it, as Lattice's ``SCLK_CENTERED``
+mode does (39 taps in nextpnr), or the PHYs' receive delay is switched off so
+that the insertion delay provides the shift. A DELAYG fix needs the placer
+problem solved first.
+
+MDIO
+~~~~
+
+``mdio_master`` drives MDC and MDIO from fabric flip-flops on ``clk_engine``.
+MDC runs at 50 MHz / 24 (480 ns period), and MDIO changes together with the
+falling MDC edge, so it is stable for 240 ns on each side of a rising edge.
+The PHY needs 10 ns of setup and hold and drives read data 0 to 300 ns after a
+rising MDC edge (IEEE 802.3 clause 22). The read data pass a two-flop
+``sync_bit``, which takes the line between two cycles and one cycle before the
+rising MDC edge that shifts it in.
+
+======================================  ==============
+Item                                    ns
+======================================  ==============
+clock to pin, MDC                       2.813 to 3.113
+clock to pin, MDIO                      2.973 to 3.807
+pin to synchronizer, MDIO               1.524 to 1.703
+MDIO setup margin at the PHY            229.006
+MDIO hold margin at the PHY             229.860
+read data setup margin                  135.184
+read data hold margin                   24.106
+======================================  ==============
 
 SDRAM
 ~~~~~
@@ -1054,23 +1169,36 @@ SDRAM
 The SDRAM runs at 100 MHz single data rate with a CAS latency of 3. The part
 figures are assumed for a 100 MHz grade: access time 5.4 ns, output hold
 2.7 ns, input setup 1.5 ns, input hold 0.8 ns, tRP and tRCD 20 ns, tRC 70 ns,
-write recovery 2 cycles and 4,096 refreshes every 64 ms. On the FPGA side an
-I/O register drives its pin 2.5 to 4.5 ns after its clock, the IDDRX1F needs
-0.5 ns of setup and 1.0 ns of hold, the board adds 0.5 ns each way, and the SDRAM
-clock pin is within 0.5 ns of the other outputs (all assumed).
+write recovery 2 cycles and 4,096 refreshes every 64 ms. The board adds 0.5 ns
+each way (assumed).
 
 Commands, address and write data leave ODDRX1F cells on rising ``clk_sdram``
 edges, and the SDRAM clock pin is an ODDRX1F on ``clk_sdram_pin``, 5 ns later.
-The SDRAM therefore samples half a period after each launch, with a setup
-margin of 3.0 ns and a hold margin of 3.7 ns.
+Both reach their pins 2.808 to 3.186 ns after their PLL outputs, so the SDRAM
+samples half a period after each launch, with a setup margin of 3.122 ns and a
+hold margin of 3.822 ns.
 
-For a READ launched at the pins on ``clk_sdram`` edge 0, the SDRAM sees it 5 ns
-later, and with CAS latency 3 the data are valid at the FPGA pins from 35.9 to
-41.2 ns (edge 2 plus the access time on the slowest path, edge 3 plus the output
-hold on the fastest). The IDDRX1F samples on edge 4 at 40 ns, with a setup
-margin of 3.6 ns and a hold margin of 0.2 ns, and the word is on
-``sdram_dq_in`` after edge 5. The hold margin is thin and is a known risk. It
-must be checked against the fitted part.
+For a READ launched on ``clk_sdram`` edge 0, the SDRAM clock pin rises 5 ns
+plus 2.808 to 3.186 ns later. With CAS latency 3 the data are valid at the FPGA
+pins from 34.586 to 41.508 ns (edge 2 plus the access time on the slowest path,
+edge 3 plus the output hold on the fastest). A DQ input reaches its IDDRX1F
+0.971 to 1.020 ns after the pin, and the IDDRX1F samples on edge 4 at 40 ns
+plus its own 0.15 ns clock path.
+
+==================================  ============  ============
+Item                                Setup, ns     Hold, ns
+==================================  ============  ============
+data at the FPGA pins               34.586        41.508
+pin to IDDRX1F                      1.020         0.971
+IDDRX1F clock, edge 4               40.150        40.150
+IDDRX1F setup and hold              0.305         0.197
+margin                              4.239         2.132
+==================================  ============  ============
+
+The SDRAM clock pin and the IDDRX1F clock both cross the primary network, so
+its insertion delay cancels. The word is on ``sdram_dq_in`` after edge 5. The
+sampling point lies 1.05 ns after the centre of the window, which is well
+inside it, so the phase of ``clk_sdram_pin`` stays at 180 degrees.
 
 USB FIFO
 ~~~~~~~~
@@ -1078,20 +1206,21 @@ USB FIFO
 The FT245-style FIFO runs in asynchronous mode and is sampled on the 50 MHz
 engine clock, and ``usb_bridge`` times its strobes in whole cycles. The FIFO's
 figures are assumed from the FT245R, taking the slower where parts differ. The
-pins are plain BB cells, driven 3.0 to 6.0 ns after a clock edge and seen by
-fabric registers 1.0 to 3.0 ns after the pin, with 0.5 ns of setup and hold
-(all assumed).
+pins are plain BB cells driven from fabric flip-flops. In the routed design the
+strobes and the data reach their pins 2.896 to 4.741 ns after a clock edge,
+counting the output enable of the data, and the data reach their registers
+1.341 to 2.127 ns after the pin.
 
 =================================  ===========  ==========  ===========
 Parameter                          FIFO needs   Bridge      Margin
 =================================  ===========  ==========  ===========
-RD# low pulse                      50 ns        80 ns       27 ns
-RD# low to data valid              50 ns max    sampled at  20.5 ns
+RD# low pulse                      50 ns        80 ns       28.155 ns
+RD# low to data valid              50 ns max    sampled at  23.132 ns
                                                 80 ns
-data hold after RD# rises          0 ns         same edge   3.5 ns
-WR# low pulse                      50 ns        80 ns       27 ns
-data setup to WR# rising           20 ns        100 ns      77 ns
-data hold after WR# rising         0 ns         20 ns       17 ns
+data hold after RD# rises          0 ns         same edge   4.006 ns
+WR# low pulse                      50 ns        80 ns       28.155 ns
+data setup to WR# rising           20 ns        100 ns      78.155 ns
+data hold after WR# rising         0 ns         20 ns       18.155 ns
 RXF#, TXE# settle after a strobe   25 ns        ignored     75 ns
                                                 for 100 ns
 =================================  ===========  ==========  ===========

@@ -21,7 +21,7 @@ flow_headers    := $(wildcard $(patsubst +incdir+%,%/*.svh,$(shell grep '^+incdi
 flow_rtl        := $(FLOW_FILES) $(flow_sources) $(flow_headers)
 stamp           := $(FLOW_PYTHON) flow/stamp.py
 
-.PHONY: lint synth pnr pnr-placed-picture pack pnr-ooc pinplan flow-selftest flow-venv flow-clean FORCE
+.PHONY: lint synth pnr pnr-placed-picture pack pnr-ooc pinplan io-timing flow-selftest flow-venv flow-clean FORCE
 
 # lint
 build/lint/inputs.sha256: FORCE
@@ -79,6 +79,25 @@ pnr: build/pnr/$(FLOW_TOP).config build/pnr/placement.png
 # did not finish routing
 pnr-placed-picture: | $(FLOW_VENV)/ok
 	$(FLOW_VENV)/bin/python flow/placement.py build/pnr/placement.tsv build/pnr/placed.png
+
+# I/O budgets of a routed design. nextpnr reloads the routed JSON without
+# packing, placing or routing, only to write the SDF.
+IO_JSON         ?= build/pnr/routed.json
+IO_DIR          ?= build/io
+IO_RUN          ?= $(FLOW_TOP) seed $(SEED)
+
+$(IO_DIR)/inputs.sha256: FORCE
+	@$(stamp) $@ --files $(IO_JSON) $(LPF) --text "$(DEVICE_OPTS)" "$$(nextpnr-ecp5 --version 2>&1)"
+
+$(IO_DIR)/routed.sdf: $(IO_DIR)/inputs.sha256
+	@rm -f $@
+	nextpnr-ecp5 $(DEVICE_OPTS) --json $(IO_JSON) --lpf $(LPF) --no-pack --no-place --no-route \
+	  --sdf $@.tmp -l $(IO_DIR)/reload.log -q
+	mv $@.tmp $@
+
+io-timing: $(IO_DIR)/routed.sdf
+	$(FLOW_PYTHON) flow/io_timing.py --sdf $(IO_DIR)/routed.sdf --json $(IO_JSON) --run "$(IO_RUN)" \
+	  > $(IO_DIR)/io_timing.txt 2>&1; status=$$?; cat $(IO_DIR)/io_timing.txt; exit $$status
 
 # bitstream
 build/pack/inputs.sha256: build/pnr/$(FLOW_TOP).config FORCE

@@ -19,11 +19,11 @@ def place_and_route(seed, args):
     folder = ROOT / args.out / f"seed{seed}"
     folder.mkdir(parents=True, exist_ok=True)
     log = folder / "pnr.log"
-    for stale in ("pnr.log", "report.json", "summary.txt", "top.config"):
+    for stale in ("pnr.log", "report.json", "summary.txt", "top.config", "routed.json"):
         (folder / stale).unlink(missing_ok=True)
     command = (["nextpnr-ecp5"] + shlex.split(args.device) + shlex.split(args.options)
                + ["--seed", str(seed), "--json", args.json, "--lpf", args.lpf, "--textcfg", str(folder / "top.config"),
-                  "--report", str(folder / "report.json"), "-l", str(log), "-q"])
+                  "--report", str(folder / "report.json"), "--write", str(folder / "routed.json"), "-l", str(log), "-q"])
     (folder / "command.txt").write_text(" ".join(command) + "\n")
     try:
         proc = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=args.timeout)
@@ -44,6 +44,9 @@ def place_and_route(seed, args):
     (folder / "summary.txt").write_text(summary.stdout + summary.stderr)
     if summary.returncode != 0:
         problems += [line for line in summary.stderr.splitlines() if line.strip()] or ["report.py failed"]
+    io = subprocess.run(["make", "-s", "io-timing", f"IO_JSON={folder / 'routed.json'}", f"IO_DIR={folder / 'io'}",
+                         f"IO_RUN=seed {seed}"], cwd=ROOT, capture_output=True, text=True)
+    problems += [] if io.returncode == 0 else [line for line in io.stdout.splitlines() if line.startswith("io_timing:")] or ["io-timing failed"]
 
     return seed, not problems, problems, summary.stdout
 

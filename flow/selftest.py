@@ -2,7 +2,9 @@
 """Runs the flow's checks on the cases in tests/cases/flow: the committed plan
 and reports must pass, and every bad case must be rejected."""
 
+import json
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -24,6 +26,33 @@ def table(path):
             line = line.strip()
             if line and not line.startswith("#"):
                 yield line.split()
+
+
+def edited_extract(folder, scratch, edit, target):
+    """Copies the routed extract into scratch with one net dropped or slowed, one cell dropped
+    or the DELAYG taps of one I/O register set."""
+    sdf = os.path.join(scratch, "routed.sdf")
+    netlist = os.path.join(scratch, "routed.json")
+    sink, _, value = target.partition("=")
+    with open(os.path.join(folder, "routed.sdf")) as source, open(sdf, "w") as out:
+        for line in source:
+            fields = line.split()
+            if len(fields) > 2 and fields[0] == "(INTERCONNECT" and fields[2].replace("\\", "") == sink:
+                if edit == "drop_net":
+                    continue
+                if edit == "slow_net":
+                    line = re.sub(r"\(\d+:\d+:\d+\)", f"({value}:{value}:{value})", line)
+            out.write(line)
+    with open(os.path.join(folder, "routed.json")) as source:
+        design = json.load(source)
+    for module in design["modules"].values():
+        if edit == "drop_cell":
+            module["cells"].pop(target, None)
+        if edit == "taps":
+            module["cells"][sink]["parameters"]["DELAY.DEL_VALUE"] = format(int(value), "07b")
+    with open(netlist, "w") as out:
+        json.dump(design, out)
+    return sdf, netlist
 
 
 def main():
@@ -90,6 +119,22 @@ def main():
             hit = [line for line in text.splitlines() if "floorplan: found 0 jitter-buffer RAMs" in line]
             outcome("floorplan refuses a design without the jitter buffer", place.returncode != 0 and bool(hit),
                     hit[0].strip() if hit else f"exit {place.returncode}, no refusal line")
+
+    # I/O timing: the committed extract passes, and every edit of it fails
+    io_dir = os.path.join(CASES, "io_timing")
+    code, lines = run(["flow/io_timing.py", "--sdf", os.path.join(io_dir, "routed.sdf"),
+                       "--json", os.path.join(io_dir, "routed.json")])
+    outcome("io_timing committed extract", code == 0, lines[-1] if lines else "no output")
+    for edit, target, *words in table(os.path.join(io_dir, "cases.txt")):
+        fragment = " ".join(words)
+        with tempfile.TemporaryDirectory() as scratch:
+            sdf, netlist = edited_extract(io_dir, scratch, edit, target)
+            code, lines = run(["flow/io_timing.py", "--sdf", sdf, "--json", netlist])
+        hits = [line for line in lines if fragment in line]
+        outcome(f"io_timing {edit} {target}", code == 1 and bool(hits), hits[0] if hits else f"exit {code}, no '{fragment}'")
+    code, lines = run(["flow/io_timing.py", "--sdf", os.path.join(io_dir, "missing.sdf"),
+                       "--json", os.path.join(io_dir, "routed.json")])
+    outcome("io_timing fails on a missing SDF", code == 1, lines[-1] if lines else f"exit {code}")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

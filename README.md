@@ -63,6 +63,7 @@ not finish.
 | `make lint`, `make synth`, `make pnr SEED=n`, `make pack` | the flow stages, results under `build/` |
 | `make pnr-placed-picture` | the picture of the placement written before routing, for a run that did not finish |
 | `make pnr-ooc UNIT=m FREQ=f` | one unit out of context |
+| `make io-timing [IO_JSON=routed.json]` | the I/O budgets of a routed design, failing on a negative margin |
 | `make sim-short`, `make sim-long` | CI scenarios, full-length scenarios |
 | `make model-short`, `make model-long` | model cases for CI, and the long runs that write `runs/model-long.md` |
 | `make model` | the Murphi models (outside CI), writing their results to `build/murphi` |
@@ -165,10 +166,17 @@ that starts to pass fails the run until it leaves the list.
 7. **PLL A runs its VCO at 800 MHz, the datasheet maximum** (R6). An
    oscillator 20 ppm fast puts it over. No lower common multiple of 50 and
    160 MHz exists.
-8. **The I/O timing budgets use assumed figures.** RGMII receive relies on
-   the PHYs delaying RXC, the SDRAM read hold margin is 0.2 ns with an assumed
-   part, and the FT245 figures are taken as those of the FT245R. None is
-   checked against a part or the routed design.
+8. **The I/O budgets rest on nextpnr's nominal I/O model and assumed parts.**
+   `make io-timing` takes every device figure from the routed design and the
+   Trellis timing database, and every budget has a margin (`doc/spec.rst`,
+   I/O timing). nextpnr gives the primary clock network and DELAYG no delay,
+   so RGMII receive still relies on the PHYs delaying RXC and on the network's
+   insertion delay, which the datasheet has to give. RXC of port 3 reaches
+   the network through general routing, which leaves port 3 a hold margin of
+   0.057 ns before that delay, and a DELAYG on its inputs stalls nextpnr's
+   placer (`runs/io-timing.md`).
+   The SDRAM read hold margin is 2.132 ns with an assumed part, and the FT245
+   figures are taken as those of the FT245R.
 9. **The bridge latencies are calibrated against behavioural models.** The
     egress bridge latency (3 lane clocks) and the ingress stamp offset (-9)
     match the wrappers' simulation models of ODDRX2F and IDDRX2F, not a

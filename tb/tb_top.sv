@@ -566,6 +566,8 @@ module tb_top #(
   always @(posedge dut.clk_engine) if (mirror != null) mirror.step();
 `endif
 
+`include "tb/tb_rates.svh"
+
   // scenario knobs, set before the engine is configured
   function automatic void setup_scenario();
     case (scenario)
@@ -621,6 +623,7 @@ module tb_top #(
       default: ;
     endcase
     if (scenario == "ref_flag") ext_on = 0;
+    if (scenario inside {"rates_narrow", "rates_wide", "rates_peak"}) setup_rates();
     if (scenario inside {"trace", "trace_lost", "capture", "inject_egress", "inject_ingress"}) begin
       pins = new(TRACED);
       u_client.listener = pins;
@@ -766,6 +769,10 @@ module tb_top #(
       "first_lane", "first_engine", "first_egress", "first_eth_tx", "first_rx", "first_sdram", "first_button": begin
         -> first_start;
         wait (first_done);
+      end
+      "rates_narrow", "rates_wide", "rates_peak": begin
+        -> rates_start;
+        wait (rates_done);
       end
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase

@@ -99,7 +99,7 @@ SHORT = [
 ]
 # each of these scenarios with one expectation planted wrong, which must fail
 PLANTED = ["trace", "trace_lost", "capture", "inject_ingress", "inject_egress", "mdio", "counters", "ref_flag"]
-LONG = ["wrap_wide_long", "ref_change_wide"]
+LONG = ["wrap_wide_long", "ref_change_wide", "rates_narrow", "rates_wide", "rates_peak"]
 MODEL_COMPARE = ["model_narrow", "model_wide"]
 FULL_HOLDOFF = ["holdoff_full", "reenable_full"]
 # checks of the hold-off after a release and of the refused channel, each on its
@@ -129,6 +129,20 @@ for name in PLANTED:
 add("top-plant-counters-decap", TOP, ["+scenario=counters", "+plant=decap"], 900, random_state=False)
 for key, (name, plant) in RELEASE_PLANTS.items():
     add(f"top-plant-{key}", TOP, [f"+scenario={name}", f"+plant={plant}"], 900, random_state=False)
+# rates, loads and the peak on a wrong expectation or a short hold, in shorter windows,
+# with the words of each check that must fail
+RATE_PLANTS = {
+    "rates_narrow-rate": (["+rate_window_us=2000", "+fail_limit=100"],
+                          ["ingress rate", "egress rate", "transmit load"]),
+    "rates_wide-rate": (["+rate_window_us=1000"], ["ingress rate", "egress rate", "transmit load"]),
+    "rates_peak-short_hold": ([], ["all four ports back to back for"]),
+    "rates_peak-counts": (["+fail_limit=100"],
+                          ["good frames", "receive overruns", "staging overruns", "were staged", "client 0 counter",
+                           "late hand-overs", "dropped late", "egress late flag", "write beats held"]),
+}
+for key, (args, _) in RATE_PLANTS.items():
+    add(f"top-plant-{key}", TOP, [f"+scenario={key.split('-')[0]}", f"+plant={key.split('-')[1]}"] + args, 900,
+        random_state=False)
 for name in MODEL_COMPARE:
     add(f"top-{name}", TOP_MODEL, [f"+scenario={name}", "+model"], 900, random_state=False)
 for name in LONG:

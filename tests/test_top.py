@@ -2,7 +2,7 @@
 
 import pytest
 
-from benches import FULL_HOLDOFF, LONG, MODEL_COMPARE, PLANTED, RELEASE_PLANTS, SHORT
+from benches import FULL_HOLDOFF, LONG, MODEL_COMPARE, PLANTED, RATE_PLANTS, RELEASE_PLANTS, SHORT
 from known_misses import marks
 
 
@@ -92,3 +92,11 @@ def test_decap_catches(sim, name):
     passed, reason, output = sim(f"top-plant-{name}")
     assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
     assert "after the injected frames" in reason, f"planted fault caught by another check: {reason}"
+
+
+@pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"top-plant-{n}")) for n in RATE_PLANTS])
+def test_rates_catch(sim, name):
+    passed, reason, output = sim(f"top-plant-{name}")
+    assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
+    for words in RATE_PLANTS[name][1]:
+        assert words in output, f"planted fault missed by the check that reports '{words}': {reason}"

@@ -68,6 +68,9 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 | mdio | PHY register reads and a write through the MDIO register (`mdio_phy.sv`) | MDIO frames, PHY resets |
 | counters | 3 % loss and 5 % duplicates, then CNT_CLEAR | client counters at 0x1800 |
 | ref_flag | a request for an absent external reference, then write-one-to-clear | refused request keeps the oscillator, sticky flag |
+| rates_narrow | ten narrow clients at -100, 0 and +100 ppm in turn, so that each port of three has one of each, measured over 10 ms after 500 µs (sim-long) | block rate of every client at the ingress and egress pins, load of every port |
+| rates_wide | the wide client at +100 ppm, measured over 10 ms after 200 µs (sim-long) | wide block rate in and out, load of every port |
+| rates_peak | the wide client at the 600 µs setting, every port's frames held by the network for 580 µs and then let go (sim-long) | four receive ports back to back for over 1 ms while the client plays at 32 M blocks/s, every frame committed, no overrun, no late hand-over |
 
 The bench's own `HOLDOFF_CYCLES` is 1,024 (20.5 µs) against the design's 65,536, so that the power-up hold-off ends before `configure()` enables the clients and every other scenario keeps its timing. Only `holdoff_full` and `reenable_full` use the design's value, and `model_narrow` and `model_wide` use 4,007.
 
@@ -108,6 +111,10 @@ Each check is run once with a wrong expectation (`+plant=<name>`), and `tests/fi
 | first_rx `commit`, `count` | the frame of the first cycle committed; no overrun counted |
 | first_sdram `init`, `shift` | no SDRAM command within 400 µs of the release; each trace block compared with the next one at the pins |
 | first_button `strobe`, `values` | RD# one cycle after the release; CLIENT_EN reading 3ff |
+
+The rate scenarios (`tb_rates.svh`) count at the pins and never read a setting back. Record starts are counted on the ingress and egress lane pins, and frames, bytes and clocks on the RGMII pins. Every figure is printed on a line of its own, starting `RATE`, `LOAD` or `PEAK`. A rate is the number of record starts in the window less one, over the time from the first start to the last. Starts sit on whole lane clocks, so each end of that span is off by less than one lane clock, and the ingress tolerance is two lane clocks over the span (1.25 ppm in 10 ms). An egress block may also lie up to one block either side of its setting, so the egress tolerance adds two blocks, 625 ns narrow (64 ppm in 10 ms) and 62.5 ns wide (7.5 ppm). A port's load is the bytes sent with TX_EN plus a 12-byte gap a frame, over the transmit clocks of the window, and the expected load is the expected packet rate of its clients times 326 bytes. A client has as many frames in the window as packets, give or take one, so the load tolerance is one frame a stream (0.08 % for a port of three narrow clients over 10 ms). A shorter window can be set with `+rate_window_us`, which the planted runs use to stay short, and every tolerance follows it.
+
+In `rates_peak` the network holds every port's frames from 750 µs after the traffic starts, for 580 µs, and then lets them go in order, each with its own due time, so every receive port sends back to back until its backlog has drained. A port gets 250 k packets/s and can send 383 k, so the run lasts about 1.87 times the hold, and the first held frame still reaches the receive pins about 12 µs before it is due, which the first `PEAK` line gives. The bench takes each port's longest run of frames 326 byte clocks apart at the receive pins. The four runs must overlap for at least 1 ms, each at line rate within 100 ppm, and over the same window the wide client must play 32 M blocks/s within the wide tolerance. The network is then cut and the counters are read through the host port. Every frame that reached a receive pin must be counted good by its MAC, staged and accepted for client 0, and the staging overruns (DECAP +3), MAC receive overruns, late, duplicate, beyond and reacquired packets, late hand-overs (PLAYOUT +2), late egress records (EG_LATE_COUNT and EG_LATE) and write conflicts (JBUF_CONFLICTS) must all read zero. Each packet comes back on the port it left, and in wide mode a port writes only its own group, so no conflict is allowed. A probe on each decapsulator's `jw_valid` and `jw_ready` also counts the cycles in which a write port was held, which is printed and not judged, because a port waits for every verdict. A netlist build has no such probe, and there the scenario fails.
 
 ## The model in the loop
 
@@ -197,6 +204,9 @@ Each check has been run once on a bad input, and these runs stay in the suite as
 | no packet while refused | `tb_top +scenario=refused +plant=served` judges a served client of the port as the waiting one | `RESULT FAIL client 1 waits for a channel, yet 21 of its packets left the pins and 21 were counted as sent` |
 | refused bit after the hold-off | `tb_top +scenario=refused +plant=kept` expects the waiting client still flagged | `RESULT FAIL client 9 PLAYOUT +5 reads 00000001 after the hold-off, expected its refused bit 1` |
 | four-state outputs after reset | `xcheck_top +plant=x` forces X onto the data of the egress lane bridge once the resets are released. `make xcheck` runs it after the clean run and requires it to fail | `RESULT FAIL 1 ports unknown after reset: lane_tx` |
+| client rates and port loads | `tb_top +scenario=rates_narrow +plant=rate +rate_window_us=2000` expects every rate 1 % higher (the same for `rates_wide` over 1 ms) | `RESULT FAIL client 0 ingress rate 3199678.4 blocks/s, expected 3231676.8 within 20.2`, followed by the egress rate of every client and the load of every port (`rates_wide`: `RESULT FAIL wide ingress rate 32003204.2 blocks/s, expected 32323232.0 within 404.1`) |
+| four ports back to back for 1 ms | `tb_top +scenario=rates_peak +plant=short_hold` holds the frames for 300 µs only | `RESULT FAIL all four ports back to back for 552.9 us, at least 1000.0 us expected` |
+| every frame committed, no overrun, no late record | `tb_top +scenario=rates_peak +plant=counts` expects one more of every count | `RESULT FAIL port 0 MAC counts 707 good frames, expected 708, the frames at its receive pins`, followed by every other count of the scenario |
 
 The environment self-test (`tb_env.sv`) needs no design. It loops the client emulator through a delay line into the egress capture, packs the ingress records into real frames with a stand-in packer, sends them through the RGMII PHYs and the lab network with every impairment on, and runs the host model against a stand-in FIFO responder.
 

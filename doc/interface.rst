@@ -76,8 +76,9 @@ Status words
 ------------
 
 Status word *i* is read at 0x1000 + 4\ *i*. Writing a status word clears the
-sticky bits written as one and leaves the rest. Counters are 32 bits and
-saturate.
+sticky bits written as one and leaves the rest. Counters saturate. They are
+32 bits wide, except EG_LATE_COUNT, JBUF_CONFLICTS, JBUF_MISDIRECT and
+PLAYOUT +2 and +4, which are 16 bits wide and read with zeros above.
 
 ==============  ================  ===================================================
 Word            Name              Content

@@ -497,11 +497,11 @@ module playout_unit
       cnt_lost     <= '0;
       cnt_late     <= '0;
     end else begin
-      if (slot_event && slot_meta_ok)
+      if (slot_event && slot_meta_ok && cnt_data != '1)
         cnt_data <= cnt_data + 32'd1;
-      if (slot_event && !slot_meta_ok)
+      if (slot_event && !slot_meta_ok && cnt_lost != '1)
         cnt_lost <= cnt_lost + 32'd1;
-      if (late)
+      if (late && cnt_late != '1)
         cnt_late <= cnt_late + 16'd1;
     end
   end
@@ -511,7 +511,7 @@ module playout_unit
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         cnt_lane_err <= '0;
-      else if (resp_stream && wide && rsp_word == 3'd3 && slot_ok &&
+      else if (resp_stream && wide && rsp_word == 3'd3 && slot_ok && cnt_lane_err != '1 &&
                rsp_meta[3:0] != lane_add4(lane_add4(resp_lane)))
         cnt_lane_err <= cnt_lane_err + 16'd1;
     end

@@ -304,22 +304,26 @@ Flow
 folder under ``build/``. A stage reruns when the SHA-256 of its inputs, settings
 or tool version changes, so touching a file does nothing.
 
-======================================  ========================================
-Command                                 Result
-======================================  ========================================
-``make lint``                           Verilator ``-Wall`` on ``flow/files.f``,
-                                        waivers in ``flow/lint.vlt``
-``make synth [SYNTH_OPTS=-nowidelut]``  ``build/synth/ple_top.json``
-``make pnr [SEED=n]``                   ``build/pnr``: routed design, report,
-                                        summary, ``placement.png``
-``make pack``                           ``build/pack/ple_top.bit``
-``make pnr-ooc UNIT=m FREQ=f``          out-of-context run in ``build/ooc/m``,
-                                        every clock at least 1.33 f
-``make pinplan``                        plan against the committed LPF
-``make io-timing``                      I/O budgets of ``build/pnr/routed.json``
-                                        (or ``IO_JSON``) in ``build/io``
-``make flow-selftest``                  the flow's checks on bad cases
-======================================  ========================================
+=======================================  ========================================
+Command                                  Result
+=======================================  ========================================
+``make lint``                            Verilator ``-Wall`` on ``flow/files.f``,
+                                         waivers in ``flow/lint.vlt``
+``make synth [SYNTH_OPTS=-nowidelut]``   ``build/synth/ple_top.json``, failing
+                                         on any aborted step of the yosys log
+``make pnr [SEED=n]``                    ``build/pnr``: routed design, report,
+                                         summary, ``placement.png``
+``make pack``                            ``build/pack/ple_top.bit``
+``make pnr-ooc UNIT=m FREQ=f``           out-of-context run in ``build/ooc/m``,
+                                         every clock at least 1.33 f
+``make pinplan``                         plan against the committed LPF
+``make io-timing``                       I/O budgets of ``build/pnr/routed.json``
+                                         (or ``IO_JSON``) in ``build/io``
+``make flow-selftest``                   the flow's checks on bad cases
+``make utilization``                     ``build/release/utilization.txt``, each
+                                         unit of the estimate in the placed
+                                         netlist
+=======================================  ========================================
 
 ``flow/report.py`` prints LUT4, FF, block RAM, multiplier, I/O and PLL use and
 the achieved Fmax of every clock in the LPF against its target. It fails when a

@@ -40,13 +40,16 @@ pinplan:
 	$(FLOW_PYTHON) flow/pinplan.py --compare $(LPF)
 
 # synthesis
+synth_scripts   := flow/synth.tcl flow/synth_map.tcl flow/synth_check.py
+
 build/synth/inputs.sha256: FORCE
-	@$(stamp) $@ --files $(flow_rtl) flow/synth.tcl --text "$(FLOW_TOP) $(SYNTH_OPTS)" "$$(yosys -V)"
+	@$(stamp) $@ --files $(flow_rtl) $(synth_scripts) --text "$(FLOW_TOP) $(SYNTH_OPTS)" "$$(yosys -V)"
 
 build/synth/$(FLOW_TOP).json: build/synth/inputs.sha256
 	@rm -f $@
 	FLOW_FILES=$(FLOW_FILES) FLOW_TOP=$(FLOW_TOP) FLOW_JSON=$@.tmp FLOW_SYNTH_OPTS="$(SYNTH_OPTS)" \
 	  yosys -q -l build/synth/synth.log -c flow/synth.tcl > /dev/null
+	$(FLOW_PYTHON) flow/synth_check.py build/synth/synth.log
 	$(FLOW_PYTHON) flow/pinplan.py --compare $(LPF) --netlist $@.tmp
 	mv $@.tmp $@
 
@@ -116,12 +119,13 @@ ooc_dir         := build/ooc/$(UNIT)
 pnr-ooc:
 	@test -n "$(UNIT)" -a -n "$(FREQ)" || { echo "usage: make pnr-ooc UNIT=<module> FREQ=<MHz>"; exit 1; }
 	@mkdir -p $(ooc_dir)
-	@$(stamp) $(ooc_dir)/inputs.sha256 --files $(flow_rtl) flow/synth.tcl flow/report.py \
+	@$(stamp) $(ooc_dir)/inputs.sha256 --files $(flow_rtl) $(synth_scripts) flow/report.py \
 	  --text "$(UNIT) $(FREQ) $(OOC_MARGIN) $(SEED)" "$$(yosys -V)" "$$(nextpnr-ecp5 --version 2>&1)"
 	@if [ ! -e $(ooc_dir)/done -o $(ooc_dir)/inputs.sha256 -nt $(ooc_dir)/done ]; then \
 	  set -e; rm -f $(ooc_dir)/done; \
 	  FLOW_FILES=$(FLOW_FILES) FLOW_TOP=$(UNIT) FLOW_JSON=$(ooc_dir)/synth.json FLOW_SYNTH_OPTS=-nowidelut \
 	    yosys -q -l $(ooc_dir)/synth.log -c flow/synth.tcl > /dev/null; \
+	  $(FLOW_PYTHON) flow/synth_check.py $(ooc_dir)/synth.log; \
 	  nextpnr-ecp5 $(DEVICE_OPTS) --out-of-context --placer static --seed $(SEED) --freq $(FREQ) \
 	    --json $(ooc_dir)/synth.json --report $(ooc_dir)/report.json -l $(ooc_dir)/pnr.log -q; \
 	  touch $(ooc_dir)/done; \

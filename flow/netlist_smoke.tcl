@@ -1,4 +1,5 @@
-# Gate-level Verilog netlist of the design for the smoke test. Settings come from release.mk.
+# Gate-level Verilog netlist for the smoke test, mapped as in flow/synth.tcl
+# apart from the black boxes and the hold-off. Settings come from release.mk.
 yosys -import
 
 set files   $::env(FLOW_FILES)
@@ -6,6 +7,7 @@ set top     $::env(FLOW_TOP)
 set netlist $::env(NETLIST)
 set boxes   $::env(NETLIST_BOXES)
 set holdoff $::env(NETLIST_HOLDOFF)
+set extra   $::env(FLOW_SYNTH_OPTS)
 
 # The wrappers in NETLIST_BOXES stay black boxes, so the testbench links their
 # behavioural models instead. Only their interfaces are read, with SYNTHESIS
@@ -45,12 +47,12 @@ foreach box $boxes {
 }
 yosys hierarchy -check -top $top
 
-# the testbench probes these reset nets by name
-yosys setattr -set keep 1 $top/w:rst_engine_n $top/w:rst_egress_n $top/w:rst_eth_tx_n $top/w:rst_lane_n
+source [file join [file dirname [info script]] synth_map.tcl]
 
-# The cell library has no model of MULT18X18D, so multipliers inferred outside
-# mult18 are built from LUTs here.
-yosys synth_ecp5 -top $top -nodsp
+# The cell library has no model of MULT18X18D, so every multiplier must sit in
+# the mult18 box. The flow infers none elsewhere, and this stops the test if
+# one appears.
+yosys select -assert-none t:MULT18X18D
 yosys select -assert-count 4 $top/w:rst_engine_n $top/w:rst_egress_n $top/w:rst_eth_tx_n $top/w:rst_lane_n
 yosys write_verilog -noattr $netlist
 yosys tee -q -o [file rootname $netlist].stat stat

@@ -3,7 +3,7 @@ RELEASE_DIR     := build/release
 RELEASE_JOBS    ?= 4
 RELEASE_PYTHON  ?= python3
 
-.PHONY: release release-tree coverage netlist-smoke xcheck seeds
+.PHONY: release release-tree coverage netlist-smoke xcheck seeds seeds-complete release-pack utilization
 
 # coverage
 COVERAGE_BAR    ?= 90
@@ -30,8 +30,10 @@ smoke_dir       := $(RELEASE_DIR)/netlist
 netlist-smoke:
 	@mkdir -p $(smoke_dir)
 	rm -f $(smoke_dir)/$(FLOW_TOP).v
-	FLOW_FILES=$(FLOW_FILES) FLOW_TOP=$(FLOW_TOP) NETLIST=$(smoke_dir)/$(FLOW_TOP).v NETLIST_BOXES="$(SMOKE_BOXES)" \
-	  NETLIST_HOLDOFF=$(SMOKE_HOLDOFF) yosys -q -l $(smoke_dir)/synth.log -c flow/netlist_smoke.tcl > /dev/null
+	FLOW_FILES=$(FLOW_FILES) FLOW_TOP=$(FLOW_TOP) FLOW_SYNTH_OPTS="$(SYNTH_OPTS)" NETLIST=$(smoke_dir)/$(FLOW_TOP).v \
+	  NETLIST_BOXES="$(SMOKE_BOXES)" NETLIST_HOLDOFF=$(SMOKE_HOLDOFF) \
+	  yosys -q -l $(smoke_dir)/synth.log -c flow/netlist_smoke.tcl > /dev/null
+	$(RELEASE_PYTHON) flow/synth_check.py $(smoke_dir)/synth.log
 	$(RELEASE_PYTHON) flow/netlist_smoke.py --netlist $(smoke_dir)/$(FLOW_TOP).v --boxes $(SMOKE_BOXES) \
 	  --scenario $(SMOKE_SCENARIO) --holdoff $(SMOKE_HOLDOFF) --jobs $(RELEASE_JOBS) --out $(smoke_dir) \
 	  --report $(RELEASE_DIR)/netlist-smoke.txt
@@ -50,9 +52,31 @@ seeds: $(SEEDS_JSON) flow/floorplan.py
 	  --options "$(PNR_FIXED) $(PNR_OPTS)" --committed $(SEED) --others $(SEEDS_OTHER) --jobs $(RELEASE_JOBS) \
 	  --out $(RELEASE_DIR) --report $(RELEASE_DIR)/seeds.txt
 
+# A seed that missed a clock still counts as a result, but one whose nextpnr
+# was stopped or timed out does not, and fails the release. The bitstream is
+# packed from the committed seed's run of make seeds rather than routed a
+# second time.
+seeds-complete:
+	@for seed in $(SEED) $(SEEDS_OTHER); do \
+	  grep -q -e '^Info: Program finished normally' -e '^ERROR:' $(RELEASE_DIR)/seed$$seed/pnr.log 2>/dev/null \
+	    || { echo "seeds: no finished run for seed $$seed"; exit 1; }; \
+	done
+	@test -s $(RELEASE_DIR)/seed$(SEED)/top.config || { echo "seeds: no routed design for seed $(SEED)"; exit 1; }
+
+release-pack: seeds-complete
+	rm -f $(RELEASE_DIR)/$(FLOW_TOP).bit
+	ecppack --compress --input $(RELEASE_DIR)/seed$(SEED)/top.config --bit $(RELEASE_DIR)/$(FLOW_TOP).bit.tmp
+	mv $(RELEASE_DIR)/$(FLOW_TOP).bit.tmp $(RELEASE_DIR)/$(FLOW_TOP).bit
+
+# per-unit utilization against the customer's estimate
+utilization: build/synth/$(FLOW_TOP).json
+	$(RELEASE_PYTHON) flow/utilization.py --netlist $< --files $(FLOW_FILES) --top $(FLOW_TOP) \
+	  --report $(RELEASE_DIR)/utilization.txt
+
 # Results come from committed files only, so the tree must be clean.
 release-tree:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "release: uncommitted changes"; exit 1; }
 
-release: release-tree lint sim-short sim-long model-long model coverage netlist-smoke xcheck seeds pack
+release: release-tree lint sim-short sim-long model-long model coverage netlist-smoke xcheck utilization seeds \
+         seeds-complete release-pack
 	@echo "release: every check passed, results in $(RELEASE_DIR)"

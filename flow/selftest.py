@@ -136,6 +136,54 @@ def main():
                        "--json", os.path.join(io_dir, "routed.json")])
     outcome("io_timing fails on a missing SDF", code == 1, lines[-1] if lines else f"exit {code}")
 
+    # synthesis log check: an aborted ABC step fails synthesis even though yosys goes on
+    synth_dir = os.path.join("tests", "cases", "flow", "synth")
+    for log, expected, *_ in table(os.path.join(ROOT, synth_dir, "cases.txt")):
+        code, lines = run(["flow/synth_check.py", os.path.join(synth_dir, log)])
+        want = 0 if expected == "pass" else 1
+        outcome(f"synth check {log}", code == want, lines[0] if lines else f"exit {code}")
+    with tempfile.TemporaryDirectory() as scratch:
+        for plant, want in (("", 0), (os.path.join(ROOT, synth_dir, "abc_abort.sh"), 1)):
+            log = os.path.join(scratch, "abort.log" if plant else "clean.log")
+            setting = f"scratchpad -set abc9.exe {plant}; " if plant else ""
+            netlist = os.path.join(scratch, "small.json")
+            synth = subprocess.run(["yosys", "-q", "-l", log, "-p", f"read_verilog {synth_dir}/small.v; {setting}"
+                                    f"scratchpad -set abc9.nomfs 1; synth_ecp5 -top small -json {netlist}"],
+                                   cwd=ROOT, capture_output=True, text=True)
+            code, lines = run(["flow/synth_check.py", log])
+            name = "synth check on a run whose ABC aborts" if plant else "synth check on a clean run"
+            outcome(name, synth.returncode == 0 and code == want,
+                    f"yosys exit {synth.returncode}, " + (lines[0] if lines else f"check exit {code}"))
+
+        # utilization: a module that no row claims fails the table
+        for files, want in (("known.f", 0), ("unknown.f", 1)):
+            code, lines = run(["flow/utilization.py", "--netlist", netlist, "--top", "small",
+                               "--files", f"tests/cases/flow/utilization/{files}",
+                               "--report", os.path.join(scratch, "utilization.txt")])
+            outcome(f"utilization with {files}", code == want, lines[0] if lines else f"exit {code}")
+
+    # seeds: a stopped run or a missing routed design fails the release
+    endings = {"finished": "Info: Program finished normally.\n",
+               "error": "ERROR: Hold/min time violation for clock 'posedge $glbnet$clk_engine':\n",
+               "stopped": "Info:     258000 |    56499     201188 |  610   390 |    162053|     203.11    4144.60|\n"}
+    for *ends, config, expected, reason in (line[:6] + [" ".join(line[6:])]
+                                            for line in table(os.path.join(CASES, "seeds", "cases.txt"))):
+        with tempfile.TemporaryDirectory() as scratch:
+            for seed, end in enumerate(ends, 1):
+                folder = os.path.join(scratch, f"seed{seed}")
+                os.makedirs(folder)
+                if end != "none":
+                    with open(os.path.join(folder, "pnr.log"), "w") as handle:
+                        handle.write("Info: Routing..\n" + endings[end])
+            if config == "config":
+                with open(os.path.join(scratch, "seed1", "top.config"), "w") as handle:
+                    handle.write(".device LFE5U-85F\n")
+            check = subprocess.run(["make", "-s", "seeds-complete", f"RELEASE_DIR={scratch}", "SEED=1",
+                                    "SEEDS_OTHER=2 3 4"], cwd=ROOT, capture_output=True, text=True)
+            want = 0 if expected == "pass" else 2
+            text = (check.stdout + check.stderr).strip().splitlines()
+            outcome(f"seeds complete: {reason}", check.returncode == want, text[0] if text else f"exit {check.returncode}")
+
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -13,5 +13,7 @@ set extra  $::env(FLOW_SYNTH_OPTS)
 yosys read_verilog -lib +/ecp5/cells_bb.v
 yosys read_slang -f $files --top $top
 yosys hierarchy -check -top $top
-yosys synth_ecp5 -top $top {*}$extra -json $json
+
+source [file join [file dirname [info script]] synth_map.tcl]
+yosys write_json $json
 yosys tee -q -o [file dirname $json]/stat.txt stat

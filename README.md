@@ -68,7 +68,8 @@ not finish.
 | `make model-short`, `make model-long` | model cases for CI, and the long runs that write `runs/model-long.md` |
 | `make model` | the Murphi models (outside CI), writing their results to `build/murphi` |
 | `make mutants` | planted faults from `tests/mutants/table.csv` |
-| `make release` | every full-size result from a clean checkout: lint, all scenarios, long model runs, Murphi models, coverage, netlist smoke test, four-state run, four place-and-route seeds, bitstream |
+| `make utilization` | LUT4s, flip-flops, block RAMs and multipliers of each unit of the customer's estimate, in `build/release/utilization.txt` |
+| `make release` | every full-size result from a clean checkout: lint, all scenarios, long model runs, Murphi models, coverage, netlist smoke test, four-state run, utilization, four place-and-route seeds, and the bitstream packed from the committed seed's run |
 
 ## Status
 
@@ -94,6 +95,7 @@ of `make ci` on the landing commit.
 | Murphi models | expected results | 15 of 15 runs as expected | `runs/murphi.md` |
 | Jitter buffer out of context | 67 MHz | 89.7 to 91.5 MHz (seeds 1, 4, 5, commit `cec141f`) | `runs/jbuf-ooc.md`, run 4 |
 | Jitter buffer block RAMs | 96 | 96 PDPW16KD on fixed EBR sites | `runs/jbuf-ooc.md`, `runs/pnr-floorplan.md` |
+| Synthesis | no aborted step | none aborted, with ABC's `&mfs` left out; 56,930 LUT4s against 57,018 before (RTL of `043dc38`), and seed 1 of that netlist meets every clock (clk_engine 63.89 MHz) | `runs/synth-abc.md` |
 | Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 57,018 LUT4s (68.2%), 36,266 flip-flops, 134 block RAMs, 10 multipliers, 156 I/O (netlist N11, `75a1914`) | `runs/pnr-reset.md` |
 | Every clock met after routing, hold too | met on the committed seed and one other | netlist N11 (`75a1914`) seed 1: clk_engine 64.69 MHz against 50, egress 112.85 against 80, clk_eth_tx 150.60 and receive 155.18 to 183.86 against 125, SDRAM 134.08 against 100, lane 109.25 against 80, no hold violation. Seed 3 of N11 met every clock too (clk_engine 62.41, clk_eth_tx 164.20); seeds 2 and 4 of N11 were not run. Netlist N9 (`bdee71c`) missed clk_eth_tx on seeds 1 and 2 (118.91 and 121.48 MHz) through the shared transmit reset, which N10 and N11 fix. Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was loaded into a device | `runs/pnr-reset.md`; `make ci` gates every landing on seed 1 |
 | Line coverage of the testbench | 90% | 96.6% (2,901 of 3,003 lines) | `make coverage` at commit `bed574b` (RTL of `75a1914`) |
@@ -122,16 +124,16 @@ that starts to pass fails the run until it leaves the list.
    `runs/pnr-reset.md`), while the simulations run alongside. The 87-minute
    run, at `75a1914`, shared the machine with three other release runs. A
    finishing router2 would cut the routing to a few minutes (item 1).
-3. **The units exceed the customer's LUT estimates.** The jitter buffer takes
-   10,142 LUT4s against 7,500 out of context (`runs/jbuf-ooc.md`, run 4: its
-   288-bit read path without wide LUTs, and a slot-state table of 768
-   flip-flops with two 768-to-1 read multiplexers). A synthesis with the
-   hierarchy kept, made before the changes of `runs/pnr-floorplan.md` and
-   not repeated since, gave the ten playout units about 13,900 against
-   9,500, the lane side about 7,900 against 4,500 and the trace unit about
-   4,700 against 3,200. The whole design uses 56,800 LUT4s against 55,800
-   (`runs/pnr-store.md`, run U3). The estimates were neither padded nor
-   cut.
+3. **Five units exceed the customer's LUT estimates.** `make utilization`
+   shares out the flat netlist among the rows of the estimate
+   (`runs/synth-abc.md`, Per-unit utilization, RTL of `043dc38`). The lane
+   receivers take 6,438 LUT4s against 4,500, the jitter buffer 9,917 against
+   7,500, the ten playout units 12,765 against 9,500, the trace unit 3,567
+   against 3,200 and the host side 5,807 against 3,500. The encapsulators,
+   MACs and decapsulators stay under theirs, and the egress lanes, which the
+   estimate has no row for, take 4,697. The whole design comes to 56,930
+   LUT4s against 55,800. `runs/jbuf-ooc.md` (Utilization) explains the
+   jitter buffer's share. The estimates were neither padded nor cut.
 4. **A far end that restarts at once can have its first packets dropped.**
    The slot rules cannot tell a restarted stream from the old one inside the
    window it still holds (Murphi finding M5). The engine's own side of the
@@ -183,12 +185,14 @@ that starts to pass fails the run until it leaves the list.
     measured device.
 10. **UDP over IPv4 is not built.** It is the later release; the header
     offsets are constants in `ple_pkg`, ready for a second table.
-11. **Synthesis survives an ABC crash.** yosys-abc's `&mfs` step aborts with
-    code 134 on most netlists of the full design (an assertion in ABC), and
-    yosys carries on with the mapping written before it. It did not abort for
-    commit `e0a315a` and did for the later netlists synthesized in
-    `runs/pnr-floorplan.md`: commit `bd1cf32` maps to 45,321 LUT4s against
-    44,498 for `e0a315a`, although its only logic change removes LUTs.
+11. **The LUT mapping runs without ABC's `&mfs`.** On most netlists of the
+    full design `&mfs` aborted with code 134 on an assertion in ABC, and yosys
+    went on with the mapping written before it. `flow/synth_map.tcl` now
+    leaves the step out, which gives that mapping without an abort, and
+    `flow/synth_check.py` fails synthesis on any aborted or failed step
+    (`runs/synth-abc.md`). What `&mfs` saved when it did finish is not won
+    back, about 2% of the LUT4s judging by `e0a315a` (44,498) and `bd1cf32`
+    (45,321).
 12. **The model comparison takes three things from the design:** the
     filtered stamps, the fill blocks around a returning lane and the cycle on
     which playout's hold starts. Each is checked against its rule, not

@@ -38,10 +38,12 @@ model-long`` (``runs/model-long.md``), testbench runs are keys of
        (196.6 ms), so 6,144 stale blocks play as data.
      - high
      - 768-entry slot-state table. A slot plays as data only if it is full and
-       its stored sequence number is the due one.
+       its stored sequence number is the due one. The table is in RAM, and a
+       scrubber empties played and flushed entries within 10,752 cycles.
      - Model ``r2-wide`` (250 ms), ``r2-narrow`` (13.5 s), 32 local-fault
        blocks per missing packet. Testbench ``top-port_down``. Murphi, no
-       full bit variant (msg 3) fails.
+       full bit variant (msg 3) fails. Case ``jbuf_scrub_at_pointer.txt``,
+       and the unit bench's reference full bits on every table read.
    * - R3
      - Wide client at +100 ppm with lane 4 dead and filled at the nominal
        rate: nine live lanes run 320 records/s faster than the fill, so the

@@ -367,11 +367,90 @@ four ports never meet on one group.
 Slot-state table
 ~~~~~~~~~~~~~~~~
 
-A 768-entry table beside the banks holds a full bit per slot. A commit sets it,
-playout clears it once the slot has been read, and a mode change or an engine
-reset clears every entry. A slot plays as data only if it is full and its stored
-sequence number equals ``due_seq``. Otherwise it plays as 32 blocks of
-``BLK_LOST``.
+A 768-entry table beside the banks says whether each slot is full. A commit
+fills a slot, playout empties it once the slot has been read, and a mode change
+or an engine reset empties every slot. A slot plays as data only if it is full
+and its stored sequence number equals ``due_seq``. Otherwise it plays as 32
+blocks of ``BLK_LOST``.
+
+The table is held in block RAM rather than in 768 flip-flops. A full bit per
+slot in RAM does not fit the table's traffic, because one cycle can need two
+reads, a fill and a clear of two different slots, and a flush of a whole
+region:
+
+=====================  ==========================  ==============================
+Access                 Cycle                       Rate
+=====================  ==========================  ==============================
+verdict read           table stage, address in     at most one in seven cycles
+                       the slot stage
+playout read           three cycles after the      up to one a cycle
+                       grant
+fill                   apply                       at most one in seven cycles
+clear by a last read   the cycle after the grant   up to one a cycle, also in an
+                                                   apply cycle
+region flush           acquire, disable, mode      any cycle, 76 or 768 slots,
+                       change, engine reset        all regions on a mode change
+=====================  ==========================  ==============================
+
+An EBR has two ports and a distributed RAM one write port, so the table is
+built so that only the fill writes it. A 34-bit entry per slot holds:
+
+==========  =====  ============================================================
+Field       Bits   Meaning
+==========  =====  ============================================================
+valid       1      written by a fill, zero after configuration or a scrub
+wide        1      the mode at the fill
+generation  16     the client's generation at the fill
+seq         16     the packet's sequence number
+==========  =====  ============================================================
+
+A slot at distance *d* from its client's pointer is full if its entry is
+valid, its mode is the current one, its generation is the client's current
+one and its sequence number is ``due_seq + d`` (mod 65,536). A flush steps the
+client's 16-bit generation, and a mode change or an engine reset steps all
+ten, so a flush is one register write in any cycle. A fill in the same cycle
+as a flush of its client takes the new generation and survives it. A last
+read empties the slot without a write, because the pointer and ``due_seq``
+both move past it. The slot's distance becomes region-1, while its stored
+sequence number is now ``due_seq - 1``. The verdict compares the stored
+number with the packet's own (the slot is full exactly when it holds that
+packet), and playout compares it with ``due_seq``.
+
+Two copies of the table take the same writes, one read by the verdict and
+one by playout, and each is 768 by 34 bits in two DP16KD. The playout copy
+is read a cycle after the bank, from the registered slot number, and its
+entry is judged with the generation of the bank's cycle. No fill of that
+slot can land in between, so the result is the one the bank's cycle would
+give, and the read grant's timing loop does not reach the RAM. The generations
+are kept through an engine reset, since the RAMs keep their entries too. The
+RAMs are empty after configuration, so the generations may start anywhere.
+
+An entry that no longer counts would count again once its client's
+generation comes round (65,536 flushes, at least 1.31 ms at one a cycle) or
+once its sequence number matches again (196,608 packets wide, 1,245,184
+narrow, as under `Stale slots`_). A scrubber therefore walks the slots and
+writes zero into every valid entry that no longer counts. It reads through
+the verdict's copy in cycles when the verdict does not, registers the entry,
+checks it against a snapshot of its client's generation and pointer taken in
+the read cycle, and writes when no fill does. A fill between the read and
+the write makes it read the slot again. A slot takes three cycles, four
+when it is written, and at most 14 with every wait and one retry, so a lap
+takes at most 10,752 cycles (215 µs), far inside either limit.
+
+The RAM gives an undefined word when one address is read and written on one
+edge, so:
+
+* A fill never meets the verdict's read, since one verdict is in flight, nor
+  the playout read of its own client, whose reads are held off while the
+  verdict is in flight.
+* The scrubber does not write in the cycle in which the verdict's read takes
+  its address, nor in a cycle in which the playout read of an acquired client
+  takes the scrubbed slot's address. The read of a client that is not
+  acquired is not used.
+
+The unit bench keeps a reference full bit per slot and compares it with every
+table read whose result the buffer uses, and it fails on any read and write
+of one address on one edge.
 
 Packet verdicts
 ~~~~~~~~~~~~~~~
@@ -521,9 +600,10 @@ narrow      76      16,384      1,245,184            12.45 s
 ==========  ======  ==========  ===================  ================
 
 If a port is down for longer than that, its slots still hold packets of an
-earlier lap whose sequence numbers match. The full bit removes the alias. It is
-cleared when a slot is played, so a slot that no packet has refilled since plays
-as 32 blocks of ``BLK_LOST`` however long the port has been down.
+earlier lap whose sequence numbers match. The slot-state table removes the
+alias. A slot is empty once it has been played, and the scrubber clears its
+entry within a lap of the scrubber, so a slot that no packet has refilled
+since plays as 32 blocks of ``BLK_LOST`` however long the port has been down.
 
 Playout
 -------

@@ -21,6 +21,7 @@ rtl/fpga/ram_dc_ebr.sv
 rtl/fpga/ram_dc_lut.sv
 rtl/fpga/ram_pdpw16kd.sv
 rtl/fpga/ram_sdp_pw.sv
+rtl/fpga/ram_sdp_zero.sv
 rtl/mac/eth_mac.sv
 rtl/mac/mac_crc32.sv
 rtl/mac/mac_fifo.sv

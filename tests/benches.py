@@ -181,6 +181,10 @@ add("unit-jbuf-plant-verdict", JBUF, ["+plant=verdict"], 600)
 add("unit-jbuf-plant-jv", JBUF, ["+plant=jv"], 600)
 add("unit-jbuf-plant-placement", JBUF, ["+plant=placement"], 600)
 add("unit-jbuf-plant-stray", JBUF, ["+case=flush_during_commit", "+plant=stray"], 600)
+# the scrubber empties live entries, which the slot-state reference must catch
+add("unit-jbuf-plant-scrub", JBUF, ["+plant=scrub"], 600)
+# the scrubber writes while the unit reads the same slot, which the collision check must catch
+add("unit-jbuf-plant-collide", JBUF, ["+case=scrub_at_pointer", "+plant=collide"], 600)
 # the two write-port cases with the flush or the hold expected a cycle early or late
 for fault in ["flush_early", "flush_late"]:
     add(f"unit-jbuf-plant-{fault}", JBUF, ["+case=beats_before_flush", f"+plant={fault}"], 600)
@@ -189,7 +193,7 @@ for fault in ["hold_early", "hold_late"]:
 # one run per tests/cases/jbuf_*.txt
 JBUF_CASES = ["late_at_pointer", "read_while_written", "flush_during_commit", "quick_restart",
               "read_during_verdict", "select_cycle_read", "stale_alias", "stray_last_read",
-              "wrap_placement", "back_to_back_reads", "beats_before_flush", "ready_low"]
+              "wrap_placement", "back_to_back_reads", "beats_before_flush", "ready_low", "scrub_at_pointer"]
 for case in JBUF_CASES:
     add(f"unit-jbuf-case-{case}", JBUF, [f"+case={case}"], 1800 if case == "stale_alias" else 900)
 add("unit-jbuf-case-quick_restart-holdoff", JBUF, ["+case=quick_restart", "+holdoff"], 900)

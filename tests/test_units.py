@@ -11,10 +11,10 @@ UNITS = ["pw-narrow", "pw-wide", "pw-refused", "pw-mode_bit", "pw-counts", "host
 UNITS += [f"jbuf-case-{case}" for case in JBUF_CASES] + ["jbuf-case-quick_restart-holdoff"]
 PLANTS = ["pw-plant-ts", "host-plant-read", "lane-plant-stamp", "jbuf-plant-verdict",
           "pw-plant-entry", "pw-plant-framing", "pw-plant-stall", "jbuf-plant-jv", "jbuf-plant-placement",
-          "jbuf-plant-stray", "jbuf-plant-flush_early", "jbuf-plant-flush_late", "jbuf-plant-hold_early",
-          "jbuf-plant-hold_late", "pw-plant-refused", "pw-plant-wide_bit", "pw-plant-control",
-          "pw-plant-misdirected", "pw-plant-drop", "pw-plant-commit", "pw-plant-old_mode",
-          "pw-plant-gap", "pw-plant-ready_path", "pw-plant-overrun"]
+          "jbuf-plant-stray", "jbuf-plant-scrub", "jbuf-plant-collide", "jbuf-plant-flush_early",
+          "jbuf-plant-flush_late", "jbuf-plant-hold_early", "jbuf-plant-hold_late", "pw-plant-refused",
+          "pw-plant-wide_bit", "pw-plant-control", "pw-plant-misdirected", "pw-plant-drop", "pw-plant-commit",
+          "pw-plant-old_mode", "pw-plant-gap", "pw-plant-ready_path", "pw-plant-overrun"]
 
 
 @pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"unit-{n}")) for n in UNITS])

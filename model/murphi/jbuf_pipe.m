@@ -83,7 +83,6 @@ var
   play:      slot_t;
   started:   boolean;
   drops:     drops_t;
-  retire:     beat_t;
   -- bank contents: the packet that claimed the slot, and which of its
   -- words are in the banks
   claim:     array [slot_t] of seq_t;
@@ -206,7 +205,6 @@ begin
   undefine play;
   started := false;
   drops := 0;
-  clear_beat(retire);
   pl_word := 0;
   pl_hold := false;
   clear_read(r1);
@@ -466,14 +464,10 @@ begin
       written[w1[g].slot][w1[g].word] := w1[g].tag = claim[w1[g].slot];
     end;
   end;
-  -- a played or flushed slot keeps its data until the next claim
-  if retire.valid then
-    full[retire.slot] := false;
-  end;
-  clear_beat(retire);
+  -- A played slot is empty once the pointer has moved past it, and a played
+  -- or flushed slot keeps its data until the next claim.
   if advance then
-    retire.valid := true;
-    retire.slot := play;
+    full[play] := false;
   end;
 
   -- apply, with the flush of an acquisition

@@ -2,12 +2,12 @@
 //
 // Entry 0 of each packet waits on its port while a verdict runs through seven
 // stages (select, wait, distance, slot, table read, decide, apply), one packet
-// at a time, so two verdicts never race. The apply stage sets or flushes full
-// bits, moves the client's pointer and releases the port to write its 32
-// entries through the group arbiters or to drop them. Playout reads are
+// at a time, so two verdicts never race. The apply stage fills a slot or
+// flushes a region, moves the client's pointer and releases the port to write
+// its 32 entries through the group arbiters or to drop them. Playout reads are
 // granted one a cycle and held off while their client has a verdict in flight
 // or a port is still writing the slot at the pointer, and the last read of a
-// started slot clears its full bit and advances the pointer.
+// started slot advances the pointer, which empties the slot.
 module jbuf_ctrl
   import ple_pkg::*;
 (
@@ -63,8 +63,16 @@ module jbuf_ctrl
 );
 
   localparam int REGION_WIDE = SLOTS;
-  localparam int WORD_LOW = 16;
-  localparam int WORD_HIGH = SLOTS / WORD_LOW;
+  localparam int GEN_BITS = 16;
+
+  // a table entry: the packet that filled the slot, with its client's
+  // generation and the mode
+  typedef struct packed {
+    logic                valid;
+    logic                wide;
+    logic [GEN_BITS-1:0] generation;
+    logic [15:0]         seq;
+  } slot_entry_t;
 
   typedef enum logic [1:0] { PORT_IDLE, PORT_WAIT, PORT_WRITE, PORT_DROP } port_state_e;
 
@@ -127,9 +135,6 @@ module jbuf_ctrl
   logic [NUM_CLIENTS-1:0][1:0]           drop_count;
   logic [NUM_CLIENTS-1:0][15:0]          drop_seq;
 
-  // slot-state table
-  logic [SLOTS-1:0] full;
-
   // ports
   port_state_e [NUM_PORTS-1:0]           port_state;
   logic [NUM_PORTS-1:0][SLOT_BITS-1:0]   port_slot;
@@ -188,11 +193,13 @@ module jbuf_ctrl
   logic [SLOT_BITS:0]   slot_end;
   logic [SLOT_BITS:0]   region_size;
   logic [SLOT_BITS-1:0] acq_slot;
+  logic [SLOT_BITS-1:0] target_next;
   logic [SLOT_BITS-1:0] target_slot;
   logic                 slot_full;
   logic [15:0]          distance;
 
-  assign distance = verdict_seq - due[verdict_index];
+  assign distance    = verdict_seq - due[verdict_index];
+  assign target_next = slot_sum >= slot_end ? SLOT_BITS'(slot_sum - region_size) : SLOT_BITS'(slot_sum);
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -223,10 +230,7 @@ module jbuf_ctrl
     end
 
     if (verdict_stage[2])
-      target_slot <= slot_sum >= slot_end ? SLOT_BITS'(slot_sum - region_size) : SLOT_BITS'(slot_sum);
-
-    if (verdict_stage[3])
-      slot_full <= full[target_slot];
+      target_slot <= target_next;
   end
 
   // decide
@@ -273,8 +277,6 @@ module jbuf_ctrl
   logic                 applied_acquire;
   logic [1:0]           applied_drops;
   logic [SLOT_BITS-1:0] applied_slot;
-  logic [WORD_HIGH-1:0] set_high;
-  logic [WORD_LOW-1:0]  set_low;
   logic [SLOT_BITS-1:0] claimed_slot;
 
   assign claimed_slot = acquire ? acq_slot : target_slot;
@@ -289,10 +291,6 @@ module jbuf_ctrl
       applied_acquire <= acquire;
       applied_drops   <= drops_next;
       applied_slot    <= claimed_slot;
-      for (int h = 0; h < WORD_HIGH; h++)
-        set_high[h] <= take_slot && claimed_slot[SLOT_BITS-1:4] == 6'(h);
-      for (int l = 0; l < WORD_LOW; l++)
-        set_low[l] <= claimed_slot[3:0] == 4'(l);
     end
   end
 
@@ -308,6 +306,21 @@ module jbuf_ctrl
   logic [3:0]  read1_unit;
   logic [2:0]  read1_word;
   logic        read1_last;
+
+  // read pipeline, after the grant
+  logic        read2_valid, read3_valid, read4_valid, read5_valid;
+  logic [3:0]  read2_unit, read3_unit, read4_unit, read5_unit;
+  logic [2:0]  read2_word, read3_word, read4_word, read5_word;
+  logic [1:0]  read3_group, read4_group;
+  logic [SLOT_BITS-1:0] read2_slot;
+  logic        read2_acq, read3_acq, read4_acq, read5_acq;
+  logic        read2_started, read3_started, read4_started, read5_started;
+  logic        read2_end, read3_end, read4_end, read5_end;
+  logic        read4_full, read5_full;
+  logic [GEN_BITS-1:0] read3_generation;
+  logic        read3_wide;
+  logic [15:0] read2_due, read3_due, read4_due, read5_due;
+  logic [NUM_CLIENTS-1:0] slot_ok;
 
   // A unit is not granted twice in a row because its pointer moves one
   // cycle after the grant.
@@ -361,30 +374,13 @@ module jbuf_ctrl
   // a last read counts only for a slot that this pointer has started
   assign read_advance = read1_valid && read_acq && read_started && read1_last && read1_word != 3'd0;
 
-  logic [WORD_HIGH-1:0] clear_high;
-  logic [WORD_LOW-1:0]  clear_low;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_high <= '0;
-    end else begin
-      for (int h = 0; h < WORD_HIGH; h++)
-        clear_high[h] <= read_advance && read_slot[SLOT_BITS-1:4] == 6'(h);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < WORD_LOW; l++)
-      clear_low[l] <= read_slot[3:0] == 4'(l);
-  end
-
   // ----------------------------------------------------------------------
   // flushes
 
   logic [NUM_CLIENTS-1:0] flush_client;
 
   // The flush of an acquisition lands in the apply cycle together with the
-  // set of the slot it claims, and the set wins.
+  // fill of the slot it claims, and the fill wins.
   always_comb begin
     for (int c = 0; c < NUM_CLIENTS; c++)
       flush_client[c] = clearing || !enabled[c]
@@ -394,27 +390,185 @@ module jbuf_ctrl
   // ----------------------------------------------------------------------
   // slot-state table
 
-  logic [SLOTS-1:0] slot_flushed;
+  // A slot is full when its entry is valid, carries the current mode and its
+  // client's current generation, and holds the sequence number due at its
+  // distance from the pointer. A flush is one step of the client's
+  // generation, and a pointer that moves past a slot empties it without a
+  // write, so the table takes at most one write a cycle.
+  logic [NUM_CLIENTS-1:0][GEN_BITS-1:0] generation_next;
+
+  // The generations are kept through an engine reset, because the RAMs keep
+  // their entries and a generation that started again could match one
+  // written before the reset. The RAMs are empty after configuration, so the
+  // start value does not matter, and it is zero for simulation.
+  /* verilator lint_off PROCASSINIT */
+  logic [NUM_CLIENTS-1:0][GEN_BITS-1:0] generation = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++)
-      if (s >= REGION_NARROW * NUM_CLIENTS)
-        slot_flushed[s] = clearing || (wide_q && flush_client[0]);
-      else
-        slot_flushed[s] = wide_q ? flush_client[0] : flush_client[s / REGION_NARROW];
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      generation_next[c] = flush_client[c] ? generation[c] + 1'b1 : generation[c];
+  end
+
+  always_ff @(posedge clk)
+    generation <= generation_next;
+
+  // A fill is stamped with the generation after a flush of the same cycle.
+  // The client's generation is taken at decide, as it will be in apply.
+  logic                set_en;
+  logic [GEN_BITS-1:0] applied_generation;
+  logic [GEN_BITS-1:0] set_generation;
+  slot_entry_t         set_entry;
+
+  always_ff @(posedge clk)
+    if (verdict_stage[4]) applied_generation <= generation_next[verdict_index];
+
+  assign set_en         = apply && applied_take;
+  assign set_generation = flush_client[verdict_index] ? applied_generation + 1'b1 : applied_generation;
+  assign set_entry      = {1'b1, wide_q, set_generation, verdict_seq};
+
+  // scrubber
+  typedef enum logic [1:0] { SCRUB_READ, SCRUB_LOAD, SCRUB_CHECK, SCRUB_WRITE } scrub_state_e;
+
+  scrub_state_e         scrub_state;
+  logic [SLOT_BITS-1:0] scrub_slot;
+  logic [3:0]           scrub_region;
+  logic [6:0]           scrub_offset;
+  logic [3:0]           scrub_index;
+  logic                 scrub_read;
+  logic                 scrub_blocked;
+  logic                 scrub_write;
+  logic                 scrub_stale;
+  logic                 scrub_next;
+  logic [15:0]          scrub_expected;
+  slot_entry_t          scrub_entry;
+  logic                 scrub_spare;
+  logic                 scrub_wide;
+  logic [GEN_BITS-1:0]  scrub_generation;
+  logic [15:0]          scrub_due;
+  logic [SLOT_BITS-1:0] scrub_play;
+  logic [SLOT_BITS:0]   scrub_size;
+  logic [SLOT_BITS:0]   scrub_diff;
+  logic [SLOT_BITS-1:0] scrub_distance;
+  slot_entry_t          verdict_entry;
+  slot_entry_t          play_entry;
+
+  // The scrubber empties every entry that no longer counts, so that neither
+  // a generation nor a sequence number that comes round again revives it.
+  // It reads through the verdict's port when the verdict does not, and it
+  // writes when no fill does and neither read takes the same address.
+  assign scrub_index   = wide_q || scrub_region >= 4'(NUM_CLIENTS) ? 4'd0 : scrub_region;
+  assign scrub_read    = scrub_state == SCRUB_READ && !verdict_stage[2] && !set_en;
+  assign scrub_write   = scrub_state == SCRUB_WRITE && !set_en && !scrub_blocked;
+
+  // only a read of an acquired client uses its data
+  assign scrub_blocked = verdict_stage[2] || (read2_valid && read2_acq && read2_slot == scrub_slot);
+
+  assign scrub_diff     = (SLOT_BITS+1)'(scrub_slot) - (SLOT_BITS+1)'(scrub_play);
+  assign scrub_distance = SLOT_BITS'(scrub_diff[SLOT_BITS] ? scrub_diff + scrub_size : scrub_diff);
+  assign scrub_stale    = scrub_entry.valid
+                          && (scrub_spare || scrub_entry.wide != scrub_wide
+                              || scrub_entry.generation != scrub_generation
+                              || scrub_entry.seq != scrub_expected);
+
+  // A fill between the read and the write may have used the slot, so the
+  // slot is read again.
+  assign scrub_next = (scrub_state == SCRUB_CHECK && !scrub_stale) || scrub_write;
+
+  always_ff @(posedge clk) begin
+    if (scrub_read) begin
+      scrub_generation <= generation[scrub_index];
+      scrub_due        <= due[scrub_index];
+      scrub_play       <= play[scrub_index];
+      scrub_wide       <= wide_q;
+      scrub_spare      <= !wide_q && scrub_region >= 4'(NUM_CLIENTS);
+      scrub_size       <= wide_q ? (SLOT_BITS+1)'(REGION_WIDE) : (SLOT_BITS+1)'(REGION_NARROW);
+    end
+
+    // The RAM's output is slow, so the entry and the number it must hold
+    // are registered before the check.
+    if (scrub_state == SCRUB_LOAD) begin
+      scrub_entry    <= verdict_entry;
+      scrub_expected <= scrub_due + 16'(scrub_distance);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      full <= '0;
+      scrub_state  <= SCRUB_READ;
+      scrub_slot   <= '0;
+      scrub_region <= '0;
+      scrub_offset <= '0;
     end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (apply && set_high[s / WORD_LOW] && set_low[s % WORD_LOW])
-          full[s] <= 1'b1;
-        else if (slot_flushed[s] || (clear_high[s / WORD_LOW] && clear_low[s % WORD_LOW]))
-          full[s] <= 1'b0;
+      unique case (scrub_state)
+        SCRUB_READ:  if (scrub_read) scrub_state <= SCRUB_LOAD;
+        SCRUB_LOAD:  if (set_en) scrub_state <= SCRUB_READ;
+                     else scrub_state <= SCRUB_CHECK;
+        SCRUB_CHECK: if (scrub_stale && !set_en) scrub_state <= SCRUB_WRITE;
+                     else scrub_state <= SCRUB_READ;
+        SCRUB_WRITE: if (set_en || scrub_write) scrub_state <= SCRUB_READ;
+      endcase
+
+      // narrow region and offset of the slot
+      if (scrub_next) begin
+        if (scrub_slot == SLOT_BITS'(SLOTS - 1)) begin
+          scrub_slot   <= '0;
+          scrub_region <= '0;
+          scrub_offset <= '0;
+        end else begin
+          scrub_slot   <= scrub_slot + 1'b1;
+          scrub_region <= scrub_offset == 7'(REGION_NARROW - 1) ? scrub_region + 1'b1 : scrub_region;
+          scrub_offset <= scrub_offset == 7'(REGION_NARROW - 1) ? '0 : scrub_offset + 1'b1;
+        end
       end
     end
+  end
+
+  // two copies with the same writes, one read port each
+  logic                 table_wr_en;
+  logic [SLOT_BITS-1:0] table_wr_addr;
+  slot_entry_t          table_wr_data;
+
+  assign table_wr_en   = set_en || scrub_write;
+  assign table_wr_addr = set_en ? applied_slot : scrub_slot;
+  assign table_wr_data = set_en ? set_entry : '0;
+
+  ram_sdp_zero #(.WIDTH($bits(slot_entry_t)), .DEPTH(SLOTS)) verdict_table (
+    .clk     (clk),
+    .wr_en   (table_wr_en),
+    .wr_addr (table_wr_addr),
+    .wr_data (table_wr_data),
+    .rd_en   (verdict_stage[2] || scrub_read),
+    .rd_addr (verdict_stage[2] ? target_next : scrub_slot),
+    .rd_data (verdict_entry)
+  );
+
+  // The playout copy takes its address from the registered slot, a cycle
+  // after the bank read, so that the grant's timing loop does not reach the
+  // RAM. No fill of that slot can land in between, and the generation and
+  // mode are taken in the cycle of the bank read, so the entry counts as it
+  // did then.
+  ram_sdp_zero #(.WIDTH($bits(slot_entry_t)), .DEPTH(SLOTS)) play_table (
+    .clk     (clk),
+    .wr_en   (table_wr_en),
+    .wr_addr (table_wr_addr),
+    .wr_data (table_wr_data),
+    .rd_en   (read2_valid),
+    .rd_addr (read2_slot),
+    .rd_data (play_entry)
+  );
+
+  // the RAM's output is slow, so it meets only registers
+  logic [GEN_BITS-1:0] verdict_generation;
+
+  always_ff @(posedge clk) begin
+    if (verdict_stage[2])
+      verdict_generation <= generation_next[verdict_index];
+
+    if (verdict_stage[3])
+      slot_full <= verdict_entry.valid && verdict_entry.wide == wide_q
+                   && verdict_entry.generation == verdict_generation
+                   && verdict_entry.seq == verdict_seq;
   end
 
   // ----------------------------------------------------------------------
@@ -612,18 +766,6 @@ module jbuf_ctrl
   // ----------------------------------------------------------------------
   // read pipeline
 
-  logic        read2_valid, read3_valid, read4_valid, read5_valid;
-  logic [3:0]  read2_unit, read3_unit, read4_unit, read5_unit;
-  logic [2:0]  read2_word, read3_word, read4_word, read5_word;
-  logic [1:0]  read3_group, read4_group;
-  logic [SLOT_BITS-1:0] read2_slot;
-  logic        read2_acq, read3_acq, read4_acq, read5_acq;
-  logic        read2_started, read3_started, read4_started, read5_started;
-  logic        read2_end, read3_end, read4_end, read5_end;
-  logic        read3_full, read4_full, read5_full;
-  logic [15:0] read2_due, read3_due, read4_due, read5_due;
-  logic [NUM_CLIENTS-1:0] slot_ok;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read2_valid <= 1'b0;
@@ -663,7 +805,8 @@ module jbuf_ctrl
     read3_started <= read2_started;
     read3_end     <= read2_end;
     read3_due     <= read2_due;
-    read3_full    <= full[read2_slot];
+    read3_generation <= generation[read2_unit];
+    read3_wide       <= wide_q;
 
     read4_unit    <= read3_unit;
     read4_word    <= read3_word;
@@ -672,7 +815,9 @@ module jbuf_ctrl
     read4_started <= read3_started;
     read4_end     <= read3_end;
     read4_due     <= read3_due;
-    read4_full    <= read3_full;
+    read4_full    <= play_entry.valid && play_entry.wide == read3_wide
+                     && play_entry.generation == read3_generation
+                     && play_entry.seq == read3_due;
 
     read5_unit    <= read4_unit;
     read5_word    <= read4_word;

@@ -149,6 +149,87 @@ module tb_jbuf;
     end
   end
 
+  // Slot-state reference: a full bit per slot, set, cleared and flushed in
+  // the cycles that the rules give, and compared with every table read whose
+  // result the buffer uses. The buffer keeps the table in RAM, so this shows
+  // that its generations and scrubber give the same full bits.
+  bit     ref_full[SLOTS];
+  bit     ref_clear_due;
+  int     ref_clear_slot;
+  bit     verdict_read;
+  bit     verdict_want;
+  int     table_verdict_slot;
+  // the playout's result is registered two cycles after its bank read
+  bit     play_read[2];
+  bit     play_want[2];
+  int     table_play_slot[2];
+  longint table_reads[2];
+  longint scrub_writes;
+  longint scrub_waits;
+
+  initial begin
+    table_reads = '{0, 0};
+    scrub_writes = 0;
+    scrub_waits = 0;
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      ref_full = '{default: 0};
+      ref_clear_due = 0;
+      verdict_read = 0;
+      play_read = '{0, 0};
+    end else begin
+      if (verdict_read && dut.u_ctrl.slot_full != verdict_want)
+        fail($sformatf("verdict read slot %0d full %0d, reference %0d (client %0d sequence %0d, cycle %0d)",
+                       table_verdict_slot, dut.u_ctrl.slot_full, verdict_want,
+                       dut.u_ctrl.verdict_client, dut.u_ctrl.verdict_seq, cycle));
+      if (play_read[1] && dut.u_ctrl.read4_full != play_want[1])
+        fail($sformatf("playout read slot %0d full %0d, reference %0d", table_play_slot[1],
+                       dut.u_ctrl.read4_full, play_want[1]));
+
+      // the full bit counts only for a packet in an acquired client's region
+      verdict_read = dut.u_ctrl.verdict_stage[3] && dut.u_ctrl.client_ok && dut.u_ctrl.was_acq
+                     && dut.u_ctrl.in_region;
+      table_verdict_slot = int'(dut.u_ctrl.target_slot);
+      verdict_want = ref_full[table_verdict_slot];
+      play_read[1] = play_read[0];
+      play_want[1] = play_want[0];
+      table_play_slot[1] = table_play_slot[0];
+      play_read[0] = dut.u_ctrl.read2_valid && dut.u_ctrl.read2_acq;
+      table_play_slot[0] = int'(dut.u_ctrl.read2_slot);
+      play_want[0] = ref_full[table_play_slot[0]];
+      if (verdict_read) table_reads[0]++;
+      if (play_read[0]) table_reads[1]++;
+      if (dut.u_ctrl.scrub_write) scrub_writes++;
+      if (dut.u_ctrl.scrub_state == dut.u_ctrl.SCRUB_WRITE && dut.u_ctrl.scrub_blocked) scrub_waits++;
+
+      // The table RAMs give no defined word for an address that is read and
+      // written on one edge, and the two-state model cannot show it.
+      if (dut.u_ctrl.table_wr_en && dut.u_ctrl.verdict_table.rd_en
+          && dut.u_ctrl.verdict_table.rd_addr == dut.u_ctrl.table_wr_addr)
+        fail($sformatf("verdict table slot %0d read and written in cycle %0d", dut.u_ctrl.table_wr_addr, cycle));
+      if (dut.u_ctrl.table_wr_en && dut.u_ctrl.read2_valid && dut.u_ctrl.read2_acq
+          && dut.u_ctrl.read2_slot == dut.u_ctrl.table_wr_addr)
+        fail($sformatf("playout table slot %0d read and written in cycle %0d", dut.u_ctrl.table_wr_addr, cycle));
+
+      // a fill wins over a flush or clear of the same cycle
+      for (int s = 0; s < SLOTS; s++) begin
+        bit flushed;
+        if (s >= REGION_NARROW * NUM_CLIENTS)
+          flushed = dut.u_ctrl.clearing || (dut.u_ctrl.wide_q && dut.u_ctrl.flush_client[0]);
+        else
+          flushed = dut.u_ctrl.wide_q ? dut.u_ctrl.flush_client[0] : dut.u_ctrl.flush_client[s / REGION_NARROW];
+        if (dut.u_ctrl.set_en && int'(dut.u_ctrl.applied_slot) == s)
+          ref_full[s] = 1;
+        else if (flushed || (ref_clear_due && ref_clear_slot == s))
+          ref_full[s] = 0;
+      end
+      ref_clear_due = dut.u_ctrl.read_advance;
+      ref_clear_slot = int'(dut.u_ctrl.read_slot);
+    end
+  end
+
   // Cycle-by-cycle record of the port and read levels, the beats taken and
   // the group writes, for the cases that judge them afterwards. The group
   // write ports are probed inside the buffer, because nothing at its ports
@@ -872,6 +953,33 @@ module tb_jbuf;
     end
   endtask
 
+  // Each unit in turn reads word 1 of the slot at its pointer in every other
+  // cycle, while the slot still holds a packet from before its client was
+  // flushed and the scrubber comes to empty it.
+  task automatic case_scrub_at_pointer();
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      send_expect(c % NUM_PORTS, c, 16'd100, JV_ACCEPT);
+      send_expect(c % NUM_PORTS, c, 16'd101, JV_ACCEPT);
+      cfg.client_en[c] = 0;
+      step();
+      cfg.client_en[c] = 1;
+      idle(2);
+      send_expect(c % NUM_PORTS, c, 16'd500, JV_ACCEPT);
+      play_expect(c, 16'd500, 1);
+
+      rd_req[c] = 1;
+      rd_word[c] = 3'd1;
+      rd_last[c] = 0;
+      idle(8 * SLOTS);
+      rd_req[c] = 0;
+      idle(20);
+      responses.delete();
+      play_expect(c, 16'd501, 0);
+    end
+    if (scrub_writes < NUM_CLIENTS)
+      fail($sformatf("the scrubber emptied %0d slots, expected at least %0d", scrub_writes, NUM_CLIENTS));
+  endtask
+
   // ----------------------------------------------------------------------
   // write-port cases, judged on the record afterwards
 
@@ -1188,6 +1296,10 @@ module tb_jbuf;
     if (!$value$plusargs("case=%s", test_case)) test_case = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 5;
     if (!$value$plusargs("pause=%d", pause_ppm)) pause_ppm = 125_000;
+    // the scrubber empties live entries too
+    if (plant == "scrub") force dut.u_ctrl.scrub_stale = 1'b1;
+    // the scrubber writes whatever reads the table
+    if (plant == "collide") force dut.u_ctrl.scrub_blocked = 1'b0;
     rng = new(seed);
     wide = test_case == "" ? $test$plusargs("wide") : case_is_wide(test_case);
     cfg = '0;
@@ -1221,6 +1333,7 @@ module tb_jbuf;
       "back_to_back_reads":  case_back_to_back_reads();
       "beats_before_flush":  case_beats_before_flush();
       "ready_low":           case_ready_low();
+      "scrub_at_pointer":    case_scrub_at_pointer();
       default:               fail($sformatf("unknown case %s", test_case));
     endcase
     idle(20);
@@ -1230,6 +1343,10 @@ module tb_jbuf;
              verdicts[0], verdicts[1], verdicts[2], verdicts[3], verdicts[4]);
     $display("SUMMARY write beats=%0d stall_cycles=%0d",
              beats[0] + beats[1] + beats[2] + beats[3], stall_cycles);
+    $display("SUMMARY table reads verdict=%0d playout=%0d scrub_writes=%0d scrub_waits=%0d",
+             table_reads[0], table_reads[1], scrub_writes, scrub_waits);
+    if (test_case == "" && (table_reads[0] == 0 || table_reads[1] == 0))
+      fail("no table read was compared with the reference");
     if (test_case == "" && !wide && (verdicts[1] == 0 || verdicts[2] == 0 || verdicts[3] == 0 || verdicts[4] == 0))
       fail("not every verdict was seen");
     if (fail_count == 0) $display("RESULT PASS");

@@ -133,7 +133,11 @@ that starts to pass fails the run until it leaves the list.
    MACs and decapsulators stay under theirs, and the egress lanes, which the
    estimate has no row for, take 4,697. The whole design comes to 56,930
    LUT4s against 55,800. `runs/jbuf-ooc.md` (Utilization) explains the
-   jitter buffer's share. The estimates were neither padded nor cut.
+   jitter buffer's share. Moving the slot-state table into RAM saved 1,802
+   LUT4s out of context (10,142 to 8,340, `runs/jbuf-ooc.md`, run 5), and
+   run 5 misses the flow's 1.33 margin over 67 MHz on one seed of three
+   (88.27 MHz against 89.11), through the read arbiter. The estimates were
+   neither padded nor cut.
 4. **A far end that restarts at once can have its first packets dropped.**
    The slot rules cannot tell a restarted stream from the old one inside the
    window it still holds (Murphi finding M5). The engine's own side of the

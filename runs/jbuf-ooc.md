@@ -121,11 +121,71 @@ wire length did not fall (73,451 against 71,335), because the 72-bit write
 data of a group now reaches all 24 of its RAMs instead of 36 bits reaching
 three. The decapsulator side of the saving is outside this unit.
 
+## Slot-state table in RAM
+
+Run 5 moves the slot-state table of `jbuf_ctrl` out of 768 flip-flops into
+two copies of a 768 by 34 RAM (specification, "Slot-state table"). A flush
+becomes a step of the client's generation, a played slot empties when the
+pointer moves past it, and a scrubber empties stale entries, so the table
+takes one write a cycle. It was made on top of commit `043dc38`, whose RTL
+gives run 4's figures again for seed 1 (10,142 LUT4s, 91.51 MHz). Seed 1 is
+`make pnr-ooc UNIT=jbuf FREQ=67`, and seeds 4 and 5 are the same
+nextpnr-ecp5 command on the same netlist.
+
+| Run | RTL | LUT4 | Flip-flops | EBR | Seed 1 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|---|---|
+| 4 | `cec141f`, table in flip-flops | 10,142 | 3,878 | 96 | 91.51 MHz | 89.68 MHz | 90.05 MHz |
+| 5 | table in RAM | 8,340 | 3,425 | 100 | 89.61 MHz | 88.27 MHz | 92.46 MHz |
+
+The table saves 1,802 LUT4s (18%) and 453 flip-flops for four DP16KD. That
+is less than the 3,000 LUT4s that the flip-flop table took, because the
+generations, their selection by client for the verdict, the playout and the
+scrubber, the scrubber's copies of the client's pointer and the 34-bit
+compares take part of it back. The unit is still 11% above the customer's
+7,500.
+
+```
+Info:     Total LUT4s:      8340/83640     9%
+Info:         logic LUTs:   7652/83640     9%
+Info:         carry LUTs:    688/83640     0%
+Info: 	              DP16KD:     100/    208    48%
+Info: 	          TRELLIS_FF:    3425/  83640     4%
+Info: Max frequency for clock 'clk': 89.61 MHz (PASS at 67.00 MHz)
+```
+
+Run 5 meets 67 MHz on every seed and the flow's 1.33 margin (89.11 MHz) on
+seeds 1 and 5. It misses the margin on seed 4 by 0.84 MHz. Its worst path on
+all three seeds is the one of run 4, from the granted unit (`read1_unit`) or
+the verdict's client through the read arbiter back to the read registers,
+which the table does not touch. Six earlier netlists of the change gave 82.7,
+88.1, 93.7, 86.5, 85.5 and 86.7 MHz on seed 1, and the read arbiter was the
+worst path in four of them, so this path moves by several MHz with the
+placement alone. Two of those netlists differ only by an equivalent rewrite of
+one case item (93.7 and 86.5 MHz).
+
+Three paths of the table were the worst one in some of those netlists, and
+each was cut by a register:
+
+| Path | Worst | Fix |
+|---|---|---|
+| scrubber's RAM read through a 16-bit subtraction to its state | 78.8 MHz, seed 4 | entry registered before the check |
+| scrubber's slot through the expected sequence number (three adders) to its state | 83.0 MHz, seed 5 | expected number registered before the check |
+| verdict's RAM read and the 16-bit generation selection to `slot_full` | 85.5 MHz, seed 1 | generation registered in the slot stage |
+
+The playout copy was also moved to take its address from `read2_slot`, a
+cycle after the bank read, so that `read1_unit` no longer drives RAM address
+pins next to the arbiter. The run that followed did not show whether this
+helped.
+
+The RAM's clock-to-output is 4.26 ns of the 11.2 ns, which is why each of
+its outputs now meets only registers and compares.
+
 ## What failed or was not run
 
-Runs 1 and 2 missed 67 MHz, as listed. One run of the run-2 netlist with seed
-1 stayed in the static placer with 25% of the RAMs overlapping for over 30
+Runs 1 and 2 missed 67 MHz, as listed. Run 5 misses the 1.33 margin on seed 4
+(88.27 MHz) through the read arbiter. One run of the run-2 netlist with seed 1
+stayed in the static placer with 25% of the RAMs overlapping for over 30
 minutes and was stopped. The LUT count is above the customer's estimate and
-belongs in the known-issues list. Hold time is not reported by an out-of-context
-run. The unit was not timed inside the full design, and no seed other than
-1, 4 and 5 was run on the committed RTL.
+belongs in the known-issues list. Hold time is not reported by an
+out-of-context run. The unit was not timed inside the full design, and no seed other
+than 1, 4 and 5 was run on the committed RTL.

@@ -50,6 +50,35 @@ pipe cover "late at the pointer" hit 25268 times
 pipe cover "two ports on one group" hit 1472 times
 ```
 
+## Full bit cleared with the pointer
+
+With the slot-state table in RAM (specification, "Slot-state table") a last
+read empties its slot in the cycle in which it moves the pointer, one cycle
+before the old table's clear. The pipeline model now clears the full bit in
+that cycle and no longer keeps the retiring slot for a cycle. Its stalls and
+the other table accesses are unchanged. `make model-pipe` was run on top of
+commit `043dc38` with the same rumur, gcc and options as above, on the shared
+machine while other jobs ran. All seven variants gave their expected result.
+
+| Variant | Expected | Result | States | Rules fired | Time |
+|---|---|---|---|---|---|
+| 0 | no error | no error | 4,752,704 | 36,008,852 | 277 s |
+| 1 | playout reads a slot while it is written | as expected | 3,805 | 19,714 | 0 s |
+| 2 | playout reads a slot while it is written | as expected | 6,106 | 31,410 | 1 s |
+| 3 | slot written while it is played | as expected | 119,611 | 549,762 | 4 s |
+| 4 | playout reads a slot while it is written | as expected | 119,464 | 587,732 | 4 s |
+| 5 | one writer per slot | as expected | 16,486 | 67,390 | 1 s |
+| 6 | read starved | as expected | 44,513 | 191,768 | 1 s |
+
+Variant 0 has 2,196 states fewer than before and every cover statement was
+hit as often as before. Its 277 s is 23 s under the five-minute limit of
+`run_model.sh`, so a busier machine can time it out.
+
+The message model is unchanged. A first `make model` on the loaded machine
+stopped when message variant 0 reached the five-minute limit, and `make
+model-msg` run again afterwards gave every expected result, variant 0 with
+the same 11,697,128 states in 194 s.
+
 ## Earlier runs
 
 The first message model had a region of 6 slots, a 4-bit sequence number and

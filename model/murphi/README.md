@@ -79,7 +79,7 @@ keeps the RTL's registers for a single client (wide mode, two groups):
 | apply | 6 | set the full bit, flush on acquisition, move the pointer, release the port |
 
 A read is granted in cycle t, reads the pointer in t+1 (where a last read moves
-it), samples the bank in t+2 (where its full bit is cleared) and responds in
+it and so empties the slot it leaves), samples the bank in t+2 and responds in
 t+6. A beat taken in cycle t is written to its bank at the end of t+1. The
 response stages t+3 to t+5 are one stage in the model, since they only carry
 values. These are the stalls, and the RTL has exactly these:
@@ -133,6 +133,15 @@ not finish within five minutes on this model, so progress is checked only by
 the bounded wait above. A read that waits for an open commit is not bounded by
 the model, because the decapsulator may pause between beats there for as long
 as it likes. In the RTL the commit ends after the packet's remaining beats.
+
+The model keeps a full bit per slot. The RTL keeps the table in RAM, where a
+slot is full if its entry matches the client's generation and the sequence
+number due at its distance, and a scrubber empties entries that no longer
+count. The full bits that this gives are compared with a reference on every
+used table read by the unit bench (specification, "Slot-state table"), not by
+the model. The RTL reads the playout copy a cycle after the bank, with the
+generation of the bank's cycle, and no fill can reach that slot in between,
+so the model's read of the full bit in t+2 stands for it.
 
 ## Variants
 

@@ -869,51 +869,147 @@ clock periods so that at most one bit is in flight when it is sampled. The data
 of a RAM crossing is written at least one source cycle before its pointer moves
 and is read only after the pointer has passed the synchronizer. A ``sync_bit``
 path must be shorter than the destination period. nextpnr does not report these
-paths, so they are read from the routed design.
+paths, so they are read from the routed design (`Crossing report`_).
 
-========================  ===========================  ====================  ==========  ================
-From, to                  What                         Mechanism             Bound       Where
-========================  ===========================  ====================  ==========  ================
-clk_lane, clk_engine      lane records with stamps     async_fifo, LUT RAM   12.5 ns     lane_ingress
-clk_lane, clk_engine      lane-clock count for stamp   gray_sync             12.5 ns     lane_ingress
-                          conversion
-clk_lane, clk_engine      sticky error events          toggle and sync_bit   20 ns       lane_ingress
-clk_engine, clk_egress    egress records               async_fifo, LUT RAM   12.5 ns     lane_egress
-clk_egress, clk_engine    late record events           toggle and sync_bit   20 ns       lane_egress
-clk_engine, clk_eth_tx    transmit frames              mac_fifo, EBR         8 ns        mac_tx
-clk_rx[p], clk_engine     receive frames               mac_fifo, EBR         8 ns        mac_rx
-both MAC directions       FIFO reset handshake         sync_bit (mac_link)   8 ns        mac_link
-clk_eth_tx, clk_rx[p],    frame and error counts       4-bit gray_sync       8 ns        mac_stats
-to clk_engine
-monitored clocks,         edge counts                  6-bit gray_sync       8 to 20 ns  clk_monitor
-clk_engine
-clk_engine, clk_sdram     trace records                async_fifo, EBR       10 ns       trace
-clk_sdram, clk_engine     trace read-back              async_fifo            10 ns       trace
-clk_frame, clk_engine     common-phase search          related, timed        3.125 ns    ple_resets
-and clk_egress                                                               each side
-clk_egress, clk_engine    phase found                  sync_bit              20 ns       ple_resets
-clk_engine, clk_egress    egress hold                  sync_bit, changes     12.5 ns     ple_resets
-                                                       60 ns after a
-                                                       boundary
-clk_engine, other         domain reset requests        asynchronous assert,  none        ple_resets
-domains                                                ``reset_sync``
-                                                       release
-pins, clk_engine          RXF#, TXE#, MDIO in          sync_bit              20 ns       usb_bridge,
-                                                                                         mdio_master
-pins, clk_engine          USB data                     sampled 80 ns after   see USB     usb_bridge
-                                                       RD# falls, stable by  budget
-                                                       the FIFO's timing
-pins, clk_engine          PLL lock                     sync_bit before use   20 ns       ple_core
-========================  ===========================  ====================  ==========  ================
+=====================================  ===========  ===========  =======================  ============  ===================
+What                                   From         To           Mechanism                Bound         Where
+=====================================  ===========  ===========  =======================  ============  ===================
+lane records with stamps               clk_lane     clk_engine   async_fifo, LUT RAM      12.5 ns       lane_ingress
+lane-clock count for stamp conversion  clk_lane     clk_engine   gray_sync                12.5 ns       lane_ingress
+sticky error events                    clk_lane     clk_engine   toggle and sync_bit      20 ns         lane_rx
+lane live status                       clk_lane     clk_engine   sync_bit                 20 ns         lane_rx
+egress records                         clk_engine   clk_egress   async_fifo, LUT RAM      12.5 ns       lane_egress
+late record count                      clk_egress   clk_engine   gray_sync                12.5 ns       lane_eg
+egress period count                    clk_engine   clk_egress   gray_sync                12.5 ns       lane_egress
+transmit frames                        clk_engine   clk_eth_tx   mac_fifo, EBR            8 ns          mac_tx
+receive frames                         clk_rx[p]    clk_engine   mac_fifo, EBR            8 ns          mac_rx
+FIFO reset handshake                   either side  other side   request and acknowledge  8 to 12.5 ns  async_fifo,
+                                                                 through sync_bit                       mac_link
+frame and error counts                 clk_eth_tx,  clk_engine   4-bit gray_sync          8 ns          mac_stats
+                                       clk_rx[p]
+edge counts                            monitored    clk_engine   6-bit gray_sync          8 to 20 ns    clk_monitor
+                                       clocks
+trace records                          clk_engine   clk_sdram    async_fifo, EBR          10 ns         trace
+trace read-back                        both         both         async_fifo               10 ns         trace
+SDRAM controller status                clk_sdram    clk_engine   sync_bit                 20 ns         trace
+common-phase search                    clk_frame    clk_engine,  related, timed           3.125 ns      ple_resets
+                                                    clk_egress                            each side
+phase found                            clk_egress   clk_engine   sync_bit                 20 ns         ple_resets
+PLL lock                               clk_egress,  clk_engine   sync_bit before use      20 ns         ple_core
+                                       PLL B
+egress hold                            clk_engine   clk_egress   sync_bit, changes 60 ns  12.5 ns       ple_resets
+                                                                 after a boundary
+domain reset requests                  clk_engine   other        asynchronous assert,     none          ple_resets
+                                                    domains      reset_sync release
+serializer and frame-toggle reset      clk_engine   clk_frame,   asynchronous assert      none          ple_resets,
+                                                    clk_egress   and release                            fpga_lane_tx_bridge
+RXF#, TXE#, MDIO in                    pins         clk_engine   sync_bit                 20 ns         usb_bridge,
+                                                                                                        mdio_master
+USB data                               pins         clk_engine   sampled 80 ns after RD#  see USB       usb_bridge
+                                                                 falls, stable by the     budget
+                                                                 FIFO's timing
+=====================================  ===========  ===========  =======================  ============  ===================
 
 The egress lanes take their records through an ``async_fifo`` in LUT RAM, whose
 read data reaches the serializer sooner than a block RAM's would at 80 MHz. A
 record is handed over 64 to 160 lane clocks before its start, far more than
 the few egress cycles of the pointer crossing.
 
+A crossing with more than one bit in flight is safe only by a rule of its
+source, and the testbench checks each rule in every top-level run
+(``tb/tb_cdc.sv``, bound into the design):
+
+* A ``gray_sync`` count holds, steps by one or clears to zero on every source
+  edge. This covers the FIFO pointers and frame counts, the lane-clock count,
+  the late record count, the MAC frame and error counts and the edge counts. The
+  egress period count is ``eg_lc[15:4]``, which moves at most once per engine
+  cycle because ``eg_lc`` grows by 3.2 a cycle. A count is cleared only inside
+  the FIFO reset handshake, while the far side ignores it.
+* A request of the FIFO reset handshake (``async_fifo`` and ``mac_link``) falls
+  only after its acknowledge has come back through the synchronizer, so neither
+  of the two bits changes before the other side has seen its last change.
+
+Each check is seen to fail on a planted fault (``top-plant-cdc_gray`` and
+``top-plant-cdc_link``). The two sticky-event toggles of a lane are independent
+bits and need no rule beyond ``sync_bit``'s.
+
+The host reset clears the frame toggle and the egress serializers (their
+CLKDIVF and ODDRX2F resets) directly, and its release is not synchronized to
+their clocks. No proof or assertion covers that release yet, so the row has no
+bound and stays an open item.
+
 Configuration registers live in the engine domain. A configuration bit that is
 used in another domain is quasi-static and crosses through ``sync_bit``, and
-the logic that uses it is flushed when it changes.
+the logic that uses it is flushed when it changes. The routed design has no
+such crossing at present.
+
+Crossing report
+~~~~~~~~~~~~~~~
+
+``make crossings`` reads the routed design and the SDF that ``make pnr`` writes
+with it, and ``make seeds`` runs the same report on every routed seed. The
+report finds every path whose launching and capturing registers (flip-flops,
+LUT RAM and EBR ports, I/O registers) are clocked from different clocks of the
+clock table. Each clock net is traced back through its DCCA, ECLKSYNCB and
+CLKDIVF buffers to a net or pin of the table, and a CLKDIVF output without a
+name of its own is named after its source (``clk_eg_fwd/2.0`` drives the
+forwarded-clock serializer). The delay of a path is the register's clock to
+output delay plus every cell and net up to the capturing pin, in the slow
+corner of nextpnr's SDF. Setup is shown apart and not added.
+
+Every path must fall in exactly one row of ``flow/crossings.csv``, selected by
+its two clocks and the name of its capturing register, and stay within the
+row's bound. The report fails on a crossing that no row lists, on a row without
+a path, on a bound exceeded, and on any SDF or netlist construct it does not
+read. Each row of the file names a line of the table above by its What column,
+and ``make flow-selftest`` checks that the two agree on mechanism and bound.
+
+Three limits apply. Clock nets carry no delay in the SDF, so skew between the
+two clocks of a crossing is not in the figures. nextpnr has no arc from the
+write clock of a LUT RAM to its read output, so a read path starts at the RAM
+output with the cell's worst read-address delay standing in for that arc. Paths
+from input pins and from the PLLs' lock outputs have no launching register and
+are not reported, so the rows from pins rest on their own budgets and the lock
+bits on ``sync_bit``.
+
+A routed design that is loaded into nextpnr again (``--no-pack --no-place
+--no-route``) loses part of the carry-chain timing, because the second half of
+every CCU2C takes the delays of the first. The SDF therefore comes from the
+same run as ``routed.json``.
+
+The worst paths of netlist N11 (commit 75a1914), seed 1, are listed below. That
+design was routed before ``make pnr`` wrote an SDF, so its SDF was made by
+reloading it, and a path through a carry chain may read a few tens of
+picoseconds long.
+
+=====================================  =====  ==========  ==========  =================
+What                                   Paths  Worst (ns)  Bound (ns)  Least margin (ns)
+=====================================  =====  ==========  ==========  =================
+lane records with stamps               940    2.05        12.5        10.45
+FIFO reset handshake                   170    1.60        8           6.40
+lane-clock count for stamp conversion  15     1.13        12.5        11.37
+sticky error events                    20     0.97        20          19.03
+lane live status                       10     0.97        20          19.03
+egress records                         920    1.47        12.5        11.03
+late record count                      40     1.13        12.5        11.37
+egress period count                    12     1.86        12.5        10.64
+transmit frames                        80     1.36        8           6.64
+receive frames                         80     1.61        8           6.38
+frame and error counts                 96     1.60        8           6.39
+edge counts                            42     1.20        8           6.80
+trace records                          20     1.15        10          8.85
+trace read-back                        67     1.11        10          8.89
+SDRAM controller status                2      0.92        20          19.08
+common-phase search                    3      0.93        3.125       2.20
+phase found                            1      0.91        20          19.09
+PLL lock                               1      1.40        20          18.60
+egress hold                            1      1.10        12.5        11.40
+domain reset requests                  32     6.26        none
+serializer and frame-toggle reset      12     5.56        none
+=====================================  =====  ==========  ==========  =================
+
+The record rows include the LUT RAM read paths, 840 in each direction. The two
+reset rows have no bound and are listed so that no crossing goes unseen.
 
 Resets
 ------

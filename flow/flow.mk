@@ -21,7 +21,7 @@ flow_headers    := $(wildcard $(patsubst +incdir+%,%/*.svh,$(shell grep '^+incdi
 flow_rtl        := $(FLOW_FILES) $(flow_sources) $(flow_headers)
 stamp           := $(FLOW_PYTHON) flow/stamp.py
 
-.PHONY: lint synth pnr pnr-placed-picture pack pnr-ooc pinplan io-timing flow-selftest flow-venv flow-clean FORCE
+.PHONY: lint synth pnr pnr-placed-picture crossings pack pnr-ooc pinplan io-timing flow-selftest flow-venv flow-clean FORCE
 
 # lint
 build/lint/inputs.sha256: FORCE
@@ -58,16 +58,16 @@ synth: build/synth/$(FLOW_TOP).json
 # place and route
 build/pnr/inputs.sha256: build/synth/$(FLOW_TOP).json FORCE
 	@$(stamp) $@ --files build/synth/$(FLOW_TOP).json $(LPF) flow/floorplan.py flow/dump_placement.py flow/report.py \
-	  --text "$(DEVICE_OPTS) --seed $(SEED) $(PNR_FIXED) $(PNR_OPTS) gate=$(PNR_TIMING_GATE)" "$$(nextpnr-ecp5 --version 2>&1)"
+	  --text "$(DEVICE_OPTS) --seed $(SEED) $(PNR_FIXED) $(PNR_OPTS) gate=$(PNR_TIMING_GATE) sdf" "$$(nextpnr-ecp5 --version 2>&1)"
 
 build/pnr/$(FLOW_TOP).config: build/pnr/inputs.sha256
-	@rm -f $@ build/pnr/report.json build/pnr/routed.json build/pnr/summary.txt \
+	@rm -f $@ build/pnr/report.json build/pnr/routed.json build/pnr/routed.sdf build/pnr/summary.txt \
 	  build/pnr/placement.tsv build/pnr/placement.png build/pnr/placed.png
 	PLACE_DUMP=build/pnr/placement.tsv \
 	nextpnr-ecp5 $(DEVICE_OPTS) --seed $(SEED) $(PNR_OPTS) $(if $(filter 0,$(PNR_TIMING_GATE)),--timing-allow-fail) \
 	  --json build/synth/$(FLOW_TOP).json $(PNR_FIXED) --pre-route flow/dump_placement.py \
 	  --lpf $(LPF) --textcfg $@.tmp --report build/pnr/report.json --write build/pnr/routed.json \
-	  -l build/pnr/pnr.log -q
+	  --sdf build/pnr/routed.sdf -l build/pnr/pnr.log -q
 	$(FLOW_PYTHON) flow/report.py --report build/pnr/report.json --log build/pnr/pnr.log --lpf $(LPF) \
 	  $(if $(filter 0,$(PNR_TIMING_GATE)),--timing-listed) \
 	  > build/pnr/summary.txt 2>&1; status=$$?; cat build/pnr/summary.txt; exit $$status
@@ -101,6 +101,15 @@ $(IO_DIR)/routed.sdf: $(IO_DIR)/inputs.sha256
 io-timing: $(IO_DIR)/routed.sdf
 	$(FLOW_PYTHON) flow/io_timing.py --sdf $(IO_DIR)/routed.sdf --json $(IO_JSON) --run "$(IO_RUN)" \
 	  > $(IO_DIR)/io_timing.txt 2>&1; status=$$?; cat $(IO_DIR)/io_timing.txt; exit $$status
+
+# Clock-domain crossings of the routed design in build/pnr against
+# flow/crossings.csv. The SDF must come from the same run as routed.json,
+# because a reloaded design loses some carry-chain delays.
+crossings:
+	@mkdir -p build/pnr
+	$(FLOW_PYTHON) flow/crossings.py --json build/pnr/routed.json --sdf build/pnr/routed.sdf \
+	  --table flow/crossings.csv --clocks doc/spec.rst > build/pnr/crossings.txt 2>&1; \
+	  status=$$?; cat build/pnr/crossings.txt; exit $$status
 
 # bitstream
 build/pack/inputs.sha256: build/pnr/$(FLOW_TOP).config FORCE

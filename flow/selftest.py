@@ -5,6 +5,7 @@ and reports must pass, and every bad case must be rejected."""
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -183,6 +184,104 @@ def main():
             want = 0 if expected == "pass" else 2
             text = (check.stdout + check.stderr).strip().splitlines()
             outcome(f"seeds complete: {reason}", check.returncode == want, text[0] if text else f"exit {check.returncode}")
+
+    # crossing report: the committed table against the specification, then a
+    # small routed design with and without an unsynchronized register
+    code, lines = run(["flow/crossings.py", "--spec", "doc/spec.rst"])
+    outcome("crossings table agrees with the specification", code == 0, lines[-1] if lines else "no output")
+    cases = os.path.join("tests", "cases", "flow", "crossings")
+    code, lines = run(["flow/crossings.py", "--spec", "doc/spec.rst",
+                       "--table", os.path.join(cases, "spec_mismatch.csv")])
+    hits = [line for line in lines if "the specification says" in line]
+    outcome("crossings table refused on a bound the specification does not give", code == 1 and bool(hits),
+            hits[0] if hits else f"exit {code}")
+
+    with tempfile.TemporaryDirectory() as scratch:
+        routed = {}
+        for design, defines in (("pair", ""), ("unsynced", "-DPLANT_UNSYNCED")):
+            netlist = os.path.join(scratch, f"{design}.json")
+            sources = ("rtl/fpga/ecp5_cells.sv rtl/fpga/fpga_pll.sv rtl/fpga/ram_dc_lut.sv rtl/fpga/ram_dc_ebr.sv "
+                       "rtl/lib/reset_sync.sv rtl/lib/sync_bit.sv rtl/lib/gray_sync.sv rtl/lib/async_fifo.sv "
+                       f"{cases}/pair.sv")
+            synth = subprocess.run(["yosys", "-q", "-p", "read_verilog -lib +/ecp5/cells_bb.v; "
+                                    f"read_slang {defines} {sources} --top pair; hierarchy -check -top pair; "
+                                    f"synth_ecp5 -top pair -json {netlist}"], cwd=ROOT, capture_output=True, text=True)
+            place = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--seed", "1",
+                                    "--json", netlist, "--lpf", f"{cases}/pair.lpf", "-q",
+                                    "--write", os.path.join(scratch, f"{design}.routed.json"),
+                                    "--sdf", os.path.join(scratch, f"{design}.sdf"),
+                                    "-l", os.path.join(scratch, f"{design}.log")],
+                                   cwd=ROOT, capture_output=True, text=True) if synth.returncode == 0 else synth
+            routed[design] = place.returncode == 0
+            outcome(f"crossings test design {design} routed", routed[design], f"exit {place.returncode}")
+
+        # Paths within one clock must give nextpnr's own Fmax, and must not once
+        # every interconnect delay is read 10% longer. Only clocks on the global
+        # network are compared, because nextpnr adds the skew of a clock on
+        # fabric routing and the report does not.
+        if routed["pair"]:
+            theirs = {}
+            fmax = re.compile(r"Max frequency for clock\s+'\$glbnet\$([^'$]+)(?:\$TRELLIS_IO_IN)?': ([\d.]+) MHz")
+            with open(os.path.join(scratch, "pair.log")) as handle:
+                for line in handle:
+                    found = fmax.search(line)
+                    if found:
+                        theirs[found.group(1)] = float(found.group(2))
+
+            def scaled(match):
+                return "(" + ":".join(str(int(int(v) * 1.1)) for v in match.group(1).split(":")) + ")"
+
+            with open(os.path.join(scratch, "pair.sdf")) as handle, \
+                    open(os.path.join(scratch, "pair.slow.sdf"), "w") as slow:
+                for line in handle:
+                    if "(INTERCONNECT" in line:
+                        line = re.sub(r"\((\d+:\d+:\d+)\)", scaled, line)
+                    slow.write(line)
+
+            for sdf, agree in (("pair.sdf", True), ("pair.slow.sdf", False)):
+                code, lines = run(["flow/crossings.py", "--json", os.path.join(scratch, "pair.routed.json"),
+                                   "--sdf", os.path.join(scratch, sdf), "--table", os.path.join(cases, "pair.csv"),
+                                   "--clocks", os.path.join(cases, "clocks.rst")])
+                ours = {m.group(1): float(m.group(2)) for m in
+                        (re.fullmatch(r"\s+(\S+)\s+[\d.]+ ns\s+([\d.]+) MHz", line) for line in lines) if m}
+                apart = {c: (ours.get(c), f) for c, f in theirs.items()
+                         if ours.get(c) is None or abs(ours[c] / f - 1) > 0.005}
+                ok = len(theirs) >= 3 and (not apart if agree else len(apart) == len(theirs))
+                outcome(f"crossings Fmax of {sdf} {'agrees' if agree else 'differs'} on global clocks", ok,
+                        f"{len(theirs)} clocks compared, {len(apart)} apart")
+
+        # a cell type that the report does not know, in an otherwise good netlist
+        if routed["pair"]:
+            with open(os.path.join(scratch, "pair.routed.json")) as handle:
+                design = json.load(handle)
+            cells = design["modules"]["top"]["cells"]
+            cells[sorted(n for n, c in cells.items() if c["type"] == "TRELLIS_FF")[0]]["type"] = "OSCG"
+            with open(os.path.join(scratch, "alien.routed.json"), "w") as handle:
+                json.dump(design, handle)
+            shutil.copy(os.path.join(scratch, "pair.sdf"), os.path.join(scratch, "alien.sdf"))
+        routed["alien"] = routed["pair"]
+
+        # one garbled line in the middle of a good SDF
+        with open(os.path.join(scratch, "pair.sdf")) as handle:
+            text = handle.read().splitlines()
+        text.insert(len(text) // 2, "        (IOPATH A F (1:2:3)")
+        with open(os.path.join(scratch, "pair.garbled.sdf"), "w") as handle:
+            handle.write("\n".join(text) + "\n")
+
+        for table_name, design, sdf, expected, fragment, *_ in table(os.path.join(ROOT, cases, "cases.txt")):
+            fragment = fragment.replace("_", " ")
+            if not routed[design]:
+                outcome(f"crossings {table_name} {design} {sdf}", False, "design not routed")
+                continue
+            sdf_path = os.path.join(scratch, {"routed": f"{design}.sdf", "garbled": f"{design}.garbled.sdf",
+                                              "missing": f"{design}.none.sdf"}[sdf])
+            code, lines = run(["flow/crossings.py", "--json", os.path.join(scratch, f"{design}.routed.json"),
+                               "--sdf", sdf_path, "--table", os.path.join(cases, table_name),
+                               "--clocks", os.path.join(cases, "clocks.rst")])
+            want = 0 if expected == "pass" else 1
+            hits = [line for line in lines if fragment in line]
+            outcome(f"crossings {table_name} {design} {sdf}", code == want and bool(hits),
+                    hits[0] if hits else f"exit {code}, no '{fragment}'")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

@@ -28,3 +28,7 @@ lint_off -rule UNDRIVEN -file "*tb/tb_model.sv"
 lint_off -rule UNUSEDPARAM -file "*tb/tb_model.sv"
 lint_off -rule UNUSEDSIGNAL -file "*tb/tb_env.sv" -match "Function variable is not used: *"
 lint_off -rule UNDRIVEN -file "*tb/tb_env.sv" -match "*model_mode*"
+
+// The crossing checks hold several bound modules, and start disarmed before the first reset edge.
+lint_off -rule DECLFILENAME -file "*tb/tb_cdc.sv"
+lint_off -rule PROCASSINIT -file "*tb/tb_cdc.sv"

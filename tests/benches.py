@@ -27,22 +27,24 @@ def unit_packages():
 
 
 TOP_MODELS = TB_MODELS + ["tb/playout_read_check.sv"]
+# rules of the multi-bit clock crossings, bound into the design
+TOP_CHECKS = ["tb/tb_cdc.sv"]
 
 
 def top_bench(model=False, holdoff=None):
     files, incdirs = rtl_files()
     at = files.index("rtl/pkg/ple_pkg.sv") + 1 if "rtl/pkg/ple_pkg.sv" in files else 0
     files = files[:at] + [p for p in unit_packages() if p not in files] + files[at:]
+    bench = TOP_MODELS + TOP_CHECKS + ["tb/tb_top.sv"]
     if holdoff is not None:
-        return Bench(f"top-holdoff{holdoff}", "tb_top", files + TB_PACKAGES + TOP_MODELS + ["tb/tb_top.sv"], incdirs,
+        return Bench(f"top-holdoff{holdoff}", "tb_top", files + TB_PACKAGES + bench, incdirs,
                      flags=LIBS + [f"-GHOLDOFF_CYCLES={holdoff}"])
     if not model:
-        return Bench("top", "tb_top", files + TB_PACKAGES + TOP_MODELS + ["tb/tb_top.sv"], incdirs, flags=LIBS)
+        return Bench("top", "tb_top", files + TB_PACKAGES + bench, incdirs, flags=LIBS)
     # 4,007 cycles end the power-up hold-off after the clients are enabled, so the
     # model's channel grants after a hold-off are compared too
-    return Bench("topmodel", "tb_top", files + TB_PACKAGES + ["tb/tb_model.sv"] + TOP_MODELS + ["tb/tb_top.sv"]
-                 + MODEL_SRC, incdirs, flags=LIBS + MODEL_FLAGS + ["-GHOLDOFF_CYCLES=4007"],
-                 needs=["model/include/ple_model.h"])
+    return Bench("topmodel", "tb_top", files + TB_PACKAGES + ["tb/tb_model.sv"] + bench + MODEL_SRC, incdirs,
+                 flags=LIBS + MODEL_FLAGS + ["-GHOLDOFF_CYCLES=4007"], needs=["model/include/ple_model.h"])
 
 
 PW = unit_bench("pw", "tb_pw", ["rtl/pw/encap.sv", "rtl/pw/decap.sv"])
@@ -115,6 +117,11 @@ RELEASE_PLANTS = {
     "refused-kept": ("refused", "kept"),
     "refused-release": ("refused", "release"),
 }
+# each crossing rule of tb/tb_cdc.sv on a planted fault (+cdc_plant=<name>)
+CDC_PLANTS = {
+    "cdc_gray": ("reset_engine", "gray"),
+    "cdc_link": ("reset_engine", "link"),
+}
 # The top level starts from zeroed state: with random power-up state an assertion in
 # playout_lane fires before the first reset edge.
 for name in SHORT:
@@ -143,6 +150,8 @@ RATE_PLANTS = {
 for key, (args, _) in RATE_PLANTS.items():
     add(f"top-plant-{key}", TOP, [f"+scenario={key.split('-')[0]}", f"+plant={key.split('-')[1]}"] + args, 900,
         random_state=False)
+for key, (name, plant) in CDC_PLANTS.items():
+    add(f"top-plant-{key}", TOP, [f"+scenario={name}", f"+cdc_plant={plant}"], 900, random_state=False)
 for name in MODEL_COMPARE:
     add(f"top-{name}", TOP_MODEL, [f"+scenario={name}", "+model"], 900, random_state=False)
 for name in LONG:

@@ -2,7 +2,7 @@
 
 import pytest
 
-from benches import FULL_HOLDOFF, LONG, MODEL_COMPARE, PLANTED, RATE_PLANTS, RELEASE_PLANTS, SHORT
+from benches import CDC_PLANTS, FULL_HOLDOFF, LONG, MODEL_COMPARE, PLANTED, RATE_PLANTS, RELEASE_PLANTS, SHORT
 from known_misses import marks
 
 
@@ -100,3 +100,17 @@ def test_rates_catch(sim, name):
     assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
     for words in RATE_PLANTS[name][1]:
         assert words in output, f"planted fault missed by the check that reports '{words}': {reason}"
+
+
+# each clock-crossing rule must fail on its planted fault, and no other check first
+CDC_REASONS = {
+    "cdc_gray": "Gray source count went from",
+    "cdc_link": "reset request fell before its acknowledge",
+}
+
+
+@pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"top-plant-{n}")) for n in CDC_PLANTS])
+def test_cdc_catches(sim, name):
+    passed, reason, output = sim(f"top-plant-{name}")
+    assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
+    assert CDC_REASONS[name] in reason, f"planted fault caught by another check: {reason}"

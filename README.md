@@ -62,6 +62,7 @@ not finish.
 |---|---|
 | `make lint`, `make synth`, `make pnr SEED=n`, `make pack` | the flow stages, results under `build/` |
 | `make pnr-placed-picture` | the picture of the placement written before routing, for a run that did not finish |
+| `make crossings` | clock-domain crossings of the design in `build/pnr`, each against its row and bound in `flow/crossings.csv` |
 | `make pnr-ooc UNIT=m FREQ=f` | one unit out of context |
 | `make io-timing [IO_JSON=routed.json]` | the I/O budgets of a routed design, failing on a negative margin |
 | `make sim-short`, `make sim-long` | CI scenarios, full-length scenarios |
@@ -101,6 +102,7 @@ of `make ci` on the landing commit.
 | Line coverage of the testbench | 90% | 96.6% (2,901 of 3,003 lines) | `make coverage` at commit `bed574b` (RTL of `75a1914`) |
 | Netlist smoke test | passes | passes (wide scenario on a netlist synthesized with a 1,024-cycle hold-off, commit `48d981d`, RTL of `75a1914`) | `make netlist-smoke` |
 | Four-state run, no unknown output after reset | none | none, idle inputs, 5 µs after the last release (commit `75a1914`); the planted X is caught | `make xcheck` |
+| Clock-domain crossings within their bounds | every crossing in one row of the specification's table, within its bound | netlist N11 (`75a1914`) seed 1: 2,564 paths in 31 rows, least margin 2.20 ns (common-phase search, 0.93 against 3.125 ns) | `flow/crossings.py` as `make crossings` runs it, on an SDF written by reloading the routed design (known issue 21) |
 
 
 ## Known issues
@@ -240,3 +242,20 @@ that starts to pass fails the run until it leaves the list.
     decode of the synchronized read pointer, a chain of one XOR a bit
     (`runs/pnr-reset.md`). N11 seed 1 met it at 158.88 MHz. A balanced
     decode or a register stage, as the transmit FIFO got, was not tried.
+21. **The crossing figures of N11 come from a reloaded design.** The routed
+    N11 seed 1 design was written before `make pnr` wrote an SDF, so its SDF
+    was made by loading `routed.json` into nextpnr again. That gives the
+    second half of every CCU2C the first half's delays. On the crossing test
+    design (`tests/cases/flow/crossings`, seed 1) 54 of 3,729 arcs differ, all
+    of them carry arcs, each by at most 56 ps and never lower. On N11 the
+    report's worst path within each clock matches nextpnr's Fmax for
+    clk_eth_tx, clk_sdram and the four receive clocks, and reads up to 2.5%
+    slower for the others (osc_clk 434.97 against 446.23 MHz, clk_engine
+    64.31 against 64.69), never faster. From now on `make pnr` and
+    `make seeds` write the SDF in the routing run.
+22. **The host reset reaches the frame toggle and the egress serializers
+    unsynchronized.** `ple_resets` drives the frame toggle's reset and the
+    CLKDIVF and ODDRX2F resets of `fpga_lane_tx_bridge` from the host reset,
+    whose release is not synchronized to clk_frame or the egress clocks. The
+    crossing report lists these 12 paths in a row without a bound, and no
+    proof or assertion covers the release.

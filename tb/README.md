@@ -31,6 +31,8 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 * The same hold-off follows every channel that the configuration takes away, a client disabled or a mode change. The bench counts from the engine cycle in which `CLIENT_EN` or `MODE` takes its new value inside the design, which it probes like the block bus, so these scenarios do not run on a netlist. The clients that lost their channel or wait for one must not start a new stream before `HOLDOFF_CYCLES` + 108 cycles have passed. Packets built before the release may still leave, so a frame of such a client that starts in that time fails only if the last of its blocks entered the pins after the release. Their blocks that the bus register loads within `HOLDOFF_CYCLES` - 1 cycles of the release must never appear in a frame, and they must send again within 25 µs of the hold-off's end. The clients that keep their channels get no window at all, so they must lose no block and keep their delay, and each must send at least one packet for every 10.2 µs of the hold-off, less one.
 * A playout unit whose client is unacquired (`client_acq` low) must not request a buffer read. `playout_read_check.sv` is bound into `playout_array` and judges every unit on every engine cycle out of reset, with no allowance at an acquisition, a flush or a mode change. Every top-level scenario runs it, start-up included, and `mode_wide` and `refused` add clients disabled or idle while others play. Its summary line gives the requests, those made while another unit was unacquired, and those made while the unit's own client was. With `+plant=acq_late` (`top-plant-read_acq`) it sees acquisition three cycles late and must fail on the first reads after it. The check probes the design, so netlist builds leave it out.
 
+* The rules that make the multi-bit clock crossings safe are checked in every top-level run by `tb_cdc.sv`, which is bound into the design. Every `gray_sync` source count must hold, step by one or clear to zero on each source edge, and a reset request of the FIFO handshake (`async_fifo`, `mac_link`) may fall only after its acknowledge has come back through the synchronizer. The netlist smoke test leaves these checks out, since the netlist has no such modules.
+
 * With `+model` (bench built with `TB_MODEL`), the reference model in `model/` runs beside the design through DPI (`tb_model.sv`). It gets the same ingress records with their pin times and the same received frames, committed `PLE_LAT_RX_COMMIT` engine cycles after their last byte reaches the receive pins. Its frames must equal the frames at the transmit pins byte for byte, and from each lane's first data record on its egress records must equal the captured ones in block and start lane clock, counted from the engine's common-phase release. The model is started at that release with a timebase of zero.
 
 ## Scenarios
@@ -203,6 +205,8 @@ Each check has been run once on a bad input, and these runs stay in the suite as
 | refused bit | `tb_top +scenario=refused +plant=none` expects no client to wait | `RESULT FAIL clients 9 refused a channel, expected none` |
 | no packet while refused | `tb_top +scenario=refused +plant=served` judges a served client of the port as the waiting one | `RESULT FAIL client 1 waits for a channel, yet 21 of its packets left the pins and 21 were counted as sent` |
 | refused bit after the hold-off | `tb_top +scenario=refused +plant=kept` expects the waiting client still flagged | `RESULT FAIL client 9 PLAYOUT +5 reads 00000001 after the hold-off, expected its refused bit 1` |
+| Gray count steps | `tb_top +scenario=reset_engine +cdc_plant=gray` makes every step by one look like a step by two | `RESULT FAIL tb_top.dut.core.ingress.u_lane_count_sync.cdc_gray: Gray source count went from 0 to 2 in one source cycle` |
+| reset handshake of the FIFOs | `tb_top +scenario=reset_engine +cdc_plant=link` hides every acknowledge from the check | `RESULT FAIL tb_top.dut.core.trace.read_request_fifo.cdc_rd_link: reset request fell before its acknowledge was seen` |
 | four-state outputs after reset | `xcheck_top +plant=x` forces X onto the data of the egress lane bridge once the resets are released. `make xcheck` runs it after the clean run and requires it to fail | `RESULT FAIL 1 ports unknown after reset: lane_tx` |
 | client rates and port loads | `tb_top +scenario=rates_narrow +plant=rate +rate_window_us=2000` expects every rate 1 % higher (the same for `rates_wide` over 1 ms) | `RESULT FAIL client 0 ingress rate 3199678.4 blocks/s, expected 3231676.8 within 20.2`, followed by the egress rate of every client and the load of every port (`rates_wide`: `RESULT FAIL wide ingress rate 32003204.2 blocks/s, expected 32323232.0 within 404.1`) |
 | four ports back to back for 1 ms | `tb_top +scenario=rates_peak +plant=short_hold` holds the frames for 300 µs only | `RESULT FAIL all four ports back to back for 552.9 us, at least 1000.0 us expected` |

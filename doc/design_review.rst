@@ -4,8 +4,9 @@ Design review
 The plan was reviewed by working concrete cases through it and recomputing its
 budgets. Each row is a fault that could be shown with a failing case, the fix
 taken and the test or run that covers it. Rows R1 to R7 come from the review
-of the plan, S1 to S5 from a second reading of it, and M1 to M5 from the
-Murphi models of the jitter buffer. Model runs are cases of ``make
+of the plan, S1 to S5 from a second reading of it, M1 to M5 from the
+Murphi models of the jitter buffer, and C1 to C8 from closing the routed
+design and its checks. Model runs are cases of ``make
 model-long`` (``runs/model-long.md``), testbench runs are keys of
 ``tests/runsim.py``, and Murphi variants are listed in ``runs/murphi.md``.
 
@@ -180,3 +181,72 @@ model-long`` (``runs/model-long.md``), testbench runs are keys of
        ``jbuf_quick_restart.txt``: ``unit-jbuf-case-quick_restart`` (far end
        without a hold-off, listed miss) and
        ``unit-jbuf-case-quick_restart-holdoff`` (pass).
+   * - C1
+     - RXC of RGMII port 3 (pin E17) reaches its clock buffer through general
+       routing, so the clock arrives 0.68 to 0.95 ns after the data at the
+       IDDRX1F, against 0.15 to 0.25 ns on ports 0 to 2. The hold margin of
+       port 3 is 0.057 ns before the primary network's own delay.
+     - medium
+     - None yet. Five DELAYG on the port's data inputs would give it 0.56 ns,
+       but nextpnr's placer stalls on that netlist. Listed in the README.
+     - ``make io-timing`` on every routed seed (``runs/io-timing.md``).
+   * - C2
+     - yosys-abc's ``&mfs`` aborts on an assertion, and yosys goes on with
+       the mapping written before the abort and exits 0, so a crashed step
+       passed as a synthesis.
+     - medium
+     - ``&mfs`` is left out (``flow/synth_map.tcl``), and
+       ``flow/synth_check.py`` fails synthesis on any aborted or failed step.
+     - ``make flow-selftest``: a yosys run whose ABC aborts must fail
+       (``runs/synth-abc.md``).
+   * - C3
+     - The host reset's release, launched on clk_engine, reaches the frame
+       toggle and the egress CLKDIVF and ODDRX2F resets without a
+       synchronizer on clk_frame or the egress clocks (12 paths, up to
+       5.56 ns on N11 seed 1). The clocks come from one PLL, so the release
+       can land inside a recovery window of one of them.
+     - low
+     - None yet. A late first toggle or divider phase only moves the point
+       at which the common-phase search finds the phase, and the search
+       checks it again on every later frame edge. No bound or proof covers
+       the paths. Listed in the README.
+     - ``make crossings``, which lists the paths in a row without a bound.
+   * - C4
+     - The crossing table missed five crossings that the routed netlist has
+       (lane live status, egress period count, SDRAM controller status, the
+       FIFO reset handshake and the serializer and frame-toggle reset), and
+       gave the late-record events as toggles where the RTL has a Gray count.
+     - low
+     - The table in Clock-domain crossings lists every crossing found.
+     - ``make crossings`` fails on a crossing that no row lists, and
+       ``make flow-selftest`` routes a design with an unsynchronized register.
+   * - C5
+     - The decapsulator's staging-RAM read and output register depended on
+       ``jw_ready`` in the same cycle, a path from the buffer's group arbiter
+       back across the die on every entry.
+     - low
+     - A three-place output queue. ``jw_ready`` reaches only its pointers and
+       flags.
+     - ``unit-pw-narrow`` flips ``jw_ready`` between edges and fails if the
+       RAM read or the queue load follows it (plant ``ready_path``).
+   * - C6
+     - The receive FIFO's Gray decode of the read pointer set clk_rx[0] at
+       125.77 MHz against 125 (netlist N10 seed 1).
+     - low
+     - The decode is split over two registers (``ROOM_STAGE``), so room sees
+       a pointer one cycle older and can only rise late.
+     - The routed runs of ``runs/pnr-closure.md``.
+   * - C7
+     - The playout counters wrapped, while the status words are specified
+       as saturating. The data count wraps its 32 bits after about 22
+       minutes at 3.2 M blocks/s.
+     - low
+     - The counters saturate.
+     - None. No run reaches the limit, and the fix was read from the RTL.
+   * - C8
+     - The reset table did not say whether a frame whose SFD arrives before
+       the receive FIFO's handshake ends, and which ends after it, counts as
+       an overrun.
+     - low
+     - It is dropped and counts as one overrun.
+     - ``top-first_rx`` (plant ``first_rx-count``).

@@ -1102,9 +1102,10 @@ transmit       short and the far end drops it. ``tx_ready``      The rest of a f
                falls a few engine cycles later and queued        is taken and dropped. The encapsulator counts
                frames are lost.                                  overruns for the packets it could not send.
 receive p      The frame on the wire is lost. A frame being      The receiver waits for the next SFD. Events
-               read out is closed at once with ``rx_last``       during the handshake are not counted.
-               high and ``rx_good`` low, so the decapsulator
-               drops it, and queued frames are lost.
+               read out is closed at once with ``rx_last``       during the handshake are not counted. A frame
+               high and ``rx_good`` low, so the decapsulator     whose SFD comes before the handshake ends is
+               drops it, and queued frames are lost.             dropped, and it counts as one receive overrun
+                                                                 when it ends after the handshake.
 SDRAM          The trace stops and its FIFO is cleared on        The controller runs the SDRAM initialization
                both sides. SDRAM contents are not kept.          before any access, and the trace stays
                                                                  stopped until the host starts it again.

@@ -39,7 +39,7 @@ OTHER = (
 )
 # used by several rows, so the instance path decides
 SHARED = ("async_fifo", "gray_sync", "reset_sync", "sync_bit", "ram_dc_ebr", "ram_dc_lut", "ram_pdpw16kd",
-          "ram_sdp_pw")
+          "ram_sdp_pw", "ram_sdp_zero")
 # packages and the primitive declarations hold no logic of their own
 NO_LOGIC = ("ple_pkg", "playout_pkg", "ecp5_cells")
 

@@ -5,7 +5,7 @@ The plan was reviewed by working concrete cases through it and recomputing its
 budgets. Each row is a fault that could be shown with a failing case, the fix
 taken and the test or run that covers it. Rows R1 to R7 come from the review
 of the plan, S1 to S5 from a second reading of it, M1 to M5 from the
-Murphi models of the jitter buffer, and C1 to C8 from closing the routed
+Murphi models of the jitter buffer, and C1 to C9 from closing the routed
 design and its checks. Model runs are cases of ``make
 model-long`` (``runs/model-long.md``), testbench runs are keys of
 ``tests/runsim.py``, and Murphi variants are listed in ``runs/murphi.md``.
@@ -250,3 +250,12 @@ model-long`` (``runs/model-long.md``), testbench runs are keys of
      - low
      - It is dropped and counts as one overrun.
      - ``top-first_rx`` (plant ``first_rx-count``).
+   * - C9
+     - The netlist smoke test simulated the slot-state table's DP16KD cells
+       with yosys's ECP5 cell library, whose DP16KD declares ports and
+       parameters only. Every table read returned nothing, and the wide
+       scenario played every block as lost.
+     - low
+     - ``ram_sdp_zero`` is kept as a black box and linked with its
+       behavioural model, as every other RAM wrapper is.
+     - ``make netlist-smoke`` (wide scenario).

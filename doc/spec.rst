@@ -977,36 +977,35 @@ A routed design that is loaded into nextpnr again (``--no-pack --no-place
 every CCU2C takes the delays of the first. The SDF therefore comes from the
 same run as ``routed.json``.
 
-The worst paths of netlist N11 (commit 75a1914), seed 1, are listed below. That
-design was routed before ``make pnr`` wrote an SDF, so its SDF was made by
-reloading it, and a path through a carry chain may read a few tens of
-picoseconds long.
+The worst paths of netlist N12 (the RTL of ``0b31f32``) over its four seeds
+are listed below, each seed with the SDF of its own routing run
+(``runs/pnr-closure.md``).
 
-=====================================  =====  ==========  ==========  =================
-What                                   Paths  Worst (ns)  Bound (ns)  Least margin (ns)
-=====================================  =====  ==========  ==========  =================
-lane records with stamps               940    2.05        12.5        10.45
-FIFO reset handshake                   170    1.60        8           6.40
-lane-clock count for stamp conversion  15     1.13        12.5        11.37
-sticky error events                    20     0.97        20          19.03
-lane live status                       10     0.97        20          19.03
-egress records                         920    1.47        12.5        11.03
-late record count                      40     1.13        12.5        11.37
-egress period count                    12     1.86        12.5        10.64
-transmit frames                        80     1.36        8           6.64
-receive frames                         80     1.61        8           6.38
-frame and error counts                 96     1.60        8           6.39
-edge counts                            42     1.20        8           6.80
-trace records                          20     1.15        10          8.85
-trace read-back                        67     1.11        10          8.89
-SDRAM controller status                2      0.92        20          19.08
-common-phase search                    3      0.93        3.125       2.20
-phase found                            1      0.91        20          19.09
-PLL lock                               1      1.40        20          18.60
-egress hold                            1      1.10        12.5        11.40
-domain reset requests                  32     6.26        none
-serializer and frame-toggle reset      12     5.56        none
-=====================================  =====  ==========  ==========  =================
+=====================================  =====  ==========  ============  =================
+What                                   Paths  Worst (ns)  Bound (ns)    Least margin (ns)
+=====================================  =====  ==========  ============  =================
+lane records with stamps               940    1.57        12.5          10.93
+FIFO reset handshake                   170    1.70        8 to 12.5     6.30
+lane-clock count for stamp conversion  15     1.16        12.5          11.34
+sticky error events                    20     1.21        20            18.79
+lane live status                       10     1.14        20            18.86
+egress records                         920    1.40        12.5          11.10
+late record count                      40     1.16        12.5          11.34
+egress period count                    12     2.10        12.5          10.40
+transmit frames                        80     1.44        8             6.56
+receive frames                         80     1.63        8             6.37
+frame and error counts                 96     1.36        8             6.64
+edge counts                            42     1.25        8 to 20       6.83
+trace records                          20     1.36        10            8.64
+trace read-back                        67     1.33        10            8.67
+SDRAM controller status                2      1.11        20            18.89
+common-phase search                    3      1.14        3.125         1.99
+phase found                            1      0.91        20            19.09
+PLL lock                               1      1.23        20            18.77
+egress hold                            1      1.12        12.5          11.38
+domain reset requests                  32     7.81        none
+serializer and frame-toggle reset      12     10.46       none
+=====================================  =====  ==========  ============  =================
 
 The record rows include the LUT RAM read paths, 840 in each direction. The two
 reset rows have no bound and are listed so that no crossing goes unseen.
@@ -1169,7 +1168,9 @@ datasheet. Every other device figure comes from the routed design, and
 ``make io-timing`` (``flow/io_timing.py``) computes them again from a routed
 run, prints each budget and fails on a negative margin or on a path that the
 design does not have. The figures below are those of netlist N11
-(``75a1914``) seed 1.
+(``75a1914``) seed 1. The four seeds of netlist N12 (the RTL of ``0b31f32``)
+give the same figures on every path through dedicated routing, and USB and
+MDIO margins within 0.5 ns of them (``runs/pnr-closure.md``).
 
 Device figures
 ~~~~~~~~~~~~~~

@@ -20,11 +20,12 @@ SMOKE_HOLDOFF   ?= 1024
 
 # Wrappers kept as black boxes in the netlist, each linked with its behavioural
 # model. The yosys cell library has no model of EHXPLLL, ECLKSYNCB, CLKDIVF,
-# DELAYG, IDDRX1F, IDDRX2F, ODDRX1F, ODDRX2F, MULT18X18D or PDPW16KD, and
+# DELAYG, IDDRX1F, IDDRX2F, ODDRX1F, ODDRX2F, MULT18X18D, PDPW16KD or DP16KD (its
+# DP16KD declares the ports and parameters only), and
 # Verilator cannot take the TRELLIS_IO model behind BB as a tristate pin.
 SMOKE_BOXES     := rtl/fpga/fpga_pll.sv rtl/fpga/fpga_lane_rx_bridge.sv rtl/fpga/fpga_lane_tx_bridge.sv \
                    rtl/fpga/fpga_iddr.sv rtl/fpga/fpga_oddr.sv rtl/fpga/fpga_bidir.sv rtl/fpga/mult18.sv \
-                   rtl/fpga/ram_pdpw16kd.sv rtl/fpga/ram_sdp_pw.sv rtl/fpga/ram_dc_ebr.sv
+                   rtl/fpga/ram_pdpw16kd.sv rtl/fpga/ram_sdp_pw.sv rtl/fpga/ram_dc_ebr.sv rtl/fpga/ram_sdp_zero.sv
 smoke_dir       := $(RELEASE_DIR)/netlist
 
 netlist-smoke:

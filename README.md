@@ -49,9 +49,9 @@ specification's figures against `doc/figures.py`, lints the RTL, runs the
 model's short cases, runs the unit benches and the short top-level scenarios,
 checks that every planted fault is caught, and synthesizes, places, routes
 and packs the whole design (seed 1), failing if a clock misses its target.
-It took 42 minutes from a clean clone at `290c9a9` on an otherwise idle
-machine and 64 minutes at `e599f5e` beside other simulation jobs, most of it
-in place and route (known issue 2). Every stage is redone
+It took 88 minutes from a clean clone at `104cfb4` while the four
+release seeds routed on the same machine, most of it in place and route
+(known issue 2). Every stage is redone
 when the content of its inputs changes. `make pnr` places with the floorplan
 of `flow/floorplan.py` (jitter-buffer RAMs on fixed EBR sites, each MAC in a
 box over its RGMII pins) and writes the placement to `build/pnr/placement.tsv`
@@ -69,6 +69,7 @@ not finish.
 | `make model-short`, `make model-long` | model cases for CI, and the long runs that write `runs/model-long.md` |
 | `make model` | the Murphi models (outside CI), writing their results to `build/murphi` |
 | `make mutants` | planted faults from `tests/mutants/table.csv` |
+| `make seeds` | the committed seed and three others side by side, each with its timing summary, I/O budgets and crossing report, in `build/release` |
 | `make utilization` | LUT4s, flip-flops, block RAMs and multipliers of each unit of the customer's estimate, in `build/release/utilization.txt` |
 | `make release` | every full-size result from a clean checkout: lint, all scenarios, long model runs, Murphi models, coverage, netlist smoke test, four-state run, utilization, four place-and-route seeds, and the bitstream packed from the committed seed's run |
 
@@ -76,33 +77,41 @@ not finish.
 
 Each figure below names the run that made it. The model and Murphi figures
 come from commit `302e5ab` (`runs/model-long.md`, `runs/murphi.md`; the
-pipeline model was run again at `cec141f`, each variant with its expected outcome), the
-place-and-route figures from the commits named in `runs/pnr-first.md`,
-`runs/pnr-floorplan.md`, `runs/pnr-narrow.md`, `runs/pnr-store.md` and `runs/pnr-reset.md`, and the figures of the other
-release checks from the commit named in their row. The test results are those
-of `make ci` on the landing commit.
+pipeline model was run again at `cec141f` and at `0b31f32`, each variant with
+its expected outcome), the place-and-route figures of netlist N12 (the RTL of
+`0b31f32`) from `runs/pnr-closure.md`, and the figures of the other checks
+from the commit named in their row. The test results are those of `make ci`
+on the landing commit.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
 | Lint (Verilator `-Wall`) | clean | clean | `make lint` |
-| Top-level and unit benches | all pass | all pass but the listed misses below | `make sim-short` |
-| Long scenarios, wide delay after settling | within 5 lane clocks (31.25 ns) | `top-wrap_wide_long` 4.25 (132 ms, two sequence wraps), `top-ref_change_wide` 4.37 (30 ms, reference change) | `make sim-long` scenarios run with `tests/runsim.py` at commit `2ec77c9` |
+| Top-level and unit benches | all pass | all pass but the listed misses below (167 passed, 2 listed misses at `050b119`) | `make sim-short` |
+| Each domain reset alone, transfer in the first cycle after it | as the specification's reset table | `top-first_lane`, `-engine`, `-egress`, `-eth_tx`, `-rx`, `-sdram`, `-button` pass, 15 plants fail on their own checks | `make sim-short` |
+| Narrow client rates, 10 ms after settling | 3.2 M blocks/s x (1 + offset) at -100, 0 and +100 ppm, in and out | in within 0.5 ppm, out within 0.6 ppm of the expected rate for all ten clients (`top-rates_narrow`, RTL of `0b31f32`) | `make sim-long` |
+| Port load, three narrow clients | 78% | 78.24% on both three-client ports (expected 78.24%) | `top-rates_narrow` |
+| Wide client rate, 10 ms | 32 M blocks/s x (1 + offset) | in 32,003,180 (+99.4 ppm), out 32,003,200 blocks/s (+100.0 ppm) at +100 ppm | `top-rates_wide` |
+| Port load, wide | 65% | 65.20% to 65.23% (expected 65.21%) | `top-rates_wide` |
+| Jitter buffer at its peak | four ports at line rate for 1 ms while the wide client plays, every frame committed, no staging overrun, no late read | 49.08 M blocks/s together for 1,077 µs (each port 12.27 M), wide out 32.00 M blocks/s, 2,827 of 2,827 frames committed, 0 overruns, 0 late hand-overs and late records, write ports held 3,647 to 9,908 engine cycles over about 16,600 beats each | `top-rates_peak` |
+| Long scenarios, wide delay after settling | within 5 lane clocks (31.25 ns) | `top-wrap_wide_long` 4.25 (132 ms, two sequence wraps), `top-ref_change_wide` 4.37 (30 ms, reference change) | `make sim-long` scenarios run with `tests/runsim.py` at commit `2ec77c9`, not repeated on N12's RTL |
 | Egress records against the bit-exact model | equal, cycle for cycle | equal, narrow and wide (`top-model_narrow`, `top-model_wide`) | `make sim-short` |
 | Slips at ±100 ppm, 10 s each, narrow and wide | 0 | 0 | `runs/model-long.md` |
 | Local-fault blocks per lost packet | 32 | 32 | `runs/model-long.md` |
 | Worst delay error, narrow | within 312.5 ns | 11.27 ns | `runs/model-long.md` |
 | Worst delay error, wide | within 31.25 ns | 26.19 ns | `runs/model-long.md` |
 | Review cases R1 to R4 and S1 to S5 in the model | pass | 23 of 23 cases pass | `runs/model-long.md` |
-| Murphi models | expected results | 15 of 15 runs as expected | `runs/murphi.md` |
-| Jitter buffer out of context | 67 MHz | 89.7 to 91.5 MHz (seeds 1, 4, 5, commit `cec141f`) | `runs/jbuf-ooc.md`, run 4 |
-| Jitter buffer block RAMs | 96 | 96 PDPW16KD on fixed EBR sites | `runs/jbuf-ooc.md`, `runs/pnr-floorplan.md` |
-| Synthesis | no aborted step | none aborted, with ABC's `&mfs` left out; 56,930 LUT4s against 57,018 before (RTL of `043dc38`), and seed 1 of that netlist meets every clock (clk_engine 63.89 MHz) | `runs/synth-abc.md` |
-| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 57,018 LUT4s (68.2%), 36,266 flip-flops, 134 block RAMs, 10 multipliers, 156 I/O (netlist N11, `75a1914`) | `runs/pnr-reset.md` |
-| Every clock met after routing, hold too | met on the committed seed and one other | netlist N11 (`75a1914`) seed 1: clk_engine 64.69 MHz against 50, egress 112.85 against 80, clk_eth_tx 150.60 and receive 155.18 to 183.86 against 125, SDRAM 134.08 against 100, lane 109.25 against 80, no hold violation. Seed 3 of N11 met every clock too (clk_engine 62.41, clk_eth_tx 164.20); seeds 2 and 4 of N11 were not run. Netlist N9 (`bdee71c`) missed clk_eth_tx on seeds 1 and 2 (118.91 and 121.48 MHz) through the shared transmit reset, which N10 and N11 fix. Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was loaded into a device | `runs/pnr-reset.md`; `make ci` gates every landing on seed 1 |
-| Line coverage of the testbench | 90% | 96.6% (2,901 of 3,003 lines) | `make coverage` at commit `bed574b` (RTL of `75a1914`) |
-| Netlist smoke test | passes | passes (wide scenario on a netlist synthesized with a 1,024-cycle hold-off, commit `48d981d`, RTL of `75a1914`) | `make netlist-smoke` |
-| Four-state run, no unknown output after reset | none | none, idle inputs, 5 µs after the last release (commit `75a1914`); the planted X is caught | `make xcheck` |
-| Clock-domain crossings within their bounds | every crossing in one row of the specification's table, within its bound | netlist N11 (`75a1914`) seed 1: 2,564 paths in 31 rows, least margin 2.20 ns (common-phase search, 0.93 against 3.125 ns) | `flow/crossings.py` as `make crossings` runs it, on an SDF written by reloading the routed design (known issue 21) |
+| Murphi models | expected results | 15 of 15 runs as expected (the pipeline model again at `0b31f32`, 7 of 7) | `runs/murphi.md` |
+| Jitter buffer out of context | 67 MHz, 1.33 margin (89.11 MHz) | 89.61, 88.27 and 92.46 MHz (seeds 1, 4, 5, RTL of `0b31f32`); seed 4 misses the margin | `runs/jbuf-ooc.md`, run 5 |
+| Synthesis | no aborted step | none aborted, with ABC's `&mfs` left out | `make synth`, `runs/synth-abc.md` |
+| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 56,659 LUT4s (67.7%), 36,173 flip-flops, 138 block RAMs, 10 multipliers, 156 I/O (N12) | `runs/pnr-closure.md` |
+| Utilization by unit | the customer's estimate | five units over their LUT estimate (known issue 3) | `make utilization`, `runs/pnr-closure.md` |
+| Every clock met after routing, hold too | met on the committed seed and one other, all four reported | met on all four seeds of N12 with no hold violation. Seed 1: clk_engine 64.26 MHz against 50, egress 111.58 against 80, clk_eth_tx 157.21 and receive 180.28 to 213.63 against 125, SDRAM 124.95 against 100, lane 103.05 against 80. Least over the four seeds: clk_engine 62.14 MHz (seed 2), receive 147.25 MHz (seed 4). Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was loaded into a device | `make seeds`, `runs/pnr-closure.md`; `make ci` gates every landing on seed 1 |
+| Clock-domain crossings within their bounds | every crossing in one row of the specification's table, within its bound | every seed of N12: 2,564 paths in 31 rows, least margin 1.99 ns (common-phase search) | `flow/crossings.py` on each seed, `runs/pnr-closure.md` |
+| I/O budgets with the routed figures | a margin in every budget | every budget has a margin on every seed of N12; least are RGMII receive port 3 hold 0.057 ns and RGMII transmit setup 0.466 ns | `make io-timing`, `runs/pnr-closure.md`, `runs/io-timing.md` |
+| Line coverage of the testbench | 90% | 97.0% (2,977 of 3,070 lines) | `make coverage` on the RTL of `0b31f32` |
+| Netlist smoke test | passes | passes (wide scenario, 15,280 blocks played as data and checked, settled delay error within 2.93 lane clocks, on a netlist synthesized with the flow's mapping and a 1,024-cycle hold-off). The first run kept the slot-state RAMs unboxed and failed, because yosys's DP16KD has no behaviour (design review C9) | `make netlist-smoke` on the RTL of `0b31f32` |
+| Four-state run, no unknown output after reset | none | no unknown control output after the release, but the run fails on an Icarus warning before the engine reset is asserted (known issue 15) | `make xcheck` on the RTL of `0b31f32` |
+| Bitstream | packs | packs: seed 1 of N12 routed, every clock met, and packed in the CI run from a clean clone at `104cfb4` | `make pack` in CI |
 
 
 ## Known issues
@@ -111,35 +120,40 @@ Each item is unmet, unbuilt or unchecked, with its reason. Failing tests stay
 in the suite as strict expected failures (`tests/known_misses.py`), so a test
 that starts to pass fails the run until it leaves the list.
 
-1. **router2 does not finish.** `make pnr` routes with router1, which took
-   29 minutes on the netlist of `1922937` (run U3 of `runs/pnr-store.md`)
-   with every clock met. router2 falls for 17 iterations and then turns at
-   about 4,200 overused wires (runs U1 and U2), against about 16,700 before
-   the playout block store (`runs/pnr-narrow.md`). Its congestion report
-   centres on EBR row 70 and names the buffer's write data and RAM outputs,
-   the egress lanes and the buffer's read control. Moving two bank groups
-   off that row lowered router2's turn to about 2,000 but did not make it
-   finish (runs V2 to V4).
-2. **CI takes 42 to 87 minutes, beyond its twenty-minute aim.** Place and
-   route of the whole design take most of it: placement about 13 to 20
-   minutes and routing with router1 29 to 55 minutes (`runs/pnr-store.md`,
-   `runs/pnr-reset.md`), while the simulations run alongside. The 87-minute
-   run, at `75a1914`, shared the machine with three other release runs. A
-   finishing router2 would cut the routing to a few minutes (item 1).
+1. **router2 does not finish.** `make pnr` routes with router1. router2
+   falls for 16 to 19 iterations and then turns: at about 4,200 overused
+   wires on N7 (`runs/pnr-store.md`, runs U1 and U2), at 3,928 on N11 and at
+   2,547 on N12 (runs W1 and W2 of `runs/pnr-closure.md`). At W2's turn the
+   egress lanes and their block inputs carry 30% of the overuse, the playout
+   units 14% and the buffer's bank groups and write data 16%, and 72% of it
+   lies in columns 80 to 119 and rows 40 to 79, the egress lanes' region
+   beside their pins and the east end of EBR row 70. Three attempts at the
+   congestion have missed: the playout block store (N7, router1 3.7 hours to
+   29 minutes, `runs/pnr-store.md`), two bank groups moved off EBR row 70
+   (runs V2 to V4, best 2,009) and the slot-state table in RAM (N12, run W2,
+   3,928 to 2,547).
+2. **CI takes 88 minutes, beyond its twenty-minute aim and beyond 40
+   minutes.** A clean-clone run at `104cfb4` took 88 minutes while
+   the four seeds of `make seeds`, the coverage run and the netlist smoke test
+   shared the machine. Synthesis takes about 10 minutes, placement 14 to 20
+   and router1 45 to 76 on the seeds of N12, one after the other, while the
+   simulations (about 30 minutes) run alongside. The cause is router1's time
+   on the congested die (item 1). No CI run on an idle machine was made on
+   N12, and the last one, at `290c9a9` on an older netlist, took 42 minutes.
 3. **Five units exceed the customer's LUT estimates.** `make utilization`
-   shares out the flat netlist among the rows of the estimate
-   (`runs/synth-abc.md`, Per-unit utilization, RTL of `043dc38`). The lane
-   receivers take 6,438 LUT4s against 4,500, the jitter buffer 9,917 against
-   7,500, the ten playout units 12,765 against 9,500, the trace unit 3,567
-   against 3,200 and the host side 5,807 against 3,500. The encapsulators,
-   MACs and decapsulators stay under theirs, and the egress lanes, which the
-   estimate has no row for, take 4,697. The whole design comes to 56,930
-   LUT4s against 55,800. `runs/jbuf-ooc.md` (Utilization) explains the
-   jitter buffer's share. Moving the slot-state table into RAM saved 1,802
-   LUT4s out of context (10,142 to 8,340, `runs/jbuf-ooc.md`, run 5), and
-   run 5 misses the flow's 1.33 margin over 67 MHz on one seed of three
-   (88.27 MHz against 89.11), through the read arbiter. The estimates were
-   neither padded nor cut.
+   shares out the flat netlist N12 among the rows of the estimate
+   (`runs/pnr-closure.md`, Utilization). The lane receivers take 7,049 LUT4s
+   against 4,500, the jitter buffer 8,859 against 7,500, the ten playout
+   units 12,780 against 9,500, the trace unit 3,581 against 3,200 and the
+   host side 5,853 against 3,500. The encapsulators, MACs and decapsulators
+   stay under theirs, and the egress lanes, which the estimate has no row
+   for, take 4,707. The whole design comes to 56,659 LUT4s against 55,800.
+   The slot-state table in RAM saved 1,802 LUT4s out of context (10,142 to
+   8,340, `runs/jbuf-ooc.md`, run 5), and run 5 misses the flow's 1.33
+   margin over 67 MHz on one seed of three (88.27 MHz against 89.11), through
+   the read arbiter. A synthesis with the hierarchy kept gave 72,085 LUT4s,
+   because nothing is optimized across the kept boundaries, so the shares
+   come from the flat netlist. The estimates were neither padded nor cut.
 4. **A far end that restarts at once can have its first packets dropped.**
    The slot rules cannot tell a restarted stream from the old one inside the
    window it still holds (Murphi finding M5). The engine's own side of the
@@ -176,15 +190,15 @@ that starts to pass fails the run until it leaves the list.
    160 MHz exists.
 8. **The I/O budgets rest on nextpnr's nominal I/O model and assumed parts.**
    `make io-timing` takes every device figure from the routed design and the
-   Trellis timing database, and every budget has a margin (`doc/spec.rst`,
-   I/O timing). nextpnr gives the primary clock network and DELAYG no delay,
-   so RGMII receive still relies on the PHYs delaying RXC and on the network's
-   insertion delay, which the datasheet has to give. RXC of port 3 reaches
-   the network through general routing, which leaves port 3 a hold margin of
-   0.057 ns before that delay, and a DELAYG on its inputs stalls nextpnr's
-   placer (`runs/io-timing.md`).
-   The SDRAM read hold margin is 2.132 ns with an assumed part, and the FT245
-   figures are taken as those of the FT245R.
+   Trellis timing database, and every budget has a margin on every seed of
+   N12 (`runs/pnr-closure.md`). nextpnr gives the primary clock network and
+   DELAYG no delay, so RGMII receive still relies on the PHYs delaying RXC
+   and on the network's insertion delay, which the datasheet has to give.
+   RXC of port 3 reaches the network through general routing (design review
+   C1), which leaves port 3 a hold margin of 0.057 ns before that delay, and
+   a DELAYG on its inputs stalls nextpnr's placer (`runs/io-timing.md`).
+   The SDRAM read hold margin is 2.132 ns with an assumed part, and the
+   FT245 figures are taken as those of the FT245R.
 9. **The bridge latencies are calibrated against behavioural models.** The
     egress bridge latency (3 lane clocks) and the ingress stamp offset (-9)
     match the wrappers' simulation models of ODDRX2F and IDDRX2F, not a
@@ -193,69 +207,67 @@ that starts to pass fails the run until it leaves the list.
     offsets are constants in `ple_pkg`, ready for a second table.
 11. **The LUT mapping runs without ABC's `&mfs`.** On most netlists of the
     full design `&mfs` aborted with code 134 on an assertion in ABC, and yosys
-    went on with the mapping written before it. `flow/synth_map.tcl` now
-    leaves the step out, which gives that mapping without an abort, and
-    `flow/synth_check.py` fails synthesis on any aborted or failed step
-    (`runs/synth-abc.md`). What `&mfs` saved when it did finish is not won
-    back, about 2% of the LUT4s judging by `e0a315a` (44,498) and `bd1cf32`
-    (45,321).
+    went on with the mapping written before it (design review C2).
+    `flow/synth_map.tcl` now leaves the step out, which gives that mapping
+    without an abort, and `flow/synth_check.py` fails synthesis on any
+    aborted or failed step (`runs/synth-abc.md`). What `&mfs` saved when it
+    did finish is not won back, about 2% of the LUT4s judging by `e0a315a`
+    (44,498) and `bd1cf32` (45,321).
 12. **The model comparison takes three things from the design:** the
     filtered stamps, the fill blocks around a returning lane and the cycle on
     which playout's hold starts. Each is checked against its rule, not
     predicted.
-13. **The decapsulator's commit waits on the buffer within one cycle.** Its
-    staging-RAM read and its output register depend on `jw_ready` in the
-    same cycle, a path from the buffer's group arbiter back across the die
-    that is taken on every entry. It meets the engine clock in run U3, but
-    it is the kind of path that the full design's routing takes back first.
-    A third place in the output queue (72 flip-flops a port) would cut it.
-14. **A wide client plays its first blocks off the setting while its loop
+13. **A wide client plays its first blocks off the setting while its loop
     settles.** When it acquires on start-up fill, the client's own grid can
     lie up to half a record period from the fill's, and the first data plays
     up to about 21 lane clocks off the setting for about 5 µs. The testbench
     judges the delay from 8 µs after lock in every scenario, and from the
     request on in `top-ref_change_wide`.
-15. **`top-ref_change_wide` measures with the new rate at once.** After the
+14. **`top-ref_change_wide` measures with the new rate at once.** After the
     request the testbench expects the new lane rate while the timebase slews
     to it, an error of at most about 0.12 lane clock at the scenario's 20 µs
     setting. At that setting the slew limit of review finding S5 is hardly
     exercised, and the 600 µs case rests on the model (`d-ref-step`).
-16. **The four-state run sees idle inputs only.** `make xcheck` runs ple_top
-    in Icarus for 5 µs after the last reset release with no traffic and no
-    host access, so paths that only traffic reaches (the block store's
-    fetches, the buffer's writes) are not checked for unknowns, and Icarus
-    takes the else branch of an `if` on an unknown condition.
-17. **An unacquired playout unit reads slot 0.** Its read pointer rests at
-    slot 0, so its reads can wait while a port writes that slot. This is
-    seen in the RTL, and no run shows an effect.
-18. **The model has no configuration change in mid-run.** A mode change, a
+15. **The four-state run fails on the RTL of N12, and sees idle inputs
+    only.** `make xcheck` runs ple_top in Icarus for 5 µs after the last
+    reset release with no traffic and no host access. No control output is
+    unknown after the release, but Icarus reports that the scrubber's
+    `unique case` in `jbuf_ctrl` meets an unknown state at the first engine
+    clock edge (2.66 µs), before the engine reset has been asserted, and the
+    run fails on that line. A reset that reaches the scrubber before the
+    first edge, or a plain `case` with a default, would remove it, and is not
+    in N12. Paths that only traffic reaches (the block store's fetches, the
+    buffer's writes) are not checked for unknowns, and Icarus takes the else
+    branch of an `if` on an unknown condition.
+16. **The model has no configuration change in mid-run.** A mode change, a
     client disabled and the hold-off after it are judged in the testbench
     against the specification's rules, not against the bit-exact model,
     which is configured once at the start.
-19. **Some decapsulator counts are not judged.** `unit-pw-mode_bit` judges
-    the misdirected count across its hand-built frames only. No bench judges
-    the order in which a frame failing several checks is counted, a frame
-    for a disabled client, a wide-marked frame with another client's label,
-    or DECAP +0 read through the host port.
-20. **The receive FIFO's Gray decode is the thinnest path on some seeds.**
-    Netlist N10 seed 1 met clk_rx[0] at 125.77 MHz (1.01x) through the
-    decode of the synchronized read pointer, a chain of one XOR a bit
-    (`runs/pnr-reset.md`). N11 seed 1 met it at 158.88 MHz. A balanced
-    decode or a register stage, as the transmit FIFO got, was not tried.
-21. **The crossing figures of N11 come from a reloaded design.** The routed
-    N11 seed 1 design was written before `make pnr` wrote an SDF, so its SDF
-    was made by loading `routed.json` into nextpnr again. That gives the
-    second half of every CCU2C the first half's delays. On the crossing test
-    design (`tests/cases/flow/crossings`, seed 1) 54 of 3,729 arcs differ, all
-    of them carry arcs, each by at most 56 ps and never lower. On N11 the
-    report's worst path within each clock matches nextpnr's Fmax for
-    clk_eth_tx, clk_sdram and the four receive clocks, and reads up to 2.5%
-    slower for the others (osc_clk 434.97 against 446.23 MHz, clk_engine
-    64.31 against 64.69), never faster. From now on `make pnr` and
-    `make seeds` write the SDF in the routing run.
-22. **The host reset reaches the frame toggle and the egress serializers
-    unsynchronized.** `ple_resets` drives the frame toggle's reset and the
-    CLKDIVF and ODDRX2F resets of `fpga_lane_tx_bridge` from the host reset,
-    whose release is not synchronized to clk_frame or the egress clocks. The
+17. **The host reset reaches the frame toggle and the egress serializers
+    unsynchronized** (design review C3). `ple_resets` drives the frame
+    toggle's reset and the CLKDIVF and ODDRX2F resets of
+    `fpga_lane_tx_bridge` from the host reset, launched on clk_engine, whose
+    release is not synchronized to clk_frame or the egress clocks. The
     crossing report lists these 12 paths in a row without a bound, and no
     proof or assertion covers the release.
+18. **The SDRAM trace restart is written on the register bus in
+    `top-first_sdram`.** The host port cannot place a write within 24 engine
+    cycles of the RST_REQ write that resets the SDRAM side, because a command
+    takes seven bytes of at least 11 cycles each. The scenario therefore
+    writes the trace start onto the register bus for that one access, in the
+    first cycle in which the trace crossing runs again. A start through the
+    USB port itself in that cycle is not tested.
+19. **Counter saturation is not exercised.** The playout counters wrapped
+    until this round (design review C7). No run reaches 2^16 or 2^32 events,
+    so every counter's saturation rests on reading the RTL.
+20. **The rate scenarios cover one seed and one peak.** `top-rates_narrow`,
+    `top-rates_wide` and `top-rates_peak` ran with seed 1 only. The peak is
+    wide mode with every packet returning on its own port. No narrow-mode
+    peak, where clients share groups and write conflicts are allowed, and no
+    hold above about 590 µs, where held packets would arrive late, were run.
+    Every narrow client's ingress rate reads 0.5 ppm low at every offset, and
+    its cause (start-time quantization) is not confirmed. It lies within the
+    1.25 ppm resolution of the window.
+21. **The Murphi runs sit near their time limit.** On a loaded machine the
+    pipeline model's variant 0 took 277 s and the message model's variant 0
+    once passed the 300 s limit of `make model` (`runs/murphi.md`).

@@ -47,7 +47,7 @@ minutes. Figures in MHz, from `flow/report.py` on each seed's report and log.
 | HeAP / refinement / router1 (s) | 365 / 572 / 3,613 | 299 / 678 / 3,302 | 323 / 496 / 2,694 | 334 / 520 / 4,574 |
 
 The receive clocks, which N10 seed 1 had met at 1.01x through the receive
-FIFO's decode, now meet at 1.19x or more on every seed. The engine clock keeps
+FIFO's decode, now meet at 1.18x or more on every seed (147.25 MHz, clk_rx[1] of seed 4). The engine clock keeps
 its margin of 1.24x to 1.29x.
 
 ```

@@ -7,6 +7,7 @@ import re
 import shutil
 import subprocess
 import threading
+import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -147,11 +148,21 @@ class Run:
         log_dir = BUILD / "runs"
         log_dir.mkdir(parents=True, exist_ok=True)
         log = log_dir / f"{self.tag}.log"
+        state = ["+verilator+rand+reset+2", "+verilator+seed+7"] if self.random_state else []
         try:
-            state = ["+verilator+rand+reset+2", "+verilator+seed+7"] if self.random_state else []
-            proc = subprocess.run([str(exe)] + state + self.plusargs,
-                                  cwd=ROOT, capture_output=True,
-                                  text=True, timeout=self.timeout_s)
+            # Starting a process from one of many threads has failed once with
+            # EFAULT before the simulation ran, so a failed start is tried
+            # twice more. A simulation that starts is never run again.
+            for attempt in range(3):
+                try:
+                    proc = subprocess.run([str(exe)] + state + self.plusargs,
+                                          cwd=ROOT, capture_output=True,
+                                          text=True, timeout=self.timeout_s)
+                    break
+                except OSError as error:
+                    if attempt == 2:
+                        return False, f"could not start {exe.name}: {error}", ""
+                    time.sleep(1)
             text, code = proc.stdout + proc.stderr, proc.returncode
         except subprocess.TimeoutExpired as exc:
             text = (exc.stdout or b"").decode(errors="replace") if isinstance(exc.stdout, bytes) \

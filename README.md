@@ -49,9 +49,9 @@ specification's figures against `doc/figures.py`, lints the RTL, runs the
 model's short cases, runs the unit benches and the short top-level scenarios,
 checks that every planted fault is caught, and synthesizes, places, routes
 and packs the whole design (seed 1), failing if a clock misses its target.
-It took 88 minutes from a clean clone at `104cfb4` while the four
-release seeds routed on the same machine, most of it in place and route
-(known issue 2). Every stage is redone
+It took 75 minutes from a clean clone at `1506bbb` on an otherwise idle
+machine, and 88 minutes at `104cfb4` while the four release seeds routed
+beside it, most of it in place and route (known issue 2). Every stage is redone
 when the content of its inputs changes. `make pnr` places with the floorplan
 of `flow/floorplan.py` (jitter-buffer RAMs on fixed EBR sites, each MAC in a
 box over its RGMII pins) and writes the placement to `build/pnr/placement.tsv`
@@ -132,14 +132,14 @@ that starts to pass fails the run until it leaves the list.
    29 minutes, `runs/pnr-store.md`), two bank groups moved off EBR row 70
    (runs V2 to V4, best 2,009) and the slot-state table in RAM (N12, run W2,
    3,928 to 2,547).
-2. **CI takes 88 minutes, beyond its twenty-minute aim and beyond 40
-   minutes.** A clean-clone run at `104cfb4` took 88 minutes while
-   the four seeds of `make seeds`, the coverage run and the netlist smoke test
-   shared the machine. Synthesis takes about 10 minutes, placement 14 to 20
+2. **CI takes 75 minutes, beyond its twenty-minute aim and beyond 40
+   minutes.** A clean-clone run at `1506bbb` on an otherwise idle machine
+   took 75 minutes (router1 2,839 s), and one at `104cfb4` took 88 minutes
+   while the four seeds of `make seeds`, the coverage run and the netlist
+   smoke test shared the machine. Synthesis takes about 10 minutes, placement 14 to 20
    and router1 45 to 76 on the seeds of N12, one after the other, while the
    simulations (about 30 minutes) run alongside. The cause is router1's time
-   on the congested die (item 1). No CI run on an idle machine was made on
-   N12, and the last one, at `290c9a9` on an older netlist, took 42 minutes.
+   on the congested die (item 1).
 3. **Five units exceed the customer's LUT estimates.** `make utilization`
    shares out the flat netlist N12 among the rows of the estimate
    (`runs/pnr-closure.md`, Utilization). The lane receivers take 7,049 LUT4s

@@ -206,11 +206,15 @@ model-long`` (``runs/model-long.md``), testbench runs are keys of
        5.56 ns on N11 seed 1). The clocks come from one PLL, so the release
        can land inside a recovery window of one of them.
      - low
-     - None yet. A late first toggle or divider phase only moves the point
-       at which the common-phase search finds the phase, and the search
-       checks it again on every later frame edge. No bound or proof covers
-       the paths. Listed in the README.
-     - ``make crossings``, which lists the paths in a row without a bound.
+     - The frame toggle has its own ``reset_sync`` on clk_frame. The
+       serializer reset is released while both ECLKSYNCB buffers hold their
+       edge clocks stopped, 160 ns after the stop and 160 ns before the
+       clocks run again (``ple_resets``, Clock-domain crossings in
+       ``doc/spec.rst``).
+     - ``tb_cdc_edge`` in every top-level run fails a release with an edge
+       clock running, and ``top-plant-cdc_edge`` shows it failing.
+       ``make crossings`` lists the remaining paths in the serializer-reset
+       row, which has no bound.
    * - C4
      - The crossing table missed five crossings that the routed netlist has
        (lane live status, egress period count, SDRAM controller status, the

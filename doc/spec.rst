@@ -901,8 +901,9 @@ egress hold                            clk_engine   clk_egress   sync_bit, chang
                                                                  after a boundary
 domain reset requests                  clk_engine   other        asynchronous assert,     none          ple_resets
                                                     domains      reset_sync release
-serializer and frame-toggle reset      clk_engine   clk_frame,   asynchronous assert      none          ple_resets,
-                                                    clk_egress   and release                            fpga_lane_tx_bridge
+serializer reset                       clk_engine   clk_egress   asynchronous, released   none          ple_resets,
+                                                                 with the edge clocks                   fpga_lane_tx_bridge
+                                                                 stopped
 RXF#, TXE#, MDIO in                    pins         clk_engine   sync_bit                 20 ns         usb_bridge,
                                                                                                         mdio_master
 USB data                               pins         clk_engine   sampled 80 ns after RD#  see USB       usb_bridge
@@ -933,10 +934,16 @@ Each check is seen to fail on a planted fault (``top-plant-cdc_gray`` and
 ``top-plant-cdc_link``). The two sticky-event toggles of a lane are independent
 bits and need no rule beyond ``sync_bit``'s.
 
-The host reset clears the frame toggle and the egress serializers (their
-CLKDIVF and ODDRX2F resets) directly, and its release is not synchronized to
-their clocks. No proof or assertion covers that release yet, so the row has no
-bound and stays an open item.
+The egress serializers (their CLKDIVF and ODDRX2F resets) are reset from the
+engine domain and cannot take a synchronizer, because their clock is the edge
+clock. After the host reset, ``ple_resets`` stops both edge clocks through the
+STOP inputs of their ECLKSYNCB buffers, releases the serializer reset 160 ns
+later and starts the clocks again after another 160 ns. Every divider and
+serializer therefore leaves reset with no clock edge near, and all of them
+start on the same edge. The testbench checks in every top-level run that the
+reset falls only while both clocks are stopped (``top-plant-cdc_edge`` fails
+on a planted fault). The row has no bound because the release is not timed
+against a clock. The frame toggle has its own ``reset_sync`` on clk_frame.
 
 Configuration registers live in the engine domain. A configuration bit that is
 used in another domain is quasi-static and crosses through ``sync_bit``, and

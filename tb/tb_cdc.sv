@@ -75,8 +75,33 @@ module tb_cdc_link (
     end
 endmodule
 
+// The egress dividers and serializers leave reset only while both edge
+// clocks are stopped, so they start together and no release lands near an edge.
+// +cdc_plant=edge shows the check both clocks running.
+module tb_cdc_edge (
+  input logic rst,
+  input logic stopped,
+  input logic fwd_stopped
+);
+  import tb_pkg::*;
+
+  string plant;
+  string where;
+
+  initial begin
+    where = $sformatf("%m");
+    if (!$value$plusargs("cdc_plant=%s", plant)) plant = "";
+  end
+
+  always @(negedge rst)
+    if (plant == "edge" || !stopped || !fwd_stopped)
+      fail($sformatf("%s: serializer reset released with an edge clock running (data %0b, forwarded %0b)",
+                     where, !stopped, !fwd_stopped));
+endmodule
+
 bind gray_sync tb_cdc_gray #(.WIDTH(WIDTH)) cdc_gray (.src_clk, .src_rst_n, .src_count);
 
 bind async_fifo tb_cdc_link cdc_wr_link (.clk(wr_clk), .rst_n(wr_rst_n), .req(wr_req), .peer_ack(wr_peer_ack));
 bind async_fifo tb_cdc_link cdc_rd_link (.clk(rd_clk), .rst_n(rd_rst_n), .req(rd_req), .peer_ack(rd_peer_ack));
 bind mac_link tb_cdc_link cdc_link (.clk, .rst_n, .req, .peer_ack(peer_ack_sync));
+bind fpga_lane_tx_bridge tb_cdc_edge cdc_edge (.rst, .stopped, .fwd_stopped);

@@ -121,6 +121,7 @@ RELEASE_PLANTS = {
 CDC_PLANTS = {
     "cdc_gray": ("reset_engine", "gray"),
     "cdc_link": ("reset_engine", "link"),
+    "cdc_edge": ("reset_engine", "edge"),
 }
 # The top level starts from zeroed state: with random power-up state an assertion in
 # playout_lane fires before the first reset edge.

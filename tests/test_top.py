@@ -106,6 +106,7 @@ def test_rates_catch(sim, name):
 CDC_REASONS = {
     "cdc_gray": "Gray source count went from",
     "cdc_link": "reset request fell before its acknowledge",
+    "cdc_edge": "serializer reset released with an edge clock running",
 }
 
 

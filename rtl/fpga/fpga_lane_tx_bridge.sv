@@ -5,6 +5,7 @@ module fpga_lane_tx_bridge #(
   input  logic                  clk_egress,
   input  logic                  clk_eg_fwd,
   input  logic                  rst,
+  input  logic                  stop,
   input  logic                  align,
   output logic                  clk_div,
   input  logic [LANES-1:0][3:0] tx_bits,
@@ -19,7 +20,7 @@ module fpga_lane_tx_bridge #(
   logic fwd_sclk;
 
   // data
-  ECLKSYNCB data_sync (.ECLKI(clk_egress), .STOP(1'b0), .ECLKO(eclk));
+  ECLKSYNCB data_sync (.ECLKI(clk_egress), .STOP(stop), .ECLKO(eclk));
   CLKDIVF #(.DIV("2.0")) data_div (.CLKI(eclk), .RST(rst), .ALIGNWD(align), .CDIVX(clk_div));
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -32,7 +33,7 @@ module fpga_lane_tx_bridge #(
 
   // The forwarded clock takes the same edge-clock path as the data, so the
   // quarter phase from the PLL survives to the pins.
-  ECLKSYNCB fwd_sync (.ECLKI(clk_eg_fwd), .STOP(1'b0), .ECLKO(fwd_eclk));
+  ECLKSYNCB fwd_sync (.ECLKI(clk_eg_fwd), .STOP(stop), .ECLKO(fwd_eclk));
   CLKDIVF #(.DIV("2.0")) fwd_div (.CLKI(fwd_eclk), .RST(rst), .ALIGNWD(1'b0), .CDIVX(fwd_sclk));
   ODDRX2F fwd_oddr (
     .SCLK(fwd_sclk), .ECLK(fwd_eclk), .RST(rst),
@@ -41,17 +42,31 @@ module fpga_lane_tx_bridge #(
 
 `else
 
-  // Behavioural model. The divider slips one edge-clock cycle on each rising
-  // edge of align. Bit 0 of the nibble taken on a divided rising edge leaves
-  // the pin one lane clock later, and the other bits follow every half lane clock.
+  // Behavioural model. STOP gates each edge clock while it is low, so the
+  // gated clocks never glitch. The divider slips one edge-clock cycle on each
+  // rising edge of align. Bit 0 of the nibble taken on a divided rising edge
+  // leaves the pin one lane clock later, and the other bits follow every half
+  // lane clock.
+  logic                  stopped;
+  logic                  fwd_stopped;
+  logic                  eclk;
   logic                  divided;
   logic                  align_q;
   logic [LANES-1:0][3:0] held;
   logic [LANES-1:0][3:0] shifting;
 
-  initial divided = 1'b0;
+  initial begin
+    stopped     = 1'b0;
+    fwd_stopped = 1'b0;
+    divided     = 1'b0;
+  end
 
-  always @(posedge clk_egress or posedge rst) begin
+  always @(negedge clk_egress) stopped <= stop === 1'b1;
+  always @(negedge clk_eg_fwd) fwd_stopped <= stop === 1'b1;
+
+  assign eclk = clk_egress && !stopped;
+
+  always @(posedge eclk or posedge rst) begin
     if (rst) begin
       divided <= 1'b0;
       align_q <= 1'b0;
@@ -61,7 +76,7 @@ module fpga_lane_tx_bridge #(
     end
   end
 
-  always_ff @(posedge clk_egress) begin
+  always_ff @(posedge eclk) begin
     if (!divided) held     <= tx_bits;
     else          shifting <= held;
   end
@@ -70,14 +85,14 @@ module fpga_lane_tx_bridge #(
     logic rise_pin;
     logic fall_pin;
 
-    always_ff @(posedge clk_egress) rise_pin <= divided ? held[l][0] : shifting[l][2];
-    always_ff @(negedge clk_egress) fall_pin <= divided ? shifting[l][3] : shifting[l][1];
+    always_ff @(posedge eclk) rise_pin <= divided ? held[l][0] : shifting[l][2];
+    always_ff @(negedge eclk) fall_pin <= divided ? shifting[l][3] : shifting[l][1];
 
-    assign lane_pad[l] = !rst && (clk_egress ? rise_pin : fall_pin);
+    assign lane_pad[l] = !rst && (eclk ? rise_pin : fall_pin);
   end
 
   assign clk_div = divided;
-  assign clk_pad = clk_eg_fwd;
+  assign clk_pad = clk_eg_fwd && !fwd_stopped;
 
 `endif
 

@@ -500,13 +500,15 @@ module jbuf_ctrl
       scrub_region <= '0;
       scrub_offset <= '0;
     end else begin
-      unique case (scrub_state)
+      // Not a unique case, because the engine clock runs before the engine
+      // reset first asserts, and simulation sees the state unknown there.
+      case (scrub_state)
         SCRUB_READ:  if (scrub_read) scrub_state <= SCRUB_LOAD;
         SCRUB_LOAD:  if (set_en) scrub_state <= SCRUB_READ;
                      else scrub_state <= SCRUB_CHECK;
         SCRUB_CHECK: if (scrub_stale && !set_en) scrub_state <= SCRUB_WRITE;
                      else scrub_state <= SCRUB_READ;
-        SCRUB_WRITE: if (set_en || scrub_write) scrub_state <= SCRUB_READ;
+        default:     if (set_en || scrub_write) scrub_state <= SCRUB_READ;
       endcase
 
       // narrow region and offset of the slot

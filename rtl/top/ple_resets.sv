@@ -29,6 +29,7 @@ module ple_resets
   output logic                 rst_sdram_n,
 
   output logic                 egress_div_rst,
+  output logic                 egress_stop,
   output logic                 egress_align,
   output logic                 phase_locked
 );
@@ -41,12 +42,33 @@ module ple_resets
   logic b_base_n;
   logic egress_base_n;
 
+  logic frame_base_n;
+
   reset_sync host_sync (.clk(clk_engine), .arst_n(button_n && pll_a_locked), .rst_n(a_base_n));
+  reset_sync frame_sync (.clk(clk_frame), .arst_n(button_n && pll_a_locked), .rst_n(frame_base_n));
   reset_sync egress_sync (.clk(clk_egress), .arst_n(button_n && pll_a_locked), .rst_n(egress_base_n));
   reset_sync pll_b_sync (.clk(clk_engine), .arst_n(button_n && pll_b_locked), .rst_n(b_base_n));
 
-  assign rst_host_n     = a_base_n;
-  assign egress_div_rst = !a_base_n;
+  assign rst_host_n = a_base_n;
+
+  // edge-clock start
+  // The egress dividers and serializers leave reset while ECLKSYNCB holds
+  // both edge clocks stopped, so all of them start on the same edge-clock edge
+  // and no release lands near one. Each stage lasts eight engine cycles
+  // (160 ns, 25.6 edge-clock cycles).
+  logic [4:0] start_step;
+
+  always_ff @(posedge clk_engine or negedge a_base_n) begin
+    if (!a_base_n) begin
+      start_step     <= '0;
+      egress_stop    <= 1'b0;
+      egress_div_rst <= 1'b1;
+    end else if (start_step != 5'd24) begin
+      start_step     <= start_step + 5'd1;
+      egress_stop    <= start_step >= 5'd7 && start_step < 5'd23;
+      egress_div_rst <= start_step < 5'd15;
+    end
+  end
 
   // request stretchers, engine domain
   logic [DOMAINS-1:0]      hold;
@@ -74,8 +96,8 @@ module ple_resets
   // boundary, halfway between two edges of either egress divider phase.
   logic frame_toggle;
 
-  always_ff @(posedge clk_frame or negedge a_base_n) begin
-    if (!a_base_n) frame_toggle <= 1'b0;
+  always_ff @(posedge clk_frame or negedge frame_base_n) begin
+    if (!frame_base_n) frame_toggle <= 1'b0;
     else           frame_toggle <= !frame_toggle;
   end
 

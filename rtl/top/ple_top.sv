@@ -93,6 +93,7 @@ module ple_top
   logic                 rst_sdram_n;
   logic [8:0]           rst_req;
   logic                 egress_div_rst;
+  logic                 egress_stop;
   logic                 egress_align;
   logic                 phase_locked;
 
@@ -116,6 +117,7 @@ module ple_top
     .rst_rx_n       (rst_rx_n),
     .rst_sdram_n    (rst_sdram_n),
     .egress_div_rst (egress_div_rst),
+    .egress_stop    (egress_stop),
     .egress_align   (egress_align),
     .phase_locked   (phase_locked)
   );
@@ -135,6 +137,7 @@ module ple_top
     .clk_egress (clk_egress_edge),
     .clk_eg_fwd (clk_eg_fwd),
     .rst        (egress_div_rst),
+    .stop       (egress_stop),
     .align      (egress_align),
     .clk_div    (clk_egress),
     .tx_bits    (tx_bits),

@@ -201,6 +201,12 @@ after power-up, and each alone after its own request, so the egress lane-clock
 count and the engine's ``eg_lc`` always restart in the same relation. Both
 domains then start counting on the same boundary.
 
+The egress dividers and serializers start with their edge clocks stopped.
+About 160 ns after the host reset ends, ``ple_resets`` raises the STOP input of
+both ECLKSYNCB buffers. It releases the CLKDIVF and ODDRX2F resets 160 ns later
+and lets the edge clocks run again after another 160 ns. No edge is near when
+a divider or serializer leaves reset, and all of them start on the same edge.
+
 Finding the boundary takes two steps, because the CLKDIVF can start on either
 of two edge-clock cycles, and the engine clock can only see the egress clock
 through sampling. ``clk_frame`` rises 3.125 ns after each boundary, halfway
@@ -224,6 +230,142 @@ These crossings have 3.125 ns on each side of the frame edge at nominal clock
 arrival. The skew between the primary clock network and the edge-clock path
 comes out of that window, and nextpnr does not report it, so it has to be read
 from the routed design before a release.
+
+Floorplan
+---------
+
+``flow/floorplan.py`` runs inside nextpnr before placement (``--pre-place``
+in ``make pnr``) and fixes two things: the 96 block RAMs of the jitter buffer,
+each on its own EBR site, and a box for every port's MAC over its RGMII pins.
+The heap placer places everything else freely. Positions are nextpnr's tile
+coordinates as they appear in a BEL name (``X51/Y70/EBR1``), with X counted
+from the left edge and Y from the top edge. The I/O tiles lie at X 0 and 126
+and at Y 0 and 95.
+
+Jitter-buffer RAMs
+~~~~~~~~~~~~~~~~~~
+
+The buffer has four bank groups of three rows by eight columns of DP16KD.
+Groups 0 and 1 share EBR row Y46, and groups 2 and 3 row Y70. Within a row the
+six RAMs of one column of both groups sit side by side. Counting the EBR sites
+of the row from the left, starting at 0, row r of column c of group g is on
+site 2 + 6c + 3(g mod 2) + r, and the two leftmost sites stay free. Row 1 of
+column 3 of group 2, for example, lands on site 21 of row Y70, which is
+``X51/Y70/EBR1``. Column 0 takes X 8 to 19 and column 7 X 105 to 116, the same
+in both rows.
+
+With this arrangement the 3:1 row multiplexer and the 4:1 return multiplexer
+of a data bit take their inputs from neighbouring blocks, and the write
+crossbar spans two EBR rows instead of four. Left free, the placer spread every
+group over several rows, and the RAM outputs made up a sixth of the placed
+wire length. In the run record "Place and route with a floorplan"
+(``runs/pnr-floorplan.md``), section "What the runs show", fixed sites took the
+placed wire length of netlist N1 (``e0a315a``, seed 1) from 690,026 (run A) to
+632,927 (run B), and pairing the groups took it to 613,704 (run E).
+
+The four slot-state RAMs of the buffer are not fixed, and neither are the
+block RAMs of the other units.
+
+MAC boxes
+~~~~~~~~~
+
+Every cell of ``core.g_port[p].mac`` and of the port's RGMII bridge
+(``g_port[p].rgmii_*``) is constrained to a box that runs from the top edge
+down to Y 24, taking in EBR row 22, and from 8 columns left of the port's
+leftmost RGMII pin to 8 columns right of its rightmost (but not left of X 1).
+The script reads the pin columns from the I/O cells that the LPF has placed,
+so the boxes follow the pin plan.
+
+====  =================  =========  =======
+Port  RGMII pins at X    Box X      Box Y
+====  =================  =========  =======
+0     45 to 65           37 to 73   0 to 24
+1     38 to 63           30 to 71   0 to 24
+2     71 to 89           63 to 97   0 to 24
+3     69 to 96           61 to 104  0 to 24
+====  =================  =========  =======
+
+The pins of ports 0 and 1 interleave in bank 0, and those of ports 2 and 3 in
+bank 1, so the boxes of a bank overlap over most of their width. The boxes keep
+the 125 MHz paths between the MAC and its I/O registers short. Without them the
+placer pulled the transmit side of ports 2 and 3 across 60 columns towards the
+encapsulators. In the same run record, the boxes raised the placer's estimates
+for the receive clocks of netlist N1 (seed 1) from 98 to 117 MHz (run E) to
+158 to 211 MHz (run G).
+
+We also tried a box for the egress lanes beside their pins. The placer could
+not legalize it, because the packer puts logic of the egress lanes and logic
+shared with other units into one slice, and a slice cannot sit in two boxes.
+The egress lanes are therefore placed freely.
+
+The script stops nextpnr when it finds a number of jitter-buffer RAMs other
+than 96, a missing RGMII pin, or a box without cells, so that a renamed
+instance cannot drop a constraint unnoticed. ``make flow-selftest`` places a
+design without the jitter buffer and requires that refusal.
+
+Unit regions
+~~~~~~~~~~~~
+
+The table below gives the region that every unit of the design occupies in the
+routed design of seed 1 of netlist N12 (the RTL of ``0b31f32``), whose
+placement is drawn in ``runs/pnr-closure.png``. It was made by::
+
+   make unit-regions ROUTED_JSON=<routed JSON of the run>
+
+which runs ``flow/unit_regions.py`` and writes ``build/pnr/unit_regions.txt``,
+and it is pasted here unchanged. When another run becomes the reference, the
+table is replaced as a whole, together with the run named above.
+
+``flow/unit_regions.py`` takes the unit of a cell from its hierarchical name
+exactly as ``flow/placement.py`` colours it, so the ten playout units share one
+row and the four MACs another. The region gives the 5th to the 95th percentile
+of the X and of the Y positions of the unit's cells. Each range holds 90% of
+the cells on its own axis, so the box holds between 80% and 90% of them. The
+centroid is the mean position.
+
+==============  ======  ==================  ===========
+Unit            Cells   Region (90%)        Centroid
+==============  ======  ==================  ===========
+playout         24,859  x 17-113, y 48-89   x 59, y 70
+buffer          12,081  x 17-114, y 37-75   x 76, y 57
+ingress         9,978   x 3-34, y 4-40      x 17, y 21
+mac             9,266   x 37-101, y 2-19    x 72, y 10
+encap           9,260   x 34-95, y 15-41    x 65, y 26
+egress          8,074   x 99-123, y 33-79   x 112, y 60
+decap           7,359   x 73-122, y 5-44    x 104, y 25
+trace           5,141   x 3-27, y 50-88     x 13, y 72
+pins, clocks    3,579   x 7-107, y 3-86     x 53, y 39
+renamed         2,538   x 8-74, y 19-51     x 38, y 35
+regs            1,645   x 32-91, y 18-73    x 61, y 46
+monitors        1,372   x 29-49, y 28-44    x 40, y 37
+stats           930     x 16-75, y 36-90    x 48, y 68
+pins            525     x 48-104, y 2-11    x 80, y 5
+resets          248     x 83-124, y 2-90    x 112, y 21
+host_port       235     x 49-124, y 50-91   x 111, y 70
+timebase        34      x 45-49, y 42-42    x 47, y 42
+mdio            20      x 33-55, y 6-38     x 45, y 27
+g_pll_sync      15      x 42-123, y 4-91    x 72, y 41
+lane_tx_bridge  8       x 94-126, y 6-46    x 121, y 38
+lane_rx_bridge  3       x 0-0, y 46-46      x 0, y 46
+reference       3       x 48-51, y 36-45    x 49, y 40
+pll_a           2       x 121-125, y 4-4    x 123, y 4
+pll_b           1       x 124-124, y 94-94  x 124, y 94
+==============  ======  ==================  ===========
+
+A few rows need care when reading the table:
+
+* ``pins, clocks`` holds every cell whose name starts with ``$``. Besides the
+  I/O cells and clock buffers these are mainly carry cells that nextpnr
+  inserts while it packs carry chains (``$nextpnr_CCU2C_*``). They belong to
+  the arithmetic of every unit, so this row spreads over the whole die.
+* ``renamed`` holds cells that synthesis named after a net, such as the kept
+  reset nets, and has no place of its own either.
+* ``pins`` is the RGMII bridges of ``ple_top`` (``g_port[p]``), which lie in
+  the MAC boxes together with ``mac``.
+* A unit that sits in two or more places gets one region spanning all of them,
+  as the reset synchronizers do.
+* ``buffer`` includes the 96 fixed RAMs, so its region spans the fixed sites
+  on rows Y46 and Y70.
 
 Behavioural models
 ------------------
@@ -320,6 +462,8 @@ Command                                  Result
 ``make io-timing``                       I/O budgets of ``build/pnr/routed.json``
                                          (or ``IO_JSON``) in ``build/io``
 ``make flow-selftest``                   the flow's checks on bad cases
+``make unit-regions [ROUTED_JSON=f]``    ``build/pnr/unit_regions.txt``, the
+                                         region of every unit (see Floorplan)
 ``make utilization``                     ``build/release/utilization.txt``, each
                                          unit of the estimate in the placed
                                          netlist

@@ -21,7 +21,7 @@ flow_headers    := $(wildcard $(patsubst +incdir+%,%/*.svh,$(shell grep '^+incdi
 flow_rtl        := $(FLOW_FILES) $(flow_sources) $(flow_headers)
 stamp           := $(FLOW_PYTHON) flow/stamp.py
 
-.PHONY: lint synth pnr pnr-placed-picture crossings pack pnr-ooc pinplan io-timing flow-selftest flow-venv flow-clean FORCE
+.PHONY: lint synth pnr pnr-placed-picture unit-regions crossings pack pnr-ooc pinplan io-timing flow-selftest flow-venv flow-clean FORCE
 
 # lint
 build/lint/inputs.sha256: FORCE
@@ -82,6 +82,17 @@ pnr: build/pnr/$(FLOW_TOP).config build/pnr/placement.png
 # did not finish routing
 pnr-placed-picture: | $(FLOW_VENV)/ok
 	$(FLOW_VENV)/bin/python flow/placement.py build/pnr/placement.tsv build/pnr/placed.png
+
+# region of every unit in a routed design, as the table of doc/pins.rst
+ROUTED_JSON     ?= build/pnr/routed.json
+
+unit-regions:
+	@mkdir -p build/pnr
+	@rm -f build/pnr/unit_regions.txt
+	$(FLOW_PYTHON) flow/unit_regions.py $(ROUTED_JSON) > build/pnr/unit_regions.txt.tmp \
+	  || { rm -f build/pnr/unit_regions.txt.tmp; exit 1; }
+	mv build/pnr/unit_regions.txt.tmp build/pnr/unit_regions.txt
+	@cat build/pnr/unit_regions.txt
 
 # I/O budgets of a routed design. nextpnr reloads the routed JSON without
 # packing, placing or routing, only to write the SDF.
@@ -145,7 +156,7 @@ pnr-ooc:
 # Python packages for the flow, from PyPI into a venv under build/
 $(FLOW_VENV)/ok: flow/requirements.txt
 	$(FLOW_PYTHON) -m venv $(FLOW_VENV)
-	$(FLOW_VENV)/bin/pip install -q -r flow/requirements.txt
+	$(FLOW_VENV)/bin/pip install -q pytest -r flow/requirements.txt
 	touch $@
 
 flow-venv: $(FLOW_VENV)/ok

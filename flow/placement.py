@@ -15,8 +15,6 @@ import re
 import sys
 from collections import Counter
 
-from PIL import Image, ImageDraw
-
 BEL = re.compile(r"^X(?P<x>\d+)/Y(?P<y>\d+)/(?P<site>\S+)$")
 SCALE = 8
 LEGEND_WIDTH = 260
@@ -74,6 +72,10 @@ def site_offset(site):
 
 
 def main():
+    # Import Pillow only here, because flow/unit_regions.py imports unit_of
+    # and CI runs the flow self-test on a Python without Pillow.
+    from PIL import Image, ImageDraw
+
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="JSON written by nextpnr --write, or a placement list (.tsv)")
     parser.add_argument("picture", help="PNG to write")

@@ -121,6 +121,21 @@ def main():
             outcome("floorplan refuses a design without the jitter buffer", place.returncode != 0 and bool(hit),
                     hit[0].strip() if hit else f"exit {place.returncode}, no refusal line")
 
+    # unit regions: a good placement gives its rows, a bad one an error and no table
+    regions_dir = os.path.join("tests", "cases", "flow", "unit_regions")
+    for placed, expected, fragment, *_ in table(os.path.join(ROOT, regions_dir, "cases.txt")):
+        fragment = fragment.replace("_", " ")
+        code, lines = run(["flow/unit_regions.py", os.path.join(regions_dir, placed)])
+        borders = [line for line in lines if line.startswith("=")]
+        if expected == "pass":
+            hits = [line for line in lines if " ".join(line.split()) == fragment]
+            ok = code == 0 and bool(hits) and len(borders) == 3
+        else:
+            hits = [line for line in lines if fragment in line]
+            ok = code == 1 and bool(hits) and not borders
+        outcome(f"unit regions {placed} {expected}", ok,
+                hits[0].strip() if hits else f"exit {code}, no '{fragment}'")
+
     # I/O timing: the committed extract passes, and every edit of it fails
     io_dir = os.path.join(CASES, "io_timing")
     code, lines = run(["flow/io_timing.py", "--sdf", os.path.join(io_dir, "routed.sdf"),

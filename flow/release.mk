@@ -1,9 +1,9 @@
-# Release checks outside CI. Run `make release` without -j, from a clean checkout.
+# Release checks outside CI. Run `make release` from a clean checkout.
 RELEASE_DIR     := build/release
 RELEASE_JOBS    ?= 4
-RELEASE_PYTHON  ?= python3
+RELEASE_PYTHON  ?= $(FLOW_VENV)/bin/python
 
-.PHONY: release release-tree coverage netlist-smoke xcheck seeds seeds-complete release-pack utilization
+.PHONY: release release-tree release-implement release-long release-short release-picture coverage netlist-smoke xcheck seeds seeds-complete release-pack utilization
 
 # coverage
 COVERAGE_BAR    ?= 90
@@ -69,6 +69,12 @@ release-pack: seeds-complete
 	ecppack --compress --input $(RELEASE_DIR)/seed$(SEED)/top.config --bit $(RELEASE_DIR)/$(FLOW_TOP).bit.tmp
 	mv $(RELEASE_DIR)/$(FLOW_TOP).bit.tmp $(RELEASE_DIR)/$(FLOW_TOP).bit
 
+# placement picture and unit regions of the committed seed
+release-picture: seeds-complete
+	$(RELEASE_PYTHON) flow/placement.py $(RELEASE_DIR)/seed$(SEED)/routed.json $(RELEASE_DIR)/placement.png
+	$(RELEASE_PYTHON) flow/unit_regions.py $(RELEASE_DIR)/seed$(SEED)/routed.json > $(RELEASE_DIR)/unit_regions.txt.tmp
+	mv $(RELEASE_DIR)/unit_regions.txt.tmp $(RELEASE_DIR)/unit_regions.txt
+
 # per-unit utilization against the customer's estimate
 utilization: build/synth/$(FLOW_TOP).json
 	$(RELEASE_PYTHON) flow/utilization.py --netlist $< --files $(FLOW_FILES) --top $(FLOW_TOP) \
@@ -78,6 +84,17 @@ utilization: build/synth/$(FLOW_TOP).json
 release-tree:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "release: uncommitted changes"; exit 1; }
 
-release: release-tree lint sim-short sim-long model-long model coverage netlist-smoke xcheck utilization seeds \
-         seeds-complete release-pack
+# Three chains run side by side, each one step after another, and -k lets
+# every check run to its end even when another has failed.
+release: release-tree $(FLOW_VENV)/ok
+	$(MAKE) -k -j3 release-implement release-long release-short
 	@echo "release: every check passed, results in $(RELEASE_DIR)"
+
+release-implement:
+	$(MAKE) -j1 synth utilization seeds seeds-complete release-pack release-picture
+
+release-long:
+	$(MAKE) -j1 sim-long model-long
+
+release-short:
+	$(MAKE) -j1 pinplan spec-figures lint sim-short coverage netlist-smoke xcheck model

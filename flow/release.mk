@@ -3,7 +3,7 @@ RELEASE_DIR     := build/release
 RELEASE_JOBS    ?= 4
 RELEASE_PYTHON  ?= $(FLOW_VENV)/bin/python
 
-.PHONY: release release-tree release-implement release-long release-short release-picture coverage netlist-smoke xcheck seeds seeds-complete release-pack utilization
+.PHONY: release release-tree release-implement release-long release-short release-picture release-tables coverage netlist-smoke xcheck seeds seeds-complete release-pack utilization
 
 # coverage
 COVERAGE_BAR    ?= 90
@@ -75,6 +75,13 @@ release-picture: seeds-complete
 	$(RELEASE_PYTHON) flow/unit_regions.py $(RELEASE_DIR)/seed$(SEED)/routed.json > $(RELEASE_DIR)/unit_regions.txt.tmp
 	mv $(RELEASE_DIR)/unit_regions.txt.tmp $(RELEASE_DIR)/unit_regions.txt
 
+# seeds, crossing and I/O tables of the four seeds for the documents
+release-tables:
+	$(RELEASE_PYTHON) flow/release_tables.py seeds --dir $(RELEASE_DIR) > $(RELEASE_DIR)/tables.txt.tmp
+	$(RELEASE_PYTHON) flow/release_tables.py crossings --dir $(RELEASE_DIR) >> $(RELEASE_DIR)/tables.txt.tmp
+	$(RELEASE_PYTHON) flow/release_tables.py io --dir $(RELEASE_DIR) >> $(RELEASE_DIR)/tables.txt.tmp
+	mv $(RELEASE_DIR)/tables.txt.tmp $(RELEASE_DIR)/tables.txt
+
 # per-unit utilization against the customer's estimate
 utilization: build/synth/$(FLOW_TOP).json
 	$(RELEASE_PYTHON) flow/utilization.py --netlist $< --files $(FLOW_FILES) --top $(FLOW_TOP) \
@@ -91,7 +98,7 @@ release: release-tree $(FLOW_VENV)/ok
 	@echo "release: every check passed, results in $(RELEASE_DIR)"
 
 release-implement:
-	$(MAKE) -j1 synth utilization seeds seeds-complete release-pack release-picture
+	$(MAKE) -j1 synth utilization seeds seeds-complete release-pack release-picture release-tables
 
 release-long:
 	$(MAKE) -j1 sim-long model-long

@@ -136,6 +136,22 @@ def main():
         outcome(f"unit regions {placed} {expected}", ok,
                 hits[0].strip() if hits else f"exit {code}, no '{fragment}'")
 
+    # release tables: a good release folder gives its rows, a bad one an error and no table
+    tables_dir = os.path.join("tests", "cases", "flow", "release_tables")
+    for kind, folder, expected, fragment, *_ in table(os.path.join(ROOT, tables_dir, "cases.txt")):
+        fragment = fragment.replace("+", " ")
+        code, lines = run(["flow/release_tables.py", kind, "--dir", os.path.join(tables_dir, folder),
+                           "--seeds", "1", "2"])
+        borders = [line for line in lines if line.startswith("=")]
+        if expected == "pass":
+            hits = [line for line in lines if fragment in " ".join(line.split())]
+            ok = code == 0 and bool(hits) and len(borders) == 3
+        else:
+            hits = [line for line in lines if fragment in line]
+            ok = code == 1 and bool(hits) and not borders
+        outcome(f"release tables {kind} {folder} {expected}", ok,
+                hits[0].strip() if hits else f"exit {code}, no '{fragment}'")
+
     # I/O timing: the committed extract passes, and every edit of it fails
     io_dir = os.path.join(CASES, "io_timing")
     code, lines = run(["flow/io_timing.py", "--sdf", os.path.join(io_dir, "routed.sdf"),

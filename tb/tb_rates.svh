@@ -454,7 +454,8 @@
     if (longint'(value) != count_offset)
       fail($sformatf("%0d egress records dropped late, expected %0d", value, count_offset));
     host_read(status_addr(ST_EG_LATE), value);
-    if (longint'(value[0]) != count_offset) fail($sformatf("egress late flag %0d, expected %0d", value[0], count_offset));
+    if (value[NUM_LANES-1:0] != NUM_LANES'(count_offset))
+      fail($sformatf("egress late flags %b, expected %b", value[NUM_LANES-1:0], NUM_LANES'(count_offset)));
     host_read(status_addr(ST_JBUF_CONFLICTS), value);
     if (longint'(value) != count_offset)
       fail($sformatf("%0d write beats held by another port on one group, expected %0d", value, count_offset));

@@ -307,13 +307,14 @@ Unit regions
 ~~~~~~~~~~~~
 
 The table below gives the region that every unit of the design occupies in the
-routed design of seed 1 of netlist N12 (the RTL of ``0b31f32``), whose
-placement is drawn in ``runs/pnr-closure.png``. It was made by::
+routed design of seed 1 of release 1.0 (netlist N13, the RTL of ``564e61c``),
+whose placement is drawn in ``runs/release-1.0.png``. ``make release`` writes
+it to ``build/release/unit_regions.txt``, and for any other routed design::
 
    make unit-regions ROUTED_JSON=<routed JSON of the run>
 
-which runs ``flow/unit_regions.py`` and writes ``build/pnr/unit_regions.txt``,
-and it is pasted here unchanged. When another run becomes the reference, the
+runs ``flow/unit_regions.py`` and writes ``build/pnr/unit_regions.txt``. The
+table is pasted here unchanged. When another run becomes the reference, the
 table is replaced as a whole, together with the run named above.
 
 ``flow/unit_regions.py`` takes the unit of a cell from its hierarchical name
@@ -326,29 +327,29 @@ centroid is the mean position.
 ==============  ======  ==================  ===========
 Unit            Cells   Region (90%)        Centroid
 ==============  ======  ==================  ===========
-playout         24,859  x 17-113, y 48-89   x 59, y 70
-buffer          12,081  x 17-114, y 37-75   x 76, y 57
-ingress         9,978   x 3-34, y 4-40      x 17, y 21
-mac             9,266   x 37-101, y 2-19    x 72, y 10
-encap           9,260   x 34-95, y 15-41    x 65, y 26
-egress          8,074   x 99-123, y 33-79   x 112, y 60
-decap           7,359   x 73-122, y 5-44    x 104, y 25
-trace           5,141   x 3-27, y 50-88     x 13, y 72
-pins, clocks    3,579   x 7-107, y 3-86     x 53, y 39
-renamed         2,538   x 8-74, y 19-51     x 38, y 35
-regs            1,645   x 32-91, y 18-73    x 61, y 46
-monitors        1,372   x 29-49, y 28-44    x 40, y 37
-stats           930     x 16-75, y 36-90    x 48, y 68
-pins            525     x 48-104, y 2-11    x 80, y 5
-resets          248     x 83-124, y 2-90    x 112, y 21
-host_port       235     x 49-124, y 50-91   x 111, y 70
-timebase        34      x 45-49, y 42-42    x 47, y 42
-mdio            20      x 33-55, y 6-38     x 45, y 27
-g_pll_sync      15      x 42-123, y 4-91    x 72, y 41
-lane_tx_bridge  8       x 94-126, y 6-46    x 121, y 38
+playout         25,022  x 19-116, y 49-87   x 61, y 69
+buffer          11,635  x 17-114, y 30-78   x 79, y 56
+ingress         9,997   x 3-30, y 4-42      x 16, y 23
+mac             9,451   x 36-102, y 3-19    x 72, y 10
+encap           8,756   x 33-92, y 15-45    x 62, y 26
+egress          8,439   x 73-122, y 29-74   x 109, y 54
+decap           7,208   x 59-121, y 5-43    x 98, y 24
+trace           5,049   x 3-23, y 53-88     x 13, y 73
+pins, clocks    3,591   x 6-105, y 3-81     x 53, y 38
+regs            1,619   x 33-76, y 16-80    x 54, y 48
+stats           1,382   x 27-81, y 33-88    x 61, y 57
+renamed         1,348   x 0-93, y 2-62      x 39, y 34
+monitors        1,117   x 30-47, y 26-45    x 37, y 35
+timebase        661     x 26-53, y 26-43    x 43, y 33
+pins            452     x 44-97, y 2-7      x 74, y 4
+resets          279     x 70-124, y 2-84    x 104, y 20
+host_port       231     x 47-124, y 51-89   x 111, y 68
+reference       184     x 23-49, y 25-41    x 38, y 35
+g_pll_sync      177     x 25-101, y 13-43   x 36, y 25
+mdio            22      x 31-49, y 2-36     x 39, y 22
+lane_tx_bridge  6       x 126-126, y 46-46  x 126, y 46
 lane_rx_bridge  3       x 0-0, y 46-46      x 0, y 46
-reference       3       x 48-51, y 36-45    x 49, y 40
-pll_a           2       x 121-125, y 4-4    x 123, y 4
+pll_a           2       x 123-125, y 4-4    x 124, y 4
 pll_b           1       x 124-124, y 94-94  x 124, y 94
 ==============  ======  ==================  ===========
 

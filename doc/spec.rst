@@ -984,35 +984,35 @@ A routed design that is loaded into nextpnr again (``--no-pack --no-place
 every CCU2C takes the delays of the first. The SDF therefore comes from the
 same run as ``routed.json``.
 
-The worst paths of netlist N12 (the RTL of ``0b31f32``) over its four seeds
-are listed below, each seed with the SDF of its own routing run
-(``runs/pnr-closure.md``).
+The worst paths of netlist N13 (the RTL of ``564e61c``) over the four seeds
+of release 1.0 are listed below, each seed with the SDF of its own routing run
+(``runs/release-1.0.md``). ``flow/release_tables.py`` printed the table.
 
-=====================================  =====  ==========  ============  =================
-What                                   Paths  Worst (ns)  Bound (ns)    Least margin (ns)
-=====================================  =====  ==========  ============  =================
-lane records with stamps               940    1.57        12.5          10.93
-FIFO reset handshake                   170    1.70        8 to 12.5     6.30
-lane-clock count for stamp conversion  15     1.16        12.5          11.34
-sticky error events                    20     1.21        20            18.79
-lane live status                       10     1.14        20            18.86
-egress records                         920    1.40        12.5          11.10
-late record count                      40     1.16        12.5          11.34
-egress period count                    12     2.10        12.5          10.40
-transmit frames                        80     1.44        8             6.56
-receive frames                         80     1.63        8             6.37
-frame and error counts                 96     1.36        8             6.64
-edge counts                            42     1.25        8 to 20       6.83
-trace records                          20     1.36        10            8.64
-trace read-back                        67     1.33        10            8.67
-SDRAM controller status                2      1.11        20            18.89
-common-phase search                    3      1.14        3.125         1.99
-phase found                            1      0.91        20            19.09
-PLL lock                               1      1.23        20            18.77
-egress hold                            1      1.12        12.5          11.38
-domain reset requests                  32     7.81        none
-serializer and frame-toggle reset      12     10.46       none
-=====================================  =====  ==========  ============  =================
+=====================================  =====  ==========  ==========  =================
+What                                   Paths  Worst (ns)  Bound (ns)  Least margin (ns)
+=====================================  =====  ==========  ==========  =================
+lane records with stamps               940    1.62        12.5        10.88
+FIFO reset handshake                   170    1.76        8 to 12.5   6.24
+lane-clock count for stamp conversion  15     1.22        12.5        11.28
+sticky error events                    20     1.19        20          18.81
+lane live status                       10     1.13        20          18.87
+egress records                         920    1.38        12.5        11.12
+late record count                      40     1.24        12.5        11.26
+egress period count                    12     1.58        12.5        10.92
+transmit frames                        80     1.41        8           6.59
+receive frames                         80     1.80        8           6.20
+frame and error counts                 96     1.60        8           6.40
+edge counts                            42     1.13        8 to 20     6.87
+trace records                          20     1.42        10          8.58
+trace read-back                        67     1.18        10          8.82
+SDRAM controller status                2      1.12        20          18.88
+common-phase search                    3      1.17        3.125       1.96
+phase found                            1      0.92        20          19.08
+PLL lock                               1      1.40        20          18.60
+egress hold                            1      0.97        12.5        11.53
+domain reset requests                  32     7.17        none
+serializer reset                       11     2.21        none
+=====================================  =====  ==========  ==========  =================
 
 The record rows include the LUT RAM read paths, 840 in each direction. The two
 reset rows have no bound and are listed so that no crossing goes unseen.
@@ -1174,10 +1174,49 @@ model does not hold, and must be checked against the fitted parts and the
 datasheet. Every other device figure comes from the routed design, and
 ``make io-timing`` (``flow/io_timing.py``) computes them again from a routed
 run, prints each budget and fails on a negative margin or on a path that the
-design does not have. The figures below are those of netlist N11
-(``75a1914``) seed 1. The four seeds of netlist N12 (the RTL of ``0b31f32``)
-give the same figures on every path through dedicated routing, and USB and
-MDIO margins within 0.5 ns of them (``runs/pnr-closure.md``).
+design does not have. The worked figures below are those of netlist N11
+(``75a1914``) seed 1. Every path through dedicated routing has the same figure
+on the four seeds of release 1.0 (netlist N13, the RTL of ``564e61c``), and
+only the USB and MDIO margins move, by less than 0.5 ns. The margins of the
+release run are in `Routed margins of release 1.0`_.
+
+Routed margins of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget's margin in ns on the four seeds of release 1.0, from ``make
+io-timing`` in ``make seeds`` (``runs/release-1.0.md``). ``flow/release_tables.py``
+printed the table.
+
+===============================================  =======  =======  =======  =======  =======
+Budget (margin, ns)                              Seed 1   Seed 2   Seed 3   Seed 4   Least
+===============================================  =======  =======  =======  =======  =======
+Ingress lanes, margin in the bit                 1.343    1.343    1.343    1.343    1.343
+Egress lanes, data valid around each clock edge  2.913    2.913    2.913    2.913    2.913
+RGMII transmit, setup at the PHY                 0.466    0.466    0.466    0.466    0.466
+RGMII transmit, hold at the PHY                  0.666    0.666    0.666    0.666    0.666
+RGMII receive, port 0 setup                      1.045    1.045    1.045    1.045    1.045
+RGMII receive, port 0 hold                       0.753    0.753    0.753    0.753    0.753
+RGMII receive, port 1 setup                      1.045    1.045    1.045    1.045    1.045
+RGMII receive, port 1 hold                       0.753    0.753    0.753    0.753    0.753
+RGMII receive, port 2 setup                      1.045    1.045    1.045    1.045    1.045
+RGMII receive, port 2 hold                       0.753    0.753    0.753    0.753    0.753
+RGMII receive, port 3 setup                      1.579    1.579    1.579    1.579    1.579
+RGMII receive, port 3 hold                       0.057    0.057    0.057    0.057    0.057
+SDRAM, command setup at the SDRAM                3.122    3.122    3.122    3.122    3.122
+SDRAM, command hold at the SDRAM                 3.822    3.822    3.822    3.822    3.822
+SDRAM, read setup at IDDRX1F                     4.239    4.239    4.239    4.239    4.239
+SDRAM, read hold at IDDRX1F                      2.132    2.132    2.132    2.132    2.132
+USB FIFO, RD# low pulse                          28.336   28.084   28.022   28.231   28.022
+USB FIFO, RD# low to data valid                  23.517   23.429   23.201   23.489   23.201
+USB FIFO, data hold after RD# rises              3.956    3.800    3.866    3.664    3.664
+USB FIFO, WR# low pulse                          28.336   28.084   28.022   28.231   28.022
+USB FIFO, data setup to WR# rising               78.336   78.084   78.022   78.231   78.022
+USB FIFO, data hold after WR# rising             18.336   18.084   18.022   18.231   18.022
+MDIO, MDIO setup to MDC rising at the PHY        228.521  228.874  229.235  229.068  228.521
+MDIO, MDIO hold after MDC rising at the PHY      229.693  229.887  229.860  229.855  229.693
+MDIO, read data setup at the synchronizer        135.047  135.380  134.739  135.366  134.739
+MDIO, read data hold at the synchronizer         24.243   23.932   24.538   23.986   23.932
+===============================================  =======  =======  =======  =======  =======
 
 Device figures
 ~~~~~~~~~~~~~~

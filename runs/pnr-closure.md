@@ -228,7 +228,9 @@ it router1 on the congested die (README known issue 2).
 - The xcheck run on the RTL of N12 fails on one line: Icarus reports that the
   scrubber's `unique case` meets an unknown state at the first engine clock
   edge (2.66 µs), before the engine reset is asserted. No control output is
-  unknown after the release (README known issue 15).
+  unknown after the release. The scrubber takes a plain `case` from
+  `564e61c` on, and the release record (`runs/release-1.0.md`) has the run
+  that passes.
 - router2 does not finish (W2), and CI stays beyond its time aim.
 - Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was
   loaded into a device.

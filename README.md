@@ -14,7 +14,7 @@ the wrappers under `rtl/fpga` and in the pin bridges of `rtl/top/ple_top.sv`.
 |---|---|
 | `doc/spec.rst` | formats, slot rules, timebase, playout and recovery loop, delay budget, clocks, crossings, resets, I/O timing, trace |
 | `doc/interface.rst` | host protocol, registers, status words, where requests meet |
-| `doc/pins.rst` | pin and bank plan, clock and reset plan |
+| `doc/pins.rst` | pin and bank plan, clock and reset plan, floorplan |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
 | `runs/` | records of the runs that decided something |
 
@@ -49,9 +49,8 @@ specification's figures against `doc/figures.py`, lints the RTL, runs the
 model's short cases, runs the unit benches and the short top-level scenarios,
 checks that every planted fault is caught, and synthesizes, places, routes
 and packs the whole design (seed 1), failing if a clock misses its target.
-It took 75 minutes from a clean clone at `1506bbb` on an otherwise idle
-machine, and 88 minutes at `104cfb4` while the four release seeds routed
-beside it, most of it in place and route (known issue 2). Every stage is redone
+It took 74 minutes from a clean clone at `2826b26` while the release run
+shared the machine, most of it in place and route (known issue 2). Every stage is redone
 when the content of its inputs changes. `make pnr` places with the floorplan
 of `flow/floorplan.py` (jitter-buffer RAMs on fixed EBR sites, each MAC in a
 box over its RGMII pins) and writes the placement to `build/pnr/placement.tsv`
@@ -71,48 +70,62 @@ not finish.
 | `make mutants` | planted faults from `tests/mutants/table.csv` |
 | `make seeds` | the committed seed and three others side by side, each with its timing summary, I/O budgets and crossing report, in `build/release` |
 | `make utilization` | LUT4s, flip-flops, block RAMs and multipliers of each unit of the customer's estimate, in `build/release/utilization.txt` |
-| `make release` | every full-size result from a clean checkout: lint, all scenarios, long model runs, Murphi models, coverage, netlist smoke test, four-state run, utilization, four place-and-route seeds, and the bitstream packed from the committed seed's run |
+| `make unit-regions [ROUTED_JSON=routed.json]` | each unit's cell count, region and centroid in a routed design |
+| `make release-tables` | the seeds, crossing and I/O tables of `make seeds` for the documents, in `build/release/tables.txt` |
+| `make release` | every full-size result from a clean checkout: pin plan, lint, all scenarios, long model runs, Murphi models, coverage, netlist smoke test, four-state run, utilization, four place-and-route seeds, the bitstream packed from the committed seed's run, its placement picture and unit regions |
+
+## Release 1.0
+
+Release 1.0 is commit `8866bd2` (netlist N13, the RTL of `564e61c`). `make
+release` was run on a fresh clone of it with an empty build folder and passed
+in 84 minutes. Its record is `runs/release-1.0.md`. Later commits change the
+testbench's peak scenario (`2826b26`), add `flow/release_tables.py`
+(`4a2c7b9`) and change documents and run records only. The hand-off is
+`doc/pins.rst` (pin and bank plan, clocks, resets, floorplan with the unit
+regions of the release placement), `doc/interface.rst` (ports, registers, and
+the outcome wherever requests meet) and `doc/spec.rst` (formats, rules, the
+crossing table and I/O budgets with the routed figures of the release run).
+
+To repeat the release, run `make release` on a clean clone. It needs the tools
+above and Python's `venv`, and it builds its own venv under `build/`.
 
 ## Status
 
-Each figure below names the run that made it. The model and Murphi figures
-come from commit `302e5ab` (`runs/model-long.md`, `runs/murphi.md`; the
-pipeline model was run again at `cec141f` and at `0b31f32`, each variant with
-its expected outcome), the place-and-route figures of netlist N12 (the RTL of
-`0b31f32`) from `runs/pnr-closure.md`, and the figures of the other checks
-from the commit named in their row. The test results are those of `make ci`
-on the landing commit.
+Every figure below comes from the release run of `8866bd2` unless its row
+names another run. The model and Murphi rows come from that run too
+(`runs/model-long.md`, which the run writes, and `build/murphi`).
 
 | Item | Target | Result | Source |
 |---|---|---|---|
 | Lint (Verilator `-Wall`) | clean | clean | `make lint` |
-| Top-level and unit benches | all pass | all pass but the listed misses below (167 passed, 2 listed misses at `050b119`) | `make sim-short` |
+| Pins and I/O standards | every port on a pin with its standard, checked against the Trellis database | 156 ports, 178 pins, 22 LVDS pairs, no violation | `flow/pinplan.py` in `make release` and in synthesis |
+| Top-level and unit benches | all pass | 168 passed, 2 listed misses (known issues 4 and 5) | `make sim-short` |
 | Each domain reset alone, transfer in the first cycle after it | as the specification's reset table | `top-first_lane`, `-engine`, `-egress`, `-eth_tx`, `-rx`, `-sdram`, `-button` pass, 15 plants fail on their own checks | `make sim-short` |
-| Narrow client rates, 10 ms after settling | 3.2 M blocks/s x (1 + offset) at -100, 0 and +100 ppm, in and out | in within 0.5 ppm, out within 0.6 ppm of the expected rate for all ten clients (`top-rates_narrow`, RTL of `0b31f32`) | `make sim-long` |
-| Port load, three narrow clients | 78% | 78.24% on both three-client ports (expected 78.24%) | `top-rates_narrow` |
+| Narrow client rates, 10 ms after settling | 3.2 M blocks/s x (1 + offset) at -100, 0 and +100 ppm, in and out | in within 0.5 ppm and out within 0.6 ppm of the expected rate for all ten clients | `top-rates_narrow` |
+| Port load, three narrow clients | 78% | 78.24% on both three-client ports | `top-rates_narrow` |
 | Wide client rate, 10 ms | 32 M blocks/s x (1 + offset) | in 32,003,180 (+99.4 ppm), out 32,003,200 blocks/s (+100.0 ppm) at +100 ppm | `top-rates_wide` |
-| Port load, wide | 65% | 65.20% to 65.23% (expected 65.21%) | `top-rates_wide` |
-| Jitter buffer at its peak | four ports at line rate for 1 ms while the wide client plays, every frame committed, no staging overrun, no late read | 49.08 M blocks/s together for 1,077 µs (each port 12.27 M), wide out 32.00 M blocks/s, 2,827 of 2,827 frames committed, 0 overruns, 0 late hand-overs and late records, write ports held 3,647 to 9,908 engine cycles over about 16,600 beats each | `top-rates_peak` |
-| Long scenarios, wide delay after settling | within 5 lane clocks (31.25 ns) | `top-wrap_wide_long` 4.25 (132 ms, two sequence wraps), `top-ref_change_wide` 4.37 (30 ms, reference change) | `make sim-long` scenarios run with `tests/runsim.py` at commit `2ec77c9`, not repeated on N12's RTL |
+| Port load, wide | 65% | 65.20% to 65.23% | `top-rates_wide` |
+| Jitter buffer at its peak | four ports at line rate for 1 ms while the wide client plays, every frame committed, no staging overrun, no late read | 49.08 M blocks/s together for 1,077 µs, wide out 32.00 M blocks/s, 2,827 of 2,827 frames committed, 0 overruns, 0 late hand-overs, no egress late flag | `top-rates_peak` |
+| Long scenarios, wide delay after settling | within 5 lane clocks (31.25 ns) | `top-wrap_wide_long` 4.25 (132 ms, two sequence wraps), `top-ref_change_wide` 4.37 (30 ms, reference change) | `make sim-long` |
 | Egress records against the bit-exact model | equal, cycle for cycle | equal, narrow and wide (`top-model_narrow`, `top-model_wide`) | `make sim-short` |
-| Slips at ±100 ppm, 10 s each, narrow and wide | 0 | 0 | `runs/model-long.md` |
-| Local-fault blocks per lost packet | 32 | 32 | `runs/model-long.md` |
-| Worst delay error, narrow | within 312.5 ns | 11.27 ns | `runs/model-long.md` |
-| Worst delay error, wide | within 31.25 ns | 26.19 ns | `runs/model-long.md` |
-| Review cases R1 to R4 and S1 to S5 in the model | pass | 23 of 23 cases pass | `runs/model-long.md` |
-| Murphi models | expected results | 15 of 15 runs as expected (the pipeline model again at `0b31f32`, 7 of 7) | `runs/murphi.md` |
-| Jitter buffer out of context | 67 MHz, 1.33 margin (89.11 MHz) | 89.61, 88.27 and 92.46 MHz (seeds 1, 4, 5, RTL of `0b31f32`); seed 4 misses the margin | `runs/jbuf-ooc.md`, run 5 |
-| Synthesis | no aborted step | none aborted, with ABC's `&mfs` left out | `make synth`, `runs/synth-abc.md` |
-| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 56,659 LUT4s (67.7%), 36,173 flip-flops, 138 block RAMs, 10 multipliers, 156 I/O (N12) | `runs/pnr-closure.md` |
-| Utilization by unit | the customer's estimate | five units over their LUT estimate (known issue 3) | `make utilization`, `runs/pnr-closure.md` |
-| Every clock met after routing, hold too | met on the committed seed and one other, all four reported | met on all four seeds of N12 with no hold violation. Seed 1: clk_engine 64.26 MHz against 50, egress 111.58 against 80, clk_eth_tx 157.21 and receive 180.28 to 213.63 against 125, SDRAM 124.95 against 100, lane 103.05 against 80. Least over the four seeds: clk_engine 62.14 MHz (seed 2), receive 147.25 MHz (seed 4). Hold is nextpnr's analysis at speed grade 8 only, and no bitstream was loaded into a device | `make seeds`, `runs/pnr-closure.md`; `make ci` gates every landing on seed 1 |
-| Clock-domain crossings within their bounds | every crossing in one row of the specification's table, within its bound | every seed of N12: 2,564 paths in 31 rows, least margin 1.99 ns (common-phase search) | `flow/crossings.py` on each seed, `runs/pnr-closure.md` |
-| I/O budgets with the routed figures | a margin in every budget | every budget has a margin on every seed of N12; least are RGMII receive port 3 hold 0.057 ns and RGMII transmit setup 0.466 ns | `make io-timing`, `runs/pnr-closure.md`, `runs/io-timing.md` |
-| Line coverage of the testbench | 90% | 97.0% (2,977 of 3,070 lines) | `make coverage` on the RTL of `0b31f32` |
-| Netlist smoke test | passes | passes (wide scenario, 15,280 blocks played as data and checked, settled delay error within 2.93 lane clocks, on a netlist synthesized with the flow's mapping and a 1,024-cycle hold-off). The first run kept the slot-state RAMs unboxed and failed, because yosys's DP16KD has no behaviour (design review C9) | `make netlist-smoke` on the RTL of `0b31f32` |
-| Four-state run, no unknown output after reset | none | no unknown control output after the release, but the run fails on an Icarus warning before the engine reset is asserted (known issue 15) | `make xcheck` on the RTL of `0b31f32` |
-| Bitstream | packs | packs: seed 1 of N12 routed, every clock met, and packed in the CI run from a clean clone at `104cfb4` | `make pack` in CI |
-
+| Slips at ±100 ppm, 10 s each, narrow and wide | 0 | 0 | `make model-long` |
+| Local-fault blocks per lost packet | 32 | 32 | `make model-long` |
+| Worst delay error, narrow | within 312.5 ns | 11.27 ns | `make model-long` |
+| Worst delay error, wide | within 31.25 ns | 26.19 ns | `make model-long` |
+| Review cases R1 to R4 and S1 to S5 in the model | pass | 23 of 23 cases pass | `make model-long` |
+| Murphi models | expected results | 15 of 15 runs as expected, the longest 252 s against 300 s | `make model` |
+| Jitter buffer out of context | 67 MHz, 1.33 margin (89.11 MHz) | 89.61, 88.27 and 92.46 MHz (seeds 1, 4, 5, RTL of `0b31f32`), seed 4 misses the margin | `runs/jbuf-ooc.md`, run 5 |
+| Synthesis | no aborted step | none aborted, with ABC's `&mfs` left out | `flow/synth_check.py` |
+| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 56,094 LUT4s (67.1%), 36,182 flip-flops, 138 block RAMs, 10 multipliers, 156 I/O | nextpnr on N13 |
+| Utilization by unit | the customer's estimate | five units over their LUT estimate (known issue 3) | `make utilization` |
+| Every clock met after routing, hold too | met on the committed seed and one other, all four reported | met on all four seeds with no hold violation. Seed 1: clk_engine 63.91 MHz against 50, egress 113.93 against 80, clk_eth_tx 159.36 and receive 181.72 to 205.00 against 125, SDRAM 132.49 against 100, lane 103.91 against 80. Least over the four seeds: clk_engine 62.16 MHz (seed 2). Hold is nextpnr's analysis at speed grade 8 only | `make seeds`; `make ci` gates every landing on seed 1 |
+| Clock-domain crossings within their bounds | every crossing in one row of the specification's table, within its bound | every seed: 2,563 paths in 31 rows, least margin 1.96 ns (common-phase search). Two rows have no bound (known issue 17) | `flow/crossings.py` on each seed |
+| I/O budgets with the routed figures | a margin in every budget | every budget has a margin on every seed. The least are RGMII receive port 3 hold 0.057 ns and RGMII transmit setup 0.466 ns (known issue 8) | `make io-timing` on each seed |
+| Line coverage of the testbench | 90% | 97.0% (2,986 of 3,079 lines) | `make coverage` |
+| Netlist smoke test | passes | passes: wide scenario, 15,280 blocks played as data and checked, settled delay error within 2.93 lane clocks. The netlist is not the placed one (known issue 22) | `make netlist-smoke` |
+| Four-state run, no unknown output after reset | none | none after the last release at 5,760 ns, and a planted unknown at the egress lanes is caught (known issue 15) | `make xcheck` |
+| Bitstream | packs | packed from seed 1 | `make release-pack` |
+| CI time | twenty minutes | 74 minutes from a clean clone at `2826b26`, 168 passed, 2 listed misses, every planted fault caught, every clock met on seed 1 and the bitstream packed (known issue 2) | `.ci/run` |
 
 ## Known issues
 
@@ -131,23 +144,23 @@ that starts to pass fails the run until it leaves the list.
    congestion have missed: the playout block store (N7, router1 3.7 hours to
    29 minutes, `runs/pnr-store.md`), two bank groups moved off EBR row 70
    (runs V2 to V4, best 2,009) and the slot-state table in RAM (N12, run W2,
-   3,928 to 2,547).
-2. **CI takes 75 minutes, beyond its twenty-minute aim and beyond 40
-   minutes.** A clean-clone run at `1506bbb` on an otherwise idle machine
-   took 75 minutes (router1 2,839 s), and one at `104cfb4` took 88 minutes
-   while the four seeds of `make seeds`, the coverage run and the netlist
-   smoke test shared the machine. Synthesis takes about 10 minutes, placement 14 to 20
-   and router1 45 to 76 on the seeds of N12, one after the other, while the
-   simulations (about 30 minutes) run alongside. The cause is router1's time
-   on the congested die (item 1).
+   3,928 to 2,547). router2 was not tried on N13, the release netlist.
+2. **CI takes 74 minutes, beyond its twenty-minute aim.** A clean-clone run
+   at `2826b26` took 74 minutes (4,464 s) while the release run shared the
+   machine for its first 47 minutes. Synthesis took 9.5 minutes, placement 20
+   and router1 44 (2,653 s), one after the other, while the simulations (24
+   minutes) ran alongside. Earlier runs took 75 minutes at `1506bbb` on an
+   otherwise idle machine and 88 minutes at `104cfb4`. The cause is router1's
+   time on the congested die (item 1).
 3. **Five units exceed the customer's LUT estimates.** `make utilization`
-   shares out the flat netlist N12 among the rows of the estimate
-   (`runs/pnr-closure.md`, Utilization). The lane receivers take 7,049 LUT4s
-   against 4,500, the jitter buffer 8,859 against 7,500, the ten playout
-   units 12,780 against 9,500, the trace unit 3,581 against 3,200 and the
-   host side 5,853 against 3,500. The encapsulators, MACs and decapsulators
-   stay under theirs, and the egress lanes, which the estimate has no row
-   for, take 4,707. The whole design comes to 56,659 LUT4s against 55,800.
+   shares out the flat netlist N13 of the release among the rows of the
+   estimate (`runs/release-1.0.md`, Utilization). The lane receivers take
+   6,444 LUT4s against 4,500, the jitter buffer 8,885 against 7,500, the ten
+   playout units 12,775 against 9,500, the trace unit 3,572 against 3,200 and
+   the host side 5,946 against 3,500. The encapsulators, MACs and
+   decapsulators stay under theirs, and the egress lanes, which the estimate
+   has no row for, take 4,702. The whole design comes to 56,094 LUT4s against
+   55,800.
    The slot-state table in RAM saved 1,802 LUT4s out of context (10,142 to
    8,340, `runs/jbuf-ooc.md`, run 5), and run 5 misses the flow's 1.33
    margin over 67 MHz on one seed of three (88.27 MHz against 89.11), through
@@ -228,28 +241,21 @@ that starts to pass fails the run until it leaves the list.
     to it, an error of at most about 0.12 lane clock at the scenario's 20 µs
     setting. At that setting the slew limit of review finding S5 is hardly
     exercised, and the 600 µs case rests on the model (`d-ref-step`).
-15. **The four-state run fails on the RTL of N12, and sees idle inputs
-    only.** `make xcheck` runs ple_top in Icarus for 5 µs after the last
-    reset release with no traffic and no host access. No control output is
-    unknown after the release, but Icarus reports that the scrubber's
-    `unique case` in `jbuf_ctrl` meets an unknown state at the first engine
-    clock edge (2.66 µs), before the engine reset has been asserted, and the
-    run fails on that line. A reset that reaches the scrubber before the
-    first edge, or a plain `case` with a default, would remove it, and is not
-    in N12. Paths that only traffic reaches (the block store's fetches, the
+15. **The four-state run sees idle inputs only.** `make xcheck` runs ple_top
+    in Icarus for 5 µs after the last reset release with no traffic and no host
+    access. Paths that only traffic reaches (the block store's fetches, the
     buffer's writes) are not checked for unknowns, and Icarus takes the else
     branch of an `if` on an unknown condition.
 16. **The model has no configuration change in mid-run.** A mode change, a
     client disabled and the hold-off after it are judged in the testbench
     against the specification's rules, not against the bit-exact model,
     which is configured once at the start.
-17. **The host reset reaches the frame toggle and the egress serializers
-    unsynchronized** (design review C3). `ple_resets` drives the frame
-    toggle's reset and the CLKDIVF and ODDRX2F resets of
-    `fpga_lane_tx_bridge` from the host reset, launched on clk_engine, whose
-    release is not synchronized to clk_frame or the egress clocks. The
-    crossing report lists these 12 paths in a row without a bound, and no
-    proof or assertion covers the release.
+17. **Two crossing rows have no bound.** The domain reset requests assert
+    asynchronously and are released through `reset_sync`, and the serializer
+    reset is released while ECLKSYNCB holds both edge clocks stopped. Neither
+    is timed against the capturing clock. The stop rests on ECLKSYNCB holding
+    its output low, without a glitch, while STOP is high. The behavioural model
+    assumes this, and no model of the primitive or timing report checks it.
 18. **The SDRAM trace restart is written on the register bus in
     `top-first_sdram`.** The host port cannot place a write within 24 engine
     cycles of the RST_REQ write that resets the SDRAM side, because a command
@@ -261,13 +267,47 @@ that starts to pass fails the run until it leaves the list.
     until this round (design review C7). No run reaches 2^16 or 2^32 events,
     so every counter's saturation rests on reading the RTL.
 20. **The rate scenarios cover one seed and one peak.** `top-rates_narrow`,
-    `top-rates_wide` and `top-rates_peak` ran with seed 1 only. The peak is
+    `top-rates_wide` and `top-rates_peak` ran with the testbench's seed 1
+    only. The peak is
     wide mode with every packet returning on its own port. No narrow-mode
     peak, where clients share groups and write conflicts are allowed, and no
     hold above about 590 µs, where held packets would arrive late, were run.
     Every narrow client's ingress rate reads 0.5 ppm low at every offset, and
     its cause (start-time quantization) is not confirmed. It lies within the
-    1.25 ppm resolution of the window.
+    1.25 ppm resolution of the window. The release run checked the egress
+    late flag of lane 0 only in the peak. Every lane's flag is checked from
+    `2826b26` on, and that version passed outside the release run.
 21. **The Murphi runs sit near their time limit.** On a loaded machine the
     pipeline model's variant 0 took 277 s and the message model's variant 0
-    once passed the 300 s limit of `make model` (`runs/murphi.md`).
+    once passed the 300 s limit of `make model` (`runs/murphi.md`). In the
+    release run they took 252 s and 171 s.
+22. **The netlist smoke test does not run the placed netlist itself.** It
+    synthesizes the same RTL with the flow's mapping, but with the hold-off at
+    1,024 engine cycles and eleven wrappers kept as boxes with their
+    behavioural models, because yosys has no simulation model of EHXPLLL, the
+    DDR and edge-clock cells, MULT18X18D and PDPW16KD, and its DP16KD has no
+    behaviour (design review C9).
+23. **Some cases where requests meet have no test.** `doc/interface.rst`
+    (Where requests meet) names the test of every case, and about a third say
+    that none shows it, for example a header register written during traffic
+    or a client counter read during an engine reset. Reading the RTL for that
+    table also found behaviour that the specification does not ask for:
+    * A client 0 packet staged in a decapsulator before a `MODE` change passes
+      the buffer's client check afterwards, because the check has no wide bit,
+      and it can acquire client 0 in the new mode. `top-mode_wide` keeps client
+      0 idle, so no run shows it.
+    * In `TRACE_STATUS` bits 8 to 10 a host clear in the same cycle as the
+      event wins, while every other sticky bit keeps the event.
+    * `TRACE_DROPS` and `JBUF_CONFLICTS` count cycles, not blocks or beats.
+    * The encapsulators read the header registers for each header word, so a
+      frame sent during a write can mix old and new values.
+    * An `MDIO` write while the interface is busy is acknowledged and dropped,
+      and `DELAY` has no range check.
+24. **The decapsulators do not check control-word bits 23 to 17**, which the
+    specification gives as zero. A frame with one of them set is taken like
+    any other.
+25. **A carry cell of a MAC was placed outside its box.** In seed 1 of N12 one
+    LUT of a carry chain of port 3's transmit counters sits one column right
+    of the port's box (`doc/pins.rst`, Floorplan). In seed 1 of the release
+    no MAC cell lies outside its box. No check looks at where nextpnr puts
+    the cells of a carry chain.

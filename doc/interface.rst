@@ -371,14 +371,16 @@ RTL that nothing checks yet.
        values while it lasts, and a client counter read that meets an engine
        reset is never acknowledged and gets 0x15.
      - ``top-reset_engine``, ``top-reset_egress`` (ID read right after the
-       request). No test reads a client counter in the reset.
+       request), ``top-meet_counter_reset`` (PLAYOUT[c] +0 and a client
+       counter read inside the reset, the counter again after it)
    * - ``RST_REQ`` bits for several domains in one write, or a second request
        during the first
      - Every requested domain is reset. A request during the hold starts its
        16 cycles again. The engine and egress releases still wait for the
        common phase.
-     - ``unit-host`` (the register's pulses only). No test resets two domains
-       at once.
+     - ``unit-host`` (the register's pulses only), ``top-meet_reset_two``
+       (engine and lane in one write). No test sends a second request during
+       the first.
    * - ``RST_REQ`` bit 0 while packets are committed and played
      - As the specification's reset table ("Reset of one domain"). Ports and
        reads are held until the slot-state table is clear, and every client
@@ -407,12 +409,15 @@ RTL that nothing checks yet.
      - As the specification ("Mode change"). The buffer clears for one cycle,
        a port waiting for its verdict is judged again, and a port writing drops
        the rest of its packet. A frame whose last word comes after the change
-       is judged in the new mode. A client 0 packet staged before the change
-       passes the buffer's client check if client 0 is enabled, and can
-       acquire client 0 in the new mode.
+       is judged in the new mode. A client 0 packet of the old mode staged
+       before the change must be judged beyond and counted in JBUF_MISDIRECT.
+       The RTL of release 1.0 does not do this. It passes such a packet
+       through the buffer's client check when client 0 is enabled, and the
+       packet acquires client 0 in the new mode.
      - ``top-mode_narrow``, ``top-mode_wide``, ``unit-jbuf-case-ready_low``,
-       ``unit-jbuf-case-flush_during_commit``, ``unit-pw-mode_bit``. No test
-       stages a client 0 packet across the change.
+       ``unit-jbuf-case-flush_during_commit``, ``unit-pw-mode_bit``.
+       ``top-meet_mode_client0`` stages a client 0 packet across the change
+       and fails on the defect (a listed miss).
    * - ``MAC_LOCAL``, ``MAC_PEER``, ``TUNNEL`` or ``PW_BASE`` written while
        frames are in flight
      - The encapsulators read them for each header word as it is sent, so a
@@ -449,7 +454,8 @@ RTL that nothing checks yet.
    * - An ``MDIO`` write while a frame is being sent
      - It is acknowledged and dropped. Status bits 15:0 shift during a read
        frame and are valid only once the busy bit is low.
-     - no test (``top-mdio`` waits for busy low before each frame)
+     - ``top-meet_mdio_busy`` (a second write during the first frame, then
+       a write after it)
    * - A host write and a sticky event on one status bit in one cycle
      - The event wins and the bit stays set. ``TRACE_STATUS`` bits 8 to 10 are
        the exception, where the write wins and the bit is cleared.

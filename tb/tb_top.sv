@@ -567,6 +567,7 @@ module tb_top #(
 `endif
 
 `include "tb/tb_rates.svh"
+`include "tb/tb_meet.svh"
 
   // scenario knobs, set before the engine is configured
   function automatic void setup_scenario();
@@ -643,6 +644,8 @@ module tb_top #(
     if (scenario == "mode_wide") idle_clients[0] = 1;
     if (scenario == "refused") client_port[SHARED_PORT_GUEST] = SHARED_PORT;
     setup_first();
+    setup_meet();
+    setup_access_meet();
   endfunction
 
   // timeline
@@ -770,9 +773,17 @@ module tb_top #(
         -> first_start;
         wait (first_done);
       end
+      "meet_counter_reset", "meet_mdio_busy": begin
+        -> access_meet_start;
+        wait (access_meet_done);
+      end
       "rates_narrow", "rates_wide", "rates_peak": begin
         -> rates_start;
         wait (rates_done);
+      end
+      "meet_mode_client0", "meet_reset_two": begin
+        -> meet_start;
+        wait (meet_done);
       end
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase
@@ -1732,5 +1743,6 @@ module tb_top #(
   endfunction
 
 `include "tb/tb_resets.svh"
+`include "tb/tb_meet2.svh"
 
 endmodule

@@ -97,7 +97,8 @@ SHORT = [
     "lane_drop_narrow", "lane_drop_wide", "wrap_wide_rx", "reset_egress", "reset_engine", "reset_engine_wide",
     "reset_replay", "port_down", "first_lane2", "reacquire", "ext_ref_20mhz",
     "trace", "trace_lost", "capture", "inject_ingress", "inject_egress", "mdio", "counters", "ref_flag",
-    "reenable", "mode_narrow", "mode_wide", "refused",
+    "reenable", "mode_narrow", "mode_wide", "refused", "meet_mode_client0", "meet_reset_two",
+    "meet_counter_reset", "meet_mdio_busy",
 ]
 # each of these scenarios with one expectation planted wrong, which must fail
 PLANTED = ["trace", "trace_lost", "capture", "inject_ingress", "inject_egress", "mdio", "counters", "ref_flag"]
@@ -116,6 +117,21 @@ RELEASE_PLANTS = {
     "refused-served": ("refused", "served"),
     "refused-kept": ("refused", "kept"),
     "refused-release": ("refused", "release"),
+}
+# requests that meet (doc/interface.rst), each on its bad input or wrong expectations
+# (early: the MODE write lands before client 0's frame is staged; expect: every
+# check of the two-domain reset expects one more), with the words of each check
+MEET_PLANTS = {
+    "meet_mode_client0-early": ([], ["no client 0 packet of the narrow mode was staged"]),
+    "meet_reset_two-expect": (["+fail_limit=100"],
+                              ["right after the engine and lane reset, expected", "LANE_CLK reads", "PLAYOUT +0 reads",
+                               "egress reset asserted", "expected at least 18", "the common phase"]),
+}
+# host accesses that meet a reset or a busy unit, each on a wrong expectation
+ACCESS_PLANTS = {
+    "meet_counter_reset-counter_ack": ("meet_counter_reset", "counter_ack"),
+    "meet_counter_reset-early": ("meet_counter_reset", "early"),
+    "meet_mdio_busy-taken": ("meet_mdio_busy", "taken"),
 }
 # each crossing rule of tb/tb_cdc.sv on a planted fault (+cdc_plant=<name>)
 CDC_PLANTS = {
@@ -137,6 +153,8 @@ for name in PLANTED:
 add("top-plant-counters-decap", TOP, ["+scenario=counters", "+plant=decap"], 900, random_state=False)
 for key, (name, plant) in RELEASE_PLANTS.items():
     add(f"top-plant-{key}", TOP, [f"+scenario={name}", f"+plant={plant}"], 900, random_state=False)
+for key, (name, plant) in ACCESS_PLANTS.items():
+    add(f"top-plant-{key}", TOP, [f"+scenario={name}", f"+plant={plant}"], 900, random_state=False)
 # rates, loads and the peak on a wrong expectation or a short hold, in shorter windows,
 # with the words of each check that must fail
 RATE_PLANTS = {
@@ -149,6 +167,9 @@ RATE_PLANTS = {
                            "late hand-overs", "dropped late", "egress late flag", "write beats held"]),
 }
 for key, (args, _) in RATE_PLANTS.items():
+    add(f"top-plant-{key}", TOP, [f"+scenario={key.split('-')[0]}", f"+plant={key.split('-')[1]}"] + args, 900,
+        random_state=False)
+for key, (args, _) in MEET_PLANTS.items():
     add(f"top-plant-{key}", TOP, [f"+scenario={key.split('-')[0]}", f"+plant={key.split('-')[1]}"] + args, 900,
         random_state=False)
 for key, (name, plant) in CDC_PLANTS.items():

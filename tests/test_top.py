@@ -2,7 +2,8 @@
 
 import pytest
 
-from benches import CDC_PLANTS, FULL_HOLDOFF, LONG, MODEL_COMPARE, PLANTED, RATE_PLANTS, RELEASE_PLANTS, SHORT
+from benches import (ACCESS_PLANTS, CDC_PLANTS, FULL_HOLDOFF, LONG, MEET_PLANTS, MODEL_COMPARE, PLANTED, RATE_PLANTS,
+                     RELEASE_PLANTS, SHORT)
 from known_misses import marks
 
 
@@ -86,6 +87,22 @@ def test_release_catches(sim, name):
         assert words in output, f"planted fault missed by the check that reports '{words}': {reason}"
 
 
+# a client counter read in an engine reset and an MDIO write while busy, each
+# check on its wrong expectation, and the read placed after the release (early)
+ACCESS_REASONS = {
+    "meet_counter_reset-counter_ack": "client counter read in the engine reset answered 15, expected 06",
+    "meet_counter_reset-early": "outside the engine reset",
+    "meet_mdio_busy-taken": "PHY model saw 1 MDIO write frames after a write while busy, expected 2",
+}
+
+
+@pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"top-plant-{n}")) for n in ACCESS_PLANTS])
+def test_access_catches(sim, name):
+    passed, reason, output = sim(f"top-plant-{name}")
+    assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
+    assert ACCESS_REASONS[name] in reason, f"planted fault caught by another check: {reason}"
+
+
 # the DECAP words read through the host port must fail on a wrong expected count
 @pytest.mark.parametrize("name", [pytest.param("counters-decap", marks=marks("top-plant-counters-decap"))])
 def test_decap_catches(sim, name):
@@ -100,6 +117,18 @@ def test_rates_catch(sim, name):
     assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
     for words in RATE_PLANTS[name][1]:
         assert words in output, f"planted fault missed by the check that reports '{words}': {reason}"
+
+
+# Requests that meet, each check on its planted fault. The first failure must be
+# the first check's, and every listed check must fail.
+@pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"top-plant-{n}")) for n in MEET_PLANTS])
+def test_meet_catches(sim, name):
+    passed, reason, output = sim(f"top-plant-{name}")
+    words = MEET_PLANTS[name][1]
+    assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
+    assert words[0] in reason, f"planted fault caught by another check: {reason}"
+    for each in words:
+        assert each in output, f"planted fault missed by the check that reports '{each}': {reason}"
 
 
 # each clock-crossing rule must fail on its planted fault, and no other check first

@@ -26,6 +26,7 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 * The delay of every data block, from its ingress record start to its egress record start at the pins, is converted to lane clocks of the timestamp reference and must be within one block of the setting (50 lane clocks narrow, 5 wide) once the client has played for `settle_ns`.
 * A reset, a lane drop or a reacquisition opens a window in which the egress may move forward to a later position once, never back.
 * A reset cuts what its domain is sending at the pins. A frame on the transmit pins while the engine or Ethernet transmit reset is asserted may end short, with a bad FCS or with TX_ER, and an egress record on the pins while the egress reset is asserted arrives broken. The PHY model and the capture count these as cut and drop them, and every later frame and record is checked as usual. After an engine reset, blocks that entered up to 20 µs before it may be missing, which covers a packet being filled and the frames queued ahead of it on its port. A frame that ends whole while the engine is in reset still belongs to the old stream, and the sequence numbers start again at the release.
+* A host read cannot meet an engine reset through the host port alone. The reset from `RST_REQ` lasts 17 to 22 engine cycles, while the bridge first sends the write's reply and then needs over 20 cycles for the three bytes of a read command, so that command reaches the register bus about 40 cycles after the write. `meet_counter_reset` therefore puts the `RST_REQ` write on the register bus itself, while the bridge reads the first address byte of a queued read, and the bridge shifts in the whole address after the force is released. The bench probes the bus and fails the run unless the read's access comes after the reset is asserted and at least two cycles before its release, because a status word is loaded a cycle after its access. These reads are not placed on a netlist build.
 * Sequence numbers restart at 0 at every release of the engine reset, so each client's packet check starts at packet 0 and not at whichever packet reaches the pins first. In wide mode the four ports' first packets must then continue one stream, block for block, with packet n on port n mod 4.
 * From every release of the engine reset, power-up included, the encapsulators give no channel for `HOLDOFF_CYCLES` engine cycles. The bench counts engine cycles from the rising edge of `rst_engine_n`, and no frame may start on a transmit pin until `HOLDOFF_CYCLES` + 108 cycles have passed. The 108 cycles are the least that a first packet needs after its channel is granted: 32 blocks from the block bus, which carries one a cycle at most, and 76 words into the MAC, which starts a frame only once it holds the whole frame. No other slack is allowed, because every further latency makes the gap longer. A block that the encapsulators' bus register loads within `HOLDOFF_CYCLES` - 1 cycles of the release must never appear in a frame (one cycle is left for where the design's count starts), and every block that entered before the hold-off's end may be missing. Once the hold-off has ended with clients enabled, every running client must send a packet and every port that carries one a frame within 25 µs. A port with four enabled clients has only three channels, so there one client, and only one, may stay quiet. The bus probe is left out of netlist builds (`TB_NETLIST`).
 * The same hold-off follows every channel that the configuration takes away, a client disabled or a mode change. The bench counts from the engine cycle in which `CLIENT_EN` or `MODE` takes its new value inside the design, which it probes like the block bus, so these scenarios do not run on a netlist. The clients that lost their channel or wait for one must not start a new stream before `HOLDOFF_CYCLES` + 108 cycles have passed. Packets built before the release may still leave, so a frame of such a client that starts in that time fails only if the last of its blocks entered the pins after the release. Their blocks that the bus register loads within `HOLDOFF_CYCLES` - 1 cycles of the release must never appear in a frame, and they must send again within 25 µs of the hold-off's end. The clients that keep their channels get no window at all, so they must lose no block and keep their delay, and each must send at least one packet for every 10.2 µs of the hold-off, less one.
@@ -68,6 +69,10 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 | capture | 128 records after a trigger, read from CAP_DATA | capture order and flags |
 | inject_ingress, inject_egress | eight known blocks injected once in each direction | injected blocks in place, delay unchanged |
 | mdio | PHY register reads and a write through the MDIO register (`mdio_phy.sv`) | MDIO frames, PHY resets |
+| meet_mdio_busy | an MDIO write to PHY 2 while a write to PHY 1 shifts, then a write and a read of PHY 3 | the busy write acknowledged and dropped, the PHY sees the first frame only |
+| meet_counter_reset | an engine reset in mid-traffic with a read of client 4's PLAYOUT +0 inside it, then a second one with a read of its sent counter, and the counter read again after the release | reset value of a status word, 0x15 for the counter read, the counter at 0 after the reset and counting again |
+| meet_mode_client0 | narrow to wide with the MODE write aimed 5 cycles after a client 0 frame is staged on port 0 | every narrow packet judged in wide mode is beyond and misdirected, client 0 stays unacquired until wide packets come, no egress record plays a narrow block (a listed miss: the RTL lets the staged packet acquire client 0) |
+| meet_reset_two | RST_REQ with the engine and lane bits in one write during narrow traffic | only those two domains reset, the engine released on the common phase, LANE_LIVE, LANE_CLK and PLAYOUT +0 cleared, every client playing again within its budget |
 | counters | 3 % loss and 5 % duplicates, then CNT_CLEAR | client counters at 0x1800 |
 | ref_flag | a request for an absent external reference, then write-one-to-clear | refused request keeps the oscillator, sticky flag |
 | rates_narrow | ten narrow clients at -100, 0 and +100 ppm in turn, so that each port of three has one of each, measured over 10 ms after 500 µs (sim-long) | block rate of every client at the ingress and egress pins, load of every port |
@@ -207,6 +212,11 @@ Each check has been run once on a bad input, and these runs stay in the suite as
 | refused bit after the hold-off | `tb_top +scenario=refused +plant=kept` expects the waiting client still flagged | `RESULT FAIL client 9 PLAYOUT +5 reads 00000001 after the hold-off, expected its refused bit 1` |
 | Gray count steps | `tb_top +scenario=reset_engine +cdc_plant=gray` makes every step by one look like a step by two | `RESULT FAIL tb_top.dut.core.ingress.u_lane_count_sync.cdc_gray: Gray source count went from 0 to 2 in one source cycle` |
 | reset handshake of the FIFOs | `tb_top +scenario=reset_engine +cdc_plant=link` hides every acknowledge from the check | `RESULT FAIL tb_top.dut.core.trace.read_request_fifo.cdc_rd_link: reset request fell before its acknowledge was seen` |
+| client counter read in an engine reset | `tb_top +scenario=meet_counter_reset +plant=counter_ack` expects the read acknowledged | `RESULT FAIL client counter read in the engine reset answered 15, expected 06 and the count` |
+| read placed inside the engine reset | `tb_top +scenario=meet_counter_reset +plant=early` writes RST_REQ as soon as the read is queued | `RESULT FAIL client 4 PLAYOUT +0 read in an engine reset: read on the register bus in engine cycle ..., outside the engine reset from ... to ...` |
+| MDIO write while busy | `tb_top +scenario=meet_mdio_busy +plant=taken` expects the second write carried out | `RESULT FAIL PHY model saw 1 MDIO write frames after a write while busy, expected 2` |
+| staged packet across a mode change | `tb_top +scenario=meet_mode_client0 +plant=early` writes MODE 35 cycles early, so no client 0 packet is staged across the change | `RESULT FAIL no client 0 packet of the narrow mode was staged across the change to wide ...` |
+| two domains in one reset request | `tb_top +scenario=meet_reset_two +plant=expect +fail_limit=100` makes every check of the scenario expect one more | `RESULT FAIL LANE_LIVE reads 00000000 right after the engine and lane reset, expected 00000001`, and the five other checks fail too |
 | four-state outputs after reset | `xcheck_top +plant=x` forces X onto the data of the egress lane bridge once the resets are released. `make xcheck` runs it after the clean run and requires it to fail | `RESULT FAIL 1 ports unknown after reset: lane_tx` |
 | client rates and port loads | `tb_top +scenario=rates_narrow +plant=rate +rate_window_us=2000` expects every rate 1 % higher (the same for `rates_wide` over 1 ms) | `RESULT FAIL client 0 ingress rate 3199678.4 blocks/s, expected 3231676.8 within 20.2`, followed by the egress rate of every client and the load of every port (`rates_wide`: `RESULT FAIL wide ingress rate 32003204.2 blocks/s, expected 32323232.0 within 404.1`) |
 | four ports back to back for 1 ms | `tb_top +scenario=rates_peak +plant=short_hold` holds the frames for 300 µs only | `RESULT FAIL all four ports back to back for 552.9 us, at least 1000.0 us expected` |

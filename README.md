@@ -80,7 +80,9 @@ Release 1.0 is commit `8866bd2` (netlist N13, the RTL of `564e61c`). `make
 release` was run on a fresh clone of it with an empty build folder and passed
 in 84 minutes. Its record is `runs/release-1.0.md`. Later commits change the
 testbench's peak scenario (`2826b26`), add `flow/release_tables.py`
-(`4a2c7b9`) and change documents and run records only. The hand-off is
+(`4a2c7b9`), add four top-level scenarios in which requests meet (one of
+them a listed miss that shows an RTL defect, known issue 23), and change
+documents and run records. None of them changes the RTL. The hand-off is
 `doc/pins.rst` (pin and bank plan, clocks, resets, floorplan with the unit
 regions of the release placement), `doc/interface.rst` (ports, registers, and
 the outcome wherever requests meet) and `doc/spec.rst` (formats, rules, the
@@ -289,13 +291,15 @@ that starts to pass fails the run until it leaves the list.
     behaviour (design review C9).
 23. **Some cases where requests meet have no test.** `doc/interface.rst`
     (Where requests meet) names the test of every case, and about a third say
-    that none shows it, for example a header register written during traffic
-    or a client counter read during an engine reset. Reading the RTL for that
-    table also found behaviour that the specification does not ask for:
+    that none shows it, for example a header register written during traffic.
+    `top-meet_reset_two`, `top-meet_counter_reset` and `top-meet_mdio_busy`
+    were added after the release and pass. Reading the RTL for that table also
+    found behaviour that the specification does not ask for:
     * A client 0 packet staged in a decapsulator before a `MODE` change passes
-      the buffer's client check afterwards, because the check has no wide bit,
-      and it can acquire client 0 in the new mode. `top-mode_wide` keeps client
-      0 idle, so no run shows it.
+      the buffer's client check afterwards, because the check has no wide bit.
+      It acquires client 0 and plays in the new mode, where the specification
+      counts it as misdirected. `top-meet_mode_client0` shows it and stays a
+      listed miss. Release 1.0 has the defect.
     * In `TRACE_STATUS` bits 8 to 10 a host clear in the same cycle as the
       event wins, while every other sticky bit keeps the event.
     * `TRACE_DROPS` and `JBUF_CONFLICTS` count cycles, not blocks or beats.
@@ -311,3 +315,15 @@ that starts to pass fails the run until it leaves the list.
     of the port's box (`doc/pins.rst`, Floorplan). In seed 1 of the release
     no MAC cell lies outside its box. No check looks at where nextpnr puts
     the cells of a carry chain.
+26. **A mode change at one write time trips a playout assertion.** With the
+    `MODE` write 55 cycles before a client 0 frame is staged
+    (`+scenario=meet_mode_client0 +meet_aim=-55`, testbench seed 1), playout
+    unit 1 asserts "record scheduled over a pending one" in
+    `playout_lane.sv` two cycles after the change. The case was found while
+    sweeping the write time of `top-meet_mode_client0`, and no key of the
+    suite runs it. Its cause is not traced.
+27. **An engine reset can last one cycle longer than the specification
+    gives.** Reading `ple_resets` shows that an engine reset can last 23
+    engine cycles from fall to rise when the request's hold ends on phase 2,
+    where the specification allows 17 + 5. `top-meet_reset_two` saw 21 and
+    checks the lower bound only. No run shows 23.

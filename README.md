@@ -49,8 +49,8 @@ specification's figures against `doc/figures.py`, lints the RTL, runs the
 model's short cases, runs the unit benches and the short top-level scenarios,
 checks that every planted fault is caught, and synthesizes, places, routes
 and packs the whole design (seed 1), failing if a clock misses its target.
-It took 74 minutes from a clean clone at `2826b26` while the release run
-shared the machine, most of it in place and route (known issue 2). Every stage is redone
+It took 78 minutes from a clean clone at `9b448b3`, most of it in place and
+route (known issue 2). Every stage is redone
 when the content of its inputs changes. `make pnr` places with the floorplan
 of `flow/floorplan.py` (jitter-buffer RAMs on fixed EBR sites, each MAC in a
 box over its RGMII pins) and writes the placement to `build/pnr/placement.tsv`
@@ -127,7 +127,7 @@ names another run. The model and Murphi rows come from that run too
 | Netlist smoke test | passes | passes: wide scenario, 15,280 blocks played as data and checked, settled delay error within 2.93 lane clocks. The netlist is not the placed one (known issue 22) | `make netlist-smoke` |
 | Four-state run, no unknown output after reset | none | none after the last release at 5,760 ns, and a planted unknown at the egress lanes is caught (known issue 15) | `make xcheck` |
 | Bitstream | packs | packed from seed 1 | `make release-pack` |
-| CI time | twenty minutes | 74 minutes from a clean clone at `2826b26`, 168 passed, 2 listed misses, every planted fault caught, every clock met on seed 1 and the bitstream packed (known issue 2) | `.ci/run` |
+| CI time | twenty minutes | 78 minutes from a clean clone at `9b448b3`: 176 passed, 3 listed misses, every planted fault caught, every clock met on seed 1 and the bitstream packed (known issue 2) | `.ci/run` |
 
 ## Known issues
 
@@ -147,13 +147,13 @@ that starts to pass fails the run until it leaves the list.
    29 minutes, `runs/pnr-store.md`), two bank groups moved off EBR row 70
    (runs V2 to V4, best 2,009) and the slot-state table in RAM (N12, run W2,
    3,928 to 2,547). router2 was not tried on N13, the release netlist.
-2. **CI takes 74 minutes, beyond its twenty-minute aim.** A clean-clone run
-   at `2826b26` took 74 minutes (4,464 s) while the release run shared the
-   machine for its first 47 minutes. Synthesis took 9.5 minutes, placement 20
-   and router1 44 (2,653 s), one after the other, while the simulations (24
-   minutes) ran alongside. Earlier runs took 75 minutes at `1506bbb` on an
-   otherwise idle machine and 88 minutes at `104cfb4`. The cause is router1's
-   time on the congested die (item 1).
+2. **CI takes 78 minutes, beyond its twenty-minute aim.** A clean-clone run
+   at `9b448b3` took 78 minutes (4,704 s). Synthesis took 9 minutes,
+   placement 19 and router1 50 (2,984 s), one after the other, while the
+   simulations (25 minutes) and the planted faults ran alongside. A run at
+   `2826b26` took 74 minutes with the release run beside it, one at `1506bbb`
+   75 minutes and one at `104cfb4` 88 minutes. The cause is router1's time on
+   the congested die (item 1).
 3. **Five units exceed the customer's LUT estimates.** `make utilization`
    shares out the flat netlist N13 of the release among the rows of the
    estimate (`runs/release-1.0.md`, Utilization). The lane receivers take

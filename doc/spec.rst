@@ -1279,9 +1279,9 @@ old-mode frames for a while after the change. With three narrow clients on the
 port, the packet being handed over at the change can wait behind two whole
 frames and start up to 3.8 µs after the change (two frames of 2.61 µs on the
 wire, less the 1.52 µs of its own hand-over, plus 0.09 µs from its last word to
-the pins). With fewer clients on the port, or in wide mode, the last old-mode
-frame starts within 1.6 µs. These bounds are derived from the encapsulator and
-the MAC.
+the pins). With two narrow clients on the port it starts within 2.7 µs, and
+with one, or in wide mode, within 1.6 µs. These bounds are derived from the
+encapsulator and the MAC.
 
 The buffer clears every full bit and every client becomes unacquired. The
 playout units go idle and start sending ``BLK_LOST`` records at least 224 lane

@@ -3,8 +3,10 @@
 // Runs the power-up sequence, then serves one request at a time as a burst of
 // eight words, keeping one row open per bank until a row miss or a refresh
 // closes it. Writes that hit an open row follow each other with no idle cycle.
-// Every pin output is registered here and once more in the I/O cell, and read
-// data returns READ_LATENCY cycles after the READ leaves this module.
+// Every pin output but the DQ enable is registered here and once more in the
+// I/O cell; the DQ enable is registered here only and reaches the pins through
+// general routing. Read data returns READ_LATENCY cycles after the READ leaves
+// this module.
 module sdram_ctrl #(
   // assumed part figures at 100 MHz, in clock cycles
   parameter int CAS_LATENCY      = 2,

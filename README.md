@@ -83,9 +83,10 @@ each defect mended since release 1.0 and the tests that failed on the RTL of
 release 1.0. Release 1.0 (`8866bd2`, netlist N13) is recorded in
 `runs/release-1.0.md`. Later commits change documents, run records, the
 specification's figure check (`doc/figures.py`) and the I/O timing extract and
-cases of the flow selftest. None of them changes the RTL, the testbench or the
-flow scripts. The hand-off is `doc/pins.rst` (pin and bank plan,
-clocks, resets, floorplan with the unit regions of the release placement),
+cases of the flow selftest, and one header comment in
+`rtl/trace/sdram_ctrl.sv`. None of them changes the RTL's logic, the testbench
+or the flow scripts. The hand-off is `doc/pins.rst` (pin and bank plan, clocks,
+resets, floorplan with the unit regions of the release placement),
 `doc/interface.rst` (ports, registers, and the outcome wherever requests
 meet) and `doc/spec.rst` (formats, rules, the crossing table and I/O budgets
 with the routed figures of the release run).

@@ -569,6 +569,7 @@ module tb_top #(
 `include "tb/tb_rates.svh"
 `include "tb/tb_meet.svh"
 `include "tb/tb_slots.svh"
+`include "tb/tb_gains.svh"
 
   // scenario knobs, set before the engine is configured
   function automatic void setup_scenario();
@@ -650,6 +651,7 @@ module tb_top #(
     hp_setup();
     rcv_setup();
     slot_setup();
+    gain_setup();
   endfunction
 
   // timeline
@@ -802,6 +804,10 @@ module tb_top #(
       "slot_mode_staged_wide", "slot_mode_repeat", "slot_mode_aim55": begin
         -> slot_start;
         wait (slot_done);
+      end
+      "loop_gains": begin
+        -> gain_start;
+        wait (gain_done);
       end
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase

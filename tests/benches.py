@@ -50,6 +50,7 @@ def top_bench(model=False, holdoff=None):
 PW = unit_bench("pw", "tb_pw", ["rtl/pw/encap.sv", "rtl/pw/decap.sv"])
 LANE = unit_bench("lane", "tb_lane", ["rtl/lane/lane_ingress.sv"])
 JBUF = unit_bench("jbuf", "tb_jbuf", ["rtl/jbuf/jbuf.sv"])
+LOOP = unit_bench("loop", "tb_loop", ["rtl/playout/playout_loop.sv"])
 HOST = Bench("host", "tb_host", PKG + TB_PACKAGES + ["tb/ft245_host.sv", "tb/unit/tb_host.sv"], flags=LIBS,
              needs=["rtl/host/usb_bridge.sv", "rtl/host/ple_regs.sv"])
 
@@ -109,6 +110,8 @@ SHORT += HOST_PATHS
 SLOTS = ["slot_wide_lead", "slot_reacquire_order", "slot_reacquire_reverse", "slot_late_copies",
          "slot_mode_staged_wide", "slot_mode_repeat", "slot_mode_aim55"]
 SHORT += SLOTS
+# LOOP_KP and LOOP_KI written 600 times while the wide client plays (tb/tb_gains.svh)
+SHORT += ["loop_gains"]
 # each of these scenarios with one expectation planted wrong, which must fail
 PLANTED = ["trace", "trace_lost", "capture", "inject_ingress", "inject_egress", "mdio", "counters", "ref_flag"]
 LONG = ["wrap_wide_long", "ref_change_wide", "rates_narrow", "rates_wide", "rates_peak"]
@@ -152,6 +155,12 @@ SLOT_PLANTS = {
     "slot_wide_lead-late": ([], ["expected"]),
     "slot_reacquire_order-first": ([], ["expected block 0 of packet 5"]),
     "slot_mode_staged_wide-acquired": ([], ["expected its acquired bit 1"]),
+}
+# the gain scenario with 16 writes, too few for its check that the writes met the loop's
+# partial products, with the words of that check (every failure printed, so that a delay
+# failure ahead of it does not hide it)
+GAIN_PLANTS = {
+    "loop_gains-few": (["+fail_limit=100000"], ["updates of unit 0 with a negative error had ki change"]),
 }
 # host accesses that meet a reset or a busy unit, each on a wrong expectation
 ACCESS_PLANTS = {
@@ -220,6 +229,9 @@ for key, (args, _) in RECOVER_PLANTS.items():
 for key, (args, _) in SLOT_PLANTS.items():
     add(f"top-plant-{key}", TOP, [f"+scenario={key.split('-')[0]}", f"+plant={key.split('-')[1]}"] + args, 900,
         random_state=False)
+for key, (args, _) in GAIN_PLANTS.items():
+    add(f"top-plant-{key}", TOP, [f"+scenario={key.split('-')[0]}", f"+plant={key.split('-')[1]}"] + args, 900,
+        random_state=False)
 for key, (name, plant) in CDC_PLANTS.items():
     add(f"top-plant-{key}", TOP, [f"+scenario={name}", f"+cdc_plant={plant}"], 900, random_state=False)
 for name in MODEL_COMPARE:
@@ -247,6 +259,10 @@ add("unit-pw-plant-refused", PW, ["+case=refused", "+plant=refused"], 600)
 add("unit-pw-mode_bit", PW, ["+case=mode_bit"], 600)
 for fault in ["wide_bit", "control", "misdirected", "drop", "commit", "old_mode"]:
     add(f"unit-pw-plant-{fault}", PW, ["+case=mode_bit", f"+plant={fault}"], 600)
+# MAC_LOCAL, MAC_PEER, TUNNEL and PW_BASE written while frames leave, and the same with
+# no write, which the check of its own coverage must fail
+add("unit-pw-header", PW, ["+case=header"], 600)
+add("unit-pw-plant-quiet", PW, ["+case=header", "+plant=quiet"], 600)
 # the decapsulator's five counters on hand-built frames, and each check on a wrong expectation
 add("unit-pw-counts", PW, ["+case=counts"], 600)
 for fault in ["order", "disabled", "wide_label"]:
@@ -281,5 +297,9 @@ JBUF_CASES = ["late_at_pointer", "read_while_written", "flush_during_commit", "q
 for case in JBUF_CASES:
     add(f"unit-jbuf-case-{case}", JBUF, [f"+case={case}"], 1800 if case == "stale_alias" else 900)
 add("unit-jbuf-case-quick_restart-holdoff", JBUF, ["+case=quick_restart", "+holdoff"], 900)
+# loop updates with LOOP_KP and LOOP_KI written at each step, and the reference
+# planted to take a gain written during an update at once
+add("unit-loop", LOOP, [], 300)
+add("unit-loop-plant-gain", LOOP, ["+plant=gain"], 300)
 add("unit-host", HOST, [], 300)
 add("unit-host-plant-read", HOST, ["+plant=read"], 300)

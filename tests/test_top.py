@@ -2,8 +2,8 @@
 
 import pytest
 
-from benches import (ACCESS_PLANTS, CDC_PLANTS, FULL_HOLDOFF, HOST_PATH_PLANTS, LONG, MEET_PLANTS, MODEL_COMPARE,
-                     PLANTED, RATE_PLANTS, RECOVER_PLANTS, RELEASE_PLANTS, SHORT, SLOT_PLANTS)
+from benches import (ACCESS_PLANTS, CDC_PLANTS, FULL_HOLDOFF, GAIN_PLANTS, HOST_PATH_PLANTS, LONG, MEET_PLANTS,
+                     MODEL_COMPARE, PLANTED, RATE_PLANTS, RECOVER_PLANTS, RELEASE_PLANTS, SHORT, SLOT_PLANTS)
 from known_misses import marks
 
 
@@ -149,6 +149,15 @@ def test_slots_catch(sim, name):
     words = SLOT_PLANTS[name][1]
     assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
     assert words[0] in reason, f"planted fault caught by another check: {reason}"
+
+
+# the gain scenario's check that its writes met the loop, on too few writes
+@pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"top-plant-{n}")) for n in GAIN_PLANTS])
+def test_gains_catch(sim, name):
+    passed, reason, output = sim(f"top-plant-{name}")
+    assert "RESULT FAIL" in output, f"planted fault not caught: {reason}"
+    for words in GAIN_PLANTS[name][1]:
+        assert words in output, f"planted fault missed by the check that reports '{words}': {reason}"
 
 
 # each clock-crossing rule must fail on its planted fault, and no other check first

@@ -7,7 +7,7 @@ from known_misses import marks
 from benches import JBUF_CASES, LANE_CASES
 
 UNITS = ["pw-narrow", "pw-wide", "pw-refused", "pw-mode_bit", "pw-counts", "host", "lane-narrow", "lane-wide",
-         "jbuf-narrow", "jbuf-wide"]
+         "jbuf-narrow", "jbuf-wide", "loop", "pw-header"]
 UNITS += [f"jbuf-case-{case}" for case in JBUF_CASES] + ["jbuf-case-quick_restart-holdoff"]
 UNITS += [f"lane-case-{case}" for case in LANE_CASES]
 PLANTS = ["pw-plant-ts", "host-plant-read", "lane-plant-stamp", "jbuf-plant-verdict",
@@ -15,7 +15,8 @@ PLANTS = ["pw-plant-ts", "host-plant-read", "lane-plant-stamp", "jbuf-plant-verd
           "jbuf-plant-stray", "jbuf-plant-scrub", "jbuf-plant-collide", "jbuf-plant-flush_early",
           "jbuf-plant-flush_late", "jbuf-plant-hold_early", "jbuf-plant-hold_late", "pw-plant-refused",
           "pw-plant-wide_bit", "pw-plant-control", "pw-plant-misdirected", "pw-plant-drop", "pw-plant-commit",
-          "pw-plant-old_mode", "pw-plant-gap", "pw-plant-ready_path", "pw-plant-overrun"]
+          "pw-plant-old_mode", "pw-plant-gap", "pw-plant-ready_path", "pw-plant-overrun", "loop-plant-gain",
+          "pw-plant-quiet"]
 
 
 @pytest.mark.parametrize("name", [pytest.param(n, marks=marks(f"unit-{n}")) for n in UNITS])

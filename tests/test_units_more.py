@@ -163,6 +163,8 @@ RUNS = [
     ("trace-capture-rearm", "trace", ["+case=capture_rearm"]),
     ("trace-with-capture", "trace", ["+case=with_capture"]),
     ("trace-inject-restart", "trace", ["+case=inject_restart"]),
+    # TRACE_SELECT written 30 times and the mode changed 10 times during a recording
+    ("trace-select-change", "trace", ["+case=select_change"]),
     ("pstore", "pstore", []),
     ("stats", "stats", []),
     ("stats-hot-reads", "stats", ["+hot_reads"]),
@@ -183,6 +185,8 @@ PLANT_RUNS = [
 # plusargs, and the failure that must report it
 BENCH_PLANTS = [
     ("stats-plant-late-clear", "stats", ["+plant=late_clear"], "events around a clear"),
+    # the select and mode left alone, which the select case's count of blocks after a change must catch
+    ("trace-plant-still", "trace", ["+case=select_change", "+plant=still"], "recorded blocks follow a change"),
 ]
 
 # runs that fail on the design, with the reason

@@ -7,6 +7,8 @@
 // and sets the period from the integral alone. An error beyond one block is a
 // phase step, not a rate error, so it holds the integral and runs the period a
 // full lane clock short or long until the error is back within the block.
+// Both gains are taken once, with the error, when an update starts, so a gain
+// written while an update runs applies from the next update.
 module playout_loop
   import ple_pkg::*;
 (
@@ -43,6 +45,7 @@ module playout_loop
   logic        drop_p, slew, step_seen;
   logic signed [31:0] block;
   logic [31:0] error_q;
+  logic [17:0] kp_q, ki_q;
   logic [17:0] mult_a, mult_b;
   logic [35:0] product;
   logic [35:2] product_lo;
@@ -54,7 +57,7 @@ module playout_loop
 
   assign busy = |step;
 
-  assign mult_a = (step[0] || step[1]) ? ki : slew ? SLEW_GAIN : kp;
+  assign mult_a = (step[0] || step[1]) ? ki_q : slew ? SLEW_GAIN : kp_q;
   assign mult_b = (step[0] || step[2]) ? {2'b00, error_q[15:0]} : {{2{error_q[31]}}, error_q[31:16]};
 
   mult18 mult (
@@ -121,8 +124,11 @@ module playout_loop
 
   // datapath without reset: clear empties the integral, nominal holds the period
   always_ff @(posedge clk) begin
-    if (start && !busy)
+    if (start && !busy) begin
       error_q <= !step_seen ? error : error[31] ? -SLEW_ERROR : SLEW_ERROR;
+      kp_q    <= kp;
+      ki_q    <= ki;
+    end
     if (step[2] || step[4])
       product_lo <= product[35:2];
 

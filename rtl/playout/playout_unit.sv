@@ -161,6 +161,8 @@ module playout_unit
   logic               slot_ok;
   logic [15:0]        ts_low;
   logic [TS_BITS-1:0] slot_ts;
+  logic [DELAY_BITS-1:0] slot_delay;
+  logic               hold_reread;
   logic               slot_meta, slot_meta_ok;
   logic               ts_write, meta_push, meta_pop;
 
@@ -192,7 +194,7 @@ module playout_unit
   logic [31:0]        lateness;
   logic               meta_push_q;
 
-  assign due      = slot_ts + TS_BITS'(delay);
+  assign due      = slot_ts + TS_BITS'(slot_delay);
 
   // next record start on the timebase, and its distance to the due time
   logic [31:0]        next_tb;
@@ -331,6 +333,7 @@ module playout_unit
       meta_rcvd   <= '0;
       meta_ok     <= 1'b0;
       hold_read_done <= 1'b0;
+      hold_reread <= 1'b0;
       stream_word <= '0;
       rd_lane     <= '0;
       resp_lane   <= '0;
@@ -379,6 +382,7 @@ module playout_unit
                 state       <= ST_HOLD;
                 stream_word <= '0;
                 hold_read_done <= 1'b0;
+                hold_reread <= 1'b1;
                 rd_lane     <= wide ? rsp_meta[3:0] : 4'd0;
                 resp_lane   <= wide ? rsp_meta[3:0] : 4'd0;
               end
@@ -406,6 +410,7 @@ module playout_unit
         end
 
         if (meta_push) begin
+          hold_reread  <= 1'b0;
           slot_meta    <= 1'b1;
           slot_meta_ok <= slot_ok;
         end else if (meta_pop) begin
@@ -437,12 +442,17 @@ module playout_unit
     end
   end
 
-  // timestamps, no reset
+  // Timestamps, no reset. The setting is taken with each slot's timestamp,
+  // but not at the hold's second read of its first slot, which may answer
+  // after the hold has ended. So a DELAY write never moves the target of a
+  // start-up under way or of a slot already read.
   always_ff @(posedge clk) begin
     if ((resp_meta || resp_stream) && rsp_word == 3'd1)
       ts_low <= rsp_meta;
     if (ts_write)
       slot_ts <= {rsp_meta[TS_BITS-17:0], ts_low};
+    if (ts_write && !(meta_push && hold_reread))
+      slot_delay <= delay;
   end
 
   // oscillator and slot position

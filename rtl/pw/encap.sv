@@ -344,15 +344,30 @@ module encap
   );
 
   // frame header, byte 0 in the top byte
+  logic [47:0]            send_peer;
+  logic [47:0]            send_local;
+  logic [19:0]            send_tunnel;
+  logic [19:0]            send_pw_base;
   logic [19:0]            pw_label;
   logic [8*OFS_BLK-1:0]   header;
   logic [31:0]            header_word;
   logic [6:0]             word_index;
 
-  assign pw_label = cfg.pw_label_base + 20'(send_client);
+  // The addresses and labels are taken when the frame starts, so a host write
+  // during the frame applies from the next one.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      send_peer    <= cfg.mac_peer;
+      send_local   <= cfg.mac_local;
+      send_tunnel  <= cfg.tunnel_label;
+      send_pw_base <= cfg.pw_label_base;
+    end
+  end
 
-  assign header = {cfg.mac_peer, cfg.mac_local, ETHERTYPE_MPLS,
-                   cfg.tunnel_label, 3'b000, 1'b0, TTL,
+  assign pw_label = send_pw_base + 20'(send_client);
+
+  assign header = {send_peer, send_local, ETHERTYPE_MPLS,
+                   send_tunnel, 3'b000, 1'b0, TTL,
                    pw_label, 3'b000, 1'b1, TTL,
                    4'b0000, send_lane, 7'h00, send_wide, send_seq,
                    send_ts};

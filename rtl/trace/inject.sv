@@ -40,6 +40,7 @@ module inject (
   logic        late;
 
   // playing state
+  logic [8:0]  run_length;
   logic [7:0]  position;
   logic [8:0]  played;
   logic        loaded;
@@ -70,7 +71,7 @@ module inject (
   logic        restart;
 
   assign restart  = reg_write && reg_offset == R_CTRL;
-  assign finished = mode == MODE_ONCE && played == length;
+  assign finished = mode == MODE_ONCE && played == run_length;
   assign active   = loaded && ((mode == MODE_ONCE && !finished) || mode == MODE_REPEAT);
 
   always_comb begin
@@ -102,6 +103,7 @@ module inject (
     if (!rst_n) begin
       mode       <= MODE_OFF;
       length     <= 9'd1;
+      run_length <= 9'd1;
       entry      <= '0;
       data       <= '0;
       late       <= 1'b0;
@@ -124,13 +126,15 @@ module inject (
       // host writes
       if (reg_write)
         unique case (reg_offset)
+          // a run keeps the length of its control write
           R_CTRL: begin
-            mode     <= reg_wdata[1:0];
-            position <= '0;
-            played   <= '0;
-            loaded   <= 1'b0;
-            first    <= reg_wdata[1:0] != MODE_OFF;
-            next_due <= reg_wdata[1:0] != MODE_OFF;
+            mode       <= reg_wdata[1:0];
+            run_length <= length;
+            position   <= '0;
+            played     <= '0;
+            loaded     <= 1'b0;
+            first      <= reg_wdata[1:0] != MODE_OFF;
+            next_due   <= reg_wdata[1:0] != MODE_OFF;
             if (reg_wdata[8]) late <= 1'b0;
           end
           R_LENGTH: length <= (reg_wdata[8:0] == 0) ? 9'd1 : (reg_wdata[8:0] > 9'd256) ? 9'd256 : reg_wdata[8:0];
@@ -194,7 +198,7 @@ module inject (
       // restarts the injection in the same cycle
       if (pass && active && !restart) begin
         played   <= played + 1'b1;
-        position <= (9'(position) + 9'd1 == length) ? 8'd0 : position + 1'b1;
+        position <= (9'(position) + 9'd1 == run_length) ? 8'd0 : position + 1'b1;
         loaded   <= 1'b0;
         next_due <= 1'b1;
         first    <= 1'b0;

@@ -245,10 +245,12 @@ module trace
   // taps, one record held per direction
 
   typedef struct packed {
-    logic  valid;
-    logic  injected;
-    ts_t   ts;
-    blk_t  blk;
+    logic       valid;
+    logic       injected;
+    logic       wide;
+    logic [3:0] select;
+    ts_t        ts;
+    blk_t       blk;
   } tap_t;
 
   tap_t        in_tap;
@@ -302,6 +304,8 @@ module trace
       if (in_pass && !tap_drop[0]) begin
         in_tap.valid    <= 1'b1;
         in_tap.injected <= inject_in_active;
+        in_tap.wide     <= wide;
+        in_tap.select   <= select;
         in_tap.ts       <= bb_ts;
         in_tap.blk      <= inject_in_active ? inject_in_block : bb_blk;
       end
@@ -309,6 +313,8 @@ module trace
       if (eg_pass && !tap_drop[1]) begin
         eg_tap.valid    <= 1'b1;
         eg_tap.injected <= inject_eg_active;
+        eg_tap.wide     <= wide;
+        eg_tap.select   <= select;
         eg_tap.ts       <= tb_now + ts_t'(eg_lead);
         eg_tap.blk      <= inject_eg_active ? inject_eg_block : eg_selected;
       end
@@ -332,6 +338,8 @@ module trace
   logic        recording;
   logic        start_pending;
   logic        triggered;
+  logic [1:0]  run_trigger;
+  logic [16:0] run_post;
   logic [16:0] post_count;
   logic [16:0] trigger_group;
   logic [31:0] drop_count;
@@ -362,7 +370,7 @@ module trace
   assign pack_offered    = record_valid && capture_ready;
   assign capture_offered = record_valid && pack_ready;
 
-  assign trigger_now  = recording && !triggered && record_taken && record_match[trace_trigger];
+  assign trigger_now  = recording && !triggered && record_taken && record_match[run_trigger];
   assign start_write  = reg_write && offset == A_CTRL && rb_wdata[0];
   assign stop_write   = reg_write && offset == A_CTRL && rb_wdata[1];
   assign status_write = reg_write && offset == A_STATUS;
@@ -372,6 +380,8 @@ module trace
       recording     <= 1'b0;
       start_pending <= 1'b0;
       triggered     <= 1'b0;
+      run_trigger   <= '0;
+      run_post      <= '0;
       post_count    <= '0;
       trigger_group <= '0;
       drop_count    <= '0;
@@ -379,11 +389,15 @@ module trace
       sticky_post   <= 1'b0;
       sticky_sdram  <= 1'b0;
     end else begin
-      // start once the previous recording has left
+      // Start once the previous recording has left. The recording keeps the
+      // trigger and post count of its start, so a write during it applies to
+      // the next recording.
       if (start_write) start_pending <= 1'b1;
       if (start_pending && !recording && !pack_busy && trace_write_active) begin
         start_pending <= 1'b0;
         recording     <= 1'b1;
+        run_trigger   <= trace_trigger;
+        run_post      <= post_groups;
         triggered     <= 1'b0;
         post_count    <= '0;
         trigger_group <= '0;
@@ -397,7 +411,7 @@ module trace
 
       if (recording && triggered && pack_group_done) begin
         post_count <= post_count + 1'b1;
-        if (post_groups != 0 && post_count + 1'b1 == post_groups) begin
+        if (run_post != 0 && post_count + 1'b1 == run_post) begin
           recording   <= 1'b0;
           sticky_post <= 1'b1;
         end
@@ -439,11 +453,11 @@ module trace
     .rst_n        (rst_engine_n),
     .arm          (recording),
     .abort        (!trace_write_active),
-    .wide         (wide),
-    .select       (select),
     .rec_valid    (pack_offered),
     .rec_ready    (pack_ready),
     .rec_dir      (pick_egress),
+    .rec_wide     (record.wide),
+    .rec_select   (record.select),
     .rec_ts       (record.ts),
     .rec_blk      (record.blk),
     .rec_injected (record.injected),

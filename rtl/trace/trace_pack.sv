@@ -2,8 +2,10 @@
 //
 // Records of each direction are packed 32 to a group of 80 words in a staging
 // block RAM that holds two groups per direction. A group is closed when its
-// 32nd record arrives or recording stops, and closed groups are streamed to the
-// SDRAM side in the order they closed, each stamped with its group number.
+// 32nd record arrives, when recording stops, or when a record taken under
+// another select or mode arrives, which then starts the next group. Closed
+// groups are streamed to the SDRAM side in the order they closed, each stamped
+// with its group number.
 module trace_pack #(
   parameter int GROUPS = 104857
 ) (
@@ -12,13 +14,13 @@ module trace_pack #(
 
   input  logic        arm,
   input  logic        abort,
-  input  logic        wide,
-  input  logic [3:0]  select,
 
-  // one record at a time
+  // one record at a time, with the select and mode it was taken under
   input  logic        rec_valid,
   output logic        rec_ready,
   input  logic        rec_dir,
+  input  logic        rec_wide,
+  input  logic [3:0]  rec_select,
   input  logic [31:0] rec_ts,
   input  logic [67:0] rec_blk,
   input  logic        rec_injected,
@@ -55,6 +57,8 @@ module trace_pack #(
   logic [1:0][31:0]      previous_ts;
   logic [1:0]            previous_ok;
   logic [11:0]           side [2][8];
+  logic [1:0]            group_wide;
+  logic [1:0][3:0]       group_select;
   logic [1:0]            group_injected;
   logic [1:0]            group_after;
   logic [1:0]            group_trigger;
@@ -88,6 +92,7 @@ module trace_pack #(
   logic [5:0]  close_count;
   logic [5:0]  rec_count;
   logic        start_close;
+  logic        regroup;
   logic        close_dir;
   logic [1:0]  rec_slot;
   logic [31:0] ts_step;
@@ -101,11 +106,14 @@ module trace_pack #(
   assign ts_step = rec_ts - previous_ts[rec_dir];
   assign delta   = !previous_ok[rec_dir] ? 8'd0 : (ts_step > 32'd255) ? 8'd255 : ts_step[7:0];
 
-  // a stop closes partial groups, ingress first
-  assign close_dir   = count[0] == 0;
-  assign close_count = count[close_dir];
+  // A stop closes partial groups, ingress first. While recording, a record
+  // whose select or mode differs from its open group's closes that group first.
   assign rec_count   = count[rec_dir];
-  assign start_close = !arm && step == Q_IDLE && (count[0] != 0 || count[1] != 0);
+  assign regroup     = arm && rec_valid && rec_count != 0
+                       && {rec_wide, rec_select} != {group_wide[rec_dir], group_select[rec_dir]};
+  assign close_dir   = arm ? rec_dir : count[0] == 0;
+  assign close_count = count[close_dir];
+  assign start_close = step == Q_IDLE && (arm ? regroup : (count[0] != 0 || count[1] != 0));
 
   // staging RAM write
   logic        ram_write;
@@ -154,8 +162,8 @@ module trace_pack #(
       end
       Q_HEAD: begin
         ram_write_addr = {cur_slot, 7'(W_HEAD)};
-        ram_write_data = {GROUP_MARK, cur_dir, wide, group_injected[cur_dir], group_after[cur_dir],
-                          select, 10'd0, cur_count};
+        ram_write_data = {GROUP_MARK, cur_dir, group_wide[cur_dir], group_injected[cur_dir],
+                          group_after[cur_dir], group_select[cur_dir], 10'd0, cur_count};
       end
       Q_DROPS: begin
         ram_write_addr = {cur_slot, 7'(W_DROPS)};
@@ -200,6 +208,8 @@ module trace_pack #(
       half           <= '0;
       previous_ts    <= '0;
       previous_ok    <= '0;
+      group_wide     <= '0;
+      group_select   <= '0;
       group_injected <= '0;
       group_after    <= '0;
       group_trigger  <= '0;
@@ -231,6 +241,10 @@ module trace_pack #(
             count[rec_dir]       <= rec_count + 1'b1;
             previous_ts[rec_dir] <= rec_ts;
             previous_ok[rec_dir] <= 1'b1;
+            if (rec_count == 0) begin
+              group_wide[rec_dir]   <= rec_wide;
+              group_select[rec_dir] <= rec_select;
+            end
             if (rec_injected) group_injected[rec_dir] <= 1'b1;
             if (rec_after)    group_after[rec_dir]    <= 1'b1;
             if (rec_trigger) begin
@@ -248,9 +262,11 @@ module trace_pack #(
         Q_STAMP: step <= Q_IDLE;
         Q_SIDE0: step <= Q_SIDE1;
         Q_SIDE1: step <= Q_SIDE2;
+        // A close reaches the side words with a count that is not a multiple
+        // of 8, and a record only after its eighth.
         Q_SIDE2: begin
-          if (cur_count == 6'd32 || !arm) step <= Q_HEAD;
-          else                            step <= Q_IDLE;
+          if (cur_count == 6'd32 || cur_count[2:0] != 0 || !arm) step <= Q_HEAD;
+          else                                                 step <= Q_IDLE;
         end
         Q_HEAD:  step <= Q_DROPS;
         Q_DROPS: step <= Q_CLOSE;

@@ -216,14 +216,169 @@ module tb_pw;
   bit           frame_last[$];
   longint       frames_seen;
 
+  // Header registers written while frames leave. Every frame must carry the
+  // MAC_LOCAL, MAC_PEER, TUNNEL and PW_BASE of one cycle, from the first cycle
+  // in which its frame could start (the previous frame's last word offered) to
+  // the cycle its first word is offered. The bench then puts the first values
+  // back into the header, so that the rest of the bench judges the frame as usual.
+  localparam int     HEADER_KEEP        = 4096;
+  localparam int     HEADER_FRAMES      = 400;
+  localparam int     HEADER_SPANNED_MIN = 20;
+  localparam longint HEADER_LIMIT       = 800_000;
+
+  typedef struct packed {
+    logic [47:0] mac_local;
+    logic [47:0] mac_peer;
+    logic [19:0] tunnel;
+    logic [19:0] pw_base;
+  } header_regs_t;
+
+  header_regs_t header_history[$];
+  longint       header_cycle;      // the cycle of the newest history entry
+  longint       header_from;       // the first cycle the next frame may take its values from
+  longint       header_first;      // the cycle word 0 of this frame was first offered
+  longint       header_last;       // the cycle its last word was first offered
+  longint       header_sent;       // the cycle the word with its pseudowire label was taken
+  bit           header_offered, header_last_offered;
+  int           header_writes, header_spanned, header_frames;
+
+  function automatic header_regs_t header_now();
+    return '{mac_local: cfg.mac_local, mac_peer: cfg.mac_peer, tunnel: cfg.tunnel_label,
+             pw_base: cfg.pw_label_base};
+  endfunction
+
+  function automatic header_regs_t header_at(longint at);
+    longint index = at - (header_cycle - longint'(header_history.size()) + 1);
+    if (index < 0) index = 0;
+    return header_history[index];
+  endfunction
+
+  // the registers held in the cycle that has just ended, and the offers in it
+  function automatic void header_watch();
+    header_cycle++;
+    header_history.push_back(header_now());
+    if (header_history.size() > HEADER_KEEP) void'(header_history.pop_front());
+    if (tx_valid && !header_offered) begin
+      header_offered = 1;
+      header_first = header_cycle;
+    end
+    if (tx_valid && tx_last && !header_last_offered) begin
+      header_last_offered = 1;
+      header_last = header_cycle;
+    end
+  endfunction
+
+  function automatic logic [19:0] label_at(int at);
+    return {frame[at], frame[at + 1], frame[at + 2][7:4]};
+  endfunction
+
+  function automatic void put_label(int at, logic [19:0] label);
+    frame[at] = label[19:12];
+    frame[at + 1] = label[11:4];
+    frame[at + 2] = {label[3:0], frame[at + 2][3:0]};
+  endfunction
+
+  function automatic void header_judge();
+    logic [47:0]  dst, src;
+    logic [19:0]  tunnel, pw;
+    header_regs_t h;
+    int           client;
+    longint       match;
+    string        fields;
+
+    for (int i = 0; i < 6; i++) begin
+      dst = {dst[39:0], frame[OFS_DST + i]};
+      src = {src[39:0], frame[OFS_SRC + i]};
+    end
+    tunnel = label_at(OFS_TUN);
+    pw = label_at(OFS_PW);
+    client = expected.size() > 0 ? expected[0].client : 0;
+    header_frames++;
+
+    // a register written between the frame's first word and its label word
+    for (longint c = header_first; c <= header_sent; c++)
+      if (header_at(c) != header_at(c - 1)) begin
+        header_spanned++;
+        break;
+      end
+
+    match = -1;
+    for (longint c = header_first; c >= header_from - 1 && c > header_cycle - longint'(HEADER_KEEP); c--) begin
+      h = header_at(c);
+      if (dst == h.mac_peer && src == h.mac_local && tunnel == h.tunnel && pw == h.pw_base + 20'(client)) begin
+        match = c;
+        break;
+      end
+    end
+    if (match < 0) begin
+      h = header_at(header_first);
+      fields = "";
+      if (dst != h.mac_peer) fields = {fields, $sformatf(" destination %h (MAC_PEER %h)", dst, h.mac_peer)};
+      if (src != h.mac_local) fields = {fields, $sformatf(" source %h (MAC_LOCAL %h)", src, h.mac_local)};
+      if (tunnel != h.tunnel) fields = {fields, $sformatf(" tunnel label %h (TUNNEL %h)", tunnel, h.tunnel)};
+      if (pw != h.pw_base + 20'(client))
+        fields = {fields, $sformatf(" pseudowire label %h (PW_BASE %h + client %0d)", pw, h.pw_base, client)};
+      fail($sformatf("frame %0d header holds no single cycle's registers from cycle %0d to its first word in cycle %0d; against that cycle:%s",
+                     frames_seen + 1, header_from, header_first, fields));
+    end
+
+    for (int i = 0; i < 6; i++) begin
+      frame[OFS_DST + i] = fcfg.mac_peer[8*(5 - i) +: 8];
+      frame[OFS_SRC + i] = fcfg.mac_local[8*(5 - i) +: 8];
+    end
+    put_label(OFS_TUN, fcfg.tunnel);
+    put_label(OFS_PW, fcfg.pw_base + 20'(client));
+    header_from = header_last;
+    header_offered = 0;
+    header_last_offered = 0;
+  endfunction
+
+  // one header register written every 20 to 120 cycles, each time to a new value
+  initial begin
+    int field;
+    wait (rst_n);
+    if (test_case == "header" && plant != "quiet")
+      forever begin
+        repeat (rng.range(20, 120)) @(posedge clk);
+        #1;
+        field = rng.range(0, 5);
+        case (field)
+          0: cfg.mac_local[31:0] = ~cfg.mac_local[31:0] ^ 32'(rng.next());
+          1: cfg.mac_local[47:32] = cfg.mac_local[47:32] + 16'(rng.range(1, 65535));
+          2: cfg.mac_peer[31:0] = ~cfg.mac_peer[31:0] ^ 32'(rng.next());
+          3: cfg.mac_peer[47:32] = cfg.mac_peer[47:32] + 16'(rng.range(1, 65535));
+          4: cfg.tunnel_label = cfg.tunnel_label + 20'(rng.range(1, 1 << 19));
+          default: cfg.pw_label_base = cfg.pw_label_base + 20'(rng.range(NUM_CLIENTS, 1 << 19));
+        endcase
+        header_writes++;
+      end
+  end
+
+  task automatic run_header();
+    longint waited = 0;
+    while (header_frames < HEADER_FRAMES && waited < HEADER_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("SUMMARY header writes=%0d frames=%0d, %0d of them with a register written between the first word and the label word",
+             header_writes, header_frames, header_spanned);
+    if (header_frames < HEADER_FRAMES) fail($sformatf("only %0d frames in %0d cycles", header_frames, waited));
+    if (header_spanned < HEADER_SPANNED_MIN)
+      fail($sformatf("only %0d frames had a header register written while their header was sent, at least %0d expected",
+                     header_spanned, HEADER_SPANNED_MIN));
+  endtask
+
   always @(posedge clk) begin
     tx_ready <= rst_n && rng.chance(800_000);
+    if (rst_n && test_case == "header") header_watch();
     if (rst_n && tx_valid && tx_ready) begin
       int n;
       n = tx_last ? int'(tx_bytes) : 4;
       if (tx_last && (tx_bytes == 0 || tx_bytes > 4)) fail($sformatf("tx_bytes %0d on the last word", tx_bytes));
+      if (test_case == "header" && frame.size() == 4 * ((OFS_PW + 2) / 4)) header_sent = header_cycle;
       for (int i = 0; i < n; i++) frame.push_back(tx_data[8*i +: 8]);
       if (tx_last) begin
+        if (test_case == "header") header_judge();
         if (plant == "control" && frames_seen == 0) frame[OFS_CW + 1] |= 8'h02;
         check_frame();
         frames_out.push_back(frame);
@@ -1234,7 +1389,8 @@ module tb_pw;
     if (!$value$plusargs("plant=%s", plant)) plant = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 3;
     if (!$value$plusargs("case=%s", test_case)) test_case = "";
-    if (test_case != "" && test_case != "refused" && test_case != "mode_bit" && test_case != "counts") begin
+    if (test_case != "" && test_case != "refused" && test_case != "mode_bit" && test_case != "counts"
+        && test_case != "header") begin
       $display("RESULT FAIL unknown case %s", test_case);
       $finish;
     end
@@ -1299,6 +1455,9 @@ module tb_pw;
       cycles = cycle - released;
     end else if (test_case == "counts") begin
       run_counts();
+      cycles = cycle - released;
+    end else if (test_case == "header") begin
+      run_header();
       cycles = cycle - released;
     end else begin
       while (packets_committed < 60 && cycles < 400_000) begin

@@ -42,6 +42,7 @@ module tb_trace;
   // verilator lint_on SYNCASYNCNET
   string format;
   string test_case;
+  string plant;
   prng   rng;
 
   // DUT
@@ -63,10 +64,11 @@ module tb_trace;
   logic                                pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_cke;
   logic [31:0]                         sdram_dq_out, sdram_dq_in;
   logic                                sdram_dq_oe;
+  logic                                trace_wide;
 
   trace dut (
     .clk_engine(clk), .rst_engine_n, .rst_host_n,
-    .wide(1'b0), .tb_now, .eg_lc,
+    .wide(trace_wide), .tb_now, .eg_lc,
     .bb_valid, .bb_client, .bb_lane, .bb_blk, .bb_ts, .bb_blk_out,
     .eg_valid, .eg_ready, .eg_start, .eg_blk, .eg_blk_out,
     .rb_addr, .rb_wr, .rb_rd, .rb_wdata, .rb_rdata, .rb_ack,
@@ -275,6 +277,7 @@ module tb_trace;
           aim_clear = 1;
         end
       end
+      if (test_case == "select_change") select_change_watch();
       cycle++;
     end else begin
       cycle = 0;
@@ -597,6 +600,179 @@ module tb_trace;
     end
   endtask
 
+  // TRACE_SELECT and the mode changed during a recording. The bench notes the
+  // direction, client or lane and cycle of every block that passes, and the
+  // select and mode from each change on. A group's blocks must then all belong
+  // to the select in its word 0 and have passed in the mode of its word 0, so
+  // a group open at a change must close before the first block of the new
+  // setting. A block within two cycles of a mode change may take either mode.
+  localparam int SEL_CHANGES      = 40;
+  localparam int SEL_STRADDLE_MIN = 10;
+
+  typedef struct {
+    bit     egress;
+    int     who;
+    longint cycle;
+  } pass_t;
+
+  pass_t  sel_pass[blk_t];
+  longint sel_change_cycle[$];
+  int     sel_change_select[$];
+  bit     sel_change_wide[$];
+  int     sel_select;
+  bit     sel_flip;
+  int     sel_straddled[2], sel_blocks[2], sel_unknown[2], sel_groups[2], sel_short[2];
+
+  function automatic void sel_note(bit egress, int who, blk_t b);
+    pass_t p;
+    if (b == BLK_LOST) return;
+    p.egress = egress;
+    p.who = sel_pass.exists(b) ? -1 : who;
+    p.cycle = cycle;
+    sel_pass[b] = p;
+  endfunction
+
+  function automatic void sel_log(int select, bit wide_mode);
+    sel_change_cycle.push_back(cycle + 1);
+    sel_change_select.push_back(select);
+    sel_change_wide.push_back(wide_mode);
+  endfunction
+
+  // blocks of the cycle that has just ended, and the changes made in it
+  task automatic select_change_watch();
+    if (tapping) begin
+      if (bb_valid) sel_note(0, int'(bb_client), bb_blk_out);
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (eg_valid[lane] && eg_ready[lane]) sel_note(1, lane, eg_blk_out[lane]);
+    end
+    if (rb_wr && rb_addr == A_SELECT) begin
+      sel_select = int'(rb_wdata[3:0]);
+      sel_log(sel_select, trace_wide);
+    end
+    if (sel_flip) begin
+      trace_wide <= !trace_wide;
+      sel_log(sel_select, !trace_wide);
+      sel_flip = 0;
+    end
+  endtask
+
+  function automatic bit wide_at(longint at);
+    bit w = 0;
+    foreach (sel_change_cycle[i])
+      if (sel_change_cycle[i] <= at) w = sel_change_wide[i];
+    return w;
+  endfunction
+
+  function automatic bit changed_between(longint after, longint upto);
+    foreach (sel_change_cycle[i])
+      if (sel_change_cycle[i] > after && sel_change_cycle[i] <= upto) return 1;
+    return 0;
+  endfunction
+
+  task automatic check_select_groups(int groups);
+    logic [31:0] word[GROUP_WORDS];
+    logic [383:0] side;
+    int     dir, count, select;
+    bit     group_wide, mode_ok;
+    blk_t   got;
+    pass_t  p;
+    longint previous[2];
+    int     seen[blk_t];
+
+    previous = '{-1, -1};
+    reg_write(A_READ_ADDR, 0);
+    for (int g = 0; g < groups; g++) begin
+      for (int w = 0; w < GROUP_WORDS; w++) reg_read(A_READ_DATA, word[w]);
+      for (int w = 0; w < 12; w++) side[32*w +: 32] = word[68 + w];
+      dir = int'(word[0][23]);
+      group_wide = word[0][22];
+      select = int'(word[0][19:16]);
+      count = int'(word[0][5:0]);
+      if (word[0][31:24] != 8'hA5 || count == 0 || count > 32) begin
+        fail($sformatf("group %0d header %h", g, word[0]));
+        continue;
+      end
+      if (word[1] != 32'(g)) fail($sformatf("group %0d numbered %0d", g, word[1]));
+      sel_groups[dir]++;
+      if (count < 32) sel_short[dir]++;
+
+      for (int i = 0; i < count; i++) begin
+        got = {side[12*i +: 4], word[5 + 2*i], word[4 + 2*i]};
+        if (got == BLK_LOST) continue;
+        if (!sel_pass.exists(got) || sel_pass[got].who < 0) begin
+          sel_unknown[dir]++;
+          continue;
+        end
+        p = sel_pass[got];
+        sel_blocks[dir]++;
+        if (seen.exists(got)) fail($sformatf("group %0d block %0d (%h) recorded twice", g, i, got));
+        seen[got] = 1;
+        if (int'(p.egress) != dir)
+          fail($sformatf("group %0d (direction %0d) block %0d passed in direction %0d", g, dir, i, p.egress));
+        if (p.who != select)
+          fail($sformatf("group %0d block %0d is of %s %0d, word 0 %h gives %s %0d", g, i, group_wide ? "lane" : "client",
+                         p.who, word[0], group_wide ? "lane" : "client", select));
+        mode_ok = 0;
+        for (longint d = -2; d <= 2; d++) if (wide_at(p.cycle + d) == group_wide) mode_ok = 1;
+        if (!mode_ok)
+          fail($sformatf("group %0d block %0d passed in cycle %0d in %s mode, word 0 %h gives %s mode", g, i, p.cycle,
+                         wide_at(p.cycle) ? "wide" : "narrow", word[0], group_wide ? "wide" : "narrow"));
+        if (previous[dir] >= 0) begin
+          if (p.cycle <= previous[dir])
+            fail($sformatf("group %0d block %0d passed in cycle %0d, before the block ahead of it (cycle %0d)", g, i,
+                           p.cycle, previous[dir]));
+          if (changed_between(previous[dir], p.cycle)) sel_straddled[dir]++;
+        end
+        previous[dir] = p.cycle;
+      end
+    end
+  endtask
+
+  task automatic select_change();
+    logic [31:0] value;
+    int          groups;
+    realtime     give_up;
+
+    sel_select = SELECT;
+    reg_write(A_SELECT, SELECT);
+    @(posedge clk);
+    tapping = 1;
+    reg_write(A_CTRL, 32'h1);
+    #20_000;
+    for (int k = 0; k < SEL_CHANGES; k++) begin
+      #(rng.range(2_000, 12_000));
+      if (plant == "still") continue;
+      if (k % 4 == 3) begin
+        sel_flip = 1;
+        wait (!sel_flip);
+      end else begin
+        reg_write(A_SELECT, 32'((sel_select + rng.range(1, NUM_CLIENTS - 1)) % NUM_CLIENTS));
+      end
+    end
+    #20_000;
+    reg_write(A_CTRL, 32'h2);
+    #2_000;
+    tapping = 0;
+
+    give_up = $realtime + 200_000.0;
+    value = 0;
+    while (!value[3] && $realtime < give_up) begin
+      #1_000;
+      reg_read(A_STATUS, value);
+    end
+    if (!value[3] || value[0]) fail($sformatf("trace not flushed after the stop, status %h", value));
+    reg_read(A_WPTR, value);
+    groups = int'(value);
+    check_select_groups(groups);
+    reg_read(A_DROPS, value);
+    $display("SUMMARY select changes=%0d groups=%0d+%0d (short %0d+%0d) blocks=%0d+%0d (not identified %0d+%0d) consecutive blocks across a change=%0d+%0d drops=%0d",
+             sel_change_cycle.size() - 1, sel_groups[0], sel_groups[1], sel_short[0], sel_short[1], sel_blocks[0],
+             sel_blocks[1], sel_unknown[0], sel_unknown[1], sel_straddled[0], sel_straddled[1], value);
+    if (sel_straddled[0] < SEL_STRADDLE_MIN || sel_straddled[1] < SEL_STRADDLE_MIN)
+      fail($sformatf("only %0d and %0d recorded blocks follow a change of select or mode, at least %0d expected",
+                     sel_straddled[0], sel_straddled[1], SEL_STRADDLE_MIN));
+  endtask
+
   initial begin
     logic [31:0] value;
     int groups;
@@ -605,6 +781,7 @@ module tb_trace;
 
     if (!$value$plusargs("format=%s", format)) format = "group";
     if (!$value$plusargs("case=%s", test_case)) test_case = "trace";
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
     inj_in_length = INJ_IN_COUNT;
     inj_eg_length = INJ_EG_COUNT;
     rng = new(64'd4242);
@@ -625,6 +802,8 @@ module tb_trace;
     eg_start = '0;
     eg_blk = '0;
     tapping = 0;
+    trace_wide = 0;
+    sel_flip = 0;
     inj_in_armed = 0;
     inj_eg_armed = 0;
     for (int c = 0; c < NUM_CLIENTS; c++) next_start[c] = 200 + 5 * c;
@@ -654,6 +833,10 @@ module tb_trace;
     end
     if (test_case == "inject_restart") begin
       inject_restart();
+      finish_case();
+    end
+    if (test_case == "select_change") begin
+      select_change();
       finish_case();
     end
 

@@ -89,6 +89,7 @@ Each client has a `stream_check` (in `tb_pkg.sv`) that sees three things: ingres
 | slot_late_copies | network cut, then late copies of played packets while 25 packets wait | the waiting packets play, no reacquisition |
 | slot_mode_staged_wide | MODE written to narrow 0.2 to 2.6 µs after a wide frame ends, seven points | narrow client 0 not acquired, no wide block on lane 0 in narrow mode, JBUF_MISDIRECT counts |
 | slot_mode_repeat, slot_mode_aim55 | eight changes to narrow and back with a wide client playing; the MODE write 55 cycles before a client 0 frame is staged | no playout assertion, the wide client plays again |
+| loop_gains | wide client at a 3,500 lane-clock setting, LOOP_KP and LOOP_KI written 600 times through the host port, between the wide defaults and half of them, each write aimed at a cycle from 2 before to 9 after the start of one of unit 0's loop updates (`tb_gains.svh`) | wide delay within 5 lane clocks throughout, and at least 4 updates with a negative error in which ki changed between its two partial products and 4 in which kp did |
 | ref_flag | a request for an absent external reference, then write-one-to-clear | refused request keeps the oscillator, sticky flag |
 | rates_narrow | ten narrow clients at -100, 0 and +100 ppm in turn, so that each port of three has one of each, measured over 10 ms after 500 µs (sim-long) | block rate of every client at the ingress and egress pins, load of every port |
 | rates_wide | the wide client at +100 ppm, measured over 10 ms after 200 µs (sim-long) | wide block rate in and out, load of every port |
@@ -174,13 +175,17 @@ The run then changes the mode while a frame is leaving, wide to narrow after the
 
 Hand-built and old-mode frames never get the random bad FCS or foreign label, because a frame that fails an earlier check is counted there and not as misdirected. The misdirected count is judged only across these frames. The design counts the random traffic's frames with a changed tunnel label as misdirected, while the interface document lists a separate counter of foreign frames and does not define either, so that count is left unjudged. With the encapsulator from before the control word carried the bit, the run fails on the first wide frame, and with the decapsulator from then, on the first wide-marked frame in narrow mode.
 
+Another run (`+case=header`) writes one of MAC_LOCAL, MAC_PEER (a 32-bit or 16-bit half at a time), TUNNEL and PW_BASE every 20 to 120 cycles while 400 frames leave. Every frame's header must carry the four registers of one cycle, from the cycle in which the previous frame's last word was first offered to the one in which its own first word is, and at least 20 frames must have had a register written while their header was sent. The bench then puts the configured values back into the header, so the rest of the frame and the decapsulator are judged as in the other runs. With the encapsulator of release 1.1, which reads the registers word by word, 11 of the 400 frames carry a mixture.
+
+`unit/tb_loop.sv` runs `playout_loop` alone against the recovery loop's arithmetic (doc/spec.rst, Recovery loop), which the bench keeps with one pair of gains an update, the pair at the inputs in the cycle the error is loaded. Over 1,621 updates in wide and narrow mode, with errors within a block, phase steps and lost slots, both gains change in the load cycle, at one of the update's steps or not at all, 1,195 times during an update, and the period and the integral must equal the reference after every update and hold between updates. The first update is the reported case, e = -180/256 with kp going from 0x4000 to 0x5000 before the high half.
+
 `unit/tb_pstore.sv` drives `playout_store` as ten lanes would and keeps a reference store. Every fetched block must equal block b of the word written for that lane and slot, narrow words and wide words that write four lanes at once, and must return three cycles after its grant. Grants go to the lowest requesting lane without a fetch in flight, a fetch one cycle after its write returns the new block, withdrawn requests still return, and lanes that request once in 30 cycles wait at most 12 cycles.
 
 `unit/tb_stats.sv` drives `client_stats` from all sixteen event sources and keeps its own count of every event. Each kind of event on each port must count for its client and kind alone, long random runs at the real packet spacing and at back-to-back commits must count every event, host reads must be acknowledged within 16 cycles, counters must saturate, and the overflow flag must rise on a lost event, stay through a clear and fall on its write-one-to-clear.
 
 The clear checks follow the interface document. We let a read return the counter as it stood in any cycle from its issue to its acknowledge, and a clear written in cycle c starts a new count in cycle c + 1. In that count an event made after the clear must appear once it is 40 cycles old, an event made up to 40 cycles before the clear (the clear's own cycle included) may appear once or not at all, and an older event must not appear. The reset is taken as a clear, because the documents give no count after reset. Five phases aim at the clear. Events are placed on both edges of the 40-cycle window. Every counter holds a count when the clear is written, and reads follow one another from the next cycle on, each counter being the first one read in one of the rounds. A clear is written from three cycles before a read's issue to six cycles after it, and two to four clears come one to eight cycles apart. Finally every source commits every 32 cycles while clears land on every offset from the commit cycle, and the overflow flag must stay low. A separate run (`+hot_reads`) aims host reads at counters with an event in the last 64 cycles, where a count's write can meet the read and the RAM must never be read and written in one cycle.
 
-`unit/tb_trace.sv` drives `trace` with ten narrow clients on the block bus and ten egress lanes, through the I/O registers of `ple_top` and an SDRAM model (`unit/sdram_unit_model.sv`) with 4 ns of pad and board delay each way. A recording of client 3, with both injectors part way, is read back group by group and compared with the blocks taken at the bus and at the hand-over. In every run the controller and the SDRAM must never drive DQ together, and the DQ enable must be high for the whole cycle before the first word of every write burst reaches the pads. Three runs aim at requests that meet. In `+case=capture_rearm` the capture is armed again after 4 to 64 records, 24 times, and each capture must hold whole records taken after its arming, each direction in order. In `+case=with_capture` the capture is armed with the recording and the SDRAM is read while the recording writes, and every group must still hold each block once. In `+case=inject_restart` a repeating injection is restarted 30 times in each direction, every other write in the cycle of a passing block, and each write must be acknowledged and followed by entry 0 with no late flag.
+`unit/tb_trace.sv` drives `trace` with ten narrow clients on the block bus and ten egress lanes, through the I/O registers of `ple_top` and an SDRAM model (`unit/sdram_unit_model.sv`) with 4 ns of pad and board delay each way. A recording of client 3, with both injectors part way, is read back group by group and compared with the blocks taken at the bus and at the hand-over. In every run the controller and the SDRAM must never drive DQ together, and the DQ enable must be high for the whole cycle before the first word of every write burst reaches the pads. Three runs aim at requests that meet. In `+case=capture_rearm` the capture is armed again after 4 to 64 records, 24 times, and each capture must hold whole records taken after its arming, each direction in order. In `+case=with_capture` the capture is armed with the recording and the SDRAM is read while the recording writes, and every group must still hold each block once. In `+case=inject_restart` a repeating injection is restarted 30 times in each direction, every other write in the cycle of a passing block, and each write must be acknowledged and followed by entry 0 with no late flag. In `+case=select_change` TRACE_SELECT is written 30 times and the mode changed 10 times during one recording, 2 to 12 µs apart. The bench notes the direction, client or lane and cycle of every block that passes, and every block read back must be of the client or lane in its group's word 0, must have passed in that word's mode (either mode within two cycles of a mode change) and must appear once and in order, with at least 10 blocks of each direction following a change.
 
 ## Running
 
@@ -241,6 +246,13 @@ Each check has been run once on a bad input, and these runs stay in the suite as
 | slot checks | `top-plant-slot_wide_lead-late` expects every packet down to 200 lane clocks ahead played, `slot_reacquire_order-first` expects packet 5 first, `slot_mode_staged_wide-acquired` expects client 0 acquired | each fails with its check's words |
 | host path checks | `top-plant-meet_capture_rearm-late`, `-meet_trace_capture-drops`, `-meet_inject_in_restart-entry1` and `-meet_inject_eg_restart-entry1` expect a wrong record, drop count or entry | each fails with its check's words |
 | SDRAM DQ enable | `top-plant-trace-sdram_late` raises the enable with the first write word, as the controller once did | fails with `SDRAM WRITE at` |
+| loop gains, once an update | `tb_loop` on the loop of release 1.1, which reads the gains at every step. `unit-loop-plant-gain` lets the reference apply a gain written during an update at once | `RESULT FAIL wide, e -180/256 with kp written at step 3: e -0.7031, kp 04000 ki 00400 taken, 05000 00400 written at step 3: period 51.000000, integral -0.002747, expected 50.046692 and -0.002747` |
+| wide delay with gains written | `top-loop_gains` on the loop of release 1.1 | `RESULT FAIL client 0: block 3266 delay 3494.46 lane clocks, setting 3500, limit 5.0`, after one update whose ki changed between its partial products |
+| gain writes that meet the loop | `top-plant-loop_gains-few` writes the gains 16 times only | `RESULT FAIL only 1 updates of unit 0 with a negative error had ki change between its partial products and 0 had kp, at least 4 of each expected` |
+| one cycle's header registers | `tb_pw +case=header` on the encapsulator of release 1.1 | `RESULT FAIL frame 52 header holds no single cycle's registers from cycle 8725 to its first word in cycle 8959; against that cycle: pseudowire label 21749 (PW_BASE 07765 + client 1)` |
+| header writes that meet frames | `unit-pw-plant-quiet` writes no header register | `RESULT FAIL only 0 frames had a header register written while their header was sent, at least 20 expected` |
+| trace groups of one select and mode | `tb_trace +case=select_change` on the trace unit of release 1.1, which writes word 0 when a group closes | `RESULT FAIL group 6 block 0 is of client 3, word 0 a5910020 gives client 1` |
+| select changes that meet the recording | `trace-plant-still` changes neither | `RESULT FAIL only 0 and 0 recorded blocks follow a change of select or mode, at least 10 expected` |
 | four-state outputs after reset | `xcheck_top +plant=x` forces X onto the data of the egress lane bridge once the resets are released. `make xcheck` runs it after the clean run and requires it to fail | `RESULT FAIL 1 ports unknown after reset: lane_tx` |
 | client rates and port loads | `tb_top +scenario=rates_narrow +plant=rate +rate_window_us=2000` expects every rate 1 % higher (the same for `rates_wide` over 1 ms) | `RESULT FAIL client 0 ingress rate 3199678.4 blocks/s, expected 3231676.8 within 20.2`, followed by the egress rate of every client and the load of every port (`rates_wide`: `RESULT FAIL wide ingress rate 32003204.2 blocks/s, expected 32323232.0 within 404.1`) |
 | four ports back to back for 1 ms | `tb_top +scenario=rates_peak +plant=short_hold` holds the frames for 300 µs only | `RESULT FAIL all four ports back to back for 552.9 us, at least 1000.0 us expected` |

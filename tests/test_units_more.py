@@ -155,6 +155,8 @@ RUNS = [
     ("playout-wide-slow", "playout", ["+wide", "+ppm=-100"]),
     # MODE written while the wide client plays, with old-mode control on its way to the lanes
     ("playout-mode-change", "playout", ["+mode_change"]),
+    # DELAY written in each client's start-up hold and again while it plays
+    ("playout-delay-write", "playout", ["+delay_write"]),
     ("refsel", "refsel", []),
     ("trace", "trace", []),
     ("trace-spec-format", "trace", ["+format=spec"]),
@@ -165,6 +167,9 @@ RUNS = [
     ("trace-inject-restart", "trace", ["+case=inject_restart"]),
     # TRACE_SELECT written 30 times and the mode changed 10 times during a recording
     ("trace-select-change", "trace", ["+case=select_change"]),
+    # INJ_*_LENGTH, the trigger and TRACE_POST written during a run, kept until the next start
+    ("trace-inject-length", "trace", ["+case=inject_length"]),
+    ("trace-settings", "trace", ["+case=trace_settings"]),
     ("pstore", "pstore", []),
     ("stats", "stats", []),
     ("stats-hot-reads", "stats", ["+hot_reads"]),

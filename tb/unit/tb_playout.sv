@@ -221,6 +221,8 @@ module tb_playout;
   longint      data_blocks[NUM_CLIENTS];
   longint      group_lc[longint];
 
+`include "tb/unit/tb_playout_delay.svh"
+
   function automatic void egress_record(int lane, longint start_lc, longint start_tb, blk_t b);
     int c, err;
     longint m, gap;
@@ -275,6 +277,10 @@ module tb_playout;
     end
 
     if (want == BLK_LOST) return;
+    if (delay_run) begin
+      delay_block(c, m, start_tb);
+      return;
+    end
     err = int'(start_tb - block_start(c, m) - longint'(setting[c]));
 
     // the hold ends with block 0 on the lane clock of its due time, within the

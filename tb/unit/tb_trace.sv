@@ -773,6 +773,8 @@ module tb_trace;
                      sel_straddled[0], sel_straddled[1], SEL_STRADDLE_MIN));
   endtask
 
+`include "tb/unit/tb_trace_settings.svh"
+
   initial begin
     logic [31:0] value;
     int groups;
@@ -839,6 +841,7 @@ module tb_trace;
       select_change();
       finish_case();
     end
+    settings_case(test_case);
 
     // record both directions of client 3, with injection on both sides part way
     reg_write(A_SELECT, SELECT);

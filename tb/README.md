@@ -187,6 +187,12 @@ The clear checks follow the interface document. We let a read return the counter
 
 `unit/tb_trace.sv` drives `trace` with ten narrow clients on the block bus and ten egress lanes, through the I/O registers of `ple_top` and an SDRAM model (`unit/sdram_unit_model.sv`) with 4 ns of pad and board delay each way. A recording of client 3, with both injectors part way, is read back group by group and compared with the blocks taken at the bus and at the hand-over. In every run the controller and the SDRAM must never drive DQ together, and the DQ enable must be high for the whole cycle before the first word of every write burst reaches the pads. Three runs aim at requests that meet. In `+case=capture_rearm` the capture is armed again after 4 to 64 records, 24 times, and each capture must hold whole records taken after its arming, each direction in order. In `+case=with_capture` the capture is armed with the recording and the SDRAM is read while the recording writes, and every group must still hold each block once. In `+case=inject_restart` a repeating injection is restarted 30 times in each direction, every other write in the cycle of a passing block, and each write must be acknowledged and followed by entry 0 with no late flag. In `+case=select_change` TRACE_SELECT is written 30 times and the mode changed 10 times during one recording, 2 to 12 µs apart. The bench notes the direction, client or lane and cycle of every block that passes, and every block read back must be of the client or lane in its group's word 0, must have passed in that word's mode (either mode within two cycles of a mode change) and must appear once and in order, with at least 10 blocks of each direction following a change.
 
+Two more runs write a setting while an injection or a recording uses it. In `trace-inject-length` (`+case=inject_length`) INJ_IN_LENGTH is written to 3 after 5 blocks of a once run of 8, and INJ_EG_LENGTH to 4 in the second lap of a repeat run of 7. Each run must keep its own length (exactly 8 blocks, then the 7 entries in turn), the next control write must take the new one, and the register must read back the value written, clamped to 1 to 256.
+
+In `trace-settings` (`+case=trace_settings`) a recording started with trigger 3 has the trigger field written to 0 during it and must not trigger before an injection starts. A recording started with TRACE_POST 10 has 3 written after group 5 and must stop 10 to 14 groups after its trigger, because up to four groups are still staged when the count ends it. The next recording, and a start written while a recording runs, must take the values written, and both registers must read them back.
+
+`unit/tb_playout.sv` with `+delay_write` (`playout-delay-write`) writes DELAY for clients 0 to 7 in their start-up holds, 1,900 down to 190 lane clocks before block 0 is due, and again about 1 ms later while they play, by 40 to 300 lane clocks either way. Block 0 of the first slot must start within one lane clock of its due time at the setting its metadata were read with. After a write every data block may lie between the old and the new setting, widened by one block, and once 1,600 records and one more per lane clock of the change have passed it must be within 5 lane clocks of the new setting.
+
 ## Running
 
 | Target | What it runs |
@@ -253,6 +259,9 @@ Each check has been run once on a bad input, and these runs stay in the suite as
 | header writes that meet frames | `unit-pw-plant-quiet` writes no header register | `RESULT FAIL only 0 frames had a header register written while their header was sent, at least 20 expected` |
 | trace groups of one select and mode | `tb_trace +case=select_change` on the trace unit of release 1.1, which writes word 0 when a group closes | `RESULT FAIL group 6 block 0 is of client 3, word 0 a5910020 gives client 1` |
 | select changes that meet the recording | `trace-plant-still` changes neither | `RESULT FAIL only 0 and 0 recorded blocks follow a change of select or mode, at least 10 expected` |
+| DELAY taken with each slot | `playout-delay-write` on the playout unit of release 1.1, which adds the setting live | `RESULT FAIL client 0: first data block -40 lane clocks from its due time at setting 4000, DELAY now 3960` |
+| injection length kept by a run | `trace-inject-length` on the injector of release 1.1 | `RESULT FAIL ingress injection: block bcfd438cfbcfd438c in place of 71c64480176c9711e, entry 0 (475ee82c3833ca991) expected`, and with `+fail_limit=100000` `once run of 8 with INJ_IN_LENGTH written to 3 after 5 blocks played 515 blocks` |
+| trigger and TRACE_POST kept by a recording | `trace-settings` on the trace unit of release 1.1 | `RESULT FAIL trigger 3 at the start and 0 written during the recording: status 0000021a with no injection, expected recording and not triggered` |
 | four-state outputs after reset | `xcheck_top +plant=x` forces X onto the data of the egress lane bridge once the resets are released. `make xcheck` runs it after the clean run and requires it to fail | `RESULT FAIL 1 ports unknown after reset: lane_tx` |
 | client rates and port loads | `tb_top +scenario=rates_narrow +plant=rate +rate_window_us=2000` expects every rate 1 % higher (the same for `rates_wide` over 1 ms) | `RESULT FAIL client 0 ingress rate 3199678.4 blocks/s, expected 3231676.8 within 20.2`, followed by the egress rate of every client and the load of every port (`rates_wide`: `RESULT FAIL wide ingress rate 32003204.2 blocks/s, expected 32323232.0 within 404.1`) |
 | four ports back to back for 1 ms | `tb_top +scenario=rates_peak +plant=short_hold` holds the frames for 300 µs only | `RESULT FAIL all four ports back to back for 552.9 us, at least 1000.0 us expected` |

@@ -433,23 +433,29 @@ RTL that nothing checks yet.
        ``top-mode_deskew`` (no deskew error at a change to wide)
    * - ``MAC_LOCAL``, ``MAC_PEER``, ``TUNNEL`` or ``PW_BASE`` written while
        frames are in flight
-     - The encapsulators read them for each header word as it is sent, so a
-       frame can carry old and new values, and between the writes of a LO and
-       HI pair frames carry half of each. A decapsulator judges a frame by the
-       values of the cycle before its last word.
-     - no test (the benches write them once, before traffic)
+     - An encapsulator takes all four when it starts handing a frame to its
+       MAC, so every frame carries the values of one cycle and a write during
+       a frame applies from the next. A frame that starts between the writes
+       of a LO and HI pair carries half of each. A decapsulator judges a frame
+       by the values of the cycle before its last word.
+     - ``unit-pw-header`` (400 frames with a register written every 20 to
+       120 cycles)
    * - A ``DELAY[c]`` write while the client plays
-     - Block 0 of every slot scheduled after the write is due at its timestamp
-       plus the new setting. The unit does not restart. Its loop takes a
+     - A unit takes the setting with each slot's timestamp, so block 0 of
+       every slot whose timestamp is read after the write is due at its
+       timestamp plus the new setting. A start-up under way keeps the setting
+       of its first slot. The unit does not restart. Its loop takes a
        difference above one block as a phase step and moves one lane clock a
        record until it is within one block (specification, "Recovery loop").
-     - no test
+     - ``playout-delay-write`` (narrow, a write in every start-up hold and
+       one while each client plays). No test writes it in wide mode.
    * - A ``LOOP_KP`` or ``LOOP_KI`` write while clients play
-     - Every unit uses the new gain from its next loop update and keeps its
-       integral. A ``MODE`` change reloads both defaults in the cycle it takes
-       effect.
-     - ``unit-host`` (reload on a mode change). No test writes a gain while
-       clients play.
+     - An update takes both gains once, with its error, so every unit uses
+       the new gain from its next update and keeps its integral. A ``MODE``
+       change reloads both defaults in the cycle it takes effect.
+     - ``unit-loop`` (gains changed at every step of an update),
+       ``top-loop_gains`` (600 gain writes while the wide client plays),
+       ``unit-host`` (reload on a mode change)
    * - A ``REF_REQ`` while the increment slews
      - A usable source is taken on the next cycle. The increment keeps its
        value and moves towards the new source's rate by at most 2,048 LSB a
@@ -546,6 +552,11 @@ RTL that nothing checks yet.
    * - Start and stop in one ``TRACE_CTRL`` write
      - The stop wins and no recording starts.
      - no test
+   * - A ``TRACE_CTRL`` trigger or ``TRACE_POST`` write during a recording
+     - The recording keeps the trigger and post count of its start, and the
+       write applies to the next recording. Both registers read back the
+       value written.
+     - ``trace-settings``
    * - A trace stop while groups are being written
      - Partial groups are closed, every group is written, and
        ``TRACE_STATUS`` bit 3 rises once the last is in the SDRAM.
@@ -555,9 +566,15 @@ RTL that nothing checks yet.
        written are lost, and the SDRAM is initialized before any access.
      - ``top-first_sdram``
    * - A ``TRACE_SELECT`` or ``MODE`` write during a recording
-     - The taps follow at once. A group closed after the write carries the new
-       select and mode in word 0, even over blocks taken before it.
-     - no test
+     - The taps follow at once. The first block of the new select is dropped
+       and counted when it passes while the tap still holds the last block of
+       the old one. Every block keeps the select and mode of the cycle its tap
+       took it. A block that differs from its direction's open group closes
+       that group, as a stop does, and starts the next one, so word 0 of a
+       group gives the select and mode of all its blocks. A direction with no
+       block under the new select keeps its group open until the stop.
+     - ``trace-select-change`` (30 select and 10 mode changes in one
+       recording). No test judges the blocks dropped at a change.
    * - ``READ_DATA``, trace write bursts and SDRAM refresh
      - A due refresh goes first, then a waiting read ahead of a full burst. A
        read waits for at most the burst in progress and one refresh. Write
@@ -576,6 +593,10 @@ RTL that nothing checks yet.
        injected block.
      - ``trace`` (both injectors during a recording, injected groups marked).
        No test of trigger 3.
+   * - An ``INJ_*_LENGTH`` write while injecting
+     - A run keeps the length of its ``INJ_*_CTRL`` write, and the new length
+       applies from the next control write.
+     - ``trace-inject-length`` (a once run and a repeat run)
    * - An ``INJ_*_CTRL`` write while injecting
      - The injection restarts at entry 0, and blocks that pass before entry 0
        is ready go through unchanged and set no late flag. A block that passes

@@ -1646,10 +1646,13 @@ Word       Bits     Field
 0          21       at least one block of the group was injected
 0          20       the group holds a block taken at or after the trigger
 0          19:16    client (narrow) or lane (wide)
-0          5:0      blocks in the group, 1 to 32 (below 32 only at a stop)
+0          5:0      blocks in the group, 1 to 32 (below 32 only at a stop or
+                    a change of select or mode)
 1          31:0     group number from 0 at the start of the recording
 2          31:0     timestamp of block 0 in the timebase
 3          15:0     blocks of this direction dropped since its previous group
+                    closed, which can include one dropped at its tap after
+                    this group's last block
 3          20:16    position of the trigger block in the group
 3          21       the trigger block is in this group
 4+2i       31:0     block i, bits 31:0
@@ -1658,8 +1661,9 @@ Word       Bits     Field
 =========  =======  ============================================================
 
 A side field holds block bits 67:64 in its bits 3:0 and, in bits 11:4, the lane
-clocks since the previous block of the same direction, held at 255 and zero
-after a start or a drop. The delta is the difference of the two converted
+clocks since the previous block of the same direction, held at 255, and zero
+after a start or a block dropped for full staging. After a block dropped at
+its tap it counts from the last block taken. The delta is the difference of the two converted
 timestamps, so records exactly 50 lane clocks apart can show 49 to 51. Ingress timestamps are ``bb_ts``. Egress timestamps are
 the record start converted to the timebase, ``tb + (eg_start - eg_lc)``.
 

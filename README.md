@@ -306,15 +306,20 @@ that starts to pass fails the run until it leaves the list.
 23. **Some cases where requests meet have no test, and some behaviour is not
     asked for.** `doc/interface.rst` (Where requests meet) names the test of
     every case, and about a quarter say that none shows it, for example a
-    header register written during traffic. Reading the RTL for that table
+    start and a stop in one `TRACE_CTRL` write. Reading the RTL for that table
     also found behaviour that the specification does not ask for:
     * In `TRACE_STATUS` bits 8 to 10 a host clear in the same cycle as the
       event wins, while every other sticky bit keeps the event.
     * `TRACE_DROPS` and `JBUF_CONFLICTS` count cycles, not blocks or beats.
-    * The encapsulators read the header registers for each header word, so a
-      frame sent during a write can mix old and new values.
     * An `MDIO` write while the interface is busy is acknowledged and dropped,
       and `DELAY` has no range check.
+    * Capture and both injectors follow a `TRACE_SELECT` or `MODE` write at
+      once. A capture or an injection run that spans the write covers two
+      clients, and nothing in the capture records says so. Only the trace
+      groups keep the select and mode of each block.
+    * A close at a change of select or mode holds the trace's packer for 3 or
+      6 cycles, and blocks that pass meanwhile can be dropped. They are
+      counted, and `trace-select-change` does not judge how many there are.
 24. **The decapsulators do not check control-word bits 23 to 17**, which the
     specification gives as zero. A frame with one of them set is taken like
     any other.

@@ -358,8 +358,8 @@ Where requests meet
 Each row gives what the RTL does when the two requests meet, and the tests that
 show it. Tests are named by their keys in ``tests/benches.py`` (``top-*`` and
 ``unit-*``) and in ``tests/test_units_more.py`` (``usb``, ``refsel``,
-``trace``, ``stats`` and their variants). A row with no test is a rule of the
-RTL that nothing checks yet.
+``trace``, ``stats``, ``playout`` and their variants). A row with no test is a
+rule of the RTL that nothing checks yet.
 
 .. list-table::
    :header-rows: 1

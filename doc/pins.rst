@@ -308,8 +308,8 @@ Unit regions
 ~~~~~~~~~~~~
 
 The table below gives the region that every unit of the design occupies in the
-routed design of seed 1 of release 1.1 (netlist N14, commit ``24b0383``),
-whose placement is drawn in ``runs/release-1.1.png``. ``make release`` writes
+routed design of seed 1 of release 1.2 (netlist N15, commit ``613797d``),
+whose placement is drawn in ``runs/release-1.2.png``. ``make release`` writes
 it to ``build/release/unit_regions.txt``, and for any other routed design::
 
    make unit-regions ROUTED_JSON=<routed JSON of the run>
@@ -328,29 +328,29 @@ centroid is the mean position.
 ==============  ======  ==================  ===========
 Unit            Cells   Region (90%)        Centroid
 ==============  ======  ==================  ===========
-playout         24,166  x 8-115, y 48-88    x 58, y 68
-buffer          11,902  x 17-110, y 44-85   x 74, y 62
-ingress         9,458   x 3-31, y 3-40      x 16, y 21
-mac             9,415   x 37-102, y 2-19    x 73, y 10
-encap           8,710   x 32-95, y 15-40    x 64, y 26
-egress          8,522   x 66-123, y 32-77   x 109, y 56
-decap           8,469   x 73-121, y 6-43    x 103, y 26
-trace           5,285   x 3-52, y 56-89     x 20, y 77
-pins, clocks    3,635   x 7-107, y 3-86     x 53, y 40
-renamed         2,669   x 3-76, y 7-76      x 36, y 39
-regs            1,565   x 33-85, y 16-81    x 58, y 44
-stats           1,200   x 18-80, y 26-90    x 47, y 54
-monitors        1,081   x 23-51, y 24-44    x 39, y 35
-timebase        585     x 23-48, y 24-42    x 41, y 33
-pins            465     x 48-96, y 2-12     x 72, y 4
-resets          279     x 68-124, y 2-91    x 107, y 22
-reference       119     x 34-46, y 28-43    x 39, y 36
-g_pll_sync      78      x 30-99, y 6-30     x 42, y 20
-host_port       71      x 33-124, y 54-77   x 86, y 62
-mdio            24      x 34-47, y 2-36     x 40, y 20
+playout         25,200  x 9-115, y 44-88    x 57, y 67
+buffer          13,265  x 23-113, y 32-81   x 77, y 58
+ingress         10,018  x 3-31, y 4-41      x 16, y 22
+encap           9,440   x 35-94, y 13-42    x 64, y 27
+mac             9,347   x 37-101, y 3-19    x 72, y 10
+egress          8,046   x 99-122, y 36-78   x 111, y 60
+decap           7,135   x 70-122, y 6-40    x 103, y 22
+trace           5,034   x 3-29, y 51-89     x 16, y 78
+pins, clocks    3,635   x 7-105, y 3-84     x 53, y 38
+regs            2,056   x 33-122, y 19-89   x 62, y 50
+renamed         1,569   x 0-105, y 3-60     x 40, y 35
+monitors        1,324   x 31-47, y 29-43    x 39, y 36
+stats           1,129   x 24-81, y 35-90    x 60, y 71
+timebase        774     x 33-65, y 30-43    x 47, y 35
+pins            560     x 51-103, y 2-6     x 82, y 4
+resets          279     x 66-124, y 2-90    x 106, y 21
+host_port       71      x 30-124, y 54-77   x 88, y 62
+reference       52      x 39-47, y 37-43    x 42, y 38
+mdio            20      x 33-49, y 2-41     x 42, y 25
+g_pll_sync      19      x 37-122, y 2-91    x 71, y 44
 lane_tx_bridge  6       x 126-126, y 46-46  x 126, y 46
 lane_rx_bridge  3       x 0-0, y 46-46      x 0, y 46
-pll_a           2       x 122-125, y 4-5    x 124, y 4
+pll_a           2       x 121-125, y 3-4    x 123, y 4
 pll_b           1       x 124-124, y 94-94  x 124, y 94
 ==============  ======  ==================  ===========
 

@@ -1083,35 +1083,35 @@ A routed design that is loaded into nextpnr again (``--no-pack --no-place
 every CCU2C takes the delays of the first. The SDF therefore comes from the
 same run as ``routed.json``.
 
-The worst paths of netlist N14 over the four seeds of release 1.1 are listed
-below, each seed with the SDF of its own routing run (``runs/release-1.1.md``).
+The worst paths of netlist N15 over the four seeds of release 1.2 are listed
+below, each seed with the SDF of its own routing run (``runs/release-1.2.md``).
 ``flow/release_tables.py`` printed the table in ``make release``.
 
 =====================================  =====  ==========  ==========  =================
 What                                   Paths  Worst (ns)  Bound (ns)  Least margin (ns)
 =====================================  =====  ==========  ==========  =================
-lane records with stamps               940    1.39        12.5        11.11
-FIFO reset handshake                   124    1.95        8 to 12.5   6.05
-lane-clock count for stamp conversion  15     1.16        12.5        11.34
-lane clock monitor count               4      0.97        12.5        11.53
-sticky error events                    20     1.14        20          18.86
-lane live status                       10     1.15        20          18.85
+lane records with stamps               940    1.56        12.5        10.94
+FIFO reset handshake                   124    1.86        8 to 12.5   6.26
+lane-clock count for stamp conversion  15     1.17        12.5        11.33
+lane clock monitor count               4      1.12        12.5        11.38
+sticky error events                    20     1.13        20          18.87
+lane live status                       10     1.22        20          18.78
 egress records                         920    1.38        12.5        11.12
-late record count                      40     1.25        12.5        11.25
-egress period count                    12     1.75        12.5        10.75
-transmit frames                        80     1.40        8           6.60
-receive frames                         80     1.64        8           6.36
-frame and error counts                 96     1.37        8           6.63
-edge counts                            42     1.26        8 to 20     6.74
-trace records                          20     1.36        10          8.64
-trace read-back                        67     1.19        10          8.81
-SDRAM controller status                2      1.13        20          18.87
-common-phase search                    3      1.11        3.125       2.01
-phase found                            1      0.91        20          19.09
-PLL lock                               1      1.40        20          18.60
-egress hold                            1      0.98        12.5        11.52
-domain reset requests                  34     7.81        none
-serializer reset                       11     2.21        none
+late record count                      40     1.38        12.5        11.12
+egress period count                    12     1.62        12.5        10.88
+transmit frames                        80     1.44        8           6.56
+receive frames                         80     1.92        8           6.08
+frame and error counts                 96     1.38        8           6.62
+edge counts                            42     1.19        8 to 20     6.83
+trace records                          20     1.32        10          8.68
+trace read-back                        67     1.25        10          8.75
+SDRAM controller status                2      0.96        20          19.04
+common-phase search                    3      1.12        3.125       2.00
+phase found                            1      0.97        20          19.03
+PLL lock                               1      1.25        20          18.75
+egress hold                            1      1.05        12.5        11.45
+domain reset requests                  34     7.69        none
+serializer reset                       11     1.75        none
 =====================================  =====  ==========  ==========  =================
 
 The record rows include the LUT RAM read paths, 840 in each direction. The two
@@ -1302,16 +1302,16 @@ datasheet. Every other device figure comes from the routed design, and
 run, prints each budget and fails on a negative margin or on a path that the
 design does not have. The worked figures below are those of netlist N11
 (``75a1914``) seed 1 unless a budget names another run. Every path through
-dedicated routing has the same figure on the four seeds of release 1.1
-(netlist N14), and only the SDRAM enable, USB and MDIO margins move, by less
-than 0.5 ns. The margins of the release run are in `Routed margins of
-release 1.1`_.
+dedicated routing has the same figure on the four seeds of release 1.2
+(netlist N15), and only the SDRAM enable, USB and MDIO margins move, by less
+than 1 ns. The margins of the release run are in `Routed margins of
+release 1.2`_.
 
-Routed margins of release 1.1
+Routed margins of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each budget's margin in ns on the four seeds of release 1.1, from ``make
-io-timing`` in ``make seeds`` (``runs/release-1.1.md``). ``flow/release_tables.py``
+Each budget's margin in ns on the four seeds of release 1.2, from ``make
+io-timing`` in ``make seeds`` (``runs/release-1.2.md``). ``flow/release_tables.py``
 printed the table.
 
 =================================================  =======  =======  =======  =======  =======
@@ -1331,20 +1331,20 @@ RGMII receive, port 3 setup                        0.179    0.179    0.179    0.
 RGMII receive, port 3 hold                         0.157    0.157    0.157    0.157    0.157
 SDRAM, command setup at the SDRAM                  3.122    3.122    3.122    3.122    3.122
 SDRAM, command hold at the SDRAM                   3.822    3.822    3.822    3.822    3.822
-SDRAM, DQ enable before the first write word       7.225    7.062    7.345    7.203    7.062
-SDRAM, DQ enable after the last word at the SDRAM  4.679    4.658    4.500    4.205    4.205
+SDRAM, DQ enable before the first write word       7.009    6.622    6.471    7.162    6.471
+SDRAM, DQ enable after the last word at the SDRAM  4.209    4.901    4.879    4.221    4.209
 SDRAM, read setup at IDDRX1F                       4.239    4.239    4.239    4.239    4.239
 SDRAM, read hold at IDDRX1F                        2.132    2.132    2.132    2.132    2.132
-USB FIFO, RD# low pulse                            28.243   28.177   28.074   28.167   28.074
-USB FIFO, RD# low to data valid                    23.449   23.548   23.340   23.513   23.340
-USB FIFO, data hold after RD# rises                3.790    3.765    3.983    3.817    3.765
-USB FIFO, WR# low pulse                            28.243   28.177   28.074   28.167   28.074
-USB FIFO, data setup to WR# rising                 78.243   78.177   78.074   78.167   78.074
-USB FIFO, data hold after WR# rising               18.243   18.177   18.074   18.167   18.074
-MDIO, MDIO setup to MDC rising at the PHY          229.070  228.845  229.007  228.627  228.627
-MDIO, MDIO hold after MDC rising at the PHY        229.735  229.839  230.108  229.941  229.735
-MDIO, read data setup at the synchronizer          135.170  135.091  135.348  135.215  135.091
-MDIO, read data hold at the synchronizer           24.115   24.190   23.962   24.125   23.962
+USB FIFO, RD# low pulse                            28.208   28.368   27.597   28.020   27.597
+USB FIFO, RD# low to data valid                    23.571   23.658   22.949   23.537   22.949
+USB FIFO, data hold after RD# rises                3.632    3.834    3.800    3.864    3.632
+USB FIFO, WR# low pulse                            28.208   28.368   27.597   28.020   27.597
+USB FIFO, data setup to WR# rising                 78.208   78.368   77.597   78.020   77.597
+USB FIFO, data hold after WR# rising               18.208   18.368   17.597   18.020   17.597
+MDIO, MDIO setup to MDC rising at the PHY          228.841  228.885  229.020  228.926  228.841
+MDIO, MDIO hold after MDC rising at the PHY        230.060  229.887  229.761  229.756  229.756
+MDIO, read data setup at the synchronizer          135.388  135.248  134.927  135.018  134.927
+MDIO, read data hold at the synchronizer           23.934   24.047   24.370   24.249   23.934
 =================================================  =======  =======  =======  =======  =======
 
 Device figures
@@ -1465,7 +1465,7 @@ path of their clock pins. The clock pin of port 3 (E17, PCLKT1_1) reaches its
 clock buffer through general routing instead, which costs it 0.53 to 0.70 ns
 more than the others. Its five data inputs therefore pass a DELAYG of 30
 taps, 0.60 to 0.90 ns at 20 to 30 ps a tap (assumed), which centres its
-window. The figures are those of seed 1 of release 1.1, and the same on its
+window. The figures are those of seed 1 of release 1.2, and the same on its
 other seeds.
 
 =================================  ==============  ===============

@@ -74,18 +74,19 @@ not finish.
 | `make release-tables` | the seeds, crossing and I/O tables of `make seeds` for the documents, in `build/release/tables.txt` |
 | `make release` | every full-size result from a clean checkout: pin plan, lint, all scenarios, long model runs, Murphi models, coverage, netlist smoke test, four-state run, utilization, four place-and-route seeds, the bitstream packed from the committed seed's run, its placement picture and unit regions |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `24b0383` (netlist N14). `make release` was run on a
-fresh clone of it with an empty build folder and passed in 67 minutes.
-Its record is `runs/release-1.1.md`, which also gives the cause and fix of
-each defect mended since release 1.0 and the tests that failed on the RTL of
-release 1.0. Release 1.0 (`8866bd2`, netlist N13) is recorded in
-`runs/release-1.0.md`. Later commits change documents, run records, the
-specification's figure check (`doc/figures.py`) and the I/O timing extract and
-cases of the flow selftest, and one header comment in
-`rtl/trace/sdram_ctrl.sv`. None of them changes the RTL's logic, the testbench
-or the flow scripts. The hand-off is `doc/pins.rst` (pin and bank plan, clocks,
+Release 1.2 is commit `613797d` (netlist N15). `make release` was run on a
+fresh clone of it with an empty build folder. Every step passed except the
+Murphi models, which failed because rumur was not installed on the machine.
+After installing it, `make model` was run in the same clone and gave 17 of 17
+as expected. Its record is `runs/release-1.2.md`, which also gives the cause
+and fix of each defect mended since release 1.1 and the tests that failed on
+the RTL of release 1.1. No ECO was used for this release or the earlier ones,
+and the tree holds no ECO or metal-change script. Release 1.1 (`24b0383`,
+netlist N14) and release 1.0 (`8866bd2`, netlist N13) are recorded in
+`runs/release-1.1.md` and `runs/release-1.0.md`. Later commits change only
+documents and run records. The hand-off is `doc/pins.rst` (pin and bank plan, clocks,
 resets, floorplan with the unit regions of the release placement),
 `doc/interface.rst` (ports, registers, and the outcome wherever requests
 meet) and `doc/spec.rst` (formats, rules, the crossing table and I/O budgets
@@ -96,16 +97,17 @@ above and Python's `venv`, and it builds its own venv under `build/`.
 
 ## Status
 
-Every figure below comes from the release run of `24b0383` (release 1.1)
-unless its row names another run. The model and Murphi rows come from that
-run too (`runs/model-long.md`, which the run writes, and `build/murphi`).
+Every figure below comes from the release run of `613797d` (release 1.2)
+unless its row names another run. The model rows come from that run too
+(`runs/model-long.md`, which the run writes), and the Murphi row from `make
+model` in the same clone after it (`build/murphi`).
 
 | Item | Target | Result | Source |
 |---|---|---|---|
 | Lint (Verilator `-Wall`) | clean | clean | `make lint` |
 | Pins and I/O standards | every port on a pin with its standard, checked against the Trellis database | 156 ports, 178 pins, 22 LVDS pairs, no violation | `flow/pinplan.py` in `make release` and in synthesis |
-| Top-level and unit benches | all pass | 222 passed, 2 listed misses (known issues 4 and 5) | `make sim-short` |
-| Defects mended since release 1.0 | a test that fails before and passes after | every test of `runs/release-1.1.md` (Tests of the fixes) failed on the RTL of release 1.0 and passes | `make sim-short` |
+| Top-level and unit benches | all pass | 233 passed, 2 listed misses (known issues 4 and 5) | `make sim-short` |
+| Defects mended since release 1.1 | a test that fails before and passes after | every test of `runs/release-1.2.md` (Tests of the fixes) failed on the RTL of release 1.1 and passes | `make sim-short` |
 | Each domain reset alone, transfer in the first cycle after it | as the specification's reset table | `top-first_lane`, `-engine`, `-egress`, `-eth_tx`, `-rx`, `-sdram`, `-button` pass, 15 plants fail on their own checks | `make sim-short` |
 | Narrow client rates, 10 ms after settling | 3.2 M blocks/s x (1 + offset) at -100, 0 and +100 ppm, in and out | in within 0.5 ppm and out within 0.6 ppm of the expected rate for all ten clients | `top-rates_narrow` |
 | Port load, three narrow clients | 78% | 78.24% on both three-client ports | `top-rates_narrow` |
@@ -119,20 +121,23 @@ run too (`runs/model-long.md`, which the run writes, and `build/murphi`).
 | Worst delay error, narrow | within 312.5 ns | 11.27 ns | `make model-long` |
 | Worst delay error, wide | within 31.25 ns | 26.19 ns | `make model-long` |
 | Review cases R1 to R4 and S1 to S5 in the model | pass | 23 of 23 cases pass | `make model-long` |
-| Murphi models | expected results | 17 of 17 runs as expected. The message model's variant 0 took 804 s with eight threads against its 1,800 s limit (known issue 21) | `make model` |
+| Murphi models | expected results | 17 of 17 runs as expected. The message model's variant 0 took 841 s with eight threads against its 1,800 s limit (known issue 21) | `make model` |
 | Jitter buffer out of context | 66.5 MHz, 1.33 margin (88.45 MHz) | 92.61 MHz on seed 1, RTL of `4afe151` (same RTL as the release) | `make pnr-ooc UNIT=jbuf FREQ=66.5` |
 | Lane receiver out of context | 66.5 MHz, 1.33 margin (88.45 MHz) | 67.40 MHz on seed 1, RTL of `4afe151`, misses the margin (known issue 3) | `make pnr-ooc UNIT=lane_ingress FREQ=66.5` |
+| Playout units out of context | 66.5 MHz, 1.33 margin (88.45 MHz) | 80.59 MHz on seed 1, RTL of `fce4e21` (same RTL as the release), misses the margin (known issue 3) | `make pnr-ooc UNIT=playout_array FREQ=66.5` |
+| Encapsulator out of context | 66.5 MHz, 1.33 margin (88.45 MHz) | 96.03 MHz on seed 1, RTL of `fce4e21` | `make pnr-ooc UNIT=encap FREQ=66.5` |
+| Trace unit out of context | 66.5 MHz, 1.33 margin (88.45 MHz) | clk_engine 103.98 MHz and clk_sdram 136.26 MHz on seed 1, RTL of `fce4e21` | `make pnr-ooc UNIT=trace FREQ=66.5` |
 | Synthesis | no aborted step | none aborted, with ABC's `&mfs` left out | `flow/synth_check.py` |
-| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 56,708 LUT4s (67.8%), 36,602 flip-flops, 138 block RAMs, 10 multipliers, 156 I/O | nextpnr on N14 |
+| Full design utilization | estimate 55,800 LUTs, 154 RAMs, 10 multipliers | 56,842 LUT4s (68.0%), 37,743 flip-flops, 138 block RAMs, 10 multipliers, 156 I/O | nextpnr on N15 |
 | Utilization by unit | the customer's estimate | five units over their LUT estimate (known issue 3) | `make utilization` |
-| Every clock met after routing, hold too | met on the committed seed and one other, all four reported | met on all four seeds with no hold violation. Seed 1: clk_engine 66.62 MHz against 50, egress 110.30 against 80, clk_eth_tx 158.43 and receive 130.04 to 221.98 against 125, SDRAM 120.37 against 100, lane 100.08 against 80. Least over the four seeds: clk_engine 62.32 MHz (seed 3). Hold is nextpnr's analysis at speed grade 8 only | `make seeds`; `make ci` gates every landing on seed 1 |
-| Clock-domain crossings within their bounds | every crossing in one row of the specification's table, within its bound | every seed: 2,523 paths in 32 rows, least margin 2.01 ns (common-phase search). Two rows have no bound (known issue 17) | `flow/crossings.py` on each seed |
+| Every clock met after routing, hold too | met on the committed seed and one other, all four reported | met on all four seeds with no hold violation. Seed 1: clk_engine 61.87 MHz against 50, egress 99.07 against 80, clk_eth_tx 156.52 and receive 141.66 to 205.72 against 125, SDRAM 123.35 against 100, lane 111.96 against 80. Least over the four seeds: clk_engine 61.87 MHz (seed 1). Hold is nextpnr's analysis at speed grade 8 only | `make seeds`; `make ci` gates every landing on seed 1 |
+| Clock-domain crossings within their bounds | every crossing in one row of the specification's table, within its bound | every seed: 2,523 paths in 32 rows, least margin 2.00 ns (common-phase search). Two rows have no bound (known issue 17) | `flow/crossings.py` on each seed |
 | I/O budgets with the routed figures | a margin in every budget | every budget has a margin on every seed. The least are RGMII receive port 3 setup 0.179 and hold 0.157 ns, ports 0 to 2 hold 0.253 ns, with the board skew in the receive budget (known issue 8) | `make io-timing` on each seed |
-| Line coverage of the testbench | 90% | 97.0% (3,056 of 3,152 lines) | `make coverage` |
+| Line coverage of the testbench | 90% | 97.0% (3,086 of 3,181 lines) | `make coverage` |
 | Netlist smoke test | passes | passes: wide scenario, 15,280 blocks played as data and checked, settled delay error within 2.88 lane clocks. The netlist is not the placed one (known issue 22) | `make netlist-smoke` |
 | Four-state run, no unknown output after reset | none | none after the last release at 5,760 ns, and a planted unknown at the egress lanes is caught (known issue 15) | `make xcheck` |
 | Bitstream | packs | packed from seed 1 | `make release-pack` |
-| CI time | twenty minutes | 76 minutes (4,557 s) from a clean clone at `37e6da1`: 222 passed, 2 listed misses, every planted fault caught, every clock met on seed 1 and the bitstream packed (known issue 2) | `.ci/run` |
+| CI time | twenty minutes | 76 minutes (4,557 s) from a clean clone at `37e6da1`, on the RTL of release 1.1. On N15 router1 took 4,859 s on seed 1 in the release run, against 2,840 s for N14, so CI will take longer (known issue 2) | `.ci/run` |
 
 ## Known issues
 
@@ -151,30 +156,36 @@ that starts to pass fails the run until it leaves the list.
    congestion have missed: the playout block store (N7, router1 3.7 hours to
    29 minutes, `runs/pnr-store.md`), two bank groups moved off EBR row 70
    (runs V2 to V4, best 2,009) and the slot-state table in RAM (N12, run W2,
-   3,928 to 2,547). router2 was not tried on N13 or N14, the netlists of releases 1.0
-   and 1.1.
-2. **CI takes about 80 minutes, beyond its twenty-minute aim.** A
-   clean-clone run at `37e6da1` took 76 minutes (4,557 s), with router1 at
-   3,320 s on seed 1, one step after synthesis and placement, while the
+   3,928 to 2,547). router2 was not tried on N13, N14 or N15, the netlists of
+   releases 1.0 to 1.2.
+2. **CI takes 80 minutes or more, beyond its twenty-minute aim.** A
+   clean-clone run at `37e6da1` (N14) took 76 minutes (4,557 s), with router1
+   at 3,320 s on seed 1, one step after synthesis and placement, while the
    simulations (23 minutes) and the planted faults ran alongside. The landing
    run of `297f546` took 79 minutes and a clean-clone run at `9b448b3` 78.
+   On N15 router1 took 4,859 s on seed 1 in the release run and 4,284 s in a
+   run of the same netlist beside fewer jobs, where seeds 2 to 4 took 1,853
+   to 2,245 s. No CI run of N15 had finished when these figures were written.
    The cause is router1's time on the congested die (item 1).
-3. **Five units exceed the customer's LUT estimates.** `make utilization`
-   shares out the flat netlist N14 of release 1.1 among the rows of the
-   estimate (`runs/release-1.1.md`, Utilization). The lane receivers take
-   6,500 LUT4s against 4,500, the jitter buffer 9,670 against 7,500, the ten
-   playout units 12,569 against 9,500, the trace unit 3,615 against 3,200 and
-   the host side 5,541 against 3,500. The encapsulators, MACs and
-   decapsulators stay under theirs, and the egress lanes, which the estimate
-   has no row for, take 4,750. The whole design comes to 56,708 LUT4s against
-   55,800. The buffer grew by 785 LUT4s over N13 with the reads that follow
-   the writer and the newest-packet state of the reacquisition rule.
+3. **Five units exceed the customer's LUT estimates, and two miss the
+   out-of-context margin.** `make utilization` shares out the flat netlist
+   N15 of release 1.2 among the rows of the estimate (`runs/release-1.2.md`,
+   Utilization). The lane receivers take 6,421 LUT4s against 4,500, the
+   jitter buffer 9,555 against 7,500, the ten playout units 12,895 against
+   9,500, the trace unit 3,588 against 3,200 and the host side 5,877 against
+   3,500. The encapsulators, MACs and decapsulators stay under theirs, and
+   the egress lanes, which the estimate has no row for, take 4,669. The whole
+   design comes to 56,842 LUT4s against 55,800.
    Out of context at 66.5 MHz, the flow's 1.33 margin asks 88.45 MHz. The
-   jitter buffer of N14 reaches 92.61 MHz on seed 1, and the lane receiver
-   (`lane_ingress`) 67.40 MHz, through the stamp conversion
-   (`lane_cycle_seen` to `stamp_void` to `r1_send`), where the RTL of release
-   1.0 reached 64.75 MHz. The full device closes the engine clock with 1.2x
-   to spare (Status), so the lane receiver's miss is listed and not mended.
+   jitter buffer reaches 92.61 MHz on seed 1, the encapsulator 96.03 and the
+   trace unit 103.98. The lane receiver (`lane_ingress`) reaches 67.40 MHz,
+   through the stamp conversion (`lane_cycle_seen` to `stamp_void` to
+   `r1_send`), where the RTL of release 1.0 reached 64.75 MHz. The ten
+   playout units (`playout_array`) reach 80.59 MHz, through a playout unit's
+   scheduling (`start_next` to `sched` to `phase_last`), where the RTL of
+   release 1.1 reached 76.58 MHz. The playout units were first timed alone
+   for this release. The full device closes the engine clock with 1.2x to
+   spare (Status), so both misses are listed and not mended.
    A synthesis with the hierarchy kept gave 72,085 LUT4s on N13, because
    nothing is optimized across the kept boundaries, so the shares come from
    the flat netlist. The estimates were neither padded nor cut.
@@ -208,14 +219,17 @@ that starts to pass fails the run until it leaves the list.
    ±31.10 ns against ±31.25 ns, and it rests on two assumptions about the
    client emulator board (records of a group start within 2 lane clocks, a
    record starts on a rising edge) and on the stamp conversion staying within
-   a quarter lane clock.
+   a quarter lane clock. `top-loop_gains`, with the gains halved and
+   restored 600 times, settles within 3.06 to 4.03 lane clocks on the
+   bench's seeds 1 to 6, so a small change in the loop could put it over
+   its 5-lane-clock bound on correct RTL.
 7. **PLL A runs its VCO at 800 MHz, the datasheet maximum** (R6). An
    oscillator 20 ppm fast puts it over. No lower common multiple of 50 and
    160 MHz exists.
 8. **The I/O budgets rest on nextpnr's nominal I/O model and assumed parts.**
    `make io-timing` takes every device figure from the routed design and the
    Trellis timing database, and every budget has a margin on every seed of
-   release 1.1 (`runs/release-1.1.md`). nextpnr gives the primary clock
+   release 1.2 (`runs/release-1.2.md`). nextpnr gives the primary clock
    network and DELAYG no delay, so RGMII receive relies on the PHYs delaying
    RXC, on the assumed 20 to 30 ps of a DELAYG tap and on the network's
    insertion delay, which the datasheet has to give. With the board skew of
@@ -326,8 +340,8 @@ that starts to pass fails the run until it leaves the list.
 25. **A carry cell of a MAC was placed outside its box.** In seed 1 of N12 one
     LUT of a carry chain of port 3's transmit counters sits one column right
     of the port's box (`doc/pins.rst`, Floorplan). In seed 1 of release 1.0
-    no MAC cell lay outside its box, and the seeds of release 1.1 were not
-    looked at for it. No check looks at where nextpnr puts the cells of a
+    no MAC cell lay outside its box, and the seeds of releases 1.1 and 1.2
+    were not looked at for it. No check looks at where nextpnr puts the cells of a
     carry chain.
 26. **An engine reset can last one cycle longer than the specification
     gives.** Reading `ple_resets` shows that an engine reset can last 23

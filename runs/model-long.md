@@ -51,7 +51,7 @@ The oscillator and the forwarded clock are taken at ±100 ppm from nominal, and 
 | 8 | 31998819 | 5664 | 32 (177 packets) | 0 | 0, 0 | 0 | 10.48 ns | 312.50 ns |
 | 9 | 31999043 | 5440 | 32 (170 packets) | 0 | 0, 0 | 0 | 10.48 ns | 312.50 ns |
 
-Result: **pass**. 320.1 M blocks in, 10002005 frames, 978 lost and 981 bad in the network, 60.8 s of wall time.
+Result: **pass**. 320.1 M blocks in, 10002005 frames, 978 lost and 981 bad in the network, 44.3 s of wall time.
 
 ### Narrow, clients -100 ppm, forwarded clock +100 ppm, oscillator +100 ppm
 
@@ -70,7 +70,7 @@ Result: **pass**. 320.1 M blocks in, 10002005 frames, 978 lost and 981 bad in th
 | 8 | 31985508 | 6176 | 32 (193 packets) | 0 | 0, 0 | 0 | 9.72 ns | 312.50 ns |
 | 9 | 31985316 | 6368 | 32 (199 packets) | 0 | 0, 0 | 0 | 9.72 ns | 312.50 ns |
 
-Result: **pass**. 319.9 M blocks in, 9998005 frames, 966 lost and 1018 bad in the network, 60.2 s of wall time.
+Result: **pass**. 319.9 M blocks in, 9998005 frames, 966 lost and 1018 bad in the network, 43.9 s of wall time.
 
 ### Narrow, clients +100 ppm, forwarded clock +100 ppm, oscillator -100 ppm
 
@@ -89,7 +89,7 @@ Result: **pass**. 319.9 M blocks in, 9998005 frames, 966 lost and 1018 bad in th
 | 8 | 31997316 | 7168 | 32 (224 packets) | 0 | 0, 0 | 0 | 5.41 ns | 312.50 ns |
 | 9 | 31998659 | 5824 | 32 (182 packets) | 0 | 0, 0 | 0 | 5.42 ns | 312.50 ns |
 
-Result: **pass**. 320.1 M blocks in, 10002003 frames, 1022 lost and 1023 bad in the network, 65.9 s of wall time.
+Result: **pass**. 320.1 M blocks in, 10002003 frames, 1022 lost and 1023 bad in the network, 45.0 s of wall time.
 
 ### Narrow, clients -100 ppm, forwarded clock -100 ppm, oscillator +100 ppm
 
@@ -108,7 +108,7 @@ Result: **pass**. 320.1 M blocks in, 10002003 frames, 1022 lost and 1023 bad in 
 | 8 | 31985732 | 5952 | 32 (186 packets) | 0 | 0, 0 | 0 | 5.45 ns | 312.50 ns |
 | 9 | 31985348 | 6336 | 32 (198 packets) | 0 | 0, 0 | 0 | 5.62 ns | 312.50 ns |
 
-Result: **pass**. 319.9 M blocks in, 9998007 frames, 987 lost and 1017 bad in the network, 75.7 s of wall time.
+Result: **pass**. 319.9 M blocks in, 9998007 frames, 987 lost and 1017 bad in the network, 44.4 s of wall time.
 
 ### Wide, client +100 ppm, forwarded clock -100 ppm, oscillator -100 ppm
 
@@ -118,7 +118,7 @@ Result: **pass**. 319.9 M blocks in, 9998007 frames, 987 lost and 1017 bad in th
 |---|---|---|---|---|---|---|---|---|
 | wide | 319981310 | 63520 | 32 (1985 packets) | 0 | 0, 0 | 0 | 17.63 ns | 31.25 ns |
 
-Result: **pass**. 320.1 M blocks in, 10002000 frames, 978 lost and 1007 bad in the network, 55.9 s of wall time.
+Result: **pass**. 320.1 M blocks in, 10002000 frames, 978 lost and 1007 bad in the network, 40.0 s of wall time.
 
 ### Wide, client -100 ppm, forwarded clock +100 ppm, oscillator +100 ppm
 
@@ -128,7 +128,7 @@ Result: **pass**. 320.1 M blocks in, 10002000 frames, 978 lost and 1007 bad in t
 |---|---|---|---|---|---|---|---|---|
 | wide | 319854312 | 62464 | 32 (1952 packets) | 0 | 0, 0 | 0 | 23.34 ns | 31.25 ns |
 
-Result: **pass**. 319.9 M blocks in, 9998000 frames, 983 lost and 970 bad in the network, 62.7 s of wall time.
+Result: **pass**. 319.9 M blocks in, 9998000 frames, 983 lost and 970 bad in the network, 43.3 s of wall time.
 
 ### Wide, client +100 ppm, forwarded clock +100 ppm, oscillator -100 ppm
 
@@ -138,7 +138,7 @@ Result: **pass**. 319.9 M blocks in, 9998000 frames, 983 lost and 970 bad in the
 |---|---|---|---|---|---|---|---|---|
 | wide | 319981822 | 63008 | 32 (1969 packets) | 0 | 0, 0 | 0 | 18.92 ns | 31.25 ns |
 
-Result: **pass**. 320.1 M blocks in, 10002010 frames, 982 lost and 987 bad in the network, 58.5 s of wall time.
+Result: **pass**. 320.1 M blocks in, 10002010 frames, 982 lost and 987 bad in the network, 39.8 s of wall time.
 
 ### Wide, client -100 ppm, forwarded clock -100 ppm, oscillator +100 ppm
 
@@ -148,7 +148,7 @@ Result: **pass**. 320.1 M blocks in, 10002010 frames, 982 lost and 987 bad in th
 |---|---|---|---|---|---|---|---|---|
 | wide | 319853768 | 63040 | 32 (1970 packets) | 0 | 0, 0 | 0 | 21.61 ns | 31.25 ns |
 
-Result: **pass**. 319.9 M blocks in, 9998010 frames, 964 lost and 1006 bad in the network, 58.3 s of wall time.
+Result: **pass**. 319.9 M blocks in, 9998010 frames, 964 lost and 1006 bad in the network, 38.9 s of wall time.
 
 ### R1, wide, 15 sequence wraps without loss, client +100 ppm, forwarded clock -100 ppm, oscillator -100 ppm
 
@@ -158,7 +158,7 @@ Result: **pass**. 319.9 M blocks in, 9998010 frames, 964 lost and 1006 bad in th
 |---|---|---|---|---|---|---|---|---|
 | wide | 31987220 | 0 | none lost | 0 | 0, 0 | 0 | 17.52 ns | 31.25 ns |
 
-Result: **pass**. 32.0 M blocks in, 1000200 frames, 0 lost and 0 bad in the network, 5.2 s of wall time.
+Result: **pass**. 32.0 M blocks in, 1000200 frames, 0 lost and 0 bad in the network, 3.9 s of wall time.
 
 ### R1, wide, 15 sequence wraps without loss, client -100 ppm, forwarded clock +100 ppm, oscillator +100 ppm
 
@@ -168,7 +168,7 @@ Result: **pass**. 32.0 M blocks in, 1000200 frames, 0 lost and 0 bad in the netw
 |---|---|---|---|---|---|---|---|---|
 | wide | 31974430 | 0 | none lost | 0 | 0, 0 | 0 | 23.32 ns | 31.25 ns |
 
-Result: **pass**. 32.0 M blocks in, 999800 frames, 0 lost and 0 bad in the network, 5.4 s of wall time.
+Result: **pass**. 32.0 M blocks in, 999800 frames, 0 lost and 0 bad in the network, 4.3 s of wall time.
 
 ### R2, wide, port 2 down for 250 ms
 
@@ -178,7 +178,7 @@ Result: **pass**. 32.0 M blocks in, 999800 frames, 0 lost and 0 bad in the netwo
 |---|---|---|---|---|---|---|---|---|
 | wide | 17184084 | 2000576 | 32 (62518 packets) | 0 | 0, 0 | 0 | 17.52 ns | 31.25 ns |
 
-Result: **pass**. 19.2 M blocks in, 600120 frames, 62513 lost and 0 bad in the network, 4.0 s of wall time.
+Result: **pass**. 19.2 M blocks in, 600120 frames, 62513 lost and 0 bad in the network, 2.6 s of wall time.
 
 ### R2, narrow, port 0 down for 13.5 s (clients 0, 4 and 8)
 
@@ -197,7 +197,7 @@ Result: **pass**. 19.2 M blocks in, 600120 frames, 62513 lost and 0 bad in the n
 | 8 | 4798979 | 43208704 | 32 (1350272 packets) | 0 | 0, 0 | 0 | 11.27 ns | 312.50 ns |
 | 9 | 48007683 | 0 | none lost | 0 | 0, 0 | 0 | 11.27 ns | 312.50 ns |
 
-Result: **pass**. 480.1 M blocks in, 15003009 frames, 4050810 lost and 0 bad in the network, 57.7 s of wall time.
+Result: **pass**. 480.1 M blocks in, 15003009 frames, 4050810 lost and 0 bad in the network, 49.0 s of wall time.
 
 ### Narrow, lane 3 dead for 300 ms, clients +100 ppm, forwarded clock -100 ppm, oscillator -100 ppm
 
@@ -216,7 +216,7 @@ Result: **pass**. 480.1 M blocks in, 15003009 frames, 4050810 lost and 0 bad in 
 | 8 | 3198722 | 0 | none lost | 0 | 0, 0 | 0 | 7.48 ns | 312.50 ns |
 | 9 | 3198723 | 0 | none lost | 0 | 0, 0 | 0 | 7.48 ns | 312.50 ns |
 
-Result: **pass**. 31.0 M blocks in, 1000194 frames, 0 lost and 0 bad in the network, 5.3 s of wall time.
+Result: **pass**. 31.0 M blocks in, 1000194 frames, 0 lost and 0 bad in the network, 4.7 s of wall time.
 
 ### R3, wide, lane 4 dead for 1.2 s, client +100 ppm, forwarded clock -100 ppm, oscillator -100 ppm
 
@@ -226,7 +226,7 @@ Result: **pass**. 31.0 M blocks in, 1000194 frames, 0 lost and 0 bad in the netw
 |---|---|---|---|---|---|---|---|---|
 | wide | 63993620 | 0 | none lost | 0 | 0, 0 | 0 | 17.52 ns | 31.25 ns |
 
-Result: **pass**. 60.2 M blocks in, 2000400 frames, 0 lost and 0 bad in the network, 11.5 s of wall time.
+Result: **pass**. 60.2 M blocks in, 2000400 frames, 0 lost and 0 bad in the network, 8.7 s of wall time.
 
 ### R3, wide, lane 4 dead for 1.2 s, client -100 ppm, forwarded clock +100 ppm, oscillator +100 ppm
 
@@ -236,7 +236,7 @@ Result: **pass**. 60.2 M blocks in, 2000400 frames, 0 lost and 0 bad in the netw
 |---|---|---|---|---|---|---|---|---|
 | wide | 63968030 | 0 | none lost | 0 | 0, 0 | 0 | 23.32 ns | 31.25 ns |
 
-Result: **pass**. 60.1 M blocks in, 1999600 frames, 0 lost and 0 bad in the network, 11.7 s of wall time.
+Result: **pass**. 60.1 M blocks in, 1999600 frames, 0 lost and 0 bad in the network, 7.6 s of wall time.
 
 ### R4, wide, loss, reordering and lane 0 dropped, client +100 ppm, forwarded clock -100 ppm, oscillator -100 ppm
 
@@ -246,7 +246,7 @@ Result: **pass**. 60.1 M blocks in, 1999600 frames, 0 lost and 0 bad in the netw
 |---|---|---|---|---|---|---|---|---|
 | wide | 63921940 | 71680 | 32 (2240 packets) | 0 | 0, 0 | 0 | 17.52 ns | 31.25 ns |
 
-Result: **pass**. 63.1 M blocks in, 2000400 frames, 2024 lost and 217 bad in the network, 11.6 s of wall time.
+Result: **pass**. 63.1 M blocks in, 2000400 frames, 2024 lost and 217 bad in the network, 8.1 s of wall time.
 
 ### R4, wide, loss, reordering and lane 0 dropped, client -100 ppm, forwarded clock +100 ppm, oscillator +100 ppm
 
@@ -256,7 +256,7 @@ Result: **pass**. 63.1 M blocks in, 2000400 frames, 2024 lost and 217 bad in the
 |---|---|---|---|---|---|---|---|---|
 | wide | 63896350 | 71680 | 32 (2240 packets) | 0 | 0, 0 | 0 | 23.32 ns | 31.25 ns |
 
-Result: **pass**. 63.0 M blocks in, 1999600 frames, 2023 lost and 217 bad in the network, 11.6 s of wall time.
+Result: **pass**. 63.0 M blocks in, 1999600 frames, 2023 lost and 217 bad in the network, 8.5 s of wall time.
 
 ### Wide, first packet received is sequence 0 with block 0 on lane 2
 
@@ -266,7 +266,7 @@ Result: **pass**. 63.0 M blocks in, 1999600 frames, 2023 lost and 217 bad in the
 |---|---|---|---|---|---|---|---|---|
 | wide | 7485588 | 0 | none lost | 0 | 0, 0 | 0 | 17.52 ns | 31.25 ns |
 
-Result: **pass**. 9.6 M blocks in, 300060 frames, 65536 lost and 0 bad in the network, 1.3 s of wall time.
+Result: **pass**. 9.6 M blocks in, 300060 frames, 65536 lost and 0 bad in the network, 1.1 s of wall time.
 
 ### Narrow, 100 us setting, port down 1 s with the playout 100 ppm fast
 
@@ -276,7 +276,7 @@ Client 0 alone. Once the last packet sent before its port went down has played, 
 |---|---|---|---|---|---|---|---|---|
 | 0 | 3200163 | 3200921 | 32 (100028 packets) | 0 | 3, 0 | 1 | 11.27 ns | 312.50 ns |
 
-Result: **pass**. 6.4 M blocks in, 200040 frames, 100020 lost and 0 bad in the network, 2.7 s of wall time. Client 0 was back within one block 0.06 ms after reacquiring.
+Result: **pass**. 6.4 M blocks in, 200040 frames, 100020 lost and 0 bad in the network, 2.2 s of wall time. Client 0 was back within one block 0.06 ms after reacquiring.
 
 ### Narrow, 100 us setting, client steps by 100 ppm during a 1 s port outage
 
@@ -286,7 +286,7 @@ Client 0 alone steps from +50 to -50 ppm as its port goes down. The playout hold
 |---|---|---|---|---|---|---|---|---|
 | 0 | 3199459 | 3200125 | 32 (100003 packets) | 0 | 3, 0 | 1 | 8.39 ns | 312.50 ns |
 
-Result: **pass**. 6.4 M blocks in, 199993 frames, 99995 lost and 0 bad in the network, 1.9 s of wall time. Client 0 was back within one block 0.06 ms after reacquiring.
+Result: **pass**. 6.4 M blocks in, 199993 frames, 99995 lost and 0 bad in the network, 2.2 s of wall time. Client 0 was back within one block 0.06 ms after reacquiring.
 
 ### 20 MHz on the 10 MHz reference input, selected
 
@@ -305,7 +305,7 @@ Narrow, 600 us setting, 0.2 s, request at 20 ms.
 | 8 | 638210 | 0 | none lost | 0 | 0, 0 | 0 | 5.02 ns | 312.50 ns |
 | 9 | 638210 | 0 | none lost | 0 | 0, 0 | 0 | 5.02 ns | 312.50 ns |
 
-Result: **pass**. 6.4 M blocks in, 200040 frames, 0 lost and 0 bad in the network, 1.4 s of wall time. Reference request refused, final increment 53687091 (nominal 53687091).
+Result: **pass**. 6.4 M blocks in, 200040 frames, 0 lost and 0 bad in the network, 0.9 s of wall time. Reference request refused, final increment 53687091 (nominal 53687091).
 
 ### Wide, change to an external reference 200 ppm from the oscillator
 
@@ -315,7 +315,7 @@ Result: **pass**. 6.4 M blocks in, 200040 frames, 0 lost and 0 bad in the networ
 |---|---|---|---|---|---|---|---|---|
 | wide | 31987230 | 0 | none lost | 0 | 0, 0 | 0 | 20.54 ns | 31.25 ns |
 
-Result: **pass**. 32.0 M blocks in, 1000200 frames, 0 lost and 0 bad in the network, 6.8 s of wall time. Reference request accepted, final increment 53697826 (nominal 53687091).
+Result: **pass**. 32.0 M blocks in, 1000200 frames, 0 lost and 0 bad in the network, 4.6 s of wall time. Reference request accepted, final increment 53697826 (nominal 53687091).
 
 ### Wide, external reference 200 ppm from the oscillator, lost after 350 ms
 
@@ -325,7 +325,7 @@ Result: **pass**. 32.0 M blocks in, 1000200 frames, 0 lost and 0 bad in the netw
 |---|---|---|---|---|---|---|---|---|
 | wide | 31980830 | 0 | none lost | 0 | 0, 0 | 0 | 26.19 ns | 31.25 ns |
 
-Result: **pass**. 32.0 M blocks in, 1000000 frames, 0 lost and 0 bad in the network, 4.9 s of wall time. Reference request accepted, final increment 53687091 (nominal 53687091).
+Result: **pass**. 32.0 M blocks in, 1000000 frames, 0 lost and 0 bad in the network, 4.2 s of wall time. Reference request accepted, final increment 53687091 (nominal 53687091).
 
 ## Not covered
 

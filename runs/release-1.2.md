@@ -73,8 +73,12 @@ plays at a 3,500 lane-clock setting, each write aimed at a cycle from 2
 before to 9 after the start of one of unit 0's updates, alternating between
 the wide defaults and half of them. On seeds 1 to 6 of the bench it failed
 every time on the old loop and passed every time on the new one, with a
-worst settled error of 3.06 to 4.03 lane clocks. Each new test has a planted
-run that must fail, listed in `tb/README.md`.
+worst settled error of 3.06 to 4.03 lane clocks. The first four tests each
+have a planted run that must fail (`unit-loop-plant-gain`,
+`top-plant-loop_gains-few`, `unit-pw-plant-quiet`, `trace-plant-still`).
+The last three were seen failing on the RTL of release 1.1, and their other
+checks on temporary edits of their benches, which are not kept
+(`tb/README.md`).
 
 ## The release run
 

@@ -207,7 +207,7 @@ Each bench is built once per content hash under `build/tb/obj/`, and logs go to 
 
 ## Seeing each check fail
 
-Each check has been run once on a bad input, and these runs stay in the suite as tests that must fail:
+Each check has been run once on a bad input. The planted runs stay in the suite as tests that must fail, and a row whose bad input is the RTL of release 1.1 was run once on that RTL:
 
 | Check | Bad input | Result |
 |---|---|---|

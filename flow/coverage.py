@@ -14,7 +14,7 @@ sys.path.insert(0, str(ROOT / "tests"))
 
 import benches  # noqa: E402
 from known_misses import MISSES  # noqa: E402
-from tbsim import parse_result  # noqa: E402
+from tbsim import parse_result, run_process  # noqa: E402
 
 # Every file here wraps a device primitive, and simulation runs its behavioural
 # model rather than the logic that goes into the device.
@@ -40,7 +40,7 @@ def build(bench, out_root, jobs):
                "flow/lint.vlt", "tb/tb.vlt"]
     command += [f"+incdir+{d}" for d in bench.incdirs] + bench.flags + bench.sources
     print(f"coverage: building {bench.name}", flush=True)
-    proc = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    proc = run_process(command, cwd=ROOT, capture_output=True, text=True)
     (out / "build.log").write_text(" ".join(command) + "\n" + proc.stdout + proc.stderr)
     if proc.returncode != 0 or not exe.exists():
         raise RuntimeError(f"build of {bench.name} failed, see {out / 'build.log'}")
@@ -54,8 +54,8 @@ def simulate(key, exe, data_dir, slowdown):
     state = ["+verilator+rand+reset+2", "+verilator+seed+7"] if run.random_state else []
     command = [str(exe)] + state + run.plusargs + [f"+verilator+coverage+file+{data}"]
     try:
-        proc = subprocess.run(command, cwd=ROOT, capture_output=True, text=True,
-                              timeout=run.timeout_s * slowdown)
+        proc = run_process(command, cwd=ROOT, capture_output=True, text=True,
+                           timeout=run.timeout_s * slowdown)
         text, code = proc.stdout + proc.stderr, proc.returncode
     except subprocess.TimeoutExpired:
         return key, None, f"time-out after {run.timeout_s * slowdown} s"

@@ -8,7 +8,7 @@ TB_LINT_FILES = rtl/pkg/ple_pkg.sv tb/tb_pkg.sv tb/tb_regs.sv tb/client_emu.sv t
 
 # CI scenarios, under eight minutes on eight cores
 sim-short:
-	$(TB_PYTEST) -m "not long" test_tb_env.py test_top.py test_first_cycle.py test_units.py test_units_more.py
+	$(TB_PYTEST) -m "not long" test_harness.py test_tb_env.py test_top.py test_first_cycle.py test_units.py test_units_more.py
 
 # full-length scenarios, outside CI
 sim-long:

@@ -7,6 +7,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import tbsim  # noqa: E402
 from tbsim import Pool  # noqa: E402
 import benches  # noqa: E402
 
@@ -26,6 +27,14 @@ def pytest_collection_finish(session):
 
 def pytest_sessionfinish(session, exitstatus):
     POOL.shutdown()
+
+
+def pytest_terminal_summary(terminalreporter):
+    """Process starts that were tried again, so that none passes unseen."""
+    if tbsim.START_RETRIES:
+        terminalreporter.section("process starts tried again")
+        for note in tbsim.START_RETRIES:
+            terminalreporter.line(note)
 
 
 def simulate(key):

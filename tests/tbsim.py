@@ -1,11 +1,13 @@
 """Build and run the Verilator testbenches, and read their RESULT line."""
 
+import errno
 import fcntl
 import hashlib
 import os
 import re
 import shutil
 import subprocess
+import sys
 import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
@@ -14,10 +16,37 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "tb"
 JOBS = int(os.environ.get("TB_JOBS", "8"))
+# tries of a process start that fails with EFAULT, and the retries made
+# (see run_process; the test session lists them at its end)
+START_TRIES = 3
+START_RETRIES = []
 
 TB_PACKAGES = ["tb/tb_pkg.sv", "tb/tb_regs.sv"]
 TB_MODELS = ["tb/client_emu.sv", "tb/egress_cap.sv", "tb/rgmii_phy.sv",
              "tb/ft245_host.sv", "tb/sdram_model.sv", "tb/mdio_phy.sv"]
+
+
+def run_process(command, **kwargs):
+    """subprocess.run for a process started from one of many threads.
+
+    Such a start has failed with OSError EFAULT ("Bad address") before the
+    program ran, on binaries that started normally otherwise; the cause is not
+    known. A start that fails with EFAULT is tried up to START_TRIES times, a
+    second apart, and each retry is printed to standard error and kept in
+    START_RETRIES. Any other OSError, or EFAULT on the last try, is raised. A
+    process that has started is never started again.
+    """
+    for attempt in range(1, START_TRIES + 1):
+        try:
+            return subprocess.run(command, **kwargs)
+        except OSError as error:
+            if error.errno != errno.EFAULT or attempt == START_TRIES:
+                raise
+            note = (f"start of {Path(str(command[0])).name} failed ({error}), "
+                    f"try {attempt + 1} of {START_TRIES}")
+            START_RETRIES.append(note)
+            print("tbsim: " + note, file=sys.stderr, flush=True)
+            time.sleep(1)
 
 
 def rtl_files():
@@ -53,8 +82,8 @@ class Bench:
     def digest(self):
         h = hashlib.sha256()
         h.update(" ".join([self.top, "x-initial-unique"] + self.flags + self.incdirs).encode())
-        h.update(subprocess.run(["verilator", "--version"], capture_output=True,
-                                text=True).stdout.encode())
+        h.update(run_process(["verilator", "--version"], capture_output=True,
+                             text=True).stdout.encode())
         h.update(" ".join(self.sources).encode())
         # every design and testbench file, since -y finds modules by name
         files = sorted(p for d in ("rtl", "tb") for p in (ROOT / d).rglob("*")
@@ -96,7 +125,7 @@ class Bench:
                 if (ROOT / cfg).exists():
                     cmd.append(cfg)
             cmd += [f"+incdir+{d}" for d in self.incdirs] + self.flags + self.sources
-            proc = subprocess.run(cmd, cwd=ROOT, capture_output=True, text=True)
+            proc = run_process(cmd, cwd=ROOT, capture_output=True, text=True)
             log.write_text(" ".join(cmd) + "\n" + proc.stdout + proc.stderr)
             if proc.returncode != 0 or not exe.exists():
                 reason = build_error(proc.stdout + proc.stderr)
@@ -150,19 +179,11 @@ class Run:
         log = log_dir / f"{self.tag}.log"
         state = ["+verilator+rand+reset+2", "+verilator+seed+7"] if self.random_state else []
         try:
-            # Starting a process from one of many threads has failed once with
-            # EFAULT before the simulation ran, so a failed start is tried
-            # twice more. A simulation that starts is never run again.
-            for attempt in range(3):
-                try:
-                    proc = subprocess.run([str(exe)] + state + self.plusargs,
-                                          cwd=ROOT, capture_output=True,
-                                          text=True, timeout=self.timeout_s)
-                    break
-                except OSError as error:
-                    if attempt == 2:
-                        return False, f"could not start {exe.name}: {error}", ""
-                    time.sleep(1)
+            try:
+                proc = run_process([str(exe)] + state + self.plusargs, cwd=ROOT,
+                                   capture_output=True, text=True, timeout=self.timeout_s)
+            except OSError as error:
+                return False, f"could not start {exe.name}: {error}", ""
             text, code = proc.stdout + proc.stderr, proc.returncode
         except subprocess.TimeoutExpired as exc:
             text = (exc.stdout or b"").decode(errors="replace") if isinstance(exc.stdout, bytes) \

@@ -11,7 +11,7 @@ from pathlib import Path
 
 import pytest
 
-from tbsim import ROOT, Bench, Run, build_error, parse_result
+from tbsim import ROOT, Bench, Run, build_error, parse_result, run_process
 
 BUILD = ROOT / "build" / "unit2"
 # cores for the whole set: two builds or simulations at a time, each with half
@@ -74,7 +74,7 @@ class UnitBench(Bench):
                    "--x-initial", "unique", "--timescale", "1ns/1ps", "--top-module", self.top,
                    "-Mdir", str(out), "-o", exe.name, "flow/lint.vlt", "tb/tb.vlt"]
             cmd += self.flags + sources
-            proc = subprocess.run(cmd, cwd=ROOT, capture_output=True, text=True)
+            proc = run_process(cmd, cwd=ROOT, capture_output=True, text=True)
             (out / "build.log").write_text(" ".join(cmd) + "\n" + proc.stdout + proc.stderr)
             if proc.returncode != 0 or not exe.exists():
                 reason = build_error(proc.stdout + proc.stderr)
@@ -99,8 +99,10 @@ class UnitRun(Run):
         log.parent.mkdir(parents=True, exist_ok=True)
         cmd = [str(exe), "+verilator+rand+reset+2", "+verilator+seed+11"] + self.plusargs
         try:
-            proc = subprocess.run(cmd, cwd=ROOT, capture_output=True, text=True,
-                                  timeout=self.timeout_s)
+            proc = run_process(cmd, cwd=ROOT, capture_output=True, text=True,
+                               timeout=self.timeout_s)
+        except OSError as error:
+            return False, f"could not start {exe.name}: {error}", ""
         except subprocess.TimeoutExpired as exc:
             text = exc.stdout.decode(errors="replace") if isinstance(exc.stdout, bytes) \
                 else (exc.stdout or "")

@@ -86,7 +86,9 @@ the RTL of release 1.1. No ECO was used for this release or the earlier ones,
 and the tree holds no ECO or metal-change script. Release 1.1 (`24b0383`,
 netlist N14) and release 1.0 (`8866bd2`, netlist N13) are recorded in
 `runs/release-1.1.md` and `runs/release-1.0.md`. Later commits change only
-documents and run records. The hand-off is `doc/pins.rst` (pin and bank plan, clocks,
+documents, run records, and the way the test runner and `flow/coverage.py`
+start processes: a start that fails with EFAULT is tried again (known issue
+33). The RTL and the benches are those of the release. The hand-off is `doc/pins.rst` (pin and bank plan, clocks,
 resets, floorplan with the unit regions of the release placement),
 `doc/interface.rst` (ports, registers, and the outcome wherever requests
 meet) and `doc/spec.rst` (formats, rules, the crossing table and I/O budgets
@@ -397,3 +399,11 @@ that starts to pass fails the run until it leaves the list.
     crossing, which costs latency only. The crossing handshake after a reset
     ends on whatever acknowledge it sees through a synchronizer that the
     reset cleared, which is argued safe and not proved.
+33. **A simulation's start can fail with EFAULT, for a reason not known.**
+    Starting an already-built bench from one of the runner's threads has
+    twice raised OSError EFAULT ("Bad address") before the simulation ran,
+    once in each of two CI runs from clean clones, and the test failed
+    without a result. Each time, the same simulation passed when it was run
+    again by itself. The runner now tries such a start up to three times and lists
+    each retry at the end of the pytest output (tb/README.md, Running). The
+    cause, in Python's process start or below it, is not found.

@@ -205,6 +205,8 @@ In `trace-settings` (`+case=trace_settings`) a recording started with trigger 3 
 
 Each bench is built once per content hash under `build/tb/obj/`, and logs go to `build/tb/runs/`. One simulation can be run by hand with `tests/runsim.py top-narrow_ppm` or directly, for example `build/tb/obj/top-*/Vtb_top +scenario=loss +seed=3`. Tests that cannot pass yet are listed in `tests/known_misses.py` and marked `xfail(strict=True)`, so that a test that starts to pass fails the run until the list is updated.
 
+The runner starts simulations and builds from several threads. Such a start has failed with EFAULT ("Bad address") before the program ran, with the cause not known, so `run_process` in `tests/tbsim.py` tries a start that fails with EFAULT up to three times, a second apart. Every retry is listed at the end of the pytest output under "process starts tried again", and a start that fails three times fails its test. `tests/test_harness.py` checks this with a stand-in for the start. Removing the retry, or retrying every error, makes it fail.
+
 ## Seeing each check fail
 
 Each check has been run once on a bad input. The planted runs stay in the suite as tests that must fail, and a row whose bad input is the RTL of release 1.1 was run once on that RTL:

@@ -139,7 +139,7 @@ model` in the same clone after it (`build/murphi`).
 | Netlist smoke test | passes | passes: wide scenario, 15,280 blocks played as data and checked, settled delay error within 2.88 lane clocks. The netlist is not the placed one (known issue 22) | `make netlist-smoke` |
 | Four-state run, no unknown output after reset | none | none after the last release at 5,760 ns, and a planted unknown at the egress lanes is caught (known issue 15) | `make xcheck` |
 | Bitstream | packs | packed from seed 1 | `make release-pack` |
-| CI time | twenty minutes | 76 minutes (4,557 s) from a clean clone at `37e6da1`, on the RTL of release 1.1. On N15 router1 took 4,859 s on seed 1 in the release run, against 2,840 s for N14, so CI will take longer (known issue 2) | `.ci/run` |
+| CI time | twenty minutes | 88 minutes (5,268 s) from a clean clone at `07793a7` (N15) with an empty HOME, router1 4,260 s of it; 238 passed with the 2 listed misses, every planted fault caught, seed 1 met (known issue 2) | `.ci/run` |
 
 ## Known issues
 
@@ -160,15 +160,16 @@ that starts to pass fails the run until it leaves the list.
    (runs V2 to V4, best 2,009) and the slot-state table in RAM (N12, run W2,
    3,928 to 2,547). router2 was not tried on N13, N14 or N15, the netlists of
    releases 1.0 to 1.2.
-2. **CI takes 80 minutes or more, beyond its twenty-minute aim.** A
+2. **CI takes 80 to 90 minutes, beyond its twenty-minute aim.** A
    clean-clone run at `37e6da1` (N14) took 76 minutes (4,557 s), with router1
    at 3,320 s on seed 1, one step after synthesis and placement, while the
    simulations (23 minutes) and the planted faults ran alongside. The landing
    run of `297f546` took 79 minutes and a clean-clone run at `9b448b3` 78.
    On N15 router1 took 4,859 s on seed 1 in the release run and 4,284 s in a
    run of the same netlist beside fewer jobs, where seeds 2 to 4 took 1,853
-   to 2,245 s. No CI run of N15 had finished when these figures were written.
-   The cause is router1's time on the congested die (item 1).
+   to 2,245 s. A clean-clone run of `.ci/run` at `07793a7` (N15) took 88
+   minutes (5,268 s), with router1 at 4,260 s. The cause is router1's time on
+   the congested die (item 1).
 3. **Five units exceed the customer's LUT estimates, and two miss the
    out-of-context margin.** `make utilization` shares out the flat netlist
    N15 of release 1.2 among the rows of the estimate (`runs/release-1.2.md`,
